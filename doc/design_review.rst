@@ -1,0 +1,357 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work. The
+review worked concrete cases through it step by step: area and pin counts
+against the floorplan, timing budgets across the level boundary and the
+corners, the clock and power plans, and the design's own hazards. Only
+faults shown by a failing case were recorded. The plan was then fixed, and
+the fixes are part of the `design plan <plan.html>`__ and the
+`interface specification <interface.html>`__. The interface and partition
+contract went through a second review of the same kind, and the decisions
+that the specification took where the plan was silent are listed with
+their reasons.
+
+The last column names the test or run that must pass for a row to be
+closed. Bench runs are runs of the top-level testbench (``+test=NAME``).
+An entry marked *not yet written* does not exist yet. The other entries
+exist, and this page does not record their results, which belong in
+``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Row
+     - Finding (failing case)
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - The crossbar reorders evictions to one line. E_a to line L waits on
+       channel 0 for a full bank queue, E_b to L is accepted on channel 1
+       one cycle later, round-robin grants channel 1, and the older bytes
+       win.
+     - serious
+     - The crossbar grants the older eviction first, and channel 0 first
+       within one cycle. A tracker release is seen by both ingress lookups
+       in the same cycle.
+     - bench ``same_line``, ``protocol/messages.m``
+   * - D2
+     - The outbound path costs 4/3 queue entries and writes per eviction at
+       the peak. An RMW victim written as its full words first and its
+       merged words later takes two entries and up to two writes, which
+       caps the rate at 0.75.
+     - serious
+     - An RMW slot holds the whole line and writes it once. Its read rides
+       in a queue entry beside a plain write, and the merged write goes
+       straight to ``mcw_``, so every eviction costs one write.
+     - bench ``workload`` (throughput goal), ``protocol/messages.m``
+   * - D3
+     - A hit with mask ``8'hFF`` covers word 0 whole, reads nothing, and
+       rewrites the check row without a write mask, losing the check bytes
+       of words 1 to 7.
+     - serious
+     - The check row and the mask row are read and rewritten on every
+       eviction.
+     - bench ``whole_words``, ``protocol/bank_pipeline.m`` (*not yet
+       written*)
+   * - D4
+     - The tracker budget left out the fixed holding times. Plain writes
+       hold about 2.7 entries at the peak and an RMW about eight cycles
+       beyond its queue wait and read latency, so 16 entries cover about
+       32 cycles, not 48.
+     - moderate
+     - The plan derives 32 cycles. The interface states the full rate up
+       to a read latency of 24 cycles and about 48 / (L + 24) beyond.
+     - bench ``workload`` at 24 cycles, bench ``latency`` at a longer
+       latency
+   * - D5
+     - The phase of ``axi_clk`` never reaches the boundary. A master whose
+       own divided clock rises one core cycle later leaves
+       909 - 820 - 27 = 62 ps for an output path.
+     - serious
+     - ``axi_clk_out`` forwards the divided clock on the east edge as a
+       generated clock, and the ``s_axi_`` ports are timed against
+       ``axi_clk``.
+     - bench ``registers`` (master on ``axi_clk_out``) and sign-off timing
+       of the ``s_axi_`` ports
+   * - D6
+     - An uncorrectable word is re-encoded as good data. A double error in
+       a resident word or in an RMW readback is merged and given fresh
+       check bits, which hides it from memory.
+     - serious
+     - A poison flag per word on ``mop_`` and in the RMW slots, and a
+       poisoned check byte on write (see R3).
+     - bench ``ecc``
+   * - D7
+     - A transfer is accepted into logic already in reset, and stale read
+       responses survive a reset. With reset asserted asynchronously and
+       ready registered, a handshake completes on the edge that clears the
+       skid register. After a core reset, responses name slots that are
+       idle or reused.
+     - serious
+     - Reset assertion and release both take effect on an edge, ready is
+       low throughout reset, and a response is dropped when its slot is
+       idle or its epoch old (see R5).
+     - bench ``core_reset``, ``axi_reset``, ``both_resets``
+   * - D8
+     - ``scan_en`` can change while the delay line still carries the last
+       shift pulse. At SS tap 4 rises 8 ns after the ``scan_clk`` edge, so
+       a change 5 ns after the edge takes the last edge from banks 2
+       and 3.
+     - moderate
+     - The tester waits two shift periods without a ``scan_clk`` edge
+       before it changes ``scan_en`` or ``test_mode``, as the integration
+       notes state.
+     - scan shift simulation with the shift-capture switch at both
+       corners' delays (*not yet written*)
+   * - D9
+     - The top's flops exceed its planned size. Sixteen whole-line RMW
+       slots are about 10,000 flops, and with the ingress, tracker, queue
+       staging, crossbar and ECC logic the top comes to about 31,000 cells
+       against the planned 17,000.
+     - serious
+     - None to the function, since the 62 macros are fixed and the slots
+       are the RMW engine. The top's size is corrected from the first
+       synthesis.
+     - cell count of the first synthesis in ``runs/`` (*not yet
+       written*)
+   * - D10
+     - The locked cell ceilings are twice the planned sizes. The sign-off
+       allows 1.5 times ``cells``, so 34,000 and 50,000 pass up to 51,000
+       and 75,000 cells.
+     - moderate
+     - No change. The ceilings are set at twice each estimate on purpose,
+       because synthesis settings alone move the count by half. The
+       planned sizes stand in the plan and the synthesized counts are
+       compared with them.
+     - cell counts in ``runs/`` (*not yet written*)
+   * - D11
+     - Ten line-array macros do not fit in one row across a bank:
+       10 x 16.72 = 167 um, or about 207 um with channels.
+     - moderate
+     - Two columns of five along the west and east edges, the west column
+       mirrored, pins facing the datapath (see F1 for the tags).
+     - CI floorplan check of macro orientation and pin sides (*not yet
+       written*), placed bank's utilization
+   * - D12
+     - Sixteen tracker entries cannot cover a typical DDR5 read latency at
+       the peak RMW share. A row miss of about 55 cycles needs about 27
+       entries by the budget of D4.
+     - moderate
+     - The interface states the read latency for the full rate and the
+       rate beyond it, and the integration notes list the limitation. No
+       requirement is relaxed.
+     - bench ``workload`` and ``latency``
+
+The review also worked through and found sound the shift stagger at FF
+(about 1.0 to 1.1 ns per tap), the queue's set alternation with one staging
+register per set, the hit latency of 10 cycles, the second tracker check at
+the arbiter, the bank rate of one eviction in two cycles, SRAM access within
+a cycle, the port budgets, and the locked periods, uncertainties, routing
+layers, IR split and goal formula.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Row
+     - Finding (failing case)
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A bank's scan ports cannot be timed against one tester clock.
+       Wired straight to the ports, the bank chains capture 2 to 8 ns after
+       the ``scan_clk`` edge at SS and about 1 to 4.2 ns at FF, so no
+       input and output delay of 4.0 ns against ``scan_clk`` fits every
+       bank at both corners.
+     - serious
+     - Top registers on tap 0 sample every bank ``scan_in`` and drive
+       every bank ``scan_out``, with lockup latches open in the capturing
+       group's low phase. The scan ports are then timed against
+       ``scan_clk``.
+     - scan shift simulation through every chain (*not yet written*),
+       sign-off timing in shift
+   * - R2
+     - Nothing stops or counts the core clock when the muxes switch to
+       capture, so a capture could take a partial or an unknown number of
+       pulses.
+     - serious
+     - The capture clock controller passes exactly two ``clk`` pulses and
+       one ``axi_clk`` pulse, and holds every mux input low while
+       ``scan_en`` or ``test_mode`` changes.
+     - scan simulation of the shift-capture switch (*not yet written*)
+   * - R3
+     - A fixed poison check byte reads back as clean or correctable for
+       about 29% of data words, because 73 of the 256 syndromes (clean,
+       64 data columns, 8 check bits) are accepted.
+     - serious
+     - The poisoned check byte is the computed check byte XOR ``8'hFE``.
+       Its syndrome has weight seven, which no single-bit error gives and
+       no column equals, so it is never clean or correctable (row F3).
+     - bench ``ecc``
+   * - R4
+     - A younger eviction can pass an older one to the same line on the
+       other channel when the older one waits behind a held head.
+     - serious
+     - An eviction is held at its ingress while the other channel holds an
+       older eviction to its line. Acceptance order is the rule.
+     - bench ``same_line``, ``protocol/messages.m``
+   * - R5
+     - A one-bit epoch repeats after two core resets and accepts a stale
+       response.
+     - serious
+     - The epoch has eight bits and repeats after 256 core resets. The
+       controller must answer within 8,000 cycles, which is less than 256
+       resets at minimum length and spacing (256 x 32 = 8,192 cycles). A
+       power-on reset clears it (see F2).
+     - bench ``core_reset`` and ``both_resets``
+   * - R6
+     - The port budgets name no clock latency outside the block. The port
+       registers see ``clk`` up to 600 ps after the ``clk`` port, so a
+       mesh stop clocked without that latency misses its 480 ps budget by
+       the difference.
+     - moderate
+     - Port budgets count from the mean arrival of ``clk`` at the port
+       registers, which the SDC uses, and the integration notes state that
+       the mesh stop and the controller must be clocked with that latency.
+     - sign-off timing of the ports
+
+Decisions of the specification
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Row
+     - Case the plan left open
+     - Severity
+     - Decision and reason
+     - Covered by
+   * - S1
+     - The bank's request queue and operation buffer need flow control
+       across the partition boundary, where every input is registered at
+       its pin and every output comes from a register, so a combinational
+       ready cannot cross.
+     - decision
+     - Credits on ``req_`` (six per bank, returned by ``req_credit``) and
+       a grant with three-cycle spacing on ``mop_``.
+     - bench ``backpressure`` and ``workload``
+   * - S2
+     - Valid bits and replacement state kept in the tag macros would take
+       32 writes to clear after a reset.
+     - decision
+     - Valid bits and replacement pointers are flops, so a reset clears
+       them in one cycle. The pointer is two bits per set and advances by
+       one, modulo four, as the interface states, in place of the plan's
+       tree-PLRU field.
+     - bench ``core_reset`` and ``workload``
+   * - S3
+     - RMW slots with their own allocation need a second free list that
+       must agree with the tracker.
+     - decision
+     - An RMW's slot number is its tracker entry number, so slots need no
+       allocation of their own.
+     - bench ``latency``, ``protocol/messages.m``
+   * - S4
+     - A divider held by either reset would stop ``axi_clk`` during a core
+       reset, or leave its phase unknown after power-on.
+     - decision
+     - The divider is never stopped by a reset and a power-on reset sets
+       it to a known phase, so that neither domain loses its clock.
+     - bench ``core_reset``, ``axi_reset`` and ``both_resets``
+   * - S5
+     - A read-only queue entry at the head leaves ``mcw_`` idle for a
+       cycle, and at the peak no write cycle is spare.
+     - decision
+     - A queue entry packs a read request with the next plain write, as the
+       plan said. A read takes an entry alone only when the next operation
+       is another read or none follows.
+     - bench ``workload``
+
+Findings from deriving the specification
+----------------------------------------
+
+These rows were found while the plan's sizes and the contract were worked
+through for this specification. F2 to F4 concern the interface, which is
+fixed, and stay open until it is changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Row
+     - Finding (failing case)
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - All four tags at the south end of the west column make it
+       5 x 21.6 + 4 x 11.2 = 152.8 um tall, against a bank of about
+       124 um.
+     - serious
+     - Two tags at the foot of each column (130.4 um). The bank is planned
+       at about 134 um square from the area estimate at 53%, and the top
+       at about 584 x 292 um.
+     - CI floorplan check (*not yet written*), placed bank's
+       utilization
+   * - F2
+     - A power-on reset sets the epoch to 0. If a read with epoch 3 is
+       outstanding across it, three core resets later (about 100 cycles)
+       its response matches a busy slot and is merged as readback data.
+     - moderate
+     - The interface and the integration notes require that no read is
+       outstanding across a power-on reset, and that the controller is
+       reset along with the block.
+     - bench ``both_resets`` with a read outstanding at power-on
+       (*not yet written*)
+   * - F3
+     - A poisoned word (syndrome ``8'hFF``) that takes one more bit error
+       in memory can read as correctable. An error in data bit 55 (column
+       ``8'hE0``) gives syndrome ``8'h1F``, the column of bit 56, so the
+       word is "corrected" and its poison is lost. This holds for 16 of
+       the 72 bit positions.
+     - moderate
+     - The poison syndrome is ``8'hFE``. It has weight seven and no column
+       has, so a poisoned word stays uncorrectable after one more bit
+       error. It can alias only after two more, like any SEC-DED word.
+     - bench ``ecc`` (readback of a poisoned word with one more error:
+       *not yet written*)
+   * - F4
+     - The interface says that an eviction with an all-zero mask has no
+       effect on memory, but not whether such a miss allocates a way,
+       counts in ``ALLOC_COUNT`` or writes back a victim. A testbench cannot
+       check those counters for it.
+     - minor
+     - The interface treats a zero-mask eviction like any other partial
+       mask: it hits or allocates a line with an empty mask, and it changes
+       no byte in memory.
+     - bench ``registers`` (counters after a zero-mask eviction: *not yet
+       written*)
+   * - F5
+     - A stream of evictions to one bank that each offer an operation runs
+       at one every three cycles, because of the grant spacing on
+       ``mop_``, not at one every two.
+     - minor
+     - No change to the design. The interface now states that a bank hands
+       on at most one operation every three cycles. Hashed traffic offers
+       0.25 operations per bank per cycle against 0.33.
+     - bench ``workload``
+   * - F6
+     - A tag row carries no check bits. A soft error in a tag can turn a
+       miss into a false hit, so that an eviction merges into another
+       line's data, or a victim is written to the wrong address.
+     - moderate
+     - Open. A 35-bit tag fits a SEC-DED code of 7 check bits in the
+       46-bit row, which the design does not use yet. The bench cannot
+       reach the tag arrays from the ports.
+     - none (*not yet written*)

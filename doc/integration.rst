@@ -1,0 +1,206 @@
+Integration notes
+=================
+
+Garmisch-WBM is delivered as one hardened block, ``garmisch_wbm``, that
+contains four instances of the merge bank partition ``merge_bank``. You
+place one block per DDR5 channel, between a mesh stop on its south edge,
+the channel's memory controller on its west edge, and the AXI4-Lite and
+scan connections on its east edge. The ports and registers are specified
+in the `interface specification <interface.html>`__, and the floorplan,
+clocking and budgets in the `design plan <plan.html>`__.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - View
+     - Level
+     - Content
+   * - GDS
+     - ``garmisch_wbm``
+     - the top layout with ``u_bank0`` to ``u_bank3`` merged in
+   * - LEF abstract
+     - ``merge_bank``
+     - outline, pins on the south edge, routing blockages on M1 to M6,
+       supply pins on M7
+   * - Liberty timing model
+     - ``merge_bank``
+     - one per corner: SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT
+       (0.7 V, 25 C), each written with only its own corner loaded
+   * - netlist
+     - both levels
+     - routed Verilog netlist, scan included
+   * - SPEF
+     - both levels
+     - extracted parasitics per corner, with a bank's SPEF read at its
+       instance path
+   * - SDC
+     - both levels
+     - one per mode: ``func``, ``capture`` and ``shift``
+   * - chain definitions
+     - both levels
+     - order, length and inversion of each of the 40 chains
+
+The SRAM macros have a typical timing view only, so timing through them
+carries a 10% derate, and every figure that rests on them is an estimate.
+
+Clocks at the boundary
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 18 58
+
+   * - Port
+     - Dir
+     - Place
+     - Clock
+   * - ``clk``
+     - in
+     - south-west corner
+     - core clock, 909 ps, from the memory controller's clock spine
+   * - ``scan_clk``
+     - in
+     - south-west corner
+     - shift clock, 10 ns, asynchronous to ``clk``, from the tester
+   * - ``axi_clk_out``
+     - out
+     - east edge
+     - ``clk`` divided by two, forwarded from the block's own divider
+
+Port budgets count from the mean arrival of ``clk`` at the block's port
+registers, and the block's SDC uses that arrival as the reference of every
+input and output delay on ``ev0_``, ``ev1_``, ``mcw_``, ``mcr_`` and
+``mcd_``. The mesh stop and the memory controller must therefore see their
+clock with that latency behind the ``clk`` port, to within the clock
+uncertainty. The latency is measured on the routed block and given with
+each release in the table at the end of this page. The budgets themselves
+are in the plan (section Budgets).
+
+Clock your AXI4-Lite master from ``axi_clk_out``. The ``s_axi_`` ports are
+timed against ``axi_clk`` at the block's AXI4-Lite port registers, and the
+offset between ``axi_clk_out`` at its pin and that arrival is also given
+with each release. The divider keeps running through either reset, so
+``axi_clk_out`` never stops while ``clk`` runs.
+
+Memory controller
+-----------------
+
+The block relies on the controller for the following.
+
+* It completes requests to one line in the order in which it accepts them,
+  so a read returns the data of every write to its line that it accepted
+  earlier. The block never offers a read ahead of an older write to its
+  line, but it does not wait for the write's completion.
+* It stores data and check bytes exactly as written and returns them
+  unchanged, errors included.
+* It answers every read with one response within 8,000 cycles of ``clk``.
+  Responses may return in any order, since each carries the tag of its
+  request.
+* It holds no read of the block across a power-on reset of the block
+  (both resets together). The power-on reset sets the epoch to 0, so a
+  response to a read issued before it could match a slot again after a
+  few core resets. Reset the controller with the block, or let it answer
+  every read first.
+
+After a core reset, responses to reads issued before it carry an old epoch
+and are dropped (counted in ``STALE_RESPONSES``). ``mcd_ready`` is 0
+throughout a core reset.
+
+Resets
+------
+
+The minimum lengths and the effect of each reset are given in the
+interface specification (section Resets). For integration the rules are
+these.
+
+* A power-on asserts both resets together for at least 16 cycles of
+  ``clk``, with ``clk`` running.
+* A core reset (``rst_n`` alone) clears every resident line, and its data
+  never reaches memory. Flush first: stop traffic, write ``CTRL.FLUSH`` and
+  wait for ``STATUS.FLUSH_BUSY`` to read 0 before you assert ``rst_n``.
+* An AXI4-Lite reset (``axi_aresetn`` alone) abandons the transfer in
+  progress without a response, while the core domain and its traffic go
+  on.
+* No port accepts a transfer while the logic behind it is in reset, and a
+  transfer accepted in the last cycle before a reset takes effect is
+  discarded by it.
+
+Test
+----
+
+The block has five shift groups, the top and each bank, with eight chains
+each on ``scan_in[39:0]`` and ``scan_out[39:0]``. Every scan port is timed
+against ``scan_clk`` with a budget of 4.0 ns. Inside the block the groups'
+clocks are staggered by 2 ns at SS, so that the tester supply never sees
+every flop switch at once. ``scan_out`` is 0 while ``scan_en`` is 0, and
+``test_mode`` must be 0 in functional use.
+
+The tester follows this protocol.
+
+1. Change ``test_mode`` and ``scan_en`` only after two periods of
+   ``scan_clk`` with no edge, so that the last delayed shift pulse has left
+   the delay line (its falling edge passes the last tap 13 ns after the
+   ``scan_clk`` edge at SS).
+2. Keep ``clk`` running in both test modes. Each capture then gives two
+   pulses of ``clk`` and one pulse of ``axi_clk`` from the capture clock
+   controller, starting about four cycles of ``clk`` after ``scan_en``
+   falls.
+3. After lowering ``scan_en``, wait at least 16 cycles of ``clk`` before
+   raising it again.
+
+Throughput
+----------
+
+With both mesh channels saturated on hashed addresses, a third of the
+written lines needing an RMW, and ``mcw_ready`` and ``mcr_ready`` at 1, the
+block accepts one eviction per cycle as long as the controller answers each
+read within 24 cycles. At a longer read latency ``L`` the 16 entries of the
+ordering tracker limit the rate to about 48 / (L + 24) evictions per cycle.
+For another RMW share ``s`` the plan's tracker budget gives a limit of about
+16 / (4 + s (L + 12)), capped at one per cycle.
+
+This is a known limitation at typical DDR5 latencies. A row miss of about
+55 cycles at the controller gives 48 / 79, about 0.61 evictions per cycle
+at the peak RMW share, and the full rate there would need about 27 tracker
+entries. The requirements fix the tracker at 16 entries, so the block is at
+full rate only while read latency stays near row hits or the RMW share is
+lower.
+
+Power
+-----
+
+The block has one supply, VDD and VSS, fed through bumps at 50 um pitch in
+a checkerboard over the whole outline. Its IR analysis takes the bumps at
+x = 17 + 50i and y = 21 + 50j um from the south-west corner, with VDD where
+i + j is even. If the chip's bump grid lies otherwise over the block, the
+IR analysis must be repeated on that grid. The block's static IR drop is
+budgeted at 2.4% of the supply at peak power (1.6% in the top and 0.8% in
+a bank), which is 3.0% at 1.25 times peak.
+
+The block routes signals on M1 to M7 and carries power on M8 and M9, so
+chip-level signals must not cross it.
+
+Values given with each release
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Value
+     - Figure
+   * - mean arrival of ``clk`` at the port registers, SS and FF
+     - given with each release
+   * - offset of ``axi_clk_out`` at its pin from ``axi_clk`` at the
+       AXI4-Lite port registers, SS and FF
+     - given with each release
+   * - block outline
+     - given with each release (planned about 584 x 292 um)
+   * - chain lengths
+     - given with each release

@@ -1,0 +1,781 @@
+Design plan
+===========
+
+Garmisch-WBM merges partial-line evictions from the mesh before they reach
+DDR5, and one instance serves one memory channel. An eviction that hits a
+resident line is merged into it, a full-mask miss goes to memory as a plain
+write, and a partial miss allocates a line. A line leaves the block as a
+plain write, or as an ECC read-modify-write (RMW) when some of its 64-bit
+words are only partly covered. What you can see at the ports and registers
+is specified in the `interface specification <interface.html>`__, and
+the merge bank's pins and handshakes in the `merge bank partition
+interface <partition.html>`__.
+
+The design has two levels. The top, ``garmisch_wbm``, holds the ingress,
+the ordering tracker, the crossbar, the memory-operation arbiter, the RMW
+engine, the outbound queue, the AXI4-Lite register block and the clock,
+reset and test logic. The merge bank, ``merge_bank``, is a hardened
+partition placed four times as ``u_bank0`` to ``u_bank3``. Each level signs
+off under its own name against ``signoff/garmisch_wbm.limits.toml`` and
+``signoff/merge_bank.limits.toml``, whose limits are the specification's.
+
+The merge width ``MERGE_WORDS`` (64-bit words per beat) sets the size of
+the datapath. It is 8 in this design, so a whole line moves in one beat. It
+may be set from 4 to 8, and at 4 a line takes two beats and the throughput
+halves.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 10 40
+
+   * - Clock (SDC name)
+     - Source
+     - Period
+     - Use
+   * - ``core_clk``
+     - port ``clk`` at the south-west corner
+     - 909 ps
+     - every core register in func and capture
+   * - ``axi_clk``
+     - divide-by-two register on ``core_clk``, generated clock
+     - 1818 ps
+     - AXI4-Lite slave and register block
+   * - ``axi_clk_out``
+     - output port, generated from ``axi_clk``
+     - 1818 ps
+     - forwarded to the AXI4-Lite master
+   * - ``scan_clk``
+     - port ``scan_clk`` at the south-west corner
+     - 10 ns
+     - asynchronous to ``core_clk``
+   * - ``shift_top``
+     - stagger delay line, tap 0
+     - 10 ns
+     - top group in shift
+   * - ``shift_bank0`` to ``shift_bank3``
+     - stagger delay line, taps 1 to 4
+     - 10 ns
+     - bank groups in shift
+
+Every ``axi_clk`` edge falls on a ``core_clk`` edge, so paths between the
+two are synchronous. They are timed as one clock family in func and
+capture, with no exception between them.
+
+Each mode has its own SDC, which sets ``test_mode`` and ``scan_en`` by case
+analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 10 66
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clock at every register
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk`` and ``axi_clk``
+   * - ``capture``
+     - 1
+     - 0
+     - ``core_clk`` and ``axi_clk``, as the pulses that the capture clock
+       controller passes
+   * - ``shift``
+     - 1
+     - 1
+     - the register's group clock, ``shift_top`` or ``shift_bankN``
+
+``rst_n`` resets the core domain and ``axi_aresetn`` the AXI4-Lite domain.
+Each enters as an asynchronous input and passes a reset synchronizer in its
+own domain, so that both its assertion and its release take effect on a
+clock edge. The core synchronizer sits at the south-west corner and the
+AXI4-Lite one beside the register block. Scan flops have no asynchronous
+reset, so every register resets synchronously, and a ready output, being a
+register, is low from the edge at which its reset takes effect. Minimum
+lengths and the effect of each reset are given in the interface
+specification (section Resets). Inside a bank, reset is registered once
+more at the pin, as the `merge bank partition interface
+<partition.html>`__ describes.
+
+The divider that makes ``axi_clk`` is never stopped by a reset, so that
+neither domain loses its clock while the other is held. A power-on reset
+(both resets together) sets it to a known phase, which places every
+``axi_clk`` edge at a fixed count of ``clk`` cycles from the release.
+
+Top units and data flow
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ingress (two)
+     - skid register on ``ev0_`` and ``ev1_``, bank hash, tracker lookup,
+       and the hold of a younger eviction behind the other channel's older
+       one to the same line
+   * - ordering tracker
+     - 16 entries of one line address each, with lookup ports for both
+       ingress units and for the arbiter
+   * - crossbar
+     - two channels to four banks, without storage of its own, with the
+       older eviction first and channel 0 first within one cycle
+   * - request credits
+     - six credits per bank, spent on ``req_valid`` and returned by
+       ``req_credit``
+   * - memory-operation arbiter
+     - takes one operation per cycle from the four banks' ``mop_`` ports,
+       at most one per bank every three cycles
+   * - write encoder
+     - SEC-DED (72,64) on every written word, with the computed check
+       byte XOR ``8'hFE`` for a word flagged uncorrectable
+   * - RMW engine
+     - 16 slots, one per tracker entry, each holding a whole line until
+       its readback, which it corrects, merges, re-encodes and writes once
+       on ``mcw_``
+   * - outbound queue
+     - 128 entries in six ``fakeram7_64x256``, even entries in set A and
+       odd entries in set B, with a staging register per set
+   * - register block
+     - AXI4-Lite slave on ``axi_clk``: identity, control, flush, status and
+       counters
+   * - clock, reset and test
+     - divider and ``axi_clk_out``, capture clock controller, stagger delay
+       line, group clock muxes, reset synchronizers, scan port registers
+       and lockup latches
+
+The bank is an XOR fold of the 40-bit line address into two bits, so
+consecutive lines spread across the four banks. A line always maps to one
+bank, and a bank handles its evictions strictly in order.
+
+A line has a memory operation outstanding from the cycle its bank offers it
+on ``mop_``. A plain write stays outstanding until it has been written into
+the outbound queue, and an RMW until its merged write has been accepted on
+``mcw_``. The tracker holds one entry for each outstanding operation, and
+the RMW slot of an operation is the slot with its entry's number. An
+eviction whose line matches an entry is held at its ingress until the entry
+is released. An operation that reaches the arbiter while its line already
+has an entry waits there while the other banks go on. This second lookup
+covers the eviction that passed the ingress before its line's older
+operation was offered.
+
+Plain writes and RMW read requests leave through the outbound queue in
+order. The head's write goes to ``mcw_``, and its read request goes to
+``mcr_`` from a one-entry register in the cycle after that write has been
+accepted. A read therefore never reaches the controller ahead of an older
+write to its line, as long as the controller completes requests to one
+line in acceptance order (see the `integration notes
+<integration.html>`__). A read carries the tag
+``{epoch, slot}``. A response whose slot is idle or whose epoch is old is
+dropped. The merged write of an RMW goes straight to ``mcw_`` and has
+priority over the queue head. It is never for the same line as the head,
+because the tracker holds every other operation on its line until it has
+been accepted.
+
+Every eviction thus costs one write on ``mcw_`` and at most one queue
+entry. At the functional peak ``mcw_`` is busy in every cycle, which leaves
+no spare write cycle, and the workload run of the testbench must show that
+the rate holds.
+
+Tracker budget
+~~~~~~~~~~~~~~
+
+At the functional peak the block accepts one eviction per cycle, every
+eviction evicts a victim, and a third of the victims need an RMW. A plain
+write holds its entry for about four cycles, from its offer on ``mop_`` to
+its queue write. An RMW holds its entry for its queue wait ``Q``, the
+controller's read latency ``L`` and about eight cycles of its own (arbiter,
+response, merge and encode, and the write handshake).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 24 28
+
+   * - Operation
+     - Share of evictions
+     - Cycles held
+     - Entries in use at rate 1
+   * - plain write
+     - 2/3
+     - 4
+     - 2.7
+   * - RMW
+     - 1/3
+     - Q + L + 8
+     - (Q + L + 8) / 3
+
+Sixteen entries give 2.7 + (Q + L + 8) / 3 <= 16, so Q + L <= 32 cycles.
+The specification allows 8 cycles of queue wait (about four to pass
+through the queue's macros and four of occupancy), which leaves a read
+latency of 24 cycles at the full rate. At rate ``r`` the entries in use are
+r (L + 24) / 3, so beyond 24 cycles the rate falls to 48 / (L + 24)
+evictions per cycle. These are the figures that the interface states. The
+workload run measures the rate at L = 24 and the latency run at a longer
+latency. For another RMW share ``s`` the same budget gives
+r (4 + s (L + 12)) <= 16.
+
+A typical DDR5 row miss costs about 55 cycles at the controller. The rate
+is then 48 / 79, about 0.61 of the full rate, and the full rate would need
+(55 + 24) / 3, about 27 entries. The requirements fix 16, so this stands as
+a limitation in the integration notes.
+
+Outbound queue
+~~~~~~~~~~~~~~
+
+An entry holds one plain write, one RMW read request, or one of each, for
+different lines. A write takes 625 bits (valid, 40-bit address, 8 word
+enables, 512 data bits, 64 check bits) and a read request 53 (valid, 40-bit
+address, 8-bit word mask, 4-bit slot), so an entry uses 678 of the 768 bits
+in a row of three macros. The epoch is added to the tag as the read leaves.
+
+A read request shares the entry of the next plain write. A read-only entry
+at the head would leave ``mcw_`` idle for a cycle, and at the peak that
+cycle is not made up. A read takes an entry of its own only when the next
+operation is another read or no operation follows it.
+
+Each macro is single-ported, and the queue must take and give one entry per
+cycle. Consecutive entries alternate between the sets, so the enqueue and
+the dequeue use different sets in most cycles. When they fall on one set,
+the dequeue goes first and the entry waits in that set's staging register.
+It is written in the next cycle, when both pointers have moved to the other
+set, so one staging register per set is enough. An entry can leave only
+once it has been written into its macro.
+
+Merge bank
+----------
+
+The pins, request credits, operation handshake and reset of the bank are
+specified in the `merge bank partition interface <partition.html>`__.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Unit
+     - Function
+   * - request stage
+     - registers on every ``req_`` input, then the six-entry request queue
+       that holds the data
+   * - set interlock
+     - stalls an eviction whose set is still being written by an older one
+   * - tag pipeline
+     - four ``fakeram_32x46``, one per way, each row a 35-bit tag with
+       the other 11 bits written as 0 (tags carry no check bits)
+   * - valid and replacement state
+     - 128 valid bits and 32 two-bit replacement pointers in flops
+   * - line array
+     - nine ``fakeram7_128x64``, eight data words and one of check bytes,
+       row = way x 32 + set
+   * - mask array
+     - one ``fakeram7_128x64`` holding the resident byte mask
+   * - merge datapath
+     - ``MERGE_WORDS`` lanes of correct, merge and encode
+   * - operation buffer
+     - registered ``mop_`` port with line address, byte mask, corrected
+       data and one poison flag per word
+
+The macros have no write mask, so the check row and the mask row are read
+and rewritten on every eviction. A hit reads the data words that it covers
+only in part. Each macro is single-ported and every eviction both reads and
+writes its row, so a bank starts an eviction at most every second cycle,
+with reads and writes in alternate cycles. Four banks give twice the
+required rate on hashed addresses. The pipeline carries only a queue index,
+and the merge stage reads the data from the request queue.
+
+A lone eviction that hits follows this pipeline, where cycle 0 is its
+handshake on ``ev0_`` or ``ev1_``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Cycle
+     - Level
+     - Stage
+   * - 1
+     - top
+     - ingress register, bank hash, tracker lookup
+   * - 2
+     - top, bank
+     - crossbar select and wire, bank input register
+   * - 3
+     - bank
+     - request queue, set interlock, tag read issued
+   * - 4
+     - bank
+     - tag arrays read and registered
+   * - 5
+     - bank
+     - tag check and compare, line and mask read issued
+   * - 6
+     - bank
+     - line and mask arrays read and registered
+   * - 7
+     - bank
+     - correct
+   * - 8
+     - bank
+     - merge bytes and mask
+   * - 9
+     - bank
+     - encode
+   * - 10
+     - bank
+     - line and mask write issued
+
+The write is issued 10 cycles after acceptance, which leaves 4 cycles of the
+14-cycle limit for stages that placement may still ask for. A word that
+fails correction is merged as it stands and keeps its poison flag, so that
+it is written back poisoned and never as a good codeword. A partial miss
+reads the whole victim row with the read issued in cycle 5, offers the
+corrected victim on ``mop_`` and writes the new line's bytes in cycle 10. A full-mask miss is offered on
+``mop_`` with an all-ones mask and allocates nothing.
+
+The tracker lookup of cycle 1 compares one address with 16 entries of 40
+bits and returns the hold in the same cycle. That is about nine levels of
+logic (XOR, a 40-input AND tree, a 16-input OR), which fits the cycle at
+SS with room for the wire from both ingress units.
+
+A bank hands over at most one operation every three cycles, because the
+grant is registered at its pin. At the functional peak every eviction
+offers one operation, so a bank offers 0.25 per cycle on hashed addresses
+against its 0.33. A stream of evictions to one bank that all offer an
+operation runs at one every three cycles, not two.
+
+Memories
+--------
+
+The sizes and pins come from the kit's LEF views. Every pin is on M4 along
+one long edge, the west edge in orientation R0, and the macros block M1 to
+M4 only, so the top can route over them on M5 to M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 12 8 8 8 28
+
+   * - Macro
+     - Size (um)
+     - Pin edge
+     - Bank
+     - Top
+     - Total
+     - Use
+   * - ``fakeram_32x46``
+     - 6.08 x 11.2
+     - 11.2 um
+     - 4
+     - 0
+     - 16
+     - tags, one macro per way
+   * - ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - 21.6 um
+     - 10
+     - 0
+     - 40
+     - eight data words, check bytes, byte mask
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 46.8 um
+     - 0
+     - 6
+     - 6
+     - outbound queue, three per set
+
+Each of the 62 macros is instantiated through a wrapper module. Their
+Liberty has a typical view only, so timing through them carries the 10%
+derate, and every figure that rests on it is an estimate. For IR drop an
+accessed macro draws 2.0 mW (128x64), 1.0 mW (32x46) or 4.5 mW (64x256) in
+func and 0.1 mW in shift.
+
+Floorplan
+---------
+
+Bank
+~~~~
+
+The line and mask arrays stand in two columns of five along the west and
+east edges, with their pins facing the merge datapath in the middle. The
+west column is mirrored (MY) and the east column is in R0. Two tag macros
+stand at the south end of each column in the same orientation, ways 0 and
+1 in the west and ways 2 and 3 in the east, so that the tags sit near the
+pins and the request stage. Above the tags, the west column holds the check
+array and data words 0 to 3, and the east column the mask array and data
+words 4 to 7, with the check and mask arrays lowest because every eviction
+reads them. Each macro keeps a band free for hold buffers on its pin side.
+
+A column is 5 x 21.6 + 2 x 11.2 = 130.4 um tall. The four tags cannot stand
+in one column with the five line macros (152.8 um), and the ten line macros
+cannot stand in one row (167 um, or about 207 um with channels).
+
+The bank's size is an estimate until the first synthesis. Utilization is
+taken as the area of cells and macros over the core area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Estimate
+   * - planned cells
+     - 25,000
+   * - of which scan flops (the request queue alone holds 3,700)
+     - about 10,000
+   * - flop area, at 0.36 um\ :sup:`2` each
+     - 3,600 um\ :sup:`2`
+   * - other cells, 15,000 at about 0.13 um\ :sup:`2` (drive x1 and up)
+     - 1,950 um\ :sup:`2`
+   * - macros, 10 x 361.2 + 4 x 68.1
+     - 3,884 um\ :sup:`2`
+   * - core area at 53%, (3,600 + 1,950 + 3,884) / 0.53
+     - 17,800 um\ :sup:`2`
+   * - side of a square core
+     - about 134 um
+
+The square of 134 um also holds the 130.4 um columns with their keep-outs,
+so the bank is planned at about 134 x 134 um. Once the first synthesis
+gives the bank's cell area A, the side is the square root of
+(A + 3,884) / 0.53 um\ :sup:`2`, and the top outline, the feeds and the
+bump grid below follow from it. If that side comes out under 132 um, the
+width shrinks and the height stays at 132 um for the columns.
+
+The bank has 1,278 pins, all on its south edge: 631 inputs (the request
+port alone is 617) and 647 outputs (``mop_`` alone is 625). They go on M3
+and M5, where every second track along 134 um gives about 3,250 sites.
+
+Top
+~~~
+
+The top outline is 2:1. The four banks stand in a row across the north
+half, 12 um apart, 6 um from the west edge and 4 um from the north edge,
+with their pins facing south. The row is 4 x 134 + 3 x 12 = 572 um wide,
+so the top is about 584 x 292 um, and the banks' south edges lie at
+y = 154 um. The first estimate of a 124 um bank gave 552 x 276 um.
+
+The south half holds, from west to east:
+
+* the ``mcw_``, ``mcr_`` and ``mcd_`` port registers and the RMW engine,
+  in a strip along the west edge beside the memory-controller pins
+* the six queue macros in two columns of three (140.4 um, which fits the
+  146 um half), set A mirrored and set B in R0, facing each other across a
+  channel that holds the staging and head registers
+* the arbiter, tracker and crossbar under the banks
+* the two ingress units over the mesh pins on the south edge
+* the register block at the east edge, beside the AXI4-Lite and scan pins
+
+The clock, reset and test logic sits in the south-west corner, and the
+scan port registers and lockup latches at the east edge beside the scan
+pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 14 46
+
+   * - Edge
+     - Interfaces
+     - Pins
+     - Layers
+   * - south
+     - ``ev0_``, ``ev1_``
+     - 1,248
+     - M5 and M7, under the ingress
+   * - west
+     - ``mcw_``, ``mcr_``, ``mcd_``, ``rst_n``, ``axi_aresetn``
+     - 1,280
+     - M4 and M6, in the south half
+   * - east
+     - ``s_axi_``, ``axi_clk_out``, scan ports, ``scan_en``,
+       ``test_mode``
+     - 181
+     - M4 and M6
+   * - south-west corner
+     - ``clk``, ``scan_clk``
+     - 2
+     -
+
+Banks route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry
+power only.
+
+Power grid
+----------
+
+Bumps lie at 50 um pitch over the whole outline, in a checkerboard of VDD
+and VSS. On the 584 x 292 um outline that is 12 columns by 6 rows, at
+x = 17 + 50i and y = 21 + 50j um, with VDD where i + j is even. They feed
+the sign-off's power sources.
+
+The top has rails on M1 and M2, straps on M5 to M7, and a mesh on M8 and
+M9 under the bumps. Every bump column has a VDD and a VSS strap on M9 side
+by side beneath it, and every bump row a pair on M8, so that each bump
+lands on a strap of its own net.
+
+A bank has rails on M1 and M2, straps on M5 and M6, and its supply pins on
+M7 straps. The top's M8 straps cross the bank's M7 pins and connect to them
+by vias, with no top strap of its own inside the bank. The levels' drops
+add, so the IR budget is split between them (see Budgets).
+
+Clock plan
+----------
+
+Core clock
+~~~~~~~~~~
+
+``clk`` enters at the south-west corner. There it passes the capture clock
+controller's gate and then the group clock muxes, one for the top and one
+for each bank. Five clock nets leave the muxes side by side on M6 and M7 at
+double width and spacing: the root of the top's own tree, and one feed for
+each bank. The feeds run north along the west edge and east just south of
+the banks, at about y = 150 um, and each ends at its bank's clock pin in the
+middle of the bank's south edge. In func and capture all five carry
+``clk``, and the nearer feeds are delayed to match the farthest one.
+
+The far bank's pin lies about 511 um east and 154 um north of the corner,
+so its feed is about 665 um long. The insertion limit of 600 ps is split as
+follows. The bank keeps 150 ps from its pin to its registers, and the
+corner's gate and mux take about 30 ps, so the feed must spend under about
+420 ps. That is 0.63 ps per um of repeated wire on the far feed. The top's
+own tree is balanced to the mean arrival at the bank registers, within the
+100 ps skew limit.
+
+AXI4-Lite clock
+~~~~~~~~~~~~~~~
+
+The divider sits near the register block, so that ``axi_clk`` has only a
+short tree after it. The AXI4-Lite registers should see their clock at the
+same mean arrival as the core registers (at most 600 ps at SS), which keeps
+the synchronous paths between the two domains within the skew limit. The
+divider's clock-to-output (about 80 ps at SS in the kit's Liberty), the
+capture gate and shift mux (about 40 ps) and the tree after them (about
+80 ps) take about 200 ps. The divider therefore takes its clock from the
+top's tree about 200 ps before the core registers' arrival, which keeps
+``axi_clk`` under its limit of 700 ps. ``axi_clk_out`` leaves the east edge
+from the same divider, and the AXI4-Lite ports are timed against
+``axi_clk`` at their port registers.
+
+Shift clocks
+~~~~~~~~~~~~
+
+``scan_clk`` passes a delay line at the south-west corner with five taps
+2.0 ns apart at SS. Each group's mux selects its tap in shift: tap 0 for the
+top, taps 1 to 4 for banks 0 to 3. The bank groups then reach their banks
+through the same feeds as ``clk``. The AXI4-Lite registers take
+``shift_top`` through their own mux after the divider.
+
+The kit's Liberty gives its buffer and delay cells about 0.51 to 0.55
+times their SS delay at FF (BUFx2 and HB4xp67 at light load), so the taps
+are about 1.0 to 1.1 ns apart at FF. The group trees share the feeds and are balanced within
+the 100 ps skew limit, so the spacing between the shift edges of any two
+groups stays at least 1.0 - 0.1 = 0.9 ns at FF and 1.9 ns at SS, above the
+0.8 ns limit. The last tap is at 8 ns, which leaves 2 ns before the next
+``scan_clk`` edge at SS.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Quantity
+     - Bank
+     - Top
+     - Total
+   * - static IR drop at peak power
+     - 0.8%
+     - 1.6%
+     - 2.4% at peak, so 1.25 x 2.4 = 3.0% at 1.25 x peak
+   * - core clock insertion
+     - 150 ps
+     - 450 ps
+     - 600 ps at most
+   * - AXI4-Lite clock insertion
+     -
+     - 700 ps
+     - 700 ps at most
+   * - skew between any two registers
+     -
+     -
+     - 100 ps
+   * - clock uncertainty, setup
+     -
+     -
+     - 27 ps in func and capture, 300 ps in shift
+   * - clock uncertainty, hold
+     -
+     -
+     - 8 ps
+   * - utilization
+     - 53%
+     -
+     -
+   * - SLVT cells
+     - 32% at most
+     - 32% at most
+     -
+
+IR drop at 1.25 times peak power is 1.25 times the drop at peak, so the
+levels' limits are set at peak power. The functional peak is both channels
+saturated with partial-mask evictions to distinct lines, a third of them
+needing an RMW. The shift peak is every flop toggling in every cycle. Shift
+IR is judged by a shift variant of each level's sign-off configuration.
+
+Port budgets are given at SS and count from the mean arrival of the port
+registers' clock. The time left inside is the period less the budget and
+the setup uncertainty, and it includes the register's setup or
+clock-to-output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 14 14 24
+
+   * - Interface
+     - Ports
+     - Clock
+     - Outside
+     - Inside
+   * - mesh, distant mesh stop
+     - ``ev0_*``, ``ev1_*``
+     - ``core_clk``
+     - 480 ps
+     - 909 - 480 - 27 = 402 ps
+   * - memory controller, abutting
+     - ``mcw_*``, ``mcr_*``, ``mcd_*``
+     - ``core_clk``
+     - 340 ps
+     - 909 - 340 - 27 = 542 ps
+   * - AXI4-Lite
+     - ``s_axi_*``
+     - ``axi_clk``
+     - 820 ps
+     - 1818 - 820 - 27 = 971 ps
+   * - scan
+     - ``scan_in*``, ``scan_out*``
+     - ``scan_clk``
+     - 4.0 ns
+     - 10 - 4.0 - 0.3 = 5.7 ns
+
+A path between the levels runs from a register in one to a register at the
+other's pin. The bank's SDC gives its signal pins an input and output delay
+of 740 ps in func and capture, which leaves 909 - 740 - 27 = 142 ps between
+a pin and its register inside the bank. The top then has 740 ps from its
+own register to the bank pin, or from the bank pin to its register, for the
+crossbar, the arbiter and the wire. In shift the bank's pins get the scan
+budget of 4.0 ns.
+
+Test
+----
+
+There are five shift groups: the top (tap 0) and each bank (taps 1 to 4).
+Each level has eight chains whose lengths lie within 10% of each other, and
+no chain leaves its group. ``scan_in[7:0]`` and ``scan_out[7:0]`` are the
+top's chains, and ``scan_in[8i+15:8i+8]`` and ``scan_out[8i+15:8i+8]`` those
+of bank i.
+
+Every scan port is sampled and driven by a top register on ``shift_top``,
+so the ports are timed against ``scan_clk`` with the 4.0 ns budget. A bank
+chain runs from its ``scan_in`` port through a port register and a lockup
+latch to the bank's ``scan_in`` pin, and from the bank's ``scan_out`` pin
+through a lockup latch and a port register to its ``scan_out`` port. Each
+latch is transparent in the low phase of the group that captures its
+output, so that its output changes only while that group's clock is low.
+Every chain then shifts by one bit per ``scan_clk`` cycle at both corners.
+A latch on the launching group's low phase would not do, because bank 3's
+tap moves from 8 ns at SS to about 4.2 ns at FF, across half the period,
+and its chain would gain a bit at one corner.
+
+In shift the functional paths between groups carry no data, since every
+register selects its scan input. They are bounded by ``set_max_delay`` of
+one shift period and have their hold check removed, each with its reason in
+the SDC. Scan outputs are gated with ``scan_en``, so they are constant in
+the other modes.
+
+The capture clock controller passes no clock while ``scan_en`` is 1, and
+holds every clock mux input low while ``scan_en`` or ``test_mode`` changes.
+About four cycles of ``clk`` after it sees ``scan_en`` low, it passes
+exactly two whole pulses of ``clk`` and one whole pulse of ``axi_clk``, and
+then none until ``scan_en`` has been 1 and 0 again. The controller and the
+divider run on the free ``clk`` and stand in no chain, so that their state
+never depends on shifted data.
+
+Flops are swapped for scan flops after the floorplan and stitched by
+location after a first global placement. The first stage of a reset
+synchronizer is never the end of a chain. The tester protocol is given in
+the `integration notes <integration.html>`__.
+
+Protocol models
+---------------
+
+The ordering rules are a main job of the block, so they are checked by two
+Murphi models, which ``make model`` runs. ``protocol/messages.m`` models the
+evictions, bank operations, read requests and responses and queue writes at
+the smallest size at which requests to one line collide.
+``protocol/bank_pipeline.m`` models the bank pipeline cycle by cycle with
+its tag, line and mask arrays and only the stalls stated above. They check
+data, order and deadlock. The sizes of each model and what it leaves out
+are given in its own header.
+
+Cell budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level
+     - Planned cells
+     - Estimate from this plan
+     - Ceiling of the limits
+   * - ``merge_bank``
+     - 25,000 each
+     - 25,000
+     - 50,000
+   * - ``garmisch_wbm``
+     - 17,000
+     - about 31,000
+     - 34,000
+   * - all levels
+     - 117,000
+     - about 131,000
+     -
+
+The top's planned 17,000 cells are too few, because the 16 RMW slots alone
+hold about 10,000 flops (16 x 625 bits). The slots are kept, since they are
+the RMW engine, and the top's size is corrected from the first synthesis.
+The planned figures above stand until then. The synthesized counts are
+recorded in ``runs/`` and are to be entered here after the first synthesis.
+
+Decisions
+---------
+
+Where the plan was silent or inexact, the specification decides as
+follows. Each decision and each fault found in review stands as a row of
+the `design review <design_review.html>`__, with the test or run that
+covers it.
+
+* The partition handshake uses credits on ``req_`` and a grant with
+  three-cycle spacing on ``mop_``. Every partition input is registered at
+  its pin and every output comes from a register, so a combinational ready
+  cannot cross the boundary.
+* Valid bits and replacement pointers are flops, not rows of the tag
+  macros, so that a reset clears them in one cycle. The replacement state
+  is a two-bit pointer per set that advances by one, modulo four, as the
+  interface specifies, in place of a tree-PLRU field.
+* An RMW's slot number is its tracker entry number, so slots need no
+  allocation of their own.
+* The divider is never stopped by a reset and is set to a known phase by a
+  power-on reset, so that neither domain loses its clock.
+* A queue entry packs a read request with the next plain write, because a
+  read-only entry at the head would leave ``mcw_`` idle in a cycle at the
+  peak.
+* The poison check byte is the computed check byte XOR ``8'hFE``, and the
+  read epoch has eight bits.
+* A younger eviction waits at its ingress while the other channel holds an
+  older eviction to its line.
+* Two tag macros stand at the foot of each bank column, and the bank is
+  planned at about 134 um square, because all four tags in the west column
+  would make it 152.8 um tall.
