@@ -1,0 +1,30 @@
+// Behavioural model of fakeram_32x46
+
+module fakeram_32x46 (
+  output logic [45:0] rd_out,
+  input  logic [4:0]  addr_in,
+  input  logic        we_in,
+  input  logic [45:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [45:0] memory [32];
+
+  // Write the addressed word
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+  end
+
+  // Read data is the old word on a write and unknown after an idle cycle
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule

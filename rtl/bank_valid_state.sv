@@ -1,0 +1,61 @@
+// Merge bank valid bits and replacement pointers
+
+module bank_valid_state
+  import wbm_pkg::*;
+#(
+  localparam int WAY_W = $clog2(WAYS)
+) (
+  input  logic             clk,
+  input  logic             reset_n,
+
+  // Lookup in stage 5
+  input  logic [SET_W-1:0] lookup_set,
+  output logic [WAYS-1:0]  lookup_valid,
+  output logic [WAY_W-1:0] lookup_pointer,
+
+  // Flush walk
+  input  logic [SET_W-1:0] walk_set,
+  output logic [WAYS-1:0]  walk_valid,
+  input  logic             clear,
+  input  logic [WAY_W-1:0] clear_way,
+
+  // Allocation in stage 6
+  input  logic             allocate,
+  input  logic [SET_W-1:0] allocate_set,
+  input  logic [WAY_W-1:0] allocate_way,
+  input  logic             allocate_advance
+);
+
+  logic [SETS-1:0][WAYS-1:0]  valid;
+  logic [SETS-1:0][WAY_W-1:0] pointer;
+
+  // Update on allocation and on the walk
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      valid <= '0;
+      pointer <= '0;
+    end else begin
+      if (allocate) begin
+        valid[allocate_set][allocate_way] <= 1'b1;
+      end
+      if (allocate && allocate_advance) begin
+        pointer[allocate_set] <= pointer[allocate_set] + 1'b1;
+      end
+      if (clear) begin
+        valid[walk_set][clear_way] <= 1'b0;
+      end
+    end
+  end
+
+  assign lookup_valid = valid[lookup_set];
+  assign lookup_pointer = pointer[lookup_set];
+  assign walk_valid = valid[walk_set];
+
+  // Allocation and the walk never meet, since the walk starts on an empty pipeline
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(allocate && clear));
+    end
+  end
+
+endmodule
