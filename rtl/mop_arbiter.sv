@@ -1,0 +1,136 @@
+// Memory-operation arbiter
+
+module mop_arbiter
+  import wbm_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  // Bank operation pins
+  input  logic [BANKS-1:0] mop_valid,
+  output logic [BANKS-1:0] mop_grant,
+  input  logic [BANKS-1:0][LINE_ADDR_W-1:0] mop_addr,
+  input  logic [BANKS-1:0][LINE_BYTES-1:0] mop_mask,
+  input  logic [BANKS-1:0][LINE_BITS-1:0] mop_data,
+  input  logic [BANKS-1:0][LINE_WORDS-1:0] mop_poison,
+
+  // Ordering tracker
+  output logic [LINE_ADDR_W-1:0] lookup_addr,
+  input  logic lookup_hit,
+  output logic alloc_valid,
+  output logic [LINE_ADDR_W-1:0] alloc_addr,
+  input  logic [SLOT_W-1:0] alloc_index,
+  input  logic full,
+  input  logic release_any,
+
+  // Outbound queue has room for this operation
+  input  logic queue_space,
+
+  // Operation register
+  output logic op_valid,
+  output logic op_rmw,
+  output logic [SLOT_W-1:0] op_index,
+  output logic [LINE_ADDR_W-1:0] op_addr,
+  output logic [LINE_BYTES-1:0] op_mask,
+  output logic [LINE_BITS-1:0] op_data,
+  output logic [LINE_WORDS-1:0] op_poison,
+
+  output logic idle
+);
+
+  logic [1:0] pointer;
+  logic [BANKS-1:0] taken_d1;
+  logic [BANKS-1:0] taken_d2;
+  logic [BANKS-1:0] blocked;
+  logic [BANKS-1:0] eligible;
+  logic [1:0] candidate;
+  logic candidate_valid;
+  logic [LINE_BYTES-1:0] candidate_mask;
+  logic candidate_rmw;
+  logic take;
+  logic [BANKS-1:0] take_onehot;
+  logic [BANKS-1:0] block_onehot;
+
+  // Skip banks granted in the last two cycles and banks whose line is held
+  assign eligible = mop_valid & ~taken_d1 & ~taken_d2 & ~blocked;
+
+  // Pick round robin from the pointer
+  always_comb begin
+    candidate = pointer;
+    candidate_valid = 1'b0;
+    for (int step = BANKS - 1; step >= 0; step--) begin
+      if (eligible[2'(pointer + 2'(step))]) begin
+        candidate = 2'(pointer + 2'(step));
+        candidate_valid = 1'b1;
+      end
+    end
+  end
+
+  // Classify the candidate by its mask
+  assign candidate_mask = mop_mask[candidate];
+
+  always_comb begin
+    candidate_rmw = 1'b0;
+    for (int word = 0; word < LINE_WORDS; word++) begin
+      if (|candidate_mask[8*word +: 8] && !(&candidate_mask[8*word +: 8])) begin
+        candidate_rmw = 1'b1;
+      end
+    end
+  end
+
+  // Take the candidate if its line is free and there is room
+  assign lookup_addr = mop_addr[candidate];
+  assign alloc_addr = mop_addr[candidate];
+  assign take = candidate_valid & ~lookup_hit & ~full & queue_space;
+  assign alloc_valid = take;
+
+  always_comb begin
+    take_onehot = '0;
+    block_onehot = '0;
+    take_onehot[candidate] = take;
+    block_onehot[candidate] = candidate_valid & lookup_hit;
+  end
+
+  // Grant, lock out and rotate
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer <= '0;
+      taken_d1 <= '0;
+      taken_d2 <= '0;
+      blocked <= '0;
+      op_valid <= 1'b0;
+    end else begin
+      // Rotate past every candidate, taken or not, to keep the tracker
+      // compare off the pointer.
+      if (candidate_valid) begin
+        pointer <= candidate + 2'd1;
+      end
+      taken_d1 <= take_onehot;
+      taken_d2 <= taken_d1;
+      blocked <= (blocked & ~{BANKS{release_any}}) | block_onehot;
+      op_valid <= take;
+    end
+  end
+
+  assign mop_grant = taken_d1;
+
+  // Capture the candidate's payload every cycle; op_valid qualifies it.
+  // This keeps the tracker decision off the payload enables.
+  always_ff @(posedge clk) begin
+    op_rmw <= candidate_rmw;
+    op_index <= alloc_index;
+    op_addr <= mop_addr[candidate];
+    op_mask <= candidate_mask;
+    op_data <= mop_data[candidate];
+    op_poison <= mop_poison[candidate];
+  end
+
+  assign idle = ~op_valid;
+
+  // Check grant spacing and offers
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_check
+    a_grant_spacing: assert property (@(posedge clk) disable iff (!rst_n) !mop_grant[bank] || (!$past(mop_grant[bank]) && !$past(mop_grant[bank], 2)));
+    a_grant_offered: assert property (@(posedge clk) disable iff (!rst_n) !take_onehot[bank] || mop_valid[bank]);
+  end
+
+endmodule

@@ -1,0 +1,118 @@
+// Ordering tracker
+
+module order_tracker
+  import wbm_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  // Lookups: two ingress heads and the arbiter's candidate
+  input  logic [LINE_ADDR_W-1:0] lookup0_addr,
+  output logic lookup0_hit,
+  input  logic [LINE_ADDR_W-1:0] lookup1_addr,
+  output logic lookup1_hit,
+  input  logic [LINE_ADDR_W-1:0] lookup2_addr,
+  output logic lookup2_hit,
+
+  // Allocation
+  input  logic alloc_valid,
+  input  logic [LINE_ADDR_W-1:0] alloc_addr,
+  output logic [SLOT_W-1:0] alloc_index,
+  output logic full,
+
+  // Releases
+  input  logic release_plain_valid,
+  input  logic [SLOT_W-1:0] release_plain_index,
+  input  logic release_rmw_valid,
+  input  logic [SLOT_W-1:0] release_rmw_index,
+
+  // Status
+  output logic [SLOT_W:0] used,
+  output logic empty
+);
+
+  logic [TRACKER_ENTRIES-1:0] entry_valid;
+  logic [LINE_ADDR_W-1:0] entry_addr [TRACKER_ENTRIES];
+  logic [TRACKER_ENTRIES-1:0] released;
+  logic [TRACKER_ENTRIES-1:0] visible;
+  logic [TRACKER_ENTRIES-1:0] match0;
+  logic [TRACKER_ENTRIES-1:0] match1;
+  logic [TRACKER_ENTRIES-1:0] match2;
+
+  // Decode releases
+  always_comb begin
+    released = '0;
+    if (release_plain_valid) begin
+      released[release_plain_index] = 1'b1;
+    end
+    if (release_rmw_valid) begin
+      released[release_rmw_index] = 1'b1;
+    end
+  end
+
+  // Hide entries released in this cycle from every lookup alike
+  assign visible = entry_valid & ~released;
+
+  // Compare lookups
+  for (genvar entry = 0; entry < TRACKER_ENTRIES; entry++) begin : g_compare
+    assign match0[entry] = entry_addr[entry] == lookup0_addr;
+    assign match1[entry] = entry_addr[entry] == lookup1_addr;
+    assign match2[entry] = entry_addr[entry] == lookup2_addr;
+  end
+
+  assign lookup0_hit = |(visible & match0);
+  assign lookup1_hit = |(visible & match1);
+  assign lookup2_hit = |(visible & match2);
+
+  // Pick the lowest free entry
+  always_comb begin
+    alloc_index = '0;
+    for (int entry = TRACKER_ENTRIES - 1; entry >= 0; entry--) begin
+      if (!entry_valid[entry]) begin
+        alloc_index = SLOT_W'(entry);
+      end
+    end
+  end
+
+  assign full = &entry_valid;
+
+  // Update valid bits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+    end else begin
+      for (int entry = 0; entry < TRACKER_ENTRIES; entry++) begin
+        if (alloc_valid && alloc_index == SLOT_W'(entry)) begin
+          entry_valid[entry] <= 1'b1;
+        end else if (released[entry]) begin
+          entry_valid[entry] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Write the address into the free entry ahead of the allocation.
+  // This keeps the late allocation decision off the 40 address enables.
+  always_ff @(posedge clk) begin
+    if (!full) begin
+      entry_addr[alloc_index] <= alloc_addr;
+    end
+  end
+
+  // Count entries in use
+  always_comb begin
+    used = '0;
+    for (int entry = 0; entry < TRACKER_ENTRIES; entry++) begin
+      used = used + (SLOT_W + 1)'(entry_valid[entry]);
+    end
+  end
+
+  assign empty = ~|entry_valid;
+
+  // Check allocation and release
+  a_alloc_free: assert property (@(posedge clk) disable iff (!rst_n) !alloc_valid || !full);
+  a_release_plain_used: assert property (@(posedge clk) disable iff (!rst_n) !release_plain_valid || entry_valid[release_plain_index]);
+  a_release_rmw_used: assert property (@(posedge clk) disable iff (!rst_n) !release_rmw_valid || entry_valid[release_rmw_index]);
+  a_release_distinct: assert property (@(posedge clk) disable iff (!rst_n) !(release_plain_valid && release_rmw_valid) || release_plain_index != release_rmw_index);
+
+endmodule

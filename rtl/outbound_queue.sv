@@ -1,0 +1,445 @@
+// Outbound queue to the memory controller
+
+module outbound_queue
+  import wbm_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  // Entry from dispatch
+  input  logic enq_write_valid,
+  input  logic [LINE_ADDR_W-1:0] enq_write_addr,
+  input  logic [LINE_WORDS-1:0] enq_write_wen,
+  input  logic [LINE_BITS-1:0] enq_write_data,
+  input  logic [8*LINE_WORDS-1:0] enq_write_ecc,
+  input  logic enq_read_valid,
+  input  logic [LINE_ADDR_W-1:0] enq_read_addr,
+  input  logic [LINE_WORDS-1:0] enq_read_wmask,
+  input  logic [MC_TAG_W-1:0] enq_read_tag,
+  output logic space,
+
+  // Merged write from the RMW engine
+  input  logic mw_valid,
+  output logic mw_ready,
+  input  logic [SLOT_W-1:0] mw_index,
+  input  logic [LINE_ADDR_W-1:0] mw_addr,
+  input  logic [LINE_WORDS-1:0] mw_wen,
+  input  logic [LINE_BITS-1:0] mw_data,
+  input  logic [8*LINE_WORDS-1:0] mw_ecc,
+  output logic mw_done_valid,
+  output logic [SLOT_W-1:0] mw_done_index,
+
+  // Memory controller write
+  output logic mcw_valid,
+  input  logic mcw_ready,
+  output logic [LINE_ADDR_W-1:0] mcw_addr,
+  output logic [LINE_WORDS-1:0] mcw_wen,
+  output logic [LINE_BITS-1:0] mcw_data,
+  output logic [8*LINE_WORDS-1:0] mcw_ecc,
+
+  // Memory controller read
+  output logic mcr_valid,
+  input  logic mcr_ready,
+  output logic [LINE_ADDR_W-1:0] mcr_addr,
+  output logic [LINE_WORDS-1:0] mcr_wmask,
+  output logic [MC_TAG_W-1:0] mcr_tag,
+
+  output logic idle
+);
+
+  typedef struct packed {
+    logic read_valid;
+    logic [MC_TAG_W-1:0] read_tag;
+    logic [LINE_WORDS-1:0] read_wmask;
+    logic [LINE_ADDR_W-1:0] read_addr;
+    logic write_valid;
+    logic [8*LINE_WORDS-1:0] write_ecc;
+    logic [LINE_BITS-1:0] write_data;
+    logic [LINE_WORDS-1:0] write_wen;
+    logic [LINE_ADDR_W-1:0] write_addr;
+  } entry_t;
+
+  typedef struct packed {
+    logic armed;
+    logic [MC_TAG_W-1:0] tag;
+    logic [LINE_WORDS-1:0] wmask;
+    logic [LINE_ADDR_W-1:0] addr;
+  } read_t;
+
+  localparam int ENTRY_W = 2 + MC_TAG_W + 2 * LINE_WORDS + 2 * LINE_ADDR_W + 8 * LINE_WORDS + LINE_BITS;
+  localparam int MACROS_PER_SET = 3;
+  localparam int ROW_W = 256 * MACROS_PER_SET;
+  localparam int PTR_W = 8;
+
+  // Keep room for the operation register, two pending reads and the next take
+  localparam int SPACE_MARGIN = 4;
+
+  // Four head slots let the macros be read from registered state alone and
+  // still refill two slots in the cycle after a double pop. Slot k holds
+  // entries whose index ends in k, so it is always fed by set k[0].
+  localparam int HEAD_SLOTS = 4;
+
+  // The output looks three entries deep, so up to two read-only entries can
+  // pass to the read side in the cycle that the next write is loaded.
+  localparam int LOOK = 3;
+  localparam int WAIT_SLOTS = 4;
+
+  entry_t enq_entry;
+  logic enq_valid;
+  logic [PTR_W-1:0] write_ptr;
+  logic [PTR_W-1:0] read_ptr;
+  logic [PTR_W-1:0] pop_ptr;
+  logic [PTR_W-1:0] write_ptr_next;
+  logic [PTR_W-1:0] read_ptr_next;
+  logic [PTR_W-1:0] pop_ptr_next;
+  logic [PTR_W-1:0] used_next;
+  logic [PTR_W-1:0] unread;
+  logic [2:0] head_used;
+  logic write_set;
+  logic [5:0] write_row;
+  logic issue_first;
+  logic issue_second;
+  logic collision;
+
+  logic stage_valid;
+  logic stage_set;
+  logic [5:0] stage_row;
+  entry_t stage_entry;
+
+  logic [1:0] sram_ce;
+  logic [1:0] sram_we;
+  logic [1:0][5:0] sram_addr;
+  logic [1:0][ROW_W-1:0] sram_wdata;
+  logic [1:0][ROW_W-1:0] sram_rdata;
+  logic [1:0][PTR_W-1:0] read_index;
+  logic [1:0] read_here;
+  logic [1:0] stage_block;
+  logic [1:0] direct_write;
+  logic [1:0] stage_write;
+
+  logic [HEAD_SLOTS-1:0] fresh;
+  logic [HEAD_SLOTS-1:0] fresh_next;
+  entry_t head_slot [HEAD_SLOTS];
+  entry_t head_view [HEAD_SLOTS];
+  logic [LOOK-1:0][1:0] look_slot;
+  logic [LOOK-1:0] look_valid;
+  logic [LOOK-1:0] look_read;
+  logic [LOOK-1:0] look_write;
+  logic [LOOK-1:0] look_read_only;
+  read_t [LOOK-1:0] look_request;
+  logic [LOOK-1:0][2:0] look_need;
+  logic [LOOK-1:0] pop_ok;
+  logic [LOOK-1:0] push;
+  logic [1:0] pop_count;
+  logic [1:0] write_pos;
+  logic [1:0] write_slot_index;
+  logic visible_write;
+  entry_t write_view;
+  logic queue_load;
+
+  logic mcw_merge;
+  logic [SLOT_W-1:0] mcw_index;
+  logic mcw_free;
+  logic mw_take;
+  logic write_slot;
+  logic queue_write_held;
+  logic queue_write_accept;
+
+  read_t wait_entry [WAIT_SLOTS];
+  logic [1:0] wait_head;
+  logic [1:0] wait_tail;
+  logic [2:0] wait_count;
+  logic [2:0] wait_count_next;
+  logic [2:0] wait_room;
+  logic [1:0] push_total;
+  logic [7:0] push_padded;
+  read_t [7:0] request_padded;
+  logic mcr_free;
+  logic wait_go;
+  logic direct_read;
+
+  // Assemble the entry
+  assign enq_valid = enq_write_valid | enq_read_valid;
+  assign enq_entry.read_valid = enq_read_valid;
+  assign enq_entry.read_tag = enq_read_tag;
+  assign enq_entry.read_wmask = enq_read_wmask;
+  assign enq_entry.read_addr = enq_read_addr;
+  assign enq_entry.write_valid = enq_write_valid;
+  assign enq_entry.write_ecc = enq_write_ecc;
+  assign enq_entry.write_data = enq_write_data;
+  assign enq_entry.write_wen = enq_write_wen;
+  assign enq_entry.write_addr = enq_write_addr;
+
+  // Even entries live in set 0, odd entries in set 1
+  assign write_set = write_ptr[0];
+  assign write_row = write_ptr[6:1];
+  assign unread = write_ptr - read_ptr;
+  assign head_used = 3'(read_ptr - pop_ptr);
+
+  // Fetch up to two entries into free head slots, from registered state only
+  assign stage_block[0] = stage_valid & ~stage_set;
+  assign stage_block[1] = stage_valid & stage_set;
+  assign issue_first = (unread != '0) & ~stage_block[read_ptr[0]] & (head_used < 3'(HEAD_SLOTS));
+  assign issue_second = issue_first & (unread > PTR_W'(1)) & ~stage_block[~read_ptr[0]] & (head_used < 3'(HEAD_SLOTS - 1));
+
+  // Stage an enqueue that meets a read of its set
+  assign collision = enq_valid & read_here[write_set];
+
+  for (genvar set = 0; set < 2; set++) begin : g_set
+    assign read_index[set] = read_ptr + PTR_W'(read_ptr[0] != 1'(set));
+    assign read_here[set] = (read_ptr[0] == 1'(set)) ? issue_first : issue_second;
+    assign direct_write[set] = enq_valid & (write_set == 1'(set)) & ~collision;
+    assign stage_write[set] = stage_valid & (stage_set == 1'(set));
+
+    assign sram_ce[set] = read_here[set] | direct_write[set] | stage_write[set];
+    assign sram_we[set] = direct_write[set] | stage_write[set];
+    assign sram_addr[set] = read_here[set] ? read_index[set][6:1] : (stage_write[set] ? stage_row : write_row);
+    assign sram_wdata[set] = ROW_W'(stage_write[set] ? stage_entry : enq_entry);
+
+    for (genvar macro = 0; macro < MACROS_PER_SET; macro++) begin : g_macro
+      sram_64x256 u_sram (
+        .clk(clk),
+        .ce(sram_ce[set]),
+        .we(sram_we[set]),
+        .addr(sram_addr[set]),
+        .wdata(sram_wdata[set][256*macro +: 256]),
+        .rdata(sram_rdata[set][256*macro +: 256])
+      );
+    end
+
+    // Reads give way to the staged entry, and the next enqueue lies in the
+    // other set, so the staged entry always drains in the next cycle.
+    a_stage_drains: assert property (@(posedge clk) disable iff (!rst_n) !stage_write[set] || (!read_here[set] && !direct_write[set]));
+  end
+
+  // Mark the slots that the macros fill in the next cycle
+  for (genvar slot = 0; slot < HEAD_SLOTS; slot++) begin : g_slot
+    assign fresh_next[slot] = read_here[slot % 2] & (read_index[slot % 2][1] == 1'(slot / 2));
+    assign head_view[slot] = fresh[slot] ? entry_t'(sram_rdata[slot % 2][ENTRY_W-1:0]) : head_slot[slot];
+
+    always_ff @(posedge clk) begin
+      if (fresh[slot]) begin
+        head_slot[slot] <= entry_t'(sram_rdata[slot % 2][ENTRY_W-1:0]);
+      end
+    end
+  end
+
+  // Look at the three oldest entries
+  for (genvar position = 0; position < LOOK; position++) begin : g_look
+    assign look_slot[position] = pop_ptr[1:0] + 2'(position);
+    assign look_valid[position] = head_used > 3'(position);
+    assign look_read[position] = look_valid[position] & head_view[look_slot[position]].read_valid;
+    assign look_write[position] = look_valid[position] & head_view[look_slot[position]].write_valid;
+    assign look_read_only[position] = look_read[position] & ~look_write[position];
+
+    // A read-only entry is armed unless a queue write is still held, and the
+    // read of a pair always waits for its own write.
+    assign look_request[position].armed = ~look_write[position] & ~queue_write_held;
+    assign look_request[position].tag = head_view[look_slot[position]].read_tag;
+    assign look_request[position].wmask = head_view[look_slot[position]].read_wmask;
+    assign look_request[position].addr = head_view[look_slot[position]].read_addr;
+  end
+
+  // Merged write first, then the queue's oldest write
+  assign mcw_free = ~mcw_valid | mcw_ready;
+  assign mw_ready = mcw_free;
+  assign mw_take = mw_valid & mcw_free;
+  assign write_slot = mcw_free & ~mw_valid;
+  assign queue_write_held = mcw_valid & ~mcw_merge & ~mcw_ready;
+  assign queue_write_accept = mcw_valid & ~mcw_merge & mcw_ready;
+
+  // Release a waiting read once every older queue write is accepted
+  assign mcr_free = ~mcr_valid | mcr_ready;
+  assign wait_go = (wait_count != 3'd0) & (wait_entry[wait_head].armed | queue_write_accept) & mcr_free;
+  assign wait_room = 3'(WAIT_SLOTS) - wait_count + 3'(wait_go);
+
+  // Send a read-only head straight out when nothing older is pending
+  assign direct_read = look_valid[0] & look_read_only[0] & (wait_count == 3'd0) & mcr_free & ~queue_write_held;
+
+  // Count the waiting slots that each pop depth needs
+  assign look_need[0] = 3'(look_read[0]) - 3'(direct_read);
+  assign look_need[1] = look_need[0] + 3'(look_read[1]);
+  assign look_need[2] = look_need[1] + 3'(look_read[2]);
+
+  // Pop read-only entries and at most one write, which ends the pop
+  assign pop_ok[0] = look_valid[0] & (~look_write[0] | write_slot) & (look_need[0] <= wait_room);
+  for (genvar position = 1; position < LOOK; position++) begin : g_pop
+    assign pop_ok[position] = pop_ok[position - 1]
+                            & look_read_only[position - 1]
+                            & look_valid[position]
+                            & (~look_write[position] | write_slot)
+                            & (look_need[position] <= wait_room);
+  end
+  assign pop_count = pop_ok[2] ? 2'd3 : (pop_ok[1] ? 2'd2 : (pop_ok[0] ? 2'd1 : 2'd0));
+
+  // Pick the first write behind the read-only entries, from the types alone
+  assign write_pos = look_write[0] ? 2'd0 : ((look_read_only[0] & look_write[1]) ? 2'd1 : 2'd2);
+  assign write_slot_index = pop_ptr[1:0] + write_pos;
+  assign write_view = head_view[write_slot_index];
+  assign queue_load = pop_ok[write_pos] & look_write[write_pos];
+  assign visible_write = look_valid[write_pos] & look_write[write_pos] & (write_pos != 2'd2 || look_read_only[1]);
+
+  // Move pointers
+  assign write_ptr_next = write_ptr + PTR_W'(enq_valid);
+  assign read_ptr_next = read_ptr + PTR_W'(issue_first) + PTR_W'(issue_second);
+  assign pop_ptr_next = pop_ptr + PTR_W'(pop_count);
+
+  // Count this cycle's fetches as still in the macros. This keeps the issue
+  // logic off the space path and only lowers space up to two entries early.
+  assign used_next = write_ptr_next - read_ptr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      pop_ptr <= '0;
+      stage_valid <= 1'b0;
+      fresh <= '0;
+      space <= 1'b0;
+    end else begin
+      write_ptr <= write_ptr_next;
+      read_ptr <= read_ptr_next;
+      pop_ptr <= pop_ptr_next;
+      stage_valid <= collision;
+      fresh <= fresh_next;
+      space <= used_next <= PTR_W'(QUEUE_ENTRIES - SPACE_MARGIN);
+    end
+  end
+
+  // Track the staged entry
+  always_ff @(posedge clk) begin
+    stage_set <= write_set;
+    stage_row <= write_row;
+    stage_entry <= enq_entry;
+  end
+
+  // Write output register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mcw_valid <= 1'b0;
+    end else if (mw_take || queue_load) begin
+      mcw_valid <= 1'b1;
+    end else if (mcw_ready) begin
+      mcw_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mw_take) begin
+      mcw_merge <= 1'b1;
+      mcw_index <= mw_index;
+      mcw_addr <= mw_addr;
+      mcw_wen <= mw_wen;
+      mcw_data <= mw_data;
+      mcw_ecc <= mw_ecc;
+    end else if (queue_load) begin
+      mcw_merge <= 1'b0;
+      mcw_index <= '0;
+      mcw_addr <= write_view.write_addr;
+      mcw_wen <= write_view.write_wen;
+      mcw_data <= write_view.write_data;
+      mcw_ecc <= write_view.write_ecc;
+    end
+  end
+
+  // Report the accepted merged write
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mw_done_valid <= 1'b0;
+    end else begin
+      mw_done_valid <= mcw_valid & mcw_ready & mcw_merge;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mw_done_index <= mcw_index;
+  end
+
+  // Reads that wait for their queue writes
+  for (genvar position = 0; position < LOOK; position++) begin : g_push
+    assign push[position] = pop_ok[position] & look_read[position] & ~(position == 0 && direct_read);
+  end
+
+  // The pushed reads are contiguous from the first one that does not go
+  // straight out, so each slot's source depends on direct_read alone.
+  assign push_total = 2'(push[0]) + 2'(push[1]) + 2'(push[2]);
+  assign push_padded = 8'(push);
+  assign request_padded = {{5{read_t'('0)}}, look_request};
+  assign wait_count_next = wait_count - 3'(wait_go) + 3'(push_total);
+
+  for (genvar slot = 0; slot < WAIT_SLOTS; slot++) begin : g_wait
+    logic [1:0] place;
+    logic [2:0] source;
+    logic load;
+
+    assign place = 2'(slot) - wait_tail;
+    assign source = 3'(place) + 3'(direct_read);
+    assign load = push_padded[source];
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        wait_entry[slot] <= request_padded[source];
+      end else begin
+        wait_entry[slot].armed <= wait_entry[slot].armed | queue_write_accept;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_head <= 2'd0;
+      wait_tail <= 2'd0;
+      wait_count <= 3'd0;
+    end else begin
+      wait_head <= wait_head + 2'(wait_go);
+      wait_tail <= wait_tail + push_total;
+      wait_count <= wait_count_next;
+    end
+  end
+
+  // Read output register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mcr_valid <= 1'b0;
+    end else if (wait_go || direct_read) begin
+      mcr_valid <= 1'b1;
+    end else if (mcr_ready) begin
+      mcr_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wait_go) begin
+      mcr_addr <= wait_entry[wait_head].addr;
+      mcr_wmask <= wait_entry[wait_head].wmask;
+      mcr_tag <= wait_entry[wait_head].tag;
+    end else if (direct_read) begin
+      mcr_addr <= look_request[0].addr;
+      mcr_wmask <= look_request[0].wmask;
+      mcr_tag <= look_request[0].tag;
+    end
+  end
+
+  assign idle = (write_ptr == pop_ptr) & ~mcw_valid & (wait_count == 3'd0) & ~mcr_valid;
+
+  // Check capacity and output handshakes
+  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !enq_valid || (write_ptr - read_ptr) < PTR_W'(QUEUE_ENTRIES));
+  a_mcw_hold: assert property (@(posedge clk) disable iff (!rst_n) !$past(mcw_valid && !mcw_ready) || (mcw_valid && {mcw_addr, mcw_wen, mcw_data, mcw_ecc} == $past({mcw_addr, mcw_wen, mcw_data, mcw_ecc})));
+  a_mcr_hold: assert property (@(posedge clk) disable iff (!rst_n) !$past(mcr_valid && !mcr_ready) || (mcr_valid && {mcr_addr, mcr_wmask, mcr_tag} == $past({mcr_addr, mcr_wmask, mcr_tag})));
+
+  // Check the head slots and the pointers behind them
+  a_head_bound: assert property (@(posedge clk) disable iff (!rst_n) head_used <= 3'(HEAD_SLOTS) && (read_ptr - pop_ptr) <= PTR_W'(HEAD_SLOTS) && (write_ptr - read_ptr) <= PTR_W'(QUEUE_ENTRIES));
+  a_fresh_in_use: assert property (@(posedge clk) disable iff (!rst_n) $countones(fresh) <= 2 && (fresh == '0 || head_used != 3'd0));
+
+  // Check that a visible queue write is never passed over for a free slot
+  a_write_offered: assert property (@(posedge clk) disable iff (!rst_n) !(write_slot && wait_count == 3'd0 && visible_write) || queue_load);
+  a_write_last: assert property (@(posedge clk) disable iff (!rst_n) !queue_load || pop_count == write_pos + 2'd1);
+
+  // Check the waiting reads
+  a_wait_bound: assert property (@(posedge clk) disable iff (!rst_n) wait_count <= 3'(WAIT_SLOTS) && 4'(wait_count) - 4'(wait_go) + 4'(push_total) <= 4'(WAIT_SLOTS));
+  a_unarmed_has_write: assert property (@(posedge clk) disable iff (!rst_n) !(wait_count != 3'd0 && !wait_entry[wait_head].armed) || (mcw_valid && !mcw_merge));
+  for (genvar place = 1; place < WAIT_SLOTS; place++) begin : g_wait_order
+    a_wait_armed_in_order: assert property (@(posedge clk) disable iff (!rst_n) !(wait_count > 3'(place) && wait_entry[wait_head + 2'(place)].armed) || wait_entry[wait_head + 2'(place - 1)].armed);
+  end
+
+endmodule
