@@ -1,0 +1,139 @@
+Merge bank layout
+=================
+
+The merge bank is laid out once and placed four times at the top. Its
+floorplan follows the data flow: the ten line-array SRAMs stand in two
+columns along the west and east edges with their pins facing the merge
+datapath in the middle, the four tag SRAMs sit in a row at the south end of
+the west column, and every pin lies on the south edge.
+
+Running the flow
+----------------
+
+Each stage is a make target and saves its database in ``build/merge_bank/``.
+
+========================== ===================================================
+Target                     Result
+========================== ===================================================
+``merge_bank-synth``       ``synth/merge_bank.v`` and the stages for the
+                           equivalence check
+``merge_bank-floorplan``   ``floorplan.odb``: outline, SRAMs, taps, pins and
+                           scan flops
+``merge_bank-pdn``         ``pdn.odb``: the power grid
+``merge_bank-place``       ``placed.odb``, ``placed.def``, ``placed.v`` and
+                           ``scan_chains.txt``
+``merge_bank-picture``     ``runs/merge_bank_placed.png``
+``merge_bank-equiv``       proof of the placed netlist against the RTL
+``merge_bank-check``       the floorplan and scan check
+``merge_bank-early``       early sign-off on the placed DEF
+========================== ===================================================
+
+A stage runs again only when the content of one of its inputs changes. The
+digest of each stage's inputs is kept in ``build/merge_bank/digest/``, and the
+stage's run time in ``build/merge_bank/reports/STAGE.time``. The tools and
+their versions are listed in ``tools/README.rst``.
+
+Outline
+-------
+
+The core is square and sized for 53 % utilization of cells, taps and SRAMs.
+You get the area from the synthesized netlist with every flop counted as its
+scan twin, since the scan swap comes before placement:
+
+================================= ============
+Part                              Area (um2)
+================================= ============
+Standard cells with scan flops    6,262
+SRAMs (LEF outlines)              3,884
+Taps, about 3,860                 113
+Core at 53 %                      19,353
+================================= ============
+
+That gives a side of 139.1 um. The height is rounded up to a multiple of
+2.16 um (eight rows), because an SRAM's pins lie on M4 tracks only where its
+y is such a multiple, and the columns must stand flush with the north edge.
+The result is 140.4 x 140.4 um. Repair and port buffers bring the placed
+utilization to about 54 %.
+
+SRAM placement
+--------------
+
+The flow finds the SRAMs by master and instance path. Each column holds four
+data words and, in its middle slot, the check-byte or mask macro, since those
+rows are read and written with every word:
+
+======== =========================================== ===========
+Column   South to north                              Orientation
+======== =========================================== ===========
+West     word 0, word 1, check bytes, word 2, word 3 MY
+East     word 4, word 5, byte mask, word 6, word 7   R0
+======== =========================================== ===========
+
+Every ``fakeram7_128x64`` has its pins on M4 along its west side, so the west
+column is mirrored and both columns' pins face the middle. The tag macros are
+mirrored too and stand 3 um apart, flush with the south and west edges.
+
+Rows stop 1.08 um beside and 0.54 um above and below every SRAM. The gaps
+between the tag macros leave no row of 14 um or more, so the tap step drops
+them and no cell can sit there without a tap. Beside each SRAM's pins a band
+of 5 um is held at half density through global placement and released before
+legalization. An SRAM input needs about 50 ps of hold, or about five buffers,
+and a 73-input line macro then needs about 37 um2 along its 21.6 um edge: the
+band keeps about 54 um2 free.
+
+Pins
+----
+
+All 1,278 signal pins lie on the south edge, east of the tag row, on M3 and
+M5 in turn. From west to east they run: the request and operation addresses,
+the handshakes, data words 0 to 3, the controls, status and scan pins, and
+data words 4 to 7. Each word's group holds its request data, its request
+mask byte, its operation data, its operation mask byte and its poison flag,
+so that a lane's wires stay short. ``clk`` is on M5 at the middle of the
+edge. The supply pins are the M7 straps.
+
+Power grid
+----------
+
+======= ========== ========== =======================================
+Layer   Width (um) Pitch (um) Use
+======= ========== ========== =======================================
+M1, M2  0.018      0.54       rails along the rows
+M5      0.12       5.4        straps, joined to the SRAMs' M4 rails
+M6      0.288      5.4        straps
+M7      0.544      10.8       straps and supply pins, for the top's M8
+======= ========== ========== =======================================
+
+The M6 to M7 vias use a cut pitch of 0.34 by 0.08 um, because the default
+arrays break the via spacing rule.
+
+Scan
+----
+
+Every ``DFFHQNxN`` is swapped for the ``SDFHxN`` of the same Vt after the
+floorplan, with SE on ``scan_en``. After the first global placement the flops
+are taken in a serpentine over 2.7 um bands and cut into eight chains of
+equal length, from ``scan_in[i]`` to ``scan_out[i]``. ``scan_out`` is driven
+by the last flop of its chain through the port buffer. Each SDFH stores the
+inverse of SI, so a chain inverts once per flop; ``scan_chains.txt`` gives
+each chain's order, length and inversion. The bank's reset pin register
+never ends a chain.
+
+Port budgets
+------------
+
+Every bank input is registered at its pin and every output comes from a
+register, so the bank keeps only the pin path and leaves the rest of the
+909 ps period to the top:
+
+========================================== =========
+Item                                       Time (ps)
+========================================== =========
+Period                                     909
+Setup uncertainty                          27
+Inside the bank: register, buffer and wire 142
+Input and output delay, -max               740
+========================================== =========
+
+The -min delays are 0, so the bank must meet hold on its pin paths alone. In shift mode the
+ports are timed against the bank's group clock at the scan budget of 4.0 ns.

@@ -1,0 +1,85 @@
+# Merge bank stages
+
+include tools/tools.mk
+include flow/platform.mk
+
+BANK_BUILD ?= build/merge_bank
+BANK_RTL ?= rtl/wbm_pkg.sv rtl/merge_bank.sv $(sort $(wildcard rtl/bank_*.sv)) rtl/sram_128x64.sv rtl/sram_32x46.sv
+BANK_SDC := constraints/merge_bank_func.sdc constraints/merge_bank_capture.sdc constraints/merge_bank_shift.sdc \
+  constraints/merge_bank_ports.sdc
+BANK_SETUP := flow/merge_bank/setup.tcl flow/lib/platform.tcl flow/lib/scan.tcl flow/lib/reports.tcl \
+  flow/platform.mk tools/tools.mk
+
+BANK_NETLIST := $(BANK_BUILD)/synth/merge_bank.v
+BANK_FLOORPLAN := $(BANK_BUILD)/floorplan.odb
+BANK_PDN := $(BANK_BUILD)/pdn.odb
+BANK_PLACED := $(BANK_BUILD)/placed.odb
+
+export BANK_BUILD
+
+.PHONY: merge_bank-synth merge_bank-floorplan merge_bank-pdn merge_bank-place merge_bank-picture \
+  merge_bank-equiv merge_bank-check merge_bank-early merge_bank-ci FORCE
+FORCE:
+
+# Record a digest of each stage's inputs
+# The digest file's date moves only when the content of an input does, so make redoes a stage on content alone.
+# $(call bank_digest,NAME,FILES,SETTINGS)
+define bank_digest
+$(BANK_BUILD)/digest/$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# Time a stage's command and keep the figure beside its reports
+# $(call bank_timed,NAME,COMMAND)
+define bank_timed
+@mkdir -p $(BANK_BUILD)/reports
+@start=$$(date +%s); $(2) && \
+  echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(BANK_BUILD)/reports/$(1).time
+endef
+
+$(eval $(call bank_digest,synth,$(BANK_RTL) $(BANK_SDC) tools/synth.tcl flow/platform.mk tools/tools.mk,$(SLOW_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE)))
+$(BANK_NETLIST): $(BANK_BUILD)/digest/synth
+	$(call bank_timed,synth,$(call synthesize,merge_bank,$(BANK_RTL),constraints/merge_bank_func.sdc,$(BANK_BUILD)/synth))
+
+$(eval $(call bank_digest,floorplan,$(BANK_NETLIST) $(BANK_SDC) $(BANK_SETUP) flow/merge_bank/floorplan.tcl,$(THREADS)))
+$(BANK_FLOORPLAN): $(BANK_BUILD)/digest/floorplan
+	$(call bank_timed,floorplan,$(call layout,flow/merge_bank/floorplan.tcl,$(BANK_BUILD)/logs/floorplan.log))
+
+$(eval $(call bank_digest,pdn,$(BANK_FLOORPLAN) $(BANK_SETUP) flow/merge_bank/pdn.tcl,$(THREADS)))
+$(BANK_PDN): $(BANK_BUILD)/digest/pdn
+	$(call bank_timed,pdn,$(call layout,flow/merge_bank/pdn.tcl,$(BANK_BUILD)/logs/pdn.log))
+
+$(eval $(call bank_digest,place,$(BANK_PDN) $(BANK_SDC) $(BANK_SETUP) flow/merge_bank/place.tcl,$(THREADS)))
+$(BANK_PLACED): $(BANK_BUILD)/digest/place
+	$(call bank_timed,place,$(call layout,flow/merge_bank/place.tcl,$(BANK_BUILD)/logs/place.log))
+
+merge_bank-synth: $(BANK_NETLIST)
+merge_bank-floorplan: $(BANK_FLOORPLAN)
+merge_bank-pdn: $(BANK_PDN)
+merge_bank-place: $(BANK_PLACED)
+
+# Picture of the placed bank, cut to a small palette for the repository
+runs/merge_bank_placed.png: $(BANK_PLACED) flow/lib/picture.tcl
+	DEF=$(BANK_BUILD)/placed.def IMAGE=$(BANK_BUILD)/placed.png RESOLUTION=0.2 LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit flow/lib/picture.tcl
+	convert $(BANK_BUILD)/placed.png -colors 16 PNG8:$@
+merge_bank-picture: runs/merge_bank_placed.png
+
+# Equivalence of the placed, scan-stitched netlist with the RTL
+$(BANK_BUILD)/equiv/passed: $(BANK_PLACED)
+	$(call bank_timed,equiv,$(call prove,merge_bank,$(BANK_RTL),$(BANK_BUILD)/placed_equiv.v,$(BANK_BUILD)/synth/stages,$(BANK_BUILD)/equiv))
+	@touch $@
+merge_bank-equiv: $(BANK_BUILD)/equiv/passed
+
+# Floorplan and scan targets held to the placed bank
+merge_bank-check: $(BANK_PLACED)
+	CHECK_DEF=$(BANK_BUILD)/placed.def CHECK_CHAINS=$(BANK_BUILD)/scan_chains.txt LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl 2>&1 | tee $(BANK_BUILD)/logs/check.log
+
+# Early sign-off of the constraints and taps on the placed DEF
+merge_bank-early: $(BANK_PLACED)
+	signoff run signoff/merge_bank.toml --early $(BANK_BUILD)/placed.def --out build/flow-bank/early
+
+merge_bank-ci: merge_bank-place merge_bank-check merge_bank-equiv merge_bank-early

@@ -1,0 +1,51 @@
+# Merge bank partition
+include = "signoff/merge_bank.limits.toml"
+design = "designs/merge_bank.json"
+
+[files]
+synth = "build/merge_bank/synth/merge_bank.v"
+def = "build/merge_bank/final.def"
+gds = "build/merge_bank/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/merge_bank_func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/merge_bank_capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/merge_bank_shift.sdc"]
+
+# Every input is registered at its pin and every output comes from a register, so the top takes almost all
+# of the period; the bank keeps 142 ps of the core clock for its pin paths
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.74]
+output_ns = [0.0, 0.74]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+against = "mean"
+
+# Line array, check bytes and byte mask
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.sv"]
+
+# Tag arrays, one per way
+[[macro]]
+name = "fakeram_32x46"
+model = ["macros/fakeram_32x46.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's pin list carries test_mode for every level, and the bank has no clock gate or test mux that reads it"
