@@ -59,6 +59,16 @@ grant at its pin register in cycle t+2 and offers its next operation, or
 in cycles t+1 and t+2. A bank can therefore hand over one operation every
 three cycles.
 
+Issue rules
+-----------
+
+The bank issues an eviction from its request queue only in an even cycle of
+its own slot count, so that reads and writes of one array never meet. It
+issues only while its four-entry operation buffer has room for this eviction
+and for every older one that can still offer an operation, and only while no
+older eviction to the same set is between its tag read and its last array
+write. A hit's reservation is released once its tags are compared.
+
 Reset
 -----
 
