@@ -62,8 +62,8 @@ module crossbar
       end
     end
 
-    a_credit_bound: assert property (@(posedge clk) disable iff (!rst_n) credit[bank] <= CREDIT_W'(REQ_QUEUE_DEPTH));
-    a_credit_return: assert property (@(posedge clk) disable iff (!rst_n) !req_credit[bank] || credit[bank] != CREDIT_W'(REQ_QUEUE_DEPTH) || req_valid[bank]);
+    a_credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit[bank] <= CREDIT_W'(REQ_QUEUE_DEPTH));
+    a_credit_return: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !req_credit[bank] || credit[bank] != CREDIT_W'(REQ_QUEUE_DEPTH) || req_valid[bank]);
   end
 
   assign head0_grant = |grant0;

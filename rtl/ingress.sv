@@ -184,8 +184,8 @@ module ingress
   assign head_older = older_hh;
 
   // Check handshake and skid use
-  a_grant_requested: assert property (@(posedge clk) disable iff (!rst_n) !head_grant || head_request);
-  a_skid_behind_head: assert property (@(posedge clk) disable iff (!rst_n) !skid_valid || head_valid);
-  a_ready_skid: assert property (@(posedge clk) disable iff (!rst_n) !ev_ready || !skid_valid);
+  a_grant_requested: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !head_grant || head_request);
+  a_skid_behind_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !skid_valid || head_valid);
+  a_ready_skid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !ev_ready || !skid_valid);
 
 endmodule

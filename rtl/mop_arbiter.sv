@@ -129,8 +129,8 @@ module mop_arbiter
 
   // Check grant spacing and offers
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_check
-    a_grant_spacing: assert property (@(posedge clk) disable iff (!rst_n) !mop_grant[bank] || (!$past(mop_grant[bank]) && !$past(mop_grant[bank], 2)));
-    a_grant_offered: assert property (@(posedge clk) disable iff (!rst_n) !take_onehot[bank] || mop_valid[bank]);
+    a_grant_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !mop_grant[bank] || (!$past(mop_grant[bank]) && !$past(mop_grant[bank], 2)));
+    a_grant_offered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !take_onehot[bank] || mop_valid[bank]);
   end
 
 endmodule

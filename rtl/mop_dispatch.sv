@@ -154,6 +154,6 @@ module mop_dispatch
   assign idle = ~oldest_valid;
 
   // Check pending order
-  a_newest_behind_oldest: assert property (@(posedge clk) disable iff (!rst_n) !newest_valid || oldest_valid);
+  a_newest_behind_oldest: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !newest_valid || oldest_valid);
 
 endmodule

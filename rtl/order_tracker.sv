@@ -110,9 +110,9 @@ module order_tracker
   assign empty = ~|entry_valid;
 
   // Check allocation and release
-  a_alloc_free: assert property (@(posedge clk) disable iff (!rst_n) !alloc_valid || !full);
-  a_release_plain_used: assert property (@(posedge clk) disable iff (!rst_n) !release_plain_valid || entry_valid[release_plain_index]);
-  a_release_rmw_used: assert property (@(posedge clk) disable iff (!rst_n) !release_rmw_valid || entry_valid[release_rmw_index]);
-  a_release_distinct: assert property (@(posedge clk) disable iff (!rst_n) !(release_plain_valid && release_rmw_valid) || release_plain_index != release_rmw_index);
+  a_alloc_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !alloc_valid || !full);
+  a_release_plain_used: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !release_plain_valid || entry_valid[release_plain_index]);
+  a_release_rmw_used: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !release_rmw_valid || entry_valid[release_rmw_index]);
+  a_release_distinct: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(release_plain_valid && release_rmw_valid) || release_plain_index != release_rmw_index);
 
 endmodule

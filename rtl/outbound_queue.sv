@@ -209,7 +209,7 @@ module outbound_queue
 
     // Reads give way to the staged entry, and the next enqueue lies in the
     // other set, so the staged entry always drains in the next cycle.
-    a_stage_drains: assert property (@(posedge clk) disable iff (!rst_n) !stage_write[set] || (!read_here[set] && !direct_write[set]));
+    a_stage_drains: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !stage_write[set] || (!read_here[set] && !direct_write[set]));
   end
 
   // Mark the slots that the macros fill in the next cycle
@@ -423,23 +423,29 @@ module outbound_queue
   assign idle = (write_ptr == pop_ptr) & ~mcw_valid & (wait_count == 3'd0) & ~mcr_valid;
 
   // Check capacity and output handshakes
-  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !enq_valid || (write_ptr - read_ptr) < PTR_W'(QUEUE_ENTRIES));
-  a_mcw_hold: assert property (@(posedge clk) disable iff (!rst_n) !$past(mcw_valid && !mcw_ready) || (mcw_valid && {mcw_addr, mcw_wen, mcw_data, mcw_ecc} == $past({mcw_addr, mcw_wen, mcw_data, mcw_ecc})));
-  a_mcr_hold: assert property (@(posedge clk) disable iff (!rst_n) !$past(mcr_valid && !mcr_ready) || (mcr_valid && {mcr_addr, mcr_wmask, mcr_tag} == $past({mcr_addr, mcr_wmask, mcr_tag})));
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !enq_valid || (write_ptr - read_ptr) < PTR_W'(QUEUE_ENTRIES));
+  a_mcw_hold: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !$past(mcw_valid && !mcw_ready) || (mcw_valid && {mcw_addr, mcw_wen, mcw_data, mcw_ecc} == $past({mcw_addr, mcw_wen, mcw_data, mcw_ecc})));
+  a_mcr_hold: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !$past(mcr_valid && !mcr_ready) || (mcr_valid && {mcr_addr, mcr_wmask, mcr_tag} == $past({mcr_addr, mcr_wmask, mcr_tag})));
 
   // Check the head slots and the pointers behind them
-  a_head_bound: assert property (@(posedge clk) disable iff (!rst_n) head_used <= 3'(HEAD_SLOTS) && (read_ptr - pop_ptr) <= PTR_W'(HEAD_SLOTS) && (write_ptr - read_ptr) <= PTR_W'(QUEUE_ENTRIES));
-  a_fresh_in_use: assert property (@(posedge clk) disable iff (!rst_n) $countones(fresh) <= 2 && (fresh == '0 || head_used != 3'd0));
+  a_head_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_used <= 3'(HEAD_SLOTS) && (read_ptr - pop_ptr) <= PTR_W'(HEAD_SLOTS) && (write_ptr - read_ptr) <= PTR_W'(QUEUE_ENTRIES));
+  a_fresh_in_use: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $countones(fresh) <= 2 && (fresh == '0 || head_used != 3'd0));
 
   // Check that a visible queue write is never passed over for a free slot
-  a_write_offered: assert property (@(posedge clk) disable iff (!rst_n) !(write_slot && wait_count == 3'd0 && visible_write) || queue_load);
-  a_write_last: assert property (@(posedge clk) disable iff (!rst_n) !queue_load || pop_count == write_pos + 2'd1);
+  a_write_offered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write_slot && wait_count == 3'd0 && visible_write) || queue_load);
+  a_write_last: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !queue_load || pop_count == write_pos + 2'd1);
 
   // Check the waiting reads
-  a_wait_bound: assert property (@(posedge clk) disable iff (!rst_n) wait_count <= 3'(WAIT_SLOTS) && 4'(wait_count) - 4'(wait_go) + 4'(push_total) <= 4'(WAIT_SLOTS));
-  a_unarmed_has_write: assert property (@(posedge clk) disable iff (!rst_n) !(wait_count != 3'd0 && !wait_entry[wait_head].armed) || (mcw_valid && !mcw_merge));
+  logic [WAIT_SLOTS-1:0] wait_armed_bits;
+
+  for (genvar slot = 0; slot < WAIT_SLOTS; slot++) begin : g_wait_armed
+    assign wait_armed_bits[slot] = wait_entry[slot].armed;
+  end
+
+  a_wait_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) wait_count <= 3'(WAIT_SLOTS) && 4'(wait_count) - 4'(wait_go) + 4'(push_total) <= 4'(WAIT_SLOTS));
+  a_unarmed_has_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(wait_count != 3'd0 && !wait_armed_bits[wait_head]) || (mcw_valid && !mcw_merge));
   for (genvar place = 1; place < WAIT_SLOTS; place++) begin : g_wait_order
-    a_wait_armed_in_order: assert property (@(posedge clk) disable iff (!rst_n) !(wait_count > 3'(place) && wait_entry[wait_head + 2'(place)].armed) || wait_entry[wait_head + 2'(place - 1)].armed);
+    a_wait_armed_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(wait_count > 3'(place) && wait_armed_bits[wait_head + 2'(place)]) || wait_armed_bits[wait_head + 2'(place - 1)]);
   end
 
 endmodule

@@ -1,0 +1,16 @@
+// Lockup latch
+
+module lockup_latch (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  // Transparent while clk is low
+  DLLx1_ASAP7_75t_R u_cell (
+    .CLK(clk),
+    .D(d),
+    .Q(q)
+  );
+
+endmodule
