@@ -1,0 +1,115 @@
+{
+  "top": "garmisch_wbm",
+  "files": [
+    "rtl/wbm_pkg.sv",
+    "rtl/bank_control.sv",
+    "rtl/bank_correct.sv",
+    "rtl/bank_encode.sv",
+    "rtl/bank_line_array.sv",
+    "rtl/bank_lookup.sv",
+    "rtl/bank_merge.sv",
+    "rtl/bank_op_buffer.sv",
+    "rtl/bank_request_queue.sv",
+    "rtl/bank_tag_array.sv",
+    "rtl/bank_valid_state.sv",
+    "rtl/capture_clock_control.sv",
+    "rtl/clock_divider.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/clock_reset_test.sv",
+    "rtl/core_registers.sv",
+    "rtl/crossbar.sv",
+    "rtl/delay_cell.sv",
+    "rtl/garmisch_wbm.sv",
+    "rtl/ingress.sv",
+    "rtl/lockup_latch.sv",
+    "rtl/merge_bank.sv",
+    "rtl/mop_arbiter.sv",
+    "rtl/mop_dispatch.sv",
+    "rtl/order_tracker.sv",
+    "rtl/outbound_queue.sv",
+    "rtl/register_block.sv",
+    "rtl/reset_control.sv",
+    "rtl/rmw_engine.sv",
+    "rtl/scan_ports.sv",
+    "rtl/sram_128x64.sv",
+    "rtl/sram_32x46.sv",
+    "rtl/sram_64x256.sv",
+    "rtl/stagger_delay_line.sv",
+    "rtl/sync_cell.sv",
+    "rtl/write_encoder.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "garmisch_wbm_tb",
+    "files": [
+      "model/wbm_ref_pkg.sv",
+      "tb/wbm_tb_pkg.sv",
+      "tb/garmisch_wbm_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=same_line",
+      "+test=whole_words",
+      "+test=ecc",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=both_resets",
+      "+test=hit_latency",
+      "+test=backpressure",
+      "+test=flush",
+      "+test=registers"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/wbm_ref_pkg.sv",
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram_32x46",
+    "fakeram7_64x256",
+    "merge_bank"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/garmisch_wbm.mk",
+    "sdc": [
+      "constraints/garmisch_wbm_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "evictions_per_cycle_at_width_8",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "more_resets": [
+    {
+      "port": "axi_aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ]
+}

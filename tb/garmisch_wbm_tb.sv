@@ -1,0 +1,1756 @@
+// Garmisch-WBM top-level testbench
+
+`timescale 1ns / 1ps
+
+module garmisch_wbm_tb;
+
+  import wbm_ref_pkg::*;
+  import wbm_tb_pkg::*;
+
+  // Register map
+  localparam bit [7:0] REG_ID = 8'h00;
+  localparam bit [7:0] REG_CTRL = 8'h04;
+  localparam bit [7:0] REG_STATUS = 8'h08;
+  localparam bit [7:0] REG_HIT = 8'h10;
+  localparam bit [7:0] REG_ALLOC = 8'h14;
+  localparam bit [7:0] REG_FULL_WRITE = 8'h18;
+  localparam bit [7:0] REG_VICTIM = 8'h1C;
+  localparam bit [7:0] REG_RMW = 8'h20;
+  localparam bit [7:0] REG_CORRECTED = 8'h24;
+  localparam bit [7:0] REG_UNCORRECTABLE = 8'h28;
+  localparam bit [7:0] REG_STALE = 8'h2C;
+
+  // Sampling offsets inside a cycle
+  localparam realtime SETTLE = 0.020;
+  localparam realtime AXI_DRIVE = 0.250;
+  localparam realtime AXI_MONITOR = 0.300;
+
+  localparam int WAIT_LIMIT = 20000;
+  localparam int STALL_LIMIT = 4000;
+
+
+  // Clocks, resets and test inputs
+  logic clk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic axi_aresetn = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [39:0] scan_in = '0;
+  wire [39:0] scan_out;
+  wire axi_clk_out;
+
+  // Mesh channels
+  logic ev_valid [2];
+  wire ev_ready [2];
+  logic [45:0] ev_addr [2];
+  logic [63:0] ev_mask [2];
+  logic [511:0] ev_data [2];
+
+  // Memory controller
+  wire mcw_valid;
+  logic mcw_ready = 1'b0;
+  wire [39:0] mcw_addr;
+  wire [7:0] mcw_wen;
+  wire [511:0] mcw_data;
+  wire [63:0] mcw_ecc;
+  wire mcr_valid;
+  logic mcr_ready = 1'b0;
+  wire [39:0] mcr_addr;
+  wire [7:0] mcr_wmask;
+  wire [11:0] mcr_tag;
+  logic mcd_valid = 1'b0;
+  wire mcd_ready;
+  logic [11:0] mcd_tag = '0;
+  logic [511:0] mcd_data = '0;
+  logic [63:0] mcd_ecc = '0;
+
+  // AXI4-Lite
+  logic s_axi_awvalid = 1'b0;
+  wire s_axi_awready;
+  logic [7:0] s_axi_awaddr = '0;
+  logic s_axi_wvalid = 1'b0;
+  wire s_axi_wready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  wire s_axi_bvalid;
+  logic s_axi_bready = 1'b0;
+  wire [1:0] s_axi_bresp;
+  logic s_axi_arvalid = 1'b0;
+  wire s_axi_arready;
+  logic [7:0] s_axi_araddr = '0;
+  wire s_axi_rvalid;
+  logic s_axi_rready = 1'b0;
+  wire [31:0] s_axi_rdata;
+  wire [1:0] s_axi_rresp;
+
+  garmisch_wbm dut (
+    .clk(clk),
+    .scan_clk(scan_clk),
+    .rst_n(rst_n),
+    .axi_aresetn(axi_aresetn),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .axi_clk_out(axi_clk_out),
+    .ev0_valid(ev_valid[0]),
+    .ev0_ready(ev_ready[0]),
+    .ev0_addr(ev_addr[0]),
+    .ev0_mask(ev_mask[0]),
+    .ev0_data(ev_data[0]),
+    .ev1_valid(ev_valid[1]),
+    .ev1_ready(ev_ready[1]),
+    .ev1_addr(ev_addr[1]),
+    .ev1_mask(ev_mask[1]),
+    .ev1_data(ev_data[1]),
+    .mcw_valid(mcw_valid),
+    .mcw_ready(mcw_ready),
+    .mcw_addr(mcw_addr),
+    .mcw_wen(mcw_wen),
+    .mcw_data(mcw_data),
+    .mcw_ecc(mcw_ecc),
+    .mcr_valid(mcr_valid),
+    .mcr_ready(mcr_ready),
+    .mcr_addr(mcr_addr),
+    .mcr_wmask(mcr_wmask),
+    .mcr_tag(mcr_tag),
+    .mcd_valid(mcd_valid),
+    .mcd_ready(mcd_ready),
+    .mcd_tag(mcd_tag),
+    .mcd_data(mcd_data),
+    .mcd_ecc(mcd_ecc),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp)
+  );
+
+  // Bench state
+  wbm_model model;
+  wbm_traffic traffic;
+  string test_name;
+  int seed;
+  real period_ns;
+  int cycle;
+  int errors;
+  event cycle_done;
+
+  bit core_armed;
+  bit axi_armed;
+  bit garbage_phase;
+  int core_fall_cycle = -1000;
+  int core_rise_cycle = -1000;
+  int axi_fall_cycle = -1000;
+  int axi_rise_cycle = -1000;
+  int axi_cycle;
+  bit core_held;
+  bit axi_held;
+  bit ready_seen [2];
+  bit mcd_ready_seen;
+
+  // Traffic
+  eviction_t ev_queue [2][$];
+  eviction_t ev_current [2];
+  bit ev_offering [2];
+  bit ev_accept [2];
+  int ev_gap_left [2];
+  int ev_accepted [2];
+  int ev_accept_cycle [2];
+  int accepted_total;
+  int last_progress;
+
+  int generate_mode [2];
+
+  // Memory controller model
+  int latency_min = 20;
+  int latency_max = 20;
+  int mcw_ready_pct = 100;
+  int mcr_ready_pct = 100;
+  int mcd_gap_pct = 0;
+  bit out_of_order;
+  bit hold_line [line_addr_t];
+  bit read_seen_line [line_addr_t];
+  wbm_read read_queue [$];
+  wbm_read response;
+  bit mcw_accept;
+  bit mcr_accept;
+  bit mcd_accept;
+  bit prev_mcw_valid;
+  bit prev_mcr_valid;
+  bit [39:0] prev_mcw_addr;
+  bit [7:0] prev_mcw_wen;
+  bit [511:0] prev_mcw_data;
+  bit [63:0] prev_mcw_ecc;
+  bit [39:0] prev_mcr_addr;
+  bit [7:0] prev_mcr_wmask;
+  bit [11:0] prev_mcr_tag;
+
+  // AXI4-Lite master and monitor
+  bit axi_abort;
+  int axi_bready_pct = 100;
+  int axi_rready_pct = 100;
+  int axi_writes_open;
+  int axi_reads_open;
+  bit prev_bvalid;
+  bit prev_b_accept;
+  bit [1:0] prev_bresp;
+  bit prev_rvalid;
+  bit prev_r_accept;
+  bit [31:0] prev_rdata;
+  bit [1:0] prev_rresp;
+  int merge_words;
+
+  // Reporting
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= error_limit) $display("BENCH ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic void progress(string message);
+    $display("[%0d] %s: %s", cycle, test_name, message);
+  endfunction
+
+  function automatic int total_errors();
+    return errors + model.errors;
+  endfunction
+
+  // Clocks
+  initial begin
+    int total_ps;
+    int low_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
+    total_ps = int'(period_ns * 1000.0);
+    low_ps = total_ps / 2;
+    forever begin
+      #(real'(low_ps) / 1000.0) clk = 1'b1;
+      #(real'(total_ps - low_ps) / 1000.0) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    forever #5.0 scan_clk = ~scan_clk;
+  end
+
+  task automatic send(int channel, line_addr_t line, bit [63:0] mask, int not_before = 0);
+    eviction_t item;
+    item = traffic.make_eviction(line, mask);
+    item.not_before = not_before;
+    ev_queue[channel].push_back(item);
+  endtask
+
+  // Channel driver
+  task automatic drive_channel(int channel);
+    if (ev_offering[channel] && ev_accept[channel]) ev_offering[channel] = 1'b0;
+    if (!ev_offering[channel]) begin
+      if (ev_gap_left[channel] > 0) begin
+        ev_gap_left[channel]--;
+      end else if (ev_queue[channel].size() > 0) begin
+        if (ev_queue[channel][0].not_before <= cycle) begin
+          if (ev_queue[channel][0].gap > 0) begin
+            ev_gap_left[channel] = ev_queue[channel][0].gap - 1;
+            ev_queue[channel][0].gap = 0;
+          end else begin
+            ev_current[channel] = ev_queue[channel].pop_front();
+            ev_offering[channel] = 1'b1;
+          end
+        end
+      end else if (generate_mode[channel] != 0) begin
+        ev_current[channel] = traffic.generated(channel);
+        if (ev_current[channel].gap > 0) begin
+          ev_gap_left[channel] = ev_current[channel].gap - 1;
+          ev_current[channel].gap = 0;
+          ev_queue[channel].push_front(ev_current[channel]);
+        end else begin
+          ev_offering[channel] = 1'b1;
+        end
+      end
+    end
+    ev_valid[channel] = ev_offering[channel];
+    if (ev_offering[channel]) begin
+      ev_addr[channel] = ev_current[channel].addr;
+      ev_mask[channel] = ev_current[channel].mask;
+      ev_data[channel] = ev_current[channel].data;
+    end else begin
+      ev_addr[channel] = {$urandom(), 14'($urandom())};
+      ev_mask[channel] = {$urandom(), $urandom()};
+      ev_data[channel] = traffic.random_data();
+    end
+  endtask
+
+  function automatic bit channels_idle();
+    for (int c = 0; c < 2; c++) begin
+      if (ev_offering[c] || ev_queue[c].size() > 0 || ev_gap_left[c] > 0 || generate_mode[c] != 0) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Memory controller driver
+  task automatic drive_memory();
+    mcw_ready = traffic.percent(mcw_ready_pct);
+    mcr_ready = traffic.percent(mcr_ready_pct);
+    if (response != null && mcd_accept) response = null;
+    if (response == null && !traffic.percent(mcd_gap_pct)) begin
+      int chosen;
+      int eligible;
+      chosen = -1;
+      eligible = 0;
+      foreach (read_queue[i]) begin
+        if (read_queue[i].due_cycle <= cycle && !hold_line.exists(read_queue[i].line)) begin
+          eligible++;
+          if (chosen < 0 || (out_of_order && $urandom_range(1, eligible) == 1)) chosen = i;
+        end
+      end
+      if (chosen >= 0) begin
+        response = read_queue[chosen];
+        read_queue.delete(chosen);
+      end
+    end
+    mcd_valid = response != null;
+    if (response != null) begin
+      mcd_tag = response.tag;
+      mcd_data = response.data;
+      mcd_ecc = response.check;
+    end else begin
+      mcd_tag = 12'($urandom());
+      mcd_data = traffic.random_data();
+      mcd_ecc = {$urandom(), $urandom()};
+    end
+  endtask
+
+  // Garbage on every input before the first reset
+  task automatic drive_garbage();
+    for (int c = 0; c < 2; c++) begin
+      ev_valid[c] = 1'($urandom());
+      ev_addr[c] = {$urandom(), 14'($urandom())};
+      ev_mask[c] = {$urandom(), $urandom()};
+      ev_data[c] = traffic.random_data();
+    end
+    mcw_ready = 1'($urandom());
+    mcr_ready = 1'($urandom());
+    mcd_valid = 1'($urandom());
+    mcd_tag = 12'($urandom());
+    mcd_data = traffic.random_data();
+    mcd_ecc = {$urandom(), $urandom()};
+    s_axi_awvalid = 1'($urandom());
+    s_axi_awaddr = 8'($urandom());
+    s_axi_wvalid = 1'($urandom());
+    s_axi_wdata = $urandom();
+    s_axi_wstrb = 4'($urandom());
+    s_axi_bready = 1'($urandom());
+    s_axi_arvalid = 1'($urandom());
+    s_axi_araddr = 8'($urandom());
+    s_axi_rready = 1'($urandom());
+  endtask
+
+  // Core-domain reset windows, counted in samples
+  function automatic bit core_zero_window();
+    return core_held ? (cycle >= core_fall_cycle + 4) : (cycle <= core_rise_cycle + 1);
+  endfunction
+
+  function automatic bit core_relaxed();
+    return core_held || cycle <= core_rise_cycle + 1;
+  endfunction
+
+  // Sample outputs; every handshake found here happens at the next rising edge
+  task automatic sample_core();
+    bit relaxed;
+    relaxed = core_relaxed();
+
+    if (core_armed && !garbage_phase) begin
+
+      if (model.verbose && core_held && cycle <= core_fall_cycle + 6) begin
+        progress($sformatf("%0d samples after rst_n fell: ev_ready %b%b mcw_valid %b mcr_valid %b mcd_ready %b",
+                           cycle - core_fall_cycle, ev_ready[1], ev_ready[0], mcw_valid, mcr_valid, mcd_ready));
+      end
+
+      // Check outputs that a reset must hold at 0
+      if (core_zero_window()) begin
+        for (int c = 0; c < 2; c++) if (ev_ready[c] !== 1'b0) fail($sformatf("ev%0d_ready is %b during core reset", c, ev_ready[c]));
+        if (mcw_valid !== 1'b0) fail("mcw_valid is not 0 during core reset");
+        if (mcr_valid !== 1'b0) fail("mcr_valid is not 0 during core reset");
+        if (mcd_ready !== 1'b0) fail("mcd_ready is not 0 during core reset");
+      end
+
+      // Check that ready rises after release
+      if (!core_held && cycle > core_rise_cycle + 1 && cycle <= core_rise_cycle + 9) begin
+        for (int c = 0; c < 2; c++) if (ev_ready[c] === 1'b1) ready_seen[c] = 1'b1;
+        if (mcd_ready === 1'b1) mcd_ready_seen = 1'b1;
+        if (cycle == core_rise_cycle + 9) begin
+          for (int c = 0; c < 2; c++) if (!ready_seen[c]) fail($sformatf("ev%0d_ready did not rise within 8 cycles of release", c));
+          if (!mcd_ready_seen) fail("mcd_ready did not rise within 8 cycles of release");
+        end
+      end
+
+      // Check valid and payload held until accepted
+      if (!relaxed) begin
+        if (prev_mcw_valid && !mcw_accept) begin
+          if (mcw_valid !== 1'b1) fail("mcw_valid dropped before it was accepted");
+          else if (mcw_addr !== prev_mcw_addr || mcw_wen !== prev_mcw_wen || mcw_data !== prev_mcw_data || mcw_ecc !== prev_mcw_ecc) begin
+            fail("mcw_ payload changed before it was accepted");
+          end
+        end
+        if (prev_mcr_valid && !mcr_accept) begin
+          if (mcr_valid !== 1'b1) fail("mcr_valid dropped before it was accepted");
+          else if (mcr_addr !== prev_mcr_addr || mcr_wmask !== prev_mcr_wmask || mcr_tag !== prev_mcr_tag) begin
+            fail("mcr_ payload changed before it was accepted");
+          end
+        end
+        if (mcw_valid !== 1'b0 && mcw_valid !== 1'b1) fail("mcw_valid is unknown");
+        if (mcr_valid !== 1'b0 && mcr_valid !== 1'b1) fail("mcr_valid is unknown");
+        if (scan_out !== '0) fail($sformatf("scan_out %h while scan_en is 0", scan_out));
+      end
+    end
+
+    // Handshakes at the coming edge
+    for (int c = 0; c < 2; c++) ev_accept[c] = ev_valid[c] && ev_ready[c] === 1'b1;
+    mcw_accept = mcw_valid === 1'b1 && mcw_ready;
+    mcr_accept = mcr_valid === 1'b1 && mcr_ready;
+    mcd_accept = mcd_valid && mcd_ready === 1'b1;
+
+    if (core_armed && !garbage_phase) begin
+      for (int c = 0; c < 2; c++) begin
+        if (ev_accept[c]) begin
+          model.accept_eviction(c, ev_addr[c][45:6], ev_mask[c], ev_data[c]);
+          ev_accepted[c]++;
+          ev_accept_cycle[c] = cycle;
+          accepted_total++;
+          last_progress = cycle;
+        end
+      end
+      if (mcw_accept) begin
+        model.memory_write(mcw_addr, mcw_wen, mcw_data, mcw_ecc);
+        last_progress = cycle;
+      end
+      if (mcr_accept) begin
+        wbm_read read;
+        read = model.memory_read(mcr_addr, mcr_wmask, mcr_tag);
+        read.due_cycle = cycle + $urandom_range(latency_min, latency_max);
+        read_queue.push_back(read);
+        read_seen_line[mcr_addr] = 1'b1;
+        last_progress = cycle;
+      end
+      if (mcd_accept) begin
+        model.memory_response(response);
+        last_progress = cycle;
+      end
+    end
+
+    prev_mcw_valid = mcw_valid === 1'b1;
+    prev_mcw_addr = mcw_addr;
+    prev_mcw_wen = mcw_wen;
+    prev_mcw_data = mcw_data;
+    prev_mcw_ecc = mcw_ecc;
+    prev_mcr_valid = mcr_valid === 1'b1;
+    prev_mcr_addr = mcr_addr;
+    prev_mcr_wmask = mcr_wmask;
+    prev_mcr_tag = mcr_tag;
+  endtask
+
+  // Core cycle: drive after the falling edge, then sample
+  initial begin
+    for (int c = 0; c < 2; c++) begin
+      ev_valid[c] = 1'b0;
+      ev_addr[c] = '0;
+      ev_mask[c] = '0;
+      ev_data[c] = '0;
+    end
+    forever begin
+      @(negedge clk);
+      cycle++;
+      if (model != null) model.cycle = cycle;
+      if (garbage_phase) begin
+        drive_garbage();
+      end else begin
+        drive_channel(0);
+        drive_channel(1);
+        drive_memory();
+      end
+      #(SETTLE);
+      if (model != null) sample_core();
+      -> cycle_done;
+    end
+  end
+
+  // Quiet points and watchdog
+  int cycle_limit = 60000;
+  int error_limit = 30;
+  int last_accept = 0;
+  bit quiet;
+  initial begin
+    forever begin
+      @(cycle_done);
+      if (ev_accept[0] || ev_accept[1]) last_accept = cycle;
+      if (channels_idle() && hold_line.size() == 0 && cycle - last_accept >= 40 && model.pending_total == 0 && model.line_read.size() == 0) begin
+        if (!quiet) model.quiet_point();
+        quiet = 1'b1;
+      end else begin
+        quiet = 1'b0;
+      end
+      if (cycle > cycle_limit) begin
+        fail($sformatf("watchdog: run exceeded %0d cycles", cycle_limit));
+        finish_run();
+      end
+      if (core_armed && !core_held && cycle - last_progress > STALL_LIMIT && (!channels_idle() || read_queue.size() > 0 || response != null)) begin
+        fail($sformatf("watchdog: no progress for %0d cycles with work pending", STALL_LIMIT));
+        finish_run();
+      end
+      if (total_errors() >= error_limit) begin
+        $display("BENCH: stopping after %0d errors", total_errors());
+        finish_run();
+      end
+    end
+  end
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(cycle_done);
+  endtask
+
+  // AXI4-Lite domain
+  task automatic axi_step();
+    @(posedge axi_clk_out);
+    #(AXI_DRIVE);
+  endtask
+
+  function automatic bit axi_zero_window();
+    return axi_held ? (axi_cycle >= axi_fall_cycle + 5) : (axi_cycle <= axi_rise_cycle + 1);
+  endfunction
+
+  initial begin
+    forever begin
+      @(posedge axi_clk_out);
+      #(AXI_MONITOR);
+      axi_cycle++;
+      if (axi_armed && !garbage_phase) begin
+        bit relaxed;
+        bit aw_accept;
+        bit w_accept;
+        bit b_accept;
+        bit ar_accept;
+        bit r_accept;
+        relaxed = axi_held || axi_cycle <= axi_rise_cycle + 1;
+        if (axi_zero_window()) begin
+          if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_bvalid !== 1'b0 || s_axi_arready !== 1'b0 || s_axi_rvalid !== 1'b0) begin
+            fail($sformatf("AXI4-Lite ready/valid outputs not 0 during axi reset (aw %b w %b b %b ar %b r %b)",
+                           s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid));
+          end
+        end
+        aw_accept = s_axi_awvalid && s_axi_awready === 1'b1;
+        w_accept = s_axi_wvalid && s_axi_wready === 1'b1;
+        b_accept = s_axi_bvalid === 1'b1 && s_axi_bready;
+        ar_accept = s_axi_arvalid && s_axi_arready === 1'b1;
+        r_accept = s_axi_rvalid === 1'b1 && s_axi_rready;
+        if (!relaxed) begin
+          if (s_axi_awready !== s_axi_wready) fail("s_axi_awready and s_axi_wready differ");
+          if (aw_accept != w_accept) fail("AXI write address and data accepted in different cycles");
+          if (prev_bvalid && !prev_b_accept && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== prev_bresp)) fail("AXI B response dropped or changed before accepted");
+          if (prev_rvalid && !prev_r_accept && (s_axi_rvalid !== 1'b1 || s_axi_rdata !== prev_rdata || s_axi_rresp !== prev_rresp)) fail("AXI R response dropped or changed before accepted");
+          if (s_axi_bvalid === 1'b1 && axi_writes_open == 0) fail("AXI B response without a write");
+          if (s_axi_rvalid === 1'b1 && axi_reads_open == 0) fail("AXI R response without a read");
+          if (aw_accept && axi_writes_open > 0) fail("AXI write accepted while the previous one is unanswered");
+          if (ar_accept && axi_reads_open > 0) fail("AXI read accepted while the previous one is unanswered");
+        end
+        if (aw_accept) axi_writes_open++;
+        if (ar_accept) axi_reads_open++;
+        if (b_accept && axi_writes_open > 0) axi_writes_open--;
+        if (r_accept && axi_reads_open > 0) axi_reads_open--;
+        prev_bvalid = s_axi_bvalid === 1'b1;
+        prev_b_accept = b_accept;
+        prev_bresp = s_axi_bresp;
+        prev_rvalid = s_axi_rvalid === 1'b1;
+        prev_r_accept = r_accept;
+        prev_rdata = s_axi_rdata;
+        prev_rresp = s_axi_rresp;
+      end
+    end
+  end
+
+  task automatic axi_write_transfer(input bit [7:0] addr, input bit [31:0] data, input bit [3:0] strb,
+                                    output bit [1:0] resp, output bit done,
+                                    input int aw_delay, input int w_delay);
+    bit aw_done;
+    bit w_done;
+    int count;
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    done = 1'b0;
+    resp = 2'b11;
+    count = 0;
+    while (!(aw_done && w_done)) begin
+      axi_step();
+      if (axi_abort) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        return;
+      end
+      s_axi_awvalid = !aw_done && count >= aw_delay;
+      s_axi_awaddr = addr;
+      s_axi_wvalid = !w_done && count >= w_delay;
+      s_axi_wdata = data;
+      s_axi_wstrb = strb;
+      #(SETTLE);
+      if (s_axi_awvalid && s_axi_awready === 1'b1) aw_done = 1'b1;
+      if (s_axi_wvalid && s_axi_wready === 1'b1) w_done = 1'b1;
+      count++;
+      if (count > 500) begin
+        fail($sformatf("AXI write to %h not accepted", addr));
+        return;
+      end
+    end
+    count = 0;
+    forever begin
+      axi_step();
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      if (axi_abort) return;
+      s_axi_bready = traffic.percent(axi_bready_pct);
+      #(SETTLE);
+      if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
+        resp = s_axi_bresp;
+        done = 1'b1;
+        return;
+      end
+      count++;
+      if (count > 500) begin
+        fail($sformatf("AXI write to %h got no response", addr));
+        return;
+      end
+    end
+  endtask
+
+  task automatic axi_read_transfer(input bit [7:0] addr, output bit [31:0] data, output bit [1:0] resp, output bit done);
+    int count;
+    done = 1'b0;
+    resp = 2'b11;
+    data = '0;
+    count = 0;
+    forever begin
+      axi_step();
+      if (axi_abort) begin
+        s_axi_arvalid = 1'b0;
+        return;
+      end
+      s_axi_arvalid = 1'b1;
+      s_axi_araddr = addr;
+      #(SETTLE);
+      if (s_axi_arready === 1'b1) break;
+      count++;
+      if (count > 500) begin
+        fail($sformatf("AXI read of %h not accepted", addr));
+        return;
+      end
+    end
+    count = 0;
+    forever begin
+      axi_step();
+      s_axi_arvalid = 1'b0;
+      if (axi_abort) return;
+      s_axi_rready = traffic.percent(axi_rready_pct);
+      #(SETTLE);
+      if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
+        data = s_axi_rdata;
+        resp = s_axi_rresp;
+        done = 1'b1;
+        return;
+      end
+      count++;
+      if (count > 500) begin
+        fail($sformatf("AXI read of %h got no response", addr));
+        return;
+      end
+    end
+  endtask
+
+  // One process runs every write and one every read, so that each transfer task exists once in the
+  // compiled bench; inlining it at every call site made the C++ take minutes to compile.
+  bit [7:0] write_addr;
+  bit [31:0] write_data;
+  bit [3:0] write_strb;
+  int write_aw_delay;
+  int write_w_delay;
+  bit [1:0] write_resp;
+  bit write_done;
+  bit write_busy;
+  bit [7:0] read_addr;
+  bit [31:0] read_data;
+  bit [1:0] read_resp;
+  bit read_done;
+  bit read_busy;
+
+  initial begin
+    forever begin
+      wait (write_busy);
+      axi_write_transfer(write_addr, write_data, write_strb, write_resp, write_done, write_aw_delay, write_w_delay);
+      if (model.verbose) progress($sformatf("AXI write %h data %h strobe %b: done %b response %b", write_addr, write_data, write_strb, write_done, write_resp));
+      write_busy = 1'b0;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (read_busy);
+      axi_read_transfer(read_addr, read_data, read_resp, read_done);
+      if (model.verbose) progress($sformatf("AXI read %h: data %h done %b response %b", read_addr, read_data, read_done, read_resp));
+      read_busy = 1'b0;
+    end
+  end
+
+  task automatic axi_write(input bit [7:0] addr, input bit [31:0] data, input bit [3:0] strb,
+                           output bit [1:0] resp, output bit done,
+                           input int aw_delay = 0, input int w_delay = 0);
+    write_addr = addr;
+    write_data = data;
+    write_strb = strb;
+    write_aw_delay = aw_delay;
+    write_w_delay = w_delay;
+    write_busy = 1'b1;
+    wait (!write_busy);
+    resp = write_resp;
+    done = write_done;
+  endtask
+
+  task automatic axi_read(input bit [7:0] addr, output bit [31:0] data, output bit [1:0] resp, output bit done);
+    read_addr = addr;
+    read_busy = 1'b1;
+    wait (!read_busy);
+    data = read_data;
+    resp = read_resp;
+    done = read_done;
+  endtask
+
+  // Register access that must complete with OKAY
+  task automatic reg_read(input bit [7:0] addr, output bit [31:0] data);
+    bit [1:0] resp;
+    bit done;
+    axi_read(addr, data, resp, done);
+    if (!done) fail($sformatf("register read of %h did not complete", addr));
+    else if (resp != 2'b00) fail($sformatf("register read of %h: response %b", addr, resp));
+  endtask
+
+  task automatic reg_write(input bit [7:0] addr, input bit [31:0] data, input bit [3:0] strb = 4'hF);
+    bit [1:0] resp;
+    bit done;
+    axi_write(addr, data, strb, resp, done);
+    if (!done) fail($sformatf("register write of %h did not complete", addr));
+    else if (resp != 2'b00) fail($sformatf("register write of %h: response %b", addr, resp));
+  endtask
+
+  task automatic read_status(output bit [31:0] status);
+    reg_read(REG_STATUS, status);
+    if (status[7:2] != 0 || status[15:13] != 0 || status[23:21] != 0) fail($sformatf("STATUS reserved bits set: %h", status));
+    if (status[12:8] > 16) fail($sformatf("STATUS tracker entries %0d", status[12:8]));
+    if (status[20:16] > 16) fail($sformatf("STATUS RMW slots %0d", status[20:16]));
+  endtask
+
+  // Resets
+  task automatic core_reset_assert();
+    rst_n = 1'b0;
+    core_held = 1'b1;
+    core_fall_cycle = cycle;
+  endtask
+
+  task automatic core_reset_release(bit power_on_reset);
+    rst_n = 1'b1;
+    core_held = 1'b0;
+    core_rise_cycle = cycle;
+    ready_seen[0] = 1'b0;
+    ready_seen[1] = 1'b0;
+    mcd_ready_seen = 1'b0;
+    prev_mcw_valid = 1'b0;
+    prev_mcr_valid = 1'b0;
+    model.core_reset(power_on_reset);
+    core_armed = 1'b1;
+  endtask
+
+  task automatic axi_reset_assert();
+    if (model.verbose) progress("axi_aresetn asserted");
+    axi_aresetn = 1'b0;
+    axi_held = 1'b1;
+    axi_abort = 1'b1;
+    axi_fall_cycle = axi_cycle;
+  endtask
+
+  task automatic axi_reset_release();
+    axi_aresetn = 1'b1;
+    axi_held = 1'b0;
+    axi_rise_cycle = axi_cycle;
+    axi_writes_open = 0;
+    axi_reads_open = 0;
+    prev_bvalid = 1'b0;
+    prev_rvalid = 1'b0;
+    axi_abort = 1'b0;
+    axi_armed = 1'b1;
+  endtask
+
+  // Both resets at the minimum length; the controller is reset with the block
+  task automatic power_on_reset(int length = 16);
+    core_reset_assert();
+    axi_reset_assert();
+    drop_reads();
+    wait_cycles(length);
+    core_reset_release(1'b1);
+    axi_reset_release();
+    wait_cycles(10);
+  endtask
+
+  task automatic drop_reads();
+    read_queue.delete();
+    response = null;
+  endtask
+
+  // Wait helpers
+  task automatic wait_channels_idle();
+    int start;
+    start = cycle;
+    while (!channels_idle()) begin
+      wait_cycles(1);
+      if (cycle - start > WAIT_LIMIT) begin
+        fail("channels never drained");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_accepted(int channel, int count);
+    int start;
+    start = cycle;
+    while (ev_accepted[channel] < count) begin
+      wait_cycles(1);
+      if (cycle - start > WAIT_LIMIT) begin
+        fail($sformatf("channel %0d never accepted eviction %0d", channel, count));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_read_of(line_addr_t line);
+    int start;
+    start = cycle;
+    while (!read_seen_line.exists(line)) begin
+      wait_cycles(1);
+      if (cycle - start > WAIT_LIMIT) begin
+        fail($sformatf("no read of line %h", line));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_reads_done();
+    int start;
+    start = cycle;
+    while (read_queue.size() > 0 || response != null) begin
+      wait_cycles(1);
+      if (cycle - start > WAIT_LIMIT) begin
+        fail("read responses never all accepted");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_flush_idle();
+    bit [31:0] status;
+    int start;
+    start = cycle;
+    forever begin
+      read_status(status);
+      if (!status[0]) break;
+      if (cycle - start > WAIT_LIMIT) begin
+        fail("FLUSH_BUSY never cleared");
+        finish_run();
+      end
+      wait_cycles(8);
+    end
+  endtask
+
+  // FLUSH with traffic stopped
+  bit settle_before_flush;
+
+  task automatic quiet_flush(bit expect_busy = 1'b0);
+    bit [31:0] status;
+    wait_channels_idle();
+    if (settle_before_flush) wait_cycles(200);
+    wait_flush_idle();
+    reg_write(REG_CTRL, 32'h1);
+    model.flush();
+    if (expect_busy) begin
+      read_status(status);
+      if (!status[0]) fail("FLUSH_BUSY not set after FLUSH");
+    end
+    wait_flush_idle();
+    wait_reads_done();
+    wait_cycles(4);
+
+    // Compare memory with the acceptance order once FLUSH_BUSY is clear
+    void'(model.final_check());
+  endtask
+
+  task automatic clear_counters();
+    reg_write(REG_CTRL, 32'h2);
+    model.clear_counters();
+  endtask
+
+  // Counters against the model
+  task automatic check_counters(string where);
+    bit [31:0] hit;
+    bit [31:0] alloc;
+    bit [31:0] full;
+    bit [31:0] victim;
+    bit [31:0] rmw;
+    bit [31:0] corrected;
+    bit [31:0] uncorrectable;
+    bit [31:0] stale;
+    reg_read(REG_HIT, hit);
+    reg_read(REG_ALLOC, alloc);
+    reg_read(REG_FULL_WRITE, full);
+    reg_read(REG_VICTIM, victim);
+    reg_read(REG_RMW, rmw);
+    reg_read(REG_CORRECTED, corrected);
+    reg_read(REG_UNCORRECTABLE, uncorrectable);
+    reg_read(REG_STALE, stale);
+    progress($sformatf("%s counters: hit %0d alloc %0d full %0d victim %0d rmw %0d corrected %0d uncorrectable %0d stale %0d",
+                       where, hit, alloc, full, victim, rmw, corrected, uncorrectable, stale));
+    if (model.exact()) begin
+      if (hit != model.hit_count) fail($sformatf("%s: HIT_COUNT %0d, model %0d", where, hit, model.hit_count));
+      if (alloc != model.alloc_count) fail($sformatf("%s: ALLOC_COUNT %0d, model %0d", where, alloc, model.alloc_count));
+      if (full != model.full_write_count) fail($sformatf("%s: FULL_WRITE_COUNT %0d, model %0d", where, full, model.full_write_count));
+      if (victim != model.victim_count) fail($sformatf("%s: VICTIM_COUNT %0d, model %0d", where, victim, model.victim_count));
+      if (rmw != model.rmw_count) fail($sformatf("%s: RMW_COUNT %0d, model %0d", where, rmw, model.rmw_count));
+    end else begin
+      progress("banks not predicted exactly; checking counter sums only");
+    end
+    if (hit + alloc + full != model.evictions_since_clear) begin
+      fail($sformatf("%s: HIT+ALLOC+FULL_WRITE = %0d, evictions accepted %0d", where, hit + alloc + full, model.evictions_since_clear));
+    end
+    if (full + victim != model.writes_since_clear) begin
+      fail($sformatf("%s: FULL_WRITE+VICTIM = %0d, writes on mcw_ %0d", where, full + victim, model.writes_since_clear));
+    end
+    if (rmw != model.reads_since_clear) fail($sformatf("%s: RMW_COUNT %0d, reads on mcr_ %0d", where, rmw, model.reads_since_clear));
+    if (corrected != model.corrected_count) fail($sformatf("%s: ECC_CORRECTED %0d, model %0d", where, corrected, model.corrected_count));
+    if (uncorrectable != model.uncorrectable_count) fail($sformatf("%s: ECC_UNCORRECTABLE %0d, model %0d", where, uncorrectable, model.uncorrectable_count));
+    if (stale != model.stale_count) fail($sformatf("%s: STALE_RESPONSES %0d, model %0d", where, stale, model.stale_count));
+  endtask
+
+  // Final flush, memory compare and idle checks
+  task automatic final_checks(bit counters = 1'b1);
+    bit [31:0] status;
+    int lines;
+    int writes;
+    for (int c = 0; c < 2; c++) generate_mode[c] = 0;
+    quiet_flush();
+    read_status(status);
+    if (status[12:8] != 0 || status[20:16] != 0) fail($sformatf("block not idle after flush: STATUS %h", status));
+    if (status[31:24] != model.epoch) fail($sformatf("STATUS epoch %0d, expected %0d", status[31:24], model.epoch));
+    if (status[1]) fail("STATUS.CORE_RESET set after the flush");
+    lines = model.golden_data.size();
+    progress($sformatf("memory compared: %0d lines, %0d evictions, %0d writes, %0d reads", lines, model.evictions, model.writes, model.reads));
+    if (counters) check_counters("final");
+    writes = model.writes;
+    wait_cycles(40);
+    if (model.writes != writes) fail("writes on mcw_ after the final flush completed");
+  endtask
+
+  task automatic finish_run();
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL: %0d errors", total_errors());
+      $fatal(1, "BENCH FAIL");
+    end
+  endtask
+
+  // Read ID and record MERGE_WORDS
+  task automatic check_id();
+    bit [31:0] id;
+    reg_read(REG_ID, id);
+    merge_words = id[7:0];
+    if (id[31:16] != 16'h4757) fail($sformatf("ID code %h", id[31:16]));
+    if (id[15:8] != 8'h01) fail($sformatf("ID version %h", id[15:8]));
+    if (merge_words < 4 || merge_words > 8) fail($sformatf("MERGE_WORDS %0d outside 4 to 8", merge_words));
+  endtask
+
+  // Runs
+
+  // Fill every way of every set, then measure the sustained rate
+  task automatic measure_workload(int latency, int window, output real rate);
+    eviction_t items [$];
+    int start_count;
+    int start_cycle;
+    latency_min = latency;
+    latency_max = latency;
+    traffic.rmw_pct = 33;
+    traffic.sets = 16;
+
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int set = 0; set < 32; set++) begin
+        for (int way = 0; way < 4; way++) items.push_back(traffic.make_eviction(traffic.fresh_line_in(bank, set), traffic.random_mask(traffic.percent(33))));
+      end
+    end
+    items.shuffle();
+    foreach (items[i]) ev_queue[set_of(items[i].addr[45:6]) / 16].push_back(items[i]);
+    progress($sformatf("warm-up: %0d allocations", items.size()));
+    wait_channels_idle();
+    wait_cycles(30);
+    if (model.resident_lines() != 512) fail($sformatf("model holds %0d lines after warm-up", model.resident_lines()));
+
+    progress("both channels saturated with fresh partial lines");
+    generate_mode[0] = 1;
+    generate_mode[1] = 1;
+    wait_cycles(300);
+    start_count = accepted_total;
+    start_cycle = cycle;
+    $display("FIGURE window_start_ns %0d", int'($realtime));
+    wait_cycles(window);
+    rate = real'(accepted_total - start_count) * 1000.0 / real'(cycle - start_cycle);
+    $display("FIGURE window_end_ns %0d", int'($realtime));
+    generate_mode[0] = 0;
+    generate_mode[1] = 0;
+    progress($sformatf("window of %0d cycles: %0d evictions accepted, %0d victims", cycle - start_cycle,
+                       accepted_total - start_count, model.victim_count));
+  endtask
+
+  task automatic run_workload();
+    real rate;
+    check_id();
+    measure_workload(20, 3000, rate);
+    $display("FIGURE evictions_per_kcycle %0.1f", rate);
+    $display("FIGURE merge_words %0d", merge_words);
+    if (rate < 1000.0) progress($sformatf("rate %0.1f per 1000 cycles is below one per cycle", rate));
+    final_checks();
+  endtask
+
+  task automatic run_latency();
+    real rate;
+    real stated;
+    check_id();
+    measure_workload(60, 3000, rate);
+    stated = 48.0 / (60.0 + 24.0) * 1000.0;
+    $display("FIGURE evictions_per_kcycle_latency_60 %0.1f", rate);
+    progress($sformatf("stated rate at latency 60: %0.1f per 1000 cycles", stated));
+    if (rate < stated * 0.9 || rate > stated * 1.1) fail($sformatf("rate %0.1f outside 10%% of the stated %0.1f", rate, stated));
+    final_checks();
+  endtask
+
+  // Two evictions to one line with overlapping bytes
+  task automatic same_line_pair(line_addr_t line, int order, int start);
+    bit [63:0] first;
+    bit [63:0] second;
+    first = traffic.random_mask(1'b1) | 64'h0000_0000_00FF_FF0F;
+    second = traffic.random_mask(1'b1) | 64'h0000_0000_00F0_FFFF;
+    case (order)
+      0: begin send(0, line, first, start); send(1, line, second, start); end
+      1: begin send(1, line, first, start); send(0, line, second, start); end
+      2: begin send(0, line, first, start); send(1, line, second, start + 1); end
+      default: begin send(1, line, first, start); send(0, line, second, start + 1); end
+    endcase
+  endtask
+
+  // Allocate a line and three more in a fresh set, then push it out with its read held
+  task automatic line_with_rmw_held(int bank, int set, output line_addr_t line);
+    line = traffic.fresh_line_in(bank, set);
+    send(0, line, traffic.random_mask(1'b1));
+    for (int i = 0; i < 3; i++) send(0, traffic.fresh_line_in(bank, set), traffic.random_mask(traffic.percent(50)));
+    wait_channels_idle();
+    wait_cycles(20);
+    hold_line[line] = 1'b1;
+    send(0, traffic.fresh_line_in(bank, set), traffic.random_mask(1'b0));
+    wait_read_of(line);
+  endtask
+
+  task automatic run_same_line();
+    line_addr_t line;
+    line_addr_t other;
+    int bank;
+    int count;
+
+    progress("pairs on an idle block");
+    for (int order = 0; order < 4; order++) begin
+      line = traffic.fresh_line_in(order, 1 + order);
+      same_line_pair(line, order, cycle + 3);
+      wait_channels_idle();
+      progress($sformatf("order %0d accepted at cycles %0d and %0d", order, ev_accept_cycle[0], ev_accept_cycle[1]));
+      send(order % 2, line, traffic.random_mask(1'b1));
+      wait_channels_idle();
+    end
+
+    progress("pairs against a full bank queue");
+    for (int order = 0; order < 4; order++) begin
+      bank = order;
+      line = traffic.fresh_line_in(bank, 6);
+      for (int i = 0; i < 14; i++) send(i % 2, traffic.fresh_line_in(bank, 8 + i), traffic.random_mask(traffic.percent(33)));
+      same_line_pair(line, order, 0);
+      send(order % 2, line, traffic.random_mask(1'b1));
+      wait_channels_idle();
+      progress($sformatf("order %0d accepted at cycles %0d and %0d", order, ev_accept_cycle[0], ev_accept_cycle[1]));
+    end
+    wait_cycles(50);
+
+    progress("pairs against a line with its RMW outstanding");
+    for (int order = 0; order < 4; order++) begin
+      line_with_rmw_held(order, 24 + order, line);
+      same_line_pair(line, order, cycle + 2);
+      wait_cycles(60);
+      hold_line.delete(line);
+      wait_channels_idle();
+      progress($sformatf("order %0d accepted at cycles %0d and %0d", order, ev_accept_cycle[0], ev_accept_cycle[1]));
+      wait_cycles(30);
+    end
+
+    progress("F held on channel 0, then E0 to L on channel 0, then E1 to L on channel 1");
+    for (int variant = 0; variant < 2; variant++) begin
+      line_with_rmw_held(variant, 28 + variant, other);
+      line = traffic.fresh_line_in(variant + 2, 30 + variant);
+      if (variant == 0) begin
+        send(0, line, traffic.random_mask(1'b1));
+        wait_channels_idle();
+        wait_cycles(20);
+      end
+      count = ev_accepted[0];
+      send(0, other, traffic.random_mask(1'b1));
+      send(0, line, traffic.random_mask(1'b1) | 64'hFFFF);
+      fork
+        begin
+          wait_cycles(80);
+          hold_line.delete(other);
+        end
+        begin
+          wait_accepted(0, count + 2);
+          send(1, line, traffic.random_mask(1'b1) | 64'hFFFF);
+          wait_channels_idle();
+          progress($sformatf("variant %0d: E0 accepted at cycle %0d, E1 at cycle %0d", variant, ev_accept_cycle[0], ev_accept_cycle[1]));
+        end
+      join
+      wait_cycles(40);
+    end
+
+    progress("same line on both channels in a burst");
+    line = traffic.fresh_line_in(1, 3);
+    for (int i = 0; i < 8; i++) send(i % 2, line, traffic.random_mask(1'b1), cycle + 2 + i / 2);
+    wait_channels_idle();
+
+    progress("evictions with an all-zero mask");
+    send(0, traffic.fresh_line_in(2, 5), '0);
+    send(1, line, '0);
+    wait_channels_idle();
+    final_checks();
+  endtask
+
+  task automatic run_whole_words();
+    line_addr_t lines [$];
+    bit [31:0] value;
+
+    progress("allocate lines, then hit them with whole words only");
+    for (int i = 0; i < 24; i++) begin
+      lines.push_back(traffic.fresh_line_in(i % 4, i));
+      send(i % 2, lines[i], (i % 3 == 0) ? traffic.random_mask(1'b0) : traffic.random_mask(1'b1));
+    end
+    wait_channels_idle();
+    wait_cycles(20);
+    foreach (lines[i]) begin
+      bit [63:0] mask;
+      int word;
+      word = $urandom_range(0, 7);
+      mask = '0;
+      mask[8 * word +: 8] = 8'hFF;
+      if (i % 4 == 3) mask[8 * ((word + 3) % 8) +: 8] = 8'hFF;
+      send((i + 1) % 2, lines[i], mask);
+    end
+    wait_channels_idle();
+
+    progress("write them back as victims and by a flush");
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) send((i + 1) % 2, traffic.fresh_line_in(i % 4, i), traffic.random_mask(1'b0));
+    end
+    quiet_flush();
+
+    progress("read the written words back through RMWs");
+    foreach (lines[i]) begin
+      send(i % 2, lines[i], traffic.every_word_partial());
+    end
+    quiet_flush();
+    reg_read(REG_CORRECTED, value);
+    if (value != 0) fail($sformatf("ECC_CORRECTED %0d after reading back whole-word lines", value));
+    reg_read(REG_UNCORRECTABLE, value);
+    if (value != 0) fail($sformatf("ECC_UNCORRECTABLE %0d after reading back whole-word lines", value));
+    final_checks();
+  endtask
+
+  task automatic run_ecc();
+    line_addr_t lines [$];
+    bit [63:0] masks [$];
+
+    progress("allocate lines with a partly covered byte in every word");
+    for (int i = 0; i < 24; i++) begin
+      bit [63:0] mask;
+      mask = traffic.every_word_partial();
+      lines.push_back(traffic.fresh_line_in(i % 4, i));
+      masks.push_back(mask);
+      send(i % 2, lines[i], mask);
+    end
+    wait_channels_idle();
+    wait_cycles(20);
+
+    progress("inject single and double errors into the readback");
+    foreach (lines[i]) begin
+      wbm_injection flip;
+      flip = new();
+      for (int w = 0; w < 8; w++) traffic.word_error(flip, w, (i + w) % 6);
+      model.injection[lines[i]] = flip;
+    end
+    quiet_flush();
+    check_counters("after first readback");
+
+    progress("read the poisoned words back, and overwrite some of them");
+    foreach (lines[i]) begin
+      bit [63:0] mask;
+      for (int w = 0; w < 8; w++) mask[8 * w +: 8] = (w == i % 8) ? 8'hFF : traffic.partial_byte_mask();
+      send(i % 2, lines[i], mask);
+    end
+    quiet_flush();
+    check_counters("after second readback");
+
+    progress("single errors on victims");
+    for (int i = 0; i < 4; i++) begin
+      line_addr_t victim;
+      wbm_injection flip;
+      victim = traffic.fresh_line_in(i, 28);
+      send(0, victim, masks[i]);
+      for (int j = 0; j < 3; j++) send(0, traffic.fresh_line_in(i, 28), traffic.random_mask(1'b0));
+      wait_channels_idle();
+      wait_cycles(10);
+      flip = new();
+      for (int w = 0; w < 8; w++) traffic.word_error(flip, w, 1 + w % 2);
+      model.injection[victim] = flip;
+      send(0, traffic.fresh_line_in(i, 28), traffic.random_mask(1'b0));
+      wait_channels_idle();
+    end
+    final_checks();
+  endtask
+
+  task automatic start_background_traffic(int sets, int gap_pct);
+    traffic.sets = sets;
+    traffic.rmw_pct = 33;
+    traffic.gap_pct = gap_pct;
+    traffic.gap_max = 4;
+    generate_mode[0] = 1;
+    generate_mode[1] = 1;
+  endtask
+
+  task automatic stop_background_traffic();
+    generate_mode[0] = 0;
+    generate_mode[1] = 0;
+    traffic.gap_pct = 0;
+  endtask
+
+  function automatic int open_reads();
+    int count;
+    count = 0;
+    foreach (model.slot_read[i]) if (model.slot_read[i] != null) count++;
+    return count;
+  endfunction
+
+  task automatic run_core_reset();
+    bit [31:0] status;
+    bit [31:0] value;
+    bit [1:0] resp;
+    bit done;
+    int start;
+    int stale_expected;
+    int release_cycle;
+
+    latency_min = 40;
+    latency_max = 60;
+    out_of_order = 1'b1;
+    check_id();
+    read_status(status);
+    if (status[31:24] != 0) fail($sformatf("epoch %0d after power-on reset", status[31:24]));
+
+    progress("traffic with reads outstanding");
+    start_background_traffic(6, 0);
+    wait_cycles(400);
+    start = cycle;
+    while (open_reads() < 3 && cycle - start < 2000) wait_cycles(1);
+    if (open_reads() < 3) fail("fewer than three reads outstanding before the core reset");
+    stale_expected = 0;
+    foreach (read_queue[i]) stale_expected++;
+    if (response != null) stale_expected++;
+    progress($sformatf("core reset with %0d reads unanswered", stale_expected));
+
+    // Stop new offers; an offer in progress is held across the reset
+    stop_background_traffic();
+    core_reset_assert();
+    for (int c = 0; c < 2; c++) ev_queue[c].delete();
+    wait_cycles(16);
+    core_reset_release(1'b0);
+    release_cycle = cycle;
+    send(1, traffic.fresh_line_in(0, 20), traffic.random_mask(1'b1), cycle + 1);
+    send(0, traffic.fresh_line_in(1, 20), traffic.random_mask(1'b0), cycle + 1);
+    wait_channels_idle();
+    progress($sformatf("evictions offered after release accepted %0d and %0d cycles after it", ev_accept_cycle[0] - release_cycle, ev_accept_cycle[1] - release_cycle));
+    if (ev_accept_cycle[1] - release_cycle > 10) fail("eviction offered in the first cycle after release not accepted within 10 cycles");
+    read_status(status);
+    if (status[31:24] != 1) fail($sformatf("epoch %0d after one core reset, expected 1", status[31:24]));
+    wait_reads_done();
+    wait_cycles(20);
+    reg_read(REG_STALE, value);
+    progress($sformatf("STALE_RESPONSES %0d, model %0d", value, model.stale_count));
+    if (value != model.stale_count) fail($sformatf("STALE_RESPONSES %0d, expected %0d", value, model.stale_count));
+    if (model.stale_count == 0) fail("no response arrived after the core reset");
+
+    progress("traffic after the reset");
+    start_background_traffic(6, 20);
+    wait_cycles(300);
+    stop_background_traffic();
+    wait_channels_idle();
+
+    progress("long core reset with AXI4-Lite accesses inside it");
+    core_reset_assert();
+    wait_cycles(12);
+    read_status(status);
+    if (!status[1]) fail("STATUS.CORE_RESET not set during core reset");
+    reg_read(REG_VICTIM, value);
+    if (value != 0) fail($sformatf("VICTIM_COUNT reads %0d during core reset", value));
+    reg_read(REG_ALLOC, value);
+    if (value != 0) fail($sformatf("ALLOC_COUNT reads %0d during core reset", value));
+    axi_write(REG_CTRL, 32'h1, 4'hF, resp, done);
+    if (!done || resp != 2'b00) fail($sformatf("CTRL write during core reset: done %b response %b", done, resp));
+    wait_cycles(8);
+    core_reset_release(1'b0);
+    wait_cycles(10);
+
+    progress("the FLUSH written during the reset must have no effect");
+    for (int i = 0; i < 8; i++) send(i % 2, traffic.fresh_line_in(i % 4, 12 + i), traffic.random_mask(1'b1));
+    wait_channels_idle();
+    wait_cycles(200);
+    if (model.writes_since_clear != 0) fail("writes on mcw_ after a FLUSH written during core reset");
+    read_status(status);
+    if (status[0]) fail("FLUSH_BUSY set after a FLUSH written during core reset");
+    if (status[31:24] != 2) fail($sformatf("epoch %0d after two core resets, expected 2", status[31:24]));
+    final_checks();
+  endtask
+
+  task automatic run_axi_reset();
+    bit [31:0] value;
+    bit [1:0] resp;
+    bit done;
+    check_id();
+    start_background_traffic(8, 30);
+    wait_cycles(200);
+
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int offset = 0; offset < 12; offset++) begin
+        axi_bready_pct = 50;
+        axi_rready_pct = 50;
+        if (kind == 0) begin
+          fork
+            axi_write(REG_CTRL, 32'h0, 4'hF, resp, done);
+            begin
+              wait_cycles(offset);
+              axi_reset_assert();
+            end
+          join
+        end else begin
+          fork
+            axi_read(REG_ID, value, resp, done);
+            begin
+              wait_cycles(offset);
+              axi_reset_assert();
+            end
+          join
+        end
+        axi_bready_pct = 100;
+        axi_rready_pct = 100;
+        s_axi_bready = 1'b0;
+        s_axi_rready = 1'b0;
+        wait_cycles(16);
+        axi_reset_release();
+
+        // Access in the first cycle after release
+        axi_read(REG_ID, value, resp, done);
+        if (!done || resp != 2'b00 || value[31:16] != 16'h4757) begin
+          fail($sformatf("%s offset %0d: read after axi reset: done %b response %b data %h",
+                         kind == 0 ? "write" : "read", offset, done, resp, value));
+        end
+        wait_cycles(4);
+      end
+      progress($sformatf("axi reset at every cycle of an AXI %s done", kind == 0 ? "write" : "read"));
+    end
+
+    progress("write in the first cycle after release");
+    axi_reset_assert();
+    wait_cycles(16);
+    axi_reset_release();
+    reg_write(REG_CTRL, 32'h0);
+    reg_read(REG_ID, value);
+    if (value[31:16] != 16'h4757) fail($sformatf("ID reads %h after axi reset", value));
+    stop_background_traffic();
+    final_checks();
+  endtask
+
+  task automatic run_both_resets();
+    bit [31:0] status;
+    int overlaps [4][4] = '{'{0, 0, 16, 16}, '{0, 6, 22, 24}, '{5, 0, 21, 23}, '{0, 3, 30, 19}};
+
+    progress("garbage on every input before any reset");
+    garbage_phase = 1'b1;
+    rst_n = 1'b1;
+    axi_aresetn = 1'b1;
+    wait_cycles(120);
+    garbage_phase = 1'b0;
+    for (int c = 0; c < 2; c++) begin
+      ev_offering[c] = 1'b0;
+      ev_valid[c] = 1'b0;
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    power_on_reset(16);
+    check_id();
+    read_status(status);
+    if (status[31:24] != 0) fail($sformatf("epoch %0d after power-on reset", status[31:24]));
+    check_counters("after power-on reset");
+
+    for (int round = 0; round < 4; round++) begin
+      progress($sformatf("round %0d: traffic, core reset alone, traffic, both resets", round));
+      start_background_traffic(4, 20);
+      wait_cycles(150);
+      stop_background_traffic();
+      core_reset_assert();
+      for (int c = 0; c < 2; c++) ev_queue[c].delete();
+      wait_cycles(16);
+      core_reset_release(1'b0);
+      wait_cycles(10);
+      read_status(status);
+      if (status[31:24] != 1) fail($sformatf("epoch %0d after a core reset alone, expected 1", status[31:24]));
+      start_background_traffic(4, 20);
+      wait_cycles(150);
+      stop_background_traffic();
+
+      // Both resets low together for 16 cycles, edges staggered
+      for (int step = 0; step <= 32; step++) begin
+        if (step == overlaps[round][0]) begin
+          core_reset_assert();
+          for (int c = 0; c < 2; c++) ev_queue[c].delete();
+        end
+        if (step == overlaps[round][1]) begin
+          axi_reset_assert();
+          drop_reads();
+        end
+        if (step == overlaps[round][2]) core_reset_release(1'b1);
+        if (step == overlaps[round][3]) axi_reset_release();
+        wait_cycles(1);
+      end
+      wait_cycles(10);
+      read_status(status);
+      if (status[31:24] != 0) fail($sformatf("round %0d: epoch %0d after both resets", round, status[31:24]));
+      check_counters("after both resets");
+    end
+
+    start_background_traffic(4, 20);
+    wait_cycles(200);
+    stop_background_traffic();
+    final_checks();
+  endtask
+
+  task automatic run_hit_latency();
+    line_addr_t line;
+    bit [63:0] mask;
+    int writes;
+    progress("the 14-cycle bound on a hit's array write is checked by an assertion in the RTL, not here");
+    for (int offset = 0; offset < 12; offset++) begin
+      line = traffic.fresh_line_in(offset % 4, offset);
+      send(offset % 2, line, traffic.random_mask(offset % 2 == 1));
+      wait_channels_idle();
+      wait_cycles(40);
+
+      // Hit, then FLUSH a few cycles after its acceptance
+      mask = traffic.random_mask(offset % 3 == 0) | 64'h00FF_0000_0000_00F0;
+      send((offset + 1) % 2, line, mask);
+      wait_channels_idle();
+      wait_cycles(offset);
+      writes = model.writes;
+      reg_write(REG_CTRL, 32'h1);
+      model.flush();
+      wait_flush_idle();
+      wait_reads_done();
+      if (model.writes != writes + 1) fail($sformatf("offset %0d: %0d writes for one resident line", offset, model.writes - writes));
+      void'(model.final_check());
+    end
+    progress("every flush wrote the line with the hit merged");
+    final_checks();
+  endtask
+
+  task automatic run_backpressure();
+    bit [31:0] status;
+    latency_min = 2;
+    latency_max = 90;
+    out_of_order = 1'b1;
+    mcw_ready_pct = 60;
+    mcr_ready_pct = 50;
+    mcd_gap_pct = 30;
+    axi_bready_pct = 40;
+    axi_rready_pct = 40;
+    check_id();
+    traffic.sets = 6;
+    traffic.rmw_pct = 40;
+    traffic.hit_pct = 30;
+    traffic.full_pct = 10;
+    traffic.gap_pct = 40;
+    traffic.gap_max = 6;
+    generate_mode[0] = 1;
+    generate_mode[1] = 1;
+    for (int i = 0; i < 12; i++) begin
+      wait_cycles(250);
+      read_status(status);
+      if (i % 4 == 0) progress($sformatf("STATUS %h, %0d evictions, %0d writes", status, model.evictions, model.writes));
+      if (i == 6) begin
+        progress("stall mcw_ready for 200 cycles");
+        mcw_ready_pct = 0;
+        wait_cycles(200);
+        mcw_ready_pct = 60;
+      end
+    end
+    generate_mode[0] = 0;
+    generate_mode[1] = 0;
+    final_checks();
+  endtask
+
+  task automatic run_flush();
+    bit [31:0] status;
+    bit [31:0] victims_before;
+    bit [31:0] victims_after;
+    int resident;
+    int writes;
+
+    check_id();
+    progress("FLUSH right after a burst into one bank");
+    for (int i = 0; i < 12; i++) send(i % 2, traffic.fresh_line_in(0, 16 * (i % 2) + i / 2), traffic.random_mask(traffic.percent(33)));
+    for (int i = 0; i < 4; i++) send(0, traffic.fresh_line_in(0, 8), traffic.random_mask(1'b1));
+    send(0, traffic.fresh_line_in(0, 8), traffic.random_mask(1'b1));
+    quiet_flush();
+    wait_cycles(50);
+
+    progress("fill the banks, then flush with traffic stopped");
+    for (int i = 0; i < 320; i++) send(i % 2, traffic.fresh_line(i % 2), traffic.random_mask(traffic.percent(33)));
+    wait_channels_idle();
+    wait_cycles(30);
+    reg_read(REG_VICTIM, victims_before);
+    resident = model.resident_lines();
+    reg_write(REG_CTRL, 32'h1);
+    model.flush();
+    read_status(status);
+    if (!status[0]) fail("FLUSH_BUSY not set after FLUSH");
+    progress("FLUSH again while FLUSH_BUSY is set");
+    reg_write(REG_CTRL, 32'h1);
+    wait_flush_idle();
+    wait_reads_done();
+    reg_read(REG_VICTIM, victims_after);
+    progress($sformatf("%0d resident lines, VICTIM_COUNT %0d to %0d", resident, victims_before, victims_after));
+    if (victims_after - victims_before != resident) fail($sformatf("flush wrote back %0d lines, %0d were resident", victims_after - victims_before, resident));
+    void'(model.final_check());
+
+    progress("allocate after the flush; nothing may be written back");
+    writes = model.writes;
+    for (int i = 0; i < 16; i++) send(i % 2, traffic.fresh_line_in(i % 4, i), traffic.random_mask(traffic.percent(50)));
+    wait_channels_idle();
+    wait_cycles(300);
+    if (model.writes != writes) fail("lines written back after the flush completed");
+    read_status(status);
+    if (status[0]) fail("FLUSH_BUSY set again after a FLUSH written while busy");
+
+    progress("flush while traffic runs");
+    start_background_traffic(8, 10);
+    wait_cycles(400);
+    reg_write(REG_CTRL, 32'h1);
+    model.unsync_all("flush during traffic");
+    wait_cycles(600);
+    stop_background_traffic();
+    final_checks();
+  endtask
+
+  task automatic run_registers();
+    bit [31:0] value;
+    bit [31:0] status;
+    bit [31:0] hit;
+    bit [1:0] resp;
+    bit [1:0] write_resp;
+    bit done;
+    bit write_done;
+    line_addr_t resident [$];
+    bit seen_slots;
+    bit seen_entries;
+    bit [7:0] unmapped [6] = '{8'h0C, 8'h30, 8'h34, 8'h40, 8'h80, 8'hFC};
+    bit [7:0] mapped [11] = '{REG_ID, REG_CTRL, REG_STATUS, REG_HIT, REG_ALLOC, REG_FULL_WRITE, REG_VICTIM, REG_RMW,
+                              REG_CORRECTED, REG_UNCORRECTABLE, REG_STALE};
+
+    progress("identity, control and status at rest");
+    check_id();
+    $display("FIGURE merge_words %0d", merge_words);
+    reg_read(REG_CTRL, value);
+    if (value != 0) fail($sformatf("CTRL reads %h", value));
+    reg_write(REG_CTRL, 32'hFFFF_FFFC);
+    reg_read(REG_CTRL, value);
+    if (value != 0) fail($sformatf("CTRL reads %h after a write of reserved bits", value));
+    read_status(status);
+    if (status != 32'h0) fail($sformatf("STATUS %h at rest after power-on", status));
+    foreach (mapped[i]) begin
+      reg_read(mapped[i], value);
+      if (mapped[i] >= REG_HIT && value != 0) fail($sformatf("counter %h reads %0d after power-on", mapped[i], value));
+    end
+
+    progress("known traffic mix");
+    for (int set = 0; set < 3; set++) begin
+      for (int i = 0; i < 7; i++) send(set % 2, traffic.fresh_line_in(set, set), traffic.random_mask(i % 3 == 0));
+    end
+    wait_channels_idle();
+    for (int i = 0; i < 6; i++) send(i % 2, traffic.fresh_line_in(3, 10 + i), '1);
+    traffic.resident_list(resident);
+    if (resident.size() < 8) fail($sformatf("only %0d resident lines for hits", resident.size()));
+    resident.shuffle();
+    for (int i = 0; i < 8 && i < resident.size(); i++) send(set_of(resident[i]) % 2, resident[i], (i % 4 == 0) ? '1 : traffic.random_mask(i % 2 == 1));
+    wait_channels_idle();
+    wait_cycles(100);
+    check_counters("after traffic");
+
+    progress("writes to read-only registers");
+    reg_read(REG_HIT, hit);
+    reg_write(REG_HIT, 32'h1234_5678);
+    reg_write(REG_ID, 32'h0);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_read(REG_HIT, value);
+    if (value != hit) fail($sformatf("HIT_COUNT changed by a write: %0d to %0d", hit, value));
+    check_id();
+
+    progress("CLEAR with its byte strobe off, then on");
+    reg_write(REG_CTRL, 32'h2, 4'b1110);
+    reg_read(REG_HIT, value);
+    if (value != hit) fail("CLEAR took effect with wstrb[0] off");
+    clear_counters();
+    check_counters("after CLEAR");
+
+    progress("FLUSH with its byte strobe off");
+    reg_write(REG_CTRL, 32'h1, 4'b0000);
+    wait_cycles(100);
+    read_status(status);
+    if (status[0] || model.writes_since_clear != 0) fail("FLUSH took effect with wstrb[0] off");
+
+    progress("more traffic, counted from zero");
+    for (int i = 0; i < 10; i++) send(0, traffic.fresh_line_in(0, 0), traffic.random_mask(i % 2 == 1));
+    wait_channels_idle();
+    wait_cycles(100);
+    check_counters("after more traffic");
+
+    progress("write and read pending in the same cycle");
+    fork
+      axi_write(REG_CTRL, 32'h2, 4'hF, write_resp, write_done);
+      axi_read(REG_HIT, value, resp, done);
+    join
+    if (!write_done || write_resp != 2'b00 || !done || resp != 2'b00) fail("CLEAR and HIT_COUNT read in one cycle did not both complete with OKAY");
+    if (value != 0) fail($sformatf("HIT_COUNT read with a CLEAR in the same cycle returned %0d, expected 0", value));
+    model.clear_counters();
+    fork
+      axi_write(REG_CTRL, 32'h0, 4'hF, write_resp, write_done);
+      axi_read(REG_CTRL, value, resp, done);
+    join
+    if (!write_done || write_resp != 2'b00 || !done || resp != 2'b00 || value != 0) fail("CTRL write and read in one cycle");
+    fork
+      axi_write(8'h30, 32'h5, 4'hF, write_resp, write_done);
+      axi_read(8'h30, value, resp, done);
+    join
+    if (!write_done || write_resp != 2'b10 || !done || resp != 2'b10 || value != 0) fail("unmapped write and read in one cycle");
+
+    progress("address and data offered in different cycles");
+    axi_write(REG_CTRL, 32'h0, 4'hF, write_resp, write_done, 0, 3);
+    if (!write_done || write_resp != 2'b00) fail("write with data three cycles after address");
+    axi_write(REG_CTRL, 32'h0, 4'hF, write_resp, write_done, 2, 0);
+    if (!write_done || write_resp != 2'b00) fail("write with address two cycles after data");
+
+    progress("unmapped addresses");
+    foreach (unmapped[i]) begin
+      axi_read(unmapped[i], value, resp, done);
+      if (!done || resp != 2'b10 || value != 0) fail($sformatf("read of unmapped %h: done %b response %b data %h", unmapped[i], done, resp, value));
+      axi_write(unmapped[i], 32'hFFFF_FFFF, 4'hF, resp, done);
+      if (!done || resp != 2'b10) fail($sformatf("write of unmapped %h: done %b response %b", unmapped[i], done, resp));
+    end
+    check_counters("after unmapped writes");
+
+    progress("STATUS during traffic");
+    latency_min = 50;
+    latency_max = 60;
+    start_background_traffic(4, 0);
+    wait_cycles(300);
+    seen_slots = 1'b0;
+    seen_entries = 1'b0;
+    for (int i = 0; i < 6; i++) begin
+      read_status(status);
+      progress($sformatf("STATUS %h", status));
+      if (status[20:16] != 0) seen_slots = 1'b1;
+      if (status[12:8] != 0) seen_entries = 1'b1;
+      if (status[0] || status[1]) fail($sformatf("STATUS %h during plain traffic", status));
+      wait_cycles(23);
+    end
+    if (!seen_slots) fail("STATUS never showed an RMW slot in use during traffic with slow reads");
+    if (!seen_entries) fail("STATUS never showed a tracker entry in use during traffic with slow reads");
+    stop_background_traffic();
+    final_checks();
+  endtask
+
+  // Main
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    model = new();
+    traffic = new(model);
+    model.verbose = $test$plusargs("trace");
+    settle_before_flush = $test$plusargs("settle_before_flush");
+    if ($value$plusargs("error_limit=%d", error_limit)) model.max_messages = error_limit;
+    $display("[0] %s: seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+    if (test_name != "both_resets") begin
+      rst_n = 1'b0;
+      axi_aresetn = 1'b0;
+      core_held = 1'b1;
+      axi_held = 1'b1;
+      axi_abort = 1'b1;
+      wait_cycles(20);
+      core_reset_release(1'b1);
+      axi_reset_release();
+      wait_cycles(10);
+    end
+
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "same_line": run_same_line();
+      "whole_words": run_whole_words();
+      "ecc": run_ecc();
+      "core_reset": run_core_reset();
+      "axi_reset": run_axi_reset();
+      "both_resets": run_both_resets();
+      "hit_latency": run_hit_latency();
+      "backpressure": run_backpressure();
+      "flush": run_flush();
+      "registers": run_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    progress($sformatf("done at %0d cycles, %0d evictions, %0d writes, %0d reads", cycle, model.evictions, model.writes, model.reads));
+    finish_run();
+  end
+
+endmodule
