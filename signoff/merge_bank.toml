@@ -39,6 +39,11 @@ model = ["macros/fakeram7_128x64.sv"]
 name = "fakeram_32x46"
 model = ["macros/fakeram_32x46.sv"]
 
+# Outbound queue memories of the top, which the top's testbench needs around the bank
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
