@@ -65,10 +65,11 @@ First review
        beyond its queue wait and read latency, so 16 entries cover about
        32 cycles, not 48.
      - moderate
-     - The plan derives 32 cycles. The interface states the full rate up
-       to a read latency of 24 cycles and about 48 / (L + 24) beyond.
-     - bench ``workload`` at 24 cycles, bench ``latency`` at a longer
-       latency
+     - The plan derives the budget. The interface states the measured rate
+       against read latency: at least 995 per 1000 cycles up to 8 cycles,
+       946 at 20, and about 48 / (L + 18) from 40 cycles on. One eviction
+       per cycle is not reached at 20 cycles, which stays open.
+     - bench ``workload`` at 20 cycles, bench ``latency`` at 60 cycles
    * - D5
      - The phase of ``axi_clk`` never reaches the boundary. A master whose
        own divided clock rises one core cycle later leaves
@@ -355,3 +356,17 @@ fixed, and stay open until it is changed.
        46-bit row, which the design does not use yet. The bench cannot
        reach the tag arrays from the ports.
      - none (*not yet written*)
+   * - F7
+     - With both channels saturated, 9% of the cycles carried no write on
+       ``mcw_`` (906 evictions per 1000 cycles). In 178 of 3,000 cycles
+       every bank with an offer was locked out by the three-cycle grant
+       spacing, and an ingress head waited for a bank without request
+       credit, which starved the other banks.
+     - moderate
+     - The top grants in the cycle of the take, so a bank hands over one
+       operation every two cycles and only the cycle after a grant is
+       locked out. The arbiter's pointer moves to a bank that is out of
+       request credit, so the bank that holds up an ingress head is served
+       first. This removes four flops. The grant path now ends at the bank
+       pins and needs a timing check in layout.
+     - bench ``workload`` and ``latency``

@@ -227,17 +227,29 @@ Core reset and an eviction on ``evN_``         ``evN_ready`` is 0 while the core
 Throughput and latency
 ----------------------
 
-With both channels offering evictions in every cycle, to distinct lines
-spread by the bank hash, and with ``mcw_ready`` and ``mcr_ready`` at 1, the
-block accepts one eviction per cycle, sustained. This holds when the
-controller answers each read within 24 cycles of accepting it, with a third
-of the written lines needing an RMW. At a longer read latency L the rate is
-limited by the 16 entries of the ordering tracker to about
-48 / (L + 24) evictions per cycle.
+The rate is stated for both channels offering evictions in every cycle, to
+distinct lines spread by the bank hash, with a third of the written lines
+needing an RMW and ``mcw_ready`` and ``mcr_ready`` at 1. Every eviction then
+costs one write on ``mcw_``, so one eviction per cycle is the most that the
+block can sustain. An RMW holds its tracker entry for the read latency L and
+about 14 cycles more, so the 16 entries of the ordering tracker set the rate.
+
+================ ===========================
+Read latency L   Evictions per 1000 cycles
+================ ===========================
+0 to 8           at least 995
+12               981
+20               946
+30               894
+40 and more      about 48,000 / (L + 18)
+================ ===========================
+
+The bench's sustained workload runs at L = 20 and its latency run at
+L = 60, where the rate must lie within 10% of 48,000 / (L + 18).
 
 The block accepts at most one eviction per cycle on each channel. A bank
 takes at most one eviction every two cycles and hands on at most one
-memory operation every three cycles.
+memory operation every two cycles.
 
 An eviction that hits, on a block with no other traffic, is written into
 its bank's line array within 14 cycles of its acceptance.

@@ -52,12 +52,18 @@ Operation handshake
 -------------------
 
 The bank offers the head of its operation buffer on ``mop_valid`` with its
-payload, and holds them until the top takes it. If the top takes the offer
-seen in cycle t   , it pulses ``mop_grant`` in cycle t+1. The bank sees the
-grant at its pin register in cycle t+2 and offers its next operation, or
-``mop_valid`` 0, from cycle t+3. The top must not take from the same bank
-in cycles t+1 and t+2. A bank can therefore hand over one operation every
-three cycles.
+payload, and holds them until the top takes it. The top decides to take the
+offer seen in cycle t within that cycle and pulses ``mop_grant`` in the same
+cycle t, so the grant is driven by logic in the top and not by a register.
+The bank sees the grant at its pin register in cycle t+1 and offers its next
+operation, or ``mop_valid`` 0, from cycle t+2. The top must not take from
+the same bank in cycle t+1. A bank can therefore hand over one operation
+every two cycles.
+
+The grant path starts at the bank's output registers (``mop_valid`` and
+``mop_addr``), passes the arbiter and the tracker compare in the top, and
+ends at the bank's ``mop_grant`` pin register. It must fit one cycle of
+``clk`` with the bank's own input and output budgets.
 
 Issue rules
 -----------

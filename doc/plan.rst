@@ -130,7 +130,7 @@ Top units and data flow
        ``req_credit``
    * - memory-operation arbiter
      - takes one operation per cycle from the four banks' ``mop_`` ports,
-       at most one per bank every three cycles
+       at most one per bank every two cycles
    * - write encoder
      - SEC-DED (72,64) on every written word, with the computed check
        byte XOR ``8'hFE`` for a word flagged uncorrectable
@@ -209,20 +209,22 @@ response, merge and encode, and the write handshake).
      - Q + L + 8
      - (Q + L + 8) / 3
 
-Sixteen entries give 2.7 + (Q + L + 8) / 3 <= 16, so Q + L <= 32 cycles.
-The specification allows 8 cycles of queue wait (about four to pass
-through the queue's macros and four of occupancy), which leaves a read
-latency of 24 cycles at the full rate. At rate ``r`` the entries in use are
-r (L + 24) / 3, so beyond 24 cycles the rate falls to 48 / (L + 24)
-evictions per cycle. These are the figures that the interface states. The
-workload run measures the rate at L = 24 and the latency run at a longer
-latency. For another RMW share ``s`` the same budget gives
-r (4 + s (L + 12)) <= 16.
+Sixteen entries give 2.7 + (Q + L + 8) / 3 <= 16 on average, so
+Q + L <= 32 cycles. The average is not enough, because runs of RMW victims
+fill all 16 entries for a few cycles, and with one write per eviction
+``mcw_`` has no spare cycle to catch up. The bench measured an RMW's hold as
+the latency plus about 14 cycles (9 before its read is accepted and 5 from
+the response to the release), and the sustained rate against latency as
+the interface states it: at least 995 per 1000 cycles up to L = 8, 946 at
+L = 20, and about 48 / (L + 18) evictions per cycle from L = 40 on
+(sustained workload of the bench, with the read latency set by hand in a
+copy of it). For another RMW share ``s`` the same budget gives about
+r (4 + s (L + 14)) <= 16.
 
 A typical DDR5 row miss costs about 55 cycles at the controller. The rate
-is then 48 / 79, about 0.61 of the full rate, and the full rate would need
-(55 + 24) / 3, about 27 entries. The requirements fix 16, so this stands as
-a limitation in the integration notes.
+is then about 48 / 73, or 0.66 of the full rate, and the full rate would
+need about (55 + 14) / 3 + 3, or 26 entries. The requirements fix 16, so
+this stands as a limitation in the integration notes.
 
 Outbound queue
 ~~~~~~~~~~~~~~
@@ -341,11 +343,13 @@ bits and returns the hold in the same cycle. That is about nine levels of
 logic (XOR, a 40-input AND tree, a 16-input OR), which fits the cycle at
 SS with room for the wire from both ingress units.
 
-A bank hands over at most one operation every three cycles, because the
-grant is registered at its pin. At the functional peak every eviction
-offers one operation, so a bank offers 0.25 per cycle on hashed addresses
-against its 0.33. A stream of evictions to one bank that all offer an
-operation runs at one every three cycles, not two.
+A bank hands over at most one operation every two cycles. The top decides
+a take and drives the grant in the same cycle, and the bank sees it at its
+pin register one cycle later. At the functional peak every eviction offers
+one operation, so a bank offers 0.25 per cycle on hashed addresses against
+its 0.5. The arbiter's pointer moves first to a bank that is out of request
+credit, because that bank holds up an ingress head and so starves the
+others.
 
 Memories
 --------

@@ -28,7 +28,10 @@ module crossbar
   output logic [BANKS-1:0][LINE_ADDR_W-1:0] req_addr,
   output logic [BANKS-1:0][LINE_BYTES-1:0] req_mask,
   output logic [BANKS-1:0][LINE_BITS-1:0] req_data,
-  input  logic [BANKS-1:0] req_credit
+  input  logic [BANKS-1:0] req_credit,
+
+  // Banks out of request credit
+  output logic [BANKS-1:0] credit_empty
 );
 
   localparam int CREDIT_W = 3;
@@ -46,6 +49,7 @@ module crossbar
     assign grant0[bank] = want0[bank] & (~want1[bank] | head0_older);
     assign grant1[bank] = want1[bank] & ~grant0[bank];
 
+    assign credit_empty[bank] = credit[bank] == '0;
     assign req_valid[bank] = grant0[bank] | grant1[bank];
     assign req_addr[bank] = grant1[bank] ? head1_addr : head0_addr;
     assign req_mask[bank] = grant1[bank] ? head1_mask : head0_mask;

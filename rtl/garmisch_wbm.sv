@@ -119,6 +119,7 @@ module garmisch_wbm
   logic [BANKS-1:0][LINE_BYTES-1:0] req_mask;
   logic [BANKS-1:0][LINE_BITS-1:0] req_data;
   logic [BANKS-1:0] req_credit;
+  logic [BANKS-1:0] credit_empty;
   logic [BANKS-1:0] mop_valid;
   logic [BANKS-1:0] mop_grant;
   logic [BANKS-1:0][LINE_ADDR_W-1:0] mop_addr;
@@ -323,7 +324,8 @@ module garmisch_wbm
     .req_addr(req_addr),
     .req_mask(req_mask),
     .req_data(req_data),
-    .req_credit(req_credit)
+    .req_credit(req_credit),
+    .credit_empty(credit_empty)
   );
 
   // Merge banks
@@ -471,6 +473,7 @@ module garmisch_wbm
     .mop_mask(mop_mask),
     .mop_data(mop_data),
     .mop_poison(mop_poison),
+    .credit_empty(credit_empty),
     .lookup_addr(arbiter_lookup_addr),
     .lookup_hit(arbiter_lookup_hit),
     .alloc_valid(alloc_valid),

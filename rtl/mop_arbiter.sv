@@ -14,6 +14,9 @@ module mop_arbiter
   input  logic [BANKS-1:0][LINE_BITS-1:0] mop_data,
   input  logic [BANKS-1:0][LINE_WORDS-1:0] mop_poison,
 
+  // Banks out of request credit
+  input  logic [BANKS-1:0] credit_empty,
+
   // Ordering tracker
   output logic [LINE_ADDR_W-1:0] lookup_addr,
   input  logic lookup_hit,
@@ -40,7 +43,6 @@ module mop_arbiter
 
   logic [1:0] pointer;
   logic [BANKS-1:0] taken_d1;
-  logic [BANKS-1:0] taken_d2;
   logic [BANKS-1:0] blocked;
   logic [BANKS-1:0] eligible;
   logic [1:0] candidate;
@@ -50,9 +52,10 @@ module mop_arbiter
   logic take;
   logic [BANKS-1:0] take_onehot;
   logic [BANKS-1:0] block_onehot;
+  logic [1:0] pointer_next;
 
-  // Skip banks granted in the last two cycles and banks whose line is held
-  assign eligible = mop_valid & ~taken_d1 & ~taken_d2 & ~blocked;
+  // Skip banks granted in the last cycle and banks whose line is held
+  assign eligible = mop_valid & ~taken_d1 & ~blocked;
 
   // Pick round robin from the pointer
   always_comb begin
@@ -91,28 +94,41 @@ module mop_arbiter
     block_onehot[candidate] = candidate_valid & lookup_hit;
   end
 
-  // Grant, lock out and rotate
+  // Point next at a bank that is out of request credit, else rotate past
+  // the candidate. The credits reach only the pointer register, so the take
+  // path keeps its length.
+  always_comb begin
+    pointer_next = candidate + 2'd1;
+    for (int step = BANKS - 1; step >= 1; step--) begin
+      if (credit_empty[2'(candidate + 2'(step))]) begin
+        pointer_next = 2'(candidate + 2'(step));
+      end
+    end
+  end
+
+  // Lock out and rotate
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pointer <= '0;
       taken_d1 <= '0;
-      taken_d2 <= '0;
       blocked <= '0;
       op_valid <= 1'b0;
     end else begin
-      // Rotate past every candidate, taken or not, to keep the tracker
+      // Move on from every candidate, taken or not, to keep the tracker
       // compare off the pointer.
       if (candidate_valid) begin
-        pointer <= candidate + 2'd1;
+        pointer <= pointer_next;
       end
       taken_d1 <= take_onehot;
-      taken_d2 <= taken_d1;
       blocked <= (blocked & ~{BANKS{release_any}}) | block_onehot;
       op_valid <= take;
     end
   end
 
-  assign mop_grant = taken_d1;
+  // Grant in the cycle of the take. The bank registers the grant at its pin
+  // and offers its next operation two cycles after the take, so only the
+  // cycle after a grant is locked out.
+  assign mop_grant = take_onehot;
 
   // Capture the candidate's payload every cycle; op_valid qualifies it.
   // This keeps the tracker decision off the payload enables.
@@ -129,7 +145,7 @@ module mop_arbiter
 
   // Check grant spacing and offers
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_check
-    a_grant_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !mop_grant[bank] || (!$past(mop_grant[bank]) && !$past(mop_grant[bank], 2)));
+    a_grant_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !mop_grant[bank] || !$past(mop_grant[bank]));
     a_grant_offered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !take_onehot[bank] || mop_valid[bank]);
   end
 

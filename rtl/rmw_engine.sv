@@ -157,14 +157,17 @@ module rmw_engine
   end
 
   // Store the line.
-  // The slots are packed vectors so that they are built as flip-flops.
-  always_ff @(posedge clk) begin
-    if (load_valid) begin
-      slot_addr[load_index] <= load_addr;
-      slot_mask[load_index] <= load_mask;
-      slot_data[load_index] <= load_data;
-      slot_poison[load_index] <= load_poison;
-      slot_partial[load_index] <= load_partial;
+  // Each slot has its own load enable, so the slots are built as flip-flops
+  // with one select each and not as one wide write across all of them.
+  for (genvar slot = 0; slot < RMW_SLOTS; slot++) begin : g_slot
+    always_ff @(posedge clk) begin
+      if (load_onehot[slot]) begin
+        slot_addr[slot] <= load_addr;
+        slot_mask[slot] <= load_mask;
+        slot_data[slot] <= load_data;
+        slot_poison[slot] <= load_poison;
+        slot_partial[slot] <= load_partial;
+      end
     end
   end
 
