@@ -1037,7 +1037,7 @@ module garmisch_wbm_tb;
     real stated;
     check_id();
     measure_workload(60, 3000, rate);
-    stated = 48.0 / (60.0 + 24.0) * 1000.0;
+    stated = 48.0 / (60.0 + 18.0) * 1000.0;
     $display("FIGURE evictions_per_kcycle_latency_60 %0.1f", rate);
     progress($sformatf("stated rate at latency 60: %0.1f per 1000 cycles", stated));
     if (rate < stated * 0.9 || rate > stated * 1.1) fail($sformatf("rate %0.1f outside 10%% of the stated %0.1f", rate, stated));
