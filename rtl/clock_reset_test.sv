@@ -19,8 +19,7 @@ module clock_reset_test
   output logic core_rst_n,
   output logic axi_rst_n,
   output logic [EPOCH_W-1:0] epoch,
-  output logic core_in_reset,
-  output logic axi_outputs_on
+  output logic core_in_reset
 );
 
   logic divided_clk;
@@ -114,8 +113,7 @@ module clock_reset_test
     .axi_rst_n(axi_rst_n),
     .divider_phase_reset(divider_phase_reset),
     .epoch(epoch),
-    .core_in_reset(core_in_reset),
-    .axi_outputs_on(axi_outputs_on)
+    .core_in_reset(core_in_reset)
   );
 
 endmodule

@@ -79,7 +79,6 @@ module garmisch_wbm
   logic axi_rst_n;
   logic [EPOCH_W-1:0] epoch;
   logic core_in_reset;
-  logic axi_outputs_on;
 
   // Scan
   logic [BANKS-1:0][7:0] bank_scan_in;
@@ -226,8 +225,7 @@ module garmisch_wbm
     .core_rst_n(core_rst_n),
     .axi_rst_n(axi_rst_n),
     .epoch(epoch),
-    .core_in_reset(core_in_reset),
-    .axi_outputs_on(axi_outputs_on)
+    .core_in_reset(core_in_reset)
   );
 
   scan_ports u_scan_ports (
@@ -636,7 +634,6 @@ module garmisch_wbm
   register_block u_register_block (
     .axi_clk(axi_clk),
     .axi_rst_n(axi_rst_n),
-    .outputs_on(axi_outputs_on),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),
     .s_axi_awaddr(s_axi_awaddr),

@@ -5,7 +5,6 @@ module register_block
 (
   input  logic axi_clk,
   input  logic axi_rst_n,
-  input  logic outputs_on,
 
   // AXI4-Lite slave
   input  logic s_axi_awvalid,
@@ -45,19 +44,6 @@ module register_block
   output logic flush_request,
   output logic clear_request
 );
-
-  // Handshake registers, gated off while a power-on reset holds the AXI clock
-  logic awready_q;
-  logic wready_q;
-  logic bvalid_q;
-  logic arready_q;
-  logic rvalid_q;
-
-  assign s_axi_awready = awready_q & outputs_on;
-  assign s_axi_wready = wready_q & outputs_on;
-  assign s_axi_bvalid = bvalid_q & outputs_on;
-  assign s_axi_arready = arready_q & outputs_on;
-  assign s_axi_rvalid = rvalid_q & outputs_on;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -133,12 +119,12 @@ module register_block
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
       state <= IDLE;
-      awready_q <= 1'b0;
-      wready_q <= 1'b0;
-      bvalid_q <= 1'b0;
+      s_axi_awready <= 1'b0;
+      s_axi_wready <= 1'b0;
+      s_axi_bvalid <= 1'b0;
       s_axi_bresp <= RESP_OKAY;
-      arready_q <= 1'b0;
-      rvalid_q <= 1'b0;
+      s_axi_arready <= 1'b0;
+      s_axi_rvalid <= 1'b0;
       s_axi_rresp <= RESP_OKAY;
       s_axi_rdata <= '0;
       flush_request <= 1'b0;
@@ -150,45 +136,45 @@ module register_block
         IDLE: begin
           if (s_axi_awvalid && s_axi_wvalid) begin
             state <= WRITE_ACCEPT;
-            awready_q <= 1'b1;
-            wready_q <= 1'b1;
+            s_axi_awready <= 1'b1;
+            s_axi_wready <= 1'b1;
           end else if (s_axi_arvalid) begin
             state <= READ_ACCEPT;
-            arready_q <= 1'b1;
+            s_axi_arready <= 1'b1;
           end
         end
         WRITE_ACCEPT: begin
           state <= (s_axi_awvalid && s_axi_wvalid) ? WRITE_PERFORM : IDLE;
-          awready_q <= 1'b0;
-          wready_q <= 1'b0;
+          s_axi_awready <= 1'b0;
+          s_axi_wready <= 1'b0;
         end
         WRITE_PERFORM: begin
           state <= WRITE_RESPOND;
           flush_request <= ctrl_write & write_ctrl[0];
           clear_request <= ctrl_write & write_ctrl[1];
-          bvalid_q <= 1'b1;
+          s_axi_bvalid <= 1'b1;
           s_axi_bresp <= write_mapped ? RESP_OKAY : RESP_SLVERR;
         end
         WRITE_RESPOND: begin
           if (s_axi_bready) begin
             state <= IDLE;
-            bvalid_q <= 1'b0;
+            s_axi_bvalid <= 1'b0;
           end
         end
         READ_ACCEPT: begin
           state <= s_axi_arvalid ? READ_PERFORM : IDLE;
-          arready_q <= 1'b0;
+          s_axi_arready <= 1'b0;
         end
         READ_PERFORM: begin
           state <= READ_RESPOND;
-          rvalid_q <= 1'b1;
+          s_axi_rvalid <= 1'b1;
           s_axi_rdata <= read_value;
           s_axi_rresp <= read_mapped ? RESP_OKAY : RESP_SLVERR;
         end
         default: begin
           if (s_axi_rready) begin
             state <= IDLE;
-            rvalid_q <= 1'b0;
+            s_axi_rvalid <= 1'b0;
           end
         end
       endcase

@@ -14,8 +14,7 @@ module reset_control
   output logic axi_rst_n,
   output logic divider_phase_reset,
   output logic [EPOCH_W-1:0] epoch,
-  output logic core_in_reset,
-  output logic axi_outputs_on
+  output logic core_in_reset
 );
 
   localparam int HOLD_W = 3;
@@ -24,6 +23,7 @@ module reset_control
   logic core_release_n;
   logic axi_seen_n;
   logic power_on;
+  logic power_on_d;
   logic [HOLD_W-1:0] hold_count;
   logic power_on_hold;
   logic axi_sync_n;
@@ -56,10 +56,16 @@ module reset_control
   // Detect a power-on reset
   assign power_on = ~bank_rst_n & ~axi_seen_n;
 
-  // Hold the divider low through a power-on reset, when neither domain needs its
-  // clock, so that it leaves the reset in a known phase. Test mode never moves
-  // the phase, since the capture controller counts on it.
-  assign divider_phase_reset = power_on & ~test_mode_sync;
+  always_ff @(posedge clk) begin
+    power_on_d <= power_on;
+  end
+
+  // Set the divider phase at the start and at the end of a power-on reset, so
+  // that the divider keeps running through it and the AXI4-Lite domain is
+  // reset too. The end matters in a four-state simulation that starts in
+  // reset, where no earlier cycle is known. Test mode never moves the phase,
+  // since the capture controller counts on it.
+  assign divider_phase_reset = (power_on ^ power_on_d) & ~test_mode_sync;
 
   // Clear the epoch at power-on and advance it as the core enters reset
   always_ff @(posedge clk) begin
@@ -84,7 +90,6 @@ module reset_control
 
   always_ff @(posedge clk) begin
     power_on_hold <= power_on | (hold_count != '1);
-    axi_outputs_on <= ~power_on_hold;
   end
 
   // Synchronize the AXI reset in its own domain

@@ -5,7 +5,9 @@
 module xcheck_tb;
 
   localparam int RESET_CYCLES = 16;
-  localparam int CHECK_FROM = 12;
+  // Judge the outputs from eight cycles after release: a release takes effect
+  // up to four cycles after its input, and ready outputs rise within eight.
+  localparam int CHECK_FROM = RESET_CYCLES + 8;
   localparam int RUN_CYCLES = 400;
 
   logic clk = 1'b0;
