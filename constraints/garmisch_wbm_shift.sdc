@@ -1,0 +1,79 @@
+# Garmisch-WBM top, shift mode
+
+source [file join [file dirname [info script]] garmisch_wbm_common.sdc]
+
+# Mode select
+# Shift mode puts every group clock mux on its stagger tap and every scan mux on its scan input.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# Shift clock
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+
+# Group clocks
+# Create one clock at each stagger tap, because each group's registers must be timed against their own delayed edge (top, then banks 0 to 3).
+create_generated_clock -name shift_top -combinational -source [get_ports scan_clk] [lindex $stagger_pins 0]
+create_generated_clock -name shift_bank0 -combinational -source [get_ports scan_clk] [lindex $stagger_pins 1]
+create_generated_clock -name shift_bank1 -combinational -source [get_ports scan_clk] [lindex $stagger_pins 2]
+create_generated_clock -name shift_bank2 -combinational -source [get_ports scan_clk] [lindex $stagger_pins 3]
+create_generated_clock -name shift_bank3 -combinational -source [get_ports scan_clk] [lindex $stagger_pins 4]
+
+# Core clock
+# The capture clock controller and the AXI4-Lite divider keep running on the core clock while the chains shift.
+create_clock -name core_clk -period 909 [get_ports clk]
+# Create the divided clock at the input of the capture gate after the divider flop, because the tree builder crashes on a clock defined at a register's own output. The gate's enable is then checked against it.
+create_generated_clock -name axi_clk_div -source [get_ports clk] -divide_by 2 $axi_gate_pin
+
+# Forwarded clock
+# The AXI4-Lite clock mux passes tap 0 in shift, so the forwarded clock carries the top group's shift clock.
+create_generated_clock -name axi_clk_out -combinational -source $axi_mux_pin -master_clock shift_top [get_ports axi_clk_out]
+
+set_clock_uncertainty -setup 300 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Scan ports
+# The top's chain ends and every bank chain's port registers are clocked from tap 0.
+set outside [at_mean_arrival shift_top]
+set_input_delay {*}$outside -max 4000 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 4000 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
+
+# Functional ports
+# The tester holds every other port still while the chains shift, and every register takes its scan input. Bound these ports by one shift period and drop their hold check.
+set functional_inputs [concat $mesh_inputs $memory_inputs $axi_inputs]
+set functional_outputs [concat $mesh_outputs $memory_outputs $axi_outputs]
+set_max_delay 10000 -ignore_clock_latency -from $functional_inputs
+set_false_path -hold -from $functional_inputs
+set_max_delay 10000 -ignore_clock_latency -to $functional_outputs
+set_false_path -hold -to $functional_outputs
+
+# Core clock and shift clocks
+# The core clock is asynchronous to the shift clock. The only paths between them run from the reset synchronizers on the top's shift clock to the divider's phase reset, which the synchronized test mode holds off in shift. Bound them by one core period and drop their hold check.
+set_max_delay 909 -ignore_clock_latency -from [get_clocks shift_top] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks shift_top] -to [get_clocks core_clk]
+
+# Functional paths between groups
+# Every register selects its scan input in shift, so paths between the top and a bank through the bank's functional pins carry no data. Bound them by one shift period and drop their hold check. Scan paths between groups pass lockup latches and keep both checks.
+
+# Register inputs outside the banks and the chains' port registers
+set functional_ends [lmap pin [all_registers -data_pins] {
+    if {[string match u_scan_ports.* [get_full_name $pin]] || [string match u_bank* [get_full_name $pin]]} continue
+    set pin
+}]
+
+foreach bank {0 1 2 3} {
+    set inbound [get_pins [list u_bank$bank/rst_n u_bank$bank/req_* u_bank$bank/mop_grant u_bank$bank/ctl_flush]]
+    # Bound top-to-bank functional paths by one shift period, without hold, because no data crosses there in shift.
+    set_max_delay 10000 -ignore_clock_latency -from [get_clocks shift_top] -to $inbound
+    set_false_path -hold -from [get_clocks shift_top] -to $inbound
+    # Bound bank-to-top paths that end outside the chains' port registers by one shift period, without hold, because no data crosses there in shift.
+    set_max_delay 10000 -ignore_clock_latency -from [get_clocks shift_bank$bank] -to $functional_ends
+    set_false_path -hold -from [get_clocks shift_bank$bank] -to $functional_ends
+    foreach source {0 1 2 3} {
+        if {$source == $bank} continue
+        # Bound the grant path from another bank's offer through the arbiter to this bank by one shift period, without hold, because no data crosses there in shift.
+        set_max_delay 10000 -ignore_clock_latency -from [get_clocks shift_bank$source] -to [get_pins u_bank$bank/mop_grant]
+        set_false_path -hold -from [get_clocks shift_bank$source] -to [get_pins u_bank$bank/mop_grant]
+    }
+}

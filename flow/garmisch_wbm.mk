@@ -1,0 +1,84 @@
+# Garmisch-WBM top stages
+
+TOP_BUILD ?= build/garmisch_wbm
+
+include tools/top.mk
+include flow/platform.mk
+
+BANK_VIEWS ?= build/merge_bank/views
+TOP_RTL := rtl/wbm_pkg.sv $(filter-out rtl/wbm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TOP_SDC := $(wildcard constraints/garmisch_wbm_*.sdc)
+TOP_SETUP := flow/garmisch_wbm/setup.tcl flow/lib/platform.tcl flow/lib/reports.tcl flow/platform.mk tools/tools.mk tools/top.mk
+
+# Queue macros at the top, and the bank's abstract and slow view
+TOP_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+TOP_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(BANK_VIEWS)/merge_bank.lef
+TOP_LAYOUT_LIBS := $(TOP_MACRO_LIBS) $(BANK_VIEWS)/merge_bank_SS.lib
+
+TOP_NETLIST := $(TOP_BUILD)/synth/garmisch_wbm.v
+TOP_FLOORPLAN := $(TOP_BUILD)/floorplan.odb
+TOP_PDN := $(TOP_BUILD)/pdn.odb
+TOP_PLACED := $(TOP_BUILD)/placed.odb
+
+export TOP_BUILD
+
+.PHONY: garmisch_wbm-synth garmisch_wbm-floorplan garmisch_wbm-pdn garmisch_wbm-place garmisch_wbm-early \
+  garmisch_wbm-early-synth FORCE
+FORCE:
+
+# Record a digest of each stage's inputs; the file's date moves only when their content does
+# $(call top_digest,NAME,FILES,SETTINGS)
+define top_digest
+$(TOP_BUILD)/digest/$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# Time a stage and keep the figure beside its reports
+# $(call top_timed,NAME,COMMAND)
+define top_timed
+@mkdir -p $(TOP_BUILD)/reports
+@start=$$(date +%s); $(2) && \
+  echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(TOP_BUILD)/reports/$(1).time
+endef
+
+$(eval $(call top_digest,synth,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/synth_top.tcl flow/platform.mk tools/tools.mk tools/top.mk,$(SLOW_LIBS) $(TOP_MACRO_LIBS) $(SYNTH_DONT_USE)))
+$(TOP_NETLIST): MACRO_LIBS := $(TOP_MACRO_LIBS)
+$(TOP_NETLIST): $(TOP_BUILD)/digest/synth
+	$(call top_timed,synth,$(call synthesize_top,$(TOP_RTL),constraints/garmisch_wbm_func.sdc,$(TOP_BUILD)/synth))
+
+$(TOP_FLOORPLAN) $(TOP_PDN) $(TOP_PLACED): MACRO_LIBS := $(TOP_LAYOUT_LIBS)
+$(TOP_FLOORPLAN) $(TOP_PDN) $(TOP_PLACED): MACRO_LEFS := $(TOP_MACRO_LEFS)
+
+$(eval $(call top_digest,floorplan,$(TOP_NETLIST) $(TOP_SDC) $(TOP_SETUP) $(TOP_MACRO_LEFS) $(TOP_LAYOUT_LIBS) flow/garmisch_wbm/floorplan.tcl,$(THREADS)))
+$(TOP_FLOORPLAN): $(TOP_BUILD)/digest/floorplan
+	$(call top_timed,floorplan,$(call layout,flow/garmisch_wbm/floorplan.tcl,$(TOP_BUILD)/logs/floorplan.log))
+
+$(eval $(call top_digest,pdn,$(TOP_FLOORPLAN) $(TOP_SETUP) flow/garmisch_wbm/pdn.tcl,$(THREADS)))
+$(TOP_PDN): $(TOP_BUILD)/digest/pdn
+	$(call top_timed,pdn,$(call layout,flow/garmisch_wbm/pdn.tcl,$(TOP_BUILD)/logs/pdn.log))
+
+$(eval $(call top_digest,place,$(TOP_PDN) $(TOP_SDC) $(TOP_SETUP) $(TOP_LAYOUT_LIBS) flow/garmisch_wbm/place.tcl,$(THREADS)))
+$(TOP_PLACED): $(TOP_BUILD)/digest/place
+	$(call top_timed,place,$(call layout,flow/garmisch_wbm/place.tcl,$(TOP_BUILD)/logs/place.log))
+
+garmisch_wbm-synth: $(TOP_NETLIST)
+garmisch_wbm-floorplan: $(TOP_FLOORPLAN)
+garmisch_wbm-pdn: $(TOP_PDN)
+garmisch_wbm-place: $(TOP_PLACED)
+
+# Constraints and taps before routing
+# On the placed design once the bank has its abstract, else on the synthesized netlist, where the bank stays
+# a black box.
+garmisch_wbm-early-synth: $(TOP_NETLIST)
+	signoff run signoff/garmisch_wbm.toml --early $(TOP_NETLIST) --out $(TOP_BUILD)/early-synth
+
+ifneq ($(wildcard $(BANK_VIEWS)/merge_bank.lef),)
+garmisch_wbm-early: $(TOP_PLACED)
+	signoff run signoff/garmisch_wbm.toml -D bank=$(BANK_VIEWS) --early $(TOP_BUILD)/placed.def --out $(TOP_BUILD)/early
+else
+garmisch_wbm-early: $(TOP_NETLIST)
+	@echo "garmisch_wbm-early: no bank abstract in $(BANK_VIEWS), so the check runs on the synthesized netlist"
+	signoff run signoff/garmisch_wbm.toml --early $(TOP_NETLIST) --out $(TOP_BUILD)/early
+endif

@@ -1,0 +1,220 @@
+# Garmisch-WBM top floorplan
+
+source flow/garmisch_wbm/setup.tcl
+read_physical
+read_timing
+read_verilog $build/synth/garmisch_wbm.v
+link_design $design
+read_sdc $func_sdc
+set_platform_rc
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+foreach lib [$db getLibs] {
+  if {[$lib findSite asap7sc7p5t] ne "NULL"} {
+    set site [$lib findSite asap7sc7p5t]
+  }
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+proc snap {value grid} {
+  expr {round(floor($value / $grid + 1e-6) * $grid * 1000.0) / 1000.0}
+}
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "floorplan: no LEF for $name"
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+# Find the banks and queue macros
+set banks {}
+set queue {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] \
+    $bank_master { lappend banks [list [$inst getName] $inst] } \
+    $queue_master { lappend queue [list [$inst getName] $inst] }
+}
+set banks [lmap item [lsort -dictionary -index 0 $banks] { lindex $item 1 }]
+set queue [lmap item [lsort -dictionary -index 0 $queue] { lindex $item 1 }]
+if {[llength $banks] != $bank_count || [llength $queue] != 6} {
+  error "floorplan: expected $bank_count banks and 6 queue macros, found [llength $banks] and [llength $queue]"
+}
+set bank_names [lmap inst $banks { $inst getName }]
+if {$bank_names ne {u_bank0 u_bank1 u_bank2 u_bank3}} {
+  error "floorplan: banks are named $bank_names"
+}
+
+# Add up the top's cells as they will be after the scan swap
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+    set master [$db findMaster "SDFHx${drive}_ASAP7_75t_$vt"]
+  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# Size the outline from the bank row and check the south half
+lassign [master_size $bank_master] bank_width bank_height
+lassign [master_size $queue_master] queue_width queue_height
+set width [expr {$bank_count * $bank_width + ($bank_count - 1) * $bank_channel + 2 * $edge_margin}]
+set width [snap [expr {$width + 0.432 - 1e-6}] 0.432]
+set height [snap [expr {$width / $aspect}] $row_height]
+set south_height [expr {$height - $bank_height - $north_margin - $core_space}]
+set south_area [expr {($width - 2 * $core_space) * $south_height}]
+set queue_area [expr {6 * $queue_width * $queue_height}]
+set south_fill [expr {($cell_area + $queue_area) / $south_area}]
+puts [format "floorplan: top cells %.1f um2, queue macros %.1f um2, bank %.3f x %.3f um" \
+  $cell_area $queue_area $bank_width $bank_height]
+puts [format "floorplan: outline %.3f x %.3f um, south half %.1f um tall at %.1f%% utilization" \
+  $width $height $south_height [expr {100 * $south_fill}]]
+if {$south_fill > $south_utilization} {
+  error [format "floorplan: the south half would be %.1f%% full, over %.0f%%" [expr {100 * $south_fill}] [expr {100 * $south_utilization}]]
+}
+
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] \
+  -core_area [list $core_space $core_space [expr {$width - $core_space}] [expr {$height - $core_space}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Place the banks in a row across the north half, pins facing south
+# Each x is a multiple of 0.432 um, the common step of the sites and the M5 tracks that carry the bank pins.
+set bank_y [snap [expr {$height - $core_space - $north_margin - $bank_height}] $row_height]
+set pitch [snap [expr {$bank_width + $bank_channel}] 0.432]
+if {$pitch - $bank_width > $bank_channel + 1e-6} {
+  set pitch [expr {$pitch - 0.432}]
+}
+set x [snap [expr {($width - ($bank_count - 1) * $pitch - $bank_width) / 2}] 0.432]
+foreach inst $banks {
+  place_macro -macro_name [$inst getName] -location [list $x $bank_y] -orientation R0
+  puts [format "floorplan: %s at %.3f %.3f" [$inst getName] $x $bank_y]
+  set x [expr {$x + $pitch}]
+}
+puts [format "floorplan: bank channels %.3f um" [expr {$pitch - $bank_width}]]
+
+# Place the queue macros in two facing columns behind the west strip
+# Macro pins sit on M4 tracks only where the macro's y is a multiple of 2.16 um, so the macros stand at that step.
+set macro_step 2.16
+set column_x [list [snap $queue_west $site_width] \
+  [snap [expr {$queue_west + $queue_width + $queue_channel}] $site_width]]
+set column_orient {MY R0}
+set row_pitch [expr {ceil($queue_height / $macro_step - 1e-6) * $macro_step}]
+set row_first [snap $queue_south $macro_step]
+if {$row_first + 3 * $row_pitch > $bank_y - $keepout_y} {
+  error "floorplan: the queue columns reach the banks"
+}
+foreach inst $queue {
+  if {![regexp {g_set\\?\[(\d)\\?\]\.g_macro\\?\[(\d)\\?\]} [$inst getName] -> column row]} {
+    error "floorplan: queue macro [$inst getName] has no set and place"
+  }
+  set x [lindex $column_x $column]
+  set y [expr {$row_first + $row * $row_pitch}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [lindex $column_orient $column]
+  puts [format "floorplan: %s at %.3f %.3f %s" [$inst getName] $x $y [lindex $column_orient $column]]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Cut the rows around the macros and place the taps
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $keepout_x -halo_width_y $keepout_y
+
+# Place the pins by interface
+proc ports {pattern} {
+  set names [lmap bterm [[ord::get_db_block] getBTerms] { $bterm getName }]
+  lsort -dictionary [lmap name $names { expr {[string match $pattern $name] ? $name : [continue]} }]
+}
+proc spread {names side span layers} {
+  lassign $span first last
+  set offsets {M4 {0.012 0.048} M5 {0.012 0.048} M6 {0.016 0.064} M7 {0.016 0.064}}
+  set step [expr {[llength $names] > 1 ? ($last - $first) / ([llength $names] - 1) : 0}]
+  set index 0
+  foreach name $names {
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    lassign [dict get $offsets $layer] offset pitch
+    set along [expr {$first + $index * $step}]
+    set along [expr {$offset + round(($along - $offset) / $pitch) * $pitch}]
+    switch $side {
+      south { set location [list $along 0] }
+      west { set location [list 0 $along] }
+      east { set location [list $::width $along] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    incr index
+  }
+}
+
+# Mesh channels on the south edge east of the queue, channel 0 west of channel 1
+set mesh_first [expr {[lindex $column_x 1] + $queue_width + $pin_margin}]
+set mesh_last [expr {$width - $pin_margin}]
+set mesh_middle [expr {($mesh_first + $mesh_last) / 2}]
+set channel0 [concat [ports ev0_valid] [ports ev0_ready] [ports ev0_addr*] [ports ev0_mask*] [ports ev0_data*]]
+set channel1 [concat [ports ev1_valid] [ports ev1_ready] [ports ev1_addr*] [ports ev1_mask*] [ports ev1_data*]]
+spread $channel0 south [list $mesh_first [expr {$mesh_middle - 2}]] $south_layers
+spread $channel1 south [list [expr {$mesh_middle + 2}] $mesh_last] $south_layers
+
+# Clocks and resets at the south end of the west edge, then the memory controller
+set corner {clk scan_clk rst_n axi_aresetn}
+set memory [concat [ports mcd_*] [ports mcr_*] [ports mcw_*]]
+set west_first 2.0
+set west_last [expr {$bank_y - $pin_margin}]
+spread $corner west [list $west_first [expr {$west_first + 1.5}]] M4
+spread $memory west [list [expr {$west_first + 3}] $west_last] $side_layers
+
+# AXI4-Lite, its clock and the test ports on the east edge
+set east [concat {test_mode scan_en} [ports scan_in*] [ports scan_out*] {axi_clk_out} [ports s_axi_*]]
+spread $east east [list $pin_margin [expr {$bank_y - $pin_margin}]] $side_layers
+
+set placed [concat $channel0 $channel1 $corner $memory $east]
+set missing [lmap name [ports *] { expr {$name ni $placed ? $name : [continue]} }]
+if {[llength $missing]} {
+  error "floorplan: pins without a place: $missing"
+}
+
+# Keep the clock unit where its clocks enter and leave
+# The core and shift clocks enter at the south-west corner, so the stagger line, the capture controller and
+# its gate and the group muxes stay there. The reset logic is left to the placer, since its outputs reach
+# every part of the top. The divider with its gate and mux sits beside the AXI4-Lite
+# pins and the register block, so that axi_clk and axi_clk_out have only short trees after it. The placer
+# would otherwise pull these cells to the middle, since ideal clock nets weigh nothing.
+proc guide_region {name box insts} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts "floorplan: [llength $insts] cells in $name"
+}
+set axi_clock_insts {}
+set corner_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_clock_reset_test\.u_(divider|axi_gate|axi_mux)\.} $name]} {
+    lappend axi_clock_insts $inst
+  } elseif {[regexp {^u_clock_reset_test\.(u_stagger|u_capture|u_core_gate|u_top_mux|g_bank_mux)} $name]} {
+    lappend corner_insts $inst
+  }
+}
+set axi_clock_y [expr {$bank_y / 2}]
+guide_region axi_clock [list [expr {$width - $core_space - $axi_clock_width}] [expr {$axi_clock_y - $axi_clock_height / 2}] \
+  [expr {$width - $core_space}] [expr {$axi_clock_y + $axi_clock_height / 2}]] $axi_clock_insts
+guide_region clock_corner [list $core_space $core_space [expr {$core_space + $corner_width}] \
+  [expr {$core_space + $corner_height}]] $corner_insts
+
+report_top floorplan
+write_db $build/floorplan.odb

@@ -1,0 +1,42 @@
+# Garmisch-WBM top placement
+
+source flow/garmisch_wbm/setup.tcl
+read_timing
+read_db $build/pdn.odb
+read_sdc $func_sdc
+set_platform_rc
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $route_layers -clock M4-M7
+
+# Keep the clock structure as built
+# Repair counts the stagger line's delay cells as spare buffers and removes them, which takes the shift
+# stagger away. The delay line and the wires between its cells are held, and so are the clock gates and
+# muxes, whose output nets stay free for the tree.
+set delay_cells [get_cells u_clock_reset_test.u_stagger.*]
+set clock_cells [get_cells [list u_clock_reset_test.u_*_gate.u_cell u_clock_reset_test.u_*_mux.u_* \
+  u_clock_reset_test.g_bank_mux*]]
+set_dont_touch [concat $delay_cells $clock_cells]
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $delay_cells -filter "direction == output"]]
+puts "place: [llength $delay_cells] delay cells and [llength $clock_cells] clock cells held"
+
+# Place and buffer the ports
+# buffer_ports passes over inputs under case analysis, so the mode ports get their buffers by hand.
+global_placement -timing_driven -density $place_density
+buffer_ports
+foreach port {test_mode scan_en} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $port -buffer_name ${port}_port -net_name ${port}_port
+}
+global_placement -timing_driven -incremental -density $place_density
+
+# Repair slew, load and fanout, then setup
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_top placed
+write_db $build/placed.odb
+write_def $build/placed.def
+write_verilog -remove_cells $tap_master $build/placed.v

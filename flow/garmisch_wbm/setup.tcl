@@ -1,0 +1,57 @@
+# Garmisch-WBM top settings
+
+source flow/lib/platform.tcl
+source flow/lib/reports.tcl
+
+set design garmisch_wbm
+set build $::env(TOP_BUILD)
+set func_sdc constraints/garmisch_wbm_func.sdc
+
+# Outline
+# The banks' row sets the width and the outline is 2:1. The south half must then hold the top's cells and
+# the queue macros at no more than south_utilization.
+set bank_master merge_bank
+set bank_count 4
+set bank_channel 12.0
+set edge_margin 6.0
+set north_margin 4.0
+set aspect 2.0
+set south_utilization 0.60
+set core_space 0.54
+
+# Queue macros
+# Two columns of three, set A mirrored and set B in R0, so that their pins face each other across a channel
+# that holds the staging and head registers. A strip along the west edge is left for the memory controller's
+# port registers and the RMW engine.
+set queue_master fakeram7_64x256
+set queue_west 50.0
+set queue_south 6.48
+set queue_channel 20.0
+
+# Clock unit regions in microns
+set corner_width 20.0
+set corner_height 16.0
+set axi_clock_width 16.0
+set axi_clock_height 12.0
+
+# Keep-outs in microns
+set keepout_x 1.08
+set keepout_y 0.54
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Pins
+set route_layers M2-M7
+set south_layers {M5 M7}
+set side_layers {M4 M6}
+set pin_margin 4.0
+
+# Placement
+set place_density 0.55
+
+# Write the stage's figures and worst paths
+# The shared report writes below BANK_BUILD, so point that at the top's folder first.
+proc report_top {stage} {
+  set ::env(BANK_BUILD) $::build
+  report_stage $stage
+}
