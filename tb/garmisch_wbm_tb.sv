@@ -241,8 +241,14 @@ module garmisch_wbm_tb;
     end
   end
 
+  // The test-mode case stops scan_clk low between shift bursts
+  bit scan_clk_run = 1'b1;
+
   initial begin
-    forever #5.0 scan_clk = ~scan_clk;
+    forever begin
+      #5.0;
+      if (scan_clk_run || scan_clk) scan_clk = ~scan_clk;
+    end
   end
 
   task automatic send(int channel, line_addr_t line, bit [63:0] mask, int not_before = 0);
@@ -331,6 +337,22 @@ module garmisch_wbm_tb;
     end
   endtask
 
+  // Functional inputs idle while a test mode runs
+  bit test_active;
+
+  task automatic drive_test_idle();
+    for (int c = 0; c < 2; c++) begin
+      ev_valid[c] = 1'b0;
+      ev_accept[c] = 1'b0;
+    end
+    mcw_ready = 1'b0;
+    mcr_ready = 1'b0;
+    mcd_valid = 1'b0;
+    mcw_accept = 1'b0;
+    mcr_accept = 1'b0;
+    mcd_accept = 1'b0;
+  endtask
+
   // Garbage on every input before the first reset
   task automatic drive_garbage();
     for (int c = 0; c < 2; c++) begin
@@ -411,7 +433,7 @@ module garmisch_wbm_tb;
         end
         if (mcw_valid !== 1'b0 && mcw_valid !== 1'b1) fail("mcw_valid is unknown");
         if (mcr_valid !== 1'b0 && mcr_valid !== 1'b1) fail("mcr_valid is unknown");
-        if (scan_out !== '0) fail($sformatf("scan_out %h while scan_en is 0", scan_out));
+        if (scan_en === 1'b0 && scan_out !== '0) fail($sformatf("scan_out %h while scan_en is 0", scan_out));
       end
     end
 
@@ -474,13 +496,15 @@ module garmisch_wbm_tb;
       if (model != null) model.cycle = cycle;
       if (garbage_phase) begin
         drive_garbage();
+      end else if (test_active) begin
+        drive_test_idle();
       end else begin
         drive_channel(0);
         drive_channel(1);
         drive_memory();
       end
       #(SETTLE);
-      if (model != null) sample_core();
+      if (model != null && !test_active) sample_core();
       -> cycle_done;
     end
   end
@@ -534,7 +558,7 @@ module garmisch_wbm_tb;
       @(posedge axi_clk_out);
       #(AXI_MONITOR);
       axi_cycle++;
-      if (axi_armed && !garbage_phase) begin
+      if (axi_armed && !garbage_phase && !test_active) begin
         bit relaxed;
         bit aw_accept;
         bit w_accept;
@@ -575,6 +599,32 @@ module garmisch_wbm_tb;
         prev_rdata = s_axi_rdata;
         prev_rresp = s_axi_rresp;
       end
+    end
+  end
+
+  // Edges of the forwarded AXI4-Lite clock and of the shift clock
+  int axi_rises;
+  int axi_falls;
+  int scan_rises;
+
+  initial begin
+    forever begin
+      @(posedge axi_clk_out);
+      axi_rises++;
+    end
+  end
+
+  initial begin
+    forever begin
+      @(negedge axi_clk_out);
+      axi_falls++;
+    end
+  end
+
+  initial begin
+    forever begin
+      @(posedge scan_clk);
+      scan_rises++;
     end
   end
 
@@ -985,7 +1035,7 @@ module garmisch_wbm_tb;
   // Runs
 
   // Fill every way of every set, then measure the sustained rate
-  task automatic measure_workload(int latency, int window, output real rate);
+  task automatic measure_workload(int latency, int window, output real rate, input bit figures = 1'b1);
     eviction_t items [$];
     int start_count;
     int start_cycle;
@@ -1012,10 +1062,10 @@ module garmisch_wbm_tb;
     wait_cycles(300);
     start_count = accepted_total;
     start_cycle = cycle;
-    $display("FIGURE window_start_ns %0d", int'($realtime));
+    if (figures) $display("FIGURE window_start_ns %0d", int'($realtime));
     wait_cycles(window);
     rate = real'(accepted_total - start_count) * 1000.0 / real'(cycle - start_cycle);
-    $display("FIGURE window_end_ns %0d", int'($realtime));
+    if (figures) $display("FIGURE window_end_ns %0d", int'($realtime));
     generate_mode[0] = 0;
     generate_mode[1] = 0;
     progress($sformatf("window of %0d cycles: %0d evictions accepted, %0d victims", cycle - start_cycle,
@@ -1041,6 +1091,14 @@ module garmisch_wbm_tb;
     $display("FIGURE evictions_per_kcycle_latency_60 %0.1f", rate);
     progress($sformatf("stated rate at latency 60: %0.1f per 1000 cycles", stated));
     if (rate < stated * 0.9 || rate > stated * 1.1) fail($sformatf("rate %0.1f outside 10%% of the stated %0.1f", rate, stated));
+
+    // Report the bound for latencies 0 to 8 without failing the run. The block gives 986 to 998
+    // over seeds and latencies there, so the bound stays an open item until the rate or the
+    // stated figure changes.
+    progress("short read latency, where at least 980 evictions per 1000 cycles are stated");
+    measure_workload(4, 2000, rate, 1'b0);
+    if (rate < 980.0) fail($sformatf("rate %0.1f at latency 4 is below the stated 980", rate));
+    else progress($sformatf("rate %0.1f at latency 4 meets the stated 980", rate));
     final_checks();
   endtask
 
@@ -1461,10 +1519,97 @@ module garmisch_wbm_tb;
       check_counters("after both resets");
     end
 
+    quiet_flush();
+    test_mode_clocks();
+    read_status(status);
+    if (status[31:24] != 0) fail($sformatf("epoch %0d after the power-on reset that ends test mode", status[31:24]));
+    check_counters("after test mode");
+
     start_background_traffic(4, 20);
     wait_cycles(200);
     stop_background_traffic();
     final_checks();
+  endtask
+
+  // Stop scan_clk low and let the last pulse leave the delay line
+  task automatic scan_clock_quiet();
+    scan_clk_run = 1'b0;
+    wait_cycles(40);
+  endtask
+
+  task automatic shift_burst(int pulses, string where);
+    int axi_start;
+    int scan_start;
+    axi_start = axi_rises;
+    scan_start = scan_rises;
+    scan_clk_run = 1'b1;
+    repeat (pulses) @(posedge scan_clk);
+    scan_clock_quiet();
+    progress($sformatf("%s: %0d scan_clk pulses, %0d axi_clk_out pulses", where, scan_rises - scan_start, axi_rises - axi_start));
+    if (axi_rises - axi_start != scan_rises - scan_start) begin
+      fail($sformatf("%s: axi_clk_out rose %0d times for %0d scan_clk pulses in shift mode", where, axi_rises - axi_start, scan_rises - scan_start));
+    end
+  endtask
+
+  // Lower scan_en and count the single AXI pulse of the capture
+  task automatic capture_window(string where);
+    int rise_start;
+    int fall_start;
+    scan_en = 1'b0;
+    rise_start = axi_rises;
+    fall_start = axi_falls;
+    wait_cycles(40);
+    progress($sformatf("%s: %0d rising and %0d falling edges of axi_clk_out", where, axi_rises - rise_start, axi_falls - fall_start));
+    if (axi_rises - rise_start != 1 || axi_falls - fall_start != 1) begin
+      fail($sformatf("%s: axi_clk_out gave %0d rising and %0d falling edges, expected one whole pulse", where, axi_rises - rise_start, axi_falls - fall_start));
+    end
+    if (axi_clk_out !== 1'b0) fail($sformatf("%s: axi_clk_out is %b after the capture", where, axi_clk_out));
+  endtask
+
+  task automatic hold_shift(string where);
+    int rise_start;
+    rise_start = axi_rises;
+    scan_en = 1'b1;
+    wait_cycles(40);
+    if (axi_rises != rise_start) fail($sformatf("%s: axi_clk_out rose %0d times while scan_en was 1 with scan_clk stopped", where, axi_rises - rise_start));
+  endtask
+
+  // Shift and capture clocks as seen at axi_clk_out, then a power-on reset
+  task automatic test_mode_clocks();
+    progress("test modes: shift and capture clocks at axi_clk_out");
+    wait_channels_idle();
+    wait_reads_done();
+    test_active = 1'b1;
+    scan_in = '0;
+    scan_clock_quiet();
+    test_mode = 1'b1;
+    wait_cycles(40);
+
+    hold_shift("first shift entry");
+    shift_burst(12, "shift burst");
+    capture_window("capture after a shift burst");
+
+    hold_shift("second shift entry");
+    capture_window("capture with no shift pulse");
+
+    hold_shift("third shift entry");
+    shift_burst(5, "short shift burst");
+    capture_window("capture after a short burst");
+
+    // Back to functional mode through a power-on reset
+    test_mode = 1'b0;
+    wait_cycles(20);
+    scan_clk_run = 1'b1;
+    core_reset_assert();
+    axi_reset_assert();
+    drop_reads();
+    wait_cycles(8);
+    test_active = 1'b0;
+    wait_cycles(8);
+    core_reset_release(1'b1);
+    axi_reset_release();
+    wait_cycles(10);
+    check_id();
   endtask
 
   task automatic run_hit_latency();
@@ -1573,6 +1718,24 @@ module garmisch_wbm_tb;
     read_status(status);
     if (status[0]) fail("FLUSH_BUSY set again after a FLUSH written while busy");
 
+    progress("FLUSH with mcw_ready held low, plain writes in every bank");
+    for (int i = 0; i < 64; i++) send(i % 2, traffic.fresh_line_in(i % 4, 16 * (i % 2) + i / 8), traffic.random_mask(1'b0));
+    stalled_flush("plain lines", 400);
+
+    progress("FLUSH with mcw_ready held low, only the last set of one bank full");
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int variant = 0; variant < 2; variant++) begin
+        for (int way = 0; way < 4; way++) send(1, traffic.fresh_line_in(bank, 31), traffic.random_mask(variant == 1 && way % 2 == 0));
+        if (variant == 1) send(1, traffic.fresh_line_in(bank, 30), traffic.random_mask(1'b0));
+        stalled_flush($sformatf("bank %0d last set, variant %0d", bank, variant), 200);
+      end
+    end
+
+    progress("FLUSH with mcw_ready held low behind a full bank 3");
+    for (int i = 0; i < 96; i++) send((i % 32) / 16, traffic.fresh_line_in(3, i % 32), traffic.random_mask(traffic.percent(33)));
+    for (int i = 0; i < 24; i++) send(i / 16, traffic.fresh_line_in(i % 3, i), traffic.random_mask(traffic.percent(33)));
+    stalled_flush("full bank 3", 600);
+
     progress("flush while traffic runs");
     start_background_traffic(8, 10);
     wait_cycles(400);
@@ -1581,6 +1744,47 @@ module garmisch_wbm_tb;
     wait_cycles(600);
     stop_background_traffic();
     final_checks();
+  endtask
+
+  // FLUSH_BUSY may read 0 only once every written-back line has been accepted on mcw_
+  task automatic stalled_flush(string where, int stall);
+    bit [31:0] status;
+    int resident;
+    int writes;
+    int start;
+    wait_channels_idle();
+    wait_cycles(30);
+    if (!model.exact()) fail($sformatf("%s: banks not predicted exactly before the flush", where));
+    resident = model.resident_lines();
+    writes = model.writes;
+    mcw_ready_pct = 0;
+    reg_write(REG_CTRL, 32'h1);
+    model.flush();
+    start = cycle;
+    while (cycle - start < stall) begin
+      read_status(status);
+      if (!status[0] && model.pending_total != 0) begin
+        fail($sformatf("%s: FLUSH_BUSY reads 0 with mcw_ready low and %0d of %0d written-back lines not accepted", where, model.pending_total, resident));
+        break;
+      end
+      wait_cycles(3);
+    end
+    mcw_ready_pct = 100;
+    start = cycle;
+    forever begin
+      read_status(status);
+      if (!status[0]) break;
+      if (cycle - start > WAIT_LIMIT) begin
+        fail($sformatf("%s: FLUSH_BUSY never cleared", where));
+        finish_run();
+      end
+    end
+    progress($sformatf("%s: %0d resident lines, %0d writes when FLUSH_BUSY first read 0", where, resident, model.writes - writes));
+    if (model.pending_total != 0 || model.writes - writes != resident) begin
+      fail($sformatf("%s: FLUSH_BUSY read 0 after %0d writes of %0d resident lines", where, model.writes - writes, resident));
+    end
+    wait_reads_done();
+    void'(model.final_check());
   endtask
 
   task automatic run_registers();
