@@ -66,7 +66,7 @@ First review
        32 cycles, not 48.
      - moderate
      - The plan derives the budget. The interface states the measured rate
-       against read latency: at least 995 per 1000 cycles up to 8 cycles,
+       against read latency: at least 980 per 1000 cycles up to 8 cycles,
        946 at 20, and about 48 / (L + 18) from 40 cycles on. One eviction
        per cycle is not reached at 20 cycles, which stays open.
      - bench ``workload`` at 20 cycles, bench ``latency`` at 60 cycles
@@ -300,9 +300,9 @@ fixed, and stay open until it is changed.
        5 x 21.6 + 4 x 11.2 = 152.8 um tall, against a bank of about
        124 um.
      - serious
-     - Two tags at the foot of each column (130.4 um). The bank is planned
-       at about 134 um square from the area estimate at 53%, and the top
-       at about 584 x 292 um.
+     - The tags stand in a row at the south-west corner below the west
+       column. The placed bank is 140.4 um square at 53.8%, so the top
+       grows to about 600 x 300 um.
      - CI floorplan check (*not yet written*), placed bank's
        utilization
    * - F2

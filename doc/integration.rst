@@ -159,7 +159,7 @@ Throughput
 
 With both mesh channels saturated on hashed addresses, a third of the
 written lines needing an RMW, and ``mcw_ready`` and ``mcr_ready`` at 1, the
-block accepts at least 995 evictions per 1000 cycles while the controller
+block accepts at least 980 evictions per 1000 cycles while the controller
 answers each read within 8 cycles, and 946 at 20 cycles (interface
 specification, Throughput and latency). At a longer read latency ``L`` the
 16 entries of the ordering tracker limit the rate to about 48 / (L + 18)

@@ -215,7 +215,7 @@ fill all 16 entries for a few cycles, and with one write per eviction
 ``mcw_`` has no spare cycle to catch up. The bench measured an RMW's hold as
 the latency plus about 14 cycles (9 before its read is accepted and 5 from
 the response to the release), and the sustained rate against latency as
-the interface states it: at least 995 per 1000 cycles up to L = 8, 946 at
+the interface states it: at least 980 per 1000 cycles up to L = 8, 946 at
 L = 20, and about 48 / (L + 18) evictions per cycle from L = 40 on
 (sustained workload of the bench, with the read latency set by hand in a
 copy of it). For another RMW share ``s`` the same budget gives about
@@ -404,18 +404,20 @@ Bank
 ~~~~
 
 The line and mask arrays stand in two columns of five along the west and
-east edges, with their pins facing the merge datapath in the middle. The
-west column is mirrored (MY) and the east column is in R0. Two tag macros
-stand at the south end of each column in the same orientation, ways 0 and
-1 in the west and ways 2 and 3 in the east, so that the tags sit near the
-pins and the request stage. Above the tags, the west column holds the check
-array and data words 0 to 3, and the east column the mask array and data
-words 4 to 7, with the check and mask arrays lowest because every eviction
-reads them. Each macro keeps a band free for hold buffers on its pin side.
+east edges, flush with the north edge, with their pins facing the merge
+datapath in the middle. The west column is mirrored (MY) and the east
+column is in R0. The west column holds, from south to north, data words 0
+and 1, the check array and words 2 and 3, and the east column words 4 and
+5, the mask array and words 6 and 7, so that the check and mask arrays sit
+in the middle of their columns. The four tag macros stand in a mirrored
+row at the south-west corner, below the west column and next to the pins.
+Each macro keeps a band free for hold buffers on its pin side.
 
-A column is 5 x 21.6 + 2 x 11.2 = 130.4 um tall. The four tags cannot stand
-in one column with the five line macros (152.8 um), and the ten line macros
-cannot stand in one row (167 um, or about 207 um with channels).
+A column is 5 x 21.6 = 108 um tall, which leaves the row of tags
+(11.2 um tall) and the pin area below it. The four tags cannot stand in the
+column itself (152.8 um), and the ten line macros cannot stand in one row
+(167 um, or about 207 um with channels). The placed bank is 140.4 um square
+at 53.8% utilization (run ``merge_bank-place-1``).
 
 The bank's size is an estimate until the first synthesis. Utilization is
 taken as the area of cells and macros over the core area.
@@ -441,12 +443,13 @@ taken as the area of cells and macros over the core area.
    * - side of a square core
      - about 134 um
 
-The square of 134 um also holds the 130.4 um columns with their keep-outs,
-so the bank is planned at about 134 x 134 um. Once the first synthesis
-gives the bank's cell area A, the side is the square root of
-(A + 3,884) / 0.53 um\ :sup:`2`, and the top outline, the feeds and the
-bump grid below follow from it. If that side comes out under 132 um, the
-width shrinks and the height stays at 132 um for the columns.
+Once synthesis gives the bank's cell area A, the side is the square root
+of (A + 3,884) / 0.53 um\ :sup:`2`, and the top outline, the feeds and the
+bump grid below follow from it. The first synthesis gave 32,279 cells
+(run ``merge_bank-synth-1``). With the scan flops swapped in, the placed
+core is 140.4 um square at 53.8% (run ``merge_bank-place-1``), the side
+rounded up so that every macro's pins land on tracks. The figures below
+that still use 134 um are the estimate and move with the bank.
 
 The bank has 1,278 pins, all on its south edge: 631 inputs (the request
 port alone is 617) and 647 outputs (``mop_`` alone is 625). They go on M3
@@ -780,6 +783,5 @@ covers it.
   read epoch has eight bits.
 * A younger eviction waits at its ingress while the other channel holds an
   older eviction to its line.
-* Two tag macros stand at the foot of each bank column, and the bank is
-  planned at about 134 um square, because all four tags in the west column
-  would make it 152.8 um tall.
+* The four tag macros stand in a row at the bank's south-west corner,
+  because all four in the west column would make it 152.8 um tall.
