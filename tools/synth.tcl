@@ -16,6 +16,9 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # Count port delays from the registers' clock, as sign-off does by the mean clock arrival
 set_clock_latency 0 [all_clocks]
 
+# Turn register enables into clock gates
+set_clock_gating -cells $::env(SYNTH_CLOCK_GATE)
+
 # Build and write
 synthesize -stages $::env(SYNTH_STAGES)
 report_results

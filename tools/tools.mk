@@ -9,6 +9,7 @@ FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 4
 SYNTH_EXE ?= gatesyn
 LAYOUT_EXE ?= laypnr
+REPAIR_SETTINGS ?= tools/repair.tcl
 EQUIV_EXE ?= eqcheck
 
 # Synthesis: $(call synthesize,TOP,RTL,SDC,FOLDER)
@@ -18,7 +19,7 @@ mkdir -p $(4)/stages $(4)/reports && \
 rm -rf $(4)/stages/* && \
 SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_OUT=$(4)/$(1).v \
   SYNTH_STAGES=$(4)/stages SYNTH_REPORTS=$(4)/reports \
-  SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" THREADS=$(THREADS) \
+  SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=$(CLOCK_GATE) THREADS=$(THREADS) \
   $(SYNTH_EXE) tools/synth.tcl 2>&1 | tee $(4)/synth.log
 endef
 
@@ -27,7 +28,7 @@ define layout
 mkdir -p $(dir $(2)) && \
 PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
   SLOW_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" DONT_USE="$(DONT_USE)" THREADS=$(THREADS) \
-  $(LAYOUT_EXE) -no_init -no_splash -threads $(THREADS) -exit $(1) 2>&1 | tee $(2)
+  REPAIR_SETTINGS=$(REPAIR_SETTINGS) $(LAYOUT_EXE) -no_init -no_splash -threads $(THREADS) -exit $(1) 2>&1 | tee $(2)
 endef
 
 # Equivalence of a netlist with its RTL: $(call prove,TOP,RTL,NETLIST,STAGES,FOLDER)

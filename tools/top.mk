@@ -14,6 +14,6 @@ mkdir -p $(3)/stages $(3)/reports && \
 rm -rf $(3)/stages/* && \
 SYNTH_TOP=garmisch_wbm SYNTH_RTL="$(TOP_SYNTH_BOXES) $(1)" SYNTH_SDC=$(2) SYNTH_OUT=$(3)/garmisch_wbm.v \
   SYNTH_STAGES=$(3)/stages SYNTH_REPORTS=$(3)/reports SYNTH_MEMORY_BITS=$(TOP_SYNTH_MEMORY_BITS) \
-  SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" THREADS=$(THREADS) \
+  SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=$(CLOCK_GATE) THREADS=$(THREADS) \
   $(SYNTH_EXE) tools/synth_top.tcl 2>&1 | tee $(3)/synth.log
 endef
