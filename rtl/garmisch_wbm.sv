@@ -135,8 +135,7 @@ module garmisch_wbm
   logic [BANKS-1:0][3:0] sts_uncorrectable;
 
   // Ordering tracker
-  logic [LINE_ADDR_W-1:0] arbiter_lookup_addr;
-  logic arbiter_lookup_hit;
+  logic [BANKS-1:0] offer_hit;
   logic alloc_valid;
   logic [LINE_ADDR_W-1:0] alloc_addr;
   logic [SLOT_W-1:0] alloc_index;
@@ -447,8 +446,8 @@ module garmisch_wbm
     .lookup0_hit(lookup0_hit),
     .lookup1_addr(lookup1_addr),
     .lookup1_hit(lookup1_hit),
-    .lookup2_addr(arbiter_lookup_addr),
-    .lookup2_hit(arbiter_lookup_hit),
+    .offer_addr(mop_addr),
+    .offer_hit(offer_hit),
     .alloc_valid(alloc_valid),
     .alloc_addr(alloc_addr),
     .alloc_index(alloc_index),
@@ -472,8 +471,7 @@ module garmisch_wbm
     .mop_data(mop_data),
     .mop_poison(mop_poison),
     .credit_empty(credit_empty),
-    .lookup_addr(arbiter_lookup_addr),
-    .lookup_hit(arbiter_lookup_hit),
+    .offer_hit(offer_hit),
     .alloc_valid(alloc_valid),
     .alloc_addr(alloc_addr),
     .alloc_index(alloc_index),

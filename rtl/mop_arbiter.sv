@@ -17,9 +17,8 @@ module mop_arbiter
   // Banks out of request credit
   input  logic [BANKS-1:0] credit_empty,
 
-  // Ordering tracker
-  output logic [LINE_ADDR_W-1:0] lookup_addr,
-  input  logic lookup_hit,
+  // Ordering tracker, with a compare for each bank's offer
+  input  logic [BANKS-1:0] offer_hit,
   output logic alloc_valid,
   output logic [LINE_ADDR_W-1:0] alloc_addr,
   input  logic [SLOT_W-1:0] alloc_index,
@@ -48,6 +47,7 @@ module mop_arbiter
   logic [1:0] candidate;
   logic candidate_valid;
   logic [LINE_BYTES-1:0] candidate_mask;
+  logic [BANKS-1:0] offer_rmw;
   logic candidate_rmw;
   logic take;
   logic [BANKS-1:0] take_onehot;
@@ -69,30 +69,37 @@ module mop_arbiter
     end
   end
 
-  // Classify the candidate by its mask
-  assign candidate_mask = mop_mask[candidate];
-
+  // Classify every offer by its mask, ahead of the choice
   always_comb begin
-    candidate_rmw = 1'b0;
-    for (int word = 0; word < LINE_WORDS; word++) begin
-      if (|candidate_mask[8*word +: 8] && !(&candidate_mask[8*word +: 8])) begin
-        candidate_rmw = 1'b1;
+    offer_rmw = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int word = 0; word < LINE_WORDS; word++) begin
+        if (|mop_mask[bank][8*word +: 8] && !(&mop_mask[bank][8*word +: 8])) begin
+          offer_rmw[bank] = 1'b1;
+        end
       end
     end
   end
 
-  // Take the candidate if its line is free and there is room
-  assign lookup_addr = mop_addr[candidate];
-  assign alloc_addr = mop_addr[candidate];
-  assign take = candidate_valid & ~lookup_hit & ~full & queue_space;
-  assign alloc_valid = take;
+  assign candidate_mask = mop_mask[candidate];
+  assign candidate_rmw = offer_rmw[candidate];
 
+  // Take the candidate if its line is free and there is room
+  // Each grant reads its own bank's compare, so that no compare waits for the choice.
   always_comb begin
     take_onehot = '0;
     block_onehot = '0;
-    take_onehot[candidate] = take;
-    block_onehot[candidate] = candidate_valid & lookup_hit;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (candidate_valid && candidate == 2'(bank)) begin
+        take_onehot[bank] = ~offer_hit[bank] & ~full & queue_space;
+        block_onehot[bank] = offer_hit[bank];
+      end
+    end
   end
+
+  assign take = |take_onehot;
+  assign alloc_addr = mop_addr[candidate];
+  assign alloc_valid = take;
 
   // Point next at a bank that is out of request credit, else rotate past
   // the candidate. The credits reach only the pointer register, so the take

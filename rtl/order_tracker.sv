@@ -6,13 +6,13 @@ module order_tracker
   input  logic clk,
   input  logic rst_n,
 
-  // Lookups: two ingress heads and the arbiter's candidate
+  // Lookups: two ingress heads and every bank's offer
   input  logic [LINE_ADDR_W-1:0] lookup0_addr,
   output logic lookup0_hit,
   input  logic [LINE_ADDR_W-1:0] lookup1_addr,
   output logic lookup1_hit,
-  input  logic [LINE_ADDR_W-1:0] lookup2_addr,
-  output logic lookup2_hit,
+  input  logic [BANKS-1:0][LINE_ADDR_W-1:0] offer_addr,
+  output logic [BANKS-1:0] offer_hit,
 
   // Allocation
   input  logic alloc_valid,
@@ -37,7 +37,6 @@ module order_tracker
   logic [TRACKER_ENTRIES-1:0] visible;
   logic [TRACKER_ENTRIES-1:0] match0;
   logic [TRACKER_ENTRIES-1:0] match1;
-  logic [TRACKER_ENTRIES-1:0] match2;
 
   // Decode releases
   always_comb begin
@@ -57,12 +56,19 @@ module order_tracker
   for (genvar entry = 0; entry < TRACKER_ENTRIES; entry++) begin : g_compare
     assign match0[entry] = entry_addr[entry] == lookup0_addr;
     assign match1[entry] = entry_addr[entry] == lookup1_addr;
-    assign match2[entry] = entry_addr[entry] == lookup2_addr;
   end
 
   assign lookup0_hit = |(visible & match0);
   assign lookup1_hit = |(visible & match1);
-  assign lookup2_hit = |(visible & match2);
+
+  // Compare each bank's offer apart, so that the arbiter picks its candidate while the compares run
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_offer
+    logic [TRACKER_ENTRIES-1:0] match;
+    for (genvar entry = 0; entry < TRACKER_ENTRIES; entry++) begin : g_entry
+      assign match[entry] = entry_addr[entry] == offer_addr[bank];
+    end
+    assign offer_hit[bank] = |(visible & match);
+  end
 
   // Pick the lowest free entry
   always_comb begin
