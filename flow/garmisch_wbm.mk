@@ -8,7 +8,8 @@ include flow/platform.mk
 BANK_VIEWS ?= build/merge_bank/views
 TOP_RTL := rtl/wbm_pkg.sv $(filter-out rtl/wbm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_SDC := $(wildcard constraints/garmisch_wbm_*.sdc)
-TOP_SETUP := flow/garmisch_wbm/setup.tcl flow/lib/platform.tcl flow/lib/reports.tcl flow/platform.mk tools/tools.mk tools/top.mk
+TOP_SETUP := flow/garmisch_wbm/setup.tcl flow/lib/platform.tcl flow/lib/scan.tcl flow/lib/reports.tcl flow/platform.mk tools/tools.mk tools/top.mk \
+  tools/repair.tcl
 
 # Queue macros at the top, and the bank's abstract and slow view
 TOP_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
@@ -22,8 +23,8 @@ TOP_PLACED := $(TOP_BUILD)/placed.odb
 
 export TOP_BUILD
 
-.PHONY: garmisch_wbm-synth garmisch_wbm-floorplan garmisch_wbm-pdn garmisch_wbm-place garmisch_wbm-early \
-  garmisch_wbm-early-synth FORCE
+.PHONY: garmisch_wbm-synth garmisch_wbm-floorplan garmisch_wbm-pdn garmisch_wbm-place garmisch_wbm-paths garmisch_wbm-picture garmisch_wbm-early \
+  garmisch_wbm-early-synth garmisch_wbm-early-placed FORCE
 FORCE:
 
 # Record a digest of each stage's inputs; the file's date moves only when their content does
@@ -63,22 +64,32 @@ $(eval $(call top_digest,place,$(TOP_PDN) $(TOP_SDC) $(TOP_SETUP) $(TOP_LAYOUT_L
 $(TOP_PLACED): $(TOP_BUILD)/digest/place
 	$(call top_timed,place,$(call layout,flow/garmisch_wbm/place.tcl,$(TOP_BUILD)/logs/place.log))
 
+# Worst paths of the placed top by clock group and by unit, with logic levels and wire share
+$(TOP_BUILD)/reports/placed.paths.rpt: MACRO_LIBS := $(TOP_LAYOUT_LIBS)
+$(TOP_BUILD)/reports/placed.paths.rpt: MACRO_LEFS := $(TOP_MACRO_LEFS)
+$(TOP_BUILD)/reports/placed.paths.rpt: $(TOP_PLACED) flow/garmisch_wbm/paths.tcl
+	$(call layout,flow/garmisch_wbm/paths.tcl,$(TOP_BUILD)/logs/paths.log)
+
 garmisch_wbm-synth: $(TOP_NETLIST)
 garmisch_wbm-floorplan: $(TOP_FLOORPLAN)
 garmisch_wbm-pdn: $(TOP_PDN)
 garmisch_wbm-place: $(TOP_PLACED)
+garmisch_wbm-paths: $(TOP_BUILD)/reports/placed.paths.rpt
+
+# Picture of the placed top, cut to a small palette for the repository
+runs/garmisch_wbm_placed.png: $(TOP_PLACED) flow/lib/picture.tcl
+	DEF=$(TOP_BUILD)/placed.def IMAGE=$(TOP_BUILD)/placed.png RESOLUTION=0.15 LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit flow/lib/picture.tcl
+	convert $(TOP_BUILD)/placed.png -resize 1600x -colors 16 PNG8:$@
+garmisch_wbm-picture: runs/garmisch_wbm_placed.png
 
 # Constraints and taps before routing
-# On the placed design once the bank has its abstract, else on the synthesized netlist, where the bank stays
-# a black box.
+# The check on the synthesized netlist, where the bank stays a black box, takes a few minutes and is the one
+# that every landing runs. The check on the placed design needs the bank's abstract and takes 12 to 16 minutes.
 garmisch_wbm-early-synth: $(TOP_NETLIST)
 	signoff run signoff/garmisch_wbm.toml --early $(TOP_NETLIST) --out $(TOP_BUILD)/early-synth
 
-ifneq ($(wildcard $(BANK_VIEWS)/merge_bank.lef),)
-garmisch_wbm-early: $(TOP_PLACED)
+garmisch_wbm-early: garmisch_wbm-early-synth
+
+garmisch_wbm-early-placed: $(TOP_PLACED)
 	signoff run signoff/garmisch_wbm.toml -D bank=$(BANK_VIEWS) --early $(TOP_BUILD)/placed.def --out $(TOP_BUILD)/early
-else
-garmisch_wbm-early: $(TOP_NETLIST)
-	@echo "garmisch_wbm-early: no bank abstract in $(BANK_VIEWS), so the check runs on the synthesized netlist"
-	signoff run signoff/garmisch_wbm.toml --early $(TOP_NETLIST) --out $(TOP_BUILD)/early
-endif

@@ -14,10 +14,19 @@ BANK_NETLIST := $(BANK_BUILD)/synth/merge_bank.v
 BANK_FLOORPLAN := $(BANK_BUILD)/floorplan.odb
 BANK_PDN := $(BANK_BUILD)/pdn.odb
 BANK_PLACED := $(BANK_BUILD)/placed.odb
+BANK_VIEWS ?= $(BANK_BUILD)/views
+BANK_VIEW_FILES := $(BANK_VIEWS)/merge_bank.lef $(foreach corner,$(CORNERS),$(BANK_VIEWS)/merge_bank_$(corner).lib)
 
-export BANK_BUILD
+export BANK_BUILD BANK_VIEWS
 
-.PHONY: merge_bank-synth merge_bank-floorplan merge_bank-pdn merge_bank-place merge_bank-picture \
+# Hold the bank's own macros on its stages, which the top's targets reach through the views and would
+# otherwise hand their own macro lists down to
+BANK_MACRO_LIBS := $(MACRO_LIBS)
+BANK_MACRO_LEFS := $(MACRO_LEFS)
+$(BANK_NETLIST) $(BANK_FLOORPLAN) $(BANK_PDN) $(BANK_PLACED) $(BANK_VIEW_FILES): MACRO_LIBS := $(BANK_MACRO_LIBS)
+$(BANK_NETLIST) $(BANK_FLOORPLAN) $(BANK_PDN) $(BANK_PLACED) $(BANK_VIEW_FILES): MACRO_LEFS := $(BANK_MACRO_LEFS)
+
+.PHONY: merge_bank-synth merge_bank-floorplan merge_bank-pdn merge_bank-place merge_bank-views merge_bank-picture \
   merge_bank-equiv merge_bank-check merge_bank-early merge_bank-ci FORCE
 FORCE:
 
@@ -55,10 +64,18 @@ $(eval $(call bank_digest,place,$(BANK_PDN) $(BANK_SDC) $(BANK_SETUP) flow/merge
 $(BANK_PLACED): $(BANK_BUILD)/digest/place
 	$(call bank_timed,place,$(call layout,flow/merge_bank/place.tcl,$(BANK_BUILD)/logs/place.log))
 
+# Abstract and timing views for the top, one session for each corner
+$(eval $(call bank_digest,views,$(BANK_PLACED) constraints/merge_bank_views.sdc $(BANK_SETUP) flow/merge_bank/views.tcl,$(CORNERS) $(MACRO_LIBS)))
+$(BANK_VIEW_FILES) &: $(BANK_BUILD)/digest/views
+	$(call bank_timed,views,$(foreach corner,$(CORNERS),\
+	  (export VIEW_CORNER=$(corner) VIEW_LIBS="$(call corner_libs,$(corner))"; \
+	  $(call layout,flow/merge_bank/views.tcl,$(BANK_BUILD)/logs/views_$(corner).log)) &&) true)
+
 merge_bank-synth: $(BANK_NETLIST)
 merge_bank-floorplan: $(BANK_FLOORPLAN)
 merge_bank-pdn: $(BANK_PDN)
 merge_bank-place: $(BANK_PLACED)
+merge_bank-views: $(BANK_VIEW_FILES)
 
 # Picture of the placed bank, cut to a small palette for the repository
 runs/merge_bank_placed.png: $(BANK_PLACED) flow/lib/picture.tcl
@@ -80,6 +97,6 @@ merge_bank-check: $(BANK_PLACED)
 
 # Early sign-off of the constraints and taps on the placed DEF
 merge_bank-early: $(BANK_PLACED)
-	signoff run signoff/merge_bank.toml --early $(BANK_BUILD)/placed.def --out build/flow-bank/early
+	signoff run signoff/merge_bank.toml --early $(BANK_BUILD)/placed.def --out $(BANK_BUILD)/early
 
 merge_bank-ci: merge_bank-place merge_bank-check merge_bank-equiv merge_bank-early

@@ -3,13 +3,15 @@
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 VT_TAGS := L R SL
 
-# Slow corner Liberty, low Vt first so that it gives the registers and clock buffers
-SLOW_LIBS := $(foreach vt,LVT RVT SLVT,\
-  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
-  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+# Liberty of a corner (SS, TT or FF), low Vt first so that it gives the registers and clock buffers
+corner_libs = $(foreach vt,LVT RVT SLVT,\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
+SLOW_LIBS := $(call corner_libs,SS)
+CORNERS := SS TT FF
 
 # Physical views
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -19,6 +21,9 @@ CELL_LEFS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x
 MACRO_NAMES := fakeram7_128x64 fakeram_32x46
 MACRO_LIBS := $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 MACRO_LEFS := $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+
+# Clock gate for the registers' enables, test enable tied low
+CLOCK_GATE := ICGx1_ASAP7_75t_R
 
 # Cells kept out of the netlist
 # DFFHQx4 has no scan twin, and the x1p and xp cells crowd the lower metals. Scan flops come in by the swap.

@@ -13,3 +13,14 @@ garmisch_wbm-cts-1,garmisch_wbm,clock tree trial (stock tree),-127.6,-14021.9,-3
 garmisch_wbm-cts-2,garmisch_wbm,clock tree trial (stock tree),-148.6,-909.4,-64.2,,,
 garmisch_wbm-synth-5,garmisch_wbm,synthesis,-184.4,-102880.8,,,,21414.9
 garmisch_wbm-place-5,garmisch_wbm,placed,-59.3,-492.9,26.6,,,14265.2
+merge_bank-synth-2,merge_bank,synthesis,2,,,,,4971.0
+merge_bank-place-2,merge_bank,placed,9.5,0.0,8.1,,,6115.5
+merge_bank-views-1,merge_bank,trial views (SS),39.0,,,,,
+garmisch_wbm-synth-6,garmisch_wbm,synthesis,-279.1,-157365.5,,,,20227.8
+garmisch_wbm-place-6,garmisch_wbm,placed,-344.7,-9491.4,20.4,,,14560.9
+garmisch_wbm-synth-7,garmisch_wbm,synthesis,-231.4,-197150.4,,,,20428.1
+garmisch_wbm-place-7,garmisch_wbm,placed,-1367.9,-4074.5,21.1,,,14910.6
+garmisch_wbm-place-8,garmisch_wbm,placed,-143.6,-3784.9,21.8,,,14786.9
+garmisch_wbm-synth-8,garmisch_wbm,synthesis,-372.8,-447934.8,,,,20485.3
+garmisch_wbm-place-9,garmisch_wbm,placed,-180.2,-4295.1,20.3,,,14763.3
+garmisch_wbm-place-10,garmisch_wbm,placed,0.0,0.0,21.4,,,14852.3

@@ -182,11 +182,13 @@ if {[llength $missing]} {
 }
 
 # Keep the clock unit where its clocks enter and leave
-# The core and shift clocks enter at the south-west corner, so the stagger line, the capture controller and
-# its gate and the group muxes stay there. The reset logic is left to the placer, since its outputs reach
-# every part of the top. The divider with its gate and mux sits beside the AXI4-Lite
-# pins and the register block, so that axi_clk and axi_clk_out have only short trees after it. The placer
-# would otherwise pull these cells to the middle, since ideal clock nets weigh nothing.
+# The core and shift clocks enter at the south-west corner, so the stagger line, the core gate and the group
+# muxes stay there. The divider with its gate and mux sits beside the AXI4-Lite pins and the register block,
+# so that axi_clk and axi_clk_out have only short trees after it. The capture controller joins the divider,
+# because it reads the divider's phase in every cycle and takes test_mode and scan_en from the east edge.
+# At the corner it missed by 1.37 ns on that phase wire (garmisch_wbm-place-7), and now only its core clock
+# enable crosses the die. The reset logic is left to the placer, since its outputs reach every part of the
+# top. The placer would otherwise pull these cells to the middle, since ideal clock nets weigh nothing.
 proc guide_region {name box insts} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -204,9 +206,9 @@ set axi_clock_insts {}
 set corner_insts {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^u_clock_reset_test\.u_(divider|axi_gate|axi_mux)\.} $name]} {
+  if {[regexp {^u_clock_reset_test\.u_(divider|capture|axi_gate|axi_mux)\.} $name]} {
     lappend axi_clock_insts $inst
-  } elseif {[regexp {^u_clock_reset_test\.(u_stagger|u_capture|u_core_gate|u_top_mux|g_bank_mux)} $name]} {
+  } elseif {[regexp {^u_clock_reset_test\.(u_stagger|u_core_gate|u_top_mux|g_bank_mux)} $name]} {
     lappend corner_insts $inst
   }
 }
@@ -215,6 +217,9 @@ guide_region axi_clock [list [expr {$width - $core_space - $axi_clock_width}] [e
   [expr {$width - $core_space}] [expr {$axi_clock_y + $axi_clock_height / 2}]] $axi_clock_insts
 guide_region clock_corner [list $core_space $core_space [expr {$core_space + $corner_width}] \
   [expr {$core_space + $corner_height}]] $corner_insts
+
+# Swap in the scan flops
+scan_swap scan_en $scan_exclude
 
 report_top floorplan
 write_db $build/floorplan.odb

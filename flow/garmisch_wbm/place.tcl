@@ -19,18 +19,28 @@ set_dont_touch [concat $delay_cells $clock_cells]
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $delay_cells -filter "direction == output"]]
 puts "place: [llength $delay_cells] delay cells and [llength $clock_cells] clock cells held"
 
-# Place and buffer the ports
-# buffer_ports passes over inputs under case analysis, so the mode ports get their buffers by hand.
+# Place once to give the scan chains their order
 global_placement -timing_driven -density $place_density
+
+# Stitch the top's chains by location, each end gated by the scan enable
+# The reset synchronizers' first stages must not end a chain.
+scan_stitch $scan_chains $scan_band scan_en scan_in scan_out {rst_n axi_aresetn} $build/scan_chains.txt \
+  $scan_out_gate
+
+# Buffer the ports
+# buffer_ports passes over inputs under case analysis, so the mode ports get their buffers by hand.
 buffer_ports
 foreach port {test_mode scan_en} {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $port -buffer_name ${port}_port -net_name ${port}_port
 }
 global_placement -timing_driven -incremental -density $place_density
 
-# Repair slew, load and fanout, then setup
+# Repair slew, load and fanout, then setup, with the layout tool's own repair settings where it has any
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
+if {[info exists ::env(REPAIR_SETTINGS)] && [file exists $::env(REPAIR_SETTINGS)]} {
+  source $::env(REPAIR_SETTINGS)
+}
 repair_timing -setup
 detailed_placement
 check_placement

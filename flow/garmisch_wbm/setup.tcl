@@ -1,6 +1,7 @@
 # Garmisch-WBM top settings
 
 source flow/lib/platform.tcl
+source flow/lib/scan.tcl
 source flow/lib/reports.tcl
 
 set design garmisch_wbm
@@ -9,10 +10,11 @@ set func_sdc constraints/garmisch_wbm_func.sdc
 
 # Outline
 # The banks' row sets the width and the outline is 2:1. The south half must then hold the top's cells and
-# the queue macros at no more than south_utilization.
+# the queue macros at no more than south_utilization. The channels between the banks are cut to 9.4 um so
+# that the outline stays at the 584.928 um of the bump plan with the bank's 136.134 um abstract.
 set bank_master merge_bank
 set bank_count 4
-set bank_channel 12.0
+set bank_channel 9.4
 set edge_margin 6.0
 set north_margin 4.0
 set aspect 2.0
@@ -31,8 +33,8 @@ set queue_channel 20.0
 # Clock unit regions in microns
 set corner_width 20.0
 set corner_height 16.0
-set axi_clock_width 16.0
-set axi_clock_height 12.0
+set axi_clock_width 20.0
+set axi_clock_height 16.0
 
 # Keep-outs in microns
 set keepout_x 1.08
@@ -45,6 +47,16 @@ set route_layers M2-M7
 set south_layers {M5 M7}
 set side_layers {M4 M6}
 set pin_margin 4.0
+
+# Scan chains
+# The divider and the capture controller run on the raw core clock in every mode, and the chain port
+# registers of the banks' chains are already in the RTL, so none of them joins a top chain. The clock
+# unit's own gates keep their test enable low.
+set scan_chains 8
+set scan_band 5.4
+set scan_exclude {u_clock_reset_test.u_divider.* u_clock_reset_test.u_capture.* u_clock_reset_test.u_*_gate.*
+  u_scan_ports.*}
+set scan_out_gate AND2x2_ASAP7_75t_R
 
 # Placement
 set place_density 0.55

@@ -25,16 +25,32 @@ proc scan_pin_net {block inst pin} {
   return $net
 }
 
+# Return 1 if an instance name matches one of the patterns
+proc scan_excluded {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Swap every rising-edge flop for its scan twin with SE on the scan enable
 # DFFHQNxN becomes SDFHxN of the same Vt. Both store the inverse of D and drive QN, so the function is unchanged.
-proc scan_swap {scan_enable} {
+# Instances that match an exclude pattern keep their cell.
+proc scan_swap {scan_enable {exclude {}}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set enable [scan_port_net $block $scan_enable]
   set swapped 0
+  set kept 0
   set refused {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[regexp {^(DFF|DHL|DLL|SDF)} $master] && [scan_excluded [$inst getName] $exclude]} {
+      incr kept
+      continue
+    }
     if {[regexp {^(DFF|DHL|DLL|SDF)} $master] && ![regexp {^DFFHQNx\d_ASAP7_75t_} $master]} {
       if {![string match SDF* $master]} {
         lappend refused "[$inst getName] ($master)"
@@ -66,8 +82,36 @@ proc scan_swap {scan_enable} {
   if {[llength $refused]} {
     error "scan: [llength $refused] registers have no scan twin: [lrange $refused 0 9]"
   }
-  puts "scan: $swapped flops swapped to scan flops"
+  puts "scan: $swapped flops swapped to scan flops, $kept registers left out"
+  scan_open_gates $enable $exclude
   return $swapped
+}
+
+# Put the test enable of every inferred clock gate on the scan enable
+# Synthesis ties SE low, which would stop the flops behind a closed gate from shifting. The scan enable is
+# held low outside shift, so the gate still follows its enable in the functional and capture modes.
+proc scan_open_gates {enable exclude} {
+  set ties {}
+  set opened 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [scan_excluded [$inst getName] $exclude]} {
+      continue
+    }
+    set se [$inst findITerm SE]
+    set net [$se getNet]
+    if {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+        error "scan: clock gate [$inst getName] has SE on [$net getName], which no tie cell drives"
+      }
+      lappend ties [$driver getInst]
+      $se disconnect
+    }
+    $se connect $enable
+    incr opened
+  }
+  set removed [scan_remove_dead [lsort -unique $ties]]
+  puts "scan: $opened clock gates opened by the scan enable, $removed tie cells removed"
 }
 
 # Return the flops whose D input follows one of the named ports through buffers and inverters alone
@@ -143,8 +187,10 @@ proc scan_remove_dead {insts} {
 
 # Stitch the scan flops into chains by location and write the chain definitions
 # The flops are taken in a serpentine over bands of the core and cut into equal runs, so each chain stays compact.
-# Every SDFH stores the inverse of SI, so a chain inverts once per flop.
-proc scan_stitch {chains band_um scan_enable in_prefix out_prefix avoid_last chain_file} {
+# Every SDFH stores the inverse of SI, so a chain inverts once per flop. With an out_gate master (a two-input
+# AND), each chain end reaches its scan output through that gate and the scan enable, as the RTL's own
+# scan outputs do.
+proc scan_stitch {chains band_um scan_enable in_prefix out_prefix avoid_last chain_file {out_gate ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set band [expr {round($band_um * $dbu)}]
@@ -193,6 +239,15 @@ proc scan_stitch {chains band_um scan_enable in_prefix out_prefix avoid_last cha
       }
       $si connect $previous
       set previous [scan_pin_net $block $inst QN]
+    }
+    if {$out_gate ne ""} {
+      set gate [odb::dbInst_create $block [[ord::get_db] findMaster $out_gate] "${out_prefix}_gate_$chain"]
+      $gate setLocation {*}[[lindex $run end] getLocation]
+      $gate setPlacementStatus PLACED
+      [$gate findITerm A] connect $previous
+      [$gate findITerm B] connect [scan_port_net $block $scan_enable]
+      set previous [odb::dbNet_create $block "${out_prefix}_gated_$chain"]
+      [$gate findITerm Y] connect $previous
     }
     set port [$block findBTerm "$out_prefix\[$chain\]"]
     set old [$port getNet]

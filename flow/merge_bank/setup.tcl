@@ -7,6 +7,7 @@ source flow/lib/reports.tcl
 set design merge_bank
 set build $::env(BANK_BUILD)
 set func_sdc constraints/merge_bank_func.sdc
+set views_sdc constraints/merge_bank_views.sdc
 
 # Floorplan targets
 set utilization 0.53
