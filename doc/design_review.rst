@@ -7,10 +7,12 @@ against the floorplan, timing budgets across the level boundary and the
 corners, the clock and power plans, and the design's own hazards. Only
 faults shown by a failing case were recorded. The plan was then fixed, and
 the fixes are part of the `design plan <plan.html>`__ and the
-`interface specification <interface.html>`__. The interface and partition
-contract went through a second review of the same kind, and the decisions
-that the specification took where the plan was silent are listed with
-their reasons.
+`interface specification <interface.html>`__. A second review of the plan
+against the requirements, by reading alone, gave six more cases (rows R1 to
+R6). The decisions that the specification took where the plan was silent
+are listed with their reasons, and the faults found while the
+specification was derived and the design was built follow as rows F1 to
+F7.
 
 The last column names the test or run that must pass for a row to be
 closed. Bench runs are runs of the top-level testbench (``+test=NAME``).
@@ -57,8 +59,7 @@ First review
      - serious
      - The check row and the mask row are read and rewritten on every
        eviction.
-     - bench ``whole_words``, ``protocol/bank_pipeline.m`` (*not yet
-       written*)
+     - bench ``whole_words``, ``protocol/bank_pipeline.m``
    * - D4
      - The tracker budget left out the fixed holding times. Plain writes
        hold about 2.7 entries at the peak and an RMW about eight cycles
@@ -130,7 +131,8 @@ First review
        because synthesis settings alone move the count by half. The
        planned sizes stand in the plan and the synthesized counts are
        compared with them.
-     - cell counts in ``runs/`` (*not yet written*)
+     - cell counts in ``runs/runs.csv`` (bank 27,576 and top 66,857 with
+       clock gates, runs ``merge_bank-synth-2`` and ``garmisch_wbm-synth-8``)
    * - D11
      - Ten line-array macros do not fit in one row across a bank:
        10 x 16.72 = 167 um, or about 207 um with channels.
@@ -189,7 +191,9 @@ Second review
      - The capture clock controller passes exactly two ``clk`` pulses and
        one ``axi_clk`` pulse, and holds every mux input low while
        ``scan_en`` or ``test_mode`` changes.
-     - scan simulation of the shift-capture switch (*not yet written*)
+     - bench ``both_resets`` (``axi_clk_out`` pulses in shift and
+       capture); scan simulation of the shift-capture switch (*not yet
+       written*)
    * - R3
      - A fixed poison check byte reads back as clean or correctable for
        about 29% of data words, because 73 of the 256 syndromes (clean,
@@ -282,9 +286,9 @@ Decisions of the specification
 Findings from deriving the specification
 ----------------------------------------
 
-These rows were found while the plan's sizes and the contract were worked
-through for this specification. F2 to F4 concern the interface, which is
-fixed, and stay open until it is changed.
+These rows were found while the plan's sizes and the interface were worked
+through for this specification and while the design was built and
+measured.
 
 .. list-table::
    :header-rows: 1
@@ -301,9 +305,9 @@ fixed, and stay open until it is changed.
        124 um.
      - serious
      - The tags stand in a row at the south-west corner below the west
-       column. The placed bank is 140.4 um square at 53.8%, so the top
-       grows to about 600 x 300 um.
-     - CI floorplan check (*not yet written*), placed bank's
+       column. The placed bank is 136.1 um square at 54.0%, and the top
+       keeps its 584.9 x 292.4 um outline with 9.0 um channels.
+     - CI floorplan check (``make merge_bank-check``), placed bank's
        utilization
    * - F2
      - A power-on reset sets the epoch to 0. If a read with epoch 3 is

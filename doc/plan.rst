@@ -416,8 +416,8 @@ Each macro keeps a band free for hold buffers on its pin side.
 A column is 5 x 21.6 = 108 um tall, which leaves the row of tags
 (11.2 um tall) and the pin area below it. The four tags cannot stand in the
 column itself (152.8 um), and the ten line macros cannot stand in one row
-(167 um, or about 207 um with channels). The placed bank is 140.4 um square
-at 53.8% utilization (run ``merge_bank-place-1``).
+(167 um, or about 207 um with channels). The placed bank is 136.1 um square
+at 54.0% utilization (run ``merge_bank-place-2``).
 
 The bank's size is an estimate until the first synthesis. Utilization is
 taken as the area of cells and macros over the core area.
@@ -446,10 +446,11 @@ taken as the area of cells and macros over the core area.
 Once synthesis gives the bank's cell area A, the side is the square root
 of (A + 3,884) / 0.53 um\ :sup:`2`, and the top outline, the feeds and the
 bump grid below follow from it. The first synthesis gave 32,279 cells
-(run ``merge_bank-synth-1``). With the scan flops swapped in, the placed
-core is 140.4 um square at 53.8% (run ``merge_bank-place-1``), the side
-rounded up so that every macro's pins land on tracks. The figures below
-that still use 134 um are the estimate and move with the bank.
+(run ``merge_bank-synth-1``), and 27,576 with clock gates
+(``merge_bank-synth-2``). With the scan flops swapped in, the placed core
+is 136.1 um square at 54.0% (``merge_bank-place-2``), the side rounded so
+that every macro's pins land on tracks. The top keeps the outline below by
+narrowing the channels between the banks to 9.0 um.
 
 The bank has 1,278 pins, all on its south edge: 631 inputs (the request
 port alone is 617) and 647 outputs (``mop_`` alone is 625). They go on M3
@@ -731,30 +732,40 @@ Cell budgets
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 20 18 18 22 22
 
    * - Level
      - Planned cells
-     - Estimate from this plan
-     - Ceiling of the limits
+     - Locked figure
+     - First synthesis
+     - With clock gates
    * - ``merge_bank``
      - 25,000 each
-     - 25,000
      - 50,000
+     - 32,279
+     - 27,576
    * - ``garmisch_wbm``
      - 17,000
-     - about 31,000
      - 34,000
+     - 76,340
+     - 66,857
    * - all levels
      - 117,000
-     - about 131,000
      -
+     - 205,456
+     - 177,161
 
-The top's planned 17,000 cells are too few, because the 16 RMW slots alone
-hold about 10,000 flops (16 x 625 bits). The slots are kept, since they are
-the RMW engine, and the top's size is corrected from the first synthesis.
-The planned figures above stand until then. The synthesized counts are
-recorded in ``runs/`` and are to be entered here after the first synthesis.
+The counts are those of runs ``merge_bank-synth-1`` and ``-2`` and
+``garmisch_wbm-synth-1`` and ``-8``, the top with its banks as instances.
+The top's plan is corrected to about 67,000 cells. The planned 17,000 left
+out the 16 RMW slots, which hold whole lines in about 10,000 flops with a
+16-way select of each bit, and the outbound queue's four head slots add
+about 2,700 flops with their selects. The slots are kept, since they are
+the RMW engine. The sign-off's size bar of 1.5 times the locked 34,000
+allows 51,000, so the top stands open there. ``MERGE_WORDS`` is built
+only at 8. At 4 the correct, merge and encode lanes would halve, which
+saves a few thousand cells in each bank and in the RMW engine, but not the
+slots or the queue, so it would not bring the top within its bar.
 
 Decisions
 ---------

@@ -9,34 +9,36 @@ ASAP7 at 1.1 GHz with staggered-clock scan. It has two levels: the top
 `garmisch_wbm` and the merge bank `merge_bank`, a hardened partition placed
 four times, with 62 SRAM macros in all.
 
-![Placed merge bank](runs/merge_bank_placed.png)
+![Placed top level with its four merge banks](runs/garmisch_wbm_placed.png)
 
-The design is **not signed off**. Both levels are synthesized and placed
-with scan flops; clock trees, routing, GDS and a whole sign-off run are
-still to come. Every open item stands in `signoff/pending`.
+The design is **not signed off**. Both levels are synthesized with clock
+gates and placed with scan flops stitched into eight chains per level;
+clock trees, routing, GDS and a whole sign-off run are still to come.
+Every open item stands in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained rate at width 8, read latency 20 | 1.0 eviction per cycle | 0.946 (open) | bench `workload`, commit ec2177c |
-| Rate at read latency 60 | 48 / (L + 18), within 10% | 0.610 against 0.615 | bench `latency`, commit ec2177c |
+| Rate at read latency 4 and 60 | at least 980; 48 / (L + 18) within 10% | pass; 0.598 against 0.615 | bench `latency`, commit eb77aec |
 | Bench runs | 12 pass | 12 pass | `make function-garmisch_wbm` |
-| Mutants caught, top | 85% of 30, 70% of 20 control | 77% and pass (open) | `make function-garmisch_wbm` |
+| Mutants caught, top | 85% of 30, 70% of 20 control | 83% (open), control pass | `make function-garmisch_wbm`, commit eb77aec |
 | Mutants caught, bank | 85% of 30, 70% of 20 control | pass | `make function-merge_bank` |
-| Bank cells | 25,000 planned, at most 75,000 | 32,279 | `merge_bank-synth-1` |
-| Top cells | 17,000 planned, at most 51,000 | 84,254 (open) | `garmisch_wbm-synth-5` |
-| Bank utilization | 53% | 53.8% in 140.4 um square | `merge_bank-place-1` |
-| Bank placed setup slack at SS | better than -45 ps | +37.4 ps | `merge_bank-place-1` |
-| Top placed setup slack at SS | better than -45 ps | -59.3 ps, provisional bank view (open) | `garmisch_wbm-place-5` |
+| Bank cells | 25,000 planned, at most 75,000 | 27,576 with 1,037 clock gates | `merge_bank-synth-2` |
+| Top cells | 17,000 planned, at most 51,000 | 66,857 with 1,958 clock gates (open) | `garmisch_wbm-synth-8` |
+| Bank utilization | 53% | 54.0% in 136.1 um square | `merge_bank-place-2` |
+| Bank placed setup slack at SS | better than -45 ps | +9.5 ps, ideal clocks | `merge_bank-place-2` |
+| Top placed setup slack at SS | better than -45 ps | 0.0 ps, ideal clocks, trial bank views | `garmisch_wbm-place-10` |
 | SLVT share | at most 32% | 6.2% (bank) | `merge_bank-place-1` |
-| Scan chains | 8 per level, within 10% | bank 8 x 1,350; top not stitched yet | `merge_bank-place-1` |
+| Scan chains | 8 per level, within 10% | bank 8 x 1,350, top 8 x 2,582 to 2,583 | `merge_bank-place-2`, `garmisch_wbm-place-10` |
 | Four-state reset run | no control output unknown | pass | `make xcheck` |
 | Protocol models | no error, broken variants fail | pass | `make model` |
 
 The run names refer to `runs/runs.csv` and the records beside it. Figures
 that involve the SRAM macros rest on their typical-only Liberty and are
-estimates.
+estimates, and the top's placement uses bank views written from the placed,
+unrouted bank.
 
 ## Using the repository
 
@@ -50,7 +52,9 @@ It runs the document check, the sign-off's function checks of both levels
 (`signoff run ... --only lock,design,bench,mutants`), the four-state reset
 run, the bank's flow through placement with its floorplan and scan check,
 the equivalence check of the placed bank against the RTL, and the early
-sign-off of both levels. `make help` lists the other targets. `make model`
+sign-off of both levels (the top's on its synthesized netlist). It takes
+about 35 minutes on four threads, most of it in the top's mutants and its
+early check. `make help` lists the other targets. `make model`
 runs the protocol models, outside CI, and needs Debian's `rumur`.
 
 | Folder | Contents |
