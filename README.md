@@ -53,7 +53,7 @@ It runs the document check, the sign-off's function checks of both levels
 run, the bank's flow through placement with its floorplan and scan check,
 the equivalence check of the placed bank against the RTL, and the early
 sign-off of both levels (the top's on its synthesized netlist). It takes
-about 35 minutes on four threads, most of it in the top's mutants and its
+about 30 minutes on four threads, most of it in the top's mutants and its
 early check. `make help` lists the other targets. `make model`
 runs the protocol models, outside CI, and needs Debian's `rumur`.
 
