@@ -11,5 +11,6 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Give the top the period less the bank's pin path, as in the functional mode
 set bank_clock core_clk
-set port_max 740
+set input_max 700
+set output_max 740
 source constraints/merge_bank_ports.sdc

@@ -11,7 +11,9 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Give the top the period less the bank's pin path
 # Every bank input is registered at its pin and every output comes from a register, so the bank keeps only
-# the register and the pin wire: 909 - 27 uncertainty - 142 inside (clock to output or setup, buffer, wire).
+# the register and the pin wire: 909 - 27 uncertainty - 182 inside for inputs, 142 for outputs. Inputs keep
+# more, since their hold buffers at the fast corner cost setup time at the slow one.
 set bank_clock core_clk
-set port_max 740
+set input_max 700
+set output_max 740
 source constraints/merge_bank_ports.sdc

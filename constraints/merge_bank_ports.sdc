@@ -17,7 +17,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_32x46]
 # Budget the ports against the mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $bank_clock]
-set_input_delay {*}$outside -max $port_max [all_inputs -no_clocks]
+set_input_delay {*}$outside -max $input_max [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$outside -max $port_max [all_outputs]
+set_output_delay {*}$outside -max $output_max [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

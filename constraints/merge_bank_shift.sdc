@@ -12,5 +12,6 @@ set_case_analysis 1 [get_ports scan_en]
 # Budget every port at the scan budget of 4.0 ns
 # The top's lockup latches absorb the stagger between groups, so the bank times its ports against its own group clock.
 set bank_clock shift_bank
-set port_max 4000
+set input_max 4000
+set output_max 4000
 source constraints/merge_bank_ports.sdc

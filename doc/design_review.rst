@@ -12,7 +12,7 @@ against the requirements, by reading alone, gave six more cases (rows R1 to
 R6). The decisions that the specification took where the plan was silent
 are listed with their reasons, and the faults found while the
 specification was derived and the design was built follow as rows F1 to
-F7.
+F8.
 
 The last column names the test or run that must pass for a row to be
 closed. Bench runs are runs of the top-level testbench (``+test=NAME``).
@@ -374,3 +374,15 @@ measured.
        first. This removes four flops. The grant path now ends at the bank
        pins and needs a timing check in layout.
      - bench ``workload`` and ``latency``
+   * - F8
+     - After the bank's clock tree, 628 input pin registers missed hold at FF
+       by up to 9.8 ps, and the hold buffers that would mend them took the
+       last of their 142 ps at SS. The input delay is timed from the mean
+       register arrival, so the shared part of the tree gets no credit for
+       reconvergence, and its derates cost about 10 ps at FF and 20 ps at SS
+       on each side.
+     - moderate
+     - The bank's input delay is 700 ps and its output delay stays 740 ps,
+       so inputs keep 182 ps inside the bank. The top's paths into the
+       bank pins are timed at the top through the bank's views.
+     - sign-off timing of ``merge_bank``, hold at FF and setup at SS

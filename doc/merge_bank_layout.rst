@@ -126,14 +126,14 @@ Every bank input is registered at its pin and every output comes from a
 register, so the bank keeps only the pin path and leaves the rest of the
 909 ps period to the top:
 
-========================================== =========
-Item                                       Time (ps)
-========================================== =========
-Period                                     909
-Setup uncertainty                          27
-Inside the bank: register, buffer and wire 142
-Input and output delay, -max               740
-========================================== =========
+========================================== ====== =======
+Item                                       Input  Output
+========================================== ====== =======
+Period                                     909    909
+Setup uncertainty                          27     27
+Inside the bank: register, buffer and wire 182    142
+Input or output delay, -max                700    740
+========================================== ====== =======
 
 The -min delays are 0, so the bank must meet hold on its pin paths alone. In shift mode the
 ports are timed against the bank's group clock at the scan budget of 4.0 ns.

@@ -668,11 +668,14 @@ clock-to-output.
      - 10 - 4.0 - 0.3 = 5.7 ns
 
 A path between the levels runs from a register in one to a register at the
-other's pin. The bank's SDC gives its signal pins an input and output delay
-of 740 ps in func and capture, which leaves 909 - 740 - 27 = 142 ps between
-a pin and its register inside the bank. The top then has 740 ps from its
-own register to the bank pin, or from the bank pin to its register, for the
-crossbar, the arbiter and the wire. In shift the bank's pins get the scan
+other's pin. The bank's SDC gives its input pins an input delay of 700 ps
+and its output pins an output delay of 740 ps in func and capture. That
+leaves 909 - 700 - 27 = 182 ps between an input pin and its register inside
+the bank, and 142 ps between a register and its output pin. The top then has
+700 ps from its own register to a bank input pin, and 740 ps from a bank
+output pin to its register, for the crossbar, the arbiter and the wire.
+Inputs keep more time than outputs because their hold buffers, needed at
+the fast corner, cost more than twice their delay at the slow corner. In shift the bank's pins get the scan
 budget of 4.0 ns.
 
 Test

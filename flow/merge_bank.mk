@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include flow/platform.mk
+include flow/lib/gds.mk
 
 BANK_BUILD ?= build/merge_bank
 BANK_RTL ?= rtl/wbm_pkg.sv rtl/merge_bank.sv $(sort $(wildcard rtl/bank_*.sv)) rtl/sram_128x64.sv rtl/sram_32x46.sv
@@ -14,6 +15,10 @@ BANK_NETLIST := $(BANK_BUILD)/synth/merge_bank.v
 BANK_FLOORPLAN := $(BANK_BUILD)/floorplan.odb
 BANK_PDN := $(BANK_BUILD)/pdn.odb
 BANK_PLACED := $(BANK_BUILD)/placed.odb
+BANK_CTS := $(BANK_BUILD)/cts.odb
+BANK_ROUTED := $(BANK_BUILD)/routed.odb
+BANK_FINAL := $(BANK_BUILD)/final.def
+BANK_GDS := $(BANK_BUILD)/final.gds
 BANK_VIEWS ?= $(BANK_BUILD)/views
 BANK_VIEW_FILES := $(BANK_VIEWS)/merge_bank.lef $(foreach corner,$(CORNERS),$(BANK_VIEWS)/merge_bank_$(corner).lib)
 
@@ -23,10 +28,10 @@ export BANK_BUILD BANK_VIEWS
 # otherwise hand their own macro lists down to
 BANK_MACRO_LIBS := $(MACRO_LIBS)
 BANK_MACRO_LEFS := $(MACRO_LEFS)
-$(BANK_NETLIST) $(BANK_FLOORPLAN) $(BANK_PDN) $(BANK_PLACED) $(BANK_VIEW_FILES): MACRO_LIBS := $(BANK_MACRO_LIBS)
-$(BANK_NETLIST) $(BANK_FLOORPLAN) $(BANK_PDN) $(BANK_PLACED) $(BANK_VIEW_FILES): MACRO_LEFS := $(BANK_MACRO_LEFS)
+$(BANK_NETLIST) $(BANK_FLOORPLAN) $(BANK_PDN) $(BANK_PLACED) $(BANK_CTS) $(BANK_ROUTED) $(BANK_FINAL) $(BANK_VIEW_FILES): MACRO_LIBS := $(BANK_MACRO_LIBS)
+$(BANK_NETLIST) $(BANK_FLOORPLAN) $(BANK_PDN) $(BANK_PLACED) $(BANK_CTS) $(BANK_ROUTED) $(BANK_FINAL) $(BANK_VIEW_FILES): MACRO_LEFS := $(BANK_MACRO_LEFS)
 
-.PHONY: merge_bank-synth merge_bank-floorplan merge_bank-pdn merge_bank-place merge_bank-views merge_bank-picture \
+.PHONY: merge_bank-synth merge_bank-floorplan merge_bank-pdn merge_bank-place merge_bank-cts merge_bank-route merge_bank-final merge_bank-gds merge_bank-views merge_bank-picture \
   merge_bank-equiv merge_bank-check merge_bank-early merge_bank-ci FORCE
 FORCE:
 
@@ -64,8 +69,33 @@ $(eval $(call bank_digest,place,$(BANK_PDN) $(BANK_SDC) $(BANK_SETUP) flow/merge
 $(BANK_PLACED): $(BANK_BUILD)/digest/place
 	$(call bank_timed,place,$(call layout,flow/merge_bank/place.tcl,$(BANK_BUILD)/logs/place.log))
 
+# Stages after placement read the fast corner too, and the tool's clock and route settings
+BANK_LATE_SETUP := $(BANK_SETUP) flow/merge_bank/late.tcl flow/lib/corners.tcl tools/clock.tcl tools/route.tcl tools/repair.tcl
+$(BANK_CTS) $(BANK_ROUTED) $(BANK_FINAL): export FAST_LIBS := $(call corner_libs,FF)
+$(BANK_CTS) $(BANK_ROUTED) $(BANK_FINAL): export CLOCK_SETTINGS := tools/clock.tcl
+$(BANK_CTS) $(BANK_ROUTED) $(BANK_FINAL): export ROUTE_SETTINGS := tools/route.tcl
+
+$(eval $(call bank_digest,cts,$(BANK_PLACED) $(BANK_SDC) $(BANK_LATE_SETUP) flow/merge_bank/cts.tcl,$(THREADS)))
+$(BANK_CTS): $(BANK_BUILD)/digest/cts
+	$(call bank_timed,cts,$(call layout,flow/merge_bank/cts.tcl,$(BANK_BUILD)/logs/cts.log))
+
+$(eval $(call bank_digest,route,$(BANK_CTS) $(BANK_SDC) $(BANK_LATE_SETUP) flow/merge_bank/route.tcl,$(THREADS)))
+$(BANK_ROUTED): $(BANK_BUILD)/digest/route
+	$(call bank_timed,route,$(call layout,flow/merge_bank/route.tcl,$(BANK_BUILD)/logs/route.log))
+$(BANK_FINAL): $(BANK_ROUTED)
+
+# Stream out the layout with the cells' own layouts
+# The SRAMs have no layout in the kit, so their cells stay empty.
+$(BANK_GDS): $(BANK_FINAL) flow/lib/gds.mk
+	$(call bank_timed,gds,$(call stream,merge_bank,$(BANK_FINAL),$(BANK_BUILD)/klayout.lyt,$@,$(TECH_LEF) $(CELL_LEFS) $(BANK_MACRO_LEFS)))
+
+merge_bank-gds: $(BANK_GDS)
+
+merge_bank-cts: $(BANK_CTS)
+merge_bank-route: $(BANK_ROUTED)
+
 # Abstract and timing views for the top, one session for each corner
-$(eval $(call bank_digest,views,$(BANK_PLACED) constraints/merge_bank_views.sdc $(BANK_SETUP) flow/merge_bank/views.tcl,$(CORNERS) $(MACRO_LIBS)))
+$(eval $(call bank_digest,views,$(BANK_ROUTED) constraints/merge_bank_views.sdc $(BANK_LATE_SETUP) flow/merge_bank/views.tcl,$(CORNERS) $(MACRO_LIBS)))
 $(BANK_VIEW_FILES) &: $(BANK_BUILD)/digest/views
 	$(call bank_timed,views,$(foreach corner,$(CORNERS),\
 	  (export VIEW_CORNER=$(corner) VIEW_LIBS="$(call corner_libs,$(corner))"; \

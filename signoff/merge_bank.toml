@@ -20,10 +20,10 @@ name = "shift"
 sdc = ["constraints/merge_bank_shift.sdc"]
 
 # Every input is registered at its pin and every output comes from a register, so the top takes almost all
-# of the period; the bank keeps 142 ps of the core clock for its pin paths
+# of the period; the bank keeps 182 ps of the core clock for its input paths and 142 ps for its outputs
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.74]
+input_ns = [0.0, 0.70]
 output_ns = [0.0, 0.74]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4

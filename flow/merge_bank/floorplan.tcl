@@ -94,15 +94,19 @@ proc snap {value grid} {
 set line_master [$db findMaster fakeram7_128x64]
 set line_width [expr {double([$line_master getWidth]) / $dbu}]
 set line_height [expr {double([$line_master getHeight]) / $dbu}]
-set column_bottom [snap [expr {$height - 5 * $line_height}] $macro_step]
+# Leave one macro step between stacked macros
+# Abutted, a wire into the lowest pin of one macro meets the obstruction of the macro below on M4.
+set macro_gap $macro_step
+set macro_pitch [expr {$line_height + $macro_gap}]
+set column_bottom [snap [expr {$height - 5 * $line_height - 4 * $macro_gap}] $macro_step]
 set east_x [snap [expr {$width - $line_width}] $site_width]
 foreach item [lsort -integer -index 0 $west] {
   lassign $item slot inst
-  place_macro -macro_name [$inst getName] -location [list 0 [expr {$column_bottom + $slot * $line_height}]] -orientation MY
+  place_macro -macro_name [$inst getName] -location [list 0 [expr {$column_bottom + $slot * $macro_pitch}]] -orientation MY
 }
 foreach item [lsort -integer -index 0 $east] {
   lassign $item slot inst
-  place_macro -macro_name [$inst getName] -location [list $east_x [expr {$column_bottom + $slot * $line_height}]] -orientation R0
+  place_macro -macro_name [$inst getName] -location [list $east_x [expr {$column_bottom + $slot * $macro_pitch}]] -orientation R0
 }
 
 # Set the tag macros in a row at the south end of the west column, mirrored, with pins facing east
@@ -118,6 +122,14 @@ foreach item [lsort -dictionary -index 0 $tags] {
   set x [snap [expr {$x + $tag_width + $tag_gap + $site_width - 1e-6}] $site_width]
 }
 set tag_row_end [expr {$x - $tag_gap}]
+
+# Keep the placer out of the gaps between stacked macros, which hold only their row ends
+for {set slot 1} {$slot < 5} {incr slot} {
+  set gap_top [expr {$column_bottom + $slot * $macro_pitch}]
+  set gap_bottom [expr {$gap_top - $macro_gap}]
+  create_blockage -region [list 0 $gap_bottom [expr {$line_width + $keepout_x}] $gap_top] -soft
+  create_blockage -region [list [expr {$east_x - $keepout_x}] $gap_bottom $width $gap_top] -soft
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM

@@ -1,6 +1,6 @@
 # Merge bank timing views and abstract
 
-source flow/merge_bank/setup.tcl
+source flow/merge_bank/late.tcl
 set corner $::env(VIEW_CORNER)
 set views $::env(BANK_VIEWS)
 file mkdir $views
@@ -9,11 +9,12 @@ file mkdir $views
 foreach lib [concat $::env(VIEW_LIBS) $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
-read_db $build/placed.odb
+read_db $build/routed.odb
 read_sdc $views_sdc
-set_platform_rc
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $rc_rules
 report_checks -path_delay max -digits 1 > $views/merge_bank_$corner.setup.rpt
+report_checks -path_delay min -digits 1 > $views/merge_bank_$corner.hold.rpt
 puts "views: $corner worst setup slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
 
 # Write the timing model
