@@ -201,9 +201,18 @@ module bank_control
 
   assign flush_idle = (flush_state == FLUSH_IDLE);
 
+  // Arm the checks at the first reset
+  // Before it the state is unknown, and a two-state simulation starts it at random values.
+  bit checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the slot schedule and the flush count
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_armed) begin
       assert (!(issue && occupied[0]));
       assert (!(flush_line_taken && flush_lines == '0));
       assert (!(walk_issue && flush_lines == 3'd7));

@@ -185,9 +185,18 @@ module bank_lookup
     line_read_word_any <= lookup_word_any;
   end
 
+  // Arm the checks at the first reset
+  // Before it the state is unknown, and a two-state simulation starts it at random values.
+  bit checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A line is resident in at most one way of its set
   always_ff @(posedge clk) begin
-    if (reset_n && eviction) begin
+    if (reset_n && checks_armed && eviction) begin
       assert ((way_match & (way_match - 1'b1)) == '0);
     end
   end

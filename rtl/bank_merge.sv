@@ -94,9 +94,18 @@ module bank_merge
     encode_check <= merge_check;
   end
 
+  // Arm the checks at the first reset
+  // Before it the state is unknown, and a two-state simulation starts it at random values.
+  bit checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Only evictions reach the line write
   always_ff @(posedge clk) begin
-    if (reset_n && merge_valid) begin
+    if (reset_n && checks_armed && merge_valid) begin
       assert (!(merge_walk && (merge_hit || merge_alloc || merge_full)));
     end
   end

@@ -130,9 +130,18 @@ module bank_op_buffer
   assign flush_taken = grant && entry_flush[0];
   assign empty = (committed == '0);
 
+  // Arm the checks at the first reset
+  // Before it the state is unknown, and a two-state simulation starts it at random values.
+  bit checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the reservation count and the grant
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_armed) begin
       assert (!(reserve && !ready));
       assert (!(push && entry_valid[DEPTH-1] && !grant));
       assert (!(release_entry && committed == '0));

@@ -119,9 +119,18 @@ module bank_request_queue
     copy_data <= free_data;
   end
 
+  // Arm the checks at the first reset
+  // Before it the state is unknown, and a two-state simulation starts it at random values.
+  bit checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the credit and pointer discipline
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_armed) begin
       assert (!(push && used == DEPTH));
       assert (!(pop && waiting == '0 && !push));
       assert (!copy || copy_index == free_index);

@@ -51,9 +51,18 @@ module bank_valid_state
   assign lookup_pointer = pointer[lookup_set];
   assign walk_valid = valid[walk_set];
 
+  // Arm the checks at the first reset
+  // Before it the state is unknown, and a two-state simulation starts it at random values.
+  bit checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Allocation and the walk never meet, since the walk starts on an empty pipeline
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_armed) begin
       assert (!(allocate && clear));
     end
   end

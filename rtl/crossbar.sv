@@ -42,6 +42,15 @@ module crossbar
   logic [BANKS-1:0] grant0;
   logic [BANKS-1:0] grant1;
 
+  // Arm the checks at the first reset
+  // Before it the state is unknown, and a two-state simulation starts it at random values.
+  bit checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Arbitrate each bank, older eviction first
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     assign want0[bank] = head0_request & (head0_bank == 2'(bank)) & (credit[bank] != '0);
@@ -66,8 +75,8 @@ module crossbar
       end
     end
 
-    a_credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit[bank] <= CREDIT_W'(REQ_QUEUE_DEPTH));
-    a_credit_return: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !req_credit[bank] || credit[bank] != CREDIT_W'(REQ_QUEUE_DEPTH) || req_valid[bank]);
+    a_credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) credit[bank] <= CREDIT_W'(REQ_QUEUE_DEPTH));
+    a_credit_return: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !req_credit[bank] || credit[bank] != CREDIT_W'(REQ_QUEUE_DEPTH) || req_valid[bank]);
   end
 
   assign head0_grant = |grant0;

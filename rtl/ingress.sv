@@ -183,9 +183,18 @@ module ingress
   assign head_request = head_valid & ~lookup_hit & ~older_other;
   assign head_older = older_hh;
 
+  // Arm the checks at the first reset
+  // Before it the state is unknown, and a two-state simulation starts it at random values.
+  bit checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check handshake and skid use
-  a_grant_requested: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !head_grant || head_request);
-  a_skid_behind_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !skid_valid || head_valid);
-  a_ready_skid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !ev_ready || !skid_valid);
+  a_grant_requested: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !head_grant || head_request);
+  a_skid_behind_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !skid_valid || head_valid);
+  a_ready_skid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !ev_ready || !skid_valid);
 
 endmodule

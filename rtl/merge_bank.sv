@@ -488,10 +488,19 @@ module merge_bank
     end
   end
 
+  // Arm the checks at the first reset
+  // Before it the state is unknown, and a two-state simulation starts it at random values.
+  bit checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the merge width, the hit latency and the slot schedule. The lanes correct, merge and
   // encode a whole line in one beat, so a MERGE_WORDS other than LINE_WORDS is refused here.
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_armed) begin
       assert (MERGE_WORDS == LINE_WORDS);
       assert (!(latency_run && latency_cycles > 5'(HIT_WRITE_BOUND)));
       assert (!(tag_read && line_read_alloc));

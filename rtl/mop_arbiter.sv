@@ -150,10 +150,19 @@ module mop_arbiter
 
   assign idle = ~op_valid;
 
+  // Arm the checks at the first reset
+  // Before it the state is unknown, and a two-state simulation starts it at random values.
+  bit checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check grant spacing and offers
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_check
-    a_grant_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !mop_grant[bank] || !$past(mop_grant[bank]));
-    a_grant_offered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !take_onehot[bank] || mop_valid[bank]);
+    a_grant_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !mop_grant[bank] || !$past(mop_grant[bank]));
+    a_grant_offered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !take_onehot[bank] || mop_valid[bank]);
   end
 
 endmodule

@@ -153,7 +153,16 @@ module mop_dispatch
 
   assign idle = ~oldest_valid;
 
+  // Arm the checks at the first reset
+  // Before it the state is unknown, and a two-state simulation starts it at random values.
+  bit checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check pending order
-  a_newest_behind_oldest: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !newest_valid || oldest_valid);
+  a_newest_behind_oldest: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !newest_valid || oldest_valid);
 
 endmodule

@@ -115,10 +115,19 @@ module order_tracker
 
   assign empty = ~|entry_valid;
 
+  // Arm the checks at the first reset
+  // Before it the state is unknown, and a two-state simulation starts it at random values.
+  bit checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check allocation and release
-  a_alloc_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !alloc_valid || !full);
-  a_release_plain_used: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !release_plain_valid || entry_valid[release_plain_index]);
-  a_release_rmw_used: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !release_rmw_valid || entry_valid[release_rmw_index]);
-  a_release_distinct: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(release_plain_valid && release_rmw_valid) || release_plain_index != release_rmw_index);
+  a_alloc_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !alloc_valid || !full);
+  a_release_plain_used: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !release_plain_valid || entry_valid[release_plain_index]);
+  a_release_rmw_used: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !release_rmw_valid || entry_valid[release_rmw_index]);
+  a_release_distinct: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(release_plain_valid && release_rmw_valid) || release_plain_index != release_rmw_index);
 
 endmodule

@@ -185,6 +185,15 @@ module outbound_queue
   // Stage an enqueue that meets a read of its set
   assign collision = enq_valid & read_here[write_set];
 
+  // Arm the checks at the first reset
+  // Before it the state is unknown, and a two-state simulation starts it at random values.
+  bit checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar set = 0; set < 2; set++) begin : g_set
     assign read_index[set] = read_ptr + PTR_W'(read_ptr[0] != 1'(set));
     assign read_here[set] = (read_ptr[0] == 1'(set)) ? issue_first : issue_second;
@@ -209,7 +218,7 @@ module outbound_queue
 
     // Reads give way to the staged entry, and the next enqueue lies in the
     // other set, so the staged entry always drains in the next cycle.
-    a_stage_drains: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !stage_write[set] || (!read_here[set] && !direct_write[set]));
+    a_stage_drains: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !stage_write[set] || (!read_here[set] && !direct_write[set]));
   end
 
   // Mark the slots that the macros fill in the next cycle
@@ -423,17 +432,17 @@ module outbound_queue
   assign idle = (write_ptr == pop_ptr) & ~mcw_valid & (wait_count == 3'd0) & ~mcr_valid;
 
   // Check capacity and output handshakes
-  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !enq_valid || (write_ptr - read_ptr) < PTR_W'(QUEUE_ENTRIES));
-  a_mcw_hold: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !$past(mcw_valid && !mcw_ready) || (mcw_valid && {mcw_addr, mcw_wen, mcw_data, mcw_ecc} == $past({mcw_addr, mcw_wen, mcw_data, mcw_ecc})));
-  a_mcr_hold: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !$past(mcr_valid && !mcr_ready) || (mcr_valid && {mcr_addr, mcr_wmask, mcr_tag} == $past({mcr_addr, mcr_wmask, mcr_tag})));
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !enq_valid || (write_ptr - read_ptr) < PTR_W'(QUEUE_ENTRIES));
+  a_mcw_hold: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !$past(mcw_valid && !mcw_ready) || (mcw_valid && {mcw_addr, mcw_wen, mcw_data, mcw_ecc} == $past({mcw_addr, mcw_wen, mcw_data, mcw_ecc})));
+  a_mcr_hold: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !$past(mcr_valid && !mcr_ready) || (mcr_valid && {mcr_addr, mcr_wmask, mcr_tag} == $past({mcr_addr, mcr_wmask, mcr_tag})));
 
   // Check the head slots and the pointers behind them
-  a_head_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_used <= 3'(HEAD_SLOTS) && (read_ptr - pop_ptr) <= PTR_W'(HEAD_SLOTS) && (write_ptr - read_ptr) <= PTR_W'(QUEUE_ENTRIES));
-  a_fresh_in_use: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $countones(fresh) <= 2 && (fresh == '0 || head_used != 3'd0));
+  a_head_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) head_used <= 3'(HEAD_SLOTS) && (read_ptr - pop_ptr) <= PTR_W'(HEAD_SLOTS) && (write_ptr - read_ptr) <= PTR_W'(QUEUE_ENTRIES));
+  a_fresh_in_use: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) $countones(fresh) <= 2 && (fresh == '0 || head_used != 3'd0));
 
   // Check that a visible queue write is never passed over for a free slot
-  a_write_offered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write_slot && wait_count == 3'd0 && visible_write) || queue_load);
-  a_write_last: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !queue_load || pop_count == write_pos + 2'd1);
+  a_write_offered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(write_slot && wait_count == 3'd0 && visible_write) || queue_load);
+  a_write_last: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !queue_load || pop_count == write_pos + 2'd1);
 
   // Check the waiting reads
   logic [WAIT_SLOTS-1:0] wait_armed_bits;
@@ -442,10 +451,10 @@ module outbound_queue
     assign wait_armed_bits[slot] = wait_entry[slot].armed;
   end
 
-  a_wait_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) wait_count <= 3'(WAIT_SLOTS) && 4'(wait_count) - 4'(wait_go) + 4'(push_total) <= 4'(WAIT_SLOTS));
-  a_unarmed_has_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(wait_count != 3'd0 && !wait_armed_bits[wait_head]) || (mcw_valid && !mcw_merge));
+  a_wait_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) wait_count <= 3'(WAIT_SLOTS) && 4'(wait_count) - 4'(wait_go) + 4'(push_total) <= 4'(WAIT_SLOTS));
+  a_unarmed_has_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(wait_count != 3'd0 && !wait_armed_bits[wait_head]) || (mcw_valid && !mcw_merge));
   for (genvar place = 1; place < WAIT_SLOTS; place++) begin : g_wait_order
-    a_wait_armed_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(wait_count > 3'(place) && wait_armed_bits[wait_head + 2'(place)]) || wait_armed_bits[wait_head + 2'(place - 1)]);
+    a_wait_armed_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(wait_count > 3'(place) && wait_armed_bits[wait_head + 2'(place)]) || wait_armed_bits[wait_head + 2'(place - 1)]);
   end
 
 endmodule

@@ -197,10 +197,19 @@ module register_block
     end
   end
 
+  // Arm the checks at the first reset
+  // Before it the state is unknown, and a two-state simulation starts it at random values.
+  bit checks_armed = 1'b0;
+  always_ff @(posedge axi_clk) begin
+    if (!axi_rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the handshakes.
   // An unknown reset also disables them, for four-state runs that start
   // before the reset synchronizers have filled.
-  a_write_ready_pair: assert property (@(posedge axi_clk) disable iff (axi_rst_n !== 1'b1) s_axi_awready == s_axi_wready);
-  a_one_transfer: assert property (@(posedge axi_clk) disable iff (axi_rst_n !== 1'b1) !(s_axi_bvalid && s_axi_rvalid));
+  a_write_ready_pair: assert property (@(posedge axi_clk) disable iff (axi_rst_n !== 1'b1 || !checks_armed) s_axi_awready == s_axi_wready);
+  a_one_transfer: assert property (@(posedge axi_clk) disable iff (axi_rst_n !== 1'b1 || !checks_armed) !(s_axi_bvalid && s_axi_rvalid));
 
 endmodule

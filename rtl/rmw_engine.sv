@@ -289,13 +289,22 @@ module rmw_engine
     .ecc(mw_ecc)
   );
 
+  // Arm the checks at the first reset
+  // Before it the state is unknown, and a two-state simulation starts it at random values.
+  bit checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check slot use and the pipeline handshakes.
   // An unknown reset also disables them, for four-state runs that start
   // before the reset synchronizers have filled.
-  a_load_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !load_valid || !slot_busy[load_index] || (mw_done_valid && mw_done_index == load_index));
-  a_done_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !mw_done_valid || slot_busy[mw_done_index]);
-  a_accept_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !accept || s0_free);
-  a_merge_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !s1_valid || slot_busy[s1_index]);
-  a_mw_hold: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !$past(mw_valid && !mw_ready) || (mw_valid && {mw_index, mw_addr, mw_wen, mw_data, mw_ecc} == $past({mw_index, mw_addr, mw_wen, mw_data, mw_ecc})));
+  a_load_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !load_valid || !slot_busy[load_index] || (mw_done_valid && mw_done_index == load_index));
+  a_done_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !mw_done_valid || slot_busy[mw_done_index]);
+  a_accept_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !accept || s0_free);
+  a_merge_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !s1_valid || slot_busy[s1_index]);
+  a_mw_hold: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !$past(mw_valid && !mw_ready) || (mw_valid && {mw_index, mw_addr, mw_wen, mw_data, mw_ecc} == $past({mw_index, mw_addr, mw_wen, mw_data, mw_ecc})));
 
 endmodule
