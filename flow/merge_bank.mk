@@ -112,7 +112,11 @@ runs/merge_bank_placed.png: $(BANK_PLACED) flow/lib/picture.tcl
 	DEF=$(BANK_BUILD)/placed.def IMAGE=$(BANK_BUILD)/placed.png RESOLUTION=0.2 LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit flow/lib/picture.tcl
 	convert $(BANK_BUILD)/placed.png -colors 16 PNG8:$@
-merge_bank-picture: runs/merge_bank_placed.png
+runs/merge_bank_routed.png: $(BANK_FINAL) flow/lib/picture.tcl
+	DEF=$(BANK_FINAL) IMAGE=$(BANK_BUILD)/routed.png RESOLUTION=0.2 LEFS="$(TECH_LEF) $(CELL_LEFS) $(BANK_MACRO_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit flow/lib/picture.tcl
+	convert $(BANK_BUILD)/routed.png -colors 16 PNG8:$@
+merge_bank-picture: runs/merge_bank_placed.png runs/merge_bank_routed.png
 
 # Equivalence of the placed, scan-stitched netlist with the RTL
 $(BANK_BUILD)/equiv/passed: $(BANK_PLACED)

@@ -1,6 +1,10 @@
 # Merge bank partition
-include = "signoff/merge_bank.limits.toml"
+# The power section comes from a variant file: func by default, or -D power=shift for the shift peak.
+include = ["signoff/merge_bank.limits.toml", "signoff/power/merge_bank_$power.toml"]
 design = "designs/merge_bank.json"
+
+[vars]
+power = "func"
 
 [files]
 synth = "build/merge_bank/synth/merge_bank.v"

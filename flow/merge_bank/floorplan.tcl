@@ -49,6 +49,15 @@ set rows [expr {int(ceil($side / $macro_step)) * int(round($macro_step / $row_he
 set sites [expr {int(ceil($rows * $row_height / $site_width))}]
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space 0
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Remove the row on the south edge
+# Its ground rail lies on the die edge, where the power grid can place no via, so its cells would draw
+# their current along the rail alone.
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == 0} {
+    odb::dbRow_destroy $row
+  }
+}
 set width [expr {$sites * $site_width}]
 set height [expr {$rows * $row_height}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, about %.0f taps, core %.3f x %.3f um" \

@@ -21,7 +21,7 @@ report_stage global_routed
 if {[info exists ::env(REPAIR_SETTINGS)] && [file exists $::env(REPAIR_SETTINGS)]} {
   source $::env(REPAIR_SETTINGS)
 }
-repair_design
+repair_design -slew_margin 25 -cap_margin 20
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -41,11 +41,13 @@ source $::env(ROUTE_SETTINGS)
 filler_placement $fillers
 check_placement
 
+# Write the layout before extraction, which drops the router's patches from the session
+write_db $build/routed.odb
+write_def $build/final.def
+write_verilog $build/final.v
+
 # Extract and report
 extract_parasitics -ext_model_file $rc_rules
 report_clock_skew
 report_stage routed
-write_db $build/routed.odb
-write_def $build/final.def
-write_verilog $build/final.v
 write_spef $build/final.spef
