@@ -150,11 +150,18 @@ module mop_arbiter
 
   assign idle = ~op_valid;
 
-  // Arm the checks at the first reset
-  // Before it the state is unknown, and a two-state simulation starts it at random values.
+  // Arm the checks once the reset has been held for eight cycles
+  // Until then the state is unknown. A two-state simulation starts it at random values, which can also
+  // give a short pulse of reset before the real one arrives.
+  bit [3:0] reset_cycles = '0;
   bit checks_armed = 1'b0;
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+    if (reset_cycles == 4'd8) begin
       checks_armed <= 1'b1;
     end
   end
