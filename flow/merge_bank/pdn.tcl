@@ -24,9 +24,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Space the M6 to M7 cuts for the deck's via spacing, which the default arrays break
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# Join the SRAMs' M4 rails to the M5 straps that cross them
+# Cross the SRAMs' M4 rails with dense M5 straps
+# The core grid's straps, 5.4 um apart, left up to 2.7 um of thin M4 rail between a macro's supply point
+# and the nearest via, which gave 8 to 24 mV of drop at the macros alone.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_128x64 fakeram_32x46} -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
