@@ -22,3 +22,16 @@ xcheck:
 	@tail -n 1 $(XCHECK_BUILD)/xcheck.log | grep -qx 'BENCH PASS'
 
 endif
+
+ifndef SCAN_SIM_MK
+SCAN_SIM_MK := 1
+
+SCAN_SIM_THREADS ?= 2
+
+# Scan shift run: $(call scan_shift_sim,FILE_LIST,PLUSARGS,LOG)
+define scan_shift_sim
+$(SIM_EXE) sim -f $(1) --top scan_shift_tb -nospecify --threads $(SCAN_SIM_THREADS) $(2) 2>&1 | tee $(3) && \
+  grep -qx 'BENCH PASS' $(3)
+endef
+
+endif
