@@ -31,7 +31,7 @@ BANK_MACRO_LEFS := $(MACRO_LEFS)
 $(BANK_NETLIST) $(BANK_FLOORPLAN) $(BANK_PDN) $(BANK_PLACED) $(BANK_CTS) $(BANK_ROUTED) $(BANK_FINAL) $(BANK_VIEW_FILES): MACRO_LIBS := $(BANK_MACRO_LIBS)
 $(BANK_NETLIST) $(BANK_FLOORPLAN) $(BANK_PDN) $(BANK_PLACED) $(BANK_CTS) $(BANK_ROUTED) $(BANK_FINAL) $(BANK_VIEW_FILES): MACRO_LEFS := $(BANK_MACRO_LEFS)
 
-.PHONY: merge_bank-synth merge_bank-floorplan merge_bank-pdn merge_bank-place merge_bank-cts merge_bank-route merge_bank-final merge_bank-gds merge_bank-views merge_bank-picture \
+.PHONY: merge_bank-handoff merge_bank-synth merge_bank-floorplan merge_bank-pdn merge_bank-place merge_bank-cts merge_bank-route merge_bank-final merge_bank-gds merge_bank-views merge_bank-picture \
   merge_bank-equiv merge_bank-check merge_bank-early merge_bank-ci FORCE
 FORCE:
 
@@ -91,10 +91,21 @@ $(BANK_GDS): $(BANK_FINAL) flow/lib/gds.mk
 
 merge_bank-gds: $(BANK_GDS)
 
+# Hand-off views for the top and for chip integration
+BANK_HANDOFF ?= build/handoff/merge_bank
+$(BANK_VIEWS)/merge_bank.gds: $(BANK_GDS)
+	cp $< $@
+merge_bank-handoff: $(BANK_VIEW_FILES) $(BANK_VIEWS)/merge_bank.gds
+	mkdir -p $(BANK_HANDOFF)
+	cp $(BANK_VIEW_FILES) $(BANK_VIEWS)/merge_bank.gds $(BANK_BUILD)/final.v $(BANK_BUILD)/final.spef \
+	  $(BANK_BUILD)/scan_chains.txt constraints/merge_bank_func.sdc constraints/merge_bank_capture.sdc \
+	  constraints/merge_bank_shift.sdc constraints/merge_bank_ports.sdc $(BANK_HANDOFF)/
+	@echo "merge_bank-handoff: $$(ls $(BANK_HANDOFF) | wc -l) files in $(BANK_HANDOFF)"
+
 merge_bank-cts: $(BANK_CTS)
 merge_bank-route: $(BANK_ROUTED)
 
-# Abstract and timing views for the top, one session for each corner
+# Abstract and timing views for the top, one tool run for each corner
 $(eval $(call bank_digest,views,$(BANK_ROUTED) constraints/merge_bank_views.sdc $(BANK_LATE_SETUP) flow/merge_bank/views.tcl,$(CORNERS) $(MACRO_LIBS)))
 $(BANK_VIEW_FILES) &: $(BANK_BUILD)/digest/views
 	$(call bank_timed,views,$(foreach corner,$(CORNERS),\

@@ -41,7 +41,7 @@ source $::env(ROUTE_SETTINGS)
 filler_placement $fillers
 check_placement
 
-# Write the layout before extraction, which drops the router's patches from the session
+# Write the layout before extraction, which drops the router's patches
 write_db $build/routed.odb
 write_def $build/final.def
 write_verilog $build/final.v
