@@ -568,19 +568,20 @@ from the same divider, and the AXI4-Lite ports are timed against
 Shift clocks
 ~~~~~~~~~~~~
 
-``scan_clk`` passes a delay line at the south-west corner with five taps
-2.0 ns apart at SS. Each group's mux selects its tap in shift: tap 0 for the
+``scan_clk`` passes a delay line at the south-west corner with five taps,
+one every 32 delay cells, about 1.6 ns apart at SS. Each group's mux selects its tap in shift: tap 0 for the
 top, taps 1 to 4 for banks 0 to 3. The bank groups then reach their banks
 through the same feeds as ``clk``. The AXI4-Lite registers take
 ``shift_top`` through their own mux after the divider.
 
-The kit's Liberty gives its buffer and delay cells about 0.51 to 0.55
-times their SS delay at FF (BUFx2 and HB4xp67 at light load), so the taps
-are about 1.0 to 1.1 ns apart at FF. The group trees share the feeds and are balanced within
-the 100 ps skew limit, so the spacing between the shift edges of any two
-groups stays at least 1.0 - 0.1 = 0.9 ns at FF and 1.9 ns at SS, above the
-0.8 ns limit. The last tap is at 8 ns, which leaves 2 ns before the next
-``scan_clk`` edge at SS.
+Timed on the placed top with its wires, the taps lie 1.635, 3.284, 4.930
+and 6.570 ns after tap 0 at SS and 0.975, 1.949, 2.922 and 3.892 ns at FF,
+about 51 ps and 30 ps a cell. The group trees share the feeds and are
+balanced within the 100 ps skew limit, so the spacing between the shift
+edges of any two groups stays at least 0.97 - 0.1 = 0.87 ns at FF and
+1.5 ns at SS, above the 0.8 ns limit. The last tap is at about 6.6 ns,
+which leaves 3.4 ns before the next ``scan_clk`` edge at SS. The spacing
+at sign-off is measured by ``make own-checks`` on the final layout.
 
 Budgets
 -------
@@ -696,7 +697,7 @@ latch is transparent in the low phase of the group that captures its
 output, so that its output changes only while that group's clock is low.
 Every chain then shifts by one bit per ``scan_clk`` cycle at both corners.
 A latch on the launching group's low phase would not do, because bank 3's
-tap moves from 8 ns at SS to about 4.2 ns at FF, across half the period,
+tap moves from 6.6 ns at SS to about 3.9 ns at FF, across the middle of the period,
 and its chain would gain a bit at one corner.
 
 In shift the functional paths between groups carry no data, since every

@@ -15,8 +15,8 @@ module stagger_delay_line #(
   assign chain[0] = scan_clk;
 
   // Chain the delay cells.
-  // An SLVT HB4xp67 driving its twin takes about 62 ps at SS and 34 ps at FF
-  // before wiring, so 32 cells make a tap of about 2.0 ns at SS and 1.1 ns at
+  // An SLVT HB4xp67 driving its twin takes about 51 ps at SS and 30 ps at FF
+  // with its wire, so 32 cells make a tap of about 1.6 ns at SS and 1.0 ns at
   // FF. The SLVT cell is used because its delay varies least between corners.
   for (genvar stage = 0; stage < CELLS; stage++) begin : g_cell
     delay_cell u_delay (
