@@ -80,9 +80,8 @@ $(BANK_CTS): $(BANK_BUILD)/digest/cts
 	$(call bank_timed,cts,$(call layout,flow/merge_bank/cts.tcl,$(BANK_BUILD)/logs/cts.log))
 
 $(eval $(call bank_digest,route,$(BANK_CTS) $(BANK_SDC) $(BANK_LATE_SETUP) flow/merge_bank/route.tcl,$(THREADS)))
-$(BANK_ROUTED): $(BANK_BUILD)/digest/route
+$(BANK_ROUTED) $(BANK_FINAL) &: $(BANK_BUILD)/digest/route
 	$(call bank_timed,route,$(call layout,flow/merge_bank/route.tcl,$(BANK_BUILD)/logs/route.log))
-$(BANK_FINAL): $(BANK_ROUTED)
 
 # Stream out the layout with the cells' own layouts
 # The SRAMs have no layout in the kit, so their cells stay empty.
