@@ -20,6 +20,7 @@ source $::env(CLOCK_SETTINGS)
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
+set_max_transition $flow_max_slew [current_design]
 estimate_parasitics -placement
 report_clock_skew
 report_stage cts_built

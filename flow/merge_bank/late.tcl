@@ -14,6 +14,11 @@ set clock_slew 45
 # picoseconds worse than the block alone, so the margin is kept in the bank.
 set hold_margin 10
 
+# Slew limit that the repairs aim at
+# The sign-off holds every pin to the Liberty's 320 ps at SS on its own extraction, and routed repair left
+# nets of the scan enable's tree within 2 ps of that, so the layout aims 40 ps lower.
+set flow_max_slew 280
+
 # Extraction rules
 set rc_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 

@@ -25,10 +25,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Cross the SRAMs' M4 rails with dense M5 straps
-# The core grid's straps, 5.4 um apart, left up to 2.7 um of thin M4 rail between a macro's supply point
-# and the nearest via, which gave 8 to 24 mV of drop at the macros alone.
+# Each macro draws its whole current at one point of its rails. The core grid's straps, 5.4 um apart,
+# left up to 2.7 um of thin M4 rail and a single via between that point and the grid, which gave 8 to
+# 24 mV of drop at the macros alone.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_128x64 fakeram_32x46} -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 0.54 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 

@@ -6,6 +6,7 @@ read_db $build/cts.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
+set_max_transition $flow_max_slew [current_design]
 set_platform_rc
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE)
