@@ -5,6 +5,7 @@ module bank_op_buffer
 (
   input  logic                        clk,
   input  logic                        reset_n,
+  input  logic                        test_mode,
 
   // Entry reserved at issue, released in stage 6 when no operation follows
   input  logic                        reserve,
@@ -130,18 +131,21 @@ module bank_op_buffer
   assign flush_taken = grant && entry_flush[0];
   assign empty = (committed == '0);
 
-  // Arm the checks once the reset has been held for eight cycles
+  // Arm the checks once the reset has been held for eight cycles, and disarm them in test mode
   // Until then the state is unknown. A two-state simulation starts it at random values, which can also
-  // give a short pulse of reset before the real one arrives.
+  // give a short pulse of reset before the real one arrives. Shift and capture leave any state, which
+  // only the next reset clears.
   bit [3:0] reset_cycles = '0;
   bit checks_armed = 1'b0;
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n || test_mode) begin
       reset_cycles <= '0;
     end else if (reset_cycles != 4'd8) begin
       reset_cycles <= reset_cycles + 1'b1;
     end
-    if (reset_cycles == 4'd8) begin
+    if (test_mode) begin
+      checks_armed <= 1'b0;
+    end else if (reset_cycles == 4'd8) begin
       checks_armed <= 1'b1;
     end
   end

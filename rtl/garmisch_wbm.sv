@@ -243,6 +243,7 @@ module garmisch_wbm
   ) u_ingress0 (
     .clk(clk_top),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .ev_valid(ev0_valid),
     .ev_ready(ev0_ready),
     .ev_addr(ev0_addr),
@@ -274,6 +275,7 @@ module garmisch_wbm
   ) u_ingress1 (
     .clk(clk_top),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .ev_valid(ev1_valid),
     .ev_ready(ev1_ready),
     .ev_addr(ev1_addr),
@@ -304,6 +306,7 @@ module garmisch_wbm
   crossbar u_crossbar (
     .clk(clk_top),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .head0_request(head0_request),
     .head0_older(head0_older),
     .head0_bank(head0_bank),
@@ -442,6 +445,7 @@ module garmisch_wbm
   order_tracker u_tracker (
     .clk(clk_top),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .lookup0_addr(lookup0_addr),
     .lookup0_hit(lookup0_hit),
     .lookup1_addr(lookup1_addr),
@@ -464,6 +468,7 @@ module garmisch_wbm
   mop_arbiter u_arbiter (
     .clk(clk_top),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .mop_valid(mop_valid),
     .mop_grant(mop_grant),
     .mop_addr(mop_addr),
@@ -491,6 +496,7 @@ module garmisch_wbm
   mop_dispatch u_dispatch (
     .clk(clk_top),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .op_valid(op_valid),
     .op_rmw(op_rmw),
     .op_index(op_index),
@@ -524,6 +530,7 @@ module garmisch_wbm
   rmw_engine u_rmw (
     .clk(clk_top),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .epoch(epoch),
     .load_valid(rmw_load_valid),
     .load_index(rmw_load_index),
@@ -555,6 +562,7 @@ module garmisch_wbm
   outbound_queue u_queue (
     .clk(clk_top),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .enq_write_valid(enq_write_valid),
     .enq_write_addr(enq_write_addr),
     .enq_write_wen(enq_write_wen),
@@ -632,6 +640,7 @@ module garmisch_wbm
   register_block u_register_block (
     .axi_clk(axi_clk),
     .axi_rst_n(axi_rst_n),
+    .test_mode(test_mode),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),
     .s_axi_awaddr(s_axi_awaddr),

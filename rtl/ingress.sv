@@ -7,6 +7,7 @@ module ingress
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
 
   // Mesh channel
   input  logic ev_valid,
@@ -183,18 +184,21 @@ module ingress
   assign head_request = head_valid & ~lookup_hit & ~older_other;
   assign head_older = older_hh;
 
-  // Arm the checks once the reset has been held for eight cycles
+  // Arm the checks once the reset has been held for eight cycles, and disarm them in test mode
   // Until then the state is unknown. A two-state simulation starts it at random values, which can also
-  // give a short pulse of reset before the real one arrives.
+  // give a short pulse of reset before the real one arrives. Shift and capture leave any state, which
+  // only the next reset clears.
   bit [3:0] reset_cycles = '0;
   bit checks_armed = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n || test_mode) begin
       reset_cycles <= '0;
     end else if (reset_cycles != 4'd8) begin
       reset_cycles <= reset_cycles + 1'b1;
     end
-    if (reset_cycles == 4'd8) begin
+    if (test_mode) begin
+      checks_armed <= 1'b0;
+    end else if (reset_cycles == 4'd8) begin
       checks_armed <= 1'b1;
     end
   end

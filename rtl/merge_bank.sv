@@ -92,6 +92,7 @@ module merge_bank
   bank_request_queue u_queue (
     .clk       (clk),
     .reset_n   (reset_n),
+    .test_mode (test_mode),
     .push      (req_valid_q),
     .push_addr (req_addr_q),
     .push_mask (req_mask_q),
@@ -134,6 +135,7 @@ module merge_bank
   bank_control u_control (
     .clk               (clk),
     .reset_n           (reset_n),
+    .test_mode         (test_mode),
     .head_valid        (head_valid),
     .head_index        (head_index),
     .head_addr         (head_addr),
@@ -200,6 +202,7 @@ module merge_bank
   bank_valid_state u_state (
     .clk             (clk),
     .reset_n         (reset_n),
+    .test_mode       (test_mode),
     .lookup_set      (lookup_set),
     .lookup_valid    (way_valid),
     .lookup_pointer  (way_pointer),
@@ -221,6 +224,7 @@ module merge_bank
   bank_lookup u_lookup (
     .clk                (clk),
     .reset_n            (reset_n),
+    .test_mode          (test_mode),
     .tag_read_valid     (tag_read_valid),
     .tag_read_walk      (tag_read_walk),
     .tag_read_set       (tag_read_set),
@@ -351,6 +355,7 @@ module merge_bank
   bank_merge u_merge (
     .clk                (clk),
     .reset_n            (reset_n),
+    .test_mode          (test_mode),
     .merge_valid        (merge_valid),
     .merge_walk         (merge_walk),
     .merge_hit          (merge_hit),
@@ -407,6 +412,7 @@ module merge_bank
   bank_op_buffer u_ops (
     .clk          (clk),
     .reset_n      (reset_n),
+    .test_mode    (test_mode),
     .reserve      (reserve),
     .release_entry(line_read_valid && !line_read_victim && !line_read_full),
     .ready        (op_ready),
@@ -458,6 +464,7 @@ module merge_bank
   end
 
   // Track the first eviction that reaches an idle bank, for the hit latency check
+  // A flush that starts meanwhile may hold the eviction behind its walk, so the measurement is dropped.
   logic       latency_run;
   logic       latency_hit;
   logic [4:0] latency_cycles;
@@ -471,11 +478,13 @@ module merge_bank
       latency_hit <= 1'b0;
       latency_cycles <= '0;
     end else if (!latency_run) begin
-      if (req_valid_q && bank_idle) begin
+      if (req_valid_q && bank_idle && !ctl_flush_q) begin
         latency_run <= 1'b1;
         latency_hit <= 1'b0;
         latency_cycles <= 5'd2;
       end
+    end else if (ctl_flush_q || !flush_idle) begin
+      latency_run <= 1'b0;
     end else begin
       latency_cycles <= latency_cycles + 1'b1;
       if (!latency_hit && line_read_valid) begin
@@ -488,18 +497,21 @@ module merge_bank
     end
   end
 
-  // Arm the checks once the reset has been held for eight cycles
+  // Arm the checks once the reset has been held for eight cycles, and disarm them in test mode
   // Until then the state is unknown. A two-state simulation starts it at random values, which can also
-  // give a short pulse of reset before the real one arrives.
+  // give a short pulse of reset before the real one arrives. Shift and capture leave any state, which
+  // only the next reset clears.
   bit [3:0] reset_cycles = '0;
   bit checks_armed = 1'b0;
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n || test_mode) begin
       reset_cycles <= '0;
     end else if (reset_cycles != 4'd8) begin
       reset_cycles <= reset_cycles + 1'b1;
     end
-    if (reset_cycles == 4'd8) begin
+    if (test_mode) begin
+      checks_armed <= 1'b0;
+    end else if (reset_cycles == 4'd8) begin
       checks_armed <= 1'b1;
     end
   end
