@@ -217,6 +217,13 @@ Flush and traffic                              An eviction accepted while a flus
                                                were resident when the flush was requested and not hit since
                                                are written back.
 FLUSH requested while ``FLUSH_BUSY`` is 1      Ignored.
+FLUSH written as a flush ends, its last        A FLUSH is acted on at the second rising edge of ``clk`` after
+operation a plain write, nothing else          the one at which its ``s_axi_bvalid`` rises. ``FLUSH_BUSY`` is
+outstanding                                    0 from the second rising edge of ``clk`` after the one at
+                                               which the flush's last write is accepted on ``mcw_``. A FLUSH
+                                               whose ``s_axi_bvalid`` rises at that accepting edge or earlier
+                                               is thus ignored, and one whose ``s_axi_bvalid`` rises at a
+                                               later edge starts a new flush.
 AXI write and read pending in the same cycle   The write is performed first, and the read returns the written
                                                value.
 Core reset and an eviction on ``evN_``         ``evN_ready`` is 0 while the core domain is in reset. An

@@ -58,3 +58,9 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition's pin list carries test_mode for every level, and the bank has no clock gate or test mux that reads it"
+
+# Coverage
+[[coverage.exclude]]
+module = "bank_control"
+text = ["default: begin"]
+reason = "flush_state is reset to FLUSH_IDLE and only ever assigned FLUSH_IDLE, FLUSH_DRAIN or FLUSH_WALK, so the fourth code of its two-bit type, the only one that reaches the default arm, never occurs after reset"

@@ -214,6 +214,11 @@ module garmisch_wbm_tb;
   bit [1:0] prev_rresp;
   int merge_words;
 
+  // Rising edges of clk, numbered by the cycle whose sample comes before them: the last
+  // edge at which s_axi_bvalid rose, and the last edge that accepted a write on mcw_
+  int bvalid_rise_edge;
+  int mcw_accept_edge;
+
   // Reporting
   function automatic void fail(string message);
     errors++;
@@ -455,6 +460,7 @@ module garmisch_wbm_tb;
       end
       if (mcw_accept) begin
         model.memory_write(mcw_addr, mcw_wen, mcw_data, mcw_ecc);
+        mcw_accept_edge = cycle;
         last_progress = cycle;
       end
       if (mcr_accept) begin
@@ -591,6 +597,7 @@ module garmisch_wbm_tb;
         if (ar_accept) axi_reads_open++;
         if (b_accept && axi_writes_open > 0) axi_writes_open--;
         if (r_accept && axi_reads_open > 0) axi_reads_open--;
+        if (s_axi_bvalid === 1'b1 && !prev_bvalid) bvalid_rise_edge = cycle;
         prev_bvalid = s_axi_bvalid === 1'b1;
         prev_b_accept = b_accept;
         prev_bresp = s_axi_bresp;
@@ -1683,6 +1690,7 @@ module garmisch_wbm_tb;
     int writes;
 
     check_id();
+    flush_at_busy_edge();
     progress("FLUSH right after a burst into one bank");
     for (int i = 0; i < 12; i++) send(i % 2, traffic.fresh_line_in(0, 16 * (i % 2) + i / 2), traffic.random_mask(traffic.percent(33)));
     for (int i = 0; i < 4; i++) send(0, traffic.fresh_line_in(0, 8), traffic.random_mask(1'b1));
@@ -1785,6 +1793,84 @@ module garmisch_wbm_tb;
     end
     wait_reads_done();
     void'(model.final_check());
+  endtask
+
+  // A FLUSH written as a flush ends. The flush's one written-back line, a plain write, waits
+  // at mcw_ with mcw_ready low; mcw_ready rises at a chosen cycle around a second FLUSH write.
+  // That FLUSH is ignored when its s_axi_bvalid rises at or before the edge that accepts the
+  // line, and starts a new flush when it rises at a later edge. A new flush walks 32 sets in
+  // every bank, so a STATUS read from two cycles after that edge on still shows it.
+  task automatic flush_edge_trial(int step, output int offset, output bit taken);
+    line_addr_t line;
+    bit [31:0] status;
+    int writes;
+    int start;
+    line = traffic.fresh_line_in(step % 4, 12 + step % 8);
+    send(step % 2, line, traffic.random_mask(1'b0));
+    wait_channels_idle();
+    wait_cycles(20);
+    writes = model.writes;
+    mcw_ready_pct = 0;
+    reg_write(REG_CTRL, 32'h1);
+    model.flush();
+    wait_cycles(100);
+    if (mcw_valid !== 1'b1 || model.writes != writes) fail($sformatf("FLUSH as a flush ends, step %0d: the line is not held at mcw_", step));
+    fork
+      begin
+        repeat (8) @(posedge axi_clk_out);
+        reg_write(REG_CTRL, 32'h1);
+      end
+      begin
+        @(posedge axi_clk_out);
+        start = cycle;
+        while (cycle < start + step) @(cycle_done);
+        mcw_ready_pct = 100;
+      end
+    join
+    // The monitor records the edge of s_axi_bvalid just after the transfer task returns
+    wait_cycles(2);
+    start = cycle;
+    while (model.writes == writes) begin
+      wait_cycles(1);
+      if (cycle - start > 200) begin
+        fail("FLUSH as a flush ends: the written-back line was never accepted");
+        finish_run();
+      end
+    end
+    offset = bvalid_rise_edge - mcw_accept_edge;
+    while (cycle < mcw_accept_edge + 4 || cycle < bvalid_rise_edge + 4) wait_cycles(1);
+    read_status(status);
+    taken = status[0];
+    progress($sformatf("FLUSH with s_axi_bvalid rising %0d cycles after the line's acceptance: %s", offset, taken ? "a new flush" : "ignored"));
+    if (taken != (offset >= 1)) begin
+      fail($sformatf("FLUSH with s_axi_bvalid rising %0d cycles after the last write of a flush was %s", offset, taken ? "performed" : "ignored"));
+    end
+    wait_flush_idle();
+    wait_reads_done();
+    void'(model.final_check());
+  endtask
+
+  task automatic flush_at_busy_edge();
+    int offset;
+    int step;
+    int base;
+    bit taken;
+    bit tried [int];
+    progress("FLUSH written as a flush ends");
+    // The first trial finds the offset of a step; the next ones place each offset from -1 to 2
+    step = 16;
+    for (int trial = 0; trial < 10 && step >= 0; trial++) begin
+      flush_edge_trial(step, offset, taken);
+      tried[offset] = 1'b1;
+      base = offset + step;
+      step = -1;
+      for (int target = 2; target >= -1; target--) begin
+        if (!tried.exists(target) && base - target >= 0) step = base - target;
+      end
+    end
+    for (int target = -1; target <= 2; target++) begin
+      if (!tried.exists(target)) fail($sformatf("FLUSH as a flush ends: no trial with s_axi_bvalid %0d cycles after the last write", target));
+    end
   endtask
 
   task automatic run_registers();
