@@ -1,9 +1,11 @@
 # Garmisch-WBM top level
-include = "signoff/garmisch_wbm.limits.toml"
+# The power mode, corner and workload come from a variant file: func by default, or -D power=shift.
+include = ["signoff/garmisch_wbm.limits.toml", "signoff/power/garmisch_wbm_$power.toml"]
 design = "designs/garmisch_wbm.json"
 
 [vars]
 bank = "build/merge_bank/views"
+power = "func"
 
 [files]
 synth = "build/garmisch_wbm/synth/garmisch_wbm.v"
@@ -88,7 +90,6 @@ reason = "the reset synchronizers on the top's shift clock reach the divider on 
 # Bumps at 50 um pitch on the 584 x 292 um outline (x = 17 + 50i, y = 21 + 50j, VDD where i + j is even),
 # each fed at two points on its own net's M9 strap, 3 um west (VDD) or east (VSS) of its centre
 [power]
-mode = "func"
 sources.VDD = [
   ["M9", 14.0, 17.0], ["M9", 14.0, 25.0], ["M9", 114.0, 17.0], ["M9", 114.0, 25.0], ["M9", 214.0, 17.0], ["M9", 214.0, 25.0], ["M9", 314.0, 17.0], ["M9", 314.0, 25.0], ["M9", 414.0, 17.0], ["M9", 414.0, 25.0], ["M9", 514.0, 17.0], ["M9", 514.0, 25.0],
   ["M9", 64.0, 67.0], ["M9", 64.0, 75.0], ["M9", 164.0, 67.0], ["M9", 164.0, 75.0], ["M9", 264.0, 67.0], ["M9", 264.0, 75.0], ["M9", 364.0, 67.0], ["M9", 364.0, 75.0], ["M9", 464.0, 67.0], ["M9", 464.0, 75.0], ["M9", 564.0, 67.0], ["M9", 564.0, 75.0],
@@ -105,3 +106,9 @@ sources.VSS = [
   ["M9", 70.0, 217.0], ["M9", 70.0, 225.0], ["M9", 170.0, 217.0], ["M9", 170.0, 225.0], ["M9", 270.0, 217.0], ["M9", 270.0, 225.0], ["M9", 370.0, 217.0], ["M9", 370.0, 225.0], ["M9", 470.0, 217.0], ["M9", 470.0, 225.0], ["M9", 570.0, 217.0], ["M9", 570.0, 225.0],
   ["M9", 20.0, 267.0], ["M9", 20.0, 275.0], ["M9", 120.0, 267.0], ["M9", 120.0, 275.0], ["M9", 220.0, 267.0], ["M9", 220.0, 275.0], ["M9", 320.0, 267.0], ["M9", 320.0, 275.0], ["M9", 420.0, 267.0], ["M9", 420.0, 275.0], ["M9", 520.0, 267.0], ["M9", 520.0, 275.0],
 ]
+
+# Coverage
+[[coverage.exclude]]
+module = "bank_control"
+text = ["default: begin"]
+reason = "flush_state is reset to FLUSH_IDLE and only ever assigned FLUSH_IDLE, FLUSH_DRAIN or FLUSH_WALK, so the fourth code of its two-bit type, the only one that reaches the default arm, never occurs after reset"
