@@ -1581,6 +1581,39 @@ module garmisch_wbm_tb;
     if (axi_rises != rise_start) fail($sformatf("%s: axi_clk_out rose %0d times while scan_en was 1 with scan_clk stopped", where, axi_rises - rise_start));
   endtask
 
+  // Shift peak for power, outside the twelve bench runs
+  // Alternating bits on every scan input make every flop toggle at each shift edge once the chains are
+  // full. The longest chain holds 2,583 flops, so the window opens after 2,600 pulses.
+  task automatic run_shift_power();
+    int scan_start;
+    int axi_start;
+    progress("shift power: alternating bits on every scan input");
+    test_active = 1'b1;
+    scan_in = '0;
+    scan_clock_quiet();
+    test_mode = 1'b1;
+    wait_cycles(40);
+    hold_shift("shift entry");
+    scan_start = scan_rises;
+    axi_start = axi_rises;
+    scan_clk_run = 1'b1;
+    repeat (2600) begin
+      @(negedge scan_clk);
+      scan_in = ~scan_in;
+    end
+    $display("FIGURE shift_start_ns %0d", int'($realtime));
+    repeat (200) begin
+      @(negedge scan_clk);
+      scan_in = ~scan_in;
+    end
+    $display("FIGURE shift_end_ns %0d", int'($realtime));
+    scan_clock_quiet();
+    progress($sformatf("shift power: %0d scan_clk pulses, %0d axi_clk_out pulses", scan_rises - scan_start, axi_rises - axi_start));
+    if (axi_rises - axi_start != scan_rises - scan_start) begin
+      fail($sformatf("shift power: axi_clk_out rose %0d times for %0d scan_clk pulses", axi_rises - axi_start, scan_rises - scan_start));
+    end
+  endtask
+
   // Shift and capture clocks as seen at axi_clk_out, then a power-on reset
   task automatic test_mode_clocks();
     progress("test modes: shift and capture clocks at axi_clk_out");
@@ -2037,6 +2070,7 @@ module garmisch_wbm_tb;
       "backpressure": run_backpressure();
       "flush": run_flush();
       "registers": run_registers();
+      "shift_power": run_shift_power();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     progress($sformatf("done at %0d cycles, %0d evictions, %0d writes, %0d reads", cycle, model.evictions, model.writes, model.reads));

@@ -7,4 +7,6 @@ name = "garmisch_wbm_shift"
 mode = "shift"
 corner = "SS"
 workload = "test=shift_power"
+from_ns = "shift_start_ns"
+to_ns = "shift_end_ns"
 macro_mw.fakeram7_64x256 = 0.1
