@@ -23,6 +23,6 @@ puts "views: wrote $views/merge_bank_$corner.lib"
 
 # Write the abstract with the slow corner
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/merge_bank.lef
+  write_abstract_lef -bloat_factor 1 -edge_detail 3 $views/merge_bank.lef
   puts "views: wrote $views/merge_bank.lef"
 }
