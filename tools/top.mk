@@ -17,3 +17,9 @@ SYNTH_TOP=garmisch_wbm SYNTH_RTL="$(TOP_SYNTH_BOXES) $(1)" SYNTH_SDC=$(2) SYNTH_
   SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=$(CLOCK_GATE) THREADS=$(THREADS) \
   $(SYNTH_EXE) tools/synth_top.tcl 2>&1 | tee $(3)/synth.log
 endef
+
+# Layout tool settings of the top's stages after placement
+TOP_CLOCK_SETTINGS := tools/top_clock.tcl
+TOP_FEED_SETTINGS := tools/top_feeds.tcl
+TOP_ROUTE_SETTINGS := tools/top_route.tcl
+TOP_FINISH_SETTINGS := tools/top_finish.tcl
