@@ -43,17 +43,18 @@ scan twin, since the scan swap comes before placement:
 ================================= ============
 Part                              Area (um2)
 ================================= ============
-Standard cells with scan flops    6,262
+Standard cells with scan flops    5,758
 SRAMs (LEF outlines)              3,884
-Taps, about 3,860                 113
-Core at 53 %                      19,353
+Taps, about 3,690                 about 100
+Core at 53 %                      about 18,380
 ================================= ============
 
-That gives a side of 139.1 um. The height is rounded up to a multiple of
-2.16 um (eight rows), because an SRAM's pins lie on M4 tracks only where its
-y is such a multiple, and the columns must stand flush with the north edge.
-The result is 140.4 x 140.4 um. Repair and port buffers bring the placed
-utilization to about 54 %.
+That gives a side of about 135.6 um. The height is rounded up to a multiple
+of 2.16 um (eight rows), because an SRAM's pins lie on M4 tracks only where
+its y is such a multiple, and the columns must stand flush with the north
+edge. The result is 136.134 x 136.080 um (floorplan log of run
+``merge_bank-route-6``). Repair and port buffers bring the placed
+utilization to 53.8 %.
 
 SRAM placement
 --------------
@@ -69,13 +70,20 @@ West     word 0, word 1, check bytes, word 2, word 3 MY
 East     word 4, word 5, byte mask, word 6, word 7   R0
 ======== =========================================== ===========
 
+Stacked macros stand one macro step (2.16 um) apart, with the gap kept clear
+of cells. Abutted, a wire into the lowest pin of one macro met the
+obstruction of the macro below it on M4, and the router left eight spacing
+faults at the columns' joints.
+
 Every ``fakeram7_128x64`` has its pins on M4 along its west side, so the west
 column is mirrored and both columns' pins face the middle. The tag macros are
 mirrored too and stand 3 um apart, flush with the south and west edges.
 
 Rows stop 1.08 um beside and 0.54 um above and below every SRAM. The gaps
 between the tag macros leave no row of 14 um or more, so the tap step drops
-them and no cell can sit there without a tap. Beside each SRAM's pins a band
+them and no cell can sit there without a tap. The row on the south edge is removed,
+because its ground rail lies on the die edge, where the power grid can place
+no via, and cells there drew their current along the rail alone. Beside each SRAM's pins a band
 of 5 um is held at half density through global placement and released before
 legalization. An SRAM input needs about 50 ps of hold, or about five buffers,
 and a 73-input line macro then needs about 37 um2 along its 21.6 um edge: the
@@ -99,13 +107,23 @@ Power grid
 Layer   Width (um) Pitch (um) Use
 ======= ========== ========== =======================================
 M1, M2  0.018      0.54       rails along the rows
-M5      0.12       5.4        straps, joined to the SRAMs' M4 rails
-M6      0.288      5.4        straps
-M7      0.544      10.8       straps and supply pins, for the top's M8
+M5      0.12       5.4        straps
+M5      0.12       0.54       straps over the SRAMs, joined to their M4
+                              rails
+M6      0.288      2.7        straps
+M7      0.544      5.4        straps and supply pins, for the top's M8
 ======= ========== ========== =======================================
 
 The M6 to M7 vias use a cut pitch of 0.34 by 0.08 um, because the default
 arrays break the via spacing rule.
+
+The sign-off draws each SRAM's whole current at one point of its rails, and
+a tag array takes about 4.1 mW at SS in the workload (its Liberty power and
+its 1.0 mW of access power). With M5 straps 5.4 um apart over the SRAMs and
+M6 and M7 at twice the pitches above, the drop at a tag array was 24.2 mV,
+against 5.0 mV (0.8%) allowed. The dense M5 over the SRAMs brought it to
+12.8 mV, and the M6 and M7 pitches of the table to within the limit (run
+``merge_bank-route-6``).
 
 Scan
 ----

@@ -522,8 +522,8 @@ M9 under the bumps. Every bump column has a VDD and a VSS strap on M9 side
 by side beneath it, and every bump row a pair on M8, so that each bump
 lands on a strap of its own net.
 
-A bank has rails on M1 and M2, straps on M5 and M6, and its supply pins on
-M7 straps. The top's M8 straps cross the bank's M7 pins and connect to them
+A bank has rails on M1 and M2, straps on M5 and M6 (M5 every 0.54 um over
+its SRAMs), and its supply pins on M7 straps every 5.4 um. The top's M8 straps cross the bank's M7 pins and connect to them
 by vias, with no top strap of its own inside the bank. The levels' drops
 add, so the IR budget is split between them (see Budgets).
 

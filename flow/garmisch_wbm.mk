@@ -23,7 +23,8 @@ TOP_PLACED := $(TOP_BUILD)/placed.odb
 
 export TOP_BUILD
 
-.PHONY: garmisch_wbm-synth garmisch_wbm-floorplan garmisch_wbm-pdn garmisch_wbm-place garmisch_wbm-paths garmisch_wbm-picture garmisch_wbm-early \
+.PHONY: garmisch_wbm-synth garmisch_wbm-floorplan garmisch_wbm-pdn garmisch_wbm-place garmisch_wbm-cts garmisch_wbm-grt \
+  garmisch_wbm-route garmisch_wbm-final garmisch_wbm-gds garmisch_wbm-routed-picture garmisch_wbm-paths garmisch_wbm-picture garmisch_wbm-early \
   garmisch_wbm-early-synth garmisch_wbm-early-placed FORCE
 FORCE:
 
@@ -70,10 +71,68 @@ $(TOP_BUILD)/reports/placed.paths.rpt: MACRO_LEFS := $(TOP_MACRO_LEFS)
 $(TOP_BUILD)/reports/placed.paths.rpt: $(TOP_PLACED) flow/garmisch_wbm/paths.tcl
 	$(call layout,flow/garmisch_wbm/paths.tcl,$(TOP_BUILD)/logs/paths.log)
 
+# Stages after placement read both corners, each with its own bank view, and the layout tool's settings
+TOP_CTS := $(TOP_BUILD)/cts.odb
+TOP_GRT := $(TOP_BUILD)/grt.odb
+TOP_ROUTED := $(TOP_BUILD)/routed.odb
+TOP_FINAL := $(TOP_BUILD)/final.def
+TOP_GDS := $(TOP_BUILD)/final.gds
+TOP_LATE_SETUP := $(TOP_SETUP) flow/garmisch_wbm/late.tcl
+TOP_SLOW_MACROS := $(TOP_MACRO_LIBS) $(BANK_VIEWS)/merge_bank_SS.lib
+TOP_FAST_MACROS := $(TOP_MACRO_LIBS) $(BANK_VIEWS)/merge_bank_FF.lib
+$(TOP_CTS) $(TOP_GRT) $(TOP_ROUTED) $(TOP_FINAL): MACRO_LIBS := $(TOP_LAYOUT_LIBS)
+$(TOP_CTS) $(TOP_GRT) $(TOP_ROUTED) $(TOP_FINAL): MACRO_LEFS := $(TOP_MACRO_LEFS)
+$(TOP_CTS) $(TOP_GRT) $(TOP_ROUTED) $(TOP_FINAL): export TOP_SLOW_MACROS := $(TOP_SLOW_MACROS)
+$(TOP_CTS) $(TOP_GRT) $(TOP_ROUTED) $(TOP_FINAL): export TOP_FAST_MACROS := $(TOP_FAST_MACROS)
+$(TOP_CTS) $(TOP_GRT) $(TOP_ROUTED) $(TOP_FINAL): export FAST_LIBS := $(call corner_libs,FF)
+$(TOP_CTS) $(TOP_GRT) $(TOP_ROUTED) $(TOP_FINAL): export CLOCK_SETTINGS := $(TOP_CLOCK_SETTINGS)
+$(TOP_CTS) $(TOP_GRT) $(TOP_ROUTED) $(TOP_FINAL): export ROUTE_SETTINGS := $(TOP_ROUTE_SETTINGS)
+$(TOP_CTS) $(TOP_GRT) $(TOP_ROUTED) $(TOP_FINAL): export FEED_SETTINGS := $(TOP_FEED_SETTINGS)
+$(TOP_CTS) $(TOP_GRT) $(TOP_ROUTED) $(TOP_FINAL): export FINISH_SETTINGS := $(TOP_FINISH_SETTINGS)
+
+$(eval $(call top_digest,cts,$(TOP_PLACED) $(TOP_SDC) $(TOP_LATE_SETUP) $(TOP_CLOCK_SETTINGS) $(TOP_FEED_SETTINGS) $(TOP_SLOW_MACROS) $(TOP_FAST_MACROS) flow/garmisch_wbm/cts.tcl,$(THREADS)))
+$(TOP_CTS): $(TOP_BUILD)/digest/cts
+	$(call top_timed,cts,$(call layout,flow/garmisch_wbm/cts.tcl,$(TOP_BUILD)/logs/cts.log))
+
+$(eval $(call top_digest,grt,$(TOP_CTS) $(TOP_SDC) $(TOP_LATE_SETUP) $(TOP_FEED_SETTINGS) flow/garmisch_wbm/grt.tcl,$(THREADS)))
+$(TOP_GRT): $(TOP_BUILD)/digest/grt
+	$(call top_timed,grt,$(call layout,flow/garmisch_wbm/grt.tcl,$(TOP_BUILD)/logs/grt.log))
+
+$(eval $(call top_digest,route,$(TOP_GRT) $(TOP_SDC) $(TOP_LATE_SETUP) $(TOP_FEED_SETTINGS) $(TOP_ROUTE_SETTINGS) flow/garmisch_wbm/route.tcl,$(THREADS)))
+$(TOP_ROUTED): $(TOP_BUILD)/digest/route
+	$(call top_timed,route,$(call layout,flow/garmisch_wbm/route.tcl,$(TOP_BUILD)/logs/route.log))
+
+$(eval $(call top_digest,final,$(TOP_ROUTED) $(TOP_SDC) $(TOP_LATE_SETUP) $(TOP_FINISH_SETTINGS) flow/garmisch_wbm/finish.tcl,$(THREADS)))
+$(TOP_FINAL): $(TOP_BUILD)/digest/final
+	$(call top_timed,final,$(call layout,flow/garmisch_wbm/finish.tcl,$(TOP_BUILD)/logs/final.log))
+
+# GDS of the routed top, merged from the cells' layouts
+# The bank's GDS is merged where it exists and the bank stays an empty cell otherwise. The memory macros of
+# the top and the bank have no layout in the kit and stay empty cells.
+BANK_GDS_FILE ?= build/merge_bank/final.gds
+TOP_GDS_EMPTY := ^(fakeram.*$(if $(wildcard $(BANK_GDS_FILE)),,|merge_bank))$$
+$(eval $(call top_digest,gds,$(TOP_FINAL) $(wildcard $(BANK_GDS_FILE)) flow/garmisch_wbm/gds.py,$(BANK_GDS_FILE)))
+$(TOP_GDS): $(TOP_BUILD)/digest/gds
+	$(call top_timed,gds,GDS_DESIGN=garmisch_wbm GDS_DEF=$(TOP_FINAL) GDS_OUT=$@ GDS_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  GDS_LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)" GDS_CELLS="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*.gds)" \
+	  GDS_BLOCKS="$(wildcard $(BANK_GDS_FILE))" GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY)' \
+	  klayout -zz -r flow/garmisch_wbm/gds.py 2>&1 | tee $(TOP_BUILD)/logs/gds.log)
+
+# Picture of the routed top, kept in the build folder
+$(TOP_BUILD)/final.png: $(TOP_FINAL) flow/lib/picture.tcl
+	DEF=$(TOP_FINAL) IMAGE=$@ RESOLUTION=0.15 LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit flow/lib/picture.tcl
+
 garmisch_wbm-synth: $(TOP_NETLIST)
 garmisch_wbm-floorplan: $(TOP_FLOORPLAN)
 garmisch_wbm-pdn: $(TOP_PDN)
 garmisch_wbm-place: $(TOP_PLACED)
+garmisch_wbm-cts: $(TOP_CTS)
+garmisch_wbm-grt: $(TOP_GRT)
+garmisch_wbm-route: $(TOP_ROUTED)
+garmisch_wbm-final: $(TOP_FINAL)
+garmisch_wbm-gds: $(TOP_GDS)
+garmisch_wbm-routed-picture: $(TOP_BUILD)/final.png
 garmisch_wbm-paths: $(TOP_BUILD)/reports/placed.paths.rpt
 
 # Picture of the placed top, cut to a small palette for the repository

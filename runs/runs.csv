@@ -24,3 +24,18 @@ garmisch_wbm-place-8,garmisch_wbm,placed,-143.6,-3784.9,21.8,,,14786.9
 garmisch_wbm-synth-8,garmisch_wbm,synthesis,-372.8,-447934.8,,,,20485.3
 garmisch_wbm-place-9,garmisch_wbm,placed,-180.2,-4295.1,20.3,,,14763.3
 garmisch_wbm-place-10,garmisch_wbm,placed,0.0,0.0,21.4,,,14852.3
+garmisch_wbm-place-11,garmisch_wbm,placed,29.4,0.0,10.1,,,14973.3
+garmisch_wbm-cts-3,garmisch_wbm,clock tree (trial views) stopped in repair,,,,,,
+garmisch_wbm-cts-4,garmisch_wbm,clock tree (trial views) stopped in repair,,,,,,
+garmisch_wbm-cts-5,garmisch_wbm,clock tree (stand-in views) stopped in repair,,,,,,
+garmisch_wbm-cts-6,garmisch_wbm,clock tree (stand-in views),-39.5,-14888.5,10.0,,,15779.1
+garmisch_wbm-grt-1,garmisch_wbm,global route (stopped on overflow),,,,50004,,
+merge_bank-cts-1,merge_bank,clock tree,0.8,0.0,-8.1,,,6416.9
+merge_bank-route-1,merge_bank,routed (stopped in repair),0.9,,-7.6,,8,
+merge_bank-route-2,merge_bank,routed,0.1,0.0,10.1,,0,6548.5
+merge_bank-route-3,merge_bank,routed,0.6,0.0,10.2,,0,6500.0
+merge_bank-route-4,merge_bank,routed,1.0,0.0,10.5,,0,6511.6
+merge_bank-route-5,merge_bank,routed,1.2,0.0,10.3,,0,
+merge_bank-route-6,merge_bank,routed,2.4,0.0,9.6,,0,
+garmisch_wbm-place-12,garmisch_wbm,placed (queue row on the south edge),-22.9,,8.2,,,
+garmisch_wbm-cts-7,garmisch_wbm,clock tree (bank feeds late; stopped in repair),,,,,,

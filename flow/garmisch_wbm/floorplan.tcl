@@ -99,25 +99,21 @@ foreach inst $banks {
 }
 puts [format "floorplan: bank channels %.3f um" [expr {$pitch - $bank_width}]]
 
-# Place the queue macros in two facing columns behind the west strip
-# Macro pins sit on M4 tracks only where the macro's y is a multiple of 2.16 um, so the macros stand at that step.
+# Place the queue macros in a row of three facing pairs along the south edge
 set macro_step 2.16
-set column_x [list [snap $queue_west $site_width] \
-  [snap [expr {$queue_west + $queue_width + $queue_channel}] $site_width]]
-set column_orient {MY R0}
-set row_pitch [expr {ceil($queue_height / $macro_step - 1e-6) * $macro_step}]
+set pair_gap 5.0
 set row_first [snap $queue_south $macro_step]
-if {$row_first + 3 * $row_pitch > $bank_y - $keepout_y} {
-  error "floorplan: the queue columns reach the banks"
-}
+set column_orient {MY R0}
+set queue_end 0
 foreach inst $queue {
   if {![regexp {g_set\\?\[(\d)\\?\]\.g_macro\\?\[(\d)\\?\]} [$inst getName] -> column row]} {
     error "floorplan: queue macro [$inst getName] has no set and place"
   }
-  set x [lindex $column_x $column]
-  set y [expr {$row_first + $row * $row_pitch}]
+  set x [snap [expr {$queue_west + $row * (2 * $queue_width + $queue_channel + $pair_gap) + $column * ($queue_width + $queue_channel)}] $site_width]
+  set y $row_first
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [lindex $column_orient $column]
   puts [format "floorplan: %s at %.3f %.3f %s" [$inst getName] $x $y [lindex $column_orient $column]]
+  set queue_end [expr {max($queue_end, $x + $queue_width)}]
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -155,7 +151,7 @@ proc spread {names side span layers} {
 }
 
 # Mesh channels on the south edge east of the queue, channel 0 west of channel 1
-set mesh_first [expr {[lindex $column_x 1] + $queue_width + $pin_margin}]
+set mesh_first [expr {$queue_end + $pin_margin}]
 set mesh_last [expr {$width - $pin_margin}]
 set mesh_middle [expr {($mesh_first + $mesh_last) / 2}]
 set channel0 [concat [ports ev0_valid] [ports ev0_ready] [ports ev0_addr*] [ports ev0_mask*] [ports ev0_data*]]
@@ -181,14 +177,14 @@ if {[llength $missing]} {
   error "floorplan: pins without a place: $missing"
 }
 
-# Keep the clock unit where its clocks enter and leave
+# Keep the clock unit where the clocks enter
 # The core and shift clocks enter at the south-west corner, so the stagger line, the core gate and the group
-# muxes stay there. The divider with its gate and mux sits beside the AXI4-Lite pins and the register block,
-# so that axi_clk and axi_clk_out have only short trees after it. The capture controller joins the divider,
-# because it reads the divider's phase in every cycle and takes test_mode and scan_en from the east edge.
-# At the corner it missed by 1.37 ns on that phase wire (garmisch_wbm-place-7), and now only its core clock
-# enable crosses the die. The reset logic is left to the placer, since its outputs reach every part of the
-# top. The placer would otherwise pull these cells to the middle, since ideal clock nets weigh nothing.
+# muxes stay there, and the divider, its gate and mux and the capture controller stand beside them. On the
+# clock port's net the divider is then clocked about 55 ps after the port, and the AXI4-Lite tree crosses
+# the die behind it. With the divider at the east edge the raw clock needed 390 to 420 ps to reach it
+# (garmisch_wbm-cts-5). The capture controller reads the divider's phase in every cycle, so the two stay
+# together. The reset logic is left to the placer, since its outputs reach every part of the top. The placer
+# would otherwise pull these cells to the middle, since ideal clock nets weigh nothing.
 proc guide_region {name box insts} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -212,9 +208,9 @@ foreach inst [$block getInsts] {
     lappend corner_insts $inst
   }
 }
-set axi_clock_y [expr {$bank_y / 2}]
-guide_region axi_clock [list [expr {$width - $core_space - $axi_clock_width}] [expr {$axi_clock_y - $axi_clock_height / 2}] \
-  [expr {$width - $core_space}] [expr {$axi_clock_y + $axi_clock_height / 2}]] $axi_clock_insts
+set axi_clock_x [expr {$core_space + $corner_width + 1.0}]
+guide_region axi_clock [list $axi_clock_x $core_space [expr {$axi_clock_x + $axi_clock_width}] \
+  [expr {$core_space + $axi_clock_height}]] $axi_clock_insts
 guide_region clock_corner [list $core_space $core_space [expr {$core_space + $corner_width}] \
   [expr {$core_space + $corner_height}]] $corner_insts
 

@@ -1,0 +1,92 @@
+# Garmisch-WBM top clock tree
+
+source flow/garmisch_wbm/late.tcl
+read_top_corners
+read_db $build/placed.odb
+read_sdc $func_sdc
+set_platform_rc
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $route_layers -clock $clock_layers
+
+# Price clock wires on M5
+# The platform's estimate for clock wires assumes far more resistance than the upper layers have, which would
+# over-buffer the long bank feeds.
+set_wire_rc -clock -layer M5
+
+# Take the bank clock pins and the forwarded clock off the tree
+# The builder would balance the whole top against the banks' clock pins, which it reaches last, and would
+# leave the forwarded clock's port on the root net of the AXI4-Lite tree with a slew of over 1 ns.
+set block [ord::get_db_block]
+set bank_nets {}
+foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+  set iterm [[$block findInst $bank] findITerm clk]
+  dict set bank_nets $bank [$iterm getNet]
+  $iterm disconnect
+}
+set forwarded [$block findBTerm axi_clk_out]
+set axi_net [$forwarded getNet]
+$forwarded disconnect
+
+# Build the trees with the layout tool's settings
+source $::env(CLOCK_SETTINGS)
+
+# Rebuild the raw core clock ahead of the core gate
+rebuild_raw_clock
+
+# Drive the forwarded clock's port through buffers of its own
+build_port_feed axi_clk_out $axi_net
+
+# Reconnect the banks and buffer their feeds
+set feed_firsts {}
+dict for {bank net} $bank_nets {
+  [[$block findInst $bank] findITerm clk] connect $net
+  dict set feed_firsts $bank [build_feed $bank]
+}
+
+# Take the port budgets from the built tree
+# The SDC places the outside clock at the mean register arrival once the tree exists.
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Delay the nearer feeds to the arrival that the top's registers have, less the bank's own tree
+set inside [bank_insertion [lindex [lsearch -all -inline $::env(TOP_SLOW_MACROS) *merge_bank*] 0]]
+set core_mean [lindex [arrival_spread [clock_arrivals [register_clock_pins core_clk] SS]] 2]
+set target [expr {$core_mean - $inside}]
+puts [format "cts: core registers at %.1f ps, bank tree %.1f ps, feed target %.1f ps" $core_mean $inside $target]
+puts "cts: [balance_feeds $feed_firsts $target] delay buffers on the feeds"
+
+# Give the bank feeds double width and spacing on the upper layers, and hold them
+set feed_nets [feed_nets]
+create_ndr -name $feed_rule -width *2 -spacing *2
+foreach net $feed_nets {
+  assign_ndr -ndr $feed_rule -net $net
+}
+source $::env(FEED_SETTINGS)
+set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets $feed_nets] -filter "direction == output"]]
+set_dont_touch [get_nets $feed_nets]
+puts "cts: [llength $feed_nets] bank feed nets on $feed_layers"
+
+# Re-read the budgets after the feeds are balanced
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_groups $build/reports/cts_built.clocks.rpt
+report_top cts_built
+
+# Repair setup, then hold at both corners
+if {[info exists ::env(REPAIR_SETTINGS)] && [file exists $::env(REPAIR_SETTINGS)]} {
+  source $::env(REPAIR_SETTINGS)
+}
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_groups $build/reports/cts.clocks.rpt
+report_top cts
+write_db $build/cts.odb
+write_def $build/cts.def

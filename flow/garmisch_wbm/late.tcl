@@ -1,0 +1,375 @@
+# Garmisch-WBM top settings after placement
+
+source flow/garmisch_wbm/setup.tcl
+
+# Read the slow and fast corners, each with its own views of the bank
+# Setup is judged at SS and hold at both. The queue macros have a typical view only, which serves both corners.
+proc read_top_corners {} {
+  define_corners SS FF
+  foreach lib [concat $::env(SLOW_LIBS) $::env(TOP_SLOW_MACROS)] {
+    read_liberty -corner SS $lib
+  }
+  foreach lib [concat $::env(FAST_LIBS) $::env(TOP_FAST_MACROS)] {
+    read_liberty -corner FF $lib
+  }
+}
+
+# Clock tree cells and aims
+# The tree is built at SS, where a 45 ps slew at the register pins keeps the typical corner well inside its limit.
+set clock_root BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_skew 50
+set clock_slew 45
+set clock_layers M4-M7
+
+# Raw core clock
+# The builder balances the core gate against the divider and the capture controller, which put about 250 ps
+# of tree in front of the gate. Both take the port's net instead, the flops through a chain of their own.
+set raw_step 110.0
+set raw_buffer BUFx16f_ASAP7_75t_L
+
+# Forwarded AXI4-Lite clock
+set port_step 70.0
+set port_clock_buffer BUFx8_ASAP7_75t_L
+
+# Bank feeds
+# Each feed runs north along the west edge at feed_x and east at feed_y to its bank's clock pin, with a buffer
+# every feed_step microns, on the upper layers at double width and spacing. The buffers' own delay dominates a
+# stage, so the feeds take few large ones: with a BUFx12f every 70 um the far feed reached its pin at 533 ps
+# against a target of 359 ps (garmisch_wbm-cts-7).
+set feed_x 8.0
+set feed_y 150.0
+set feed_step 140.0
+set feed_buffer BUFx16f_ASAP7_75t_L
+set feed_last BUFx24_ASAP7_75t_L
+set feed_delay BUFx4_ASAP7_75t_L
+set feed_tolerance 10.0
+set feed_layers M6-M7
+set feed_rule clock_feed
+
+# Hold margin at every repair after the tree
+set hold_margin 10
+
+# Extraction rules
+set rc_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# Detailed route time limit in seconds
+set route_time_limit 2700
+
+# Return the rising clock arrival at each pin in one corner, in ps, midway between early and late
+proc clock_arrivals {pins corner} {
+  set found {}
+  foreach pin $pins {
+    with_output_to_variable text {
+      report_arrival -scene $corner -digits 3 $pin
+    }
+    if {[regexp {\^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+      dict set found [get_full_name $pin] [expr {($early + $late) / 2}]
+    }
+  }
+  return $found
+}
+
+# Return min, mean and max of a dict of arrivals
+proc arrival_spread {arrivals} {
+  set values [dict values $arrivals]
+  if {![llength $values]} {
+    return {0 0 0 0}
+  }
+  set sum [tcl::mathop::+ {*}$values]
+  list [llength $values] [tcl::mathfunc::min {*}$values] [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]
+}
+
+# Return the clock pins of the rising-edge registers of a clock, macros and clock cells left out
+proc register_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro]} {
+      continue
+    }
+    if {[string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} {
+      continue
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+# Write the clock arrivals of each group at SS and FF
+proc report_clock_groups {file} {
+  set out [open $file w]
+  puts $out "# group corner pins min mean max (ps)"
+  set groups [dict create \
+    core [register_clock_pins core_clk] \
+    axi [register_clock_pins axi_clk] \
+    raw [get_pins -of_objects [get_cells {u_clock_reset_test.u_divider.* u_clock_reset_test.u_capture.*}] -filter "name == CLK"] \
+    banks [get_pins {u_bank0/clk u_bank1/clk u_bank2/clk u_bank3/clk}]]
+  foreach corner {SS FF} {
+    dict for {group pins} $groups {
+      set arrivals [clock_arrivals $pins $corner]
+      lassign [arrival_spread $arrivals] count low mean high
+      set line [format "%s %s %d %.1f %.1f %.1f" $group $corner $count $low $mean $high]
+      puts $out $line
+      puts "clocks: $line"
+      if {$group eq "banks"} {
+        dict for {pin time} $arrivals {
+          puts $out [format "  %s %s %.1f" $pin $corner $time]
+        }
+      }
+    }
+  }
+  close $out
+}
+
+# Return the nets of each bank's feed, from the bank's clock pin back through the tree's buffers to its mux
+proc feed_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+    set net [[[$block findInst $bank] findITerm clk] getNet]
+    while {$net ne "NULL"} {
+      lappend nets [$net getName]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        break
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  return $nets
+}
+
+# Return the clock tree delay inside the bank at its clock pin in a Liberty view, in ps
+proc bank_insertion {liberty {feed_slew 40.0}} {
+  set text [exec cat $liberty]
+  set at [string first {pin("clk")} $text]
+  if {$at < 0} {
+    error "bank_insertion: no clk pin in $liberty"
+  }
+  set rest [string range $text $at end]
+  # Take the rising edge's delay at the slew nearest to that of a feed's last buffer
+  if {![regexp {max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([-\d.,]+)"\)} $rest -> template values]} {
+    error "bank_insertion: no max_clock_tree_path rise table at clk in $liberty"
+  }
+  set at [string first "lu_table_template($template)" $text]
+  if {$at < 0 || ![regexp {index_1\("([-\d.,]+)"\)} [string range $text $at [expr {$at + 400}]] -> slews]} {
+    error "bank_insertion: no template $template in $liberty"
+  }
+  set slews [split $slews ,]
+  set values [split $values ,]
+  set best 0
+  for {set index 0} {$index < [llength $slews]} {incr index} {
+    if {abs([lindex $slews $index] - $feed_slew) < abs([lindex $slews $best] - $feed_slew)} {
+      set best $index
+    }
+  }
+  return [lindex $values $best]
+}
+
+# Put a chain of buffers in front of a bank's clock pin, from the pin back towards the feed's mux
+proc build_feed {bank} {
+  global feed_x feed_y feed_step feed_buffer feed_last
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set iterm [[$block findInst $bank] findITerm clk]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set pin_x [expr {double($pin_x) / $dbu}]
+  set pin_y [expr {double($pin_y) / $dbu}]
+  set driver [[[$iterm getNet] getFirstOutput] getInst]
+  lassign [$driver getLocation] mux_x mux_y
+  set mux_x [expr {double($mux_x) / $dbu}]
+  set mux_y [expr {double($mux_y) / $dbu}]
+
+  # Walk the L-shaped route back from the pin
+  set east [expr {$pin_x - $feed_x}]
+  set north [expr {$feed_y - $mux_y}]
+  set length [expr {$east + $north + ($pin_y - $feed_y) + abs($mux_x - $feed_x)}]
+  set stages [expr {max(1, int(ceil($length / $feed_step)))}]
+  set load [get_pins $bank/clk]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set along [expr {$stage * $feed_step + 2.0}]
+    if {$along < $pin_y - $feed_y} {
+      set location [list $pin_x [expr {$pin_y - $along}]]
+    } elseif {$along < $pin_y - $feed_y + $east} {
+      set location [list [expr {$pin_x - ($along - ($pin_y - $feed_y))}] $feed_y]
+    } else {
+      set location [list $feed_x [expr {max($mux_y, $feed_y - ($along - ($pin_y - $feed_y) - $east))}]]
+    }
+    set cell [expr {$stage == 0 ? $feed_last : $feed_buffer}]
+    set inst [insert_buffer -buffer_cell $cell -load_pins $load -location $location \
+      -buffer_name ${bank}_feed_$stage -net_name ${bank}_feed_$stage]
+    if {[catch {get_full_name $inst} name]} {
+      set name [$inst getName]
+    }
+    set load [get_pins $name/A]
+  }
+  puts [format "feed: %s %d buffers over %.0f um" $bank $stages $length]
+  return $load
+}
+
+# Delay the nearer feeds until each bank's registers meet the target arrival
+# Buffers go in at the mux end of the feed, where they leave the long wire as it is.
+proc balance_feeds {firsts target} {
+  global feed_delay feed_tolerance
+  set added 0
+  dict for {bank load} $firsts {
+    for {set round 0} {$round < 40} {incr round} {
+      set arrival [dict get [clock_arrivals [get_pins $bank/clk] SS] $bank/clk]
+      if {$arrival >= $target - $feed_tolerance} {
+        break
+      }
+      set inst [insert_buffer -buffer_cell $feed_delay -load_pins $load -buffer_name ${bank}_feed_delay \
+        -net_name ${bank}_feed_delay]
+      if {[catch {get_full_name $inst} name]} {
+        set name [$inst getName]
+      }
+      set load [get_pins $name/A]
+      estimate_parasitics -placement
+      incr added
+    }
+    puts [format "feed: %s arrives at %.1f ps against %.1f ps" $bank $arrival $target]
+  }
+  return $added
+}
+
+# Return the database location of a placed instance in microns
+proc inst_xy {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+}
+
+# Make a placed buffer that drives a net from another, and return its input net
+proc chain_buffer {master name location output} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  lassign $location x y
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm Y] connect $output
+  set input [odb::dbNet_create $block ${name}_in]
+  [$inst findITerm A] connect $input
+  return $input
+}
+
+# Put the core gate and the divider's and capture controller's flops on the clock port's net
+proc rebuild_raw_clock {} {
+  global raw_step raw_buffer
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm clk] getNet]
+  set old {}
+
+  # Put the core gate on the port's net
+  set gate_inst [$block findInst u_clock_reset_test.u_core_gate.u_cell]
+  set gate [$gate_inst findITerm CLK]
+  lappend old [[[[$gate getNet] getFirstOutput] getInst] getName]
+  $gate_inst setDoNotTouch 0
+  $gate disconnect
+  $gate connect $port_net
+  $gate_inst setDoNotTouch 1
+
+  # Gather the divider's and capture controller's clock pins on a net of their own
+  set east [odb::dbNet_create $block raw_clock_east]
+  set count 0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_clock_reset_test\.u_(divider|capture)\.} [$inst getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+      lappend old [[[$net getFirstOutput] getInst] getName]
+    }
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $east
+    $inst setDoNotTouch $held
+    lassign [inst_xy $inst] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  set end_x [expr {$sum_x / $count}]
+  set end_y [expr {$sum_y / $count}]
+
+  # Run the chain south from the flops, then west along the south edge to the port
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set low_y [expr {double([$core yMin]) / $dbu + 2.0}]
+  set low_x [expr {double([$core xMin]) / $dbu + 2.0}]
+  set length [expr {($end_y - $low_y) + ($end_x - $low_x)}]
+  set stages [expr {max(1, int(ceil($length / $raw_step)))}]
+  set net $east
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set along [expr {$stage * $raw_step}]
+    if {$along < $end_y - $low_y} {
+      set location [list $end_x [expr {$end_y - $along}]]
+    } else {
+      set location [list [expr {$end_x - ($along - ($end_y - $low_y))}] $low_y]
+    }
+    set net [chain_buffer $raw_buffer raw_clock_east_$stage $location $net]
+  }
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $port_net
+  }
+  odb::dbNet_destroy $net
+  set removed 0
+  foreach name [lsort -unique $old] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      incr removed [scan_remove_dead [list $inst]]
+    }
+  }
+  puts [format "cts: core gate on the clock port, %d flops on a chain of %d buffers over %.0f um, %d tree cells removed" \
+    $count $stages $length $removed]
+}
+
+# Drive an output port from a net through a chain of buffers, along its y and then along the net driver's x
+proc build_port_feed {port net} {
+  global port_step port_clock_buffer
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bterm [$block findBTerm $port]
+  set box [$bterm getBBox]
+  set port_x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  set port_y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+  set core [$block getCoreArea]
+  set port_x [expr {min(max($port_x, double([$core xMin]) / $dbu + 1.0), double([$core xMax]) / $dbu - 1.0)}]
+  lassign [inst_xy [[$net getFirstOutput] getInst]] source_x source_y
+  set across [expr {abs($port_x - $source_x)}]
+  set length [expr {$across + abs($port_y - $source_y)}]
+  set stages [expr {max(1, int(ceil($length / $port_step)))}]
+  set output [odb::dbNet_create $block ${port}_port]
+  $bterm connect $output
+  set direction [expr {$source_x < $port_x ? -1 : 1}]
+  set step_y [expr {$source_y < $port_y ? -1 : 1}]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set along [expr {$stage * $port_step + 1.0}]
+    if {$along < $across} {
+      set location [list [expr {$port_x + $direction * $along}] $port_y]
+    } else {
+      set location [list $source_x [expr {$port_y + $step_y * ($along - $across)}]]
+    }
+    set output [chain_buffer $port_clock_buffer ${port}_feed_$stage $location $output]
+  }
+  foreach iterm [$output getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbNet_destroy $output
+  puts [format "cts: %s driven through %d buffers over %.0f um" $port $stages $length]
+}
+
