@@ -469,9 +469,12 @@ The south half holds, from west to east:
 
 * the ``mcw_``, ``mcr_`` and ``mcd_`` port registers and the RMW engine,
   in a strip along the west edge beside the memory-controller pins
-* the six queue macros in two columns of three (140.4 um, which fits the
-  146 um half), set A mirrored and set B in R0, facing each other across a
-  channel that holds the staging and head registers
+* the six queue macros in a row along the south edge, as three facing
+  pairs (set A mirrored and set B in R0) with a 20 um channel inside each
+  pair for the staging and head registers. Two columns of three would wall
+  off the west strip from the rest of the south half, since the macros
+  block M1 to M4 and only M6 would cross them from west to east; global
+  routing then left 50,004 gcell edges short (run ``garmisch_wbm-grt-1``).
 * the arbiter, tracker and crossbar under the banks
 * the two ingress units over the mesh pins on the south edge
 * the register block at the east edge, beside the AXI4-Lite and scan pins
@@ -553,8 +556,10 @@ own tree is balanced to the mean arrival at the bank registers, within the
 AXI4-Lite clock
 ~~~~~~~~~~~~~~~
 
-The divider sits near the register block, so that ``axi_clk`` has only a
-short tree after it. The AXI4-Lite registers should see their clock at the
+The divider and the capture controller sit at the clock corner beside the
+core gate and take the clock port's own net, so that the divider is clocked
+about 55 ps after the port, and the ``axi_clk`` tree crosses the die to the
+register block. The AXI4-Lite registers should see their clock at the
 same mean arrival as the core registers (at most 600 ps at SS), which keeps
 the synchronous paths between the two domains within the skew limit. The
 divider's clock-to-output (about 80 ps at SS in the kit's Liberty), the
