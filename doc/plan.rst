@@ -563,11 +563,10 @@ register block. The AXI4-Lite registers should see their clock at the
 same mean arrival as the core registers (at most 600 ps at SS), which keeps
 the synchronous paths between the two domains within the skew limit. The
 divider's clock-to-output (about 80 ps at SS in the kit's Liberty), the
-capture gate and shift mux (about 40 ps) and the tree after them (about
-80 ps) take about 200 ps. The divider therefore takes its clock from the
-top's tree about 200 ps before the core registers' arrival, which keeps
-``axi_clk`` under its limit of 700 ps. ``axi_clk_out`` leaves the east edge
-from the same divider, and the AXI4-Lite ports are timed against
+capture gate and shift mux (about 40 ps) and the tree across the die after
+them take the rest, which keeps ``axi_clk`` under its limit of 700 ps.
+``axi_clk_out`` leaves the east edge from the same divider through a chain
+of buffers of its own, and the AXI4-Lite ports are timed against
 ``axi_clk`` at their port registers.
 
 Shift clocks
