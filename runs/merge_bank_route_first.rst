@@ -6,7 +6,7 @@ and detailed routing, the GDS merge and its views, with the stages
 ``merge_bank-cts``, ``merge_bank-route``, ``merge_bank-gds`` and
 ``merge_bank-views`` of ``flow/merge_bank.mk``, and then run the whole
 sign-off on it. They are runs ``merge_bank-cts-1`` and ``merge_bank-route-1``
-to ``-route-5`` and ``merge_bank-signoff-1`` to ``-signoff-4`` of the runs
+to ``-route-6`` and ``merge_bank-signoff-1`` to ``-signoff-5`` of the runs
 table. Each layout run takes under two minutes on four threads, most of it
 in the clock stage.
 
@@ -54,6 +54,7 @@ route-2  +0.1     +10.1    0                 700 ps input budget, macro gaps
 route-3  +0.6     +10.2    0                 south row removed, slew margin
 route-4  +1.0     +10.5    0                 M5 straps every 1.08 um over SRAMs
 route-5  +1.2     +10.3    0                 M5 every 0.54 um, repair to 280 ps
+route-6  +2.4     +9.6     0                 M6 every 2.7 um, M7 every 5.4 um
 ======== ======== ======== ========= ======= ===================================
 
 Slack is the layout tool's own on its extraction at SS (setup) and FF
@@ -91,3 +92,29 @@ limit. One gate-level run on the routed netlist failed: in
 ``both_resets`` the bank's chains shift in test mode and the crossbar's
 credit check fired on the state that the shift left. The checks are now
 disarmed in test mode until the next reset.
+
+signoff-4 ran on route-5 with the checks disarmed in test mode. The
+gate-level runs, the slew limit and 25 other checks passed, and only the
+drop failed: 12.8 mV (2.0%) at a tag array on VDD and 12.2 mV on VSS. The
+denser M5 over the SRAMs had taken off less than 1 mV, so the rest lay in
+the lateral M6 between a tag array and the nearest M7 strap, 10.8 um apart.
+Route-6 halves the M6 and M7 pitches.
+
+signoff-5 ran on route-6 (commit cda766d) and passed:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS merge_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures are in ``runs/signoff.csv`` (setup slack +4.5 ps at SS, hold
++8.4 ps at FF, 84.7 mW at SS over the workload window) and the whole output
+in ``runs/signoff/merge_bank.txt``. The shift variant, run for power and
+drop alone, passed both at 12.0 mW (``runs/signoff/merge_bank_shift.txt``).
+
+Not checked by these runs: the bank inside the top's flat timing, its
+skew and insertion there, and the scan shift simulation on the routed
+netlist, which belong to the project's own checks.

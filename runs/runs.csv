@@ -39,3 +39,4 @@ merge_bank-route-5,merge_bank,routed,1.2,0.0,10.3,,0,
 merge_bank-route-6,merge_bank,routed,2.4,0.0,9.6,,0,
 garmisch_wbm-place-12,garmisch_wbm,placed (queue row on the south edge),-22.9,,8.2,,,
 garmisch_wbm-cts-7,garmisch_wbm,clock tree (bank feeds late; stopped in repair),,,,,,
+merge_bank-signoff-5,merge_bank,whole sign-off PASS,4.5,,8.4,,0,6519.2
