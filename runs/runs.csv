@@ -40,3 +40,7 @@ merge_bank-route-6,merge_bank,routed,2.4,0.0,9.6,,0,
 garmisch_wbm-place-12,garmisch_wbm,placed (queue row on the south edge),-22.9,,8.2,,,
 garmisch_wbm-cts-7,garmisch_wbm,clock tree (bank feeds late; stopped in repair),,,,,,
 merge_bank-signoff-5,merge_bank,whole sign-off PASS,4.5,,8.4,,0,6519.2
+garmisch_wbm-cts-8,garmisch_wbm,clock tree (tree buffers before the bank muxes; stopped),-77.0,,8.5,,,
+garmisch_wbm-cts-9,garmisch_wbm,clock tree,-45.5,-12594.7,10.0,,,16041.3
+garmisch_wbm-grt-3,garmisch_wbm,global route (bank edge band taken as channel),-597.9,-938694.7,-57.8,69610,,18469.2
+garmisch_wbm-route-3,garmisch_wbm,routed (stopped; far from closing),,,,,586753,

@@ -32,6 +32,7 @@ source $::env(CLOCK_SETTINGS)
 
 # Rebuild the raw core clock ahead of the core gate
 rebuild_raw_clock
+direct_bank_muxes
 
 # Drive the forwarded clock's port through buffers of its own
 build_port_feed axi_clk_out $axi_net

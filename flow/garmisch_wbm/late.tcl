@@ -208,7 +208,15 @@ proc build_feed {bank} {
     }
     set load [get_pins $name/A]
   }
-  puts [format "feed: %s %d buffers over %.0f um" $bank $stages $length]
+
+  # Drive the feed from a buffer beside the mux, whose AO22 gave it a 118 ps slew over the first stage
+  set inst [insert_buffer -buffer_cell $feed_buffer -load_pins $load -location [list $mux_x $mux_y] \
+    -buffer_name ${bank}_feed_mux -net_name ${bank}_feed_mux]
+  if {[catch {get_full_name $inst} name]} {
+    set name [$inst getName]
+  }
+  set load [get_pins $name/A]
+  puts [format "feed: %s %d buffers over %.0f um" $bank [expr {$stages + 1}] $length]
   return $load
 }
 
@@ -335,6 +343,56 @@ proc rebuild_raw_clock {} {
   }
   puts [format "cts: core gate on the clock port, %d flops on a chain of %d buffers over %.0f um, %d tree cells removed" \
     $count $stages $length $removed]
+}
+
+# Drive the bank muxes straight from the core gate
+# The tree builder takes the muxes' clock inputs for sinks and balanced them against the top's registers with
+# nine BUFx4 (240 ps at SS) in front of every feed (garmisch_wbm-cts-8).
+proc direct_bank_muxes {} {
+  set block [ord::get_db_block]
+  set gate_net [[[$block findInst u_clock_reset_test.u_core_gate.u_cell] findITerm GCLK] getNet]
+  set old {}
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match {u_clock_reset_test.g_bank_mux*.u_cell} [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      set chain {}
+      while {$net ne "NULL" && $net ne $gate_net} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+          break
+        }
+        lappend chain [[$driver getInst] getName]
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
+      if {$net eq $gate_net && [llength $chain]} {
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $gate_net
+        $inst setDoNotTouch $held
+        set old [concat $old $chain]
+        incr moved
+      }
+    }
+  }
+  set removed 0
+  foreach name [lsort -unique $old] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      incr removed [scan_remove_dead [list $inst]]
+    }
+  }
+  if {$moved != 4} {
+    error "cts: found $moved bank mux inputs behind the tree, expected 4"
+  }
+  puts "cts: $moved bank muxes on the core gate, $removed tree cells removed"
 }
 
 # Drive an output port from a net through a chain of buffers, along its y and then along the net driver's x

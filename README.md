@@ -11,10 +11,11 @@ four times, with 62 SRAM macros in all.
 
 ![Placed top level with its four merge banks](runs/garmisch_wbm_placed.png)
 
-The design is **not signed off**. Both levels are synthesized with clock
-gates and placed with scan flops stitched into eight chains per level;
-clock trees, routing, GDS and a whole sign-off run are still to come.
-Every open item stands in `signoff/pending`.
+The design is **not signed off**. The merge bank passes its whole sign-off
+(`SIGNOFF PASS`, run `merge_bank-signoff-5`). The top has reached GDS with
+its clock trees and bank feeds, but its routing is congested under the
+banks and its sign-off run is open; every miss stands in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -22,23 +23,28 @@ Every open item stands in `signoff/pending`.
 |---|---|---|---|
 | Sustained rate at width 8, read latency 20 | 1.0 eviction per cycle | 0.946 (open) | bench `workload`, commit ec2177c |
 | Rate at read latency 4 and 60 | at least 980; 48 / (L + 18) within 10% | pass; 0.598 against 0.615 | bench `latency`, commit eb77aec |
-| Bench runs | 12 pass | 12 pass | `make function-garmisch_wbm` |
-| Mutants caught, top | 85% of 30, 70% of 20 control | 83% (open), control pass | `make function-garmisch_wbm`, commit eb77aec |
-| Mutants caught, bank | 85% of 30, 70% of 20 control | pass | `make function-merge_bank` |
-| Bank cells | 25,000 planned, at most 75,000 | 27,576 with 1,037 clock gates | `merge_bank-synth-2` |
+| Bench runs | 12 pass | 12 pass, 1.55 s together | `make function-garmisch_wbm`, commit 28f0288 |
+| Mutants caught, top | 85% of 30, 70% of 20 control | 87% (26 of 30), 90% control | `make function-garmisch_wbm`, commit 75db689 |
+| Mutants caught, bank | 85% of 30, 70% of 20 control | pass | `merge_bank-signoff-5` |
+| Coverage, lines and branches | 90% | top 99.8% and 99.5%, bank 100% and 99.4% | `make function-*`, commit 28f0288 |
+| Bank cells | 25,000 planned, at most 75,000 | 27,572 with 1,037 clock gates | `merge_bank-route-6` |
 | Top cells | 17,000 planned, at most 51,000 | 66,857 with 1,958 clock gates (open) | `garmisch_wbm-synth-8` |
-| Bank utilization | 53% | 54.0% in 136.1 um square | `merge_bank-place-2` |
-| Bank placed setup slack at SS | better than -45 ps | +9.5 ps, ideal clocks | `merge_bank-place-2` |
-| Top placed setup slack at SS | better than -45 ps | 0.0 ps, ideal clocks, trial bank views | `garmisch_wbm-place-10` |
-| SLVT share | at most 32% | 6.2% (bank) | `merge_bank-place-1` |
+| Bank utilization | 53% | 53.8% placed in 136.1 um square | `merge_bank-route-6` |
+| Bank setup and hold at sign-off | met at SS and FF | +4.5 ps setup, +8.4 ps hold | `merge_bank-signoff-5` |
+| Bank static drop | 0.8% of the supply | pass (VDD and VSS, func and shift) | `merge_bank-signoff-5` |
+| Bank power at SS | | 84.7 mW func, 12.0 mW shift | `merge_bank-signoff-5` |
+| Bank routing, DRC, LVS | clean | pass | `merge_bank-signoff-5` |
+| Top sign-off | PASS | TOPRESULT | `garmisch_wbm-signoff-1` |
 | Scan chains | 8 per level, within 10% | bank 8 x 1,350, top 8 x 2,582 to 2,583 | `merge_bank-place-2`, `garmisch_wbm-place-10` |
+| Scan shift through every chain | no mismatch at SS and FF | pass on the placed netlists | `make scan-shift` |
+| Stagger spacing | 0.8 ns at SS and FF | 1.36 ns at SS, 0.81 ns at FF | `make own-checks` on the database of `garmisch_wbm-cts-6` |
+| SLVT share | at most 32% | bank 4.0%, top 15.0%, all 8.3% | `make own-checks` |
 | Four-state reset run | no control output unknown | pass | `make xcheck` |
 | Protocol models | no error, broken variants fail | pass | `make model` |
 
 The run names refer to `runs/runs.csv` and the records beside it. Figures
 that involve the SRAM macros rest on their typical-only Liberty and are
-estimates, and the top's placement uses bank views written from the placed,
-unrouted bank.
+estimates.
 
 ## Using the repository
 
@@ -49,12 +55,16 @@ is the project's sign-off. The test command is:
     make ci
 
 It runs the document check, the sign-off's function checks of both levels
-(`signoff run ... --only lock,design,bench,mutants`), the four-state reset
+(`signoff run ... --only lock,design,bench,coverage,mutants`), the four-state reset
 run, the bank's flow through placement with its floorplan and scan check,
 the equivalence check of the placed bank against the RTL, and the early
 sign-off of both levels (the top's on its synthesized netlist). It takes
 about 30 minutes on four threads, most of it in the top's mutants and its
-early check. `make help` lists the other targets. `make model`
+early check. `make help` lists the other targets. `make signoff` builds
+both levels to GDS with their hand-off views, runs the whole sign-off of
+each level and its shift variant, then the scan shift simulation and the
+project's own checks (flat timing, skew and insertion, stagger spacing,
+SLVT share, utilization, chain lengths). `make model`
 runs the protocol models, outside CI, and needs Debian's `rumur`.
 
 | Folder | Contents |
