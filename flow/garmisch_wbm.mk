@@ -50,18 +50,22 @@ $(TOP_NETLIST): MACRO_LIBS := $(TOP_MACRO_LIBS)
 $(TOP_NETLIST): $(TOP_BUILD)/digest/synth
 	$(call top_timed,synth,$(call synthesize_top,$(TOP_RTL),constraints/garmisch_wbm_func.sdc,$(TOP_BUILD)/synth))
 
+# Pin the top's layout stages to eight threads, since their results repeat only at a fixed thread count
+TOP_THREADS := 8
+$(TOP_FLOORPLAN) $(TOP_PDN) $(TOP_PLACED) $(TOP_BUILD)/cts.odb $(TOP_BUILD)/grt.odb $(TOP_BUILD)/routed.odb $(TOP_BUILD)/final.def: THREADS := $(TOP_THREADS)
+
 $(TOP_FLOORPLAN) $(TOP_PDN) $(TOP_PLACED): MACRO_LIBS := $(TOP_LAYOUT_LIBS)
 $(TOP_FLOORPLAN) $(TOP_PDN) $(TOP_PLACED): MACRO_LEFS := $(TOP_MACRO_LEFS)
 
-$(eval $(call top_digest,floorplan,$(TOP_NETLIST) $(TOP_SDC) $(TOP_SETUP) $(TOP_MACRO_LEFS) $(TOP_LAYOUT_LIBS) flow/garmisch_wbm/floorplan.tcl,$(THREADS)))
+$(eval $(call top_digest,floorplan,$(TOP_NETLIST) $(TOP_SDC) $(TOP_SETUP) $(TOP_MACRO_LEFS) $(TOP_LAYOUT_LIBS) flow/garmisch_wbm/floorplan.tcl,$(TOP_THREADS)))
 $(TOP_FLOORPLAN): $(TOP_BUILD)/digest/floorplan
 	$(call top_timed,floorplan,$(call layout,flow/garmisch_wbm/floorplan.tcl,$(TOP_BUILD)/logs/floorplan.log))
 
-$(eval $(call top_digest,pdn,$(TOP_FLOORPLAN) $(TOP_SETUP) flow/garmisch_wbm/pdn.tcl,$(THREADS)))
+$(eval $(call top_digest,pdn,$(TOP_FLOORPLAN) $(TOP_SETUP) flow/garmisch_wbm/pdn.tcl,$(TOP_THREADS)))
 $(TOP_PDN): $(TOP_BUILD)/digest/pdn
 	$(call top_timed,pdn,$(call layout,flow/garmisch_wbm/pdn.tcl,$(TOP_BUILD)/logs/pdn.log))
 
-$(eval $(call top_digest,place,$(TOP_PDN) $(TOP_SDC) $(TOP_SETUP) $(TOP_LAYOUT_LIBS) flow/garmisch_wbm/place.tcl,$(THREADS)))
+$(eval $(call top_digest,place,$(TOP_PDN) $(TOP_SDC) $(TOP_SETUP) $(TOP_LAYOUT_LIBS) flow/garmisch_wbm/place.tcl,$(TOP_THREADS)))
 $(TOP_PLACED): $(TOP_BUILD)/digest/place
 	$(call top_timed,place,$(call layout,flow/garmisch_wbm/place.tcl,$(TOP_BUILD)/logs/place.log))
 
@@ -90,19 +94,19 @@ $(TOP_CTS) $(TOP_GRT) $(TOP_ROUTED) $(TOP_FINAL): export ROUTE_SETTINGS := $(TOP
 $(TOP_CTS) $(TOP_GRT) $(TOP_ROUTED) $(TOP_FINAL): export FEED_SETTINGS := $(TOP_FEED_SETTINGS)
 $(TOP_CTS) $(TOP_GRT) $(TOP_ROUTED) $(TOP_FINAL): export FINISH_SETTINGS := $(TOP_FINISH_SETTINGS)
 
-$(eval $(call top_digest,cts,$(TOP_PLACED) $(TOP_SDC) $(TOP_LATE_SETUP) $(TOP_CLOCK_SETTINGS) $(TOP_FEED_SETTINGS) $(TOP_SLOW_MACROS) $(TOP_FAST_MACROS) flow/garmisch_wbm/cts.tcl,$(THREADS)))
+$(eval $(call top_digest,cts,$(TOP_PLACED) $(TOP_SDC) $(TOP_LATE_SETUP) $(TOP_CLOCK_SETTINGS) $(TOP_FEED_SETTINGS) $(TOP_SLOW_MACROS) $(TOP_FAST_MACROS) flow/garmisch_wbm/cts.tcl,$(TOP_THREADS)))
 $(TOP_CTS): $(TOP_BUILD)/digest/cts
 	$(call top_timed,cts,$(call layout,flow/garmisch_wbm/cts.tcl,$(TOP_BUILD)/logs/cts.log))
 
-$(eval $(call top_digest,grt,$(TOP_CTS) $(TOP_SDC) $(TOP_LATE_SETUP) $(TOP_FEED_SETTINGS) flow/garmisch_wbm/grt.tcl,$(THREADS)))
+$(eval $(call top_digest,grt,$(TOP_CTS) $(TOP_SDC) $(TOP_LATE_SETUP) $(TOP_FEED_SETTINGS) flow/garmisch_wbm/grt.tcl,$(TOP_THREADS)))
 $(TOP_GRT): $(TOP_BUILD)/digest/grt
 	$(call top_timed,grt,$(call layout,flow/garmisch_wbm/grt.tcl,$(TOP_BUILD)/logs/grt.log))
 
-$(eval $(call top_digest,route,$(TOP_GRT) $(TOP_SDC) $(TOP_LATE_SETUP) $(TOP_FEED_SETTINGS) $(TOP_ROUTE_SETTINGS) flow/garmisch_wbm/route.tcl,$(THREADS)))
+$(eval $(call top_digest,route,$(TOP_GRT) $(TOP_SDC) $(TOP_LATE_SETUP) $(TOP_FEED_SETTINGS) $(TOP_ROUTE_SETTINGS) flow/garmisch_wbm/route.tcl,$(TOP_THREADS)))
 $(TOP_ROUTED): $(TOP_BUILD)/digest/route
 	$(call top_timed,route,$(call layout,flow/garmisch_wbm/route.tcl,$(TOP_BUILD)/logs/route.log))
 
-$(eval $(call top_digest,final,$(TOP_ROUTED) $(TOP_SDC) $(TOP_LATE_SETUP) $(TOP_FINISH_SETTINGS) flow/garmisch_wbm/finish.tcl,$(THREADS)))
+$(eval $(call top_digest,final,$(TOP_ROUTED) $(TOP_SDC) $(TOP_LATE_SETUP) $(TOP_FINISH_SETTINGS) flow/garmisch_wbm/finish.tcl,$(TOP_THREADS)))
 $(TOP_FINAL): $(TOP_BUILD)/digest/final
 	$(call top_timed,final,$(call layout,flow/garmisch_wbm/finish.tcl,$(TOP_BUILD)/logs/final.log))
 
@@ -111,12 +115,12 @@ $(TOP_FINAL): $(TOP_BUILD)/digest/final
 # the top and the bank have no layout in the kit and stay empty cells.
 BANK_GDS_FILE ?= build/merge_bank/final.gds
 TOP_GDS_EMPTY := ^(fakeram.*$(if $(wildcard $(BANK_GDS_FILE)),,|merge_bank))$$
-$(eval $(call top_digest,gds,$(TOP_FINAL) $(wildcard $(BANK_GDS_FILE)) flow/garmisch_wbm/gds.py,$(BANK_GDS_FILE)))
+$(eval $(call top_digest,gds,$(TOP_FINAL) $(wildcard $(BANK_GDS_FILE)) flow/lib/gds.py,$(BANK_GDS_FILE)))
 $(TOP_GDS): $(TOP_BUILD)/digest/gds
 	$(call top_timed,gds,GDS_DESIGN=garmisch_wbm GDS_DEF=$(TOP_FINAL) GDS_OUT=$@ GDS_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  GDS_LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)" GDS_CELLS="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*.gds)" \
 	  GDS_BLOCKS="$(wildcard $(BANK_GDS_FILE))" GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY)' \
-	  klayout -zz -r flow/garmisch_wbm/gds.py 2>&1 | tee $(TOP_BUILD)/logs/gds.log)
+	  klayout -zz -r flow/lib/gds.py 2>&1 | tee $(TOP_BUILD)/logs/gds.log)
 
 # Picture of the routed top, kept in the build folder
 $(TOP_BUILD)/final.png: $(TOP_FINAL) flow/lib/picture.tcl

@@ -85,8 +85,8 @@ $(BANK_ROUTED) $(BANK_FINAL) &: $(BANK_BUILD)/digest/route
 
 # Stream out the layout with the cells' own layouts
 # The SRAMs have no layout in the kit, so their cells stay empty.
-$(BANK_GDS): $(BANK_FINAL) flow/lib/gds.mk
-	$(call bank_timed,gds,$(call stream,merge_bank,$(BANK_FINAL),$(BANK_BUILD)/klayout.lyt,$@,$(TECH_LEF) $(CELL_LEFS) $(BANK_MACRO_LEFS)))
+$(BANK_GDS): $(BANK_FINAL) flow/lib/gds.mk flow/lib/gds.py
+	$(call bank_timed,gds,$(call stream,merge_bank,$(BANK_FINAL),$@,$(TECH_LEF) $(CELL_LEFS) $(BANK_MACRO_LEFS),^fakeram.*$$))
 
 merge_bank-gds: $(BANK_GDS)
 

@@ -1,4 +1,4 @@
-# Garmisch-WBM top GDS merge
+# GDS merge
 
 import os
 import re
@@ -78,5 +78,8 @@ for cell in merged.each_cell():
 if errors:
     fail(f"{errors} cells without layout")
 
-merged.write(out_file)
+# Write without timestamps, so that the same layout gives the same file
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+merged.write(out_file, save)
 print(f"gds: wrote {out_file}")
