@@ -45,17 +45,17 @@ eight M4 spacing faults where a wire into the lowest pin of a line macro
 met the obstruction of the macro below it. Stacked line macros now stand
 one macro step (2.16 um) apart, with soft blockages in the gaps.
 
-======== ======== ======== ========= ======= ===================================
-Run      WNS (ps) Hold (ps) Router   Cells   Change
+======== ======== ========= ======= ===================================
+Run      WNS (ps) Hold (ps) Router  Change
                             faults
-======== ======== ======== ========= ======= ===================================
-route-1  +0.9     -7.6     8                 first route
-route-2  +0.1     +10.1    0                 700 ps input budget, macro gaps
-route-3  +0.6     +10.2    0                 south row removed, slew margin
-route-4  +1.0     +10.5    0                 M5 straps every 1.08 um over SRAMs
-route-5  +1.2     +10.3    0                 M5 every 0.54 um, repair to 280 ps
-route-6  +2.4     +9.6     0                 M6 every 2.7 um, M7 every 5.4 um
-======== ======== ======== ========= ======= ===================================
+======== ======== ========= ======= ===================================
+route-1  +0.9     -7.6      8       first route
+route-2  +0.1     +10.1     0       700 ps input budget, macro gaps
+route-3  +0.6     +10.2     0       south row removed, slew margin
+route-4  +1.0     +10.5     0       M5 straps every 1.08 um over SRAMs
+route-5  +1.2     +10.3     0       M5 every 0.54 um, repair to 280 ps
+route-6  +2.4     +9.6      0       M6 every 2.7 um, M7 every 5.4 um
+======== ======== ========= ======= ===================================
 
 Slack is the layout tool's own on its extraction at SS (setup) and FF
 (hold).

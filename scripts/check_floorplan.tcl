@@ -101,7 +101,10 @@ set slvt [expr {[dict exists $vt_count SL] ? [dict get $vt_count SL] : 0}]
 verdict slvt_share [expr {$logic > 0 && double($slvt) / $logic <= $slvt_share}] \
   [format "%d of %d cells, %.1f%%" $slvt $logic [expr {$logic ? 100.0 * $slvt / $logic : 0}]]
 
-# Macros inside the core, apart, on the grids, and with their pins facing the middle
+# Macros inside the die, apart, on the grids, and with their pins facing the middle
+# The bank's core is its die, but a DEF gives the core as the rows' extent, which stops short of the south
+# edge once the edge row is removed.
+set die [$block getDieArea]
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
 set site_width [[lindex [$block getRows] 0] getSite]
 set site_dx [$site_width getWidth]
@@ -110,8 +113,8 @@ set bad {}
 foreach inst $macros {
   set box [$inst getBBox]
   set name [$inst getName]
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    lappend bad "$name outside the core"
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    lappend bad "$name outside the die"
   }
   if {([$box xMin] - [$core xMin]) % $site_dx || ([$box yMin] - [$core yMin]) % $row_dy} {
     lappend bad "$name off the placement grid"
