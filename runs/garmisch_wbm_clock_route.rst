@@ -218,14 +218,73 @@ violations and 88 wiring faults before the GDS was written (315 MB,
 ``make garmisch_wbm-routed-picture`` draws ``final.png`` in the build
 folder.
 
+Routed views and the first GDS
+------------------------------
+
+Runs ``garmisch_wbm-place-12`` to ``-route-4`` and ``-final-1`` use the
+routed bank's views. The queue macros stand in the row along the south edge
+(the layout of the scratch trials), and the AXI4-Lite clock unit is placed
+at the clock corner from the floorplan on, in place of the move in the
+clock stage. Every top layout stage now runs on eight threads.
+
+Four faults were found and mended on the way:
+
+* The flow read the bank's tree delay as 0 ps, since its pattern expected a
+  single value and the routed view gives a table. The feeds then aimed at
+  the top registers' arrival, and the banks' registers would have come
+  about 140 ps after them. The delay is now read at the slew nearest 40 ps
+  (141.8 ps at SS), and a view without the table stops the stage.
+* The tree builder took the clock inputs of the bank muxes for sinks and
+  put nine BUFx4 (240 ps at SS) in front of each feed (cts-8, the far feed
+  at 526 ps against a target of 359 ps). The muxes now take the core gate's
+  net directly, and each feed starts with a BUFx16f beside its mux, since
+  the AO22 drove the first stage with a 118 ps slew.
+* Drawn in detail within 3 um of its edge, the bank abstract let the global
+  router take the bank's edge band for a channel: 69,610 gcell edges short,
+  up to 2,661% (grt-3), and 586,753 violations after the first detailed
+  route. The abstract now blocks every layer over the bank, and only M3 and
+  M5 are lifted 0.1 um above the south edge, clear of the pins. Global
+  routing then left 217 gcell edges short, up to 177% under bank 1.
+* The capture controller at the corner reached its own enable logic, left
+  at the east edge by placement, through ten slew buffers (-550 ps on
+  ``u_capture.core_pulse``). The placement region holds the clock unit at
+  the corner from the start.
+
+======== ======== ============ ========= ====== ======== ===========
+Run      WNS (ps) TNS (ps)     Hold (ps) Short  Router   Cells
+                                         edges  faults
+======== ======== ============ ========= ====== ======== ===========
+place-13 -23.5    -5,234.9     +8.0                      99,922
+cts-10   -74.0    -50,504.6    +4.6                      106,992
+grt-4    -428.8   -840,742.9   -10.5     217             124,393
+route-4                                         550,653
+final-1  -95.3    -1,083.3     -37.1                     415,128
+======== ======== ============ ========= ====== ======== ===========
+
+Slack is the layout tool's own, at SS for setup and at SS and FF for hold,
+on placement estimates up to grt-4 and on an extraction that tolerates the
+route's shorts at final-1. The cell count of final-1 includes the fillers.
+After the tree at SS, the core registers lie at 52.2 to 536.2 ps (the
+twelve on the raw clock at 52 ps, the rest from 521 ps on average), the
+AXI4-Lite registers at 600.4 to 620.8 ps, and the bank clock pins at 339.1
+to 368.3 ps, so the bank registers follow at about 481 to 510 ps.
+
+The detailed router left 550,653 violations, most of them shorts on M6
+(111,778), M2 and M7, and it stopped after its first start
+(DRT-9976). The worst place it named is the channel between banks 1 and 2
+under their south edges, where more nets than tracks meet. Repair on
+the global routes added 17,401 cells, about 9,200 of them hold buffers, and
+its worst setup paths ended in the queue's head and staging registers and
+the RMW engine's slot array. The GDS (324 MB) holds the
+four banks from their own GDS. This layout is the top's first pass, and its
+sign-off result is recorded in ``runs/signoff/garmisch_wbm.txt``.
+
 Open items
 ----------
 
-* The floorplan must free the south half of the queue wall and leave more
-  room under the bank pin windows. The row along the south edge is one way,
-  and it still overflows under the banks.
-* The bank's abstract must leave its signal pins outside the obstruction,
-  and M7 free over the bank but for its supply straps.
+* The detailed route does not close. The channels between the banks under
+  their pins, the M6 supply straps and the feeds' rules need room, and the
+  paths from the queue row to the west edge need a shorter way.
 * The reset register that drives the divider's phase reset must sit at the
   clock corner once the divider does.
 * The AXI4-Lite registers arrive about 90 ps after the core registers, so
@@ -237,7 +296,5 @@ Open items
   shift constraints in the same run left the shift clocks and port
   delays in place when the functional constraints were read again, so it was
   taken out. Hold in shift and capture is unrepaired and unchecked.
-* Not run: detailed routing of the flow's floorplan, the top's final DEF,
-  netlist and GDS in ``build/garmisch_wbm``, any sign-off check after the
-  tree, setup in the shift and capture modes after the tree, and the
-  typical corner's clock slew.
+* Not run by the flow: setup in the shift and capture modes after the tree,
+  and the typical corner's clock slew. The sign-off run judges both.

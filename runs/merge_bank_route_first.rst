@@ -110,9 +110,11 @@ signoff-5 ran on route-6 (commit cda766d) and passed:
    PASS  drc          3 of 3 items passed
    SIGNOFF PASS merge_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-Its figures are in ``runs/signoff.csv`` (setup slack +4.5 ps at SS, hold
+The GDS merge then stopped writing timestamps, so that an unchanged layout
+gives the same file, and signoff-6 (commit 50854d5) passed again on that
+GDS with the same figures. Its figures are in ``runs/signoff.csv`` (setup slack +4.5 ps at SS, hold
 +8.4 ps at FF, 84.7 mW at SS over the workload window) and the whole output
-in ``runs/signoff/merge_bank.txt``. The shift variant, run for power and
+of signoff-6 in ``runs/signoff/merge_bank.txt``. The shift variant, run for power and
 drop alone, passed both at 12.0 mW (``runs/signoff/merge_bank_shift.txt``).
 
 Not checked by these runs: the bank inside the top's flat timing, its

@@ -44,3 +44,9 @@ garmisch_wbm-cts-8,garmisch_wbm,clock tree (tree buffers before the bank muxes; 
 garmisch_wbm-cts-9,garmisch_wbm,clock tree,-45.5,-12594.7,10.0,,,16041.3
 garmisch_wbm-grt-3,garmisch_wbm,global route (bank edge band taken as channel),-597.9,-938694.7,-57.8,69610,,18469.2
 garmisch_wbm-route-3,garmisch_wbm,routed (stopped; far from closing),,,,,586753,
+merge_bank-signoff-6,merge_bank,whole sign-off PASS (GDS without timestamps),4.5,,8.4,,0,6519.2
+garmisch_wbm-place-13,garmisch_wbm,placed (abstract blocked but for its pins),-23.5,-5234.9,8.0,,,15023.1
+garmisch_wbm-cts-10,garmisch_wbm,clock tree,-74.0,-50504.6,4.6,,,15735.4
+garmisch_wbm-grt-4,garmisch_wbm,global route with repair,-428.8,-840742.9,-10.5,217,,18412.8
+garmisch_wbm-route-4,garmisch_wbm,routed (does not close),,,,,550653,
+garmisch_wbm-final-1,garmisch_wbm,final and GDS,-95.3,-1083.3,-37.1,,,
