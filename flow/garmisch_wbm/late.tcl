@@ -410,6 +410,10 @@ proc build_port_feed {port net} {
   set across [expr {abs($port_x - $source_x)}]
   set length [expr {$across + abs($port_y - $source_y)}]
   set stages [expr {max(1, int(ceil($length / $port_step)))}]
+  # Rename the source net, which carries the port's name, so that no netlist joins it to the port
+  # With the name kept, the sign-off's netlist made one net of the port and the AXI4-Lite clock root, with two
+  # drivers and a loop through the chain (garmisch_wbm-signoff-1).
+  $net rename ${port}_source
   set output [odb::dbNet_create $block ${port}_port]
   $bterm connect $output
   set direction [expr {$source_x < $port_x ? -1 : 1}]
