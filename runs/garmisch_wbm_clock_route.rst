@@ -276,8 +276,42 @@ under their south edges, where more nets than tracks meet. Repair on
 the global routes added 17,401 cells, about 9,200 of them hold buffers, and
 its worst setup paths ended in the queue's head and staging registers and
 the RMW engine's slot array. The GDS (324 MB) holds the
-four banks from their own GDS. This layout is the top's first pass, and its
-sign-off result is recorded in ``runs/signoff/garmisch_wbm.txt``.
+four banks from their own GDS. This layout is the top's first pass.
+
+First whole sign-off
+--------------------
+
+``garmisch_wbm-signoff-1`` ran on final-1 (commit 70adf46) with the bank's
+signed-off views and failed. The output is in
+``runs/signoff/garmisch_wbm.txt`` and every failing item stands in
+``signoff/pending``. The causes, in order of weight:
+
+* The route does not close. The extracted SPEF holds nets whose pins the
+  route left open, with empty connection sections, and the timer refuses
+  it (STA-1670), so none of the timing checks ran. The layout trace finds
+  1,650 shorts, VDD to VSS among them, and 444 open nets.
+* The port feed of ``axi_clk_out`` left the AXI4-Lite clock root on a net
+  named after the port, and the sign-off's own netlist joined the two: a
+  loop through the feed chain, two drivers on the port and 66 to 68
+  AXI4-Lite registers on the wrong clock in the equivalence and RTL checks.
+  The workload then hangs on the final netlist, so power and drop have no
+  figure. The flow now renames the source net (commit f57ea53); a rebuild
+  from the clock stage gave the same route and slack with the nets apart,
+  and has not been signed off.
+* The configuration lacks the lockup latches under ``[[allow]] latch`` and
+  the unread inputs under ``[[allow]] unread_input``, and two shift-mode
+  crossing entries no longer match anything, since the shift SDC times
+  those inputs.
+
+The scan shift simulation on the sign-off's final netlists (``make
+scan-shift`` with the ``SCAN_*_NETLIST`` variables on
+``build/signoff/*/layout/final.v``) failed too: from
+``u_clock_reset_test.u_reset.u_axi_sync.stage[0]``, position 906 of top
+chain 1, every flop behind an AXI4-Lite register holds an unknown value
+(8,461 of 63,862 flops at the load check, 166,821 mismatches in all),
+which matches the joined clock net. The printed mismatches name only top
+chains 1 and 4. The run stopped after the SS corner, so FF was not run.
+
 
 Open items
 ----------

@@ -12,10 +12,10 @@ four times, with 62 SRAM macros in all.
 ![Placed top level with its four merge banks](runs/garmisch_wbm_placed.png)
 
 The design is **not signed off**. The merge bank passes its whole sign-off
-(`SIGNOFF PASS`, run `merge_bank-signoff-5`). The top has reached GDS with
-its clock trees and bank feeds, but its routing is congested under the
-banks and its sign-off run is open; every miss stands in
-`signoff/pending`.
+(`SIGNOFF PASS`, run `merge_bank-signoff-6`). The top has reached GDS with
+its clock trees and bank feeds in a first pass, but its detailed route does
+not close and its whole sign-off run fails (`garmisch_wbm-signoff-1`);
+every miss stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -25,18 +25,18 @@ banks and its sign-off run is open; every miss stands in
 | Rate at read latency 4 and 60 | at least 980; 48 / (L + 18) within 10% | pass; 0.598 against 0.615 | bench `latency`, commit eb77aec |
 | Bench runs | 12 pass | 12 pass, 1.55 s together | `make function-garmisch_wbm`, commit 28f0288 |
 | Mutants caught, top | 85% of 30, 70% of 20 control | 87% (26 of 30), 90% control | `make function-garmisch_wbm`, commit 75db689 |
-| Mutants caught, bank | 85% of 30, 70% of 20 control | pass | `merge_bank-signoff-5` |
+| Mutants caught, bank | 85% of 30, 70% of 20 control | pass | `merge_bank-signoff-6` |
 | Coverage, lines and branches | 90% | top 99.8% and 99.5%, bank 100% and 99.4% | `make function-*`, commit 28f0288 |
 | Bank cells | 25,000 planned, at most 75,000 | 27,572 with 1,037 clock gates | `merge_bank-route-6` |
 | Top cells | 17,000 planned, at most 51,000 | 66,857 with 1,958 clock gates (open) | `garmisch_wbm-synth-8` |
 | Bank utilization | 53% | 53.8% placed in 136.1 um square | `merge_bank-route-6` |
-| Bank setup and hold at sign-off | met at SS and FF | +4.5 ps setup, +8.4 ps hold | `merge_bank-signoff-5` |
-| Bank static drop | 0.8% of the supply | pass (VDD and VSS, func and shift) | `merge_bank-signoff-5` |
-| Bank power at SS | | 84.7 mW func, 12.0 mW shift | `merge_bank-signoff-5` |
-| Bank routing, DRC, LVS | clean | pass | `merge_bank-signoff-5` |
-| Top sign-off | PASS | TOPRESULT | `garmisch_wbm-signoff-1` |
+| Bank setup and hold at sign-off | met at SS and FF | +4.5 ps setup, +8.4 ps hold | `merge_bank-signoff-6` |
+| Bank static drop | 0.8% of the supply | pass (VDD and VSS, func and shift) | `merge_bank-signoff-6` |
+| Bank power at SS | | 84.7 mW func, 12.0 mW shift | `merge_bank-signoff-6` |
+| Bank routing, DRC, LVS | clean | pass | `merge_bank-signoff-6` |
+| Top sign-off | PASS | FAIL: route does not close (550,653 router violations, 1,650 shorts), a loop at `axi_clk_out`, timing unread | `garmisch_wbm-signoff-1` |
 | Scan chains | 8 per level, within 10% | bank 8 x 1,350, top 8 x 2,582 to 2,583 | `merge_bank-place-2`, `garmisch_wbm-place-10` |
-| Scan shift through every chain | no mismatch at SS and FF | pass on the placed netlists | `make scan-shift` |
+| Scan shift through every chain | no mismatch at SS and FF | pass on the placed netlists; 8,461 flops unknown on the routed top (open) | `make scan-shift` |
 | Stagger spacing | 0.8 ns at SS and FF | 1.36 ns at SS, 0.81 ns at FF | `make own-checks` on the database of `garmisch_wbm-cts-6` |
 | SLVT share | at most 32% | bank 4.0%, top 15.0%, all 8.3% | `make own-checks` |
 | Four-state reset run | no control output unknown | pass | `make xcheck` |
@@ -80,6 +80,11 @@ runs the protocol models, outside CI, and needs Debian's `rumur`.
 | `runs/` | run table, run records and layout pictures |
 
 ## Known limitations
+
+- The top's first routed pass does not close: the detailed router left
+  550,653 violations, most of them shorts on M6, M2 and M7, with the worst
+  crowding in the channels between the banks under their pins
+  (`runs/garmisch_wbm_clock_route.rst`).
 
 - The 16-entry ordering tracker sets the sustained rate. One eviction per
   cycle is not reached at a 20-cycle read latency, and a typical DDR5 row
