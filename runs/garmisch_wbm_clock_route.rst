@@ -282,7 +282,10 @@ First whole sign-off
 --------------------
 
 ``garmisch_wbm-signoff-1`` ran on final-1 (commit 70adf46) with the bank's
-signed-off views and failed. The output is in
+signed-off views and failed. It was stopped in its DRC check after 100
+minutes, so DRC, levels and record have no verdict. Routing failed 44 of
+its 47 items, gate-level runs failed on every final-netlist run (watchdog),
+and mutants passed. The output is in
 ``runs/signoff/garmisch_wbm.txt`` and every failing item stands in
 ``signoff/pending``. The causes, in order of weight:
 

@@ -50,3 +50,4 @@ garmisch_wbm-cts-10,garmisch_wbm,clock tree,-74.0,-50504.6,4.6,,,15735.4
 garmisch_wbm-grt-4,garmisch_wbm,global route with repair,-428.8,-840742.9,-10.5,217,,18412.8
 garmisch_wbm-route-4,garmisch_wbm,routed (does not close),,,,,550653,
 garmisch_wbm-final-1,garmisch_wbm,final and GDS,-95.3,-1083.3,-37.1,,,
+garmisch_wbm-signoff-1,garmisch_wbm,whole sign-off FAIL (stopped in DRC),,,,,550653,
