@@ -23,7 +23,7 @@ TOP_PLACED := $(TOP_BUILD)/placed.odb
 
 export TOP_BUILD
 
-.PHONY: garmisch_wbm-synth garmisch_wbm-floorplan garmisch_wbm-pdn garmisch_wbm-place garmisch_wbm-cts garmisch_wbm-grt \
+.PHONY: garmisch_wbm-synth garmisch_wbm-congestion garmisch_wbm-floorplan garmisch_wbm-pdn garmisch_wbm-place garmisch_wbm-cts garmisch_wbm-grt \
   garmisch_wbm-route garmisch_wbm-final garmisch_wbm-gds garmisch_wbm-routed-picture garmisch_wbm-paths garmisch_wbm-picture garmisch_wbm-early \
   garmisch_wbm-early-synth garmisch_wbm-early-placed FORCE
 FORCE:
@@ -156,3 +156,11 @@ garmisch_wbm-early: garmisch_wbm-early-synth
 
 garmisch_wbm-early-placed: $(TOP_PLACED)
 	signoff run signoff/garmisch_wbm.toml -D bank=$(BANK_VIEWS) --early $(TOP_BUILD)/placed.def --out $(TOP_BUILD)/early
+
+# Congestion of the placed top on the gcell grid, to judge a floorplan or placement before the clock tree
+$(TOP_BUILD)/reports/placed.congestion.rpt: MACRO_LIBS := $(TOP_LAYOUT_LIBS)
+$(TOP_BUILD)/reports/placed.congestion.rpt: MACRO_LEFS := $(TOP_MACRO_LEFS)
+$(TOP_BUILD)/reports/placed.congestion.rpt: THREADS := $(TOP_THREADS)
+$(TOP_BUILD)/reports/placed.congestion.rpt: $(TOP_PLACED) flow/garmisch_wbm/congestion.tcl
+	$(call layout,flow/garmisch_wbm/congestion.tcl,$(TOP_BUILD)/logs/congestion.log)
+garmisch_wbm-congestion: $(TOP_BUILD)/reports/placed.congestion.rpt

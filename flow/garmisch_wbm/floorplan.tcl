@@ -99,6 +99,38 @@ foreach inst $banks {
 }
 puts [format "floorplan: bank channels %.3f um" [expr {$pitch - $bank_width}]]
 
+# Keep cells out of the strips around the banks and out of a band under their pins
+# The banks block every routing layer, so a cell in a strip beside or above them can reach the rest only
+# along the strip. Placement put arbiter logic in the channels between banks, whose nets then overflowed
+# the channel's vertical tracks. The band under the pins leaves the router room to reach them. Rows that lie
+# wholly in a blocked strip are removed after the taps, with their taps.
+set blocked {}
+proc block_placement {box} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
+  odb::dbBlockage_create [ord::get_db_block] $x0 $y0 $x1 $y1
+  lappend ::blocked [list $x0 $y0 $x1 $y1]
+}
+proc blocked {box} {
+  foreach area $::blocked {
+    if {[$box xMin] >= [lindex $area 0] && [$box yMin] >= [lindex $area 1] && [$box xMax] <= [lindex $area 2] &&
+        [$box yMax] <= [lindex $area 3]} {
+      return 1
+    }
+  }
+  return 0
+}
+set core_top [expr {$height - $core_space}]
+set strip_west $core_space
+foreach inst $banks {
+  set bank_x [expr {double([[$inst getBBox] xMin]) / $dbu}]
+  block_placement [list $strip_west $bank_y $bank_x $core_top]
+  set strip_west [expr {$bank_x + $bank_width}]
+}
+block_placement [list $strip_west $bank_y [expr {$width - $core_space}] $core_top]
+block_placement [list $core_space [expr {$bank_y + $bank_height}] [expr {$width - $core_space}] $core_top]
+block_placement [list $core_space [expr {$bank_y - $pin_band}] [expr {$width - $core_space}] $bank_y]
+
 # Place the queue macros in a row of three facing pairs along the south edge
 set macro_step 2.16
 set pair_gap 5.0
@@ -124,6 +156,23 @@ foreach inst [$block getInsts] {
 # Cut the rows around the macros and place the taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $keepout_x -halo_width_y $keepout_y
+
+# Remove the rows and taps of the blocked strips
+set removed_rows 0
+foreach row [$block getRows] {
+  if {[blocked [$row getBBox]]} {
+    odb::dbRow_destroy $row
+    incr removed_rows
+  }
+}
+set removed_taps 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_master && [blocked [$inst getBBox]]} {
+    odb::dbInst_destroy $inst
+    incr removed_taps
+  }
+}
+puts "floorplan: $removed_rows rows and $removed_taps taps removed from the blocked strips"
 
 # Place the pins by interface
 proc ports {pattern} {

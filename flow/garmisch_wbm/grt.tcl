@@ -16,6 +16,7 @@ source $::env(FEED_SETTINGS)
 # Overflow stops the stage. TOP_ALLOW_CONGESTION lets a trial go on to the later stages regardless.
 set trial [expr {[info exists ::env(TOP_ALLOW_CONGESTION)] && $::env(TOP_ALLOW_CONGESTION)}]
 set congestion [expr {$trial ? "-allow_congestion" : ""}]
+set_global_routing_layer_adjustment $route_layers $route_adjustment
 global_route {*}$congestion -congestion_report_file $build/reports/grt.congestion.rpt
 estimate_parasitics -global_routing
 report_clock_groups $build/reports/grt_routed.clocks.rpt

@@ -20,7 +20,8 @@ set_dont_touch [get_nets -of_objects [get_pins -of_objects $delay_cells -filter 
 puts "place: [llength $delay_cells] delay cells and [llength $clock_cells] clock cells held"
 
 # Place once to give the scan chains their order
-global_placement -timing_driven -density $place_density
+set_global_routing_layer_adjustment $route_layers $route_adjustment
+global_placement -timing_driven -routability_driven -density $place_density
 
 # Stitch the top's chains by location, each end gated by the scan enable
 # The reset synchronizers' first stages must not end a chain.
@@ -33,7 +34,7 @@ buffer_ports
 foreach port {test_mode scan_en} {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $port -buffer_name ${port}_port -net_name ${port}_port
 }
-global_placement -timing_driven -incremental -density $place_density
+global_placement -timing_driven -routability_driven -incremental -density $place_density
 
 # Repair slew, load and fanout, then setup, with the layout tool's own repair settings where it has any
 estimate_parasitics -placement

@@ -59,7 +59,15 @@ set scan_exclude {u_clock_reset_test.u_divider.* u_clock_reset_test.u_capture.* 
 set scan_out_gate AND2x2_ASAP7_75t_R
 
 # Placement
-set place_density 0.55
+# The south half holds about 21% of cells by area once repaired, and the bank and mesh buses meet under the
+# banks. A low target density spreads those cells over the free rows, since the router ran out of tracks
+# where placement packed them at 55%. A band of 2.16 um under the banks stays free of cells.
+set place_density 0.30
+set pin_band 2.16
+
+# Routing
+# Global routing holds back a quarter of each layer for the detailed router, as in the bank.
+set route_adjustment 0.25
 
 # Write the stage's figures and worst paths
 # The shared report writes below BANK_BUILD, so point that at the top's folder first.
