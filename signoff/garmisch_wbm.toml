@@ -51,6 +51,29 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
 
+# Structure
+[[allow]]
+what = "latch"
+names = ["u_scan_ports.*_lockup.u_cell"]
+reason = "each bank chain passes a lockup latch on its way in and on its way out between the scan port registers on the top's shift clock and the bank's staggered shift clock, so that every chain shifts one bit per scan clock cycle"
+
+[[allow]]
+what = "unread_input"
+names = ["ev0_addr[0]", "ev0_addr[1]", "ev0_addr[2]", "ev0_addr[3]", "ev0_addr[4]", "ev0_addr[5]",
+  "ev1_addr[0]", "ev1_addr[1]", "ev1_addr[2]", "ev1_addr[3]", "ev1_addr[4]", "ev1_addr[5]"]
+reason = "bits 5:0 of an eviction address are the byte offset within the 64-byte line, which the interface ignores, since only the line address in bits 45:6 is used"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "s_axi_wdata[2]", "s_axi_wdata[3]", "s_axi_wdata[4]", "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]",
+  "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]",
+  "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]",
+  "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]",
+  "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]",
+  "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "the only writable bits are FLUSH and CLEAR, bits 1:0 of CTRL in byte 0, and every other register bit is read-only or reserved and ignores writes"
+
 # Resets
 [[crossing]]
 scheme = "reset"
@@ -58,27 +81,12 @@ from = ["rst_n", "axi_aresetn"]
 modes = ["func", "capture"]
 reason = "outside pins, each taken only by two-stage synchronizers (rst_n in the core domain, axi_aresetn in both)"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_aresetn"]
-modes = ["shift"]
-reason = "the tester holds both resets inactive while the chains shift, and the synchronizer stages take their scan inputs"
-
 # Static ports
 [[crossing]]
 scheme = "static"
 from = ["scan_in"]
 modes = ["func", "capture"]
 reason = "outside shift the scan inputs hold a static level, and the SDC bounds them by one core period"
-
-[[crossing]]
-scheme = "static"
-from = ["ev0_valid", "ev0_addr", "ev0_mask", "ev0_data", "ev1_valid", "ev1_addr", "ev1_mask", "ev1_data",
-  "mcw_ready", "mcr_ready", "mcd_valid", "mcd_tag", "mcd_data", "mcd_ecc",
-  "s_axi_awvalid", "s_axi_awaddr", "s_axi_wvalid", "s_axi_wdata", "s_axi_wstrb", "s_axi_bready",
-  "s_axi_arvalid", "s_axi_araddr", "s_axi_rready"]
-modes = ["shift"]
-reason = "the tester holds the functional inputs while the chains shift, and every register takes its scan input"
 
 # Shift clock and core clock
 [[crossing]]
