@@ -51,3 +51,9 @@ garmisch_wbm-grt-4,garmisch_wbm,global route with repair,-428.8,-840742.9,-10.5,
 garmisch_wbm-route-4,garmisch_wbm,routed (does not close),,,,,550653,
 garmisch_wbm-final-1,garmisch_wbm,final and GDS,-95.3,-1083.3,-37.1,,,
 garmisch_wbm-signoff-1,garmisch_wbm,whole sign-off FAIL (stopped in DRC),,,,,550653,
+garmisch_wbm-place-14,garmisch_wbm,placed (30% density, strips around the banks blocked),-195.6,-103142.0,20.5,0,,15403.5
+garmisch_wbm-cts-11,garmisch_wbm,clock tree,-224.8,-207028.9,4.5,,,16352.2
+garmisch_wbm-grt-5,garmisch_wbm,global route with repair,-176.8,-246822.9,5.5,0,,
+garmisch_wbm-route-5,garmisch_wbm,routed (closed),-138.3,-92201.7,11.2,,0,17938.7
+garmisch_wbm-final-2,garmisch_wbm,final and GDS,,,,,0,
+garmisch_wbm-timing-1,garmisch_wbm,sign-off timing only (setup -125.9 SS; shift hold at lockups),-125.9,,-6729.3,,0,

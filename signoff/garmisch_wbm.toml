@@ -96,23 +96,24 @@ modes = ["shift"]
 reason = "the reset synchronizers on the top's shift clock reach the divider on the core clock only through its phase reset, which the synchronized test mode holds off throughout shift"
 
 # Bumps at 50 um pitch on the 584 x 292 um outline (x = 17 + 50i, y = 21 + 50j, VDD where i + j is even),
-# each fed at two points on its own net's M9 strap, 3 um west (VDD) or east (VSS) of its centre
+# each fed at two points on its own net's M9 strap, whose centre lies 2.2 um east (VDD) or 3.8 um west (VSS)
+# of the bump's
 [power]
 sources.VDD = [
-  ["M9", 14.0, 17.0], ["M9", 14.0, 25.0], ["M9", 114.0, 17.0], ["M9", 114.0, 25.0], ["M9", 214.0, 17.0], ["M9", 214.0, 25.0], ["M9", 314.0, 17.0], ["M9", 314.0, 25.0], ["M9", 414.0, 17.0], ["M9", 414.0, 25.0], ["M9", 514.0, 17.0], ["M9", 514.0, 25.0],
-  ["M9", 64.0, 67.0], ["M9", 64.0, 75.0], ["M9", 164.0, 67.0], ["M9", 164.0, 75.0], ["M9", 264.0, 67.0], ["M9", 264.0, 75.0], ["M9", 364.0, 67.0], ["M9", 364.0, 75.0], ["M9", 464.0, 67.0], ["M9", 464.0, 75.0], ["M9", 564.0, 67.0], ["M9", 564.0, 75.0],
-  ["M9", 14.0, 117.0], ["M9", 14.0, 125.0], ["M9", 114.0, 117.0], ["M9", 114.0, 125.0], ["M9", 214.0, 117.0], ["M9", 214.0, 125.0], ["M9", 314.0, 117.0], ["M9", 314.0, 125.0], ["M9", 414.0, 117.0], ["M9", 414.0, 125.0], ["M9", 514.0, 117.0], ["M9", 514.0, 125.0],
-  ["M9", 64.0, 167.0], ["M9", 64.0, 175.0], ["M9", 164.0, 167.0], ["M9", 164.0, 175.0], ["M9", 264.0, 167.0], ["M9", 264.0, 175.0], ["M9", 364.0, 167.0], ["M9", 364.0, 175.0], ["M9", 464.0, 167.0], ["M9", 464.0, 175.0], ["M9", 564.0, 167.0], ["M9", 564.0, 175.0],
-  ["M9", 14.0, 217.0], ["M9", 14.0, 225.0], ["M9", 114.0, 217.0], ["M9", 114.0, 225.0], ["M9", 214.0, 217.0], ["M9", 214.0, 225.0], ["M9", 314.0, 217.0], ["M9", 314.0, 225.0], ["M9", 414.0, 217.0], ["M9", 414.0, 225.0], ["M9", 514.0, 217.0], ["M9", 514.0, 225.0],
-  ["M9", 64.0, 267.0], ["M9", 64.0, 275.0], ["M9", 164.0, 267.0], ["M9", 164.0, 275.0], ["M9", 264.0, 267.0], ["M9", 264.0, 275.0], ["M9", 364.0, 267.0], ["M9", 364.0, 275.0], ["M9", 464.0, 267.0], ["M9", 464.0, 275.0], ["M9", 564.0, 267.0], ["M9", 564.0, 275.0],
+  ["M9", 20.0, 17.0], ["M9", 20.0, 25.0], ["M9", 120.0, 17.0], ["M9", 120.0, 25.0], ["M9", 220.0, 17.0], ["M9", 220.0, 25.0], ["M9", 320.0, 17.0], ["M9", 320.0, 25.0], ["M9", 420.0, 17.0], ["M9", 420.0, 25.0], ["M9", 520.0, 17.0], ["M9", 520.0, 25.0],
+  ["M9", 70.0, 67.0], ["M9", 70.0, 75.0], ["M9", 170.0, 67.0], ["M9", 170.0, 75.0], ["M9", 270.0, 67.0], ["M9", 270.0, 75.0], ["M9", 370.0, 67.0], ["M9", 370.0, 75.0], ["M9", 470.0, 67.0], ["M9", 470.0, 75.0], ["M9", 570.0, 67.0], ["M9", 570.0, 75.0],
+  ["M9", 20.0, 117.0], ["M9", 20.0, 125.0], ["M9", 120.0, 117.0], ["M9", 120.0, 125.0], ["M9", 220.0, 117.0], ["M9", 220.0, 125.0], ["M9", 320.0, 117.0], ["M9", 320.0, 125.0], ["M9", 420.0, 117.0], ["M9", 420.0, 125.0], ["M9", 520.0, 117.0], ["M9", 520.0, 125.0],
+  ["M9", 70.0, 167.0], ["M9", 70.0, 175.0], ["M9", 170.0, 167.0], ["M9", 170.0, 175.0], ["M9", 270.0, 167.0], ["M9", 270.0, 175.0], ["M9", 370.0, 167.0], ["M9", 370.0, 175.0], ["M9", 470.0, 167.0], ["M9", 470.0, 175.0], ["M9", 570.0, 167.0], ["M9", 570.0, 175.0],
+  ["M9", 20.0, 217.0], ["M9", 20.0, 225.0], ["M9", 120.0, 217.0], ["M9", 120.0, 225.0], ["M9", 220.0, 217.0], ["M9", 220.0, 225.0], ["M9", 320.0, 217.0], ["M9", 320.0, 225.0], ["M9", 420.0, 217.0], ["M9", 420.0, 225.0], ["M9", 520.0, 217.0], ["M9", 520.0, 225.0],
+  ["M9", 70.0, 267.0], ["M9", 70.0, 275.0], ["M9", 170.0, 267.0], ["M9", 170.0, 275.0], ["M9", 270.0, 267.0], ["M9", 270.0, 275.0], ["M9", 370.0, 267.0], ["M9", 370.0, 275.0], ["M9", 470.0, 267.0], ["M9", 470.0, 275.0], ["M9", 570.0, 267.0], ["M9", 570.0, 275.0],
 ]
 sources.VSS = [
-  ["M9", 70.0, 17.0], ["M9", 70.0, 25.0], ["M9", 170.0, 17.0], ["M9", 170.0, 25.0], ["M9", 270.0, 17.0], ["M9", 270.0, 25.0], ["M9", 370.0, 17.0], ["M9", 370.0, 25.0], ["M9", 470.0, 17.0], ["M9", 470.0, 25.0], ["M9", 570.0, 17.0], ["M9", 570.0, 25.0],
-  ["M9", 20.0, 67.0], ["M9", 20.0, 75.0], ["M9", 120.0, 67.0], ["M9", 120.0, 75.0], ["M9", 220.0, 67.0], ["M9", 220.0, 75.0], ["M9", 320.0, 67.0], ["M9", 320.0, 75.0], ["M9", 420.0, 67.0], ["M9", 420.0, 75.0], ["M9", 520.0, 67.0], ["M9", 520.0, 75.0],
-  ["M9", 70.0, 117.0], ["M9", 70.0, 125.0], ["M9", 170.0, 117.0], ["M9", 170.0, 125.0], ["M9", 270.0, 117.0], ["M9", 270.0, 125.0], ["M9", 370.0, 117.0], ["M9", 370.0, 125.0], ["M9", 470.0, 117.0], ["M9", 470.0, 125.0], ["M9", 570.0, 117.0], ["M9", 570.0, 125.0],
-  ["M9", 20.0, 167.0], ["M9", 20.0, 175.0], ["M9", 120.0, 167.0], ["M9", 120.0, 175.0], ["M9", 220.0, 167.0], ["M9", 220.0, 175.0], ["M9", 320.0, 167.0], ["M9", 320.0, 175.0], ["M9", 420.0, 167.0], ["M9", 420.0, 175.0], ["M9", 520.0, 167.0], ["M9", 520.0, 175.0],
-  ["M9", 70.0, 217.0], ["M9", 70.0, 225.0], ["M9", 170.0, 217.0], ["M9", 170.0, 225.0], ["M9", 270.0, 217.0], ["M9", 270.0, 225.0], ["M9", 370.0, 217.0], ["M9", 370.0, 225.0], ["M9", 470.0, 217.0], ["M9", 470.0, 225.0], ["M9", 570.0, 217.0], ["M9", 570.0, 225.0],
-  ["M9", 20.0, 267.0], ["M9", 20.0, 275.0], ["M9", 120.0, 267.0], ["M9", 120.0, 275.0], ["M9", 220.0, 267.0], ["M9", 220.0, 275.0], ["M9", 320.0, 267.0], ["M9", 320.0, 275.0], ["M9", 420.0, 267.0], ["M9", 420.0, 275.0], ["M9", 520.0, 267.0], ["M9", 520.0, 275.0],
+  ["M9", 64.0, 17.0], ["M9", 64.0, 25.0], ["M9", 164.0, 17.0], ["M9", 164.0, 25.0], ["M9", 264.0, 17.0], ["M9", 264.0, 25.0], ["M9", 364.0, 17.0], ["M9", 364.0, 25.0], ["M9", 464.0, 17.0], ["M9", 464.0, 25.0], ["M9", 564.0, 17.0], ["M9", 564.0, 25.0],
+  ["M9", 14.0, 67.0], ["M9", 14.0, 75.0], ["M9", 114.0, 67.0], ["M9", 114.0, 75.0], ["M9", 214.0, 67.0], ["M9", 214.0, 75.0], ["M9", 314.0, 67.0], ["M9", 314.0, 75.0], ["M9", 414.0, 67.0], ["M9", 414.0, 75.0], ["M9", 514.0, 67.0], ["M9", 514.0, 75.0],
+  ["M9", 64.0, 117.0], ["M9", 64.0, 125.0], ["M9", 164.0, 117.0], ["M9", 164.0, 125.0], ["M9", 264.0, 117.0], ["M9", 264.0, 125.0], ["M9", 364.0, 117.0], ["M9", 364.0, 125.0], ["M9", 464.0, 117.0], ["M9", 464.0, 125.0], ["M9", 564.0, 117.0], ["M9", 564.0, 125.0],
+  ["M9", 14.0, 167.0], ["M9", 14.0, 175.0], ["M9", 114.0, 167.0], ["M9", 114.0, 175.0], ["M9", 214.0, 167.0], ["M9", 214.0, 175.0], ["M9", 314.0, 167.0], ["M9", 314.0, 175.0], ["M9", 414.0, 167.0], ["M9", 414.0, 175.0], ["M9", 514.0, 167.0], ["M9", 514.0, 175.0],
+  ["M9", 64.0, 217.0], ["M9", 64.0, 225.0], ["M9", 164.0, 217.0], ["M9", 164.0, 225.0], ["M9", 264.0, 217.0], ["M9", 264.0, 225.0], ["M9", 364.0, 217.0], ["M9", 364.0, 225.0], ["M9", 464.0, 217.0], ["M9", 464.0, 225.0], ["M9", 564.0, 217.0], ["M9", 564.0, 225.0],
+  ["M9", 14.0, 267.0], ["M9", 14.0, 275.0], ["M9", 114.0, 267.0], ["M9", 114.0, 275.0], ["M9", 214.0, 267.0], ["M9", 214.0, 275.0], ["M9", 314.0, 267.0], ["M9", 314.0, 275.0], ["M9", 414.0, 267.0], ["M9", 414.0, 275.0], ["M9", 514.0, 267.0], ["M9", 514.0, 275.0],
 ]
 
 # Coverage

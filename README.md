@@ -9,13 +9,14 @@ ASAP7 at 1.1 GHz with staggered-clock scan. It has two levels: the top
 `garmisch_wbm` and the merge bank `merge_bank`, a hardened partition placed
 four times, with 62 SRAM macros in all.
 
-![Placed top level with its four merge banks](runs/garmisch_wbm_placed.png)
+![Routed top level with its four merge banks](runs/garmisch_wbm_routed.png)
 
 The design is **not signed off**. The merge bank passes its whole sign-off
-(`SIGNOFF PASS`, run `merge_bank-signoff-6`). The top has reached GDS with
-its clock trees and bank feeds in a first pass, but its detailed route does
-not close and its whole sign-off run fails (`garmisch_wbm-signoff-1`);
-every miss stands in `signoff/pending`.
+(`SIGNOFF PASS`, run `merge_bank-signoff-6`). The top has reached GDS with a
+closed route (0 router violations, `garmisch_wbm-route-5`), but its sign-off
+timing misses setup by 125.9 ps at SS and shift-mode hold at the bank chains'
+lockup latches (`garmisch_wbm-timing-1`); every miss stands in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -34,7 +35,7 @@ every miss stands in `signoff/pending`.
 | Bank static drop | 0.8% of the supply | pass (VDD and VSS, func and shift) | `merge_bank-signoff-6` |
 | Bank power at SS | | 84.7 mW func, 12.0 mW shift | `merge_bank-signoff-6` |
 | Bank routing, DRC, LVS | clean | pass | `merge_bank-signoff-6` |
-| Top sign-off | PASS | FAIL: route does not close (550,653 router violations, 1,650 shorts), a loop at `axi_clk_out`, timing unread | `garmisch_wbm-signoff-1` |
+| Top sign-off | PASS | FAIL: setup -125.9 ps at SS, shift hold -6.73 ns at 58 lockup latches, 144 slew pins, timing audit without verdict; route closed, LVS, gate-level runs, equivalence and power pass | `garmisch_wbm-timing-1`, whole run at commit 5fed10a |
 | Scan chains | 8 per level, within 10% | bank 8 x 1,350, top 8 x 2,582 to 2,583 | `merge_bank-place-2`, `garmisch_wbm-place-10` |
 | Scan shift through every chain | no mismatch at SS and FF | pass on the placed netlists; 8,461 flops unknown on the routed top (open) | `make scan-shift` |
 | Stagger spacing | 0.8 ns at SS and FF | 1.36 ns at SS, 0.81 ns at FF | `make own-checks` on the database of `garmisch_wbm-cts-6` |
@@ -81,10 +82,10 @@ runs the protocol models, outside CI, and needs Debian's `rumur`.
 
 ## Known limitations
 
-- The top's first routed pass does not close: the detailed router left
-  550,653 violations, most of them shorts on M6, M2 and M7, with the worst
-  crowding in the channels between the banks under their pins
-  (`runs/garmisch_wbm_clock_route.rst`).
+- The top's route closes, but its sign-off timing does not: mesh channel 1
+  reaches bank 0 across about 400 um in one cycle (setup -125.9 ps at SS),
+  and the same-edge transfer into each bank chain's lockup latch has no
+  exception yet (`runs/garmisch_wbm_second_pass.rst`).
 
 - The 16-entry ordering tracker sets the sustained rate. One eviction per
   cycle is not reached at a 20-cycle read latency, and a typical DDR5 row
