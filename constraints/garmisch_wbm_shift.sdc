@@ -62,22 +62,18 @@ set functional_ends [lmap pin [all_registers -data_pins] {
     set pin
 }]
 
-# Paths to and from each bank
-# Name the bank's input pins with -through and end their paths on its clock, because a bank pin is no endpoint once the bank is read as a netlist.
 foreach bank {0 1 2 3} {
-    set inbound [get_pins [list u_bank$bank/rst_n u_bank$bank/req_valid u_bank$bank/req_addr* u_bank$bank/req_mask* \
-        u_bank$bank/req_data* u_bank$bank/mop_grant u_bank$bank/ctl_flush]]
+    set inbound [get_pins [list u_bank$bank/rst_n u_bank$bank/req_* u_bank$bank/mop_grant u_bank$bank/ctl_flush]]
     # Bound top-to-bank functional paths by one shift period, without hold, because no data crosses there in shift.
-    set_max_delay 10000 -ignore_clock_latency -from [get_clocks shift_top] -through $inbound -to [get_clocks shift_bank$bank]
-    set_false_path -hold -from [get_clocks shift_top] -through $inbound -to [get_clocks shift_bank$bank]
+    set_max_delay 10000 -ignore_clock_latency -from [get_clocks shift_top] -to $inbound
+    set_false_path -hold -from [get_clocks shift_top] -to $inbound
     # Bound bank-to-top paths that end outside the chains' port registers by one shift period, without hold, because no data crosses there in shift.
     set_max_delay 10000 -ignore_clock_latency -from [get_clocks shift_bank$bank] -to $functional_ends
     set_false_path -hold -from [get_clocks shift_bank$bank] -to $functional_ends
     foreach source {0 1 2 3} {
         if {$source == $bank} continue
         # Bound the grant path from another bank's offer through the arbiter to this bank by one shift period, without hold, because no data crosses there in shift.
-        set_max_delay 10000 -ignore_clock_latency -from [get_clocks shift_bank$source] -through [get_pins u_bank$bank/mop_grant] \
-            -to [get_clocks shift_bank$bank]
-        set_false_path -hold -from [get_clocks shift_bank$source] -through [get_pins u_bank$bank/mop_grant] -to [get_clocks shift_bank$bank]
+        set_max_delay 10000 -ignore_clock_latency -from [get_clocks shift_bank$source] -to [get_pins u_bank$bank/mop_grant]
+        set_false_path -hold -from [get_clocks shift_bank$source] -to [get_pins u_bank$bank/mop_grant]
     }
 }
