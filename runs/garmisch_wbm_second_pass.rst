@@ -97,12 +97,47 @@ takes the value that the port register took on the same shift edge (see
 transfer needs a same-edge exception, backed by the scan shift simulation,
 which is not yet written.
 
+Whole sign-off run
+------------------
+
+The whole run ``garmisch_wbm-signoff-2`` (commit 5fed10a, eight jobs) was
+stopped before its end, with DRC and the timer's audit still running, so
+DRC, the audit's four checks, levels and record have no verdict. Every
+other check ended as follows.
+
+========================================= ==========================================
+Check                                     Result
+========================================= ==========================================
+lock, design, bench, coverage, placement, pass
+crossings, grid, macros
+structure, equiv, rtl, gatesim, power,    pass but for pending rows of the first pass
+lvs, routing                              with nothing left under them (since removed)
+size                                      open, as listed
+parasitics, corners                       pass (their old pending rows removed)
+slack, electrical                         as in ``garmisch_wbm-timing-1``
+exceptions                                no verdict; an early run on the same commit
+                                          found 4 of 22 exceptions matching no path,
+                                          the shift exceptions that ended on the bank
+                                          clocks, which were then restored to the pin
+                                          form (commit 39c6828)
+ir                                        error: the bump feed points lay on the
+                                          other net's M9 strap
+========================================= ==========================================
+
+The grid puts each column's VSS strap 3.8 um west of the bump's centre and
+its VDD strap 2.2 um east, the other way round from the configuration's
+feed points. The points now sit on their own nets' straps.
+
+The scan shift simulation (``make scan-shift``) on the routed netlists of
+both levels that this run exported passed at SS and FF: 246,434
+``scan_out`` bits compared at each corner without a mismatch, and the
+captured state equal at both corners.
+
 Not done
 --------
 
-A whole sign-off run on this layout was started at commit 5fed10a and had
-not ended when this record was written. The scan shift simulation and the
-project's own checks were not run on this layout. The clock feeds to the
+The project's own checks (``make own-checks``) were not run on this
+layout. The clock feeds to the
 banks are balanced on the placement estimate, which the extraction shows
 to be far from the routed tree; the skew of the bank registers against the
 top's was not measured on this layout.
