@@ -126,7 +126,16 @@ ir                                        error: the bump feed points lay on the
 
 The grid puts each column's VSS strap 3.8 um west of the bump's centre and
 its VDD strap 2.2 um east, the other way round from the configuration's
-feed points. The points now sit on their own nets' straps.
+feed points. The points now sit on their own nets' straps. Power and drop
+then ran alone on the same layout (``signoff run ... --only power,ir``,
+run ``garmisch_wbm-ir-1``). Power passed, and the drop is far over its
+limit, worst inside the banks::
+
+    fail drop/VDD: 11.692 % (at most 1.6), 73.7 mV at u_bank1 (219.104, 219.78)
+    fail drop/VSS: 6.7629 % (at most 1.6), 42.6 mV at u_bank0 (73.28, 219.78)
+
+The top reaches each bank's supply only where its M8 mesh crosses the
+bank's M7 straps, and that joint has not been sized.
 
 The scan shift simulation (``make scan-shift``) on the routed netlists of
 both levels that this run exported passed at SS and FF: 246,434

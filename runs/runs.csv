@@ -58,3 +58,4 @@ garmisch_wbm-route-5,garmisch_wbm,routed (closed),-138.3,-92201.7,11.2,,0,17938.
 garmisch_wbm-final-2,garmisch_wbm,final and GDS,,,,,0,
 garmisch_wbm-timing-1,garmisch_wbm,sign-off timing only (setup -125.9 SS; shift hold at lockups),-125.9,,-6729.3,,0,
 garmisch_wbm-signoff-2,garmisch_wbm,whole sign-off (stopped in DRC and the timing audit),-125.9,,-6729.3,,0,
+garmisch_wbm-ir-1,garmisch_wbm,sign-off power and drop only (drop VDD 11.69%; VSS 6.76%),,,,,,

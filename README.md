@@ -35,7 +35,7 @@ lockup latches (`garmisch_wbm-timing-1`); every miss stands in
 | Bank static drop | 0.8% of the supply | pass (VDD and VSS, func and shift) | `merge_bank-signoff-6` |
 | Bank power at SS | | 84.7 mW func, 12.0 mW shift | `merge_bank-signoff-6` |
 | Bank routing, DRC, LVS | clean | pass | `merge_bank-signoff-6` |
-| Top sign-off | PASS | FAIL: setup -125.9 ps at SS, shift hold -6.73 ns at 58 lockup latches, 144 slew pins, timing audit without verdict; route closed, LVS, gate-level runs, equivalence and power pass | `garmisch_wbm-timing-1`, `garmisch_wbm-signoff-2` |
+| Top sign-off | PASS | FAIL: setup -125.9 ps at SS, shift hold -6.73 ns at 58 lockup latches, 144 slew pins, static drop 11.7% (VDD), timing audit without verdict; route closed, LVS, gate-level runs, equivalence and power pass | `garmisch_wbm-timing-1`, `garmisch_wbm-signoff-2` |
 | Scan chains | 8 per level, within 10% | bank 8 x 1,350, top 8 x 2,582 to 2,583 | `merge_bank-place-2`, `garmisch_wbm-place-10` |
 | Scan shift through every chain | no mismatch at SS and FF | pass on the routed netlists of both levels, 246,434 scan_out bits at each corner | `make scan-shift` on the netlists of `garmisch_wbm-signoff-2` |
 | Stagger spacing | 0.8 ns at SS and FF | 1.36 ns at SS, 0.81 ns at FF | `make own-checks` on the database of `garmisch_wbm-cts-6` |
