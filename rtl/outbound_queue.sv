@@ -67,6 +67,18 @@ module outbound_queue
     logic [LINE_ADDR_W-1:0] addr;
   } read_t;
 
+  typedef struct packed {
+    logic mw_take;
+    logic write_slot;
+    logic write_held;
+    logic write_accept;
+    logic wait_go;
+    logic direct_read;
+    logic [1:0] pop_count;
+    logic queue_load;
+    logic [2:0] push;
+  } decision_t;
+
   localparam int ENTRY_W = 2 + MC_TAG_W + 2 * LINE_WORDS + 2 * LINE_ADDR_W + 8 * LINE_WORDS + LINE_BITS;
   localparam int MACROS_PER_SET = 3;
   localparam int ROW_W = 256 * MACROS_PER_SET;
@@ -128,8 +140,6 @@ module outbound_queue
   logic [LOOK-1:0] look_write;
   logic [LOOK-1:0] look_read_only;
   read_t [LOOK-1:0] look_request;
-  logic [LOOK-1:0][2:0] look_need;
-  logic [LOOK-1:0] pop_ok;
   logic [LOOK-1:0] push;
   logic [1:0] pop_count;
   logic [1:0] write_pos;
@@ -151,13 +161,13 @@ module outbound_queue
   logic [1:0] wait_tail;
   logic [2:0] wait_count;
   logic [2:0] wait_count_next;
-  logic [2:0] wait_room;
   logic [1:0] push_total;
   logic [7:0] push_padded;
   read_t [7:0] request_padded;
-  logic mcr_free;
   logic wait_go;
   logic direct_read;
+  decision_t decision [4];
+  decision_t chosen;
 
   // Assemble the entry
   assign enq_valid = enq_write_valid | enq_read_valid;
@@ -260,44 +270,76 @@ module outbound_queue
     assign look_request[position].addr = head_view[look_slot[position]].read_addr;
   end
 
-  // Merged write first, then the queue's oldest write
-  assign mcw_free = ~mcw_valid | mcw_ready;
-  assign mw_ready = mcw_free;
-  assign mw_take = mw_valid & mcw_free;
-  assign write_slot = mcw_free & ~mw_valid;
-  assign queue_write_held = mcw_valid & ~mcw_merge & ~mcw_ready;
-  assign queue_write_accept = mcw_valid & ~mcw_merge & mcw_ready;
-
-  // Release a waiting read once every older queue write is accepted
-  assign mcr_free = ~mcr_valid | mcr_ready;
-  assign wait_go = (wait_count != 3'd0) & (wait_entry[wait_head].armed | queue_write_accept) & mcr_free;
-  assign wait_room = 3'(WAIT_SLOTS) - wait_count + 3'(wait_go);
-
-  // Send a read-only head straight out when nothing older is pending
-  assign direct_read = look_valid[0] & look_read_only[0] & (wait_count == 3'd0) & mcr_free & ~queue_write_held;
-
-  // Count the waiting slots that each pop depth needs
-  assign look_need[0] = 3'(look_read[0]) - 3'(direct_read);
-  assign look_need[1] = look_need[0] + 3'(look_read[1]);
-  assign look_need[2] = look_need[1] + 3'(look_read[2]);
-
-  // Pop read-only entries and at most one write, which ends the pop
-  assign pop_ok[0] = look_valid[0] & (~look_write[0] | write_slot) & (look_need[0] <= wait_room);
-  for (genvar position = 1; position < LOOK; position++) begin : g_pop
-    assign pop_ok[position] = pop_ok[position - 1]
-                            & look_read_only[position - 1]
-                            & look_valid[position]
-                            & (~look_write[position] | write_slot)
-                            & (look_need[position] <= wait_room);
-  end
-  assign pop_count = pop_ok[2] ? 2'd3 : (pop_ok[1] ? 2'd2 : (pop_ok[0] ? 2'd1 : 2'd0));
-
   // Pick the first write behind the read-only entries, from the types alone
   assign write_pos = look_write[0] ? 2'd0 : ((look_read_only[0] & look_write[1]) ? 2'd1 : 2'd2);
   assign write_slot_index = pop_ptr[1:0] + write_pos;
   assign write_view = head_view[write_slot_index];
-  assign queue_load = pop_ok[write_pos] & look_write[write_pos];
   assign visible_write = look_valid[write_pos] & look_write[write_pos] & (write_pos != 2'd2 || look_read_only[1]);
+
+  // Decide the pops and the output loads for one pair of ready values
+  // Merged write first, then the queue's oldest write. A waiting read is released once every older queue
+  // write is accepted, and a read-only head goes straight out when nothing older is pending. Read-only
+  // entries pop with at most one write, which ends the pop.
+  function automatic decision_t decide(input logic write_ready, input logic read_ready);
+    logic write_free;
+    logic read_free;
+    logic [2:0] room;
+    logic [LOOK-1:0][2:0] need;
+    logic [LOOK-1:0] ok;
+    decision_t result;
+
+    write_free = ~mcw_valid | write_ready;
+    result.mw_take = mw_valid & write_free;
+    result.write_slot = write_free & ~mw_valid;
+    result.write_held = mcw_valid & ~mcw_merge & ~write_ready;
+    result.write_accept = mcw_valid & ~mcw_merge & write_ready;
+
+    read_free = ~mcr_valid | read_ready;
+    result.wait_go = (wait_count != 3'd0) & (wait_entry[wait_head].armed | result.write_accept) & read_free;
+    room = 3'(WAIT_SLOTS) - wait_count + 3'(result.wait_go);
+    result.direct_read = look_valid[0] & look_read_only[0] & (wait_count == 3'd0) & read_free & ~result.write_held;
+
+    // Count the waiting slots that each pop depth needs
+    need[0] = 3'(look_read[0]) - 3'(result.direct_read);
+    need[1] = need[0] + 3'(look_read[1]);
+    need[2] = need[1] + 3'(look_read[2]);
+
+    ok[0] = look_valid[0] & (~look_write[0] | result.write_slot) & (need[0] <= room);
+    for (int position = 1; position < LOOK; position++) begin
+      ok[position] = ok[position - 1] & look_read_only[position - 1] & look_valid[position]
+                   & (~look_write[position] | result.write_slot) & (need[position] <= room);
+    end
+    result.pop_count = ok[2] ? 2'd3 : (ok[1] ? 2'd2 : (ok[0] ? 2'd1 : 2'd0));
+    result.queue_load = ok[write_pos] & look_write[write_pos];
+
+    // Reads that wait for their queue writes
+    for (int position = 0; position < LOOK; position++) begin
+      result.push[position] = ok[position] & look_read[position] & ~(position == 0 && result.direct_read);
+    end
+    return result;
+  endfunction
+
+  // Decide for every pair of ready values, then pick by the ports
+  // Both ready inputs come from the memory controller late in the cycle, so they only select among the four
+  // decisions taken from registered state. The selected controls then fan out to the output registers.
+  always_comb begin
+    for (int ready = 0; ready < 4; ready++) begin
+      decision[ready] = decide(ready[1], ready[0]);
+    end
+  end
+  assign chosen = decision[{mcw_ready, mcr_ready}];
+
+  assign mcw_free = ~mcw_valid | mcw_ready;
+  assign mw_ready = mcw_free;
+  assign mw_take = chosen.mw_take;
+  assign write_slot = chosen.write_slot;
+  assign queue_write_held = chosen.write_held;
+  assign queue_write_accept = chosen.write_accept;
+  assign wait_go = chosen.wait_go;
+  assign direct_read = chosen.direct_read;
+  assign pop_count = chosen.pop_count;
+  assign queue_load = chosen.queue_load;
+  assign push = chosen.push;
 
   // Move pointers
   assign write_ptr_next = write_ptr + PTR_W'(enq_valid);
@@ -344,21 +386,26 @@ module outbound_queue
     end
   end
 
+  // Select the source by the merged write's valid, which the load implies
+  // A queue write loads only into a write slot, which a merged write takes first, so the late decision
+  // only enables the register.
   always_ff @(posedge clk) begin
-    if (mw_take) begin
-      mcw_merge <= 1'b1;
-      mcw_index <= mw_index;
-      mcw_addr <= mw_addr;
-      mcw_wen <= mw_wen;
-      mcw_data <= mw_data;
-      mcw_ecc <= mw_ecc;
-    end else if (queue_load) begin
-      mcw_merge <= 1'b0;
-      mcw_index <= '0;
-      mcw_addr <= write_view.write_addr;
-      mcw_wen <= write_view.write_wen;
-      mcw_data <= write_view.write_data;
-      mcw_ecc <= write_view.write_ecc;
+    if (mw_take || queue_load) begin
+      if (mw_valid) begin
+        mcw_merge <= 1'b1;
+        mcw_index <= mw_index;
+        mcw_addr <= mw_addr;
+        mcw_wen <= mw_wen;
+        mcw_data <= mw_data;
+        mcw_ecc <= mw_ecc;
+      end else begin
+        mcw_merge <= 1'b0;
+        mcw_index <= '0;
+        mcw_addr <= write_view.write_addr;
+        mcw_wen <= write_view.write_wen;
+        mcw_data <= write_view.write_data;
+        mcw_ecc <= write_view.write_ecc;
+      end
     end
   end
 
@@ -373,11 +420,6 @@ module outbound_queue
 
   always_ff @(posedge clk) begin
     mw_done_index <= mcw_index;
-  end
-
-  // Reads that wait for their queue writes
-  for (genvar position = 0; position < LOOK; position++) begin : g_push
-    assign push[position] = pop_ok[position] & look_read[position] & ~(position == 0 && direct_read);
   end
 
   // The pushed reads are contiguous from the first one that does not go
@@ -428,15 +470,19 @@ module outbound_queue
     end
   end
 
+  // Select the source by the waiting count, since a waiting read goes out only while the count is not zero
+  // and a direct read only while it is
   always_ff @(posedge clk) begin
-    if (wait_go) begin
-      mcr_addr <= wait_entry[wait_head].addr;
-      mcr_wmask <= wait_entry[wait_head].wmask;
-      mcr_tag <= wait_entry[wait_head].tag;
-    end else if (direct_read) begin
-      mcr_addr <= look_request[0].addr;
-      mcr_wmask <= look_request[0].wmask;
-      mcr_tag <= look_request[0].tag;
+    if (wait_go || direct_read) begin
+      if (wait_count != 3'd0) begin
+        mcr_addr <= wait_entry[wait_head].addr;
+        mcr_wmask <= wait_entry[wait_head].wmask;
+        mcr_tag <= wait_entry[wait_head].tag;
+      end else begin
+        mcr_addr <= look_request[0].addr;
+        mcr_wmask <= look_request[0].wmask;
+        mcr_tag <= look_request[0].tag;
+      end
     end
   end
 
