@@ -62,18 +62,40 @@ set functional_ends [lmap pin [all_registers -data_pins] {
     set pin
 }]
 
+# Registers on the top's shift clock
+set top_registers [all_registers -clock shift_top]
+
+# Paths to and from each bank
+# Name the bank pins with -through and end the paths on the bank's clock, because a bank pin is no endpoint once the bank is read as a netlist.
+# Start them at registers or pins, because the timer's path search finds no path for a clock in -from together with -through.
 foreach bank {0 1 2 3} {
-    set inbound [get_pins [list u_bank$bank/rst_n u_bank$bank/req_* u_bank$bank/mop_grant u_bank$bank/ctl_flush]]
+    set inbound [get_pins [list u_bank$bank/rst_n u_bank$bank/req_valid u_bank$bank/req_addr* u_bank$bank/req_mask* \
+        u_bank$bank/req_data* u_bank$bank/mop_grant u_bank$bank/ctl_flush]]
     # Bound top-to-bank functional paths by one shift period, without hold, because no data crosses there in shift.
-    set_max_delay 10000 -ignore_clock_latency -from [get_clocks shift_top] -to $inbound
-    set_false_path -hold -from [get_clocks shift_top] -to $inbound
+    set_max_delay 10000 -ignore_clock_latency -from $top_registers -through $inbound -to [get_clocks shift_bank$bank]
+    set_false_path -hold -from $top_registers -through $inbound -to [get_clocks shift_bank$bank]
     # Bound bank-to-top paths that end outside the chains' port registers by one shift period, without hold, because no data crosses there in shift.
     set_max_delay 10000 -ignore_clock_latency -from [get_clocks shift_bank$bank] -to $functional_ends
     set_false_path -hold -from [get_clocks shift_bank$bank] -to $functional_ends
     foreach source {0 1 2 3} {
         if {$source == $bank} continue
+        set offer [get_pins -filter "direction == output" u_bank$source/*]
         # Bound the grant path from another bank's offer through the arbiter to this bank by one shift period, without hold, because no data crosses there in shift.
-        set_max_delay 10000 -ignore_clock_latency -from [get_clocks shift_bank$source] -to [get_pins u_bank$bank/mop_grant]
-        set_false_path -hold -from [get_clocks shift_bank$source] -to [get_pins u_bank$bank/mop_grant]
+        set_max_delay 10000 -ignore_clock_latency -through $offer -through [get_pins u_bank$bank/mop_grant] -to [get_clocks shift_bank$bank]
+        set_false_path -hold -through $offer -through [get_pins u_bank$bank/mop_grant] -to [get_clocks shift_bank$bank]
     }
 }
+
+# Scan paths into the banks
+set input_lockups [list]
+foreach bank {0 1 2 3} {
+    foreach chain {0 1 2 3 4 5 6 7} {
+        lappend input_lockups u_scan_ports.g_bank\[$bank\].g_chain\[$chain\].u_in_lockup.u_cell/D
+    }
+}
+
+# Check each input lockup latch against its bank's clock edge in the same shift cycle for setup, which moves the hold check to the edge before.
+# The bank's clock is the scan clock delayed by the stagger line, and the latch is transparent while that clock is low, so the bank takes on its own later edge the bit that the port register took on the same scan clock edge. The default pairing with the next edge reports a false hold miss of about one stagger delay.
+# The scan shift simulation (make scan-shift) runs this transfer at the SS and FF delays of the stagger line. It requires that the first flop of every bank chain holds the bit driven on its scan input for the latest edge, checked after the load and after each of 16 flush stretches, and that each bank chain's scan output matches, at every edge once the pattern has reached it, the pattern delayed by the chain's flop count plus one edge for the output port register.
+# Note that the timer carries a borrowed arrival on from an open latch to the bank's next clock edge, one shift period late, so its slack at the bank's scan input overstates the margin by one period.
+set_multicycle_path 0 -setup -from [get_clocks shift_top] -to [get_pins $input_lockups]
