@@ -7,7 +7,8 @@ include flow/platform.mk
 
 BANK_VIEWS ?= build/merge_bank/views
 TOP_RTL := rtl/wbm_pkg.sv $(filter-out rtl/wbm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-TOP_SDC := $(wildcard constraints/garmisch_wbm_*.sdc)
+# Synthesis and layout read the functional SDC, which sources the common and mission files
+TOP_SDC := $(addprefix constraints/garmisch_wbm_,func.sdc common.sdc mission.sdc)
 TOP_SETUP := flow/garmisch_wbm/setup.tcl flow/lib/platform.tcl flow/lib/scan.tcl flow/lib/reports.tcl flow/platform.mk tools/tools.mk tools/top.mk \
   tools/repair.tcl
 

@@ -4,6 +4,7 @@ source flow/garmisch_wbm/late.tcl
 read_top_corners
 read_db $build/placed.odb
 read_sdc $func_sdc
+set_max_transition $flow_max_slew [current_design]
 set_platform_rc
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $route_layers -clock $clock_layers
@@ -48,6 +49,7 @@ dict for {bank net} $bank_nets {
 # The SDC places the outside clock at the mean register arrival once the tree exists.
 set ::clock_tree_built 1
 read_sdc $func_sdc
+set_max_transition $flow_max_slew [current_design]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -71,6 +73,7 @@ puts "cts: [llength $feed_nets] bank feed nets on $feed_layers"
 
 # Re-read the budgets after the feeds are balanced
 read_sdc $func_sdc
+set_max_transition $flow_max_slew [current_design]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_groups $build/reports/cts_built.clocks.rpt

@@ -5,6 +5,7 @@ read_top_corners
 read_db $build/cts.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
+set_max_transition $flow_max_slew [current_design]
 set_propagated_clock [all_clocks]
 set_platform_rc
 set_dont_use $::env(DONT_USE)
@@ -23,6 +24,8 @@ report_clock_groups $build/reports/grt_routed.clocks.rpt
 report_top grt_routed
 
 # Repair setup, then hold at both corners, on the global routes
+# Design repair is left out here. On the global routes it buffered 10,271 nets, most of them into or over the
+# banks, and setup fell from -204 to -266 ps (garmisch_wbm-grt-8).
 global_route -start_incremental
 if {[info exists ::env(REPAIR_SETTINGS)] && [file exists $::env(REPAIR_SETTINGS)]} {
   source $::env(REPAIR_SETTINGS)

@@ -4,6 +4,7 @@ source flow/garmisch_wbm/setup.tcl
 read_timing
 read_db $build/pdn.odb
 read_sdc $func_sdc
+set_max_transition $flow_max_slew [current_design]
 set_platform_rc
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $route_layers -clock M4-M7
@@ -34,6 +35,25 @@ buffer_ports
 foreach port {test_mode scan_en} {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $port -buffer_name ${port}_port -net_name ${port}_port
 }
+
+# Hold the port buffers
+# Setup repair took the buffers off 49 ports and joined logic to the ports (garmisch_wbm-timing-1). A held
+# buffer stays on its port, and repair can still add buffers on either side of it. Holding the port nets
+# instead kept repair from buffering a port wire that placement had stretched over 250 um.
+set port_buffers {}
+foreach port [get_ports *] {
+  if {[get_name $port] in {clk scan_clk axi_clk_out VDD VSS}} {
+    continue
+  }
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match BUF* [get_property [get_lib_cells -of_objects $cell] name]]} {
+      lappend port_buffers $cell
+    }
+  }
+}
+set_dont_touch $port_buffers
+puts "place: [llength $port_buffers] port buffers held"
 global_placement -timing_driven -routability_driven -incremental -density $place_density
 
 # Repair slew, load and fanout, then setup, with the layout tool's own repair settings where it has any

@@ -5,6 +5,7 @@ read_top_corners
 read_db $build/grt.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
+set_max_transition $flow_max_slew [current_design]
 set_propagated_clock [all_clocks]
 set_platform_rc
 set_dont_use $::env(DONT_USE)

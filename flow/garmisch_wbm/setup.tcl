@@ -42,6 +42,11 @@ set keepout_y 0.54
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
+# Slew aim of every repair
+# The Liberty limit is 320 ps. The routed top's repair kept no margin under it and left 144 pins over it at SS
+# (garmisch_wbm-timing-1), so every stage repairs to 280 ps, as the bank does.
+set flow_max_slew 280
+
 # Pins
 set route_layers M2-M7
 set south_layers {M5 M7}
