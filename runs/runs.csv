@@ -59,3 +59,21 @@ garmisch_wbm-final-2,garmisch_wbm,final and GDS,,,,,0,
 garmisch_wbm-timing-1,garmisch_wbm,sign-off timing only (setup -125.9 SS; shift hold at lockups),-125.9,,-6729.3,,0,
 garmisch_wbm-signoff-2,garmisch_wbm,whole sign-off (stopped in DRC and the timing audit),-125.9,,-6729.3,,0,
 garmisch_wbm-ir-1,garmisch_wbm,sign-off power and drop only (drop VDD 11.69%; VSS 6.76%),,,,,,
+garmisch_wbm-drc-1,garmisch_wbm,sign-off DRC only on final-2 (354 of 1770 windows; no rule beyond the stock ones),,,,,0,
+garmisch_wbm-place-15,garmisch_wbm,placed (mesh pins in the middle of the south edge; rejected),-233.5,-169165.7,21.1,,,
+garmisch_wbm-cts-12,garmisch_wbm,clock tree (mesh pins in the middle),-274.8,-408183.3,1.8,,,
+garmisch_wbm-grt-6,garmisch_wbm,global route with design repair (mesh pins in the middle),-322.3,-426256.9,2.6,0,,
+garmisch_wbm-place-16,garmisch_wbm,placed (280 ps slew aim; port nets held),-199.3,-110128.7,20.6,,,
+garmisch_wbm-cts-13,garmisch_wbm,clock tree,-215.4,-232972.1,2.4,,,
+garmisch_wbm-grt-7,garmisch_wbm,global route with design repair,-199.3,-222803.1,2.2,0,,
+garmisch_wbm-place-17,garmisch_wbm,placed (mesh pins in the middle; tracker and arbiter region dropped by the scan swap; void),-260.6,,21.0,,,
+garmisch_wbm-synth-9,garmisch_wbm,synthesis with the queue's decisions taken for each ready pair (67081 cells),,,,,,
+garmisch_wbm-place-18,garmisch_wbm,placed (mesh pins in the middle; tracker and arbiter region; queue change; rejected),-282.6,-526360.3,9.7,,,
+garmisch_wbm-place-19,garmisch_wbm,placed (queue change; port nets held),-178.9,-75376.3,9.3,,,
+garmisch_wbm-place-20,garmisch_wbm,placed (queue change; port buffers held),-197.3,-32016.0,9.2,,,
+garmisch_wbm-cts-14,garmisch_wbm,clock tree,-199.7,-131264.7,9.2,,,
+garmisch_wbm-grt-8,garmisch_wbm,global route with design repair (10271 nets buffered),-266.0,-122292.5,3.4,0,,
+garmisch_wbm-grt-9,garmisch_wbm,global route without design repair,-131.9,-63029.5,1.6,0,,
+garmisch_wbm-route-6,garmisch_wbm,routed (closed),-44.6,-6349.2,11.8,,0,
+garmisch_wbm-final-3,garmisch_wbm,final and GDS,,,,,0,
+garmisch_wbm-timing-2,garmisch_wbm,sign-off timing only (setup -66.5 SS; shift hold -75.2 at scan_in),-66.5,,-75.2,,0,

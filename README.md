@@ -13,9 +13,10 @@ four times, with 62 SRAM macros in all.
 
 The design is **not signed off**. The merge bank passes its whole sign-off
 (`SIGNOFF PASS`, run `merge_bank-signoff-6`). The top has reached GDS with a
-closed route (0 router violations, `garmisch_wbm-route-5`), but its sign-off
-timing misses setup by 125.9 ps at SS and shift-mode hold at the bank chains'
-lockup latches (`garmisch_wbm-timing-1`); every miss stands in
+closed route (0 router violations, `garmisch_wbm-route-6`) and passes DRC
+(`garmisch_wbm-drc-1`, on the second pass), but its sign-off timing misses
+setup by 66.5 ps at SS and shift-mode hold by 75.2 ps at the bank chains'
+scan inputs (`garmisch_wbm-timing-2`); every miss stands in
 `signoff/pending`.
 
 ## Targets and results
@@ -29,15 +30,15 @@ lockup latches (`garmisch_wbm-timing-1`); every miss stands in
 | Mutants caught, bank | 85% of 30, 70% of 20 control | pass | `merge_bank-signoff-6` |
 | Coverage, lines and branches | 90% | top 99.8% and 99.5%, bank 100% and 99.4% | `make function-*`, commit 28f0288 |
 | Bank cells | 25,000 planned, at most 75,000 | 27,572 with 1,037 clock gates | `merge_bank-route-6` |
-| Top cells | 17,000 planned, at most 51,000 | 66,857 with 1,958 clock gates (open) | `garmisch_wbm-synth-8` |
+| Top cells | 17,000 planned, at most 51,000 | 67,081 with clock gates (open) | `garmisch_wbm-synth-9` |
 | Bank utilization | 53% | 53.8% placed in 136.1 um square | `merge_bank-route-6` |
 | Bank setup and hold at sign-off | met at SS and FF | +4.5 ps setup, +8.4 ps hold | `merge_bank-signoff-6` |
 | Bank static drop | 0.8% of the supply | pass (VDD and VSS, func and shift) | `merge_bank-signoff-6` |
 | Bank power at SS | | 84.7 mW func, 12.0 mW shift | `merge_bank-signoff-6` |
 | Bank routing, DRC, LVS | clean | pass | `merge_bank-signoff-6` |
-| Top sign-off | PASS | FAIL: setup -125.9 ps at SS, shift hold -6.73 ns at 58 lockup latches, 144 slew pins, static drop 11.7% (VDD), timing audit without verdict; route closed, LVS, gate-level runs, equivalence and power pass | `garmisch_wbm-timing-1`, `garmisch_wbm-signoff-2` |
+| Top sign-off | PASS | FAIL on the third pass: setup -66.5 ps at SS, shift hold -75.2 ps at 27 scan inputs, 19 slew pins, 39 ports without a buffer, timing audit without verdict. On the second pass: static drop 11.7% (VDD); DRC, LVS, gate-level runs, equivalence and power pass | `garmisch_wbm-timing-2`; `garmisch_wbm-ir-1`, `garmisch_wbm-drc-1`, `garmisch_wbm-signoff-2` |
 | Scan chains | 8 per level, within 10% | bank 8 x 1,350, top 8 x 2,582 to 2,583 | `merge_bank-place-2`, `garmisch_wbm-place-10` |
-| Scan shift through every chain | no mismatch at SS and FF | pass on the routed netlists of both levels, 246,434 scan_out bits at each corner | `make scan-shift` on the netlists of `garmisch_wbm-signoff-2` |
+| Scan shift through every chain | no mismatch at SS and FF | pass on the routed netlists of both levels, 246,434 scan_out bits at each corner | `make scan-shift` on the netlists of `garmisch_wbm-timing-2` |
 | Stagger spacing | 0.8 ns at SS and FF | 1.36 ns at SS, 0.81 ns at FF | `make own-checks` on the database of `garmisch_wbm-cts-6` |
 | SLVT share | at most 32% | bank 4.0%, top 15.0%, all 8.3% | `make own-checks` |
 | Four-state reset run | no control output unknown | pass | `make xcheck` |
@@ -82,10 +83,12 @@ runs the protocol models, outside CI, and needs Debian's `rumur`.
 
 ## Known limitations
 
-- The top's route closes, but its sign-off timing does not: mesh channel 1
-  reaches bank 0 across about 400 um in one cycle (setup -125.9 ps at SS),
-  and the same-edge transfer into each bank chain's lockup latch has no
-  exception yet (`runs/garmisch_wbm_second_pass.rst`).
+- The top's route closes, but its sign-off timing does not: a bank's offer
+  passes the ordering tracker's compare and returns as its grant in the
+  same cycle, which bank 0 at the far end misses by 66.5 ps at SS, and the
+  scan inputs of the bank chains miss shift hold by up to 75.2 ps
+  (`runs/garmisch_wbm_third_pass.rst`). The same compare makes the timer's
+  audit too slow to give a verdict.
 
 - The 16-entry ordering tracker sets the sustained rate. One eviction per
   cycle is not reached at a 20-cycle read latency, and a typical DDR5 row
