@@ -20,22 +20,36 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Centre the bump array on the outline
-# Each bump column gets a VDD and a VSS M9 strap 3 um either side of its centre, and each bump row the same
-# pair on M8, so that a bump of either net lands on its own strap. Pairs repeat at half the bump pitch.
 set bump_pitch 50.0
-set mesh_pitch [expr {$bump_pitch / 2}]
-set mesh_width 1.6
-set mesh_gap [expr {6.0 - $mesh_width}]
 set columns [expr {int(floor($width / $bump_pitch - 0.5)) + 1}]
 set rows [expr {int(floor($height / $bump_pitch - 0.5)) + 1}]
 set first_column [expr {($width - $bump_pitch * ($columns - 1)) / 2}]
 set first_row [expr {($height - $bump_pitch * ($rows - 1)) / 2}]
-set m9_offset [expr {$first_column - 3.0 - $mesh_width / 2 - $core_x}]
-set m9_offset [expr {$m9_offset - $mesh_pitch * floor($m9_offset / $mesh_pitch)}]
-set m8_offset [expr {$first_row - 3.0 - $mesh_width / 2 - $core_y}]
-set m8_offset [expr {$m8_offset - $mesh_pitch * floor($m8_offset / $mesh_pitch)}]
-puts [format "pdn: %d x %d bumps from %.3f %.3f at %.0f um, mesh offsets M8 %.3f M9 %.3f" \
-  $columns $rows $first_column $first_row $bump_pitch $m8_offset $m9_offset]
+
+# Put a VSS and a VDD M9 strap under each bump column
+# Their centres lie 3.8 um west and 2.2 um east of the bump's centre, so that a bump of either net lands on
+# its own strap. A bump feeds that strap alone, at two points 4 um north and south of its centre, and most of
+# the drop in the top metals lay within a few microns of those points. The straps are therefore 1.8 um wide,
+# near the 2.0 um limit of M9, and three more pairs run between the columns, a pair every 12.5 um.
+set m9_pitch [expr {$bump_pitch / 4}]
+set m9_width 1.8
+set m9_gap [expr {6.0 - $m9_width}]
+set m9_offset [expr {$first_column - 3.8 - $core_x}]
+set m9_offset [expr {$m9_offset - $m9_pitch * floor($m9_offset / $m9_pitch)}]
+
+# Run a fine M8 mesh under the whole die
+# A bank draws its current at the middle of each M7 pin. With M8 pairs at 25 um, the VDD feed points sat
+# 5.6 um of M9 away from an M8 strap of their net, and the bank pins up to 20 um of M7 away from one. VDD
+# straps now run through each bump row's centre and VSS straps halfway between, a pair every 5 um, so that
+# every feed point is within 1.7 um of its net on M8. They are 1.4 um wide to keep the 1.0 um that M8 wants
+# between wide wires.
+set m8_pitch [expr {$bump_pitch / 10}]
+set m8_width 1.4
+set m8_gap [expr {$m8_pitch / 2 - $m8_width}]
+set m8_offset [expr {$first_row + $m8_pitch / 2 - $core_y}]
+set m8_offset [expr {$m8_offset - $m8_pitch * floor($m8_offset / $m8_pitch)}]
+puts [format "pdn: %d x %d bumps from %.3f %.3f at %.0f um, M8 pairs every %.1f um from %.3f, M9 pairs every %.1f um from %.3f" \
+  $columns $rows $first_column $first_row $bump_pitch $m8_pitch $m8_offset $m9_pitch $m9_offset]
 
 # Rails on M1 and M2, straps on M5 to M7, the bump mesh on M8 and M9
 # The M9 straps are the supply pins, where the bumps land.
@@ -45,8 +59,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_gap -pitch $mesh_pitch -offset $m8_offset
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_gap -pitch $mesh_pitch -offset $m9_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_gap -pitch $m8_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_gap -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -56,7 +70,7 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Join the banks' M7 supply straps to the M8 mesh that crosses them
+# Join the banks' M7 supply straps to every M8 strap that crosses them
 define_pdn_grid -name bank -voltage_domains CORE -macro -cells merge_bank -halo {0.54 0.54 0.54 0.54}
 add_pdn_connect -grid bank -layers {M7 M8}
 
