@@ -182,3 +182,35 @@ next edge, so its slack at a bank's scan input overstates the margin by one
 shift period. Taken back by hand, the same-edge margins are 567 ps (bank 0)
 to 3,525 ps at SS and 231 ps to 3,013 ps at FF. No SDC form was found that
 makes the timer check that leg itself.
+
+Power grid
+----------
+
+The drop of the second pass (``garmisch_wbm-ir-1``: 11.69% on VDD, 6.76% on
+VSS, inside banks 1 and 0) did not come from missing cuts. Every crossing of
+the M8 mesh with a bank's M7 pins had its via, but with M8 pairs every 25 um
+a VDD feed point sat 5.6 um of the 1.6 um M9 strap away from an M8 strap of
+its net, and the bank pins up to 20 um of M7 away from one. The grid now has
+M8 pairs every 5 um (1.4 um wide), with VDD straps through each bump row's
+centre, and M9 pairs every 12.5 um (1.8 um wide), with the straps still
+under their own bumps.
+
+========================= =========== =========== ============================
+Run                       VDD         VSS         Worst place
+========================= =========== =========== ============================
+ir-1, second pass         11.69%      6.76%       u_bank1, u_bank0 at y = 219.8
+ir-2, final-4             3.24%       3.24%       the same
+========================= =========== =========== ============================
+
+About half of the 20.4 mV left is the bank's own M7 pin between its middle,
+where the sign-off draws the bank's current, and the first M8 via, and the
+rest spreads within about 4 um of each bump's two feed points. The grid
+alone does not reach 1.6%: that needs more bumps near the banks' pin rows or
+each bump described by more points under its pad, which is not decided yet.
+Power passes at 453.4 mW.
+
+The grid change rebuilt the layout from placement (``garmisch_wbm-final-4``,
+commit with the grid). The route closed with no marker, and the flow's own
+setup estimate after repair on extracted wires was -76.1 ps, against
+-44.6 ps on ``garmisch_wbm-final-3``. Sign-off timing, DRC and LVS have not
+been run on final-4, so the timing figures above belong to final-3.

@@ -77,3 +77,6 @@ garmisch_wbm-grt-9,garmisch_wbm,global route without design repair,-131.9,-63029
 garmisch_wbm-route-6,garmisch_wbm,routed (closed),-44.6,-6349.2,11.8,,0,
 garmisch_wbm-final-3,garmisch_wbm,final and GDS,,,,,0,
 garmisch_wbm-timing-2,garmisch_wbm,sign-off timing only (setup -66.5 SS; shift hold -75.2 at scan_in),-66.5,,-75.2,,0,
+garmisch_wbm-route-7,garmisch_wbm,routed with the fine M8 and M9 mesh (closed),-76.1,,3.5,,0,
+garmisch_wbm-final-4,garmisch_wbm,final and GDS with the fine mesh,,,,,0,
+garmisch_wbm-ir-2,garmisch_wbm,sign-off power and drop only on final-4 (drop VDD 3.24%; VSS 3.24%),,,,,,
