@@ -226,6 +226,57 @@ is then about 48 / 73, or 0.66 of the full rate, and the full rate would
 need about (55 + 14) / 3 + 3, or 26 entries. The requirements fix 16, so
 this stands as a limitation in the integration notes.
 
+Tracker lookup
+~~~~~~~~~~~~~~
+
+An ingress head is held while its line matches a visible tracker entry,
+that is an entry that is valid and not released in the same cycle. The
+hold of each head comes from registers, with one compare between two of
+them. With the whole compare in the same cycle, the hold reached the
+crossbar's grants, the loads of every head and skid payload register and
+the bank request pins, about 4,700 endpoints with some 1,300 timing paths
+each back to the tracker's 656 registers, and the timer's audit of the
+routed top did not finish (run ``garmisch_wbm-timing-1``).
+
+In the cycle before, the ingress knows the three candidates for its next
+head (the head it keeps, its skid and the incoming eviction) and which one
+it loads. The tracker compares every candidate with all 16 entries and
+registers, for each entry, the match of the candidate that the ingress
+selects. At that edge only one entry can change, because the free entry
+takes the arbiter's ``alloc_addr`` in every cycle while the tracker is not
+full. The tracker therefore keeps a copy of the written address and its
+index, compares the copy with the head in the next cycle, and uses that
+compare in place of the entry's match register. The hold is the OR of the
+matches of the visible entries, and it is the same in every cycle as a
+direct compare of the head with the entries. An assertion in the tracker
+checks this in simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Register
+     - Bits
+     - Loaded with
+   * - match, per ingress
+     - 16
+     - the match of the next head's candidate with each entry
+   * - written address
+     - 40
+     - ``alloc_addr``
+   * - written index
+     - 4
+     - ``alloc_index``
+   * - written flag
+     - 1
+     - 1 while the tracker is not full
+
+The compare of the incoming eviction starts at the ``ev0_`` or ``ev1_``
+address pins, so it must fit the mesh budget inside the block (402 ps, see
+Budgets) together with the wire from the ingress to the tracker. The
+compare of each bank's offer stays in the same cycle as the offer. It
+reaches only the arbiter's take and block decisions.
+
 Outbound queue
 ~~~~~~~~~~~~~~
 
@@ -338,10 +389,9 @@ reads the whole victim row with the read issued in cycle 5, offers the
 corrected victim on ``mop_`` and writes the new line's bytes in cycle 10. A full-mask miss is offered on
 ``mop_`` with an all-ones mask and allocates nothing.
 
-The tracker lookup of cycle 1 compares one address with 16 entries of 40
-bits and returns the hold in the same cycle. That is about nine levels of
-logic (XOR, a 40-input AND tree, a 16-input OR), which fits the cycle at
-SS with room for the wire from both ingress units.
+The tracker lookup of cycle 1 gives its hold from registers, as described
+under Tracker lookup, so the compares of cycle 0 end at the tracker's match
+registers.
 
 A bank hands over at most one operation every two cycles. The top decides
 a take and drives the grant in the same cycle, and the bank sees it at its

@@ -87,6 +87,12 @@ module garmisch_wbm
   // Ingress
   logic [LINE_ADDR_W-1:0] lookup0_addr;
   logic [LINE_ADDR_W-1:0] lookup1_addr;
+  logic [LINE_ADDR_W-1:0] lookup0_input_addr;
+  logic [LINE_ADDR_W-1:0] lookup1_input_addr;
+  logic lookup0_load_skid;
+  logic lookup1_load_skid;
+  logic lookup0_load_input;
+  logic lookup1_load_input;
   logic lookup0_hit;
   logic lookup1_hit;
   logic accept0;
@@ -250,6 +256,9 @@ module garmisch_wbm
     .ev_mask(ev0_mask),
     .ev_data(ev0_data),
     .lookup_addr(lookup0_addr),
+    .lookup_input_addr(lookup0_input_addr),
+    .lookup_load_skid(lookup0_load_skid),
+    .lookup_load_input(lookup0_load_input),
     .lookup_hit(lookup0_hit),
     .accept(accept0),
     .head_valid(head0_valid),
@@ -282,6 +291,9 @@ module garmisch_wbm
     .ev_mask(ev1_mask),
     .ev_data(ev1_data),
     .lookup_addr(lookup1_addr),
+    .lookup_input_addr(lookup1_input_addr),
+    .lookup_load_skid(lookup1_load_skid),
+    .lookup_load_input(lookup1_load_input),
     .lookup_hit(lookup1_hit),
     .accept(accept1),
     .head_valid(head1_valid),
@@ -447,8 +459,16 @@ module garmisch_wbm
     .rst_n(core_rst_n),
     .test_mode(test_mode),
     .lookup0_addr(lookup0_addr),
+    .lookup0_skid_addr(skid0_addr),
+    .lookup0_input_addr(lookup0_input_addr),
+    .lookup0_load_skid(lookup0_load_skid),
+    .lookup0_load_input(lookup0_load_input),
     .lookup0_hit(lookup0_hit),
     .lookup1_addr(lookup1_addr),
+    .lookup1_skid_addr(skid1_addr),
+    .lookup1_input_addr(lookup1_input_addr),
+    .lookup1_load_skid(lookup1_load_skid),
+    .lookup1_load_input(lookup1_load_input),
     .lookup1_hit(lookup1_hit),
     .offer_addr(mop_addr),
     .offer_hit(offer_hit),

@@ -16,8 +16,11 @@ module ingress
   input  logic [LINE_BYTES-1:0] ev_mask,
   input  logic [LINE_BITS-1:0] ev_data,
 
-  // Ordering tracker lookup
+  // Ordering tracker lookup, with the candidates of the next head
   output logic [LINE_ADDR_W-1:0] lookup_addr,
+  output logic [LINE_ADDR_W-1:0] lookup_input_addr,
+  output logic lookup_load_skid,
+  output logic lookup_load_input,
   input  logic lookup_hit,
 
   // Own state, seen by the other channel
@@ -181,6 +184,9 @@ module ingress
                      | (other_skid_valid & (other_skid_addr == head_addr) & ~older_hs);
 
   assign lookup_addr = head_addr;
+  assign lookup_input_addr = in_addr;
+  assign lookup_load_skid = head_source == FROM_SKID;
+  assign lookup_load_input = head_source == FROM_INPUT;
   assign head_request = head_valid & ~lookup_hit & ~older_other;
   assign head_older = older_hh;
 

@@ -7,10 +7,18 @@ module order_tracker
   input  logic rst_n,
   input  logic test_mode,
 
-  // Lookups: two ingress heads and every bank's offer
+  // Lookups: two ingress heads, with the candidates of each next head, and every bank's offer
   input  logic [LINE_ADDR_W-1:0] lookup0_addr,
+  input  logic [LINE_ADDR_W-1:0] lookup0_skid_addr,
+  input  logic [LINE_ADDR_W-1:0] lookup0_input_addr,
+  input  logic lookup0_load_skid,
+  input  logic lookup0_load_input,
   output logic lookup0_hit,
   input  logic [LINE_ADDR_W-1:0] lookup1_addr,
+  input  logic [LINE_ADDR_W-1:0] lookup1_skid_addr,
+  input  logic [LINE_ADDR_W-1:0] lookup1_input_addr,
+  input  logic lookup1_load_skid,
+  input  logic lookup1_load_input,
   output logic lookup1_hit,
   input  logic [BANKS-1:0][LINE_ADDR_W-1:0] offer_addr,
   output logic [BANKS-1:0] offer_hit,
@@ -36,8 +44,16 @@ module order_tracker
   logic [LINE_ADDR_W-1:0] entry_addr [TRACKER_ENTRIES];
   logic [TRACKER_ENTRIES-1:0] released;
   logic [TRACKER_ENTRIES-1:0] visible;
-  logic [TRACKER_ENTRIES-1:0] match0;
-  logic [TRACKER_ENTRIES-1:0] match1;
+  logic written;
+  logic [SLOT_W-1:0] written_index;
+  logic [LINE_ADDR_W-1:0] written_addr;
+  logic [1:0][LINE_ADDR_W-1:0] head_addr;
+  logic [1:0][LINE_ADDR_W-1:0] skid_addr;
+  logic [1:0][LINE_ADDR_W-1:0] input_addr;
+  logic [1:0] load_skid;
+  logic [1:0] load_input;
+  logic [1:0] hit;
+  logic [1:0] direct_hit;
 
   // Decode releases
   always_comb begin
@@ -53,14 +69,65 @@ module order_tracker
   // Hide entries released in this cycle from every lookup alike
   assign visible = entry_valid & ~released;
 
-  // Compare lookups
-  for (genvar entry = 0; entry < TRACKER_ENTRIES; entry++) begin : g_compare
-    assign match0[entry] = entry_addr[entry] == lookup0_addr;
-    assign match1[entry] = entry_addr[entry] == lookup1_addr;
+  // Keep the address written at this edge
+  // The flag follows the write (!full) and not the allocation. It is exact for every entry, and it
+  // settles from the valid bits while the allocation still waits for the arbiter's take.
+  always_ff @(posedge clk) begin
+    written <= !full;
+    written_index <= alloc_index;
+    written_addr <= alloc_addr;
   end
 
-  assign lookup0_hit = |(visible & match0);
-  assign lookup1_hit = |(visible & match1);
+  // Group the head lookups
+  assign head_addr = {lookup1_addr, lookup0_addr};
+  assign skid_addr = {lookup1_skid_addr, lookup0_skid_addr};
+  assign input_addr = {lookup1_input_addr, lookup0_input_addr};
+  assign load_skid = {lookup1_load_skid, lookup0_load_skid};
+  assign load_input = {lookup1_load_input, lookup0_load_input};
+
+  // Register the head lookups
+  // Each hit comes from match flops, because the hold fans out through the crossbar to every head and
+  // skid load and to the bank request pins. The match of the next head is selected late, as the
+  // ingress loads its head, and the entry written at the last edge is compared again in this cycle.
+  for (genvar port = 0; port < 2; port++) begin : g_lookup
+    logic [TRACKER_ENTRIES-1:0] match_head;
+    logic [TRACKER_ENTRIES-1:0] match_skid;
+    logic [TRACKER_ENTRIES-1:0] match_input;
+    logic [TRACKER_ENTRIES-1:0] match_q;
+    logic [TRACKER_ENTRIES-1:0] match;
+
+    // Compare the next head's candidates
+    for (genvar entry = 0; entry < TRACKER_ENTRIES; entry++) begin : g_entry
+      assign match_head[entry] = entry_addr[entry] == head_addr[port];
+      assign match_skid[entry] = entry_addr[entry] == skid_addr[port];
+      assign match_input[entry] = entry_addr[entry] == input_addr[port];
+    end
+
+    // Select the match of the next head
+    always_ff @(posedge clk) begin
+      if (load_skid[port]) begin
+        match_q <= match_skid;
+      end else if (load_input[port]) begin
+        match_q <= match_input;
+      end else begin
+        match_q <= match_head;
+      end
+    end
+
+    // Bypass the entry written at the last edge
+    always_comb begin
+      match = match_q;
+      if (written) begin
+        match[written_index] = written_addr == head_addr[port];
+      end
+    end
+
+    assign hit[port] = |(visible & match);
+    assign direct_hit[port] = |(visible & match_head);
+  end
+
+  assign lookup0_hit = hit[0];
+  assign lookup1_hit = hit[1];
 
   // Compare each bank's offer apart, so that the arbiter picks its candidate while the compares run
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_offer
@@ -140,5 +207,9 @@ module order_tracker
   a_release_plain_used: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !release_plain_valid || entry_valid[release_plain_index]);
   a_release_rmw_used: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !release_rmw_valid || entry_valid[release_rmw_index]);
   a_release_distinct: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(release_plain_valid && release_rmw_valid) || release_plain_index != release_rmw_index);
+
+  // Check the registered hits against a direct compare
+  a_lookup0_registered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) lookup0_hit == direct_hit[0]);
+  a_lookup1_registered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) lookup1_hit == direct_hit[1]);
 
 endmodule

@@ -1138,6 +1138,7 @@ module garmisch_wbm_tb;
   task automatic run_same_line();
     line_addr_t line;
     line_addr_t other;
+    line_addr_t held [3];
     int bank;
     int count;
 
@@ -1171,6 +1172,27 @@ module garmisch_wbm_tb;
       hold_line.delete(line);
       wait_channels_idle();
       progress($sformatf("order %0d accepted at cycles %0d and %0d", order, ev_accept_cycle[0], ev_accept_cycle[1]));
+      wait_cycles(30);
+    end
+
+    // Hold a head on the third entry while the two below it are released and then written ahead
+    progress("a held head while older entries are released");
+    for (int channel = 0; channel < 2; channel++) begin
+      for (int k = 0; k < 3; k++) line_with_rmw_held(k, 22 + channel, held[k]);
+      count = ev_accepted[channel];
+      send(channel, held[2], traffic.random_mask(1'b1));
+      send(channel, traffic.fresh_line_in(3, 22 + channel), traffic.random_mask(1'b1));
+      send(channel, traffic.fresh_line_in(3, 22 + channel), traffic.random_mask(1'b1));
+      wait_accepted(channel, count + 2);
+      hold_line.delete(held[0]);
+      hold_line.delete(held[1]);
+      wait_cycles(60);
+      if (ev_accepted[channel] != count + 2) begin
+        fail($sformatf("channel %0d: head to line %h left its ingress while the line's RMW was outstanding", channel, held[2]));
+      end
+      hold_line.delete(held[2]);
+      wait_channels_idle();
+      progress($sformatf("channel %0d: held head accepted behind its release, last eviction at cycle %0d", channel, ev_accept_cycle[channel]));
       wait_cycles(30);
     end
 
