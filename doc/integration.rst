@@ -185,6 +185,21 @@ IR analysis must be repeated on that grid. The block's static IR drop is
 budgeted at 2.4% of the supply at peak power (1.6% in the top and 0.8% in
 a bank), which is 3.0% at 1.25 times peak.
 
+Each bump is taken to land on a 16 um x 16 um pad centred on it. The IR
+analysis feeds a bump at points 2 um apart on the centre line of every M9
+strap of its own net whose centre line crosses the pad, over the whole
+height of the pad. On this grid that is one 1.8 um strap and nine points
+for every bump, since the straps of one net are 12.5 um apart. The points
+are generated from the routed DEF by ``scripts/bump_sources.py``, which
+stops if a pad has no strap of its net. A pad of 20 um or more would also
+reach the neighbouring strap of its net, and a smaller pad gives a higher
+drop, so the analysis must be repeated if the chip's pads differ. Fed at
+two points a bump, the top's worst drop on VDD was 3.24% of the supply
+(``garmisch_wbm-ir-2``), and fed over the pad it was 2.77%
+(``garmisch_wbm-ir-3``). The grid itself was drawn for the array centred on
+the outline, from (17.46, 21.21) um, and the same strap lies under every
+pad with either origin.
+
 The block routes signals on M1 to M7 and carries power on M8 and M9, so
 chip-level signals must not cross it.
 

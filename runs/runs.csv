@@ -80,3 +80,5 @@ garmisch_wbm-timing-2,garmisch_wbm,sign-off timing only (setup -66.5 SS; shift h
 garmisch_wbm-route-7,garmisch_wbm,routed with the fine M8 and M9 mesh (closed),-76.1,,3.5,,0,
 garmisch_wbm-final-4,garmisch_wbm,final and GDS with the fine mesh,,,,,0,
 garmisch_wbm-ir-2,garmisch_wbm,sign-off power and drop only on final-4 (drop VDD 3.24%; VSS 3.24%),,,,,,
+garmisch_wbm-ir-3,garmisch_wbm,sign-off power and drop only on final-4 with each bump fed over its 16 um pad (drop VDD 2.77%; VSS 2.71%),,,,,,
+garmisch_wbm_shift-ir-1,garmisch_wbm,sign-off power and drop only on final-4 in the shift variant with each bank at its shift power (71.4 mW; drop VDD 0.40%; VSS 0.39%),,,,,,

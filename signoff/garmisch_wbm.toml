@@ -1,6 +1,8 @@
 # Garmisch-WBM top level
 # The power mode, corner and workload come from a variant file: func by default, or -D power=shift.
-include = ["signoff/garmisch_wbm.limits.toml", "signoff/power/garmisch_wbm_$power.toml"]
+# The bumps' feed points are generated from the routed DEF by scripts/bump_sources.py.
+include = ["signoff/garmisch_wbm.limits.toml", "signoff/power/garmisch_wbm_$power.toml",
+  "signoff/power/garmisch_wbm_bumps.toml"]
 design = "designs/garmisch_wbm.json"
 
 [vars]
@@ -94,27 +96,6 @@ scheme = "static"
 from = ["u_clock_reset_test.u_reset.u_core_sync.stage", "u_clock_reset_test.u_reset.u_axi_core_sync.stage"]
 modes = ["shift"]
 reason = "the reset synchronizers on the top's shift clock reach the divider on the core clock only through its phase reset, which the synchronized test mode holds off throughout shift"
-
-# Bumps at 50 um pitch on the 584 x 292 um outline (x = 17 + 50i, y = 21 + 50j, VDD where i + j is even),
-# each fed at two points on its own net's M9 strap, whose centre lies 2.2 um east (VDD) or 3.8 um west (VSS)
-# of the bump's
-[power]
-sources.VDD = [
-  ["M9", 20.0, 17.0], ["M9", 20.0, 25.0], ["M9", 120.0, 17.0], ["M9", 120.0, 25.0], ["M9", 220.0, 17.0], ["M9", 220.0, 25.0], ["M9", 320.0, 17.0], ["M9", 320.0, 25.0], ["M9", 420.0, 17.0], ["M9", 420.0, 25.0], ["M9", 520.0, 17.0], ["M9", 520.0, 25.0],
-  ["M9", 70.0, 67.0], ["M9", 70.0, 75.0], ["M9", 170.0, 67.0], ["M9", 170.0, 75.0], ["M9", 270.0, 67.0], ["M9", 270.0, 75.0], ["M9", 370.0, 67.0], ["M9", 370.0, 75.0], ["M9", 470.0, 67.0], ["M9", 470.0, 75.0], ["M9", 570.0, 67.0], ["M9", 570.0, 75.0],
-  ["M9", 20.0, 117.0], ["M9", 20.0, 125.0], ["M9", 120.0, 117.0], ["M9", 120.0, 125.0], ["M9", 220.0, 117.0], ["M9", 220.0, 125.0], ["M9", 320.0, 117.0], ["M9", 320.0, 125.0], ["M9", 420.0, 117.0], ["M9", 420.0, 125.0], ["M9", 520.0, 117.0], ["M9", 520.0, 125.0],
-  ["M9", 70.0, 167.0], ["M9", 70.0, 175.0], ["M9", 170.0, 167.0], ["M9", 170.0, 175.0], ["M9", 270.0, 167.0], ["M9", 270.0, 175.0], ["M9", 370.0, 167.0], ["M9", 370.0, 175.0], ["M9", 470.0, 167.0], ["M9", 470.0, 175.0], ["M9", 570.0, 167.0], ["M9", 570.0, 175.0],
-  ["M9", 20.0, 217.0], ["M9", 20.0, 225.0], ["M9", 120.0, 217.0], ["M9", 120.0, 225.0], ["M9", 220.0, 217.0], ["M9", 220.0, 225.0], ["M9", 320.0, 217.0], ["M9", 320.0, 225.0], ["M9", 420.0, 217.0], ["M9", 420.0, 225.0], ["M9", 520.0, 217.0], ["M9", 520.0, 225.0],
-  ["M9", 70.0, 267.0], ["M9", 70.0, 275.0], ["M9", 170.0, 267.0], ["M9", 170.0, 275.0], ["M9", 270.0, 267.0], ["M9", 270.0, 275.0], ["M9", 370.0, 267.0], ["M9", 370.0, 275.0], ["M9", 470.0, 267.0], ["M9", 470.0, 275.0], ["M9", 570.0, 267.0], ["M9", 570.0, 275.0],
-]
-sources.VSS = [
-  ["M9", 64.0, 17.0], ["M9", 64.0, 25.0], ["M9", 164.0, 17.0], ["M9", 164.0, 25.0], ["M9", 264.0, 17.0], ["M9", 264.0, 25.0], ["M9", 364.0, 17.0], ["M9", 364.0, 25.0], ["M9", 464.0, 17.0], ["M9", 464.0, 25.0], ["M9", 564.0, 17.0], ["M9", 564.0, 25.0],
-  ["M9", 14.0, 67.0], ["M9", 14.0, 75.0], ["M9", 114.0, 67.0], ["M9", 114.0, 75.0], ["M9", 214.0, 67.0], ["M9", 214.0, 75.0], ["M9", 314.0, 67.0], ["M9", 314.0, 75.0], ["M9", 414.0, 67.0], ["M9", 414.0, 75.0], ["M9", 514.0, 67.0], ["M9", 514.0, 75.0],
-  ["M9", 64.0, 117.0], ["M9", 64.0, 125.0], ["M9", 164.0, 117.0], ["M9", 164.0, 125.0], ["M9", 264.0, 117.0], ["M9", 264.0, 125.0], ["M9", 364.0, 117.0], ["M9", 364.0, 125.0], ["M9", 464.0, 117.0], ["M9", 464.0, 125.0], ["M9", 564.0, 117.0], ["M9", 564.0, 125.0],
-  ["M9", 14.0, 167.0], ["M9", 14.0, 175.0], ["M9", 114.0, 167.0], ["M9", 114.0, 175.0], ["M9", 214.0, 167.0], ["M9", 214.0, 175.0], ["M9", 314.0, 167.0], ["M9", 314.0, 175.0], ["M9", 414.0, 167.0], ["M9", 414.0, 175.0], ["M9", 514.0, 167.0], ["M9", 514.0, 175.0],
-  ["M9", 64.0, 217.0], ["M9", 64.0, 225.0], ["M9", 164.0, 217.0], ["M9", 164.0, 225.0], ["M9", 264.0, 217.0], ["M9", 264.0, 225.0], ["M9", 364.0, 217.0], ["M9", 364.0, 225.0], ["M9", 464.0, 217.0], ["M9", 464.0, 225.0], ["M9", 564.0, 217.0], ["M9", 564.0, 225.0],
-  ["M9", 14.0, 267.0], ["M9", 14.0, 275.0], ["M9", 114.0, 267.0], ["M9", 114.0, 275.0], ["M9", 214.0, 267.0], ["M9", 214.0, 275.0], ["M9", 314.0, 267.0], ["M9", 314.0, 275.0], ["M9", 414.0, 267.0], ["M9", 414.0, 275.0], ["M9", 514.0, 267.0], ["M9", 514.0, 275.0],
-]
 
 # Coverage
 [[coverage.exclude]]

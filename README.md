@@ -17,7 +17,7 @@ closed route (0 router violations, `garmisch_wbm-route-7`) and passed DRC on
 an earlier layout (`garmisch_wbm-drc-1`), but its sign-off timing misses
 setup by 66.5 ps at SS and shift-mode hold by 75.2 ps at the bank chains'
 scan inputs (`garmisch_wbm-timing-2`, on the layout before the present power
-grid), and its static drop is 3.24% (`garmisch_wbm-ir-2`). Every miss stands
+grid), and its static drop is 2.77% (`garmisch_wbm-ir-3`). Every miss stands
 in `signoff/pending`.
 
 ## Targets and results
@@ -37,7 +37,7 @@ in `signoff/pending`.
 | Bank static drop | 0.8% of the supply | pass (VDD and VSS, func and shift) | `merge_bank-signoff-6` |
 | Bank power at SS | | 84.7 mW func, 12.0 mW shift | `merge_bank-signoff-6` |
 | Bank routing, DRC, LVS | clean | pass | `merge_bank-signoff-6` |
-| Top sign-off | PASS | FAIL on the third pass: setup -66.5 ps at SS, shift hold -75.2 ps at 27 scan inputs, 19 slew pins, 39 ports without a buffer, timing audit without verdict. Static drop 3.24% on the grid of `garmisch_wbm-final-4`. On the second pass: DRC, LVS, gate-level runs, equivalence and power pass | `garmisch_wbm-timing-2`, `garmisch_wbm-ir-2`; `garmisch_wbm-drc-1`, `garmisch_wbm-signoff-2` |
+| Top sign-off | PASS | FAIL on the third pass: setup -66.5 ps at SS, shift hold -75.2 ps at 27 scan inputs, 19 slew pins, 39 ports without a buffer, timing audit without verdict. Static drop 2.77% on the grid of `garmisch_wbm-final-4`, each bump fed over its 16 um pad. On the second pass: DRC, LVS, gate-level runs, equivalence and power pass | `garmisch_wbm-timing-2`, `garmisch_wbm-ir-3`; `garmisch_wbm-drc-1`, `garmisch_wbm-signoff-2` |
 | Scan chains | 8 per level, within 10% | bank 8 x 1,350, top 8 x 2,582 to 2,583 | `merge_bank-place-2`, `garmisch_wbm-place-10` |
 | Scan shift through every chain | no mismatch at SS and FF | pass on the routed netlists of both levels, 246,434 scan_out bits at each corner | `make scan-shift` on the netlists of `garmisch_wbm-timing-2` |
 | Stagger spacing | 0.8 ns at SS and FF | 1.36 ns at SS, 0.81 ns at FF | `make own-checks` on the database of `garmisch_wbm-cts-6` |
