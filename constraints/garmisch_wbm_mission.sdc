@@ -34,8 +34,3 @@ set_input_delay {*}$outside -max 820 $axi_inputs
 set_input_delay {*}$outside -min 0 $axi_inputs
 set_output_delay {*}$outside -max 820 $axi_outputs
 set_output_delay {*}$outside -min 0 $axi_outputs
-
-# Scan inputs
-# Outside shift the scan inputs hold a static level and no edge launches on them. Bound their wires by one core period and drop the hold check.
-set_max_delay 909 -ignore_clock_latency -from $scan_inputs
-set_false_path -hold -from $scan_inputs

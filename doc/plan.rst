@@ -603,6 +603,13 @@ corner's gate and mux take about 30 ps, so the feed must spend under about
 own tree is balanced to the mean arrival at the bank registers, within the
 100 ps skew limit.
 
+The feeds take an SLVT buffer every 140 um. The far feed still sets the
+arrival at the banks, so where its bank's registers would come after the
+top's, the core clock's input to the top's mux takes delay buffers, and
+the nearer feeds are then delayed to the same arrival. The shift clock's
+input to that mux has no such delay, so the stagger between the top and the
+banks changes only by the feeds' balancing.
+
 AXI4-Lite clock
 ~~~~~~~~~~~~~~~
 

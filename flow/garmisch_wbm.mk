@@ -7,8 +7,10 @@ include flow/platform.mk
 
 BANK_VIEWS ?= build/merge_bank/views
 TOP_RTL := rtl/wbm_pkg.sv $(filter-out rtl/wbm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-# Synthesis and layout read the functional SDC, which sources the common and mission files
+# Synthesis reads the functional SDC, and layout its own, which leaves the scan enable free; both source the
+# common and mission files
 TOP_SDC := $(addprefix constraints/garmisch_wbm_,func.sdc common.sdc mission.sdc)
+TOP_LAYOUT_SDC := $(addprefix constraints/garmisch_wbm_,layout.sdc common.sdc mission.sdc)
 TOP_SETUP := flow/garmisch_wbm/setup.tcl flow/lib/platform.tcl flow/lib/scan.tcl flow/lib/reports.tcl flow/platform.mk tools/tools.mk tools/top.mk \
   tools/repair.tcl
 
@@ -58,7 +60,7 @@ $(TOP_FLOORPLAN) $(TOP_PDN) $(TOP_PLACED) $(TOP_BUILD)/cts.odb $(TOP_BUILD)/grt.
 $(TOP_FLOORPLAN) $(TOP_PDN) $(TOP_PLACED): MACRO_LIBS := $(TOP_LAYOUT_LIBS)
 $(TOP_FLOORPLAN) $(TOP_PDN) $(TOP_PLACED): MACRO_LEFS := $(TOP_MACRO_LEFS)
 
-$(eval $(call top_digest,floorplan,$(TOP_NETLIST) $(TOP_SDC) $(TOP_SETUP) $(TOP_MACRO_LEFS) $(TOP_LAYOUT_LIBS) flow/garmisch_wbm/floorplan.tcl,$(TOP_THREADS)))
+$(eval $(call top_digest,floorplan,$(TOP_NETLIST) $(TOP_LAYOUT_SDC) $(TOP_SETUP) $(TOP_MACRO_LEFS) $(TOP_LAYOUT_LIBS) flow/garmisch_wbm/floorplan.tcl,$(TOP_THREADS)))
 $(TOP_FLOORPLAN): $(TOP_BUILD)/digest/floorplan
 	$(call top_timed,floorplan,$(call layout,flow/garmisch_wbm/floorplan.tcl,$(TOP_BUILD)/logs/floorplan.log))
 
@@ -66,7 +68,7 @@ $(eval $(call top_digest,pdn,$(TOP_FLOORPLAN) $(TOP_SETUP) flow/garmisch_wbm/pdn
 $(TOP_PDN): $(TOP_BUILD)/digest/pdn
 	$(call top_timed,pdn,$(call layout,flow/garmisch_wbm/pdn.tcl,$(TOP_BUILD)/logs/pdn.log))
 
-$(eval $(call top_digest,place,$(TOP_PDN) $(TOP_SDC) $(TOP_SETUP) $(TOP_LAYOUT_LIBS) flow/garmisch_wbm/place.tcl,$(TOP_THREADS)))
+$(eval $(call top_digest,place,$(TOP_PDN) $(TOP_LAYOUT_SDC) $(TOP_SETUP) $(TOP_LAYOUT_LIBS) flow/garmisch_wbm/place.tcl,$(TOP_THREADS)))
 $(TOP_PLACED): $(TOP_BUILD)/digest/place
 	$(call top_timed,place,$(call layout,flow/garmisch_wbm/place.tcl,$(TOP_BUILD)/logs/place.log))
 
@@ -95,19 +97,19 @@ $(TOP_CTS) $(TOP_GRT) $(TOP_ROUTED) $(TOP_FINAL): export ROUTE_SETTINGS := $(TOP
 $(TOP_CTS) $(TOP_GRT) $(TOP_ROUTED) $(TOP_FINAL): export FEED_SETTINGS := $(TOP_FEED_SETTINGS)
 $(TOP_CTS) $(TOP_GRT) $(TOP_ROUTED) $(TOP_FINAL): export FINISH_SETTINGS := $(TOP_FINISH_SETTINGS)
 
-$(eval $(call top_digest,cts,$(TOP_PLACED) $(TOP_SDC) $(TOP_LATE_SETUP) $(TOP_CLOCK_SETTINGS) $(TOP_FEED_SETTINGS) $(TOP_SLOW_MACROS) $(TOP_FAST_MACROS) flow/garmisch_wbm/cts.tcl,$(TOP_THREADS)))
+$(eval $(call top_digest,cts,$(TOP_PLACED) $(TOP_LAYOUT_SDC) $(TOP_LATE_SETUP) $(TOP_CLOCK_SETTINGS) $(TOP_FEED_SETTINGS) $(TOP_SLOW_MACROS) $(TOP_FAST_MACROS) flow/garmisch_wbm/cts.tcl,$(TOP_THREADS)))
 $(TOP_CTS): $(TOP_BUILD)/digest/cts
 	$(call top_timed,cts,$(call layout,flow/garmisch_wbm/cts.tcl,$(TOP_BUILD)/logs/cts.log))
 
-$(eval $(call top_digest,grt,$(TOP_CTS) $(TOP_SDC) $(TOP_LATE_SETUP) $(TOP_FEED_SETTINGS) flow/garmisch_wbm/grt.tcl,$(TOP_THREADS)))
+$(eval $(call top_digest,grt,$(TOP_CTS) $(TOP_LAYOUT_SDC) $(TOP_LATE_SETUP) $(TOP_FEED_SETTINGS) flow/garmisch_wbm/grt.tcl,$(TOP_THREADS)))
 $(TOP_GRT): $(TOP_BUILD)/digest/grt
 	$(call top_timed,grt,$(call layout,flow/garmisch_wbm/grt.tcl,$(TOP_BUILD)/logs/grt.log))
 
-$(eval $(call top_digest,route,$(TOP_GRT) $(TOP_SDC) $(TOP_LATE_SETUP) $(TOP_FEED_SETTINGS) $(TOP_ROUTE_SETTINGS) flow/garmisch_wbm/route.tcl,$(TOP_THREADS)))
+$(eval $(call top_digest,route,$(TOP_GRT) $(TOP_LAYOUT_SDC) $(TOP_LATE_SETUP) $(TOP_FEED_SETTINGS) $(TOP_ROUTE_SETTINGS) flow/garmisch_wbm/route.tcl,$(TOP_THREADS)))
 $(TOP_ROUTED): $(TOP_BUILD)/digest/route
 	$(call top_timed,route,$(call layout,flow/garmisch_wbm/route.tcl,$(TOP_BUILD)/logs/route.log))
 
-$(eval $(call top_digest,final,$(TOP_ROUTED) $(TOP_SDC) $(TOP_LATE_SETUP) $(TOP_FINISH_SETTINGS) flow/garmisch_wbm/finish.tcl,$(TOP_THREADS)))
+$(eval $(call top_digest,final,$(TOP_ROUTED) $(TOP_LAYOUT_SDC) $(TOP_LATE_SETUP) $(TOP_FINISH_SETTINGS) flow/garmisch_wbm/finish.tcl,$(TOP_THREADS)))
 $(TOP_FINAL): $(TOP_BUILD)/digest/final
 	$(call top_timed,final,$(call layout,flow/garmisch_wbm/finish.tcl,$(TOP_BUILD)/logs/final.log))
 

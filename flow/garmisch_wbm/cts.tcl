@@ -3,7 +3,7 @@
 source flow/garmisch_wbm/late.tcl
 read_top_corners
 read_db $build/placed.odb
-read_sdc $func_sdc
+read_sdc $flow_sdc
 set_max_transition $flow_max_slew [current_design]
 set_platform_rc
 set_dont_use $::env(DONT_USE)
@@ -48,17 +48,37 @@ dict for {bank net} $bank_nets {
 # Take the port budgets from the built tree
 # The SDC places the outside clock at the mean register arrival once the tree exists.
 set ::clock_tree_built 1
-read_sdc $func_sdc
+read_sdc $flow_sdc
 set_max_transition $flow_max_slew [current_design]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Delay the nearer feeds to the arrival that the top's registers have, less the bank's own tree
+# Compare the top's registers with the latest bank
 set inside [bank_insertion [lindex [lsearch -all -inline $::env(TOP_SLOW_MACROS) *merge_bank*] 0]]
 set core_mean [lindex [arrival_spread [clock_arrivals [register_clock_pins core_clk] SS]] 2]
+set latest [lindex [arrival_spread [feed_arrivals $feed_firsts]] 3]
+puts [format "cts: core registers at %.1f ps, bank tree %.1f ps, latest bank pin %.1f ps" $core_mean $inside $latest]
+
+# Hold the top's tree back to the latest bank
+# The far bank's feed is the longest clock path of the die. Where even that bank's registers would come after
+# the top's, the core clock's input to the top's mux takes delay buffers, so that both levels stay balanced.
+# The shift clock's input is left as it is, and with it the stagger.
+set load [get_pins u_clock_reset_test.u_top_mux.u_cell/A1]
+set top_delays 0
+while {$core_mean - $inside < $latest - $feed_tolerance && $top_delays < 10} {
+  set load [delay_top_tree $load]
+  estimate_parasitics -placement
+  set core_mean [lindex [arrival_spread [clock_arrivals [register_clock_pins core_clk] SS]] 2]
+  incr top_delays
+}
+puts [format "cts: %d delay buffers ahead of the top's tree, core registers at %.1f ps" $top_delays $core_mean]
+
+# Delay the nearer feeds to the arrival that the top's registers have, less the bank's own tree
 set target [expr {$core_mean - $inside}]
-puts [format "cts: core registers at %.1f ps, bank tree %.1f ps, feed target %.1f ps" $core_mean $inside $target]
+puts [format "cts: feed target %.1f ps" $target]
+set_wire_rc -clock -resistance $feed_resistance -capacitance $feed_capacitance
 puts "cts: [balance_feeds $feed_firsts $target] delay buffers on the feeds"
+set_wire_rc -clock -layer M5
 
 # Give the bank feeds double width and spacing on the upper layers, and hold them
 set feed_nets [feed_nets]
@@ -72,7 +92,7 @@ set_dont_touch [get_nets $feed_nets]
 puts "cts: [llength $feed_nets] bank feed nets on $feed_layers"
 
 # Re-read the budgets after the feeds are balanced
-read_sdc $func_sdc
+read_sdc $flow_sdc
 set_max_transition $flow_max_slew [current_design]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -5,7 +5,7 @@ read_physical
 read_timing
 read_verilog $build/synth/garmisch_wbm.v
 link_design $design
-read_sdc $func_sdc
+read_sdc $flow_sdc
 set_platform_rc
 
 set block [ord::get_db_block]

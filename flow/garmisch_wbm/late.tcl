@@ -36,22 +36,47 @@ set port_clock_buffer BUFx8_ASAP7_75t_L
 # Each feed runs north along the west edge at feed_x and east at feed_y to its bank's clock pin, with a buffer
 # every feed_step microns, on the upper layers at double width and spacing. The buffers' own delay dominates a
 # stage, so the feeds take few large ones: with a BUFx12f every 70 um the far feed reached its pin at 533 ps
-# against a target of 359 ps (garmisch_wbm-cts-7).
+# against a target of 359 ps (garmisch_wbm-cts-7). With LVT buffers every 140 um it still reached it at
+# 475 ps after routing, 110 ps after the nearest bank (garmisch_wbm-timing-2), so the feeds take SLVT.
 set feed_x 8.0
 set feed_y 150.0
 set feed_step 140.0
-set feed_buffer BUFx16f_ASAP7_75t_L
-set feed_last BUFx24_ASAP7_75t_L
+set feed_buffer BUFx16f_ASAP7_75t_SL
+set feed_last BUFx24_ASAP7_75t_SL
 set feed_delay BUFx4_ASAP7_75t_L
 set feed_tolerance 10.0
 set feed_layers M6-M7
 set feed_rule clock_feed
+
+# Routed feed wires
+# A 139 um stage of the far feed extracted at 14.0 ohm and 0.245 fF per um (garmisch_wbm-timing-2), where
+# the clock estimate on M5 takes 19.3 ohm and 0.172 fF. With that estimate the two far feeds reached their
+# pins 55 ps later after routing than at the tree, so the feeds are balanced with the routed figures.
+set feed_resistance 0.0140
+set feed_capacitance 0.245
 
 # Hold margin at every repair after the tree
 set hold_margin 10
 
 # Extraction rules
 set rc_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# Give the cut layers the platform's via resistance before extracting
+# The technology LEF gives the cuts none, so extraction took every via as a short. The routed top's clock then
+# arrived 30 to 55 ps earlier than at sign-off (garmisch_wbm-final-3 against garmisch_wbm-timing-2).
+proc set_cut_resistance {} {
+  set tech [ord::get_db_tech]
+  set count 0
+  foreach line [split [exec cat $::env(PLATFORM_DIR)/setRC.tcl] \n] {
+    if {[regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kilohms]} {
+      [$tech findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "set_cut_resistance: no via resistance in the platform's setRC.tcl"
+  }
+}
 
 # Detailed route time limit in seconds
 set route_time_limit 2700
@@ -218,6 +243,34 @@ proc build_feed {bank} {
   set load [get_pins $name/A]
   puts [format "feed: %s %d buffers over %.0f um" $bank [expr {$stages + 1}] $length]
   return $load
+}
+
+# Return the rising arrival at each bank's clock pin at SS, with the feeds priced as routed
+proc feed_arrivals {firsts} {
+  global feed_resistance feed_capacitance
+  set_wire_rc -clock -resistance $feed_resistance -capacitance $feed_capacitance
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach bank [dict keys $firsts] {
+    dict set arrivals $bank [dict get [clock_arrivals [get_pins $bank/clk] SS] $bank/clk]
+  }
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  return $arrivals
+}
+
+# Put a delay buffer in front of a load of the top's tree, hold it, and return its input pin
+proc delay_top_tree {load} {
+  global feed_delay
+  set mux [[ord::get_db_block] findInst u_clock_reset_test.u_top_mux.u_cell]
+  $mux setDoNotTouch 0
+  set inst [insert_buffer -buffer_cell $feed_delay -load_pins $load -buffer_name top_tree_delay -net_name top_tree_delay]
+  $mux setDoNotTouch 1
+  if {[catch {get_full_name $inst} name]} {
+    set name [$inst getName]
+  }
+  set_dont_touch [get_cells $name]
+  return [get_pins $name/A]
 }
 
 # Delay the nearer feeds until each bank's registers meet the target arrival

@@ -3,7 +3,7 @@
 source flow/garmisch_wbm/setup.tcl
 read_timing
 read_db $build/pdn.odb
-read_sdc $func_sdc
+read_sdc $flow_sdc
 set_max_transition $flow_max_slew [current_design]
 set_platform_rc
 set_dont_use $::env(DONT_USE)
@@ -30,11 +30,9 @@ scan_stitch $scan_chains $scan_band scan_en scan_in scan_out {rst_n axi_aresetn}
   $scan_out_gate
 
 # Buffer the ports
-# buffer_ports passes over inputs under case analysis, so the mode ports get their buffers by hand.
+# buffer_ports passes over inputs under case analysis, so the test mode port gets its buffer by hand.
 buffer_ports
-foreach port {test_mode scan_en} {
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $port -buffer_name ${port}_port -net_name ${port}_port
-}
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net test_mode -buffer_name test_mode_port -net_name test_mode_port
 
 # Hold the port buffers
 # Setup repair took the buffers off 49 ports and joined logic to the ports (garmisch_wbm-timing-1). A held

@@ -4,10 +4,11 @@ source flow/garmisch_wbm/late.tcl
 read_top_corners
 read_db $build/grt.odb
 set ::clock_tree_built 1
-read_sdc $func_sdc
+read_sdc $flow_sdc
 set_max_transition $flow_max_slew [current_design]
 set_propagated_clock [all_clocks]
 set_platform_rc
+set_cut_resistance
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $route_layers -clock $clock_layers
 set feed_nets [feed_nets]

@@ -7,6 +7,7 @@ source flow/lib/reports.tcl
 set design garmisch_wbm
 set build $::env(TOP_BUILD)
 set func_sdc constraints/garmisch_wbm_func.sdc
+set flow_sdc constraints/garmisch_wbm_layout.sdc
 
 # Outline
 # The banks' row sets the width and the outline is 2:1. The south half must then hold the top's cells and
