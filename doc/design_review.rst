@@ -386,3 +386,17 @@ measured.
        so inputs keep 182 ps inside the bank. The top's paths into the
        bank pins are timed at the top through the bank's views.
      - sign-off timing of ``merge_bank``, hold at FF and setup at SS
+   * - F9
+     - The plan let each ingress head's hold come from a compare with the
+       16 tracker entries in the same cycle. On the routed top that hold
+       reached about 4,700 endpoints with some 1,300 timing paths each back
+       to the tracker's registers, and the sign-off timer's audit did not
+       finish within its limit (``garmisch_wbm-timing-1`` and
+       ``garmisch_wbm-timing-2``).
+     - moderate
+     - The hold comes from registers: the tracker compares the next head's
+       candidates a cycle ahead and registers the match of each entry, with
+       the entry written at the same edge matched apart. The hold is the
+       same in every cycle, which an assertion checks in simulation and a
+       trace of every output port over 17 bench runs confirmed.
+     - bench ``same_line``, assertions in the tracker

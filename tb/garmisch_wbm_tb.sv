@@ -1123,9 +1123,13 @@ module garmisch_wbm_tb;
     endcase
   endtask
 
-  // Allocate a line and three more in a fresh set, then push it out with its read held
-  task automatic line_with_rmw_held(int bank, int set, output line_addr_t line);
-    line = traffic.fresh_line_in(bank, set);
+  // Allocate a line and three more in its set, then push it out with its read held
+  task automatic hold_rmw_of(line_addr_t line);
+    int bank;
+    int set;
+    bank = bank_of(line);
+    set = set_of(line);
+    traffic.used_line[line] = 1'b1;
     send(0, line, traffic.random_mask(1'b1));
     for (int i = 0; i < 3; i++) send(0, traffic.fresh_line_in(bank, set), traffic.random_mask(traffic.percent(50)));
     wait_channels_idle();
@@ -1134,6 +1138,20 @@ module garmisch_wbm_tb;
     send(0, traffic.fresh_line_in(bank, set), traffic.random_mask(1'b0));
     wait_read_of(line);
   endtask
+
+  // Allocate a line and three more in a fresh set, then push it out with its read held
+  task automatic line_with_rmw_held(int bank, int set, output line_addr_t line);
+    line = traffic.fresh_line_in(bank, set);
+    hold_rmw_of(line);
+  endtask
+
+  // Make a line whose address bits are all one value apart from its set, and which lies in the bank that this gives
+  function automatic line_addr_t patterned_line(bit ones, int set);
+    line_addr_t line;
+    line = ones ? '1 : '0;
+    line[6:2] = 5'(set);
+    return line;
+  endfunction
 
   task automatic run_same_line();
     line_addr_t line;
@@ -1194,6 +1212,30 @@ module garmisch_wbm_tb;
       wait_channels_idle();
       progress($sformatf("channel %0d: held head accepted behind its release, last eviction at cycle %0d", channel, ev_accept_cycle[channel]));
       wait_cycles(30);
+    end
+
+    // Hold a head on lines whose address bits are all ones, then all zeros
+    // A compare that loses one address bit of an entry lets such a head go while its line is still held.
+    progress("held heads on lines of all ones and all zeros");
+    for (int ones = 1; ones >= 0; ones--) begin
+      for (int channel = 0; channel < 2; channel++) begin
+        line = patterned_line(1'(ones), ones ? 31 - channel : channel);
+        bank = bank_of(line);
+        hold_rmw_of(line);
+        count = ev_accepted[channel];
+        send(channel, line, traffic.random_mask(1'b1));
+        send(channel, traffic.fresh_line_in((bank + 1) % 4, 5), traffic.random_mask(1'b1));
+        send(channel, traffic.fresh_line_in((bank + 2) % 4, 5), traffic.random_mask(1'b1));
+        wait_accepted(channel, count + 2);
+        wait_cycles(60);
+        if (ev_accepted[channel] != count + 2) begin
+          fail($sformatf("channel %0d: head to line %h left its ingress while the line's RMW was outstanding", channel, line));
+        end
+        hold_line.delete(line);
+        wait_channels_idle();
+        progress($sformatf("channel %0d: head to line %h held until its release, last eviction at cycle %0d", channel, line, ev_accept_cycle[channel]));
+        wait_cycles(30);
+      end
     end
 
     progress("F held on channel 0, then E0 to L on channel 0, then E1 to L on channel 1");
