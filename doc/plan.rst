@@ -822,7 +822,8 @@ Cell budgets
 
 The counts are those of runs ``merge_bank-synth-1`` and ``-2`` and
 ``garmisch_wbm-synth-1`` and ``-8``, the top with its banks as instances.
-The top's plan is corrected to about 67,000 cells. The planned 17,000 left
+The top's plan is corrected to about 67,000 cells, and to 71,575 once the
+tracker's lookups were registered (``garmisch_wbm-synth-10``). The planned 17,000 left
 out the 16 RMW slots, which hold whole lines in about 10,000 flops with a
 16-way select of each bit, and the outbound queue's four head slots add
 about 2,700 flops with their selects. The slots are kept, since they are
@@ -831,6 +832,33 @@ allows 51,000, so the top stands open there. ``MERGE_WORDS`` is built
 only at 8. At 4 the correct, merge and encode lanes would halve, which
 saves a few thousand cells in each bank and in the RMW engine, but not the
 slots or the queue, so it would not bring the top within its bar.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b3b908c. A later change to ``rtl/`` needs a
+reason from a sign-off report, a row of the design review or a failing
+test, and its commit names that reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 26 28
+
+   * - Level
+     - Cells after synthesis
+     - Cells at sign-off
+     - Placed outline
+   * - ``merge_bank``
+     - 27,558 with clock gates
+     - 27,572 (``merge_bank-route-6``)
+     - 136.134 x 136.080 um, 53.8% utilization
+   * - ``garmisch_wbm``
+     - 71,575 with clock gates
+     - 70,904, buffers and ties aside (``garmisch_wbm-signoff-3``)
+     - 584.928 x 292.410 um
+
+The bank's figures are those of its passing sign-off run
+(``merge_bank-signoff-6``), whose RTL the freeze leaves unchanged.
 
 Decisions
 ---------

@@ -82,3 +82,26 @@ garmisch_wbm-final-4,garmisch_wbm,final and GDS with the fine mesh,,,,,0,
 garmisch_wbm-ir-2,garmisch_wbm,sign-off power and drop only on final-4 (drop VDD 3.24%; VSS 3.24%),,,,,,
 garmisch_wbm-ir-3,garmisch_wbm,sign-off power and drop only on final-4 with each bump fed over its 16 um pad (drop VDD 2.77%; VSS 2.71%),,,,,,
 garmisch_wbm_shift-ir-1,garmisch_wbm,sign-off power and drop only on final-4 in the shift variant with each bank at its shift power (71.4 mW; drop VDD 0.40%; VSS 0.39%),,,,,,
+garmisch_wbm-place-21,garmisch_wbm,placed (layout SDC with scan_en free; SLVT feeds),-202.9,-89771.9,-3.3,,,15543.9
+garmisch_wbm-cts-15,garmisch_wbm,clock tree (feeds balanced as routed; one delay buffer ahead of the top's tree),-219.3,-101758.1,1.3,,,16855.1
+garmisch_wbm-grt-10,garmisch_wbm,global route,-181.6,-91756.5,3.7,0,,17356.8
+garmisch_wbm-route-8,garmisch_wbm,routed (closed),-115.3,-17953.2,4.1,,0,17627.5
+garmisch_wbm-timing-3,garmisch_wbm,sign-off slack and electrical only on route-8 (setup -128.3 SS; shift hold -13.1 FF; electrical pass),-128.3,,-13.1,,,
+garmisch_wbm-synth-10,garmisch_wbm,synthesis with the tracker's lookup hits registered (71575 cells),,,,,,21055.0
+garmisch_wbm-place-22,garmisch_wbm,placed (registered lookups; as place-21),-256.1,-15401.4,3.5,,,16195.2
+garmisch_wbm-cts-16,garmisch_wbm,clock tree,-291.8,-152836.5,4.7,,,17296.5
+garmisch_wbm-grt-11,garmisch_wbm,global route,-219.4,-165496.6,6.3,0,,17634.7
+garmisch_wbm-route-9,garmisch_wbm,routed with via resistance in extraction (closed),-134.5,-52066.4,11.2,,0,17918.1
+garmisch_wbm-timing-4,garmisch_wbm,sign-off slack and electrical only on route-9 (setup -152.3 SS; shift hold -10.1 FF; electrical pass),-152.3,,-10.1,,,
+garmisch_wbm-place-23,garmisch_wbm,placed (tracker and arbiter region in the middle),-249.2,-38410.9,-3.2,,,16368.2
+garmisch_wbm-cts-17,garmisch_wbm,clock tree (region),-188.3,-140598.4,1.0,,,17365.1
+garmisch_wbm-grt-12,garmisch_wbm,global route (region),-249.5,-286157.4,1.6,,,18531.2
+garmisch_wbm-route-10,garmisch_wbm,routed (region; ingress to bank 0 paths at -290; rejected),-324.2,-159595.8,2.4,,0,18838.2
+garmisch_wbm-final-7,garmisch_wbm,final and GDS from commit 2dda9ab (the same DEF as route-9's final),,,,,0,
+garmisch_wbm-signoff-3,garmisch_wbm,whole sign-off on final-7 (see runs/garmisch_wbm_fourth_pass.rst),-152.3,,-10.1,,,
+garmisch_wbm-synth-11,garmisch_wbm,synthesis trial with a copy of the tracker's entry addresses for each bank's offer (74824 cells; not committed),,,,,,21940.6
+garmisch_wbm-place-24,garmisch_wbm,placed (offer copies trial),-170.5,-40105.5,-2.7,,,17233.9
+garmisch_wbm-cts-18,garmisch_wbm,clock tree (offer copies trial),-191.7,-144735.2,1.5,,,18271.7
+garmisch_wbm-grt-13,garmisch_wbm,global route (offer copies trial),-169.7,-115602.3,7.1,0,,19242.3
+garmisch_wbm-route-11,garmisch_wbm,routed (offer copies trial; closed),-74.9,-28749.1,9.9,,0,19549.9
+garmisch_wbm-timing-5,garmisch_wbm,sign-off slack and electrical only on route-11 (setup -94.1 SS; shift hold -36.0 FF),-94.1,,-36.0,,,

@@ -12,13 +12,15 @@ four times, with 62 SRAM macros in all.
 ![Routed top level with its four merge banks](runs/garmisch_wbm_routed.png)
 
 The design is **not signed off**. The merge bank passes its whole sign-off
-(`SIGNOFF PASS`, run `merge_bank-signoff-6`). The top has reached GDS with a
-closed route (0 router violations, `garmisch_wbm-route-7`) and passed DRC on
-an earlier layout (`garmisch_wbm-drc-1`), but its sign-off timing misses
-setup by 66.5 ps at SS and shift-mode hold by 75.2 ps at the bank chains'
-scan inputs (`garmisch_wbm-timing-2`, on the layout before the present power
-grid), and its static drop is 2.77% (`garmisch_wbm-ir-3`). Every miss stands
-in `signoff/pending`.
+(`SIGNOFF PASS`, run `merge_bank-signoff-6`). The top reaches GDS with a
+closed route and has had a whole sign-off run in every mode
+(`garmisch_wbm-signoff-3`, commit 2dda9ab). It misses setup by 152.3 ps at
+SS, on a bank's offer that crosses the die to the ordering tracker and
+returns as its grant in the same cycle, shift hold by 10.1 ps at FF on six
+scan hops, and static drop at 2.77% of the supply, and the timer's audit
+still gives no verdict within its hour. Every miss stands in
+`signoff/pending` and in `runs/garmisch_wbm_fourth_pass.rst`. The RTL is
+frozen at commit b3b908c (see the plan's RTL freeze section).
 
 ## Targets and results
 
@@ -26,22 +28,24 @@ in `signoff/pending`.
 |---|---|---|---|
 | Sustained rate at width 8, read latency 20 | 1.0 eviction per cycle | 0.946 (open) | bench `workload`, commit ec2177c |
 | Rate at read latency 4 and 60 | at least 980; 48 / (L + 18) within 10% | pass; 0.598 against 0.615 | bench `latency`, commit eb77aec |
-| Bench runs | 12 pass | 12 pass, 1.55 s together | `make function-garmisch_wbm`, commit 28f0288 |
-| Mutants caught, top | 85% of 30, 70% of 20 control | 87% (26 of 30), 90% control | `make function-garmisch_wbm`, commit 75db689 |
+| Bench runs | 12 pass | 12 pass | `make function-garmisch_wbm`, commit d303899 |
+| Mutants caught, top | 85% of 30, 70% of 20 control | 87% (26 of 30), 90% control | `make function-garmisch_wbm`, commit d303899 |
 | Mutants caught, bank | 85% of 30, 70% of 20 control | pass | `merge_bank-signoff-6` |
-| Coverage, lines and branches | 90% | top 99.8% and 99.5%, bank 100% and 99.4% | `make function-*`, commit 28f0288 |
+| Coverage, lines and branches | 90% | top 99.7% and 99.3%, bank 100% and 99.4% | `make function-*`, commit d303899 |
 | Bank cells | 25,000 planned, at most 75,000 | 27,572 with 1,037 clock gates | `merge_bank-route-6` |
-| Top cells | 17,000 planned, at most 51,000 | 67,081 with clock gates (open) | `garmisch_wbm-synth-9` |
+| Top cells | 17,000 planned, at most 51,000 | 71,575 with clock gates, 70,904 at sign-off (open) | `garmisch_wbm-synth-10`, `garmisch_wbm-signoff-3` |
 | Bank utilization | 53% | 53.8% placed in 136.1 um square | `merge_bank-route-6` |
 | Bank setup and hold at sign-off | met at SS and FF | +4.5 ps setup, +8.4 ps hold | `merge_bank-signoff-6` |
 | Bank static drop | 0.8% of the supply | pass (VDD and VSS, func and shift) | `merge_bank-signoff-6` |
 | Bank power at SS | | 84.7 mW func, 12.0 mW shift | `merge_bank-signoff-6` |
 | Bank routing, DRC, LVS | clean | pass | `merge_bank-signoff-6` |
-| Top sign-off | PASS | FAIL on the third pass: setup -66.5 ps at SS, shift hold -75.2 ps at 27 scan inputs, 19 slew pins, 39 ports without a buffer, timing audit without verdict. Static drop 2.77% on the grid of `garmisch_wbm-final-4`, each bump fed over its 16 um pad. On the second pass: DRC, LVS, gate-level runs, equivalence and power pass | `garmisch_wbm-timing-2`, `garmisch_wbm-ir-3`; `garmisch_wbm-drc-1`, `garmisch_wbm-signoff-2` |
-| Scan chains | 8 per level, within 10% | bank 8 x 1,350, top 8 x 2,582 to 2,583 | `merge_bank-place-2`, `garmisch_wbm-place-10` |
-| Scan shift through every chain | no mismatch at SS and FF | pass on the routed netlists of both levels, 246,434 scan_out bits at each corner | `make scan-shift` on the netlists of `garmisch_wbm-timing-2` |
-| Stagger spacing | 0.8 ns at SS and FF | 1.36 ns at SS, 0.81 ns at FF | `make own-checks` on the database of `garmisch_wbm-cts-6` |
-| SLVT share | at most 32% | bank 4.0%, top 15.0%, all 8.3% | `make own-checks` |
+| Top sign-off | PASS | FAIL, 19 groups pass (DRC, LVS, gate-level runs, equivalence, power, mutants and coverage among them): setup -152.3 ps at SS, shift hold -10.1 ps at FF, drop 2.77%, timing audit without verdict; the levels and record items fail on how the run was made (see the record) | `garmisch_wbm-signoff-3` |
+| Scan chains | 8 per level, within 10% | bank 8 x 1,350, top 8 x 2,592 to 2,593 | `make own-checks` on `garmisch_wbm-final-7` |
+| Scan shift through every chain | no mismatch at SS and FF | pass on the routed netlists of both levels, 247,557 scan_out bits at each corner | `make scan-shift` on the netlists of `garmisch_wbm-signoff-3` |
+| Stagger spacing | 0.8 ns at SS and FF | 1.58 ns at SS, 0.95 ns at FF | `make own-checks` on `garmisch_wbm-final-7` |
+| Flat timing, both levels | met in every mode at SS and FF | setup -179.6 ps at SS, hold -29.2 ps at FF in func and capture, -10.0 ps in shift (open) | `make own-checks` on `garmisch_wbm-final-7` |
+| Core clock insertion and skew | 600 ps at SS, 100 ps | latest 607.6 ps; 560.9 ps over all registers, with the divider and capture flops on the port's net at 46.7 ps (open) | `make own-checks` on `garmisch_wbm-final-7` |
+| SLVT share | at most 32% | bank 5.8%, top 19.8%, all 12.1% | `make own-checks` on `garmisch_wbm-final-7` |
 | Four-state reset run | no control output unknown | pass | `make xcheck` |
 | Protocol models | no error, broken variants fail | pass | `make model` |
 
@@ -84,12 +88,24 @@ runs the protocol models, outside CI, and needs Debian's `rumur`.
 
 ## Known limitations
 
-- The top's route closes, but its sign-off timing does not: a bank's offer
-  passes the ordering tracker's compare and returns as its grant in the
-  same cycle, which bank 0 at the far end misses by 66.5 ps at SS, and the
-  scan inputs of the bank chains miss shift hold by up to 75.2 ps
-  (`runs/garmisch_wbm_third_pass.rst`). The same compare makes the timer's
-  audit too slow to give a verdict.
+- The top's route closes, but its sign-off timing does not: bank 0's offer
+  crosses the die to the ordering tracker and the arbiter and returns as
+  its grant in the same cycle, which misses by 152.3 ps at SS. A copy of
+  the tracker's entries beside each bank took this to -94.1 ps on a trial
+  layout, but it waits for a test that holds a head at every tracker entry
+  (`runs/garmisch_wbm_fourth_pass.rst`).
+- The far bank's feed still sets the core clock's insertion. Flat timing
+  puts bank 3's registers at 587 to 608 ps at SS, over the 600 ps limit,
+  and 65 ps after bank 0's, and the top's registers at 481 to 519 ps (the divider's and capture
+  controller's flops, on the clock port's net, at 47 ps), so
+  skew, insertion and flat timing (setup -179.6 ps at SS, hold -29.2 ps
+  at FF) fail in `make own-checks`.
+- The timer's audit of the top does not finish within its hour, so its
+  SDC, exception, clock and constraint items have no verdict.
+- Static drop is 2.77% against 1.6%, mostly in each bank's M7 supply pin
+  and the top's M8 mesh near it.
+- The surviving mutants of the bench are listed in the fourth pass's
+  record.
 
 - The 16-entry ordering tracker sets the sustained rate. One eviction per
   cycle is not reached at a 20-cycle read latency, and a typical DDR5 row
