@@ -858,7 +858,7 @@ test, and its commit names that reason.
      - 584.928 x 292.410 um
 
 The bank's figures are those of its passing sign-off run
-(``merge_bank-signoff-6``), whose RTL the freeze leaves unchanged.
+(``merge_bank-signoff-6``, and again ``merge_bank-signoff-7`` on commit d303899), whose RTL the freeze leaves unchanged.
 
 Decisions
 ---------

@@ -236,8 +236,8 @@ is still about 2.5 hours a pass.
 Three of the misses come from how the run was made, not from the design.
 The pending rows that no longer fail are now removed. The ``levels`` item
 reads the bank's own whole run, which records every RTL file among its
-inputs, so the bank was run again on the present commit
-(``merge_bank-signoff-7``). The ``record`` item wants the figures of a run
+inputs, so the bank was run again on commit d303899
+(``merge_bank-signoff-7``, ``SIGNOFF PASS``, 27 groups, with ``--record``). The ``record`` item wants the figures of a run
 with ``--record`` in ``runs/signoff.csv``, and that file had been taken out
 of the checkout before the run, so the next whole run of the top must be
 made with ``--record`` and its figures committed.

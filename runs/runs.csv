@@ -105,3 +105,4 @@ garmisch_wbm-cts-18,garmisch_wbm,clock tree (offer copies trial),-191.7,-144735.
 garmisch_wbm-grt-13,garmisch_wbm,global route (offer copies trial),-169.7,-115602.3,7.1,0,,19242.3
 garmisch_wbm-route-11,garmisch_wbm,routed (offer copies trial; closed),-74.9,-28749.1,9.9,,0,19549.9
 garmisch_wbm-timing-5,garmisch_wbm,sign-off slack and electrical only on route-11 (setup -94.1 SS; shift hold -36.0 FF),-94.1,,-36.0,,,
+merge_bank-signoff-7,merge_bank,whole sign-off PASS on commit d303899 (with --record),4.5,,8.4,,0,6519.2

@@ -12,7 +12,7 @@ four times, with 62 SRAM macros in all.
 ![Routed top level with its four merge banks](runs/garmisch_wbm_routed.png)
 
 The design is **not signed off**. The merge bank passes its whole sign-off
-(`SIGNOFF PASS`, run `merge_bank-signoff-6`). The top reaches GDS with a
+(`SIGNOFF PASS`, run `merge_bank-signoff-7` on commit d303899). The top reaches GDS with a
 closed route and has had a whole sign-off run in every mode
 (`garmisch_wbm-signoff-3`, commit 2dda9ab). It misses setup by 152.3 ps at
 SS, on a bank's offer that crosses the die to the ordering tracker and
@@ -30,15 +30,15 @@ frozen at commit b3b908c (see the plan's RTL freeze section).
 | Rate at read latency 4 and 60 | at least 980; 48 / (L + 18) within 10% | pass; 0.598 against 0.615 | bench `latency`, commit eb77aec |
 | Bench runs | 12 pass | 12 pass | `make function-garmisch_wbm`, commit d303899 |
 | Mutants caught, top | 85% of 30, 70% of 20 control | 87% (26 of 30), 90% control | `make function-garmisch_wbm`, commit d303899 |
-| Mutants caught, bank | 85% of 30, 70% of 20 control | pass | `merge_bank-signoff-6` |
+| Mutants caught, bank | 85% of 30, 70% of 20 control | pass | `merge_bank-signoff-7` |
 | Coverage, lines and branches | 90% | top 99.7% and 99.3%, bank 100% and 99.4% | `make function-*`, commit d303899 |
 | Bank cells | 25,000 planned, at most 75,000 | 27,572 with 1,037 clock gates | `merge_bank-route-6` |
 | Top cells | 17,000 planned, at most 51,000 | 71,575 with clock gates, 70,904 at sign-off (open) | `garmisch_wbm-synth-10`, `garmisch_wbm-signoff-3` |
 | Bank utilization | 53% | 53.8% placed in 136.1 um square | `merge_bank-route-6` |
-| Bank setup and hold at sign-off | met at SS and FF | +4.5 ps setup, +8.4 ps hold | `merge_bank-signoff-6` |
-| Bank static drop | 0.8% of the supply | pass (VDD and VSS, func and shift) | `merge_bank-signoff-6` |
-| Bank power at SS | | 84.7 mW func, 12.0 mW shift | `merge_bank-signoff-6` |
-| Bank routing, DRC, LVS | clean | pass | `merge_bank-signoff-6` |
+| Bank setup and hold at sign-off | met at SS and FF | +4.5 ps setup, +8.4 ps hold | `merge_bank-signoff-7` |
+| Bank static drop | 0.8% of the supply | pass (VDD and VSS, func and shift) | `merge_bank-signoff-7`, and the shift variant run |
+| Bank power at SS | | 84.7 mW func, 12.0 mW shift | `merge_bank-signoff-7`; shift from the bank's shift variant run of the same layout |
+| Bank routing, DRC, LVS | clean | pass | `merge_bank-signoff-7` |
 | Top sign-off | PASS | FAIL, 19 groups pass (DRC, LVS, gate-level runs, equivalence, power, mutants and coverage among them): setup -152.3 ps at SS, shift hold -10.1 ps at FF, drop 2.77%, timing audit without verdict; the levels and record items fail on how the run was made (see the record) | `garmisch_wbm-signoff-3` |
 | Scan chains | 8 per level, within 10% | bank 8 x 1,350, top 8 x 2,592 to 2,593 | `make own-checks` on `garmisch_wbm-final-7` |
 | Scan shift through every chain | no mismatch at SS and FF | pass on the routed netlists of both levels, 247,557 scan_out bits at each corner | `make scan-shift` on the netlists of `garmisch_wbm-signoff-3` |
