@@ -192,9 +192,12 @@ Whole sign-off
 --------------
 
 ``signoff run signoff/garmisch_wbm.toml`` ran whole on
-``garmisch_wbm-final-7`` (run ``garmisch_wbm-signoff-3``, commit 2dda9ab,
+``garmisch_wbm-final-7`` (run ``garmisch_wbm-signoff-3``, commit 67fe3aa,
 2 h 44 min on four jobs) in every mode: func, capture and shift at SS, TT
-and FF. It ended ``SIGNOFF FAIL``, with 19 groups passed. An excerpt is in
+and FF. The run's checkout held the flow commit before a last amendment, which
+differs from 67fe3aa only in the floorplan script's SDC line. The sign-off
+does not read that script, and the layout was built from 67fe3aa. It
+ended ``SIGNOFF FAIL``, with 19 groups passed. An excerpt is in
 ``runs/signoff/garmisch_wbm.txt``.
 
 =================== ======= ================================================

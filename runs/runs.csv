@@ -97,7 +97,7 @@ garmisch_wbm-place-23,garmisch_wbm,placed (tracker and arbiter region in the mid
 garmisch_wbm-cts-17,garmisch_wbm,clock tree (region),-188.3,-140598.4,1.0,,,17365.1
 garmisch_wbm-grt-12,garmisch_wbm,global route (region),-249.5,-286157.4,1.6,,,18531.2
 garmisch_wbm-route-10,garmisch_wbm,routed (region; ingress to bank 0 paths at -290; rejected),-324.2,-159595.8,2.4,,0,18838.2
-garmisch_wbm-final-7,garmisch_wbm,final and GDS from commit 2dda9ab (the same DEF as route-9's final),,,,,0,
+garmisch_wbm-final-7,garmisch_wbm,final and GDS from commit 67fe3aa (the same DEF as route-9's final),,,,,0,
 garmisch_wbm-signoff-3,garmisch_wbm,whole sign-off on final-7 (see runs/garmisch_wbm_fourth_pass.rst),-152.3,,-10.1,,,
 garmisch_wbm-synth-11,garmisch_wbm,synthesis trial with a copy of the tracker's entry addresses for each bank's offer (74824 cells; not committed),,,,,,21940.6
 garmisch_wbm-place-24,garmisch_wbm,placed (offer copies trial),-170.5,-40105.5,-2.7,,,17233.9

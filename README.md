@@ -14,7 +14,7 @@ four times, with 62 SRAM macros in all.
 The design is **not signed off**. The merge bank passes its whole sign-off
 (`SIGNOFF PASS`, run `merge_bank-signoff-7` on commit d303899). The top reaches GDS with a
 closed route and has had a whole sign-off run in every mode
-(`garmisch_wbm-signoff-3`, commit 2dda9ab). It misses setup by 152.3 ps at
+(`garmisch_wbm-signoff-3`, commit 67fe3aa). It misses setup by 152.3 ps at
 SS, on a bank's offer that crosses the die to the ordering tracker and
 returns as its grant in the same cycle, shift hold by 10.1 ps at FF on six
 scan hops, and static drop at 2.77% of the supply, and the timer's audit
