@@ -31,7 +31,8 @@ The Makefile builds every view from a clean checkout.
    * - Liberty timing model
      - ``merge_bank``
      - one per corner: SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT
-       (0.7 V, 25 C), each written with only its own corner loaded
+       (0.7 V, 25 C), each written with only its own corner loaded and
+       timed from its extraction read back as SPEF
    * - netlist
      - both levels
      - routed Verilog netlist, scan included

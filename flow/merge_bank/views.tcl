@@ -13,6 +13,13 @@ read_db $build/routed.odb
 read_sdc $views_sdc
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $rc_rules
+
+# Time the view from the extraction read back as SPEF
+# Timed straight after extraction, the bank's clock tree read 96 to 137 ps. Read back from the same extraction's
+# SPEF it reads 142 to 193 ps, as the sign-off's extraction does (144 to 194 ps), and the top balances its own
+# tree to the view.
+write_spef $views/merge_bank_$corner.spef
+read_spef $views/merge_bank_$corner.spef
 report_checks -path_delay max -digits 1 > $views/merge_bank_$corner.setup.rpt
 report_checks -path_delay min -digits 1 > $views/merge_bank_$corner.hold.rpt
 puts "views: $corner worst setup slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
