@@ -14,6 +14,29 @@ set_routing_layers -signal $route_layers -clock $clock_layers
 # over-buffer the long bank feeds.
 set_wire_rc -clock -layer M5
 
+# Give the stages that every core clock path shares fast cells
+# The core gate and the clock muxes are RVT cells of the least drive in the RTL, and took 96 ps at SS ahead of
+# every tree (garmisch_wbm-timing-5). The far bank's registers came to 608 ps, over the 600 ps limit.
+set block [ord::get_db_block]
+foreach {pattern master} $fast_clock_cells {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      if {![$inst swapMaster [[ord::get_db] findMaster $master]]} {
+        error "cts: [$inst getName] cannot take $master"
+      }
+      $inst setDoNotTouch $held
+      incr found
+    }
+  }
+  if {!$found} {
+    error "cts: no cell matches $pattern"
+  }
+  puts "cts: $found cells of $pattern as $master"
+}
+
 # Take the bank clock pins and the forwarded clock off the tree
 # The builder would balance the whole top against the banks' clock pins, which it reaches last, and would
 # leave the forwarded clock's port on the root net of the AXI4-Lite tree with a slew of over 1 ns.

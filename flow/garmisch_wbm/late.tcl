@@ -32,6 +32,13 @@ set raw_buffer BUFx16f_ASAP7_75t_L
 set port_step 70.0
 set port_clock_buffer BUFx8_ASAP7_75t_L
 
+# Fast cells for the core gate and the clock muxes
+set fast_clock_cells {
+  u_clock_reset_test.u_core_gate.u_cell ICGx4_ASAP7_75t_SL
+  u_clock_reset_test.u_top_mux.u_cell AO22x2_ASAP7_75t_SL
+  u_clock_reset_test.g_bank_mux*.u_cell AO22x2_ASAP7_75t_SL
+}
+
 # Bank feeds
 # Each feed runs north along the west edge at feed_x and east at feed_y to its bank's clock pin, with a buffer
 # every feed_step microns, on the upper layers at double width and spacing. The buffers' own delay dominates a
@@ -262,10 +269,11 @@ proc feed_arrivals {firsts} {
 # Put a delay buffer in front of a load of the top's tree, hold it, and return its input pin
 proc delay_top_tree {load} {
   global feed_delay
-  set mux [[ord::get_db_block] findInst u_clock_reset_test.u_top_mux.u_cell]
-  $mux setDoNotTouch 0
+  # Lift the hold on the mux or on the last delay buffer while the new one goes in ahead of it
+  set owner [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $load]]]
+  $owner setDoNotTouch 0
   set inst [insert_buffer -buffer_cell $feed_delay -load_pins $load -buffer_name top_tree_delay -net_name top_tree_delay]
-  $mux setDoNotTouch 1
+  $owner setDoNotTouch 1
   if {[catch {get_full_name $inst} name]} {
     set name [$inst getName]
   }
