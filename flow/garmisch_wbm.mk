@@ -27,7 +27,7 @@ TOP_PLACED := $(TOP_BUILD)/placed.odb
 export TOP_BUILD
 
 .PHONY: garmisch_wbm-synth garmisch_wbm-congestion garmisch_wbm-floorplan garmisch_wbm-pdn garmisch_wbm-place garmisch_wbm-cts garmisch_wbm-grt \
-  garmisch_wbm-route garmisch_wbm-final garmisch_wbm-gds garmisch_wbm-routed-picture garmisch_wbm-paths garmisch_wbm-picture garmisch_wbm-early \
+  garmisch_wbm-route garmisch_wbm-eco garmisch_wbm-final garmisch_wbm-gds garmisch_wbm-routed-picture garmisch_wbm-paths garmisch_wbm-picture garmisch_wbm-early \
   garmisch_wbm-early-synth garmisch_wbm-early-placed FORCE
 FORCE:
 
@@ -55,7 +55,8 @@ $(TOP_NETLIST): $(TOP_BUILD)/digest/synth
 
 # Pin the top's layout stages to eight threads, since their results repeat only at a fixed thread count
 TOP_THREADS := 8
-$(TOP_FLOORPLAN) $(TOP_PDN) $(TOP_PLACED) $(TOP_BUILD)/cts.odb $(TOP_BUILD)/grt.odb $(TOP_BUILD)/routed.odb $(TOP_BUILD)/final.def: THREADS := $(TOP_THREADS)
+$(TOP_FLOORPLAN) $(TOP_PDN) $(TOP_PLACED) $(TOP_BUILD)/cts.odb $(TOP_BUILD)/grt.odb $(TOP_BUILD)/routed.odb $(TOP_BUILD)/eco.odb \
+  $(TOP_BUILD)/final.def: THREADS := $(TOP_THREADS)
 
 $(TOP_FLOORPLAN) $(TOP_PDN) $(TOP_PLACED): MACRO_LIBS := $(TOP_LAYOUT_LIBS)
 $(TOP_FLOORPLAN) $(TOP_PDN) $(TOP_PLACED): MACRO_LEFS := $(TOP_MACRO_LEFS)
@@ -82,20 +83,21 @@ $(TOP_BUILD)/reports/placed.paths.rpt: $(TOP_PLACED) flow/garmisch_wbm/paths.tcl
 TOP_CTS := $(TOP_BUILD)/cts.odb
 TOP_GRT := $(TOP_BUILD)/grt.odb
 TOP_ROUTED := $(TOP_BUILD)/routed.odb
+TOP_ECO := $(TOP_BUILD)/eco.odb
 TOP_FINAL := $(TOP_BUILD)/final.def
 TOP_GDS := $(TOP_BUILD)/final.gds
 TOP_LATE_SETUP := $(TOP_SETUP) flow/garmisch_wbm/late.tcl
 TOP_SLOW_MACROS := $(TOP_MACRO_LIBS) $(BANK_VIEWS)/merge_bank_SS.lib
 TOP_FAST_MACROS := $(TOP_MACRO_LIBS) $(BANK_VIEWS)/merge_bank_FF.lib
-$(TOP_CTS) $(TOP_GRT) $(TOP_ROUTED) $(TOP_FINAL): MACRO_LIBS := $(TOP_LAYOUT_LIBS)
-$(TOP_CTS) $(TOP_GRT) $(TOP_ROUTED) $(TOP_FINAL): MACRO_LEFS := $(TOP_MACRO_LEFS)
-$(TOP_CTS) $(TOP_GRT) $(TOP_ROUTED) $(TOP_FINAL): export TOP_SLOW_MACROS := $(TOP_SLOW_MACROS)
-$(TOP_CTS) $(TOP_GRT) $(TOP_ROUTED) $(TOP_FINAL): export TOP_FAST_MACROS := $(TOP_FAST_MACROS)
-$(TOP_CTS) $(TOP_GRT) $(TOP_ROUTED) $(TOP_FINAL): export FAST_LIBS := $(call corner_libs,FF)
-$(TOP_CTS) $(TOP_GRT) $(TOP_ROUTED) $(TOP_FINAL): export CLOCK_SETTINGS := $(TOP_CLOCK_SETTINGS)
-$(TOP_CTS) $(TOP_GRT) $(TOP_ROUTED) $(TOP_FINAL): export ROUTE_SETTINGS := $(TOP_ROUTE_SETTINGS)
-$(TOP_CTS) $(TOP_GRT) $(TOP_ROUTED) $(TOP_FINAL): export FEED_SETTINGS := $(TOP_FEED_SETTINGS)
-$(TOP_CTS) $(TOP_GRT) $(TOP_ROUTED) $(TOP_FINAL): export FINISH_SETTINGS := $(TOP_FINISH_SETTINGS)
+$(TOP_CTS) $(TOP_GRT) $(TOP_ROUTED) $(TOP_ECO) $(TOP_FINAL): MACRO_LIBS := $(TOP_LAYOUT_LIBS)
+$(TOP_CTS) $(TOP_GRT) $(TOP_ROUTED) $(TOP_ECO) $(TOP_FINAL): MACRO_LEFS := $(TOP_MACRO_LEFS)
+$(TOP_CTS) $(TOP_GRT) $(TOP_ROUTED) $(TOP_ECO) $(TOP_FINAL): export TOP_SLOW_MACROS := $(TOP_SLOW_MACROS)
+$(TOP_CTS) $(TOP_GRT) $(TOP_ROUTED) $(TOP_ECO) $(TOP_FINAL): export TOP_FAST_MACROS := $(TOP_FAST_MACROS)
+$(TOP_CTS) $(TOP_GRT) $(TOP_ROUTED) $(TOP_ECO) $(TOP_FINAL): export FAST_LIBS := $(call corner_libs,FF)
+$(TOP_CTS) $(TOP_GRT) $(TOP_ROUTED) $(TOP_ECO) $(TOP_FINAL): export CLOCK_SETTINGS := $(TOP_CLOCK_SETTINGS)
+$(TOP_CTS) $(TOP_GRT) $(TOP_ROUTED) $(TOP_ECO) $(TOP_FINAL): export ROUTE_SETTINGS := $(TOP_ROUTE_SETTINGS)
+$(TOP_CTS) $(TOP_GRT) $(TOP_ROUTED) $(TOP_ECO) $(TOP_FINAL): export FEED_SETTINGS := $(TOP_FEED_SETTINGS)
+$(TOP_CTS) $(TOP_GRT) $(TOP_ROUTED) $(TOP_ECO) $(TOP_FINAL): export FINISH_SETTINGS := $(TOP_FINISH_SETTINGS)
 
 $(eval $(call top_digest,cts,$(TOP_PLACED) $(TOP_LAYOUT_SDC) $(TOP_LATE_SETUP) $(TOP_CLOCK_SETTINGS) $(TOP_FEED_SETTINGS) $(TOP_SLOW_MACROS) $(TOP_FAST_MACROS) flow/garmisch_wbm/cts.tcl,$(TOP_THREADS)))
 $(TOP_CTS): $(TOP_BUILD)/digest/cts
@@ -109,7 +111,20 @@ $(eval $(call top_digest,route,$(TOP_GRT) $(TOP_LAYOUT_SDC) $(TOP_LATE_SETUP) $(
 $(TOP_ROUTED): $(TOP_BUILD)/digest/route
 	$(call top_timed,route,$(call layout,flow/garmisch_wbm/route.tcl,$(TOP_BUILD)/logs/route.log))
 
-$(eval $(call top_digest,final,$(TOP_ROUTED) $(TOP_LAYOUT_SDC) $(TOP_LATE_SETUP) $(TOP_FINISH_SETTINGS) flow/garmisch_wbm/finish.tcl,$(TOP_THREADS)))
+# Hold ECO on the routed top, for the modes whose hold the layout constraints do not time
+# Its settings files are named here and not in tools/top.mk, which every layout stage's digest reads, so that adding
+# them redoes no earlier stage.
+TOP_ECO_SDC := constraints/garmisch_wbm_shift.sdc
+TOP_ECO_HOLD_SETTINGS := tools/top_eco_hold.tcl
+TOP_ECO_ROUTE_SETTINGS := tools/top_eco_route.tcl
+TOP_ECO_SETTINGS := $(TOP_ECO_HOLD_SETTINGS) $(TOP_ECO_ROUTE_SETTINGS)
+$(TOP_ECO): export ECO_HOLD_SETTINGS := $(TOP_ECO_HOLD_SETTINGS)
+$(TOP_ECO): export ECO_ROUTE_SETTINGS := $(TOP_ECO_ROUTE_SETTINGS)
+$(eval $(call top_digest,eco,$(TOP_ROUTED) $(TOP_LAYOUT_SDC) $(TOP_ECO_SDC) $(TOP_LATE_SETUP) $(TOP_SLOW_MACROS) $(TOP_FAST_MACROS) $(TOP_FEED_SETTINGS) $(TOP_ECO_SETTINGS) flow/garmisch_wbm/eco.tcl,$(TOP_THREADS)))
+$(TOP_ECO): $(TOP_BUILD)/digest/eco
+	$(call top_timed,eco,$(call layout,flow/garmisch_wbm/eco.tcl,$(TOP_BUILD)/logs/eco.log))
+
+$(eval $(call top_digest,final,$(TOP_ECO) $(TOP_LAYOUT_SDC) $(TOP_LATE_SETUP) $(TOP_FINISH_SETTINGS) flow/garmisch_wbm/finish.tcl,$(TOP_THREADS)))
 $(TOP_FINAL): $(TOP_BUILD)/digest/final
 	$(call top_timed,final,$(call layout,flow/garmisch_wbm/finish.tcl,$(TOP_BUILD)/logs/final.log))
 
@@ -137,6 +152,7 @@ garmisch_wbm-place: $(TOP_PLACED)
 garmisch_wbm-cts: $(TOP_CTS)
 garmisch_wbm-grt: $(TOP_GRT)
 garmisch_wbm-route: $(TOP_ROUTED)
+garmisch_wbm-eco: $(TOP_ECO)
 garmisch_wbm-final: $(TOP_FINAL)
 garmisch_wbm-gds: $(TOP_GDS)
 garmisch_wbm-routed-picture: $(TOP_BUILD)/final.png

@@ -2,7 +2,7 @@
 
 source flow/garmisch_wbm/late.tcl
 read_top_corners
-read_db $build/routed.odb
+read_db $build/eco.odb
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_max_transition $flow_max_slew [current_design]
@@ -28,7 +28,11 @@ set trial [expr {[info exists ::env(TOP_ALLOW_CONGESTION)] && $::env(TOP_ALLOW_C
 set extract_args [list -ext_model_file $rc_rules]
 source $::env(FINISH_SETTINGS)
 
+# Extract, and bring the wires to the timer through SPEF
+# The extraction alone reaches no timing report, and the reports of this stage were timed without wires before.
 extract_parasitics {*}$extract_args
+write_spef $build/final.spef
+read_spef $build/final.spef
 report_clock_skew -digits 1
 report_clock_groups $build/reports/final.clocks.rpt
 report_top final

@@ -28,7 +28,11 @@ if {[info exists ::env(TOP_ROUTE_TIME_LIMIT)]} {
 set extract_args [list -ext_model_file $rc_rules]
 source $::env(ROUTE_SETTINGS)
 
+# Extract, and bring the wires to the timer through SPEF
+# The extraction alone reaches no timing report, and the reports of this stage were timed without wires before.
 extract_parasitics {*}$extract_args
+write_spef $build/route.spef
+read_spef $build/route.spef
 report_clock_groups $build/reports/route.clocks.rpt
 report_top route
 write_db $build/routed.odb
