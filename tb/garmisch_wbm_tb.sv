@@ -1153,12 +1153,336 @@ module garmisch_wbm_tb;
     return line;
   endfunction
 
+  // Held heads on every tracker entry
+
+  function automatic int held_slot(line_addr_t line);
+    foreach (read_queue[i]) if (read_queue[i].line == line) return int'(read_queue[i].tag[3:0]);
+    return -1;
+  endfunction
+
+  task automatic wait_held_read(line_addr_t line, output int slot);
+    int start;
+    start = cycle;
+    slot = held_slot(line);
+    while (slot < 0) begin
+      wait_cycles(1);
+      slot = held_slot(line);
+      if (cycle - start > 2000) begin
+        fail($sformatf("no read of line %h while its response is held", line));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_quiet();
+    int start;
+    start = cycle;
+    while (!quiet) begin
+      wait_cycles(1);
+      if (cycle - start > WAIT_LIMIT) begin
+        fail("block never went quiet");
+        finish_run();
+      end
+    end
+  endtask
+
+  function automatic bit set_fresh(int bank_set);
+    for (int w = 0; w < WAYS; w++) if (model.way_valid[bank_set * WAYS + w]) return 1'b0;
+    return model.pointer[bank_set] == 0;
+  endfunction
+
+  // A set takes the allocate-and-push pattern when it is empty from reset or full
+  function automatic bit set_ready(int bank_set);
+    int valid;
+    valid = 0;
+    for (int w = 0; w < WAYS; w++) valid += model.way_valid[bank_set * WAYS + w];
+    return set_fresh(bank_set) || valid == WAYS;
+  endfunction
+
+  function automatic bit next_victim(line_addr_t line);
+    int bank_set;
+    bank_set = bank_of(line) * SETS + set_of(line);
+    for (int w = 0; w < WAYS; w++) if (!model.way_valid[bank_set * WAYS + w]) return 1'b0;
+    return model.way_line[bank_set * WAYS + model.pointer[bank_set]] == line;
+  endfunction
+
+  // Make the all-ones target of a set, in its own bank where possible
+  // Its all-zeros twin is its complement, which lies in the same bank at set 31 - set. Where the pair would
+  // land in a kept set, address bits 39:38 move both into the next bank that keeps them out.
+  function automatic bit place_target(int set, ref bit kept [int], output line_addr_t line);
+    int own;
+    int bank;
+    line = patterned_line(1'b1, set);
+    own = bank_of(line);
+    for (int i = 0; i < BANKS; i++) begin
+      bank = (own + i) % BANKS;
+      if (!kept.exists(bank * SETS + set) && !kept.exists(bank * SETS + 31 - set)) begin
+        line[39:38] = line[39:38] ^ 2'(own ^ bank);
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Allocate a line and three more in its set, so that the next allocation there pushes it out
+  task automatic warm_set(int channel, line_addr_t line);
+    send(channel, line, traffic.random_mask(1'b1));
+    for (int i = 0; i < 3; i++) send(channel, traffic.fresh_line_in(bank_of(line), set_of(line)), traffic.random_mask(traffic.percent(50)));
+  endtask
+
+  // Wait until only the held reads are left in the block
+  task automatic wait_drained(int held);
+    int start;
+    start = cycle;
+    while (!channels_idle() || model.pending_total != held || read_queue.size() != held || response != null) begin
+      wait_cycles(1);
+      if (cycle - start > WAIT_LIMIT) begin
+        fail($sformatf("block never drained down to %0d held reads", held));
+        finish_run();
+      end
+    end
+    wait_cycles(8);
+  endtask
+
+  task automatic accepted_within(int channel, int total, int limit, string where);
+    int start;
+    start = cycle;
+    while (ev_accepted[channel] < total) begin
+      wait_cycles(1);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: channel %0d accepted %0d of %0d evictions within %0d cycles", where, channel, ev_accepted[channel], total, limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Check that the accepted count stays put while a head is held
+  task automatic check_held(int channel, int total, string where);
+    wait_cycles(60);
+    if (ev_accepted[channel] != total) begin
+      fail($sformatf("%s: channel %0d accepted %0d evictions while its head was held, expected %0d", where, channel, ev_accepted[channel], total));
+    end
+  endtask
+
+  // Send full-mask writes to two other banks. A full-mask miss allocates nothing, so no set changes.
+  task automatic send_trailers(int channel, int bank, ref bit used_set [int]);
+    int bank_set;
+    for (int i = 1; i <= 2; i++) begin
+      bank_set = ((bank + i) % BANKS) * SETS;
+      while (used_set.exists(bank_set)) bank_set++;
+      used_set[bank_set] = 1'b1;
+      send(channel, traffic.fresh_line_in(bank_set / SETS, bank_set % SETS), '1);
+    end
+  endtask
+
+  // Hold a head to a line in every tracker entry, from the input and from the skid, on both channels.
+  // No filler, target or trailer of the sweep goes to a kept set.
+  task automatic held_entries_sweep(ref bit kept [int]);
+    line_addr_t targets [32];
+    line_addr_t target;
+    line_addr_t blocker;
+    line_addr_t fillers [$];
+    int filler_channel [$];
+    bit used_set [int];
+    bit filler_slots [int];
+    string where;
+    int run_latency_min;
+    int run_latency_max;
+    int cursor;
+    int tries;
+    int channel;
+    int bank;
+    int bank_set;
+    int slot;
+    int count;
+    bit [31:0] status;
+    bit ones;
+
+    run_latency_min = latency_min;
+    run_latency_max = latency_max;
+    latency_min = 4;
+    latency_max = 4;
+    progress("held heads on every tracker entry, read latency 4");
+
+    // Place the targets and keep them out of the random lines
+    for (int s = 0; s < 32; s++) begin
+      if (!place_target(s, kept, targets[s])) begin
+        fail($sformatf("no bank keeps the targets of sets %0d and %0d out of the kept sets", s, 31 - s));
+        finish_run();
+      end
+      traffic.used_line[targets[s]] = 1'b1;
+      traffic.used_line[~targets[s]] = 1'b1;
+    end
+
+    // Each entry meets an all-ones and an all-zeros target on each channel over the four sweeps.
+    // Target 2k+c is all ones apart from a[6:2] = 2k+c and the bank bits, and its all-zeros twin is its
+    // complement, so every address bit is 1 in one of the two and 0 in the other.
+    cursor = 0;
+    for (int sweep = 0; sweep < 4; sweep++) begin
+      progress($sformatf("sweep %0d of 4", sweep + 1));
+      for (int k = 0; k < 16; k++) begin
+        channel = (k + sweep) % 2;
+        ones = (k + sweep / 2) % 2 == 0;
+        target = ones ? targets[2 * k + channel] : ~targets[2 * k + channel];
+        bank = bank_of(target);
+        where = $sformatf("entry %0d channel %0d line %h", k, channel, target);
+        used_set = kept;
+        used_set[bank * SETS + set_of(target)] = 1'b1;
+        if (!set_ready(bank * SETS + set_of(target))) fail($sformatf("%s: the target's set is partly filled", where));
+
+        // Pick k filler sets, or one set for the blocker when k is 0
+        fillers.delete();
+        filler_channel.delete();
+        tries = 0;
+        while (fillers.size() < (k == 0 ? 1 : k)) begin
+          bank_set = cursor;
+          cursor = (cursor + 37) % (BANKS * SETS);
+          if (++tries > BANKS * SETS) begin
+            fail($sformatf("%s: only %0d sets free for fillers", where, fillers.size()));
+            finish_run();
+          end
+          if (used_set.exists(bank_set) || !set_ready(bank_set)) continue;
+          used_set[bank_set] = 1'b1;
+          fillers.push_back(traffic.fresh_line_in(bank_set / SETS, bank_set % SETS));
+          filler_channel.push_back(fillers.size() % 2);
+        end
+
+        // Fill the sets, and let the victims of reused sets drain
+        warm_set(channel, target);
+        foreach (fillers[i]) warm_set(filler_channel[i], fillers[i]);
+        wait_channels_idle();
+        wait_quiet();
+        if (!next_victim(target)) fail($sformatf("%s: the target is not the next victim of its set", where));
+        foreach (fillers[i]) if (!next_victim(fillers[i])) fail($sformatf("%s: filler %h is not the next victim of its set", where, fillers[i]));
+
+        // Push out the fillers with their reads held
+        // The tracker takes the lowest free entry and an RMW's slot is its entry, so the fillers' tags must
+        // carry slots 0 to k-1.
+        filler_slots.delete();
+        for (int i = 0; i < k; i++) begin
+          hold_line[fillers[i]] = 1'b1;
+          send(filler_channel[i], traffic.fresh_line_in(bank_of(fillers[i]), set_of(fillers[i])), traffic.random_mask(1'b0));
+        end
+        for (int i = 0; i < k; i++) begin
+          wait_held_read(fillers[i], slot);
+          filler_slots[slot] = 1'b1;
+        end
+        for (int e = 0; e < k; e++) if (!filler_slots.exists(e)) fail($sformatf("%s: no filler read carries slot %0d", where, e));
+
+        // Push out the target, whose read must carry slot k
+        hold_line[target] = 1'b1;
+        send(channel, traffic.fresh_line_in(bank, set_of(target)), traffic.random_mask(1'b0));
+        wait_held_read(target, slot);
+        if (slot != k) fail($sformatf("%s: the target's read carries slot %0d", where, slot));
+        read_status(status);
+        if (status[12:8] != k + 1 || status[20:16] != k + 1) begin
+          fail($sformatf("%s: STATUS shows %0d entries and %0d slots in use, expected %0d", where, status[12:8], status[20:16], k + 1));
+        end
+
+        // Hold a head that enters an empty ingress, with two writes behind it
+        count = ev_accepted[channel];
+        send(channel, target, traffic.random_mask(1'b1));
+        send_trailers(channel, bank, used_set);
+        wait_accepted(channel, count + 2);
+        check_held(channel, count + 2, $sformatf("%s, head from the input", where));
+
+        // Release the target alone. The fillers hold other lines and must not stop the head.
+        hold_line.delete(target);
+        accepted_within(channel, count + 3, 200, $sformatf("%s, release of the head from the input", where));
+        progress($sformatf("%s: head from the input held above %0d fillers until the release", where, k));
+
+        // Push the target out again, now that its head has put it back in its set
+        wait_drained(k);
+        for (int i = 0; i < 3; i++) send(channel, traffic.fresh_line_in(bank, set_of(target)), traffic.random_mask(traffic.percent(50)));
+        wait_drained(k);
+        if (!next_victim(target)) fail($sformatf("%s: the target is not the next victim of its set again", where));
+        hold_line[target] = 1'b1;
+        send(channel, traffic.fresh_line_in(bank, set_of(target)), traffic.random_mask(1'b0));
+        wait_held_read(target, slot);
+        if (slot != k) fail($sformatf("%s: the target's second read carries slot %0d", where, slot));
+
+        // Hold a blocker head on another entry, so that the target waits in the skid
+        // When k is 0 the blocker takes entry 1, pushed out after the target, since no filler lies below.
+        blocker = fillers[0];
+        if (k == 0) begin
+          hold_line[blocker] = 1'b1;
+          send(filler_channel[0], traffic.fresh_line_in(bank_of(blocker), set_of(blocker)), traffic.random_mask(1'b0));
+          wait_held_read(blocker, slot);
+          if (slot != 1) fail($sformatf("%s: the blocker's read carries slot %0d", where, slot));
+        end
+        count = ev_accepted[channel];
+        send(channel, blocker, traffic.random_mask(1'b1));
+        send(channel, target, traffic.random_mask(1'b1));
+        send_trailers(channel, bank, used_set);
+        wait_accepted(channel, count + 2);
+        check_held(channel, count + 2, $sformatf("%s, blocker head", where));
+
+        // Release the blocker, so that the target moves up from the skid, where it must stay held
+        hold_line.delete(blocker);
+        accepted_within(channel, count + 3, 200, $sformatf("%s, release of the blocker", where));
+        check_held(channel, count + 3, $sformatf("%s, head from the skid", where));
+        hold_line.delete(target);
+        accepted_within(channel, count + 4, 200, $sformatf("%s, release of the head from the skid", where));
+        progress($sformatf("%s: head from the skid held until the release", where));
+
+        // Release the fillers and wait for the block to go quiet
+        foreach (fillers[i]) hold_line.delete(fillers[i]);
+        wait_quiet();
+        if (!model.exact()) fail($sformatf("%s: banks no longer predicted exactly", where));
+      end
+    end
+
+    // Restore the run's read latency
+    latency_min = run_latency_min;
+    latency_max = run_latency_max;
+
+    // Check the counters while the banks are still predicted exactly
+    check_counters("sweep");
+  endtask
+
   task automatic run_same_line();
     line_addr_t line;
     line_addr_t other;
     line_addr_t held [3];
+    bit kept [int];
     int bank;
     int count;
+
+    check_id();
+
+    // Keep the sets of the sections below out of the sweep
+    // These sections need their sets as reset leaves them, empty with the victim pointer on way 0, so that
+    // a line and three more make that line the next victim and no other victim goes out meanwhile. The
+    // full-queue section and the trailers only need their writes to allocate, so they can share sets that
+    // the sweep has filled.
+    for (int order = 0; order < 4; order++) begin
+      kept[order * SETS + 1 + order] = 1'b1;
+      kept[order * SETS + 24 + order] = 1'b1;
+    end
+    for (int k = 0; k < 3; k++) begin
+      kept[k * SETS + 22] = 1'b1;
+      kept[k * SETS + 23] = 1'b1;
+    end
+    for (int ones = 1; ones >= 0; ones--) begin
+      for (int channel = 0; channel < 2; channel++) begin
+        line = patterned_line(1'(ones), ones ? 31 - channel : channel);
+        kept[bank_of(line) * SETS + set_of(line)] = 1'b1;
+      end
+    end
+    for (int variant = 0; variant < 2; variant++) begin
+      kept[variant * SETS + 28 + variant] = 1'b1;
+      kept[(variant + 2) * SETS + 30 + variant] = 1'b1;
+    end
+    kept[1 * SETS + 3] = 1'b1;
+    kept[2 * SETS + 5] = 1'b1;
+
+    // Sweep first, while the banks are predicted exactly
+    held_entries_sweep(kept);
+
+    // Check that the kept sets are still as reset left them
+    foreach (kept[bank_set]) begin
+      if (!set_fresh(bank_set)) fail($sformatf("bank %0d set %0d is no longer as reset left it after the sweep", bank_set / SETS, bank_set % SETS));
+    end
 
     progress("pairs on an idle block");
     for (int order = 0; order < 4; order++) begin
