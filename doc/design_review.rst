@@ -12,7 +12,7 @@ against the requirements, by reading alone, gave six more cases (rows R1 to
 R6). The decisions that the specification took where the plan was silent
 are listed with their reasons, and the faults found while the
 specification was derived and the design was built follow as rows F1 to
-F8.
+F11.
 
 The last column names the test or run that must pass for a row to be
 closed. Bench runs are runs of the top-level testbench (``+test=NAME``).
@@ -400,3 +400,28 @@ measured.
        same in every cycle, which an assertion checks in simulation and a
        trace of every output port over 17 bench runs confirmed.
      - bench ``same_line``, assertions in the tracker
+   * - F10
+     - The plan compared each bank's offer with the 16 tracker entries in
+       the tracker, and the grant returns to the bank in the offer's cycle.
+       On the routed top bank 0's offer crossed about 370 um to the tracker
+       and the arbiter and its grant crossed back, and setup missed by
+       152.3 ps at SS (``garmisch_wbm-signoff-3``).
+     - serious
+     - Each bank has a copy of the entry addresses of its own, written as
+       the entries are, in a region under its offer pins, so only the hit
+       crosses the die. The written entry's match with the next head is
+       registered. An assertion checks each copy against the entries.
+     - bench ``same_line`` (held heads in every tracker entry), assertions
+       in the tracker, sign-off timing of ``garmisch_wbm``
+   * - F11
+     - The bank's timing views were timed in the layout session straight
+       after extraction, which reaches the timer only through SPEF, so they
+       carried no wires: a clock tree path of 96 to 137 ps at SS against
+       144 to 194 ps from the sign-off's extraction. The top balanced its
+       tree to them, and flat timing put bank 3's registers at 608 ps and
+       read hold misses of 29 ps at FF into bank 3.
+     - moderate
+     - The views, and the route, ECO and final reports of the top, are
+       timed from their extraction written and read back as SPEF.
+     - ``make own-checks`` (flat timing and clocks), sign-off timing of
+       ``garmisch_wbm``

@@ -273,9 +273,19 @@ checks this in simulation.
 
 The compare of the incoming eviction starts at the ``ev0_`` or ``ev1_``
 address pins, so it must fit the mesh budget inside the block (402 ps, see
-Budgets) together with the wire from the ingress to the tracker. The
-compare of each bank's offer stays in the same cycle as the offer. It
-reaches only the arbiter's take and block decisions.
+Budgets) together with the wire from the ingress to the tracker.
+
+The compare of each bank's offer stays in the same cycle as the offer,
+and the grant returns to the bank in that cycle. Each bank therefore has a
+copy of the 16 entry addresses of its own (640 flops), which takes the same
+writes as the entries, and the layout keeps the copy in a 40 x 20 um region
+under the bank's offer pins. Only the hit crosses the die to the arbiter.
+With the compare beside the tracker, bank 0's offer crossed about 370 um
+and its grant crossed back (-152.3 ps at SS in ``garmisch_wbm-signoff-3``).
+The written entry's match with the next head is registered too, from a
+compare of ``alloc_addr`` with the same candidates, so that the hold comes
+from registers alone. An assertion checks each copy against the entries
+while they are valid.
 
 Outbound queue
 ~~~~~~~~~~~~~~
@@ -597,11 +607,18 @@ middle of the bank's south edge. In func and capture all five carry
 
 The far bank's pin lies about 511 um east and 154 um north of the corner,
 so its feed is about 665 um long. The insertion limit of 600 ps is split as
-follows. The bank keeps 150 ps from its pin to its registers, and the
-corner's gate and mux take about 30 ps, so the feed must spend under about
-420 ps. That is 0.63 ps per um of repeated wire on the far feed. The top's
-own tree is balanced to the mean arrival at the bank registers, within the
-100 ps skew limit.
+follows. The bank keeps 144 to 194 ps from its pin to its registers at SS,
+as the sign-off extracts it, and the corner's gate and mux take about
+50 ps, so the feed must spend under about 355 ps. That is 0.53 ps per um of
+repeated wire on the far feed. The top's own tree is balanced to the mean
+arrival at the bank registers, within the 100 ps skew limit.
+
+The RTL instantiates the core gate and the muxes as RVT cells of the least
+drive (``ICGx1``, ``AO22x2``), which took 96 ps at SS. The tree stage
+swaps them for SLVT cells (``ICGx4``, ``AO22x2``) before the trees are
+built. The bank's views must be timed with their wires: timed without
+them, the view gave a clock tree path of 96 to 137 ps, and the top
+balanced its tree to banks whose registers came about 50 ps later.
 
 The feeds take an SLVT buffer every 140 um. The far feed still sets the
 arrival at the banks, so where its bank's registers would come after the
@@ -859,6 +876,22 @@ test, and its commit names that reason.
 
 The bank's figures are those of its passing sign-off run
 (``merge_bank-signoff-6``, and again ``merge_bank-signoff-7`` on commit d303899), whose RTL the freeze leaves unchanged.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Unit
+     - Change
+     - Reason
+   * - ``order_tracker``
+     - a copy of the entry addresses for each bank's offer compare, and
+       the written entry's match registered (review row F10); the top
+       synthesizes to 74,824 cells (``garmisch_wbm-synth-11``)
+     - setup -152.3 ps at SS from ``u_bank0/mop_addr[10]`` to
+       ``u_bank0/mop_grant`` (``garmisch_wbm-signoff-3``)
 
 Decisions
 ---------

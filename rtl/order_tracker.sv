@@ -46,7 +46,6 @@ module order_tracker
   logic [TRACKER_ENTRIES-1:0] visible;
   logic written;
   logic [SLOT_W-1:0] written_index;
-  logic [LINE_ADDR_W-1:0] written_addr;
   logic [1:0][LINE_ADDR_W-1:0] head_addr;
   logic [1:0][LINE_ADDR_W-1:0] skid_addr;
   logic [1:0][LINE_ADDR_W-1:0] input_addr;
@@ -69,13 +68,12 @@ module order_tracker
   // Hide entries released in this cycle from every lookup alike
   assign visible = entry_valid & ~released;
 
-  // Keep the address written at this edge
+  // Keep the index written at this edge
   // The flag follows the write (!full) and not the allocation. It is exact for every entry, and it
   // settles from the valid bits while the allocation still waits for the arbiter's take.
   always_ff @(posedge clk) begin
     written <= !full;
     written_index <= alloc_index;
-    written_addr <= alloc_addr;
   end
 
   // Group the head lookups
@@ -88,13 +86,15 @@ module order_tracker
   // Register the head lookups
   // Each hit comes from match flops, because the hold fans out through the crossbar to every head and
   // skid load and to the bank request pins. The match of the next head is selected late, as the
-  // ingress loads its head, and the entry written at the last edge is compared again in this cycle.
+  // ingress loads its head. The entry written at the same edge takes alloc_addr, so its match is
+  // registered apart, from a compare of alloc_addr with the same candidates.
   for (genvar port = 0; port < 2; port++) begin : g_lookup
     logic [TRACKER_ENTRIES-1:0] match_head;
     logic [TRACKER_ENTRIES-1:0] match_skid;
     logic [TRACKER_ENTRIES-1:0] match_input;
     logic [TRACKER_ENTRIES-1:0] match_q;
     logic [TRACKER_ENTRIES-1:0] match;
+    logic written_match;
 
     // Compare the next head's candidates
     for (genvar entry = 0; entry < TRACKER_ENTRIES; entry++) begin : g_entry
@@ -107,10 +107,13 @@ module order_tracker
     always_ff @(posedge clk) begin
       if (load_skid[port]) begin
         match_q <= match_skid;
+        written_match <= alloc_addr == skid_addr[port];
       end else if (load_input[port]) begin
         match_q <= match_input;
+        written_match <= alloc_addr == input_addr[port];
       end else begin
         match_q <= match_head;
+        written_match <= alloc_addr == head_addr[port];
       end
     end
 
@@ -118,7 +121,7 @@ module order_tracker
     always_comb begin
       match = match_q;
       if (written) begin
-        match[written_index] = written_addr == head_addr[port];
+        match[written_index] = written_match;
       end
     end
 
@@ -129,11 +132,22 @@ module order_tracker
   assign lookup0_hit = hit[0];
   assign lookup1_hit = hit[1];
 
-  // Compare each bank's offer apart, so that the arbiter picks its candidate while the compares run
+  // Compare each bank's offer with a copy of the entry addresses of its own
+  // The offer returns to its bank as a grant in the same cycle, so the compare must not wait for the
+  // offer to cross the die to the tracker and back. Each copy takes the same writes as entry_addr and
+  // can stand beside its bank.
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_offer
+    logic [LINE_ADDR_W-1:0] copy_addr [TRACKER_ENTRIES];
     logic [TRACKER_ENTRIES-1:0] match;
+
+    always_ff @(posedge clk) begin
+      if (!full) begin
+        copy_addr[alloc_index] <= alloc_addr;
+      end
+    end
+
     for (genvar entry = 0; entry < TRACKER_ENTRIES; entry++) begin : g_entry
-      assign match[entry] = entry_addr[entry] == offer_addr[bank];
+      assign match[entry] = copy_addr[entry] == offer_addr[bank];
     end
     assign offer_hit[bank] = |(visible & match);
   end
@@ -211,5 +225,12 @@ module order_tracker
   // Check the registered hits against a direct compare
   a_lookup0_registered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) lookup0_hit == direct_hit[0]);
   a_lookup1_registered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) lookup1_hit == direct_hit[1]);
+
+  // Check each offer copy against the entries it stands for
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_copy_check
+    for (genvar entry = 0; entry < TRACKER_ENTRIES; entry++) begin : g_entry
+      a_copy_same: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !entry_valid[entry] || g_offer[bank].copy_addr[entry] == entry_addr[entry]);
+    end
+  end
 
 endmodule

@@ -266,5 +266,28 @@ guide_region clock_corner [list $core_space $core_space [expr {$core_space + $co
 # Swap in the scan flops
 scan_swap scan_en $scan_exclude
 
+# Keep each bank's offer copies under its offer pins
+# The grant returns to the bank in the cycle of its offer, so the compare of the offer with the bank's copy of
+# the tracker entries must stand beside the bank. Left free, the placer put all four copies beside the tracker,
+# up to 380 um from their banks (garmisch_wbm-route-11). The regions are made after the scan swap, which
+# makes each flop anew outside any group.
+set copy_insts [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_tracker\.g_offer\\?\[(\d+)\\?\]\.} [$inst getName] -> index]} {
+    dict lappend copy_insts $index $inst
+  }
+}
+foreach inst $banks {
+  regexp {(\d+)$} [$inst getName] -> index
+  if {![dict exists $copy_insts $index]} {
+    error "floorplan: no offer copy cells for [$inst getName]"
+  }
+  set pin [[$inst findITerm mop_grant] getBBox]
+  set center [expr {double([$pin xCenter]) / $dbu}]
+  set top [expr {double([$pin yMin]) / $dbu - 1.0}]
+  guide_region offer_copy$index [list [expr {$center - $copy_width / 2}] [expr {$top - $copy_height}] \
+    [expr {$center + $copy_width / 2}] $top] [dict get $copy_insts $index]
+}
+
 report_top floorplan
 write_db $build/floorplan.odb

@@ -37,6 +37,11 @@ set corner_height 16.0
 set axi_clock_width 20.0
 set axi_clock_height 16.0
 
+# Offer copy regions under each bank's offer pins, in microns
+# Each holds 640 copy flops of 0.36 um2 at about 30% of its area, which leaves room for the compare.
+set copy_width 40.0
+set copy_height 20.0
+
 # Keep-outs in microns
 set keepout_x 1.08
 set keepout_y 0.54
