@@ -289,5 +289,53 @@ foreach inst $banks {
     [expr {$center + $copy_width / 2}] $top] [dict get $copy_insts $index]
 }
 
+# Give each offer copy region clock gates of its own
+# Synthesis gives one clock gate to each write enable, and the four copies of an entry share the enable, so one
+# gated net ran to all four regions and the outer copies' registers came up to 60 ps after the rest of the top
+# (garmisch_wbm-final-8). Each region's registers move to a clone of their gate, placed in the same region.
+set cloned 0
+set shared_gates {}
+foreach index [dict keys $copy_insts] {
+  set group [$block findGroup offer_copy$index]
+  set clones [dict create]
+  foreach inst [dict get $copy_insts $index] {
+    set clock_pin [$inst findITerm CLK]
+    set gate_inst [[[$clock_pin getNet] getFirstOutput] getInst]
+    if {![string match ICG* [[$gate_inst getMaster] getName]]} {
+      continue
+    }
+    set gate [$gate_inst getName]
+    if {![dict exists $clones $gate]} {
+      set clone [odb::dbInst_create $block [$gate_inst getMaster] offer_copy${index}_gate_$cloned]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate_inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block offer_copy${index}_gclk_$cloned]
+      [$clone findITerm GCLK] connect $net
+      $group addInst $clone
+      dict set clones $gate $net
+      if {$gate ni $shared_gates} {
+        lappend shared_gates $gate
+      }
+      incr cloned
+    }
+    $clock_pin disconnect
+    $clock_pin connect [dict get $clones $gate]
+  }
+}
+
+# Remove the gates that drive nothing now
+set removed 0
+foreach gate $shared_gates {
+  set gate_inst [$block findInst $gate]
+  set net [[$gate_inst findITerm GCLK] getNet]
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $gate_inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "floorplan: $cloned clock gates cloned into the offer copy regions, $removed shared gates removed"
+
 report_top floorplan
 write_db $build/floorplan.odb
