@@ -4,12 +4,16 @@ garmisch_wbm,bench_evictions_per_kcycle_latency_60,598.3
 garmisch_wbm,bench_merge_words,8
 garmisch_wbm,bench_window_end_ns,3412
 garmisch_wbm,bench_window_start_ns,685
-garmisch_wbm,cell_area_um2,18006.8
-garmisch_wbm,core_area_um2,170092
+garmisch_wbm,cell_area_um2,17668.7
+garmisch_wbm,core_area_um2,87016.7
 garmisch_wbm,die_area_um2,171039
 garmisch_wbm,evictions_per_cycle_at_width_8,0.9457
-garmisch_wbm,synth_cells,66847
-garmisch_wbm,wire_length_um,2.61704e+06
+garmisch_wbm,hold_slack_ns,-0.010145
+garmisch_wbm,period_ns,0.909
+garmisch_wbm,power_mw,450.54
+garmisch_wbm,setup_slack_ns,-0.152293
+garmisch_wbm,synth_cells,71565
+garmisch_wbm,wire_length_um,2.51395e+06
 merge_bank,bench_evictions_per_kcycle,945.7
 merge_bank,bench_evictions_per_kcycle_latency_60,598.3
 merge_bank,bench_merge_words,8
