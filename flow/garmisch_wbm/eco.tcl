@@ -102,10 +102,31 @@ foreach net [$block getNets] {
 # garmisch_wbm-signoff-3) and 4.8 ps better at TT (4.0 against -0.8 ps), and each shift end under 40 ps at TT had
 # at least 3.4 ps more slack there than at FF. A margin of 10 ps then leaves about 5 ps in sign-off at both corners.
 set eco_hold_margin 10
+set eco_scan_margin 25
+set eco_mend_buffer BUFx2_ASAP7_75t_R
 set hold_args [list -hold -hold_margin $eco_hold_margin]
 source $::env(ECO_HOLD_SETTINGS)
 global_route -start_incremental
 repair_timing {*}$hold_args
+
+# Mend the scan inputs that stay under a wider margin
+# The repair can give up on a few ends (RSZ-0064), and with both corners loaded this session reads some scan hops
+# better than the sign-off does one corner at a time: on garmisch_wbm-final-10 the hop from the AXI4-Lite reset
+# synchronizer into the core's read here over the 10 ps margin and at -0.05 ps in the sign-off. A buffer right at
+# a scan input delays no functional path, so every scan input under the wider margin takes one.
+set mended 0
+foreach mode $eco_modes {
+  foreach path [find_timing_paths -scenes ${mode}_FF -path_delay min -slack_max $eco_scan_margin \
+      -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![regexp {/SI$} [get_full_name $pin]]} {
+      continue
+    }
+    insert_buffer -buffer_cell $eco_mend_buffer -load_pins $pin -buffer_name eco_mend -net_name eco_mend
+    incr mended
+  }
+}
+puts "eco: $mended scan inputs mended"
 
 # Legalize the new and resized cells only
 # The other cells are locked meanwhile, since a cell that the legalizer moves loses the wires to its pins.
