@@ -106,3 +106,24 @@ garmisch_wbm-grt-13,garmisch_wbm,global route (offer copies trial),-169.7,-11560
 garmisch_wbm-route-11,garmisch_wbm,routed (offer copies trial; closed),-74.9,-28749.1,9.9,,0,19549.9
 garmisch_wbm-timing-5,garmisch_wbm,sign-off slack and electrical only on route-11 (setup -94.1 SS; shift hold -36.0 FF),-94.1,,-36.0,,,
 merge_bank-signoff-7,merge_bank,whole sign-off PASS on commit d303899 (with --record),4.5,,8.4,,0,6519.2
+garmisch_wbm-signoff-4,garmisch_wbm,whole sign-off on final-7 (commit 9d3152b) stopped by the out-of-memory killer after 14 minutes; no verdict,,,,,,
+garmisch_wbm_shift-ir-2,garmisch_wbm,sign-off power and drop only on final-7 in the shift variant (69.7 mW; drop 0.39%; FAIL only on the functional pending rows),,,,,,
+merge_bank-views-2,merge_bank,views timed from the extraction read back as SPEF (SS clock tree path 150 to 184 ps against 96 to 137 ps),,,,,,
+garmisch_wbm-place-25,garmisch_wbm,placed (offer copies with regions made before the scan swap; copies left beside the tracker),,,,,,
+garmisch_wbm-place-26,garmisch_wbm,placed (offer copies in regions; views with wires; fast clock cells; four threads),-81.8,,,,,
+garmisch_wbm-place-27,garmisch_wbm,placed (no offer copies; views with wires; fast clock cells; four threads),-337.3,,,,,
+garmisch_wbm-route-12,garmisch_wbm,routed (place-26 at four threads),-93.8,-35381.8,6.4,,0,19909.0
+garmisch_wbm-timing-6,garmisch_wbm,sign-off slack and electrical only on route-12 (setup -102.3 SS; hold met in every mode),-102.3,-23910.0,3.6,,,
+garmisch_wbm-eco-1,garmisch_wbm,hold ECO on a copy of final-7 then sign-off slack electrical routing (10 buffers; shift hold FF +8.6),-152.3,,8.6,,0,
+garmisch_wbm-final-8,garmisch_wbm,routed and finished from commit 1047176 at eight threads (ECO 2 buffers; reports with wires),-94.2,-35816.3,6.5,,0,
+garmisch_wbm-timing-7,garmisch_wbm,sign-off slack and electrical on final-8 (setup -102.3 SS; hold met in every mode; the routing group's deck was killed for memory),-102.3,-23910.0,3.6,,,
+garmisch_wbm-audit-1,garmisch_wbm,timer audit only on final-7 with three times the time limit; stopped after 122 minutes with 2579 ports done before and 340 after,,,,,,
+garmisch_wbm-signoff-5,garmisch_wbm,whole sign-off OPEN on final-7 (commit 9d3152b; with --record; every miss pending),-152.3,-54040.0,-10.1,,0,17668.7
+garmisch_wbm-final-9,garmisch_wbm,routed and finished with the copy regions' own clock gates (latest top register 560.3 ps in the route report),-63.7,,8.2,,0,
+garmisch_wbm-timing-8,garmisch_wbm,sign-off slack and electrical on final-9 (setup -54.0 SS; shift hold -0.05 FF at one scan hop),-54.0,-23060.0,-0.05,,,
+garmisch_wbm-final-10,garmisch_wbm,final-9 with two scan inputs mended at a 10 ps margin in the ECO,-63.7,,10.2,,0,
+garmisch_wbm-timing-9,garmisch_wbm,sign-off slack and electrical on final-10 (setup -54.0 SS; shift hold -0.05 FF at the same hop),-54.0,-23060.0,-0.05,,,
+garmisch_wbm-final-11,garmisch_wbm,final-10 with every scan input under 25 ps buffered in the ECO (999 buffers; commit ed3a699),-63.8,,16.4,,0,
+garmisch_wbm-timing-10,garmisch_wbm,sign-off slack and electrical on final-11 (setup -54.0 SS; hold met in every mode and corner),-54.0,-23060.0,,,,
+garmisch_wbm-ir-4,garmisch_wbm,sign-off power and drop only on final-11 (459.9 mW; drop VDD 2.77%; VSS 2.71%),,,,,,
+garmisch_wbm-lvs-1,garmisch_wbm,sign-off equivalence LVS and structure only on final-11 (all pass),,,,,,

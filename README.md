@@ -12,17 +12,20 @@ four times, with 62 SRAM macros in all.
 ![Routed top level with its four merge banks](runs/garmisch_wbm_routed.png)
 
 The design is **not signed off**. The merge bank passes its whole sign-off
-(`SIGNOFF PASS`, run `merge_bank-signoff-7` on commit d303899). The top reaches GDS with a
-closed route and has had a whole sign-off run in every mode
-(`garmisch_wbm-signoff-3`, commit 67fe3aa). It misses setup by 152.3 ps at
-SS, on a bank's offer that crosses the die to the ordering tracker and
-returns as its grant in the same cycle, shift hold by 10.1 ps at FF on six
-scan hops, and static drop at 2.77% of the supply, and the timer's audit
-still gives no verdict within its hour. Every miss stands in
-`signoff/pending` and in `runs/garmisch_wbm_fourth_pass.rst`. The RTL is
-frozen at commit b3b908c (see the plan's RTL freeze section).
-
-## Targets and results
+(`SIGNOFF PASS`, run `merge_bank-signoff-7` on commit d303899). The top's
+whole sign-off in every mode ended `SIGNOFF OPEN`, every miss under a
+pending row (`garmisch_wbm-signoff-5`, commit 9d3152b, layout
+`garmisch_wbm-final-7`). Since then the bank's views are timed with their
+wires, each bank's offer is compared with a copy of the tracker's entries
+beside the bank, and a hold ECO closes the routed top. The present layout
+(`garmisch_wbm-final-11`, commit ed3a699) misses setup by 54.0 ps at SS and
+meets hold in every mode and corner (`garmisch_wbm-timing-10`); static drop
+is 2.77% of the supply against 1.6%, and the timer's audit still gives no
+verdict within its hour.
+Every miss stands in `signoff/pending` and in
+`runs/garmisch_wbm_fifth_pass.rst`. The RTL is frozen at commit b3b908c,
+with one later change for a sign-off report (see the plan's RTL freeze
+section).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -33,19 +36,21 @@ frozen at commit b3b908c (see the plan's RTL freeze section).
 | Mutants caught, bank | 85% of 30, 70% of 20 control | pass | `merge_bank-signoff-7` |
 | Coverage, lines and branches | 90% | top 99.7% and 99.3%, bank 100% and 99.4% | `make function-*`, commit d303899 |
 | Bank cells | 25,000 planned, at most 75,000 | 27,572 with 1,037 clock gates | `merge_bank-route-6` |
-| Top cells | 17,000 planned, at most 51,000 | 71,575 with clock gates, 70,904 at sign-off (open) | `garmisch_wbm-synth-10`, `garmisch_wbm-signoff-3` |
+| Top cells | 17,000 planned, at most 51,000 | 74,824 after synthesis, 74,236 buffers and ties aside (open) | `garmisch_wbm-synth-11`, `garmisch_wbm-final-11` |
 | Bank utilization | 53% | 53.8% placed in 136.1 um square | `merge_bank-route-6` |
 | Bank setup and hold at sign-off | met at SS and FF | +4.5 ps setup, +8.4 ps hold | `merge_bank-signoff-7` |
 | Bank static drop | 0.8% of the supply | pass (VDD and VSS, func and shift) | `merge_bank-signoff-7`, and the shift variant run |
 | Bank power at SS | | 84.7 mW func, 12.0 mW shift | `merge_bank-signoff-7`; shift from the bank's shift variant run of the same layout |
 | Bank routing, DRC, LVS | clean | pass | `merge_bank-signoff-7` |
-| Top sign-off | PASS | FAIL, 19 groups pass (DRC, LVS, gate-level runs, equivalence, power, mutants and coverage among them): setup -152.3 ps at SS, shift hold -10.1 ps at FF, drop 2.77%, timing audit without verdict; the levels and record items fail on how the run was made (see the record) | `garmisch_wbm-signoff-3` |
-| Scan chains | 8 per level, within 10% | bank 8 x 1,350, top 8 x 2,592 to 2,593 | `make own-checks` on `garmisch_wbm-final-7` |
-| Scan shift through every chain | no mismatch at SS and FF | pass on the routed netlists of both levels, 247,557 scan_out bits at each corner | `make scan-shift` on the netlists of `garmisch_wbm-signoff-3` |
-| Stagger spacing | 0.8 ns at SS and FF | 1.58 ns at SS, 0.95 ns at FF | `make own-checks` on `garmisch_wbm-final-7` |
-| Flat timing, both levels | met in every mode at SS and FF | setup -179.6 ps at SS, hold -29.2 ps at FF in func and capture, -10.0 ps in shift (open) | `make own-checks` on `garmisch_wbm-final-7` |
-| Core clock insertion and skew | 600 ps at SS, 100 ps | latest 607.6 ps; 560.9 ps over all registers, with the divider and capture flops on the port's net at 46.7 ps (open) | `make own-checks` on `garmisch_wbm-final-7` |
-| SLVT share | at most 32% | bank 5.8%, top 19.8%, all 12.1% | `make own-checks` on `garmisch_wbm-final-7` |
+| Top sign-off, whole | PASS | OPEN, 21 groups pass (DRC, LVS, gate-level runs, equivalence, power, mutants, coverage and levels among them); open: setup -152.3 ps at SS, shift hold -10.1 ps at FF, drop 2.77%, timing audit without verdict, size, goal | `garmisch_wbm-signoff-5` on `garmisch_wbm-final-7` |
+| Top setup and hold, present layout | met at SS, FF and TT | setup -54.0 ps at SS (1,069 endpoints, open), hold met in every mode; electrical limits pass | `garmisch_wbm-timing-10` on `garmisch_wbm-final-11` |
+| Top static drop and power, present layout | 1.6% of the supply | drop 2.77% VDD and 2.71% VSS (open), power 459.9 mW at SS | `garmisch_wbm-ir-4` on `garmisch_wbm-final-11` |
+| Scan chains | 8 per level, within 10% | bank 8 x 1,350, top 8 x 2,907 to 2,908 | `make own-checks` on `garmisch_wbm-final-11` |
+| Scan shift through every chain | no mismatch at SS and FF | pass on the routed netlists of both levels, 282,835 scan_out bits at each corner | `make scan-shift` on the netlists of `garmisch_wbm-timing-10` |
+| Stagger spacing | 0.8 ns at SS and FF | 1.55 ns at SS, 0.92 ns at FF | `make own-checks` on `garmisch_wbm-final-11` |
+| Flat timing, both levels | met in every mode at SS and FF | setup -51.0 ps at SS in func and capture (open), hold met in every mode (+7.5 ps at FF in shift) | `make own-checks` on `garmisch_wbm-final-11` |
+| Core clock insertion and skew | 600 ps at SS, 100 ps | latest 569.1 ps (pass); 521.5 ps over all registers (open), since the capture controller's 11 flops take the port's net at 47.6 ps; 60.0 ps over the other 66,519 | `make own-checks` on `garmisch_wbm-final-11` |
+| SLVT share | at most 32% | bank 5.8%, top 21.8%, all 13.2% | `make own-checks` on `garmisch_wbm-final-11` |
 | Four-state reset run | no control output unknown | pass | `make xcheck` |
 | Protocol models | no error, broken variants fail | pass | `make model` |
 
@@ -88,24 +93,26 @@ runs the protocol models, outside CI, and needs Debian's `rumur`.
 
 ## Known limitations
 
-- The top's route closes, but its sign-off timing does not: bank 0's offer
-  crosses the die to the ordering tracker and the arbiter and returns as
-  its grant in the same cycle, which misses by 152.3 ps at SS. A copy of
-  the tracker's entries beside each bank took this to -94.1 ps on a trial
-  layout, but it waits for a test that holds a head at every tracker entry
-  (`runs/garmisch_wbm_fourth_pass.rst`).
-- The far bank's feed still sets the core clock's insertion. Flat timing
-  puts bank 3's registers at 587 to 608 ps at SS, over the 600 ps limit,
-  and 65 ps after bank 0's, and the top's registers at 481 to 519 ps (the divider's and capture
-  controller's flops, on the clock port's net, at 47 ps), so
-  skew, insertion and flat timing (setup -179.6 ps at SS, hold -29.2 ps
-  at FF) fail in `make own-checks`.
+- The top's route closes, but its sign-off timing does not: setup misses
+  by 54.0 ps at SS on paths that cross up to 300 um of the die in one
+  cycle, from the `mcr_ready` port into the outbound queue and from the
+  banks' offers through the arbiter's pick into the tracker's registered
+  compare of the written entry (`runs/garmisch_wbm_fifth_pass.rst`).
+- The capture clock controller's 11 flops take the clock port's own net,
+  beside the divider whose phase they read in every cycle, at 47.6 ps at
+  SS, so the skew over all registers is 521.5 ps in `make own-checks`. The
+  other 66,519 registers of both levels lie within 60.0 ps.
 - The timer's audit of the top does not finish within its hour, so its
-  SDC, exception, clock and constraint items have no verdict.
+  SDC, exception, clock and constraint items have no verdict. Alone with
+  three times the limit it needed about 3.7 hours a mode.
 - Static drop is 2.77% against 1.6%, mostly in each bank's M7 supply pin
   and the top's M8 mesh near it.
+- The four-state simulator starts the divider, which has no reset, at an
+  unknown value, so the top's bench fails there at cycle 23 of `same_line`
+  on AXI4-Lite outputs that are unknown at the first AXI4-Lite edge. With
+  a known start value it passes, as `make xcheck` does.
 - The surviving mutants of the bench are listed in the fourth pass's
-  record.
+  record; the same four and two survived the offer-copy RTL.
 
 - The 16-entry ordering tracker sets the sustained rate. One eviction per
   cycle is not reached at a 20-cycle read latency, and a typical DDR5 row
