@@ -235,9 +235,10 @@ The sign-off's routing, equivalence, LVS and structure groups passed on
 final-11 (``garmisch_wbm-timing-10`` and ``garmisch_wbm-lvs-1``), and its
 power and drop groups (``garmisch_wbm-ir-4``) read 459.9 mW at SS and a
 drop of 2.77% on VDD and 2.71% on VSS, at the same bank pins as on
-final-7. DRC, the gate-level runs, the timer's audit and the shift
-variant were not run on final-11; their last results are those of
-``garmisch_wbm-signoff-5`` and ``garmisch_wbm_shift-ir-2`` on final-7.
+final-7. The shift variant's power and drop on final-11
+(``garmisch_wbm_shift-ir-3``) read 72.5 mW and 0.40%. DRC, the gate-level
+runs and the timer's audit were not run on final-11; their last results
+are those of ``garmisch_wbm-signoff-5`` on final-7.
 
 The shift variant
 -----------------

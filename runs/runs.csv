@@ -127,3 +127,4 @@ garmisch_wbm-final-11,garmisch_wbm,final-10 with every scan input under 25 ps bu
 garmisch_wbm-timing-10,garmisch_wbm,sign-off slack and electrical on final-11 (setup -54.0 SS; hold met in every mode and corner),-54.0,-23060.0,,,,
 garmisch_wbm-ir-4,garmisch_wbm,sign-off power and drop only on final-11 (459.9 mW; drop VDD 2.77%; VSS 2.71%),,,,,,
 garmisch_wbm-lvs-1,garmisch_wbm,sign-off equivalence LVS and structure only on final-11 (all pass),,,,,,
+garmisch_wbm_shift-ir-3,garmisch_wbm,sign-off power and drop only on final-11 in the shift variant (72.5 mW; drop 0.40%; FAIL only on the functional pending rows),,,,,,

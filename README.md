@@ -44,7 +44,7 @@ section).
 | Bank routing, DRC, LVS | clean | pass | `merge_bank-signoff-7` |
 | Top sign-off, whole | PASS | OPEN, 21 groups pass (DRC, LVS, gate-level runs, equivalence, power, mutants, coverage and levels among them); open: setup -152.3 ps at SS, shift hold -10.1 ps at FF, drop 2.77%, timing audit without verdict, size, goal | `garmisch_wbm-signoff-5` on `garmisch_wbm-final-7` |
 | Top setup and hold, present layout | met at SS, FF and TT | setup -54.0 ps at SS (1,069 endpoints, open), hold met in every mode; electrical limits pass | `garmisch_wbm-timing-10` on `garmisch_wbm-final-11` |
-| Top static drop and power, present layout | 1.6% of the supply | drop 2.77% VDD and 2.71% VSS (open), power 459.9 mW at SS | `garmisch_wbm-ir-4` on `garmisch_wbm-final-11` |
+| Top static drop and power, present layout | 1.6% of the supply | func: drop 2.77% VDD and 2.71% VSS (open), 459.9 mW at SS; shift: 0.40%, 72.5 mW | `garmisch_wbm-ir-4` and `garmisch_wbm_shift-ir-3` on `garmisch_wbm-final-11` |
 | Scan chains | 8 per level, within 10% | bank 8 x 1,350, top 8 x 2,907 to 2,908 | `make own-checks` on `garmisch_wbm-final-11` |
 | Scan shift through every chain | no mismatch at SS and FF | pass on the routed netlists of both levels, 282,835 scan_out bits at each corner | `make scan-shift` on the netlists of `garmisch_wbm-timing-10` |
 | Stagger spacing | 0.8 ns at SS and FF | 1.55 ns at SS, 0.92 ns at FF | `make own-checks` on `garmisch_wbm-final-11` |
