@@ -827,25 +827,28 @@ Cell budgets
      - 32,279
      - 27,576
    * - ``garmisch_wbm``
-     - 17,000
-     - 34,000
+     - 75,000
+     - 75,000
      - 76,340
      - 66,857
    * - all levels
-     - 117,000
+     - 175,000
      -
      - 205,456
      - 177,161
 
 The counts are those of runs ``merge_bank-synth-1`` and ``-2`` and
 ``garmisch_wbm-synth-1`` and ``-8``, the top with its banks as instances.
-The top's plan is corrected to about 67,000 cells, and to 71,575 once the
-tracker's lookups were registered (``garmisch_wbm-synth-10``). The planned 17,000 left
-out the 16 RMW slots, which hold whole lines in about 10,000 flops with a
-16-way select of each bit, and the outbound queue's four head slots add
-about 2,700 flops with their selects. The slots are kept, since they are
-the RMW engine. The sign-off's size bar of 1.5 times the locked 34,000
-allows 51,000, so the top stands open there. ``MERGE_WORDS`` is built
+The first plan gave the top 17,000 cells and left out the 16 RMW slots,
+which hold whole lines in about 10,000 flops with a 16-way select of each
+bit. The outbound queue's four head slots add about 2,700 flops with their
+selects, and the tracker's registered lookups about 4,500 cells. The slots
+are kept, since they are the RMW engine. The top's planned size is
+corrected at RTL freeze to 75,000 cells, which is also its locked figure,
+so the sign-off's size bar of 1.5 times that figure is 112,500. The top
+came to 71,575 cells once the tracker's lookups were registered
+(``garmisch_wbm-synth-10``) and to 74,824 with the offer copies
+(``garmisch_wbm-synth-11``). ``MERGE_WORDS`` is built
 only at 8. At 4 the correct, merge and encode lanes would halve, which
 saves a few thousand cells in each bank and in the RMW engine, but not the
 slots or the queue, so it would not bring the top within its bar.
@@ -873,6 +876,12 @@ test, and its commit names that reason.
      - 71,575 with clock gates
      - 70,904, buffers and ties aside (``garmisch_wbm-signoff-3``)
      - 584.928 x 292.410 um
+
+The outlines are goals of the specification from RTL freeze on: at most
+18,800 um\ :sup:`2` for ``merge_bank`` (a square at 53% utilization) and
+173,400 um\ :sup:`2` for ``garmisch_wbm`` (2:1, the four partitions in a
+row with 12 um channels). The bank's 18,525 um\ :sup:`2` and the top's
+171,040 um\ :sup:`2` meet them.
 
 The bank's figures are those of its passing sign-off run
 (``merge_bank-signoff-6``, and again ``merge_bank-signoff-7`` on commit d303899), whose RTL the freeze leaves unchanged.

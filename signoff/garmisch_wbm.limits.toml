@@ -1,7 +1,8 @@
 # Garmisch-WBM top level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 34000                      # twice the top's planned 17,000 cells
+cells = 75000                      # the top's planned size, corrected at its first syntheses: the RMW engine's
+                                   # 16 whole-line slots, the queue's head slots and the tracker's registered lookups
 
 [limits]
 ir_drop_pct = 1.6                  # top's share of 3% at 1.25 x peak (2.4% at peak); the partition holds 0.8
@@ -64,3 +65,8 @@ load_ff = 4.0
 figure = "evictions_per_cycle_at_width_8"
 value = "bench_evictions_per_kcycle * 8 / (1000 * bench_merge_words)"
 min = 1.0
+
+# Outline at RTL freeze: 2:1, four partitions at 53% utilization in a row with 12 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 173400

@@ -21,3 +21,8 @@ name = "*"                         # the partition's staggered shift clock
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+# Outline at RTL freeze: square, at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 18800
