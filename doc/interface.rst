@@ -184,9 +184,57 @@ word, is written with its computed check byte XOR 8'hFE (the poison
 pattern). Its syndrome is then 8'hFE. No column has weight seven, so the
 word reads back as uncorrectable, and it still does after one further bit
 error in memory, since that leaves a syndrome of even weight. Every other written word has its computed
-check byte. The block reads memory words only in an RMW readback, so in
-normal use ``ECC_CORRECTED`` and ``ECC_UNCORRECTABLE`` count the readback
-words with those results.
+check byte. ``ECC_CORRECTED`` and ``ECC_UNCORRECTABLE`` count the words
+read with those results, both in RMW readbacks and in a bank's reads of its
+own line array (the words that a hit covers in part, and every word of a
+victim or a flushed line). A word of the line array takes a bit error only
+through a fault in its macro, so in normal use they count readback words.
+
+Tag check bits
+~~~~~~~~~~~~~~
+
+A bank's tag arrays hold one 46-bit row for each way of each set. Bits 34:0
+hold the line's 35-bit tag (the line address above the set, ``a[39:5]``),
+bits 41:35 hold the seven check bits of a (42,35) SEC-DED code, and bits
+45:42 are written as 0 and ignored on read. Tag bit i has the column of
+weight three at index i in increasing order (7'h07, 7'h0B, 7'h0D, 7'h0E,
+7'h13 and so on up to 7'h70), which uses every such column exactly once.
+Check bit j is the XOR of the tag bits whose column has bit j set. On a
+read, the syndrome is the check bits computed from the read tag XOR the
+read check bits.
+
+======================================= ===================================================
+Syndrome of a valid way                 Result
+======================================= ===================================================
+0                                       Clean
+equal to the column of tag bit i        Corrected: bit i is inverted before the compare and
+                                        before the tag forms a victim's address
+a single set bit                        Corrected: a check bit was wrong, tag kept
+any other value                         Uncorrectable: the way's line is lost
+======================================= ===================================================
+
+Every lookup reads the tags of all four ways of its set, both for an
+eviction and for a flush's write-back. Each valid way that reads with a
+correctable error adds one to ``TAG_CORRECTED``, at every lookup that reads
+it. The row is not rewritten, so the error stays until the way is
+allocated again. A corrected tag never makes a false hit, and a victim or a
+flushed line is always written to its own address.
+
+A valid way whose tag is uncorrectable is made invalid by the lookup that
+reads it. Its line is never merged into and never written back, since its
+address is unknown, so memory keeps what it held for that line and the
+bytes that the bank held are lost. The lookup then goes on as if the way
+had been invalid: an eviction that would have hit it allocates a way, and
+the lost way is the lowest invalid one if no other way is free. Each lost
+line adds one to ``TAG_UNCORRECTABLE`` and sets ``STATUS.LINE_LOST``. The
+tags of invalid ways are never checked. Tag errors change no timing: a hit
+is still written into its bank's line array within 14 cycles.
+
+The data and check rows of a line are covered by the word code above. A
+line's byte mask row uses all 64 bits of its macro and has no check bits,
+so a flipped mask bit is neither corrected nor detected. A resident byte
+whose mask bit falls to 0 is no longer written back, and a byte whose bit
+rises to 1 is written back with whatever its row holds.
 
 Where requests meet
 -------------------
@@ -278,6 +326,7 @@ Offset Name               Access Contents
 0x04   CTRL               WO/RZ  bit 0 FLUSH: write 1 to write back every resident line;
                                  bit 1 CLEAR: write 1 to clear every counter. Reads 0.
 0x08   STATUS             RO     bit 0 FLUSH_BUSY, bit 1 CORE_RESET (core domain in reset),
+                                 bit 2 LINE_LOST (a line was lost to an uncorrectable tag),
                                  12:8 tracker entries in use, 20:16 RMW slots in use,
                                  31:24 current epoch
 0x10   HIT_COUNT          RO     Evictions that hit
@@ -288,9 +337,13 @@ Offset Name               Access Contents
 0x24   ECC_CORRECTED      RO     Words read with a correctable error
 0x28   ECC_UNCORRECTABLE  RO     Words read with an uncorrectable error
 0x2C   STALE_RESPONSES    RO     Read responses dropped
+0x30   TAG_CORRECTED      RO     Valid ways read with a correctable tag error
+0x34   TAG_UNCORRECTABLE  RO     Lines lost to an uncorrectable tag error
 ====== ================== ====== =============================================================
 
-Counters are 32 bits, wrap, and count events in the core domain. A read
+Counters are 32 bits, wrap, and count events in the core domain.
+``STATUS.LINE_LOST`` is cleared by CTRL.CLEAR and by a core reset, like the
+counters. A read
 returns the value at some cycle between acceptance and response. A write of
 CTRL.CLEAR and an event in the same cycle leave the counter at 0 or 1.
 

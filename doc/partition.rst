@@ -36,6 +36,8 @@ sts_full_write    out   1     One-cycle pulse per full-mask miss
 sts_victim        out   1     One-cycle pulse per line written back
 sts_corrected     out   4     Words corrected by this cycle's array read
 sts_uncorrectable out   4     Words found uncorrectable by this cycle's array read
+sts_tag_corrected out   3     Valid ways whose tag this cycle's lookup corrected
+sts_tag_lost      out   3     Lines lost to an uncorrectable tag in this cycle's lookup
 ================= ===== ===== =============================================================
 
 Request flow control

@@ -327,8 +327,9 @@ specified in the `merge bank partition interface <partition.html>`__.
    * - set interlock
      - stalls an eviction whose set is still being written by an older one
    * - tag pipeline
-     - four ``fakeram_32x46``, one per way, each row a 35-bit tag with
-       the other 11 bits written as 0 (tags carry no check bits)
+     - four ``fakeram_32x46``, one per way, each row a 35-bit tag and 7
+       SEC-DED check bits, the other 4 bits written as 0; tags are checked
+       and corrected in stage 4, as they are registered
    * - valid and replacement state
      - 128 valid bits and 32 two-bit replacement pointers in flops
    * - line array
@@ -371,7 +372,7 @@ handshake on ``ev0_`` or ``ev1_``.
      - request queue, set interlock, tag read issued
    * - 4
      - bank
-     - tag arrays read and registered
+     - tag arrays read, checked, corrected and registered
    * - 5
      - bank
      - tag check and compare, line and mask read issued
