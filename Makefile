@@ -4,12 +4,13 @@
 
 include flow/merge_bank.mk
 include flow/garmisch_wbm.mk
+include flow/handoff.mk
 include tools/sim.mk
 include protocol/model.mk
 include scripts/checks.mk
 include scripts/scan_shift.mk
 
-.PHONY: help ci bench-merge_bank bench-garmisch_wbm function docs signoff
+.PHONY: help ci bench-merge_bank bench-garmisch_wbm function docs signoff handoff
 
 help:
 	@echo "make ci                 checks of every landing (what .ci/run calls)"
@@ -17,6 +18,7 @@ help:
 	@echo "make merge_bank-place   bank from synthesis to placement"
 	@echo "make garmisch_wbm-place top from synthesis to placement"
 	@echo "make signoff            both levels to GDS, the whole sign-off of each, and the own checks"
+	@echo "make handoff            hand-off folders of both levels, after their whole sign-off runs"
 	@echo "make scan-shift         scan shift simulation through every chain"
 	@echo "make own-checks         flat timing, clocks, stagger, SLVT share, utilization and chains"
 	@echo "make xcheck             four-state reset run"

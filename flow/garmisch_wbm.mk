@@ -40,12 +40,16 @@ $(TOP_BUILD)/digest/$(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-# Time a stage and keep the figure beside its reports
+# Commit of the working tree that a stage ran in, marked where tracked files differ from it
+stage_commit ?= { git rev-parse --short=7 HEAD; git diff --quiet HEAD -- || echo with uncommitted changes; } | paste -sd ' '
+
+# Time a stage and keep the figure and the commit beside its reports
 # $(call top_timed,NAME,COMMAND)
 define top_timed
 @mkdir -p $(TOP_BUILD)/reports
 @start=$$(date +%s); $(2) && \
-  echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(TOP_BUILD)/reports/$(1).time
+  echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(TOP_BUILD)/reports/$(1).time && \
+  $(stage_commit) > $(TOP_BUILD)/reports/$(1).commit
 endef
 
 $(eval $(call top_digest,synth,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/synth_top.tcl flow/platform.mk tools/tools.mk tools/top.mk,$(SLOW_LIBS) $(TOP_MACRO_LIBS) $(SYNTH_DONT_USE)))

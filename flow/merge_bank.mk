@@ -31,7 +31,7 @@ BANK_MACRO_LEFS := $(MACRO_LEFS)
 $(BANK_NETLIST) $(BANK_FLOORPLAN) $(BANK_PDN) $(BANK_PLACED) $(BANK_CTS) $(BANK_ROUTED) $(BANK_FINAL) $(BANK_VIEW_FILES): MACRO_LIBS := $(BANK_MACRO_LIBS)
 $(BANK_NETLIST) $(BANK_FLOORPLAN) $(BANK_PDN) $(BANK_PLACED) $(BANK_CTS) $(BANK_ROUTED) $(BANK_FINAL) $(BANK_VIEW_FILES): MACRO_LEFS := $(BANK_MACRO_LEFS)
 
-.PHONY: merge_bank-handoff merge_bank-synth merge_bank-floorplan merge_bank-pdn merge_bank-place merge_bank-cts merge_bank-route merge_bank-final merge_bank-gds merge_bank-views merge_bank-picture \
+.PHONY: merge_bank-synth merge_bank-floorplan merge_bank-pdn merge_bank-place merge_bank-cts merge_bank-route merge_bank-final merge_bank-gds merge_bank-views merge_bank-picture \
   merge_bank-equiv merge_bank-check merge_bank-early merge_bank-ci FORCE
 FORCE:
 
@@ -45,12 +45,16 @@ $(BANK_BUILD)/digest/$(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-# Time a stage's command and keep the figure beside its reports
+# Commit of the working tree that a stage ran in, marked where tracked files differ from it
+stage_commit ?= { git rev-parse --short=7 HEAD; git diff --quiet HEAD -- || echo with uncommitted changes; } | paste -sd ' '
+
+# Time a stage's command and keep the figure and the commit beside its reports
 # $(call bank_timed,NAME,COMMAND)
 define bank_timed
 @mkdir -p $(BANK_BUILD)/reports
 @start=$$(date +%s); $(2) && \
-  echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(BANK_BUILD)/reports/$(1).time
+  echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(BANK_BUILD)/reports/$(1).time && \
+  $(stage_commit) > $(BANK_BUILD)/reports/$(1).commit
 endef
 
 $(eval $(call bank_digest,synth,$(BANK_RTL) $(BANK_SDC) tools/synth.tcl flow/platform.mk tools/tools.mk,$(SLOW_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE)))
@@ -89,17 +93,6 @@ $(BANK_GDS): $(BANK_FINAL) flow/lib/gds.mk flow/lib/gds.py
 	$(call bank_timed,gds,$(call stream,merge_bank,$(BANK_FINAL),$@,$(TECH_LEF) $(CELL_LEFS) $(BANK_MACRO_LEFS),^fakeram.*$$))
 
 merge_bank-gds: $(BANK_GDS)
-
-# Hand-off views for the top and for chip integration
-BANK_HANDOFF ?= build/handoff/merge_bank
-$(BANK_VIEWS)/merge_bank.gds: $(BANK_GDS)
-	cp $< $@
-merge_bank-handoff: $(BANK_VIEW_FILES) $(BANK_VIEWS)/merge_bank.gds
-	mkdir -p $(BANK_HANDOFF)
-	cp $(BANK_VIEW_FILES) $(BANK_VIEWS)/merge_bank.gds $(BANK_BUILD)/final.v $(BANK_BUILD)/final.spef \
-	  $(BANK_BUILD)/scan_chains.txt constraints/merge_bank_func.sdc constraints/merge_bank_capture.sdc \
-	  constraints/merge_bank_shift.sdc constraints/merge_bank_ports.sdc $(BANK_HANDOFF)/
-	@echo "merge_bank-handoff: $$(ls $(BANK_HANDOFF) | wc -l) files in $(BANK_HANDOFF)"
 
 merge_bank-cts: $(BANK_CTS)
 merge_bank-route: $(BANK_ROUTED)

@@ -6,7 +6,7 @@ include = ["signoff/garmisch_wbm.limits.toml", "signoff/power/garmisch_wbm_$powe
 design = "designs/garmisch_wbm.json"
 
 [vars]
-bank = "build/merge_bank/views"
+bank = "build/handoff/merge_bank"
 power = "func"
 
 [files]
