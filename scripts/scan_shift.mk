@@ -6,18 +6,23 @@ ifndef PLATFORM_DIR
 include flow/platform.mk
 endif
 
-# Inputs
+# Inputs, by default the hand-off folders' netlists, chain definitions and bank views
 # The flow's BANK_NETLIST and TOP_NETLIST are the synthesized netlists, with synthesis rules behind them, so
-# the netlists under test have names of their own. The layout's outputs are never prerequisites here, because
-# the flow's rules for them would start placement. Every run therefore rereads them.
+# the netlists under test have names of their own. The layout's and the hand-off's outputs are never
+# prerequisites here, because their rules would start placement or need a sign-off run. Every run therefore
+# rereads them.
 SCAN_BUILD ?= build/scanB
-SCAN_BANK_NETLIST ?= build/merge_bank/placed.v
-SCAN_TOP_NETLIST ?= build/garmisch_wbm/placed.v
-SCAN_BANK_CHAINS ?= build/merge_bank/scan_chains.txt
-SCAN_TOP_CHAINS ?= build/garmisch_wbm/scan_chains.txt
-SCAN_TOP_LAYOUT ?= build/garmisch_wbm/placed.odb
-SCAN_BANK_VIEWS ?= build/merge_bank/views
+SCAN_HANDOFF ?= build/handoff
+SCAN_BANK_NETLIST ?= $(SCAN_HANDOFF)/merge_bank/merge_bank.v
+SCAN_TOP_NETLIST ?= $(SCAN_HANDOFF)/garmisch_wbm/garmisch_wbm.v
+SCAN_BANK_CHAINS ?= $(SCAN_HANDOFF)/merge_bank/merge_bank_chains.txt
+SCAN_TOP_CHAINS ?= $(SCAN_HANDOFF)/garmisch_wbm/garmisch_wbm_chains.txt
+SCAN_TOP_LAYOUT ?= build/garmisch_wbm/final.odb
+SCAN_BANK_VIEWS ?= $(SCAN_HANDOFF)/merge_bank
 SCAN_CORNERS := SS FF
+
+# Shift clocks of the groups, from the first stagger tap to the last, as the shift SDC names them
+SCAN_STAGGER := shift_top shift_bank0 shift_bank1 shift_bank2 shift_bank3
 SCAN_CLOCK_TO_Q_NS := 0.02
 
 SCAN_INPUTS := $(SCAN_BANK_NETLIST) $(SCAN_TOP_NETLIST) $(SCAN_BANK_CHAINS) $(SCAN_TOP_CHAINS) $(SCAN_TOP_LAYOUT) \
@@ -47,7 +52,8 @@ scan-shift-chains: scan-shift-inputs
 	@mkdir -p $(SCAN_BUILD)
 	@echo "scan shift: writing chain tables"
 	python3 scripts/scan_shift/chains.py --bank-chains $(SCAN_BANK_CHAINS) --top-chains $(SCAN_TOP_CHAINS) \
-	  --bank-netlist $(SCAN_BANK_NETLIST) --top-netlist $(SCAN_TOP_NETLIST) --out $(SCAN_BUILD)/chains.svh
+	  --bank-netlist $(SCAN_BANK_NETLIST) --top-netlist $(SCAN_TOP_NETLIST) --stagger $(SCAN_STAGGER) \
+	  --out $(SCAN_BUILD)/chains.svh
 
 # Time the stagger delay line at a corner
 $(SCAN_CORNERS:%=scan-shift-taps-%): THREADS := 2

@@ -108,10 +108,6 @@ module scan_shift_tb;
   int unknown_compared;
   real cell_delay_ps;
 
-  function automatic bit in_bank(int port);
-    return GROUP[port] != 0;
-  endfunction
-
   // Return the bit that the tester drives on a port before a shift edge
   // Alternating bits first, then a walking one at a place of the port's own, then a hash of port and edge.
   function automatic logic pattern(int port, int index);
@@ -129,21 +125,19 @@ module scan_shift_tb;
     return hash[9];
   endfunction
 
-  // Return the number of edges from scan_in to scan_out
-  // A bank chain's first flop takes the port register's value on the same edge, and the output port register
-  // adds one edge.
+  // Return the number of edges from scan_in to scan_out, as the chain definitions give it
   function automatic int latency(int port);
-    return FLOPS[port] + (in_bank(port) ? 1 : 0);
+    return LATENCY[port];
   endfunction
 
   function automatic logic inverting(int port);
-    return logic'(FLOPS[port] % 2);
+    return logic'(CHAIN_INVERSION[port]);
   endfunction
 
   // Return the expected scan_out after the current edge, or z where no value is predicted
   function automatic logic expected_out(int port);
     int index;
-    int unload;
+    int position;
     index = edges - latency(port) + 1;
     if (index >= valid_from) begin
       return pattern(port, index) ^ inverting(port);
@@ -152,13 +146,10 @@ module scan_shift_tb;
       return 1'bz;
     end
 
-    // A captured bit inverts once at every flop it passes on its way to the end of the chain
-    unload = edges - capture_edge;
-    if (!in_bank(port) && unload < FLOPS[port]) begin
-      return captured[port][FLOPS[port] - unload] ^ logic'(unload % 2);
-    end
-    if (in_bank(port) && unload >= 1 && unload <= FLOPS[port]) begin
-      return captured[port][FLOPS[port] - unload + 1] ^ logic'((unload - 1) % 2);
+    // A captured bit reaches scan_out with the inversions between its flop's QN and the port
+    position = latency(port) - LEAD[port] - (edges - capture_edge);
+    if (position >= 1 && position <= FLOPS[port]) begin
+      return captured[port][position] ^ inverting(port) ^ FLOP_INVERSION[port][position];
     end
     return 1'bz;
   endfunction
@@ -217,11 +208,11 @@ module scan_shift_tb;
     read_flops();
     for (int port = 0; port < CHAINS; port++) begin
       for (int position = 1; position <= FLOPS[port]; position++) begin
-        index = edges - position + 1;
+        index = edges - position - LEAD[port] + 1;
         if (index < valid_from) begin
           continue;
         end
-        expected = pattern(port, index) ^ logic'(position % 2);
+        expected = pattern(port, index) ^ FLOP_INVERSION[port][position];
         checked++;
         if (flop_state[port][position] !== expected) begin
           errors++;
