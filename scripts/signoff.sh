@@ -1,39 +1,112 @@
 #!/bin/bash
-# Whole sign-off of both levels and the project's own checks
+# Steps of the whole sign-off
 set -uo pipefail
 cd "$(dirname "$0")/.."
-threads=${THREADS:-4}
-mkdir -p build/signoff-logs
+logs=build/signoff-logs
+progress_seconds=${SIGNOFF_PROGRESS_S:-900}
+mkdir -p "$logs"
 
-failed=()
-
-# Run one step and keep its verdict
-step() {
-  local name=$1
-  shift
-  echo "signoff: $name ..."
-  if "$@" > "build/signoff-logs/$name.log" 2>&1; then
-    echo "signoff: $name: $(grep -h '^SIGNOFF\|passed\|PASS' "build/signoff-logs/$name.log" | tail -n 1)"
-  else
-    failed+=("$name")
-    echo "signoff: $name FAILED; last lines of build/signoff-logs/$name.log:"
-    tail -n 15 "build/signoff-logs/$name.log"
-  fi
+stamp() {
+  date '+%H:%M'
 }
 
-# Run the bank first, since the top's levels check reads its verdict
-step merge_bank signoff run signoff/merge_bank.toml -j "$threads"
-step merge_bank_shift signoff run signoff/merge_bank.toml -D power=shift -j "$threads" --out build/signoff/merge_bank_shift
-step garmisch_wbm signoff run signoff/garmisch_wbm.toml -j "$threads"
-step garmisch_wbm_shift signoff run signoff/garmisch_wbm.toml -D power=shift -j "$threads" --out build/signoff/garmisch_wbm_shift
+minutes() {
+  echo $(( ($1 + 30) / 60 ))
+}
 
-# Flush every chain of the final netlists, then the flat and layout checks
-step scan_shift make scan-shift SCAN_BANK_NETLIST=build/signoff/merge_bank/layout/final.v \
-  SCAN_TOP_NETLIST=build/signoff/garmisch_wbm/layout/final.v
-step own_checks make own-checks
+# Clear the verdicts of an earlier run
+start() {
+  rm -f "$logs"/*.status
+  date +%s > "$logs/start"
+  echo "signoff: $(stamp) started at commit $(git rev-parse --short=7 HEAD); logs in $logs"
+}
 
-if [ "${#failed[@]}" -gt 0 ]; then
-  echo "signoff: failed steps: ${failed[*]}"
-  exit 1
-fi
-echo "signoff: every step passed"
+# Run one step with its log, and keep its verdict
+# A sign-off run that ends with a verdict has done its work, even a FAIL, so that later steps still run. Any other
+# failure stops the steps that need this one.
+step() {
+  local name=$1 adjust=$2
+  shift 2
+  local log="$logs/$name.log"
+  local began=$SECONDS
+  echo "signoff: $(stamp) $name started: $*"
+  (echo "$adjust" > /proc/self/oom_score_adj; exec "$@") > "$log" 2>&1 &
+  local pid=$!
+
+  # Report a long step's latest line now and then
+  while ! wait_for "$pid" "$progress_seconds"; do
+    echo "signoff: $(stamp) $name running for $(minutes $((SECONDS - began))) min: $(grep -v '^\s*$' "$log" | tail -n 1 | cut -c 1-120)"
+  done
+  wait "$pid"
+  local status=$?
+  local took
+  took=$(minutes $((SECONDS - began)))
+
+  local verdict result
+  verdict=$(grep -o '^SIGNOFF [A-Z]*' "$log" | tail -n 1)
+  if [ "$1" = signoff ]; then
+    case "$verdict" in
+      "SIGNOFF PASS" | "SIGNOFF OPEN" | "SIGNOFF PARTIAL") result=passed ;;
+      "SIGNOFF FAIL") result=failed; status=0 ;;
+      *) result=failed; verdict="${verdict:-no verdict}, exit $status"; [ "$status" -ne 0 ] || status=1 ;;
+    esac
+  elif [ "$status" -eq 0 ]; then
+    result=passed
+    verdict="exit 0"
+  else
+    result=failed
+    verdict="exit $status"
+  fi
+  echo "$result $took $verdict" > "$logs/$name.status"
+  echo "signoff: $(stamp) $name $result in $took min ($verdict)"
+  if [ "$result" = failed ]; then
+    echo "signoff: last lines of $log:"
+    tail -n 15 "$log" | sed 's/^/    /'
+  fi
+  return "$status"
+}
+
+# Wait for a process up to a time, and give 0 once it has ended
+wait_for() {
+  local pid=$1 limit=$2 waited=0
+  while [ "$waited" -lt "$limit" ]; do
+    kill -0 "$pid" 2> /dev/null || return 0
+    sleep 5
+    waited=$((waited + 5))
+  done
+  ! kill -0 "$pid" 2> /dev/null
+}
+
+# List every step's result and fail on any step that failed or did not run
+summary() {
+  local failed=() verdicts=() name result took verdict
+  echo "signoff: summary"
+  for name in "$@"; do
+    if [ -f "$logs/$name.status" ]; then
+      read -r result took verdict < "$logs/$name.status"
+    else
+      result="not run"
+      took=-
+      verdict="a step before it failed"
+    fi
+    printf 'signoff:   %-20s %-8s %6s min  %s\n' "$name" "$result" "$took" "$verdict"
+    [ "$result" = passed ] || failed+=("$name")
+    case "$verdict" in SIGNOFF*) verdicts+=("$name ${verdict#SIGNOFF }") ;; esac
+  done
+  if [ -f "$logs/start" ]; then
+    echo "signoff: $(minutes $(( $(date +%s) - $(cat "$logs/start") ))) min in all"
+  fi
+  echo "signoff: verdicts: $(IFS=,; echo "${verdicts[*]}" | sed 's/,/, /g')"
+  if [ "${#failed[@]}" -gt 0 ]; then
+    echo "signoff: FAILED: ${failed[*]}"
+    exit 1
+  fi
+  echo "signoff: every step passed"
+}
+
+case "${1:-}" in
+  start) start ;;
+  step) shift; step "$@" ;;
+  summary) shift; summary "$@" ;;
+  *) echo "usage: scripts/signoff.sh start | step NAME OOM_SCORE_ADJ COMMAND... | summary NAME..."; exit 2 ;;
+esac
