@@ -12,7 +12,12 @@ clocking and budgets in the `design plan <plan.html>`__.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout.
+``make handoff`` writes one folder for each level, ``build/handoff/garmisch_wbm``
+and ``build/handoff/merge_bank``, after the level's whole sign-off run, and
+``make signoff`` builds them from a clean checkout. Each folder has a
+``manifest.txt`` that gives every file with its size and SHA-256, the layout
+run and sign-off run it came from, and the commits. The top's sign-off reads
+the bank from its hand-off folder.
 
 .. list-table::
    :header-rows: 1
@@ -22,8 +27,10 @@ The Makefile builds every view from a clean checkout.
      - Level
      - Content
    * - GDS
-     - ``garmisch_wbm``
-     - the top layout with ``u_bank0`` to ``u_bank3`` merged in
+     - both levels
+     - the routed layout, the top's with ``u_bank0`` to ``u_bank3`` merged
+       in. The SRAM macros have no layout in the kit and stay empty cells,
+       as the manifest lists.
    * - LEF abstract
      - ``merge_bank``
      - outline, pins on the south edge, routing blockages on M1 to M6,
@@ -31,24 +38,32 @@ The Makefile builds every view from a clean checkout.
    * - Liberty timing model
      - ``merge_bank``
      - one per corner: SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT
-       (0.7 V, 25 C), each written with only its own corner loaded and
-       timed from its extraction read back as SPEF
+       (0.7 V, 25 C), each written with only its own corner loaded, from an
+       SDC without ``set_driving_cell``, and timed from its extraction read
+       back as SPEF
    * - netlist
      - both levels
-     - routed Verilog netlist, scan included
+     - the sign-off run's routed Verilog netlist, scan included, without
+       fill, tap and decap cells. The top's holds the banks as
+       ``merge_bank`` cells.
    * - SPEF
      - both levels
-     - extracted parasitics per corner, with a bank's SPEF read at its
-       instance path
+     - the sign-off run's extraction, one file per corner, with a bank's SPEF
+       read at its instance path. The kit's extraction rules have one RC
+       corner, so the three files of a level are identical.
    * - SDC
      - both levels
-     - one per mode: ``func``, ``capture`` and ``shift``
+     - one per mode, ``func``, ``capture`` and ``shift``, with the files they
+       source, under ``constraints/``
    * - chain definitions
      - both levels
-     - order, length and inversion of each of the 40 chains
+     - every element of each chain in shift order, with its inversion (see
+       the section Test)
 
 The SRAM macros have a typical timing view only, so timing through them
 carries a 10% derate, and every figure that rests on them is an estimate.
+The SDCs take their port budgets from ``at_mean_arrival`` of the sign-off
+command's ``sdc.tcl``, which is not part of the hand-off.
 
 Clocks at the boundary
 ----------------------
@@ -142,18 +157,41 @@ clocks are staggered by 2 ns at SS, so that the tester supply never sees
 every flop switch at once. ``scan_out`` is 0 while ``scan_en`` is 0, and
 ``test_mode`` must be 0 in functional use.
 
-The tester follows this protocol.
+The chain definitions (``garmisch_wbm_chains.txt``, with all 40 chains, and
+the bank's ``merge_bank_chains.txt``) are traced from the routed layout.
+Each chain line gives the chain number, shift group, group clock, ports,
+number of scan cells and inversion, and is followed by the chain's scan
+cells, port registers and lockup latches in shift order, each with its
+inversion from ``scan_in``. The ``SDFH`` scan cells have only ``QN``, so
+successive cells invert. A top chain has as many shift edges from
+``scan_in`` to ``scan_out`` as it has cells. A bank chain passes a port
+register and a lockup latch on its way in and on its way out, and has one
+edge more. The format is described in full in
+``scripts/scan_shift/README.rst``, and ``make scan-shift`` simulates the
+handed-off files on the handed-off netlists.
 
-1. Change ``test_mode`` and ``scan_en`` only after two periods of
-   ``scan_clk`` with no edge, so that the last delayed shift pulse has left
-   the delay line (its falling edge passes the last tap 13 ns after the
-   ``scan_clk`` edge at SS).
-2. Keep ``clk`` running in both test modes. Each capture then gives two
-   pulses of ``clk`` and one pulse of ``axi_clk`` from the capture clock
-   controller, starting about four cycles of ``clk`` after ``scan_en``
-   falls.
-3. After lowering ``scan_en``, wait at least 16 cycles of ``clk`` before
-   raising it again.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Group
+     - Chains
+     - Group clock
+   * - ``top``
+     - 0 to 7
+     - ``shift_top``
+   * - ``bank0``
+     - 8 to 15
+     - ``shift_bank0``
+   * - ``bank1``
+     - 16 to 23
+     - ``shift_bank1``
+   * - ``bank2``
+     - 24 to 31
+     - ``shift_bank2``
+   * - ``bank3``
+     - 32 to 39
+     - ``shift_bank3``
 
 Throughput
 ----------

@@ -46,7 +46,7 @@ section).
 | Top setup and hold, present layout | met at SS, FF and TT | setup -54.0 ps at SS (1,069 endpoints, open), hold met in every mode; electrical limits pass | `garmisch_wbm-timing-10` on `garmisch_wbm-final-11` |
 | Top static drop and power, present layout | 1.6% of the supply | func: drop 2.77% VDD and 2.71% VSS (open), 459.9 mW at SS; shift: 0.40%, 72.5 mW | `garmisch_wbm-ir-4` and `garmisch_wbm_shift-ir-3` on `garmisch_wbm-final-11` |
 | Scan chains | 8 per level, within 10% | bank 8 x 1,350, top 8 x 2,907 to 2,908 | `make own-checks` on `garmisch_wbm-final-11` |
-| Scan shift through every chain | no mismatch at SS and FF | pass on the routed netlists of both levels, 282,835 scan_out bits at each corner | `make scan-shift` on the netlists of `garmisch_wbm-timing-10` |
+| Scan shift through every chain | no mismatch at SS and FF | pass on the routed netlists of both levels, 282,835 scan_out bits at each corner, with the chain definitions traced from the routed DEFs | `make scan-shift` on the sign-off netlists of `garmisch_wbm-ir-4` (layout `garmisch_wbm-final-11`) and `merge_bank-signoff-7` |
 | Stagger spacing | 0.8 ns at SS and FF | 1.55 ns at SS, 0.92 ns at FF | `make own-checks` on `garmisch_wbm-final-11` |
 | Flat timing, both levels | met in every mode at SS and FF | setup -51.0 ps at SS in func and capture (open), hold met in every mode (+7.5 ps at FF in shift) | `make own-checks` on `garmisch_wbm-final-11` |
 | Core clock insertion and skew | 600 ps at SS, 100 ps | latest 569.1 ps (pass); 521.5 ps over all registers (open), since the capture controller's 11 flops take the port's net at 47.6 ps; 60.0 ps over the other 66,519 | `make own-checks` on `garmisch_wbm-final-11` |
@@ -72,12 +72,45 @@ run, the bank's flow through placement with its floorplan and scan check,
 the equivalence check of the placed bank against the RTL, and the early
 sign-off of both levels (the top's on its synthesized netlist). It takes
 about 30 minutes on four threads, most of it in the top's mutants and its
-early check. `make help` lists the other targets. `make signoff` builds
-both levels to GDS with their hand-off views, runs the whole sign-off of
-each level and its shift variant, then the scan shift simulation and the
-project's own checks (flat timing, skew and insertion, stagger spacing,
-SLVT share, utilization, chain lengths). `make model`
+early check. `make help` lists the other targets. `make model`
 runs the protocol models, outside CI, and needs Debian's `rumur`.
+
+`make signoff` is the whole sign-off from a clean checkout. It builds the
+bank from synthesis to GDS and views, and the top from synthesis through
+its hold ECO to GDS. It then runs the whole sign-off of each level
+(`signoff run signoff/LEVEL.toml`), the shift variant of each level
+(`-D power=shift --only power,ir`, into `build/signoff/LEVEL_shift`),
+`make handoff`, the scan shift simulation on the handed-off netlists and
+chain definitions, and `make own-checks`. Steps that do not read each
+other's results run side by side. The bank's whole sign-off and shift
+variant run beside the top's layout, and the top's shift variant beside
+the top's whole sign-off. The top's runs wait for the bank's, because they
+read its verdict and power from `build/signoff/merge_bank` and its views
+from `build/handoff/merge_bank`. Every step but the whole sign-off runs get
+a higher OOM score, so that the memory killer takes them first. Each step's
+log is `build/signoff-logs/STEP.log`. The command prints a line as each
+step starts and ends, and every 15 minutes for a step still running, and
+it ends with a table of every step's result and verdict. It exits non-zero
+if any step failed or did not run. A sign-off verdict of FAIL counts as a
+failure, while OPEN and the PARTIAL of a shift variant do not.
+
+From the times of earlier runs, the bank's layout takes 45 to 60 minutes,
+the top's about 25, the bank's whole sign-off about an hour and the top's
+about 2 h 45 min (`garmisch_wbm-signoff-5`), so a run takes about five
+hours. `make signoff` has not yet been run end to end. At its widest it
+runs three steps and 14 threads (the top's layout at eight, the bank's
+sign-off at four and its shift variant at two), and the top's whole
+sign-off alone grows past 14 GB, so it needs a machine of 15 cores and
+48 GB. The builds, sign-off runs and hand-off folders take about 15 GB of
+disk. `make -n signoff` shows every command of the chain.
+
+`make handoff` writes `build/handoff/merge_bank` and
+`build/handoff/garmisch_wbm` (see `doc/integration.rst`). It takes the
+netlists and SPEF of each level from that level's sign-off run in
+`build/signoff/LEVEL`, so run it after the sign-off. It stops if the run
+did not judge the same DEF, if a whole run did not judge the same GDS, or
+if the top was not laid out and signed off with the bank's handed-off
+views. The manifest names a partial run as such.
 
 | Folder | Contents |
 |---|---|
