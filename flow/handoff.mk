@@ -5,7 +5,7 @@ BANK_HANDOFF ?= $(HANDOFF)/merge_bank
 TOP_HANDOFF ?= $(HANDOFF)/garmisch_wbm
 PYTHON ?= python3
 
-# Layouts and whole sign-off runs that are handed off
+# Layouts and sign-off runs that are handed off
 # By default the flow's own builds, whose rules then bring the layouts up to date. Pointed at another build, the
 # hand-off takes that build's files as they are.
 HANDOFF_BANK_BUILD ?= $(BANK_BUILD)
@@ -24,8 +24,8 @@ HANDOFF_MODES := func capture shift
 HANDOFF_REPORTS := $(HANDOFF)/reports
 
 # Clock roots of the shift groups
-# Each root is the clock mux that passes a stagger tap in shift, and the clock is the shift SDC's clock at that tap.
-# The AXI4-Lite mux passes tap 0 too.
+# At the top each root is a clock mux that passes a stagger tap in shift, named by the shift SDC's clock at that
+# tap, and the AXI4-Lite mux passes tap 0 too. In the bank the root is the clock port.
 BANK_SHIFT_ROOTS := clk=bank:shift_bank
 TOP_SHIFT_ROOTS := u_clock_reset_test.u_top_mux.u_cell=top:shift_top u_clock_reset_test.u_axi_mux.u_cell=top:shift_top \
   $(foreach bank,0 1 2 3,u_clock_reset_test.g_bank_mux[$(bank)].u_bank_mux.u_cell=bank$(bank):shift_bank$(bank))

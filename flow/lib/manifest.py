@@ -16,7 +16,7 @@ parser.add_argument("--folder", required=True, type=pathlib.Path)
 parser.add_argument("--layout", required=True, type=pathlib.Path, help="final DEF of the layout run")
 parser.add_argument("--layout-gds", required=True, type=pathlib.Path)
 parser.add_argument("--layout-run", default="", help="name of the layout run in runs/runs.csv")
-parser.add_argument("--layout-commit", default="", help="commit of the layout run, or a file that holds it")
+parser.add_argument("--layout-commit", default="", help="commit of the layout run, or the file that its stage wrote")
 parser.add_argument("--signoff", required=True, type=pathlib.Path, help="whole sign-off run of the layout")
 parser.add_argument("--copy", action="append", default=[], metavar="KIND:NAME=SOURCE",
                     help="file to hand off; KIND is layout, signoff, views, repository or generated")
@@ -94,11 +94,18 @@ if args.layout_read:
     print(f"handoff {args.design}: the layout was built with {', '.join(map(str, args.layout_read))}")
 
 # Check that the sign-off run read the views it names
+# A partial run may not have read every view, which the manifest then says.
+unread = []
 for path in args.signoff_read:
-    if sha256(path) not in inputs:
-        fail(f"{path} is not the file that the sign-off run read")
+    if sha256(path) in inputs:
+        continue
+    if not_run and not any(pathlib.Path(key).name == path.name for key in report.get("inputs", {})):
+        unread.append(path.name)
+        continue
+    fail(f"{path} is not the file that the sign-off run read")
 if args.signoff_read:
-    print(f"handoff {args.design}: the sign-off run read {', '.join(map(str, args.signoff_read))}")
+    read_views = [str(path) for path in args.signoff_read if path.name not in unread]
+    print(f"handoff {args.design}: the sign-off run read {', '.join(read_views)}")
 
 # Describe the layouts that the GDS lacks
 gds_lines = []
@@ -126,8 +133,10 @@ head = git("rev-parse", "--short=7", "HEAD")
 dirty = git("status", "--porcelain", "--untracked-files=no")
 commit = head + (" with uncommitted changes" if dirty else "")
 layout_commit = args.layout_commit
-if layout_commit and pathlib.Path(layout_commit).is_file():
+if pathlib.Path(layout_commit).is_file():
     layout_commit = pathlib.Path(layout_commit).read_text().strip()
+elif "/" in layout_commit:
+    layout_commit = ""
 layout_commit = layout_commit or "not recorded"
 layout_run = args.layout_run or f"the build of {args.layout.parent}"
 
@@ -149,7 +158,8 @@ lines = [f"Hand-off of {args.design}",
          f"            {args.layout_gds} sha256 {gds_sha}",
          f"Sign-off    {report['name']}, {verdict}, run in {args.signoff}",
          ""]
-notes = [line for line in gds_lines + [spef_line] + args.note if line]
+unread_line = f"The partial sign-off run did not read {', '.join(unread)}." if unread else ""
+notes = [line for line in gds_lines + [spef_line, unread_line] + args.note if line]
 if notes:
     lines.append("Notes")
     lines.extend(f"- {note}" for note in notes)
