@@ -65,22 +65,6 @@ if not_run:
     verdict += ")" if gds_sha in inputs else "; it did not read the GDS)"
 print(f"handoff {args.design}: sign-off run {report['name']}, {verdict}, judged {args.layout}")
 
-# Copy the files
-args.folder.mkdir(parents=True, exist_ok=True)
-entries = []
-for item in args.copy:
-    kind, rest = item.split(":", 1)
-    name, source = rest.split("=", 1)
-    source = pathlib.Path(source)
-    if not source.is_file():
-        fail(f"missing {source}")
-    target = args.folder / name
-    target.parent.mkdir(parents=True, exist_ok=True)
-    if source.resolve() != target.resolve():
-        shutil.copyfile(source, target)
-    entries.append((name, target.stat().st_size, sha256(target), kind, str(source)))
-    print(f"handoff {args.design}: {name} from {source}")
-
 # Check that the layout was built with the views it names
 if args.layout_read:
     if not args.digests or not args.digests.is_dir():
@@ -106,6 +90,23 @@ for path in args.signoff_read:
 if args.signoff_read:
     read_views = [str(path) for path in args.signoff_read if path.name not in unread]
     print(f"handoff {args.design}: the sign-off run read {', '.join(read_views)}")
+
+# Copy the files, with the old manifest removed first so that a folder left half written has none
+args.folder.mkdir(parents=True, exist_ok=True)
+(args.folder / "manifest.txt").unlink(missing_ok=True)
+entries = []
+for item in args.copy:
+    kind, rest = item.split(":", 1)
+    name, source = rest.split("=", 1)
+    source = pathlib.Path(source)
+    if not source.is_file():
+        fail(f"missing {source}")
+    target = args.folder / name
+    target.parent.mkdir(parents=True, exist_ok=True)
+    if source.resolve() != target.resolve():
+        shutil.copyfile(source, target)
+    entries.append((name, target.stat().st_size, sha256(target), kind, str(source)))
+    print(f"handoff {args.design}: {name} from {source}")
 
 # Describe the layouts that the GDS lacks
 gds_lines = []
