@@ -63,7 +63,9 @@ the bank from its hand-off folder.
 The SRAM macros have a typical timing view only, so timing through them
 carries a 10% derate, and every figure that rests on them is an estimate.
 The SDCs take their port budgets from ``at_mean_arrival`` of the sign-off
-command's ``sdc.tcl``, which is not part of the hand-off.
+command's ``sdc.tcl``, which is not part of the hand-off. It counts them from
+the mean clock arrival at the registers only where ``::clock_tree_built`` is
+1, so set it and read the SPEF before you read an SDC.
 
 Clocks at the boundary
 ----------------------

@@ -61,7 +61,7 @@ $(BANK_HANDOFF)/manifest.txt: $(BANK_HANDOFF)/merge_bank_chains.txt $(HANDOFF_BA
 	  --copy generated:merge_bank_chains.txt=$(BANK_HANDOFF)/merge_bank_chains.txt \
 	  --note "The netlist and SPEF are the sign-off run's, written from the routed DEF without fill, tap and decap cells." \
 	  --note "Each Liberty view was written in a session with its corner alone loaded, from constraints/merge_bank_views.sdc, which sets no driving cell, and timed from that session's extraction read back as SPEF." \
-	  --note "The mode SDCs source constraints/merge_bank_ports.sdc by that path, so read them from this folder. It sources the sign-off command's sdc.tcl for at_mean_arrival, which is not handed off." \
+	  --note "The mode SDCs source constraints/merge_bank_ports.sdc by that path, so read them from this folder. It sources the sign-off command's sdc.tcl for at_mean_arrival, which is not handed off. Set ::clock_tree_built to 1 and read the SPEF before the SDC, or the port budgets count from the ideal clock." \
 	  --note "The chain definitions are traced from the routed DEF; their format is described in doc/integration.rst."
 
 merge_bank-handoff: $(BANK_HANDOFF)/manifest.txt
@@ -96,7 +96,7 @@ $(TOP_HANDOFF)/manifest.txt: $(TOP_HANDOFF)/garmisch_wbm_chains.txt $(HANDOFF_TO
 	  $(foreach sdc,$(HANDOFF_MODES) common mission,--copy repository:constraints/garmisch_wbm_$(sdc).sdc=constraints/garmisch_wbm_$(sdc).sdc) \
 	  --copy generated:garmisch_wbm_chains.txt=$(TOP_HANDOFF)/garmisch_wbm_chains.txt \
 	  --note "The netlist and SPEF are the sign-off run's, written from the routed DEF without fill, tap and decap cells. The netlist holds u_bank0 to u_bank3 as instances of the cell merge_bank, whose views, netlist and SPEF are in ../merge_bank; read a bank's SPEF with read_spef -path at its instance." \
-	  --note "The mode SDCs source garmisch_wbm_common.sdc and garmisch_wbm_mission.sdc beside them. The common file sources the sign-off command's sdc.tcl for at_mean_arrival, which is not handed off." \
+	  --note "The mode SDCs source garmisch_wbm_common.sdc and garmisch_wbm_mission.sdc beside them. The common file sources the sign-off command's sdc.tcl for at_mean_arrival, which is not handed off. Set ::clock_tree_built to 1 and read the SPEF before the SDC, or the port budgets count from the ideal clock." \
 	  --note "The chain definitions are traced from the routed DEF and run through the bank's own chain definitions; their format is described in doc/integration.rst."
 
 garmisch_wbm-handoff: $(TOP_HANDOFF)/manifest.txt
