@@ -103,9 +103,14 @@ for item in args.copy:
         fail(f"missing {source}")
     target = args.folder / name
     target.parent.mkdir(parents=True, exist_ok=True)
-    if source.resolve() != target.resolve():
-        shutil.copyfile(source, target)
-    entries.append((name, target.stat().st_size, sha256(target), kind, str(source)))
+    digest = sha256(source)
+
+    # Replace a changed file whole, so that a run reading the folder meanwhile never sees it half written
+    if source.resolve() != target.resolve() and not (target.is_file() and sha256(target) == digest):
+        partial = target.with_name(target.name + ".partial")
+        shutil.copyfile(source, partial)
+        partial.replace(target)
+    entries.append((name, target.stat().st_size, digest, kind, str(source)))
     print(f"handoff {args.design}: {name} from {source}")
 
 # Describe the layouts that the GDS lacks
