@@ -24,16 +24,19 @@ BANK_VIEW_FILES := $(BANK_VIEWS)/merge_bank.lef $(foreach corner,$(CORNERS),$(BA
 
 export BANK_BUILD BANK_VIEWS
 
-# Hold the bank's own macros and thread count on its stages, which the top's targets reach through the views and
-# would otherwise hand their own macro lists and eight threads down to
-BANK_MACRO_LIBS := $(MACRO_LIBS)
-BANK_MACRO_LEFS := $(MACRO_LEFS)
+# Hold the bank's thread count on its stages, which the top's targets reach through the views and would
+# otherwise hand their own eight threads down to
 BANK_THREADS := $(THREADS)
-$(BANK_NETLIST) $(BANK_FLOORPLAN) $(BANK_PDN) $(BANK_PLACED) $(BANK_CTS) $(BANK_ROUTED) $(BANK_FINAL) $(BANK_VIEW_FILES): MACRO_LIBS := $(BANK_MACRO_LIBS)
-$(BANK_NETLIST) $(BANK_FLOORPLAN) $(BANK_PDN) $(BANK_PLACED) $(BANK_CTS) $(BANK_ROUTED) $(BANK_FINAL) $(BANK_VIEW_FILES): MACRO_LEFS := $(BANK_MACRO_LEFS)
 $(BANK_NETLIST) $(BANK_FLOORPLAN) $(BANK_PDN) $(BANK_PLACED) $(BANK_CTS) $(BANK_ROUTED) $(BANK_FINAL) $(BANK_VIEW_FILES): THREADS := $(BANK_THREADS)
 
-.PHONY: merge_bank-synth merge_bank-floorplan merge_bank-pdn merge_bank-place merge_bank-cts merge_bank-route merge_bank-final merge_bank-gds merge_bank-views merge_bank-picture \
+# Hold the bank's own macros on its stages, which the top's targets reach through the views and would
+# otherwise hand their own macro lists down to
+BANK_MACRO_LIBS := $(MACRO_LIBS)
+BANK_MACRO_LEFS := $(MACRO_LEFS)
+$(BANK_NETLIST) $(BANK_FLOORPLAN) $(BANK_PDN) $(BANK_PLACED) $(BANK_CTS) $(BANK_ROUTED) $(BANK_FINAL) $(BANK_VIEW_FILES): MACRO_LIBS := $(BANK_MACRO_LIBS)
+$(BANK_NETLIST) $(BANK_FLOORPLAN) $(BANK_PDN) $(BANK_PLACED) $(BANK_CTS) $(BANK_ROUTED) $(BANK_FINAL) $(BANK_VIEW_FILES): MACRO_LEFS := $(BANK_MACRO_LEFS)
+
+.PHONY: merge_bank-handoff merge_bank-synth merge_bank-floorplan merge_bank-pdn merge_bank-place merge_bank-cts merge_bank-route merge_bank-final merge_bank-gds merge_bank-views merge_bank-picture \
   merge_bank-equiv merge_bank-check merge_bank-early merge_bank-ci FORCE
 FORCE:
 

@@ -72,10 +72,14 @@ run, the bank's flow through placement with its floorplan and scan check,
 the equivalence check of the placed bank against the RTL, and the early
 sign-off of both levels (the top's on its synthesized netlist). It takes
 about 30 minutes on four threads, most of it in the top's mutants and its
-early check. `make help` lists the other targets. `make model`
+early check. `make help` lists the other targets. `make signoff` builds
+both levels to GDS with their hand-off views, runs the whole sign-off of
+each level and its shift variant, then the scan shift simulation and the
+project's own checks (flat timing, skew and insertion, stagger spacing,
+SLVT share, utilization, chain lengths). `make model`
 runs the protocol models, outside CI, and needs Debian's `rumur`.
 
-`make signoff` is the whole sign-off from a clean checkout. It builds the
+`make signoff` starts from a clean checkout. It builds the
 bank from synthesis to GDS and views, and the top from synthesis through
 its hold ECO to GDS. It then runs the whole sign-off of each level
 (`signoff run signoff/LEVEL.toml`), the shift variant of each level
