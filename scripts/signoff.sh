@@ -46,7 +46,8 @@ step() {
   verdict=$(grep -o '^SIGNOFF [A-Z]*' "$log" | tail -n 1)
   if [ "$1" = signoff ]; then
     case "$verdict" in
-      "SIGNOFF PASS" | "SIGNOFF OPEN" | "SIGNOFF PARTIAL") result=passed ;;
+      "SIGNOFF PASS" | "SIGNOFF PARTIAL") result=passed ;;
+      "SIGNOFF OPEN") result=open ;;
       "SIGNOFF FAIL") result=failed; status=0 ;;
       *) result=failed; verdict="${verdict:-no verdict}, exit $status"; [ "$status" -ne 0 ] || status=1 ;;
     esac
@@ -79,7 +80,7 @@ wait_for() {
 
 # List every step's result and fail on any step that failed or did not run
 summary() {
-  local failed=() verdicts=() name result took verdict
+  local failed=() open=() verdicts=() name result took verdict
   echo "signoff: summary"
   for name in "$@"; do
     if [ -f "$logs/$name.status" ]; then
@@ -90,15 +91,25 @@ summary() {
       verdict="a step before it failed"
     fi
     printf 'signoff:   %-20s %-8s %6s min  %s\n' "$name" "$result" "$took" "$verdict"
-    [ "$result" = passed ] || failed+=("$name")
+    case "$result" in
+      passed) ;;
+      open) open+=("$name") ;;
+      *) failed+=("$name") ;;
+    esac
     case "$verdict" in SIGNOFF*) verdicts+=("$name ${verdict#SIGNOFF }") ;; esac
   done
   if [ -f "$logs/start" ]; then
     echo "signoff: $(minutes $(( $(date +%s) - $(cat "$logs/start") ))) min in all"
   fi
   echo "signoff: verdicts: $(IFS=,; echo "${verdicts[*]}" | sed 's/,/, /g')"
+  # An open sign-off has its misses on the pending list, but it is not signed off
+  if [ "${#open[@]}" -gt 0 ]; then
+    echo "signoff: not signed off, open with pending misses: ${open[*]}"
+  fi
   if [ "${#failed[@]}" -gt 0 ]; then
     echo "signoff: FAILED: ${failed[*]}"
+  fi
+  if [ "${#failed[@]}" -gt 0 ] || [ "${#open[@]}" -gt 0 ]; then
     exit 1
   fi
   echo "signoff: every step passed"
