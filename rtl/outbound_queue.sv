@@ -61,23 +61,11 @@ module outbound_queue
   } entry_t;
 
   typedef struct packed {
-    logic armed;
+    logic [1:0] writes_ahead;
     logic [MC_TAG_W-1:0] tag;
     logic [LINE_WORDS-1:0] wmask;
     logic [LINE_ADDR_W-1:0] addr;
   } read_t;
-
-  typedef struct packed {
-    logic mw_take;
-    logic write_slot;
-    logic write_held;
-    logic write_accept;
-    logic wait_go;
-    logic direct_read;
-    logic [1:0] pop_count;
-    logic queue_load;
-    logic [2:0] push;
-  } decision_t;
 
   localparam int ENTRY_W = 2 + MC_TAG_W + 2 * LINE_WORDS + 2 * LINE_ADDR_W + 8 * LINE_WORDS + LINE_BITS;
   localparam int MACROS_PER_SET = 3;
@@ -150,11 +138,21 @@ module outbound_queue
 
   logic mcw_merge;
   logic [SLOT_W-1:0] mcw_index;
-  logic mcw_free;
   logic mw_take;
   logic write_slot;
-  logic queue_write_held;
+  logic write_send;
+  logic write_free;
+  logic write_out_free;
+  logic skid_valid;
+  logic skid_merge;
+  logic [SLOT_W-1:0] skid_index;
+  logic [LINE_ADDR_W-1:0] skid_addr;
+  logic [LINE_WORDS-1:0] skid_wen;
+  logic [LINE_BITS-1:0] skid_data;
+  logic [8*LINE_WORDS-1:0] skid_ecc;
+  logic [1:0] writes_pending;
   logic queue_write_accept;
+  logic queue_write_accepted;
 
   read_t wait_entry [WAIT_SLOTS];
   logic [1:0] wait_head;
@@ -166,8 +164,19 @@ module outbound_queue
   read_t [7:0] request_padded;
   logic wait_go;
   logic direct_read;
-  decision_t decision [4];
-  decision_t chosen;
+  logic read_send;
+  logic read_free;
+  read_t read_in;
+
+  logic read_out_full;
+  logic [1:0] read_out_ahead;
+  logic read_out_free;
+  logic read_skid_valid;
+  read_t read_skid;
+  logic read_out_full_next;
+  logic [1:0] read_out_ahead_next;
+  logic read_skid_valid_next;
+  logic [1:0] read_skid_ahead_next;
 
   // Assemble the entry
   assign enq_valid = enq_write_valid | enq_read_valid;
@@ -262,9 +271,8 @@ module outbound_queue
     assign look_write[position] = look_valid[position] & head_view[look_slot[position]].write_valid;
     assign look_read_only[position] = look_read[position] & ~look_write[position];
 
-    // A read-only entry is armed unless a queue write is still held, and the
-    // read of a pair always waits for its own write.
-    assign look_request[position].armed = ~look_write[position] & ~queue_write_held;
+    // A read waits for the queue writes already at the port, and the read of a pair for its own write too
+    assign look_request[position].writes_ahead = writes_pending + 2'(look_write[position]);
     assign look_request[position].tag = head_view[look_slot[position]].read_tag;
     assign look_request[position].wmask = head_view[look_slot[position]].read_wmask;
     assign look_request[position].addr = head_view[look_slot[position]].read_addr;
@@ -276,70 +284,46 @@ module outbound_queue
   assign write_view = head_view[write_slot_index];
   assign visible_write = look_valid[write_pos] & look_write[write_pos] & (write_pos != 2'd2 || look_read_only[1]);
 
-  // Decide the pops and the output loads for one pair of ready values
-  // Merged write first, then the queue's oldest write. A waiting read is released once every older queue
-  // write is accepted, and a read-only head goes straight out when nothing older is pending. Read-only
-  // entries pop with at most one write, which ends the pop.
-  function automatic decision_t decide(input logic write_ready, input logic read_ready);
-    logic write_free;
-    logic read_free;
+  // Decide the pops and the sends from registered state
+  // The memory controller's ready inputs reach only the two port stages below. Each stage has a skid
+  // register, so the queue sees a free stage from a flop and never decodes a ready in its own cycle.
+  // Merged write first, then the queue's oldest write. Read-only entries pop with at most one write,
+  // which ends the pop.
+  assign write_free = ~skid_valid;
+  assign read_free = ~read_skid_valid;
+  assign mw_take = mw_valid & write_free;
+  assign write_slot = write_free & ~mw_valid;
+  assign wait_go = (wait_count != 3'd0) & read_free;
+  assign direct_read = look_valid[0] & look_read_only[0] & (wait_count == 3'd0) & read_free;
+
+  always_comb begin
     logic [2:0] room;
     logic [LOOK-1:0][2:0] need;
     logic [LOOK-1:0] ok;
-    decision_t result;
 
-    write_free = ~mcw_valid | write_ready;
-    result.mw_take = mw_valid & write_free;
-    result.write_slot = write_free & ~mw_valid;
-    result.write_held = mcw_valid & ~mcw_merge & ~write_ready;
-    result.write_accept = mcw_valid & ~mcw_merge & write_ready;
-
-    read_free = ~mcr_valid | read_ready;
-    result.wait_go = (wait_count != 3'd0) & (wait_entry[wait_head].armed | result.write_accept) & read_free;
-    room = 3'(WAIT_SLOTS) - wait_count + 3'(result.wait_go);
-    result.direct_read = look_valid[0] & look_read_only[0] & (wait_count == 3'd0) & read_free & ~result.write_held;
+    room = 3'(WAIT_SLOTS) - wait_count + 3'(wait_go);
 
     // Count the waiting slots that each pop depth needs
-    need[0] = 3'(look_read[0]) - 3'(result.direct_read);
+    need[0] = 3'(look_read[0]) - 3'(direct_read);
     need[1] = need[0] + 3'(look_read[1]);
     need[2] = need[1] + 3'(look_read[2]);
 
-    ok[0] = look_valid[0] & (~look_write[0] | result.write_slot) & (need[0] <= room);
+    ok[0] = look_valid[0] & (~look_write[0] | write_slot) & (need[0] <= room);
     for (int position = 1; position < LOOK; position++) begin
       ok[position] = ok[position - 1] & look_read_only[position - 1] & look_valid[position]
-                   & (~look_write[position] | result.write_slot) & (need[position] <= room);
+                   & (~look_write[position] | write_slot) & (need[position] <= room);
     end
-    result.pop_count = ok[2] ? 2'd3 : (ok[1] ? 2'd2 : (ok[0] ? 2'd1 : 2'd0));
-    result.queue_load = ok[write_pos] & look_write[write_pos];
+    pop_count = ok[2] ? 2'd3 : (ok[1] ? 2'd2 : (ok[0] ? 2'd1 : 2'd0));
+    queue_load = ok[write_pos] & look_write[write_pos];
 
-    // Reads that wait for their queue writes
+    // Reads that wait for their turn at the read port
     for (int position = 0; position < LOOK; position++) begin
-      result.push[position] = ok[position] & look_read[position] & ~(position == 0 && result.direct_read);
-    end
-    return result;
-  endfunction
-
-  // Decide for every pair of ready values, then pick by the ports
-  // Both ready inputs come from the memory controller late in the cycle, so they only select among the four
-  // decisions taken from registered state. The selected controls then fan out to the output registers.
-  always_comb begin
-    for (int ready = 0; ready < 4; ready++) begin
-      decision[ready] = decide(ready[1], ready[0]);
+      push[position] = ok[position] & look_read[position] & ~(position == 0 && direct_read);
     end
   end
-  assign chosen = decision[{mcw_ready, mcr_ready}];
 
-  assign mcw_free = ~mcw_valid | mcw_ready;
-  assign mw_ready = mcw_free;
-  assign mw_take = chosen.mw_take;
-  assign write_slot = chosen.write_slot;
-  assign queue_write_held = chosen.write_held;
-  assign queue_write_accept = chosen.write_accept;
-  assign wait_go = chosen.wait_go;
-  assign direct_read = chosen.direct_read;
-  assign pop_count = chosen.pop_count;
-  assign queue_load = chosen.queue_load;
-  assign push = chosen.push;
+  assign mw_ready = write_free;
+  assign write_send = mw_take | queue_load;
 
   // Move pointers
   assign write_ptr_next = write_ptr + PTR_W'(enq_valid);
@@ -375,37 +359,74 @@ module outbound_queue
     stage_entry <= enq_entry;
   end
 
-  // Write output register
+  // Write port: output register and skid
+  // A write sent while the output register is held waits in the skid, which then takes no further write.
+  assign write_out_free = ~mcw_valid | mcw_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mcw_valid <= 1'b0;
-    end else if (mw_take || queue_load) begin
-      mcw_valid <= 1'b1;
-    end else if (mcw_ready) begin
-      mcw_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      mcw_valid <= ~write_out_free | skid_valid | write_send;
+      skid_valid <= ~write_out_free & (skid_valid | write_send);
     end
   end
 
-  // Select the source by the merged write's valid, which the load implies
-  // A queue write loads only into a write slot, which a merged write takes first, so the late decision
-  // only enables the register.
   always_ff @(posedge clk) begin
-    if (mw_take || queue_load) begin
+    if (write_send) begin
       if (mw_valid) begin
-        mcw_merge <= 1'b1;
-        mcw_index <= mw_index;
-        mcw_addr <= mw_addr;
-        mcw_wen <= mw_wen;
-        mcw_data <= mw_data;
-        mcw_ecc <= mw_ecc;
+        skid_merge <= 1'b1;
+        skid_index <= mw_index;
+        skid_addr <= mw_addr;
+        skid_wen <= mw_wen;
+        skid_data <= mw_data;
+        skid_ecc <= mw_ecc;
       end else begin
-        mcw_merge <= 1'b0;
-        mcw_index <= '0;
-        mcw_addr <= write_view.write_addr;
-        mcw_wen <= write_view.write_wen;
-        mcw_data <= write_view.write_data;
-        mcw_ecc <= write_view.write_ecc;
+        skid_merge <= 1'b0;
+        skid_index <= '0;
+        skid_addr <= write_view.write_addr;
+        skid_wen <= write_view.write_wen;
+        skid_data <= write_view.write_data;
+        skid_ecc <= write_view.write_ecc;
       end
+    end
+  end
+
+  // Load the output register from the skid first, else from the write sent now
+  // A queue write is sent only into a free slot, which a merged write takes first, so the merged write's
+  // valid selects the source. The three sources are selected by AND and OR under registered selects,
+  // which keeps the path from the queue macros to the port as deep as with one source less.
+  always_ff @(posedge clk) begin
+    logic from_skid;
+    logic from_merge;
+    logic from_queue;
+    from_skid = skid_valid;
+    from_merge = ~skid_valid & mw_valid;
+    from_queue = ~skid_valid & ~mw_valid;
+    if (write_out_free && (skid_valid || write_send)) begin
+      mcw_merge <= from_skid ? skid_merge : mw_valid;
+      mcw_index <= (skid_index & {SLOT_W{from_skid}}) | (mw_index & {SLOT_W{from_merge}});
+      mcw_addr <= (skid_addr & {LINE_ADDR_W{from_skid}}) | (mw_addr & {LINE_ADDR_W{from_merge}})
+                | (write_view.write_addr & {LINE_ADDR_W{from_queue}});
+      mcw_wen <= (skid_wen & {LINE_WORDS{from_skid}}) | (mw_wen & {LINE_WORDS{from_merge}})
+               | (write_view.write_wen & {LINE_WORDS{from_queue}});
+      mcw_data <= (skid_data & {LINE_BITS{from_skid}}) | (mw_data & {LINE_BITS{from_merge}})
+                | (write_view.write_data & {LINE_BITS{from_queue}});
+      mcw_ecc <= (skid_ecc & {8*LINE_WORDS{from_skid}}) | (mw_ecc & {8*LINE_WORDS{from_merge}})
+               | (write_view.write_ecc & {8*LINE_WORDS{from_queue}});
+    end
+  end
+
+  // Count the queue writes at the port, and register their acceptance for the waiting reads
+  assign writes_pending = 2'(mcw_valid & ~mcw_merge) + 2'(skid_valid & ~skid_merge);
+  assign queue_write_accept = mcw_valid & ~mcw_merge & mcw_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_write_accepted <= 1'b0;
+    end else begin
+      queue_write_accepted <= queue_write_accept;
     end
   end
 
@@ -421,6 +442,14 @@ module outbound_queue
   always_ff @(posedge clk) begin
     mw_done_index <= mcw_index;
   end
+
+  // Queue the reads that wait for the read port
+  // A waiting read's count of queue writes ahead drops one cycle after each acceptance, by the registered
+  // acceptance, so that the ready inputs stay at the port. Wherever the count is read, the drop that is
+  // still due is taken off first.
+  function automatic logic [1:0] less_accepted(input logic [1:0] ahead, input logic accepted);
+    return ahead - 2'(accepted && ahead != 2'd0);
+  endfunction
 
   // The pushed reads are contiguous from the first one that does not go
   // straight out, so each slot's source depends on direct_read alone.
@@ -442,7 +471,7 @@ module outbound_queue
       if (load) begin
         wait_entry[slot] <= request_padded[source];
       end else begin
-        wait_entry[slot].armed <= wait_entry[slot].armed | queue_write_accept;
+        wait_entry[slot].writes_ahead <= less_accepted(wait_entry[slot].writes_ahead, queue_write_accepted);
       end
     end
   end
@@ -459,34 +488,78 @@ module outbound_queue
     end
   end
 
-  // Read output register
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      mcr_valid <= 1'b0;
-    end else if (wait_go || direct_read) begin
-      mcr_valid <= 1'b1;
-    end else if (mcr_ready) begin
-      mcr_valid <= 1'b0;
+  // Send the oldest waiting read, else a read-only head, to the read port
+  assign read_send = wait_go | direct_read;
+
+  always_comb begin
+    if (wait_count != 3'd0) begin
+      read_in = wait_entry[wait_head];
+      read_in.writes_ahead = less_accepted(wait_entry[wait_head].writes_ahead, queue_write_accepted);
+    end else begin
+      read_in = look_request[0];
     end
   end
 
-  // Select the source by the waiting count, since a waiting read goes out only while the count is not zero
-  // and a direct read only while it is
+  // Read port: output register and skid
+  // A read is offered once no queue write ahead of it is left at the write port. Here the counts drop at
+  // the acceptance itself, so the read follows the last of those writes by one cycle.
+  assign read_out_free = ~read_out_full | (mcr_valid & mcr_ready);
+
+  always_comb begin
+    read_skid_valid_next = read_skid_valid;
+    read_skid_ahead_next = less_accepted(read_skid.writes_ahead, queue_write_accept);
+    read_out_full_next = read_out_full;
+    read_out_ahead_next = less_accepted(read_out_ahead, queue_write_accept);
+    if (read_out_free) begin
+      read_skid_valid_next = 1'b0;
+      read_out_full_next = read_skid_valid | read_send;
+      read_out_ahead_next = less_accepted(read_skid_valid ? read_skid.writes_ahead : read_in.writes_ahead, queue_write_accept);
+    end else if (read_send) begin
+      read_skid_valid_next = 1'b1;
+      read_skid_ahead_next = less_accepted(read_in.writes_ahead, queue_write_accept);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (wait_go || direct_read) begin
-      if (wait_count != 3'd0) begin
-        mcr_addr <= wait_entry[wait_head].addr;
-        mcr_wmask <= wait_entry[wait_head].wmask;
-        mcr_tag <= wait_entry[wait_head].tag;
+    if (!rst_n) begin
+      read_out_full <= 1'b0;
+      read_skid_valid <= 1'b0;
+      mcr_valid <= 1'b0;
+    end else begin
+      read_out_full <= read_out_full_next;
+      read_skid_valid <= read_skid_valid_next;
+      mcr_valid <= read_out_full_next & (read_out_ahead_next == 2'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_out_ahead <= read_out_ahead_next;
+    read_skid.writes_ahead <= read_skid_ahead_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_send) begin
+      read_skid.tag <= read_in.tag;
+      read_skid.wmask <= read_in.wmask;
+      read_skid.addr <= read_in.addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_out_free && (read_skid_valid || read_send)) begin
+      if (read_skid_valid) begin
+        mcr_addr <= read_skid.addr;
+        mcr_wmask <= read_skid.wmask;
+        mcr_tag <= read_skid.tag;
       end else begin
-        mcr_addr <= look_request[0].addr;
-        mcr_wmask <= look_request[0].wmask;
-        mcr_tag <= look_request[0].tag;
+        mcr_addr <= read_in.addr;
+        mcr_wmask <= read_in.wmask;
+        mcr_tag <= read_in.tag;
       end
     end
   end
 
-  assign idle = (write_ptr == pop_ptr) & ~mcw_valid & (wait_count == 3'd0) & ~mcr_valid;
+  assign idle = (write_ptr == pop_ptr) & ~mcw_valid & ~skid_valid & (wait_count == 3'd0) & ~read_out_full & ~read_skid_valid;
 
   // Check capacity and output handshakes
   a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !enq_valid || (write_ptr - read_ptr) < PTR_W'(QUEUE_ENTRIES));
@@ -502,16 +575,23 @@ module outbound_queue
   a_write_last: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !queue_load || pop_count == write_pos + 2'd1);
 
   // Check the waiting reads
-  logic [WAIT_SLOTS-1:0] wait_armed_bits;
+  // Every count names queue writes that are still at the write port, and the counts rise from the oldest read.
+  logic [WAIT_SLOTS-1:0][1:0] wait_ahead;
 
-  for (genvar slot = 0; slot < WAIT_SLOTS; slot++) begin : g_wait_armed
-    assign wait_armed_bits[slot] = wait_entry[slot].armed;
+  for (genvar slot = 0; slot < WAIT_SLOTS; slot++) begin : g_wait_ahead
+    assign wait_ahead[slot] = less_accepted(wait_entry[slot].writes_ahead, queue_write_accepted);
   end
 
   a_wait_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) wait_count <= 3'(WAIT_SLOTS) && 4'(wait_count) - 4'(wait_go) + 4'(push_total) <= 4'(WAIT_SLOTS));
-  a_unarmed_has_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(wait_count != 3'd0 && !wait_armed_bits[wait_head]) || (mcw_valid && !mcw_merge));
+  a_wait_has_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) wait_count == 3'd0 || wait_ahead[wait_head] <= writes_pending);
   for (genvar place = 1; place < WAIT_SLOTS; place++) begin : g_wait_order
-    a_wait_armed_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(wait_count > 3'(place) && wait_armed_bits[wait_head + 2'(place)]) || wait_armed_bits[wait_head + 2'(place - 1)]);
+    a_wait_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) wait_count <= 3'(place) || wait_ahead[wait_head + 2'(place - 1)] <= wait_ahead[wait_head + 2'(place)]);
   end
+
+  // Check the port stages
+  a_read_out_has_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !read_out_full || read_out_ahead <= writes_pending);
+  a_read_skid_behind: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !read_skid_valid || (read_out_full && read_out_ahead <= read_skid.writes_ahead && read_skid.writes_ahead <= writes_pending));
+  a_read_valid_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) mcr_valid == (read_out_full && read_out_ahead == 2'd0));
+  a_write_skid_behind: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !skid_valid || mcw_valid);
 
 endmodule
