@@ -142,6 +142,7 @@ module garmisch_wbm
 
   // Ordering tracker
   logic [BANKS-1:0] offer_hit;
+  logic [BANKS-1:0] offer_pick;
   logic alloc_valid;
   logic [LINE_ADDR_W-1:0] alloc_addr;
   logic [SLOT_W-1:0] alloc_index;
@@ -472,6 +473,7 @@ module garmisch_wbm
     .lookup1_hit(lookup1_hit),
     .offer_addr(mop_addr),
     .offer_hit(offer_hit),
+    .offer_pick(offer_pick),
     .alloc_valid(alloc_valid),
     .alloc_addr(alloc_addr),
     .alloc_index(alloc_index),
@@ -497,6 +499,7 @@ module garmisch_wbm
     .mop_poison(mop_poison),
     .credit_empty(credit_empty),
     .offer_hit(offer_hit),
+    .offer_pick(offer_pick),
     .alloc_valid(alloc_valid),
     .alloc_addr(alloc_addr),
     .alloc_index(alloc_index),

@@ -20,6 +20,7 @@ module mop_arbiter
 
   // Ordering tracker, with a compare for each bank's offer
   input  logic [BANKS-1:0] offer_hit,
+  output logic [BANKS-1:0] offer_pick,
   output logic alloc_valid,
   output logic [LINE_ADDR_W-1:0] alloc_addr,
   input  logic [SLOT_W-1:0] alloc_index,
@@ -45,9 +46,10 @@ module mop_arbiter
   logic [BANKS-1:0] taken_d1;
   logic [BANKS-1:0] blocked;
   logic [BANKS-1:0] eligible;
+  logic [BANKS-1:0][BANKS-1:0] ahead;
+  logic [BANKS-1:0] pick;
   logic [1:0] candidate;
   logic candidate_valid;
-  logic [LINE_BYTES-1:0] candidate_mask;
   logic [BANKS-1:0] offer_rmw;
   logic candidate_rmw;
   logic take;
@@ -58,14 +60,25 @@ module mop_arbiter
   // Skip banks granted in the last cycle and banks whose line is held
   assign eligible = mop_valid & ~taken_d1 & ~blocked;
 
-  // Pick round robin from the pointer
+  // Pick round robin from the pointer, as one-hot
+  // The banks ahead of each one come from the pointer register alone, so the pick is two gates behind the
+  // offers' valid pins, and every select below takes it as it is.
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int other = 0; other < BANKS; other++) begin
+        ahead[bank][other] = 2'(other - pointer) < 2'(bank - pointer);
+      end
+      pick[bank] = eligible[bank] & ~|(eligible & ahead[bank]);
+    end
+  end
+
+  assign candidate_valid = |eligible;
+
   always_comb begin
     candidate = pointer;
-    candidate_valid = 1'b0;
-    for (int step = BANKS - 1; step >= 0; step--) begin
-      if (eligible[2'(pointer + 2'(step))]) begin
-        candidate = 2'(pointer + 2'(step));
-        candidate_valid = 1'b1;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (pick[bank]) begin
+        candidate = 2'(bank);
       end
     end
   end
@@ -82,25 +95,23 @@ module mop_arbiter
     end
   end
 
-  assign candidate_mask = mop_mask[candidate];
-  assign candidate_rmw = offer_rmw[candidate];
+  assign candidate_rmw = |(pick & offer_rmw);
 
-  // Take the candidate if its line is free and there is room
+  // Take the picked offer if its line is free and there is room
   // Each grant reads its own bank's compare, so that no compare waits for the choice.
+  assign take_onehot = pick & ~offer_hit & {BANKS{~full & queue_space}};
+  assign block_onehot = pick & offer_hit;
+  assign take = |take_onehot;
+  assign alloc_valid = take;
+  assign offer_pick = pick;
+
+  // Select the picked offer's address by AND and OR
   always_comb begin
-    take_onehot = '0;
-    block_onehot = '0;
+    alloc_addr = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      if (candidate_valid && candidate == 2'(bank)) begin
-        take_onehot[bank] = ~offer_hit[bank] & ~full & queue_space;
-        block_onehot[bank] = offer_hit[bank];
-      end
+      alloc_addr |= mop_addr[bank] & {LINE_ADDR_W{pick[bank]}};
     end
   end
-
-  assign take = |take_onehot;
-  assign alloc_addr = mop_addr[candidate];
-  assign alloc_valid = take;
 
   // Point next at a bank that is out of request credit, else rotate past
   // the candidate. The credits reach only the pointer register, so the take
@@ -138,15 +149,26 @@ module mop_arbiter
   // cycle after a grant is locked out.
   assign mop_grant = take_onehot;
 
-  // Capture the candidate's payload every cycle; op_valid qualifies it.
+  // Capture the picked payload every cycle; op_valid qualifies it.
   // This keeps the tracker decision off the payload enables.
   always_ff @(posedge clk) begin
+    logic [LINE_BYTES-1:0] mask;
+    logic [LINE_BITS-1:0] data;
+    logic [LINE_WORDS-1:0] poison;
+    mask = '0;
+    data = '0;
+    poison = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      mask |= mop_mask[bank] & {LINE_BYTES{pick[bank]}};
+      data |= mop_data[bank] & {LINE_BITS{pick[bank]}};
+      poison |= mop_poison[bank] & {LINE_WORDS{pick[bank]}};
+    end
     op_rmw <= candidate_rmw;
     op_index <= alloc_index;
-    op_addr <= mop_addr[candidate];
-    op_mask <= candidate_mask;
-    op_data <= mop_data[candidate];
-    op_poison <= mop_poison[candidate];
+    op_addr <= alloc_addr;
+    op_mask <= mask;
+    op_data <= data;
+    op_poison <= poison;
   end
 
   assign idle = ~op_valid;
@@ -169,6 +191,21 @@ module mop_arbiter
       checks_armed <= 1'b1;
     end
   end
+
+  // Check the pick against a plain round robin from the pointer
+  function automatic logic [1:0] first_eligible(input logic [BANKS-1:0] offers, input logic [1:0] start);
+    logic [1:0] first;
+    first = start;
+    for (int step = BANKS - 1; step >= 0; step--) begin
+      if (offers[2'(start + 2'(step))]) begin
+        first = 2'(start + 2'(step));
+      end
+    end
+    return first;
+  endfunction
+
+  a_pick_onehot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) $onehot0(pick) && (|pick == candidate_valid));
+  a_pick_first: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !candidate_valid || pick[first_eligible(eligible, pointer)]);
 
   // Check grant spacing and offers
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_check

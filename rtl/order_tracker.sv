@@ -22,6 +22,7 @@ module order_tracker
   output logic lookup1_hit,
   input  logic [BANKS-1:0][LINE_ADDR_W-1:0] offer_addr,
   output logic [BANKS-1:0] offer_hit,
+  input  logic [BANKS-1:0] offer_pick,
 
   // Allocation
   input  logic alloc_valid,
@@ -86,14 +87,18 @@ module order_tracker
   // Register the head lookups
   // Each hit comes from match flops, because the hold fans out through the crossbar to every head and
   // skid load and to the bank request pins. The match of the next head is selected late, as the
-  // ingress loads its head. The entry written at the same edge takes alloc_addr, so its match is
-  // registered apart, from a compare of alloc_addr with the same candidates.
+  // ingress loads its head. The entry written at the same edge takes the picked offer's address, so its
+  // match is registered apart: every bank's offer is compared with the registered head and skid, and the
+  // pick selects the result. The incoming address comes from the mesh pins no earlier than the picked
+  // address reaches the tracker, so it is compared with that address alone, which keeps the pins' load low.
   for (genvar port = 0; port < 2; port++) begin : g_lookup
     logic [TRACKER_ENTRIES-1:0] match_head;
     logic [TRACKER_ENTRIES-1:0] match_skid;
     logic [TRACKER_ENTRIES-1:0] match_input;
     logic [TRACKER_ENTRIES-1:0] match_q;
     logic [TRACKER_ENTRIES-1:0] match;
+    logic [BANKS-1:0] offer_head;
+    logic [BANKS-1:0] offer_skid;
     logic written_match;
 
     // Compare the next head's candidates
@@ -103,17 +108,23 @@ module order_tracker
       assign match_input[entry] = entry_addr[entry] == input_addr[port];
     end
 
+    // Compare every bank's offer with the registered candidates
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_offer_match
+      assign offer_head[bank] = offer_addr[bank] == head_addr[port];
+      assign offer_skid[bank] = offer_addr[bank] == skid_addr[port];
+    end
+
     // Select the match of the next head
     always_ff @(posedge clk) begin
       if (load_skid[port]) begin
         match_q <= match_skid;
-        written_match <= alloc_addr == skid_addr[port];
+        written_match <= |(offer_pick & offer_skid);
       end else if (load_input[port]) begin
         match_q <= match_input;
         written_match <= alloc_addr == input_addr[port];
       end else begin
         match_q <= match_head;
-        written_match <= alloc_addr == head_addr[port];
+        written_match <= |(offer_pick & offer_head);
       end
     end
 
@@ -225,6 +236,11 @@ module order_tracker
   // Check the registered hits against a direct compare
   a_lookup0_registered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) lookup0_hit == direct_hit[0]);
   a_lookup1_registered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) lookup1_hit == direct_hit[1]);
+
+  // Check each written match against the picked address it stands for
+  for (genvar port = 0; port < 2; port++) begin : g_written_check
+    a_written_match: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !$past(|offer_pick) || g_lookup[port].written_match == $past(alloc_addr == (load_skid[port] ? skid_addr[port] : (load_input[port] ? input_addr[port] : head_addr[port]))));
+  end
 
   // Check each offer copy against the entries it stands for
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_copy_check
