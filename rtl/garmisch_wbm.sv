@@ -146,16 +146,18 @@ module garmisch_wbm
   logic alloc_valid;
   logic [LINE_ADDR_W-1:0] alloc_addr;
   logic [SLOT_W-1:0] alloc_index;
+  logic [TRACKER_ENTRIES-1:0] alloc_slot;
   logic tracker_full;
   logic [SLOT_W:0] tracker_used;
   logic tracker_empty;
   logic release_plain_valid;
-  logic [SLOT_W-1:0] release_plain_index;
+  logic [TRACKER_ENTRIES-1:0] release_plain_slot;
 
   // Operation register and dispatch
   logic op_valid;
   logic op_rmw;
   logic [SLOT_W-1:0] op_index;
+  logic [TRACKER_ENTRIES-1:0] op_slot;
   logic [LINE_ADDR_W-1:0] op_addr;
   logic [LINE_BYTES-1:0] op_mask;
   logic [LINE_BITS-1:0] op_data;
@@ -192,6 +194,7 @@ module garmisch_wbm
   logic [8*LINE_WORDS-1:0] mw_ecc;
   logic mw_done_valid;
   logic [SLOT_W-1:0] mw_done_index;
+  logic [RMW_SLOTS-1:0] mw_done_slot;
   logic queue_idle;
   logic [SLOT_W:0] rmw_used;
   logic [3:0] readback_corrected;
@@ -477,11 +480,10 @@ module garmisch_wbm
     .alloc_valid(alloc_valid),
     .alloc_addr(alloc_addr),
     .alloc_index(alloc_index),
+    .alloc_slot(alloc_slot),
     .full(tracker_full),
-    .release_plain_valid(release_plain_valid),
-    .release_plain_index(release_plain_index),
-    .release_rmw_valid(mw_done_valid),
-    .release_rmw_index(mw_done_index),
+    .release_plain(release_plain_slot),
+    .release_rmw(mw_done_slot),
     .used(tracker_used),
     .empty(tracker_empty)
   );
@@ -503,12 +505,14 @@ module garmisch_wbm
     .alloc_valid(alloc_valid),
     .alloc_addr(alloc_addr),
     .alloc_index(alloc_index),
+    .alloc_slot(alloc_slot),
     .full(tracker_full),
     .release_any(release_plain_valid | mw_done_valid),
     .queue_space(queue_space),
     .op_valid(op_valid),
     .op_rmw(op_rmw),
     .op_index(op_index),
+    .op_slot(op_slot),
     .op_addr(op_addr),
     .op_mask(op_mask),
     .op_data(op_data),
@@ -523,13 +527,14 @@ module garmisch_wbm
     .op_valid(op_valid),
     .op_rmw(op_rmw),
     .op_index(op_index),
+    .op_slot(op_slot),
     .op_addr(op_addr),
     .op_mask(op_mask),
     .op_data(op_data),
     .op_poison(op_poison),
     .epoch(epoch),
     .release_valid(release_plain_valid),
-    .release_index(release_plain_index),
+    .release_slot(release_plain_slot),
     .rmw_load_valid(rmw_load_valid),
     .rmw_load_index(rmw_load_index),
     .rmw_load_addr(rmw_load_addr),
@@ -605,6 +610,7 @@ module garmisch_wbm
     .mw_ecc(mw_ecc),
     .mw_done_valid(mw_done_valid),
     .mw_done_index(mw_done_index),
+    .mw_done_slot(mw_done_slot),
     .mcw_valid(mcw_valid),
     .mcw_ready(mcw_ready),
     .mcw_addr(mcw_addr),

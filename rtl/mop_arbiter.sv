@@ -24,6 +24,7 @@ module mop_arbiter
   output logic alloc_valid,
   output logic [LINE_ADDR_W-1:0] alloc_addr,
   input  logic [SLOT_W-1:0] alloc_index,
+  input  logic [TRACKER_ENTRIES-1:0] alloc_slot,
   input  logic full,
   input  logic release_any,
 
@@ -34,6 +35,7 @@ module mop_arbiter
   output logic op_valid,
   output logic op_rmw,
   output logic [SLOT_W-1:0] op_index,
+  output logic [TRACKER_ENTRIES-1:0] op_slot,
   output logic [LINE_ADDR_W-1:0] op_addr,
   output logic [LINE_BYTES-1:0] op_mask,
   output logic [LINE_BITS-1:0] op_data,
@@ -165,6 +167,7 @@ module mop_arbiter
     end
     op_rmw <= candidate_rmw;
     op_index <= alloc_index;
+    op_slot <= alloc_slot;
     op_addr <= alloc_addr;
     op_mask <= mask;
     op_data <= data;

@@ -11,6 +11,7 @@ module mop_dispatch
   input  logic op_valid,
   input  logic op_rmw,
   input  logic [SLOT_W-1:0] op_index,
+  input  logic [TRACKER_ENTRIES-1:0] op_slot,
   input  logic [LINE_ADDR_W-1:0] op_addr,
   input  logic [LINE_BYTES-1:0] op_mask,
   input  logic [LINE_BITS-1:0] op_data,
@@ -20,7 +21,7 @@ module mop_dispatch
 
   // Ordering tracker release of a queued plain write
   output logic release_valid,
-  output logic [SLOT_W-1:0] release_index,
+  output logic [TRACKER_ENTRIES-1:0] release_slot,
 
   // RMW engine load
   output logic rmw_load_valid,
@@ -73,7 +74,7 @@ module mop_dispatch
 
   // Release a plain write as it enters the queue
   assign release_valid = plain;
-  assign release_index = op_index;
+  assign release_slot = op_slot & {TRACKER_ENTRIES{plain}};
 
   // Hand an RMW line to its slot
   assign rmw_load_valid = rmw;

@@ -28,13 +28,12 @@ module order_tracker
   input  logic alloc_valid,
   input  logic [LINE_ADDR_W-1:0] alloc_addr,
   output logic [SLOT_W-1:0] alloc_index,
+  output logic [TRACKER_ENTRIES-1:0] alloc_slot,
   output logic full,
 
-  // Releases
-  input  logic release_plain_valid,
-  input  logic [SLOT_W-1:0] release_plain_index,
-  input  logic release_rmw_valid,
-  input  logic [SLOT_W-1:0] release_rmw_index,
+  // Releases, one bit per entry
+  input  logic [TRACKER_ENTRIES-1:0] release_plain,
+  input  logic [TRACKER_ENTRIES-1:0] release_rmw,
 
   // Status
   output logic [SLOT_W:0] used,
@@ -55,16 +54,10 @@ module order_tracker
   logic [1:0] hit;
   logic [1:0] direct_hit;
 
-  // Decode releases
-  always_comb begin
-    released = '0;
-    if (release_plain_valid) begin
-      released[release_plain_index] = 1'b1;
-    end
-    if (release_rmw_valid) begin
-      released[release_rmw_index] = 1'b1;
-    end
-  end
+  // Take the releases from registered one-hot words
+  // Each word is decoded a cycle ahead, so that the visible entries are one gate behind registers on their
+  // way to every bank's offer compare.
+  assign released = release_plain | release_rmw;
 
   // Hide entries released in this cycle from every lookup alike
   assign visible = entry_valid & ~released;
@@ -163,7 +156,7 @@ module order_tracker
     assign offer_hit[bank] = |(visible & match);
   end
 
-  // Pick the lowest free entry
+  // Pick the lowest free entry, as an index and as one bit
   always_comb begin
     alloc_index = '0;
     for (int entry = TRACKER_ENTRIES - 1; entry >= 0; entry--) begin
@@ -172,6 +165,8 @@ module order_tracker
       end
     end
   end
+
+  assign alloc_slot = ~entry_valid & (entry_valid + TRACKER_ENTRIES'(1));
 
   assign full = &entry_valid;
 
@@ -229,9 +224,10 @@ module order_tracker
 
   // Check allocation and release
   a_alloc_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !alloc_valid || !full);
-  a_release_plain_used: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !release_plain_valid || entry_valid[release_plain_index]);
-  a_release_rmw_used: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !release_rmw_valid || entry_valid[release_rmw_index]);
-  a_release_distinct: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(release_plain_valid && release_rmw_valid) || release_plain_index != release_rmw_index);
+  a_release_plain_used: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) $onehot0(release_plain) && (release_plain & ~entry_valid) == '0);
+  a_release_rmw_used: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) $onehot0(release_rmw) && (release_rmw & ~entry_valid) == '0);
+  a_release_distinct: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) (release_plain & release_rmw) == '0);
+  a_alloc_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) full || alloc_slot == TRACKER_ENTRIES'(1) << alloc_index);
 
   // Check the registered hits against a direct compare
   a_lookup0_registered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) lookup0_hit == direct_hit[0]);

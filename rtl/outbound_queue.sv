@@ -29,6 +29,7 @@ module outbound_queue
   input  logic [8*LINE_WORDS-1:0] mw_ecc,
   output logic mw_done_valid,
   output logic [SLOT_W-1:0] mw_done_index,
+  output logic [RMW_SLOTS-1:0] mw_done_slot,
 
   // Memory controller write
   output logic mcw_valid,
@@ -430,12 +431,14 @@ module outbound_queue
     end
   end
 
-  // Report the accepted merged write
+  // Report the accepted merged write, also as one bit per slot for the tracker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mw_done_valid <= 1'b0;
+      mw_done_slot <= '0;
     end else begin
       mw_done_valid <= mcw_valid & mcw_ready & mcw_merge;
+      mw_done_slot <= (RMW_SLOTS'(1) << mcw_index) & {RMW_SLOTS{mcw_valid & mcw_ready & mcw_merge}};
     end
   end
 
