@@ -22,6 +22,7 @@
     "rtl/delay_cell.sv",
     "rtl/garmisch_wbm.sv",
     "rtl/ingress.sv",
+    "rtl/ingress_match.sv",
     "rtl/lockup_latch.sv",
     "rtl/merge_bank.sv",
     "rtl/mop_arbiter.sv",

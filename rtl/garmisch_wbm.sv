@@ -117,6 +117,8 @@ module garmisch_wbm
   logic [LINE_BITS-1:0] head1_data;
   logic head0_grant;
   logic head1_grant;
+  logic [2:0][2:0] same_place0;
+  logic [2:0][2:0] same_place1;
 
   // Bank pins
   logic [BANKS-1:0] req_valid;
@@ -248,6 +250,17 @@ module garmisch_wbm
   );
 
   // Mesh ingress
+  ingress_match u_ingress_match (
+    .head0_addr(head0_addr),
+    .skid0_addr(skid0_addr),
+    .input0_addr(lookup0_input_addr),
+    .head1_addr(head1_addr),
+    .skid1_addr(skid1_addr),
+    .input1_addr(lookup1_input_addr),
+    .same0(same_place0),
+    .same1(same_place1)
+  );
+
   ingress #(
     .CHANNEL(0)
   ) u_ingress0 (
@@ -275,6 +288,7 @@ module garmisch_wbm
     .other_head_addr(head1_addr),
     .other_skid_valid(skid1_valid),
     .other_skid_addr(skid1_addr),
+    .same_place(same_place0),
     .head_request(head0_request),
     .head_older(head0_older),
     .head_bank(head0_bank),
@@ -310,6 +324,7 @@ module garmisch_wbm
     .other_head_addr(head0_addr),
     .other_skid_valid(skid0_valid),
     .other_skid_addr(skid0_addr),
+    .same_place(same_place1),
     .head_request(head1_request),
     .head_older(head1_older),
     .head_bank(head1_bank),

@@ -38,6 +38,9 @@ module ingress
   input  logic other_skid_valid,
   input  logic [LINE_ADDR_W-1:0] other_skid_addr,
 
+  // Matches of own places (head, skid, input) with the other channel's, first index own
+  input  logic [2:0][2:0] same_place,
+
   // Crossbar
   output logic head_request,
   output logic head_older,
@@ -55,12 +58,12 @@ module ingress
   } source_t;
 
   logic [LINE_ADDR_W-1:0] in_addr;
-  logic [1:0] in_bank;
-  logic [1:0] skid_bank;
   logic [LINE_BYTES-1:0] skid_mask;
   logic [LINE_BITS-1:0] skid_data;
   logic ready_q;
   logic skid_next;
+  logic head_takes_input;
+  logic skid_takes_input;
   source_t head_source;
   source_t skid_source;
   source_t other_head_source;
@@ -72,11 +75,18 @@ module ingress
   logic older_hs;
   logic older_sh;
   logic older_ss;
+  logic older_hh_next;
+  logic older_hs_next;
   logic older_other;
+  logic older_other_next;
+  logic older_other_direct;
+  logic other_head_takes_input;
+  logic other_skid_takes_input;
 
-  // Hash the incoming line
+  // Take the line address, and hash the head's line from its register
+  // The hash waits for the head register, beside the tracker's hit, so the mesh pins need not reach it.
   assign in_addr = ev_addr[ADDR_W-1:ADDR_W-LINE_ADDR_W];
-  assign in_bank = bank_of(in_addr);
+  assign head_bank = bank_of(head_addr);
 
   // Accept from the ready register
   assign ev_ready = ready_q;
@@ -112,6 +122,12 @@ module ingress
   assign other_skid_source = next_skid(other_grant, other_head_valid, other_skid_valid, other_accept);
   assign skid_next = skid_source != FROM_NONE;
 
+  // Find where an incoming eviction would go, without its valid
+  // The payload registers load from the mesh pins whenever that place is free, and a register that
+  // takes nothing stays invalid. The valid pin then reaches only the valid bits, ready and age.
+  assign head_takes_input = head_grant ? ~skid_valid : ~head_valid;
+  assign skid_takes_input = ~head_grant & head_valid & ~skid_valid;
+
   // Age of a pair of entries after this cycle
   function automatic logic older_after(input source_t own, input source_t other,
                                        input logic hh, input logic hs, input logic sh, input logic ss);
@@ -133,12 +149,16 @@ module ingress
     endcase
   endfunction
 
+  assign older_hh_next = older_after(head_source, other_head_source, older_hh, older_hs, older_sh, older_ss);
+  assign older_hs_next = older_after(head_source, other_skid_source, older_hh, older_hs, older_sh, older_ss);
+
   // Update valid bits, ready and age
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
       ready_q <= 1'b0;
+      older_other <= 1'b0;
       older_hh <= 1'b0;
       older_hs <= 1'b0;
       older_sh <= 1'b0;
@@ -147,10 +167,11 @@ module ingress
       head_valid <= head_source != FROM_NONE;
       skid_valid <= skid_next;
       ready_q <= ~skid_next;
-      older_hh <= older_after(head_source, other_head_source, older_hh, older_hs, older_sh, older_ss);
-      older_hs <= older_after(head_source, other_skid_source, older_hh, older_hs, older_sh, older_ss);
+      older_hh <= older_hh_next;
+      older_hs <= older_hs_next;
       older_sh <= older_after(skid_source, other_head_source, older_hh, older_hs, older_sh, older_ss);
       older_ss <= older_after(skid_source, other_skid_source, older_hh, older_hs, older_sh, older_ss);
+      older_other <= older_other_next;
     end
   end
 
@@ -158,12 +179,10 @@ module ingress
   always_ff @(posedge clk) begin
     if (head_source == FROM_SKID) begin
       head_addr <= skid_addr;
-      head_bank <= skid_bank;
       head_mask <= skid_mask;
       head_data <= skid_data;
-    end else if (head_source == FROM_INPUT) begin
+    end else if (head_takes_input) begin
       head_addr <= in_addr;
-      head_bank <= in_bank;
       head_mask <= ev_mask;
       head_data <= ev_data;
     end
@@ -171,22 +190,39 @@ module ingress
 
   // Load skid payload
   always_ff @(posedge clk) begin
-    if (skid_source == FROM_INPUT) begin
+    if (skid_takes_input) begin
       skid_addr <= in_addr;
-      skid_bank <= in_bank;
       skid_mask <= ev_mask;
       skid_data <= ev_data;
     end
   end
 
   // Hold the head behind an older eviction to its line on the other channel
-  assign older_other = (other_head_valid & (other_head_addr == head_addr) & ~older_hh)
-                     | (other_skid_valid & (other_skid_addr == head_addr) & ~older_hs);
+  // The hold is registered like the tracker's lookups: the three places that the next head can come from
+  // are compared a cycle ahead with the other channel's, and the pair that the loads select is kept. The
+  // request then comes from registers alone.
+  assign other_head_takes_input = other_grant ? ~other_skid_valid : ~other_head_valid;
+  assign other_skid_takes_input = ~other_grant & other_head_valid & ~other_skid_valid;
+
+  always_comb begin
+    int own_next;
+    int other_head_next;
+    int other_skid_next;
+
+    own_next = (head_source == FROM_SKID) ? 1 : (head_takes_input ? 2 : 0);
+    other_head_next = (other_head_source == FROM_SKID) ? 1 : (other_head_takes_input ? 2 : 0);
+    other_skid_next = other_skid_takes_input ? 2 : 1;
+    older_other_next = ((other_head_source != FROM_NONE) & same_place[own_next][other_head_next] & ~older_hh_next)
+                     | ((other_skid_source != FROM_NONE) & same_place[own_next][other_skid_next] & ~older_hs_next);
+  end
+
+  assign older_other_direct = (other_head_valid & (other_head_addr == head_addr) & ~older_hh)
+                            | (other_skid_valid & (other_skid_addr == head_addr) & ~older_hs);
 
   assign lookup_addr = head_addr;
   assign lookup_input_addr = in_addr;
   assign lookup_load_skid = head_source == FROM_SKID;
-  assign lookup_load_input = head_source == FROM_INPUT;
+  assign lookup_load_input = head_takes_input;
   assign head_request = head_valid & ~lookup_hit & ~older_other;
   assign head_older = older_hh;
 
@@ -213,5 +249,8 @@ module ingress
   a_grant_requested: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !head_grant || head_request);
   a_skid_behind_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !skid_valid || head_valid);
   a_ready_skid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !ev_ready || !skid_valid);
+
+  // Check the registered hold against a direct compare
+  a_older_registered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) older_other == older_other_direct);
 
 endmodule
