@@ -13,6 +13,7 @@
     "rtl/bank_tag_array.sv",
     "rtl/bank_valid_state.sv",
     "rtl/capture_clock_control.sv",
+    "rtl/clock_buffer.sv",
     "rtl/clock_divider.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",

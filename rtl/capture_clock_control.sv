@@ -2,7 +2,7 @@
 
 module capture_clock_control (
   input  logic clk,
-  input  logic divided_clk,
+  input  logic divider_phase,
   input  logic test_mode,
   input  logic scan_en,
   output logic test_mode_sync,
@@ -41,9 +41,9 @@ module capture_clock_control (
   );
 
   // Sequence one capture per low phase of scan_en.
-  // The window starts while divided_clk is low, so that the single AXI edge
-  // falls on the second of the two core edges. The AXI enable rises and falls
-  // only where divided_clk falls, never where the gate's latch closes.
+  // The window starts while the divider's phase is low, so that the single AXI edge falls on the second of
+  // the two core edges. The enables change a tree delay after a core edge, while the gates' latches are
+  // open and their clocks low, never where a latch closes.
   always_ff @(posedge clk) begin
     if (!test_mode_sync) begin
       state <= WAIT_SHIFT;
@@ -68,7 +68,7 @@ module capture_clock_control (
             state <= WAIT_CAPTURE;
           end else if (delay_count != DELAY_LAST) begin
             delay_count <= delay_count + 2'd1;
-          end else if (!divided_clk) begin
+          end else if (!divider_phase) begin
             state <= PULSE_CORE;
             core_pulse <= 1'b1;
           end

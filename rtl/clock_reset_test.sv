@@ -22,7 +22,9 @@ module clock_reset_test
   output logic core_in_reset
 );
 
+  logic control_clk;
   logic divided_clk;
+  logic divider_phase;
   logic divider_phase_reset;
   logic test_mode_sync;
   logic core_clock_enable;
@@ -32,17 +34,27 @@ module clock_reset_test
   logic [BANKS:0] shift_tap;
   logic shift_select;
 
+  // Give the capture controller a clock root of its own
+  // The root takes the free core clock, never gated or muxed, and the tree stage balances its registers
+  // with the rest of the core clock's.
+  clock_buffer u_control_root (
+    .clk(clk),
+    .clk_out(control_clk)
+  );
+
   // Divide the core clock for the AXI4-Lite domain
   clock_divider u_divider (
     .clk(clk),
+    .control_clk(control_clk),
     .phase_reset(divider_phase_reset),
-    .divided_clk(divided_clk)
+    .divided_clk(divided_clk),
+    .phase(divider_phase)
   );
 
   // Gate the functional clocks in test mode
   capture_clock_control u_capture (
-    .clk(clk),
-    .divided_clk(divided_clk),
+    .clk(control_clk),
+    .divider_phase(divider_phase),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .test_mode_sync(test_mode_sync),
