@@ -54,8 +54,9 @@ $forwarded disconnect
 # Build the trees with the layout tool's settings
 source $::env(CLOCK_SETTINGS)
 
-# Rebuild the raw core clock ahead of the core gate
+# Rebuild the raw core clock ahead of the core gate, and the capture controller's root beside it
 rebuild_raw_clock
+rebuild_control_clock
 direct_bank_muxes
 
 # Drive the forwarded clock's port through buffers of its own
@@ -95,6 +96,10 @@ while {$core_mean - $inside < $latest - $feed_tolerance && $top_delays < 10} {
   incr top_delays
 }
 puts [format "cts: %d delay buffers ahead of the top's tree, core registers at %.1f ps" $top_delays $core_mean]
+
+# Bring the capture controller's registers to the same arrival
+# The controller reads the divider's phase from a register on its own root, so it may arrive with the rest.
+puts "cts: [balance_control_root $core_mean] delay buffers ahead of the capture controller's root"
 
 # Delay the nearer feeds to the arrival that the top's registers have, less the bank's own tree
 set target [expr {$core_mean - $inside}]

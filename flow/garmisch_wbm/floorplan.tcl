@@ -228,12 +228,14 @@ if {[llength $missing]} {
 
 # Keep the clock unit where the clocks enter
 # The core and shift clocks enter at the south-west corner, so the stagger line, the core gate and the group
-# muxes stay there, and the divider, its gate and mux and the capture controller stand beside them. On the
-# clock port's net the divider is then clocked about 55 ps after the port, and the AXI4-Lite tree crosses
-# the die behind it. With the divider at the east edge the raw clock needed 390 to 420 ps to reach it
-# (garmisch_wbm-cts-5). The capture controller reads the divider's phase in every cycle, so the two stay
-# together. The reset logic is left to the placer, since its outputs reach every part of the top. The placer
-# would otherwise pull these cells to the middle, since ideal clock nets weigh nothing.
+# muxes stay there, and the divider, its gate and mux, the capture controller and its clock root stand beside
+# them. On the clock port's net the divider is then clocked about 55 ps after the port, and the AXI4-Lite tree
+# crosses the die behind it. With the divider at the east edge the raw clock needed 390 to 420 ps to reach it
+# (garmisch_wbm-cts-5). The capture controller and the divider's phase register sit on a root of their own,
+# which the tree stage delays to the core clock's mean arrival, and the divider's flop takes its next value
+# from that register, so the two stay together. The reset logic is left to the placer, since its outputs
+# reach every part of the top. The placer would otherwise pull these cells to the middle, since ideal clock
+# nets weigh nothing.
 proc guide_region {name box insts} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -251,7 +253,7 @@ set axi_clock_insts {}
 set corner_insts {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^u_clock_reset_test\.u_(divider|capture|axi_gate|axi_mux)\.} $name]} {
+  if {[regexp {^u_clock_reset_test\.u_(divider|capture|control_root|axi_gate|axi_mux)\.} $name]} {
     lappend axi_clock_insts $inst
   } elseif {[regexp {^u_clock_reset_test\.(u_stagger|u_core_gate|u_top_mux|g_bank_mux)} $name]} {
     lappend corner_insts $inst

@@ -23,10 +23,17 @@ set clock_slew 45
 set clock_layers M4-M7
 
 # Raw core clock
-# The builder balances the core gate against the divider and the capture controller, which put about 250 ps
-# of tree in front of the gate. Both take the port's net instead, the flops through a chain of their own.
+# The builder balances the core gate against the divider, which put about 250 ps of tree in front of the gate.
+# Both take the port's net instead, the divider's flop through a chain of its own.
 set raw_step 110.0
 set raw_buffer BUFx16f_ASAP7_75t_L
+
+# Capture controller's clock
+# The controller and the divider's phase register hang on a root of their own, which takes the port's net
+# through delay buffers until their registers arrive with the rest of the core clock's.
+set control_root u_clock_reset_test.u_control_root.u_cell
+set control_sinks {^u_clock_reset_test\.(u_capture\.|u_divider\.phase)}
+set raw_sinks {^u_clock_reset_test\.u_divider\.divided_clk}
 
 # Forwarded AXI4-Lite clock
 set port_step 70.0
@@ -135,7 +142,8 @@ proc report_clock_groups {file} {
   set groups [dict create \
     core [register_clock_pins core_clk] \
     axi [register_clock_pins axi_clk] \
-    raw [get_pins -of_objects [get_cells {u_clock_reset_test.u_divider.* u_clock_reset_test.u_capture.*}] -filter "name == CLK"] \
+    raw [get_pins -of_objects [get_cells u_clock_reset_test.u_divider.divided_clk*] -filter "name == CLK"] \
+    control [get_pins -of_objects [get_cells {u_clock_reset_test.u_capture.* u_clock_reset_test.u_divider.phase*}] -filter "name == CLK"] \
     banks [get_pins {u_bank0/clk u_bank1/clk u_bank2/clk u_bank3/clk}]]
   foreach corner {SS FF} {
     dict for {group pins} $groups {
@@ -327,9 +335,9 @@ proc chain_buffer {master name location output} {
   return $input
 }
 
-# Put the core gate and the divider's and capture controller's flops on the clock port's net
+# Put the core gate and the divider's flop on the clock port's net
 proc rebuild_raw_clock {} {
-  global raw_step raw_buffer
+  global raw_step raw_buffer raw_sinks
   set block [ord::get_db_block]
   set port_net [[$block findBTerm clk] getNet]
   set old {}
@@ -343,13 +351,13 @@ proc rebuild_raw_clock {} {
   $gate connect $port_net
   $gate_inst setDoNotTouch 1
 
-  # Gather the divider's and capture controller's clock pins on a net of their own
+  # Gather the divider flop's clock pin on a net of its own
   set east [odb::dbNet_create $block raw_clock_east]
   set count 0
   set sum_x 0.0
   set sum_y 0.0
   foreach inst [$block getInsts] {
-    if {![regexp {^u_clock_reset_test\.u_(divider|capture)\.} [$inst getName]]} {
+    if {![regexp $raw_sinks [$inst getName]]} {
       continue
     }
     set iterm [$inst findITerm CLK]
@@ -404,6 +412,104 @@ proc rebuild_raw_clock {} {
   }
   puts [format "cts: core gate on the clock port, %d flops on a chain of %d buffers over %.0f um, %d tree cells removed" \
     $count $stages $length $removed]
+}
+
+# Drive the capture controller's registers straight from their root, and the root from the clock port's net
+# The builder reads the root as a buffer of the port's net and balances its registers against the core gate
+# and the divider. The registers take the root's own net instead, and the delay comes ahead of the root.
+proc rebuild_control_clock {} {
+  global control_root control_sinks
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm clk] getNet]
+  set root [$block findInst $control_root]
+  if {$root eq "NULL"} {
+    error "cts: no capture controller root $control_root"
+  }
+  set root_out [[$root findITerm Y] getNet]
+  set old {}
+
+  # Take the root's input from the port
+  set root_in [$root findITerm A]
+  set net [$root_in getNet]
+  if {$net ne $port_net} {
+    if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+      lappend old [[[$net getFirstOutput] getInst] getName]
+    }
+    $root setDoNotTouch 0
+    $root_in disconnect
+    $root_in connect $port_net
+  }
+
+  # Gather the controller's and the phase register's clock pins on the root's net
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![regexp $control_sinks [$inst getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net ne $root_out} {
+      if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        lappend old [[[$net getFirstOutput] getInst] getName]
+      }
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $root_out
+      $inst setDoNotTouch $held
+    }
+    incr count
+  }
+  if {!$count} {
+    error "cts: no register on the capture controller's root"
+  }
+  set removed 0
+  foreach name [lsort -unique $old] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && $name ne $control_root} {
+      incr removed [scan_remove_dead [list $inst]]
+    }
+  }
+  $root setDoNotTouch 1
+  puts [format "cts: capture controller root on the clock port with %d registers, %d tree cells removed" $count $removed]
+}
+
+# Return the clock pins of the registers on the capture controller's root
+proc control_clock_pins {} {
+  global control_root
+  set net [get_nets -of_objects [get_pins $control_root/Y]]
+  get_pins -of_objects $net -filter "direction == input && name == CLK"
+}
+
+# Delay the capture controller's root until its registers arrive at the target, and return the count
+# The buffers go in ahead of the root, each held like the top tree's delay buffers.
+proc balance_control_root {target} {
+  global control_root feed_delay feed_tolerance
+  set load [get_pins $control_root/A]
+  set added 0
+  for {set round 0} {$round < 40} {incr round} {
+    set arrival [lindex [arrival_spread [clock_arrivals [control_clock_pins] SS]] 2]
+    if {$arrival >= $target - $feed_tolerance} {
+      break
+    }
+    set owner [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $load]]]
+    $owner setDoNotTouch 0
+    set inst [insert_buffer -buffer_cell $feed_delay -load_pins $load -buffer_name control_root_delay \
+      -net_name control_root_delay]
+    $owner setDoNotTouch 1
+    if {[catch {get_full_name $inst} name]} {
+      set name [$inst getName]
+    }
+    set_dont_touch [get_cells $name]
+    set load [get_pins $name/A]
+    estimate_parasitics -placement
+    incr added
+  }
+  puts [format "cts: capture controller registers at %.1f ps against %.1f ps" $arrival $target]
+  return $added
 }
 
 # Drive the bank muxes straight from the core gate

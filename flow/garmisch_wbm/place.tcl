@@ -11,11 +11,11 @@ set_routing_layers -signal $route_layers -clock M4-M7
 
 # Keep the clock structure as built
 # Repair counts the stagger line's delay cells as spare buffers and removes them, which takes the shift
-# stagger away. The delay line and the wires between its cells are held, and so are the clock gates and
-# muxes, whose output nets stay free for the tree.
+# stagger away. The delay line and the wires between its cells are held, and so are the clock gates, the
+# muxes and the capture controller's root, whose output nets stay free for the tree.
 set delay_cells [get_cells u_clock_reset_test.u_stagger.*]
 set clock_cells [get_cells [list u_clock_reset_test.u_*_gate.u_cell u_clock_reset_test.u_*_mux.u_* \
-  u_clock_reset_test.g_bank_mux*]]
+  u_clock_reset_test.g_bank_mux* u_clock_reset_test.u_control_root.u_cell]]
 set_dont_touch [concat $delay_cells $clock_cells]
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $delay_cells -filter "direction == output"]]
 puts "place: [llength $delay_cells] delay cells and [llength $clock_cells] clock cells held"

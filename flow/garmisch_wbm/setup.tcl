@@ -60,7 +60,7 @@ set side_layers {M4 M6}
 set pin_margin 4.0
 
 # Scan chains
-# The divider and the capture controller run on the raw core clock in every mode, and the chain port
+# The divider and the capture controller run on the free core clock in every mode, and the chain port
 # registers of the banks' chains are already in the RTL, so none of them joins a top chain. The clock
 # unit's own gates keep their test enable low.
 set scan_chains 8
