@@ -1440,6 +1440,93 @@ module garmisch_wbm_tb;
     check_counters("sweep");
   endtask
 
+  // Accept one line on both channels in one cycle, channel 0's into its skid behind a held head
+  // Channel 0's eviction is the older one, so channel 1's, which goes straight into its head, must wait
+  // until channel 0's has left. The hold is registered a cycle ahead from the place that each next head
+  // comes from, here channel 0's skid taking its input.
+  task automatic tie_into_skid(line_addr_t blocker, line_addr_t line, int bank, ref bit used_set [int]);
+    int count0;
+    int count1;
+    int start;
+    int taken1;
+    count0 = ev_accepted[0];
+    count1 = ev_accepted[1];
+    send(0, blocker, traffic.random_mask(1'b1));
+    wait_accepted(0, count0 + 1);
+    wait_cycles(4);
+    start = cycle + 3;
+    send(0, line, traffic.random_mask(1'b1) | 64'h0000_0000_00FF_FF0F, start);
+    send(1, line, traffic.random_mask(1'b1) | 64'h0000_0000_00F0_FFFF, start);
+    send_trailers(1, bank, used_set);
+    wait_accepted(1, count1 + 1);
+    taken1 = ev_accept_cycle[1];
+    wait_accepted(0, count0 + 2);
+    if (ev_accept_cycle[0] != taken1) begin
+      fail($sformatf("tie into the skid: line %h taken at cycle %0d on channel 0 and %0d on channel 1", line, ev_accept_cycle[0], taken1));
+    end
+
+    // Channel 1 takes one trailer into its skid and then none while its head waits
+    wait_accepted(1, count1 + 2);
+    check_held(1, count1 + 2, $sformatf("tie into the skid, line %h on channel 1", line));
+    hold_line.delete(blocker);
+    wait_channels_idle();
+    progress($sformatf("tie into the skid: line %h taken by both channels at cycle %0d, channel 1 held behind channel 0", line, taken1));
+  endtask
+
+  // Move a head up from the skid as an operation on its line is taken, at a range of offsets
+  // A full-mask eviction on channel 1 makes the operation, and the younger eviction to its line waits on
+  // channel 0 behind a head whose line's read is held. The head leaves a fixed time after its read is let
+  // go, and the offset moves the operation's take across that edge, so that the entry written at one edge
+  // meets the head from the skid, the head kept and the head from the input.
+  task automatic skid_meets_take(int blocker_bank, int blocker_set, int line_bank, int first_set, int offsets);
+    line_addr_t blocker;
+    line_addr_t line;
+    int count0;
+    int count1;
+    int release_cycle;
+    int slot;
+    for (int offset = 0; offset < offsets; offset++) begin
+      blocker = traffic.fresh_line_in(blocker_bank, blocker_set);
+      warm_set(0, blocker);
+      wait_channels_idle();
+      wait_quiet();
+      if (!next_victim(blocker)) fail($sformatf("skid meets take: blocker %h is not the next victim of its set", blocker));
+      hold_line[blocker] = 1'b1;
+      send(0, traffic.fresh_line_in(blocker_bank, blocker_set), traffic.random_mask(1'b0));
+      wait_held_read(blocker, slot);
+
+      line = traffic.fresh_line_in(line_bank, first_set + offset);
+      count0 = ev_accepted[0];
+      count1 = ev_accepted[1];
+      send(0, blocker, '1);
+      wait_accepted(0, count0 + 1);
+      wait_cycles(4);
+      release_cycle = cycle + 4;
+      send(1, line, '1, release_cycle + offset);
+      send(0, line, traffic.random_mask(1'b1), release_cycle + offset + 1);
+      wait_cycles(release_cycle - cycle);
+      hold_line.delete(blocker);
+      wait_channels_idle();
+      wait_quiet();
+    end
+    progress($sformatf("skid meets take: %0d offsets of a full-mask operation against a head moving up from the skid", offsets));
+  endtask
+
+  // Take an eviction from the mesh into an empty head as an operation on its line is taken, at a range of offsets
+  task automatic input_meets_take(int line_bank, int first_set, int offsets);
+    line_addr_t line;
+    int start;
+    for (int offset = 0; offset < offsets; offset++) begin
+      line = traffic.fresh_line_in(line_bank, first_set + offset % 4);
+      start = cycle + 4;
+      send(1, line, '1, start);
+      send(0, line, traffic.random_mask(1'b1), start + 1 + offset);
+      wait_channels_idle();
+      wait_quiet();
+    end
+    progress($sformatf("input meets take: %0d offsets of a full-mask operation against a head taken from the mesh", offsets));
+  endtask
+
   task automatic run_same_line();
     line_addr_t line;
     line_addr_t other;
@@ -1475,6 +1562,10 @@ module garmisch_wbm_tb;
     end
     kept[1 * SETS + 3] = 1'b1;
     kept[2 * SETS + 5] = 1'b1;
+    kept[3 * SETS + 10] = 1'b1;
+    kept[3 * SETS + 11] = 1'b1;
+    kept[1 * SETS + 14] = 1'b1;
+    for (int set = 6; set < 20; set++) kept[2 * SETS + set] = 1'b1;
 
     // Sweep first, while the banks are predicted exactly
     held_entries_sweep(kept);
@@ -1483,6 +1574,17 @@ module garmisch_wbm_tb;
     foreach (kept[bank_set]) begin
       if (!set_fresh(bank_set)) fail($sformatf("bank %0d set %0d is no longer as reset left it after the sweep", bank_set / SETS, bank_set % SETS));
     end
+
+    progress("one line on both channels in one cycle, channel 0's into its skid");
+    line_with_rmw_held(3, 10, other);
+    line = traffic.fresh_line_in(3, 11);
+    tie_into_skid(other, line, 3, kept);
+    wait_cycles(30);
+
+    skid_meets_take(1, 14, 2, 6, 14);
+    wait_cycles(30);
+    input_meets_take(2, 6, 12);
+    wait_cycles(30);
 
     progress("pairs on an idle block");
     for (int order = 0; order < 4; order++) begin
