@@ -19,7 +19,7 @@ create_generated_clock -name shift_bank2 -combinational -source [get_ports scan_
 create_generated_clock -name shift_bank3 -combinational -source [get_ports scan_clk] [lindex $stagger_pins 4]
 
 # Core clock
-# The capture clock controller and the AXI4-Lite divider keep running on the core clock while the chains shift.
+# The capture clock controller, the AXI4-Lite divider and its phase register keep running on the core clock while the chains shift.
 create_clock -name core_clk -period 909 [get_ports clk]
 # Create the divided clock at the input of the capture gate after the divider flop, because the tree builder crashes on a clock defined at a register's own output. The gate's enable is then checked against it.
 create_generated_clock -name axi_clk_div -source [get_ports clk] -divide_by 2 $axi_gate_pin
@@ -49,7 +49,7 @@ set_max_delay 10000 -ignore_clock_latency -to $functional_outputs
 set_false_path -hold -to $functional_outputs
 
 # Core clock and shift clocks
-# The core clock is asynchronous to the shift clock. The only paths between them run from the reset synchronizers on the top's shift clock to the divider's phase reset, which the synchronized test mode holds off in shift. Bound them by one core period and drop their hold check.
+# The core clock is asynchronous to the shift clock. The only paths between them run from the reset synchronizers on the top's shift clock to the phase reset of the divider and its phase register, which the synchronized test mode holds off in shift. Bound them by one core period and drop their hold check.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks shift_top] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks shift_top] -to [get_clocks core_clk]
 

@@ -95,7 +95,7 @@ reason = "outside shift the scan inputs hold a static level, and the SDC bounds 
 scheme = "static"
 from = ["u_clock_reset_test.u_reset.u_core_sync.stage", "u_clock_reset_test.u_reset.u_axi_core_sync.stage"]
 modes = ["shift"]
-reason = "the reset synchronizers on the top's shift clock reach the divider on the core clock only through its phase reset, which the synchronized test mode holds off throughout shift"
+reason = "the reset synchronizers on the top's shift clock reach the divider and its phase register on the core clock only through their phase reset, which the synchronized test mode holds off throughout shift"
 
 # Coverage
 [[coverage.exclude]]
