@@ -20,6 +20,8 @@ help:
 	@echo "make scan-shift         scan shift simulation through every chain"
 	@echo "make own-checks         flat timing, clocks, stagger, SLVT share, utilization and chains"
 	@echo "make xcheck             four-state reset run"
+	@echo "make bench-four-state   the bench's twelve runs with every flop unknown at the start"
+	@echo "make top-worst-endpoints worst setup endpoints of a routed top at SS, by family"
 	@echo "make model              protocol models (outside CI)"
 
 # Sign-off's function checks: lock, design, bench, coverage and mutants

@@ -184,3 +184,15 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks: FAILED:$$failed"; exit 1; fi; \
 	echo "own checks: all passed"
+
+# Worst setup endpoints of a routed top at SS, top alone with the bank's view, grouped by family
+WORST_COUNT ?= 1500
+WORST_FOLDER := $(CHECK_BUILD)/worst
+.PHONY: top-worst-endpoints
+top-worst-endpoints:
+	@mkdir -p $(WORST_FOLDER)
+	WORST_LIBS="$(SLOW_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(BANK_VIEWS)/merge_bank_SS.lib" \
+	  WORST_NETLIST=$(CHECK_TOP_NETLIST) WORST_SPEF=$(CHECK_TOP_SPEF_SS) WORST_SDC=constraints/garmisch_wbm_func.sdc \
+	  WORST_COUNT=$(WORST_COUNT) WORST_OUT=$(WORST_FOLDER)/endpoints.tsv \
+	  sta -no_splash -threads $(CHECK_THREADS) -exit scripts/checks/worst_endpoints.tcl 2>&1 | tee $(WORST_FOLDER)/sta.log
+	$(PYTHON) scripts/checks/endpoint_families.py $(WORST_FOLDER)/endpoints.tsv --count 200 | tee $(WORST_FOLDER)/families.txt

@@ -29,6 +29,7 @@ step docs scripts/check_docs.sh
 step function-merge_bank make function-merge_bank
 step function-garmisch_wbm make function-garmisch_wbm
 step xcheck make xcheck
+step bench-four-state make bench-four-state
 step merge_bank-place make merge_bank-place
 step merge_bank-check make merge_bank-check
 step merge_bank-equiv make merge_bank-equiv
