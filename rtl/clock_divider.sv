@@ -32,4 +32,7 @@ module clock_divider (
     end
   end
 
+  // Check that the divider holds the phase register's value
+  a_divider_follows: assert property (@(posedge clk) $isunknown({divided_clk, phase}) || divided_clk == phase);
+
 endmodule
