@@ -614,10 +614,24 @@ module garmisch_wbm_tb;
   int axi_falls;
   int scan_rises;
 
+  // Phase of the forwarded clock after each power-on reset
+  // The end of a power-on reset sets the divider's phase, so axi_clk_out rises an even or an odd count of clk
+  // cycles after every such release alike. The count is taken eight cycles on, once the phase is set.
+  int phase_watch_cycle = -1;
+  int phase_parities [$];
+
+  function automatic void note_power_on_end();
+    if (core_held && axi_held && phase_watch_cycle < 0) phase_watch_cycle = cycle;
+  endfunction
+
   initial begin
     forever begin
       @(posedge axi_clk_out);
       axi_rises++;
+      if (phase_watch_cycle >= 0 && cycle >= phase_watch_cycle + 8) begin
+        phase_parities.push_back((cycle - phase_watch_cycle) % 2);
+        phase_watch_cycle = -1;
+      end
     end
   end
 
@@ -820,6 +834,7 @@ module garmisch_wbm_tb;
   endtask
 
   task automatic core_reset_release(bit power_on_reset);
+    note_power_on_end();
     rst_n = 1'b1;
     core_held = 1'b0;
     core_rise_cycle = cycle;
@@ -841,6 +856,7 @@ module garmisch_wbm_tb;
   endtask
 
   task automatic axi_reset_release();
+    note_power_on_end();
     axi_aresetn = 1'b1;
     axi_held = 1'b0;
     axi_rise_cycle = axi_cycle;
@@ -2021,6 +2037,14 @@ module garmisch_wbm_tb;
     read_status(status);
     if (status[31:24] != 0) fail($sformatf("epoch %0d after the power-on reset that ends test mode", status[31:24]));
     check_counters("after test mode");
+
+    // Check that every power-on reset left the forwarded clock in one phase
+    wait_cycles(10);
+    progress($sformatf("axi_clk_out rises %0p clk cycles after each power-on release, counted modulo 2", phase_parities));
+    if (phase_parities.size() < 6) fail($sformatf("only %0d power-on releases timed against axi_clk_out", phase_parities.size()));
+    foreach (phase_parities[i]) begin
+      if (phase_parities[i] != phase_parities[0]) fail($sformatf("axi_clk_out phase after power-on release %0d differs from the first", i));
+    end
 
     start_background_traffic(4, 20);
     wait_cycles(200);
