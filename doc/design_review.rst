@@ -12,7 +12,7 @@ against the requirements, by reading alone, gave six more cases (rows R1 to
 R6). The decisions that the specification took where the plan was silent
 are listed with their reasons, and the faults found while the
 specification was derived and the design was built follow as rows F1 to
-F11.
+F13.
 
 The last column names the test or run that must pass for a row to be
 closed. Bench runs are runs of the top-level testbench (``+test=NAME``).
@@ -425,3 +425,34 @@ measured.
        timed from their extraction written and read back as SPEF.
      - ``make own-checks`` (flat timing and clocks), sign-off timing of
        ``garmisch_wbm``
+   * - F12
+     - The capture clock controller's 11 flops took the clock port's own net
+       beside the divider, whose output they read in every cycle, at 47.6 ps
+       at SS, while every other register saw ``clk`` between about 510 and
+       570 ps, so the skew over all registers was 521.5 ps against 100 ps
+       (``make own-checks`` on ``garmisch_wbm-final-11``). Moved onto the
+       balanced tree as they stood, they would have taken the divider's new
+       value at the same edge.
+     - serious
+     - The controller and a phase register take ``clk`` through a root of
+       their own, which the tree stage delays to the core registers' mean
+       arrival. The controller reads the phase register, and the divider's
+       flop at the corner takes its next value from it, so both hold the
+       same value after every edge. The clock tree stage no longer keeps the
+       controller on the port's net. The edges are set out in the plan
+       (section Test).
+     - bench ``both_resets`` (one whole ``axi_clk_out`` pulse per capture,
+       none in shift) and ``core_reset``; ``make own-checks`` skew on the
+       next layout (*not yet run*)
+   * - F13
+     - The divider has no reset, so a simulator that starts every flop
+       unknown kept ``axi_clk`` unknown through the power-on reset, and the
+       bench's ``same_line`` run failed at cycle 23 on AXI4-Lite outputs
+       that were still unknown at the first AXI4-Lite edge after it.
+     - moderate
+     - The divider and its phase register are written as a choice on the
+       phase, so that they toggle from any start value, and the end of a
+       power-on reset still sets the phase. A reset from the synchronized
+       core reset would stop ``axi_clk_out`` during a core reset alone.
+     - ``make bench-four-state`` (the twelve bench runs, every flop unknown
+       at the start), ``make xcheck``

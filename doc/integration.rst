@@ -87,7 +87,11 @@ Clock your AXI4-Lite master from ``axi_clk_out``. The ``s_axi_`` ports are
 timed against ``axi_clk`` at the block's AXI4-Lite port registers, and the
 offset between ``axi_clk_out`` at its pin and that arrival is also given
 with each release. The divider keeps running through either reset, so
-``axi_clk_out`` never stops while ``clk`` runs.
+``axi_clk_out`` never stops while ``clk`` runs. It toggles from the first
+``clk`` edge after power-up, whatever value it starts with, and the release
+of a power-on reset sets its phase. A simulation of the block that starts
+every flop unknown therefore sees ``axi_clk_out`` toggle from the first edge
+and the AXI4-Lite outputs at 0 from the power-on reset on.
 
 Memory controller
 -----------------
@@ -154,6 +158,19 @@ The tester follows this protocol.
    falls.
 3. After lowering ``scan_en``, wait at least 16 cycles of ``clk`` before
    raising it again.
+
+The capture pulses are cut from ``clk`` by two clock gates at the south-west
+corner, one on the clock port's net for the core and one on the divider's
+output for the AXI4-Lite domain. The controller's own registers sit on the
+balanced core tree, at the same arrival as every other core register, and
+the gates' enables therefore change a tree delay after a ``clk`` edge, while
+each gate's clock is low. Each gate samples its enable at the next rising
+edge of its own clock, so a pulse leaves the corner whole, one cycle after
+the controller's edge that enabled it, and reaches the registers a tree
+delay later like any functional edge. The controller reads the divider's
+phase from a register beside it on the same tree, which holds at each edge
+the value that the divider held since the edge before. The tester sees none
+of this, since it counts cycles of ``clk`` at the port.
 
 Throughput
 ----------

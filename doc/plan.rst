@@ -102,8 +102,10 @@ more at the pin, as the `merge bank partition interface
 <partition.html>`__ describes.
 
 The divider that makes ``axi_clk`` is never stopped by a reset, so that
-neither domain loses its clock while the other is held. A power-on reset
-(both resets together) sets it to a known phase, which places every
+neither domain loses its clock while the other is held. It toggles from
+whatever value it starts with, so the AXI4-Lite domain has its clock during
+a power-on reset (both resets together) and is reset by it. The end of a
+power-on reset sets the divider to a known phase, which places every
 ``axi_clk`` edge at a fixed count of ``clk`` cycles from the release.
 
 Top units and data flow
@@ -140,12 +142,14 @@ Top units and data flow
        on ``mcw_``
    * - outbound queue
      - 128 entries in six ``fakeram7_64x256``, even entries in set A and
-       odd entries in set B, with a staging register per set
+       odd entries in set B, with a staging register per set, and a port
+       stage with a skid register on each of ``mcw_`` and ``mcr_``
    * - register block
      - AXI4-Lite slave on ``axi_clk``: identity, control, flush, status and
        counters
    * - clock, reset and test
-     - divider and ``axi_clk_out``, capture clock controller, stagger delay
+     - divider and ``axi_clk_out``, capture clock controller and its clock
+       root, stagger delay
        line, group clock muxes, reset synchronizers, scan port registers
        and lockup latches
 
@@ -166,8 +170,7 @@ operation was offered.
 
 Plain writes and RMW read requests leave through the outbound queue in
 order. The head's write goes to ``mcw_``, and its read request goes to
-``mcr_`` from a one-entry register in the cycle after that write has been
-accepted. A read therefore never reaches the controller ahead of an older
+``mcr_`` in the cycle after that write has been accepted. A read therefore never reaches the controller ahead of an older
 write to its line, as long as the controller completes requests to one
 line in acceptance order (see the `integration notes
 <integration.html>`__). A read carries the tag
@@ -282,10 +285,33 @@ writes as the entries, and the layout keeps the copy in a 40 x 20 um region
 under the bank's offer pins. Only the hit crosses the die to the arbiter.
 With the compare beside the tracker, bank 0's offer crossed about 370 um
 and its grant crossed back (-152.3 ps at SS in ``garmisch_wbm-signoff-3``).
-The written entry's match with the next head is registered too, from a
-compare of ``alloc_addr`` with the same candidates, so that the hold comes
-from registers alone. An assertion checks each copy against the entries
-while they are valid.
+The written entry's match with the next head is registered too, so that the
+hold comes from registers alone. The arbiter picks its offer as one-hot, two
+gates behind the banks' ``mop_valid`` pins, since the banks ahead of each
+bank in the round robin follow from the pointer register. Each bank's
+``mop_addr`` is compared with the registered head and skid of each ingress,
+and the pick selects the result, so the written match does not wait for the
+40-bit select of ``alloc_addr``. The incoming address reaches the mesh pins
+no earlier than ``alloc_addr`` reaches the tracker, so it is compared with
+``alloc_addr`` alone, which keeps the load on those pins low. An assertion
+checks each copy against the entries while they are valid, and another the
+written match against a compare of ``alloc_addr``.
+
+A visible entry is one gate behind registers on its way to the offer
+compares. The tracker offers its lowest free entry as one bit beside its
+index, the arbiter registers that bit with the operation, and the release of
+a plain write is that bit while the operation is a plain write. The outbound
+queue registers the slot of an accepted merged write as one bit too.
+
+The hold of a younger eviction behind an older one to its line on the other
+channel is registered in the same way. The three places that each next head
+can come from (head, skid, input) are compared a cycle ahead with the other
+channel's, by one set of nine compares for both channels, and each ingress
+keeps the pair that its loads and the other channel's select. The head's
+bank hash is taken from its register, beside the tracker's hit, and the head
+and skid payloads load wherever an incoming eviction would go, whether or
+not one arrives, so that the mesh valid pin reaches only the valid bits,
+ready and age.
 
 Outbound queue
 ~~~~~~~~~~~~~~
@@ -308,6 +334,22 @@ the dequeue goes first and the entry waits in that set's staging register.
 It is written in the next cycle, when both pointers have moved to the other
 set, so one staging register per set is enough. An entry can leave only
 once it has been written into its macro.
+
+Each of ``mcw_`` and ``mcr_`` ends in a port stage of two registers, the
+output register that drives the port and a skid register behind it. The
+queue sends a write or a read into a stage while its skid is empty, which
+it knows from a flop, so ``mcw_ready`` and ``mcr_ready`` reach only the
+stages at the west edge and never the queue's pops, waiting reads or the
+RMW engine's ``mw_ready``. With both ready inputs at 1 the skids stay empty
+and every entry leaves in the same cycle as without them.
+
+A read must not reach the controller before the queue writes ahead of it,
+and the read of a pair waits for its own write too. Each read therefore
+carries the count of queue writes still in the write stage ahead of it
+(0 to 2). The count drops at each acceptance of a queue write, and the read
+is offered on ``mcr_`` once it is 0, so it follows the last of those writes
+by one cycle. In the waiting slots the count drops a cycle late, from the
+registered acceptance, and is read with that drop taken off.
 
 Merge bank
 ----------
@@ -630,10 +672,13 @@ banks changes only by the feeds' balancing.
 AXI4-Lite clock
 ~~~~~~~~~~~~~~~
 
-The divider and the capture controller sit at the clock corner beside the
-core gate and take the clock port's own net, so that the divider is clocked
-about 55 ps after the port, and the ``axi_clk`` tree crosses the die to the
-register block. The AXI4-Lite registers should see their clock at the
+The divider sits at the clock corner beside the core gate and takes the
+clock port's own net, so that it is clocked about 55 ps after the port, and
+the ``axi_clk`` tree crosses the die to the register block. The capture
+clock controller and the divider's phase register stand beside it on a clock
+root of their own (``u_control_root``), which the tree stage delays to the
+core registers' mean arrival, so that every register of the core clock is
+on the balanced tree (see Test). The AXI4-Lite registers should see their clock at the
 same mean arrival as the core registers (at most 600 ps at SS), which keeps
 the synchronous paths between the two domains within the skew limit. The
 divider's clock-to-output (about 80 ps at SS in the kit's Liberty), the
@@ -792,6 +837,45 @@ then none until ``scan_en`` has been 1 and 0 again. The controller and the
 divider run on the free ``clk`` and stand in no chain, so that their state
 never depends on shifted data.
 
+The controller does this with two clock gates at the corner: the core gate
+on the port's net and the AXI4-Lite gate on the divider's output. Its own
+11 flops, and the divider's phase register, take ``clk`` through
+``u_control_root``, a buffer that is never gated or muxed, so they run in
+every mode, and the tree stage delays that root until they arrive with the
+core registers. The edges relate as follows, for core edge k.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Register or gate
+     - What it samples at edge k
+   * - phase register, on the root
+     - its own value from edge k - 1, and the phase reset: low after a high
+       phase or a phase reset, else high
+   * - divider flop, on the port's net about 55 ps after the port
+     - the same function of the phase register's value from edge k - 1,
+       which arrived a tree delay after edge k - 1, so both flops hold the
+       same value after every edge
+   * - controller, on the root
+     - the phase register's value from edge k - 1, which is the divider's
+       value between edges k - 1 and k, as it read the divider itself when
+       both stood on the port's net
+   * - core gate, on the port's net
+     - the controller's core enable, which changed a tree delay and a
+       clock-to-output after edge k - 1, while the gate's clock was low and
+       its latch open
+   * - AXI4-Lite gate, on the divider's output
+     - the controller's AXI4-Lite enable at the divider's next rising edge.
+       The divider's output moves about 135 ps after the port's edge and
+       the enable a tree delay later, so the enable never moves where the
+       gate's latch closes.
+
+A read of the divider's output by the controller on the balanced root would
+have taken the divider's new value at the same edge, which is why the phase
+is kept in a register there. In shift the root still carries ``clk``, and
+the synchronized test mode holds the phase reset off.
+
 Flops are swapped for scan flops after the floorplan and stitched by
 location after a first global placement. The first stage of a reset
 synchronizer is never the end of a chain. The tester protocol is given in
@@ -901,6 +985,49 @@ Changes after the freeze:
        synthesizes to 74,824 cells (``garmisch_wbm-synth-11``)
      - setup -152.3 ps at SS from ``u_bank0/mop_addr[10]`` to
        ``u_bank0/mop_grant`` (``garmisch_wbm-signoff-3``)
+   * - ``outbound_queue``
+     - an output and a skid register on each of ``mcw_`` and ``mcr_``, so
+       that the ready inputs reach only those stages, and a count on each
+       waiting read of the queue writes ahead of it
+     - setup -53.9 ps at SS from ``mcr_ready`` and -53.8 ps from
+       ``mcw_ready`` to ``u_queue.wait_entry[2][11]`` (``garmisch_wbm-sta-1``)
+   * - ``mop_arbiter``, ``order_tracker``
+     - the offer picked as one-hot, and every bank's offer compared with the
+       registered ingress candidates for the written entry's match
+     - setup -53.3 ps from ``u_bank0/mop_valid`` to
+       ``u_tracker.g_lookup[0].written_match`` and -39.4 ps to
+       ``u_arbiter.op_data[103]`` (``garmisch_wbm-sta-1``)
+   * - ``order_tracker``, ``mop_arbiter``, ``mop_dispatch``,
+       ``outbound_queue``
+     - the releases given to the tracker as registered one-hot words
+     - setup -29.9 ps from ``u_arbiter.op_index[2]`` to ``u_bank0`` and
+       -18.6 ps from ``u_arbiter.op_rmw`` to ``u_bank0/mop_grant``
+       (``garmisch_wbm-sta-1``)
+   * - ``ingress``, ``ingress_match``
+     - the hold behind the other channel registered, the payload loads
+       free of the mesh valid pin, and the bank hash taken from the head
+       register
+     - setup -49.6 ps from ``u_ingress1.head_addr[7]`` to
+       ``u_bank0/req_data[501]`` and -41.8 ps from ``ev0_valid`` to
+       ``u_ingress0.skid_data[120]`` (``garmisch_wbm-sta-1``)
+   * - ``clock_reset_test``, ``capture_clock_control``, ``clock_divider``,
+       ``clock_buffer``
+     - the capture controller and the divider's phase register on a clock
+       root of their own, balanced with the core tree, and the divider
+       following that register (review row F12)
+     - core clock skew 521.5 ps over all registers against 100 ps in ``make
+       own-checks`` on ``garmisch_wbm-final-11``
+   * - ``clock_divider``
+     - the phase register and the divider written to toggle from any start
+       value (review row F13)
+     - the bench's ``same_line`` run fails in the four-state simulator at
+       cycle 23 on AXI4-Lite outputs that are unknown
+
+With these changes the top synthesizes to 75,099 cells, 24,129 of them
+registers (``garmisch_wbm-synth-12``), and the bench's rates are those of the
+RTL before them (commit 85d791d): 945.7 evictions per 1000 cycles in
+``workload``, 598.3 at L = 60 and 994.0 at L = 4 in ``latency``. None of these
+changes has been laid out yet.
 
 Decisions
 ---------
@@ -920,8 +1047,9 @@ covers it.
   interface specifies, in place of a tree-PLRU field.
 * An RMW's slot number is its tracker entry number, so slots need no
   allocation of their own.
-* The divider is never stopped by a reset and is set to a known phase by a
-  power-on reset, so that neither domain loses its clock.
+* The divider is never stopped by a reset, toggles from any start value and
+  is set to a known phase by a power-on reset, so that neither domain loses
+  its clock.
 * A queue entry packs a read request with the next plain write, because a
   read-only entry at the head would leave ``mcw_`` idle in a cycle at the
   peak.

@@ -128,3 +128,5 @@ garmisch_wbm-timing-10,garmisch_wbm,sign-off slack and electrical on final-11 (s
 garmisch_wbm-ir-4,garmisch_wbm,sign-off power and drop only on final-11 (459.9 mW; drop VDD 2.77%; VSS 2.71%),,,,,,
 garmisch_wbm-lvs-1,garmisch_wbm,sign-off equivalence LVS and structure only on final-11 (all pass),,,,,,
 garmisch_wbm_shift-ir-3,garmisch_wbm,sign-off power and drop only on final-11 in the shift variant (72.5 mW; drop 0.40%; FAIL only on the functional pending rows),,,,,,
+garmisch_wbm-sta-1,garmisch_wbm,OpenSTA read of final-11's sign-off netlist and SS parasitics with the bank's view (make top-worst-endpoints; 1066 failing endpoints by family in runs/garmisch_wbm_rtl_timing.rst),-53.9,,,,,
+garmisch_wbm-synth-12,garmisch_wbm,synthesis with the port stages; one-hot pick; release words; registered ingress hold; capture controller root (75099 cells),,,,,,22204.7

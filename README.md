@@ -24,19 +24,23 @@ is 2.77% of the supply against 1.6%, and the timer's audit still gives no
 verdict within its hour.
 Every miss stands in `signoff/pending` and in
 `runs/garmisch_wbm_fifth_pass.rst`. The RTL is frozen at commit b3b908c,
-with one later change for a sign-off report (see the plan's RTL freeze
-section).
+with later changes for sign-off reports (see the plan's RTL freeze
+section). The latest of them register the memory controller's ready inputs
+at their ports, pick the banks' offers as one-hot, register the ingress
+hold on the other channel, put the capture clock controller on the balanced
+tree and let the divider start by itself; they have been synthesized and
+simulated, not laid out (`runs/garmisch_wbm_rtl_timing.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate at width 8, read latency 20 | 1.0 eviction per cycle | 0.946 (open) | bench `workload`, commit ec2177c |
-| Rate at read latency 4 and 60 | at least 980; 48 / (L + 18) within 10% | pass; 0.598 against 0.615 | bench `latency`, commit eb77aec |
-| Bench runs | 12 pass | 12 pass | `make function-garmisch_wbm`, commit d303899 |
-| Mutants caught, top | 85% of 30, 70% of 20 control | 87% (26 of 30), 90% control | `make function-garmisch_wbm`, commit d303899 |
+| Sustained rate at width 8, read latency 20 | 1.0 eviction per cycle | 0.946 (open) | bench `workload`, commit ec2177c, and again on commit 0c41a41 |
+| Rate at read latency 4 and 60 | at least 980; 48 / (L + 18) within 10% | pass; 0.598 against 0.615 | bench `latency`, commit eb77aec, and again on commit 0c41a41 |
+| Bench runs | 12 pass | 12 pass | sign-off function checks, commit 0c41a41 |
+| Mutants caught, top | 85% of 30, 70% of 20 control | 87% (26 of 30), 90% control | sign-off function checks, commit 0c41a41 |
 | Mutants caught, bank | 85% of 30, 70% of 20 control | pass | `merge_bank-signoff-7` |
-| Coverage, lines and branches | 90% | top 99.7% and 99.3%, bank 100% and 99.4% | `make function-*`, commit d303899 |
+| Coverage, lines and branches | 90% | top 99.7% and 99.4%, bank 100% and 99.4% | top: sign-off function checks, commit 0c41a41; bank: `make function-merge_bank`, commit d303899 |
 | Bank cells | 25,000 planned, at most 75,000 | 27,572 with 1,037 clock gates | `merge_bank-route-6` |
-| Top cells | 75,000 planned, at most 112,500 | 74,824 after synthesis, 74,236 buffers and ties aside (pass) | `garmisch_wbm-synth-11`, `garmisch_wbm-final-11` |
+| Top cells | 75,000 planned, at most 112,500 | 74,824 after synthesis, 74,236 buffers and ties aside (pass); 75,099 after synthesis of the present RTL | `garmisch_wbm-synth-11`, `garmisch_wbm-final-11`; `garmisch_wbm-synth-12` |
 | Bank utilization | 53% | 53.8% placed in 136.1 um square | `merge_bank-route-6` |
 | Bank setup and hold at sign-off | met at SS and FF | +4.5 ps setup, +8.4 ps hold | `merge_bank-signoff-7` |
 | Bank static drop | 0.8% of the supply | pass (VDD and VSS, func and shift) | `merge_bank-signoff-7`, and the shift variant run |
@@ -52,6 +56,7 @@ section).
 | Core clock insertion and skew | 600 ps at SS, 100 ps | latest 569.1 ps (pass); 521.5 ps over all registers (open), since the capture controller's 11 flops take the port's net at 47.6 ps; 60.0 ps over the other 66,519 | `make own-checks` on `garmisch_wbm-final-11` |
 | SLVT share | at most 32% | bank 5.8%, top 21.8%, all 13.2% | `make own-checks` on `garmisch_wbm-final-11` |
 | Four-state reset run | no control output unknown | pass | `make xcheck` |
+| Bench in four states | 12 pass, every flop unknown at the start | 12 pass | `make bench-four-state`, commit 0c41a41 |
 | Protocol models | no error, broken variants fail | pass | `make model` |
 
 The run names refer to `runs/runs.csv` and the records beside it. Figures
@@ -68,7 +73,8 @@ is the project's sign-off. The test command is:
 
 It runs the document check, the sign-off's function checks of both levels
 (`signoff run ... --only lock,design,bench,coverage,mutants`), the four-state reset
-run, the bank's flow through placement with its floorplan and scan check,
+run, the bench's runs in four states, the bank's flow through placement
+with its floorplan and scan check,
 the equivalence check of the placed bank against the RTL, and the early
 sign-off of both levels (the top's on its synthesized netlist). It takes
 about 30 minutes on four threads, most of it in the top's mutants and its
@@ -97,22 +103,26 @@ runs the protocol models, outside CI, and needs Debian's `rumur`.
   by 54.0 ps at SS on paths that cross up to 300 um of the die in one
   cycle, from the `mcr_ready` port into the outbound queue and from the
   banks' offers through the arbiter's pick into the tracker's registered
-  compare of the written entry (`runs/garmisch_wbm_fifth_pass.rst`).
+  compare of the written entry (`runs/garmisch_wbm_fifth_pass.rst`). The
+  present RTL takes those paths apart, and with them the ingress, payload
+  and release families of the same layout, but no layout has timed it yet. The mesh address pins still reach the tracker's
+  lookup compares in their own cycle (-40.3 ps on final-11), and now also
+  the compare with the other channel's next head, and no change has taken
+  those apart yet.
 - The capture clock controller's 11 flops take the clock port's own net,
   beside the divider whose phase they read in every cycle, at 47.6 ps at
-  SS, so the skew over all registers is 521.5 ps in `make own-checks`. The
-  other 66,519 registers of both levels lie within 60.0 ps.
+  SS, so the skew over all registers is 521.5 ps in `make own-checks` on
+  `garmisch_wbm-final-11`. The other 66,519 registers of both levels lie
+  within 60.0 ps. The present RTL and clock tree stage put the controller
+  on a root balanced with the core tree, which the next layout must show.
 - The timer's audit of the top does not finish within its hour, so its
   SDC, exception, clock and constraint items have no verdict. Alone with
   three times the limit it needed about 3.7 hours a mode.
 - Static drop is 2.77% against 1.6%, mostly in each bank's M7 supply pin
   and the top's M8 mesh near it.
-- The four-state simulator starts the divider, which has no reset, at an
-  unknown value, so the top's bench fails there at cycle 23 of `same_line`
-  on AXI4-Lite outputs that are unknown at the first AXI4-Lite edge. With
-  a known start value it passes, as `make xcheck` does.
 - The surviving mutants of the bench are listed in the fourth pass's
-  record; the same four and two survived the offer-copy RTL.
+  record; the same four and two survive the present RTL
+  (`runs/garmisch_wbm_rtl_timing.rst`).
 
 - The 16-entry ordering tracker sets the sustained rate. One eviction per
   cycle is not reached at a 20-cycle read latency, and a typical DDR5 row
