@@ -22,18 +22,18 @@ module order_tracker
   output logic lookup1_hit,
   input  logic [BANKS-1:0][LINE_ADDR_W-1:0] offer_addr,
   output logic [BANKS-1:0] offer_hit,
+  input  logic [BANKS-1:0] offer_pick,
 
   // Allocation
   input  logic alloc_valid,
   input  logic [LINE_ADDR_W-1:0] alloc_addr,
   output logic [SLOT_W-1:0] alloc_index,
+  output logic [TRACKER_ENTRIES-1:0] alloc_slot,
   output logic full,
 
-  // Releases
-  input  logic release_plain_valid,
-  input  logic [SLOT_W-1:0] release_plain_index,
-  input  logic release_rmw_valid,
-  input  logic [SLOT_W-1:0] release_rmw_index,
+  // Releases, one bit per entry
+  input  logic [TRACKER_ENTRIES-1:0] release_plain,
+  input  logic [TRACKER_ENTRIES-1:0] release_rmw,
 
   // Status
   output logic [SLOT_W:0] used,
@@ -54,16 +54,10 @@ module order_tracker
   logic [1:0] hit;
   logic [1:0] direct_hit;
 
-  // Decode releases
-  always_comb begin
-    released = '0;
-    if (release_plain_valid) begin
-      released[release_plain_index] = 1'b1;
-    end
-    if (release_rmw_valid) begin
-      released[release_rmw_index] = 1'b1;
-    end
-  end
+  // Take the releases from registered one-hot words
+  // Each word is decoded a cycle ahead, so that the visible entries are one gate behind registers on their
+  // way to every bank's offer compare.
+  assign released = release_plain | release_rmw;
 
   // Hide entries released in this cycle from every lookup alike
   assign visible = entry_valid & ~released;
@@ -86,14 +80,18 @@ module order_tracker
   // Register the head lookups
   // Each hit comes from match flops, because the hold fans out through the crossbar to every head and
   // skid load and to the bank request pins. The match of the next head is selected late, as the
-  // ingress loads its head. The entry written at the same edge takes alloc_addr, so its match is
-  // registered apart, from a compare of alloc_addr with the same candidates.
+  // ingress loads its head. The entry written at the same edge takes the picked offer's address, so its
+  // match is registered apart: every bank's offer is compared with the registered head and skid, and the
+  // pick selects the result. The incoming address comes from the mesh pins no earlier than the picked
+  // address reaches the tracker, so it is compared with that address alone, which keeps the pins' load low.
   for (genvar port = 0; port < 2; port++) begin : g_lookup
     logic [TRACKER_ENTRIES-1:0] match_head;
     logic [TRACKER_ENTRIES-1:0] match_skid;
     logic [TRACKER_ENTRIES-1:0] match_input;
     logic [TRACKER_ENTRIES-1:0] match_q;
     logic [TRACKER_ENTRIES-1:0] match;
+    logic [BANKS-1:0] offer_head;
+    logic [BANKS-1:0] offer_skid;
     logic written_match;
 
     // Compare the next head's candidates
@@ -103,17 +101,23 @@ module order_tracker
       assign match_input[entry] = entry_addr[entry] == input_addr[port];
     end
 
+    // Compare every bank's offer with the registered candidates
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_offer_match
+      assign offer_head[bank] = offer_addr[bank] == head_addr[port];
+      assign offer_skid[bank] = offer_addr[bank] == skid_addr[port];
+    end
+
     // Select the match of the next head
     always_ff @(posedge clk) begin
       if (load_skid[port]) begin
         match_q <= match_skid;
-        written_match <= alloc_addr == skid_addr[port];
+        written_match <= |(offer_pick & offer_skid);
       end else if (load_input[port]) begin
         match_q <= match_input;
         written_match <= alloc_addr == input_addr[port];
       end else begin
         match_q <= match_head;
-        written_match <= alloc_addr == head_addr[port];
+        written_match <= |(offer_pick & offer_head);
       end
     end
 
@@ -152,7 +156,7 @@ module order_tracker
     assign offer_hit[bank] = |(visible & match);
   end
 
-  // Pick the lowest free entry
+  // Pick the lowest free entry, as an index and as one bit
   always_comb begin
     alloc_index = '0;
     for (int entry = TRACKER_ENTRIES - 1; entry >= 0; entry--) begin
@@ -161,6 +165,8 @@ module order_tracker
       end
     end
   end
+
+  assign alloc_slot = ~entry_valid & (entry_valid + TRACKER_ENTRIES'(1));
 
   assign full = &entry_valid;
 
@@ -218,13 +224,19 @@ module order_tracker
 
   // Check allocation and release
   a_alloc_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !alloc_valid || !full);
-  a_release_plain_used: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !release_plain_valid || entry_valid[release_plain_index]);
-  a_release_rmw_used: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !release_rmw_valid || entry_valid[release_rmw_index]);
-  a_release_distinct: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(release_plain_valid && release_rmw_valid) || release_plain_index != release_rmw_index);
+  a_release_plain_used: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) $onehot0(release_plain) && (release_plain & ~entry_valid) == '0);
+  a_release_rmw_used: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) $onehot0(release_rmw) && (release_rmw & ~entry_valid) == '0);
+  a_release_distinct: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) (release_plain & release_rmw) == '0);
+  a_alloc_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) full || alloc_slot == TRACKER_ENTRIES'(1) << alloc_index);
 
   // Check the registered hits against a direct compare
   a_lookup0_registered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) lookup0_hit == direct_hit[0]);
   a_lookup1_registered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) lookup1_hit == direct_hit[1]);
+
+  // Check each written match against the picked address it stands for
+  for (genvar port = 0; port < 2; port++) begin : g_written_check
+    a_written_match: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !$past(|offer_pick) || g_lookup[port].written_match == $past(alloc_addr == (load_skid[port] ? skid_addr[port] : (load_input[port] ? input_addr[port] : head_addr[port]))));
+  end
 
   // Check each offer copy against the entries it stands for
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_copy_check
