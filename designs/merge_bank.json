@@ -33,6 +33,7 @@
     "top": "garmisch_wbm_tb",
     "files": [
       "rtl/capture_clock_control.sv",
+      "rtl/clock_buffer.sv",
       "rtl/clock_divider.sv",
       "rtl/clock_gate.sv",
       "rtl/clock_mux.sv",
@@ -42,6 +43,7 @@
       "rtl/delay_cell.sv",
       "rtl/garmisch_wbm.sv",
       "rtl/ingress.sv",
+      "rtl/ingress_match.sv",
       "rtl/lockup_latch.sv",
       "rtl/mop_arbiter.sv",
       "rtl/mop_dispatch.sv",
