@@ -36,17 +36,19 @@ The figures are from ``make model`` on this checkout
 ================================== ===================================== ============== =====
 Configuration                      Result                                States         Time
 ================================== ===================================== ============== =====
-messages                           no error                              1,924,140      38 s
-messages-crossbar-any-age          no error                              3,325,332      76 s
-messages-no-ingress-hold           no error                              1,924,140      43 s
-messages-release-at-grant          no error                              1,830,980      38 s
+messages                           no error                              2,234,178      45 s
+messages-crossbar-any-age          no error                              3,717,820      84 s
+messages-no-ingress-hold           no error                              2,234,178      47 s
+messages-release-at-grant          no error                              2,120,162      42 s
 messages-second-check              ownership invariant fails             trace 11 steps
 messages-read-early                read ahead of an older write          trace 14 steps
 messages-no-epoch                  read request for a completed slot     trace 17 steps
 messages-no-order-rule             data invariant fails                  trace 7 steps
 messages-merged-write-words        data invariant fails                  trace 11 steps
-messages-hold-any-age              no deadlock property fails            trace 6 steps
-bank_pipeline                      no error                              3,530,734      139 s
+messages-hold-any-age              no deadlock property fails            trace 11 steps
+messages-bypass-no-compare         read ahead of an older write          trace 14 steps
+messages-bypass-past-recent        read ahead of an older write          trace 19 steps
+bank_pipeline                      no error                              3,530,734      127 s
 bank-no-interlock                  stale tag read                        trace 7 steps
 bank-credit-at-issue               write carries another eviction's data trace 10 steps
 bank-no-operation-stall            operation buffer overflow             trace 24 steps
@@ -56,7 +58,9 @@ bank-check-row-from-datapath       check row does not match data row     trace 1
 ================================== ===================================== ============== =====
 
 A trace counts the start state and each rule that fires after it. In the
-bank model a rule is one clock cycle. The whole target took 12 min 51 s.
+bank model a rule is one clock cycle. The whole target took about 13 min.
+The liveness trace of ``messages-hold-any-age`` is not a shortest one, so
+its length moves when the model gains state.
 
 Message model
 -------------
@@ -65,7 +69,8 @@ The model has two mesh channels, each with a one-entry ingress register,
 one merge bank with a two-entry request queue and a single way in a single
 set, two lines that both map to that set, two tracker entries, two RMW
 slots, a write encoder stage of one entry between the arbiter and the
-outbound queue, an outbound queue of two entries, the read register in
+outbound queue, an outbound queue of two entries, a bypass of one read
+beside it with a record of the last queue write, the read register in
 front of ``mcr_`` and the memory controller. At most three evictions are
 accepted, and at most one core reset occurs. Because the two lines share
 one way, an allocation of either line evicts the other as a victim, and a
@@ -94,9 +99,13 @@ The components follow the specification:
 * A plain write releases its entry when it is written into the queue. An
   RMW read request joins the tail entry if that entry holds a write and no
   read, and otherwise starts an entry. A write always starts an entry.
-* The head's write goes to ``mcw_``. Its read request moves to the read
-  register only after the write has been accepted, and is offered on
-  ``mcr_`` from there.
+* An RMW read request passes the queue into the bypass when the bypass is
+  free, every queue write not yet accepted is among the recent ones that
+  the queue records (one in the model), and none of those is to its line.
+  From the bypass it moves to the read register.
+* The head's write goes to ``mcw_``. A read request in the queue moves to
+  the read register only after the head's write has been accepted, and is
+  offered on ``mcr_`` from there.
 * The controller takes the data of a read when it accepts the read, which
   is the stated order of completion for one line, and returns responses in
   any order. A response with an old epoch is dropped.
@@ -177,6 +186,11 @@ must change with it.
   it. A write is never packed beside an older read.
 * The read request leaves its entry only after the entry's write has been
   accepted, and the head entry is freed once both parts have left.
+* The RTL packs a read request with the next plain write, which is younger
+  than the read, and not with the previous one. Its read in the queue still
+  waits for that write, which is later than the model requires. A read
+  that passes the queue rides with a write in the RTL and needs none in the
+  model, which covers both cases.
 * A plain write holds its entry from the grant until it is written into
   the queue, across one encoder stage.
 * The ingress holds are evaluated in every cycle, not once at lookup.
@@ -411,6 +425,26 @@ and its read request rides in the entry of E1's write. When the read leaves
 before that write is accepted, the controller sees the read first.
 Testbench: the same sequence with ``mcw_ready`` held low, checking that
 ``mcr_valid`` rises only in a cycle after the write's acceptance.
+
+Read bypass
+~~~~~~~~~~~
+
+A read request may leave ahead of older queue writes to other lines, so
+long as every older write to its own line has been accepted. The queue
+records the lines of its last writes and counts the writes not yet
+accepted, and a read passes only while that count is within the record
+and no recorded line is its own. Both parts of the rule are needed.
+Sequence (``messages-bypass-no-compare``): E1 (line 0, mask 7) becomes a
+plain write, E2 (line 0, mask 1) allocates and is flushed as an RMW, and
+its read passes the queue while E1's write is still queued. Sequence
+(``messages-bypass-past-recent``): E1 (line 0, mask 3) allocates, E2
+(line 1, mask 3) evicts it and E3 (line 0, mask 1) evicts E2, so both
+victims wait in the queue as plain writes. A flush then writes E3's line
+back as an RMW. The record holds only line 1, and without the count the
+read passes ahead of E1's write. Testbench: a plain
+write and an RMW to one line with ``mcw_ready`` held low, and the same with
+more plain writes to other lines queued between them than the record
+holds.
 
 Epoch on read responses
 ~~~~~~~~~~~~~~~~~~~~~~~

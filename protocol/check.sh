@@ -106,6 +106,8 @@ run messages-release-at-grant messages pass -e "$(bug 6)"
 run messages-no-order-rule messages "data: memory with resident lines equals the in-order merge" -e "$(bug 7)"
 run messages-merged-write-words messages "data: memory with resident lines equals the in-order merge" -e "$(bug 8)"
 run messages-hold-any-age messages "no deadlock" -e "$(bug 9)"
+run messages-bypass-no-compare messages "ahead of an older write to its line" -e "$(bug 10)"
+run messages-bypass-past-recent messages "ahead of an older write to its line" -e "$(bug 11)"
 
 # bank pipeline model: the design, then each rule taken out
 run bank_pipeline bank_pipeline pass

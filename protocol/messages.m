@@ -8,6 +8,8 @@ const
   ENTRIES    : 2;
   SLOTS      : 2;
   QUEUE_SIZE : 2;
+  RECENT     : 1;
+  BYPASS     : 1;
   BANK_QUEUE : 2;
   EVICTIONS  : 3;
   RESETS     : 1;
@@ -22,6 +24,8 @@ const
   --   7 both 4 and 5
   --   8 merged write enables only the words that were read back
   --   9 ingress holds on any eviction to its line on the other channel, older or not
+  --  10 read bypasses the queue without comparing the recent queue writes
+  --  11 read bypasses the queue while more writes are pending than the recent ones
   BUG : 0;
 
 type
@@ -128,6 +132,10 @@ var
   slots      : array [slot_t] of rmw_slot_t;
   queue      : array [0..QUEUE_SIZE-1] of queue_entry_t;
   read_reg   : read_t;
+  bypass     : array [0..BYPASS-1] of read_t;
+  recent     : array [0..RECENT-1] of line_t;
+  recent_tail : 0..RECENT-1;
+  pending_writes : 0..QUEUE_SIZE;
   controller : array [epoch_t] of array [slot_t] of response_t;
   memory     : array [line_t] of data_t;
   expected   : array [line_t] of data_t;
@@ -230,6 +238,17 @@ begin
   read_reg.valid := false;
 end;
 
+procedure clear_bypass();
+begin
+  for i : 0..BYPASS-1 do
+    undefine bypass[i];
+    bypass[i].valid := false;
+  end;
+  for i : 0..RECENT-1 do recent[i] := 0; end;
+  recent_tail := 0;
+  pending_writes := 0;
+end;
+
 -- queue procedures
 
 function queue_used(i : 0..QUEUE_SIZE-1) : boolean;
@@ -255,6 +274,16 @@ begin
   clear_queue_entry(QUEUE_SIZE-1);
 end;
 
+function queue_writes() : 0..QUEUE_SIZE;
+var n : 0..QUEUE_SIZE;
+begin
+  n := 0;
+  for i : 0..QUEUE_SIZE-1 do
+    if queue[i].write.valid then n := n + 1; end;
+  end;
+  return n;
+end;
+
 function bank_count(b : bank_t) : 0..BANK_QUEUE;
 var n : 0..BANK_QUEUE;
 begin
@@ -263,6 +292,22 @@ begin
     if bank_queue[b][i].valid then n := n + 1; end;
   end;
   return n;
+end;
+
+-- read bypass
+
+-- a read may leave ahead of the queue once every pending queue write is among the recent ones and none is to its line
+function read_may_bypass(l : line_t) : boolean;
+begin
+  if bypass[BYPASS-1].valid then return false; end;
+  if BUG != 11 & pending_writes > RECENT then return false; end;
+  if BUG = 10 then return true; end;
+  for i : 0..RECENT-1 do
+    if (recent_tail + RECENT - 1 - i) % RECENT < pending_writes & recent[i] = l then
+      return false;
+    end;
+  end;
+  return true;
 end;
 
 -- tracker procedures
@@ -337,7 +382,8 @@ begin
        & (forall e : entry_t do !tracker[e].valid end)
        & (forall s : slot_t do slots[s].state = FREE end)
        & queue_count() = 0
-       & !read_reg.valid;
+       & !read_reg.valid
+       & !bypass[0].valid;
 end;
 
 function merged_view(l : line_t; w : word_t; g : group_t) : stamp_t;
@@ -365,6 +411,7 @@ begin
   for s : slot_t do clear_slot(s); end;
   for i : 0..QUEUE_SIZE-1 do clear_queue_entry(i); end;
   clear_read_reg();
+  clear_bypass();
   for t : epoch_t do
     for s : slot_t do
       undefine controller[t][s];
@@ -585,6 +632,7 @@ rule "write encoder fills queue"
 ==>
 var n : 0..QUEUE_SIZE;
 var packed : boolean;
+var placed : boolean;
 begin
   n := queue_count();
 
@@ -595,12 +643,35 @@ begin
     queue[n].write.mask := stage.op.mask;
     queue[n].write.data := stage.op.data;
     queue[n].write.version := stage.op.version;
+    recent[recent_tail] := stage.op.line;
+    recent_tail := (recent_tail + 1) % RECENT;
+    pending_writes := pending_writes + 1;
     if BUG != 6 then
       release(stage.op.line, PLAIN);
     end;
   else
     if slots[stage.slot].state != WAITING then
       error "read request for a slot that is not waiting";
+    end;
+    if read_may_bypass(stage.op.line) then
+      placed := false;
+      for i : 0..BYPASS-1 do
+        if !placed & !bypass[i].valid then
+          bypass[i].valid := true;
+          bypass[i].slot := stage.slot;
+          bypass[i].line := stage.op.line;
+          bypass[i].epoch := epoch;
+          bypass[i].version := stage.op.version;
+          for w : word_t do
+            for g : group_t do
+              bypass[i].mask[w][g] := word_partial(stage.op.mask, w);
+            end;
+          end;
+          placed := true;
+        end;
+      end;
+      clear_stage();
+      return;
     end;
     packed := false;
     if n > 0 then
@@ -636,6 +707,18 @@ begin
   end;
 end;
 
+rule "bypassed read moves to read register"
+  bypass[0].valid & !read_reg.valid
+==>
+begin
+  read_reg := bypass[0];
+  for i : 0..BYPASS-1 do
+    if i < BYPASS-1 then bypass[i] := bypass[i+1]; end;
+  end;
+  undefine bypass[BYPASS-1];
+  bypass[BYPASS-1].valid := false;
+end;
+
 -- memory controller
 
 function merged_pending() : boolean;
@@ -654,6 +737,7 @@ begin
   end;
   undefine queue[0].write;
   queue[0].write.valid := false;
+  pending_writes := pending_writes - 1;
   write_memory(wr.line, wr.mask, wr.data);
   if !queue[0].read.valid then
     pop_queue();
@@ -760,6 +844,7 @@ begin
   for s : slot_t do clear_slot(s); end;
   for i : 0..QUEUE_SIZE-1 do clear_queue_entry(i); end;
   clear_read_reg();
+  clear_bypass();
   expected := memory;
   epoch := epoch + 1;
   resets := resets + 1;
@@ -789,6 +874,9 @@ invariant "data: memory with resident lines equals the in-order merge"
         end
       end
     end;
+
+invariant "bypass: the pending count is the number of queued writes"
+  pending_writes = queue_writes();
 
 invariant "ownership: one tracker entry per line"
   forall e : entry_t do
