@@ -153,6 +153,7 @@ package wbm_ref_pkg;
     int cause_channel;
     int cause_set;
     int cause_index;
+    int born_cycle;
   endclass
 
   // Read accepted by the memory controller
@@ -161,6 +162,7 @@ package wbm_ref_pkg;
     bit [7:0] words;
     bit [11:0] tag;
     int accept_cycle;
+    int answer_cycle;
     int due_cycle;
     bit stale;
     bit answered;
@@ -235,6 +237,15 @@ package wbm_ref_pkg;
     int unsigned evictions_since_clear;
     int unsigned writes_since_clear;
     int unsigned reads_since_clear;
+
+    // Cycles of the operations completed while timing is on, from the acceptance that made each one
+    bit timing;
+    int timed_rmw;
+    longint rmw_to_read;
+    longint read_to_answer;
+    longint answer_to_write;
+    int timed_plain;
+    longint plain_to_write;
 
     // Run totals
     int evictions;
@@ -353,6 +364,7 @@ package wbm_ref_pkg;
       op.cause_channel = origin == "flush" ? -1 : cause_channel;
       op.cause_set = cause_set;
       op.cause_index = cause_index;
+      op.born_cycle = cycle;
       expected[line].push_back(op);
       pending_total++;
       if (origin != "full write") begin
@@ -529,6 +541,15 @@ package wbm_ref_pkg;
           op = expected[line].pop_front();
           pending_total--;
           mark_landed(op);
+          if (timing && read != null) begin
+            timed_rmw++;
+            rmw_to_read += read.accept_cycle - op.born_cycle;
+            read_to_answer += read.answer_cycle - read.accept_cycle;
+            answer_to_write += cycle - read.answer_cycle;
+          end else if (timing) begin
+            timed_plain++;
+            plain_to_write += cycle - op.born_cycle;
+          end
           if (op.read_words != 8'h00 && read == null) begin
             error($sformatf("%s of line %h written without its RMW read", op.origin, line));
           end
@@ -663,6 +684,7 @@ package wbm_ref_pkg;
         return;
       end
       read.answered = 1'b1;
+      read.answer_cycle = cycle;
       for (int w = 0; w < WORDS; w++) begin
         if (!read.words[w]) continue;
         if (read.status[w] == CORRECTED) corrected_count++;

@@ -1070,13 +1070,32 @@ module garmisch_wbm_tb;
     start_count = accepted_total;
     start_cycle = cycle;
     if (figures) $display("FIGURE window_start_ns %0d", int'($realtime));
+    model.timed_rmw = 0;
+    model.rmw_to_read = 0;
+    model.read_to_answer = 0;
+    model.answer_to_write = 0;
+    model.timed_plain = 0;
+    model.plain_to_write = 0;
+    model.timing = 1'b1;
     wait_cycles(window);
+    model.timing = 1'b0;
     rate = real'(accepted_total - start_count) * 1000.0 / real'(cycle - start_cycle);
     if (figures) $display("FIGURE window_end_ns %0d", int'($realtime));
     generate_mode[0] = 0;
     generate_mode[1] = 0;
     progress($sformatf("window of %0d cycles: %0d evictions accepted, %0d victims", cycle - start_cycle,
                        accepted_total - start_count, model.victim_count));
+
+    // Report where the written lines spent their cycles, from the acceptance that evicted each one
+    if (model.timed_rmw == 0 || model.timed_plain == 0) begin
+      fail($sformatf("window completed %0d RMWs and %0d plain writes", model.timed_rmw, model.timed_plain));
+    end else begin
+      progress($sformatf("RMW, mean cycles over %0d: %0.1f to read accepted, %0.1f to response, %0.1f to merged write accepted",
+                         model.timed_rmw, real'(model.rmw_to_read) / model.timed_rmw,
+                         real'(model.read_to_answer) / model.timed_rmw, real'(model.answer_to_write) / model.timed_rmw));
+      progress($sformatf("plain write, mean cycles over %0d: %0.1f to write accepted", model.timed_plain,
+                         real'(model.plain_to_write) / model.timed_plain));
+    end
   endtask
 
   task automatic run_workload();
