@@ -117,6 +117,8 @@ module garmisch_wbm
   logic [LINE_BITS-1:0] head1_data;
   logic head0_grant;
   logic head1_grant;
+  logic [2:0][2:0] same_place0;
+  logic [2:0][2:0] same_place1;
 
   // Bank pins
   logic [BANKS-1:0] req_valid;
@@ -142,19 +144,22 @@ module garmisch_wbm
 
   // Ordering tracker
   logic [BANKS-1:0] offer_hit;
+  logic [BANKS-1:0] offer_pick;
   logic alloc_valid;
   logic [LINE_ADDR_W-1:0] alloc_addr;
   logic [SLOT_W-1:0] alloc_index;
+  logic [TRACKER_ENTRIES-1:0] alloc_slot;
   logic tracker_full;
   logic [SLOT_W:0] tracker_used;
   logic tracker_empty;
   logic release_plain_valid;
-  logic [SLOT_W-1:0] release_plain_index;
+  logic [TRACKER_ENTRIES-1:0] release_plain_slot;
 
   // Operation register and dispatch
   logic op_valid;
   logic op_rmw;
   logic [SLOT_W-1:0] op_index;
+  logic [TRACKER_ENTRIES-1:0] op_slot;
   logic [LINE_ADDR_W-1:0] op_addr;
   logic [LINE_BYTES-1:0] op_mask;
   logic [LINE_BITS-1:0] op_data;
@@ -191,6 +196,7 @@ module garmisch_wbm
   logic [8*LINE_WORDS-1:0] mw_ecc;
   logic mw_done_valid;
   logic [SLOT_W-1:0] mw_done_index;
+  logic [RMW_SLOTS-1:0] mw_done_slot;
   logic queue_idle;
   logic [SLOT_W:0] rmw_used;
   logic [3:0] readback_corrected;
@@ -244,6 +250,17 @@ module garmisch_wbm
   );
 
   // Mesh ingress
+  ingress_match u_ingress_match (
+    .head0_addr(head0_addr),
+    .skid0_addr(skid0_addr),
+    .input0_addr(lookup0_input_addr),
+    .head1_addr(head1_addr),
+    .skid1_addr(skid1_addr),
+    .input1_addr(lookup1_input_addr),
+    .same0(same_place0),
+    .same1(same_place1)
+  );
+
   ingress #(
     .CHANNEL(0)
   ) u_ingress0 (
@@ -271,6 +288,7 @@ module garmisch_wbm
     .other_head_addr(head1_addr),
     .other_skid_valid(skid1_valid),
     .other_skid_addr(skid1_addr),
+    .same_place(same_place0),
     .head_request(head0_request),
     .head_older(head0_older),
     .head_bank(head0_bank),
@@ -306,6 +324,7 @@ module garmisch_wbm
     .other_head_addr(head0_addr),
     .other_skid_valid(skid0_valid),
     .other_skid_addr(skid0_addr),
+    .same_place(same_place1),
     .head_request(head1_request),
     .head_older(head1_older),
     .head_bank(head1_bank),
@@ -472,14 +491,14 @@ module garmisch_wbm
     .lookup1_hit(lookup1_hit),
     .offer_addr(mop_addr),
     .offer_hit(offer_hit),
+    .offer_pick(offer_pick),
     .alloc_valid(alloc_valid),
     .alloc_addr(alloc_addr),
     .alloc_index(alloc_index),
+    .alloc_slot(alloc_slot),
     .full(tracker_full),
-    .release_plain_valid(release_plain_valid),
-    .release_plain_index(release_plain_index),
-    .release_rmw_valid(mw_done_valid),
-    .release_rmw_index(mw_done_index),
+    .release_plain(release_plain_slot),
+    .release_rmw(mw_done_slot),
     .used(tracker_used),
     .empty(tracker_empty)
   );
@@ -497,15 +516,18 @@ module garmisch_wbm
     .mop_poison(mop_poison),
     .credit_empty(credit_empty),
     .offer_hit(offer_hit),
+    .offer_pick(offer_pick),
     .alloc_valid(alloc_valid),
     .alloc_addr(alloc_addr),
     .alloc_index(alloc_index),
+    .alloc_slot(alloc_slot),
     .full(tracker_full),
     .release_any(release_plain_valid | mw_done_valid),
     .queue_space(queue_space),
     .op_valid(op_valid),
     .op_rmw(op_rmw),
     .op_index(op_index),
+    .op_slot(op_slot),
     .op_addr(op_addr),
     .op_mask(op_mask),
     .op_data(op_data),
@@ -520,13 +542,14 @@ module garmisch_wbm
     .op_valid(op_valid),
     .op_rmw(op_rmw),
     .op_index(op_index),
+    .op_slot(op_slot),
     .op_addr(op_addr),
     .op_mask(op_mask),
     .op_data(op_data),
     .op_poison(op_poison),
     .epoch(epoch),
     .release_valid(release_plain_valid),
-    .release_index(release_plain_index),
+    .release_slot(release_plain_slot),
     .rmw_load_valid(rmw_load_valid),
     .rmw_load_index(rmw_load_index),
     .rmw_load_addr(rmw_load_addr),
@@ -602,6 +625,7 @@ module garmisch_wbm
     .mw_ecc(mw_ecc),
     .mw_done_valid(mw_done_valid),
     .mw_done_index(mw_done_index),
+    .mw_done_slot(mw_done_slot),
     .mcw_valid(mcw_valid),
     .mcw_ready(mcw_ready),
     .mcw_addr(mcw_addr),
