@@ -86,6 +86,11 @@ module outbound_queue
   localparam int LOOK = 3;
   localparam int WAIT_SLOTS = 4;
 
+  // A read may pass the queue while every open queue write is among the last RECENT
+  localparam int RECENT = 16;
+  localparam int RECENT_W = $clog2(RECENT);
+  localparam int BYPASS_SLOTS = 4;
+
   entry_t enq_entry;
   logic enq_valid;
   logic [PTR_W-1:0] write_ptr;
@@ -179,9 +184,22 @@ module outbound_queue
   logic read_skid_valid_next;
   logic [1:0] read_skid_ahead_next;
 
+  logic [LINE_ADDR_W-1:0] recent_addr [RECENT];
+  logic [RECENT_W-1:0] recent_tail;
+  logic [PTR_W-1:0] writes_open;
+  logic [RECENT-1:0] recent_hit;
+  logic [LINE_ADDR_W-1:0] bypass_addr [BYPASS_SLOTS];
+  logic [LINE_WORDS-1:0] bypass_wmask [BYPASS_SLOTS];
+  logic [MC_TAG_W-1:0] bypass_tag [BYPASS_SLOTS];
+  logic [1:0] bypass_head;
+  logic [1:0] bypass_tail;
+  logic [2:0] bypass_count;
+  logic read_bypass;
+  logic bypass_go;
+
   // Assemble the entry
-  assign enq_valid = enq_write_valid | enq_read_valid;
-  assign enq_entry.read_valid = enq_read_valid;
+  assign enq_valid = enq_write_valid | (enq_read_valid & ~read_bypass);
+  assign enq_entry.read_valid = enq_read_valid & ~read_bypass;
   assign enq_entry.read_tag = enq_read_tag;
   assign enq_entry.read_wmask = enq_read_wmask;
   assign enq_entry.read_addr = enq_read_addr;
@@ -295,7 +313,8 @@ module outbound_queue
   assign mw_take = mw_valid & write_free;
   assign write_slot = write_free & ~mw_valid;
   assign wait_go = (wait_count != 3'd0) & read_free;
-  assign direct_read = look_valid[0] & look_read_only[0] & (wait_count == 3'd0) & read_free;
+  assign direct_read = look_valid[0] & look_read_only[0] & (wait_count == 3'd0) & (bypass_count == 3'd0) & read_free;
+  assign bypass_go = (bypass_count != 3'd0) & (wait_count == 3'd0) & read_free;
 
   always_comb begin
     logic [2:0] room;
@@ -491,13 +510,72 @@ module outbound_queue
     end
   end
 
-  // Send the oldest waiting read, else a read-only head, to the read port
-  assign read_send = wait_go | direct_read;
+  // Pass a read ahead of the queue
+  // A read leaves at once, and takes no entry, when no open queue write is to its line. A write that it
+  // rides with is younger, and every older write to its line is already queued, because the tracker holds
+  // the RMW back until that write has entered the queue. A read that finds a match, a full bypass or more
+  // open writes than the recent ones keeps the queue's order.
+  for (genvar slot = 0; slot < RECENT; slot++) begin : g_recent
+    logic [RECENT_W-1:0] age;
+
+    assign age = recent_tail - RECENT_W'(slot + 1);
+    assign recent_hit[slot] = (PTR_W'(age) < writes_open) & (recent_addr[slot] == enq_read_addr);
+  end
+
+  assign read_bypass = enq_read_valid & (writes_open <= PTR_W'(RECENT)) & ~|recent_hit
+                     & (bypass_count != 3'(BYPASS_SLOTS));
+
+  // Record the queue writes and count those not yet accepted
+  always_ff @(posedge clk) begin
+    if (enq_write_valid) begin
+      recent_addr[recent_tail] <= enq_write_addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recent_tail <= '0;
+      writes_open <= '0;
+    end else begin
+      recent_tail <= recent_tail + RECENT_W'(enq_write_valid);
+      writes_open <= writes_open + PTR_W'(enq_write_valid) - PTR_W'(queue_write_accept);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_bypass) begin
+      bypass_addr[bypass_tail] <= enq_read_addr;
+      bypass_wmask[bypass_tail] <= enq_read_wmask;
+      bypass_tag[bypass_tail] <= enq_read_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bypass_head <= 2'd0;
+      bypass_tail <= 2'd0;
+      bypass_count <= 3'd0;
+    end else begin
+      bypass_head <= bypass_head + 2'(bypass_go);
+      bypass_tail <= bypass_tail + 2'(read_bypass);
+      bypass_count <= bypass_count + 3'(read_bypass) - 3'(bypass_go);
+    end
+  end
+
+  // Send the oldest waiting read, else a passed read, else a read-only head, to the read port
+  // A passed read waits for no write, but it takes the count of the read in the output register, so that
+  // the counts still rise from the oldest read at the port.
+  assign read_send = wait_go | direct_read | bypass_go;
 
   always_comb begin
     if (wait_count != 3'd0) begin
       read_in = wait_entry[wait_head];
       read_in.writes_ahead = less_accepted(wait_entry[wait_head].writes_ahead, queue_write_accepted);
+    end else if (bypass_count != 3'd0) begin
+      read_in.writes_ahead = read_out_full ? read_out_ahead : 2'd0;
+      read_in.tag = bypass_tag[bypass_head];
+      read_in.wmask = bypass_wmask[bypass_head];
+      read_in.addr = bypass_addr[bypass_head];
     end else begin
       read_in = look_request[0];
     end
@@ -562,7 +640,8 @@ module outbound_queue
     end
   end
 
-  assign idle = (write_ptr == pop_ptr) & ~mcw_valid & ~skid_valid & (wait_count == 3'd0) & ~read_out_full & ~read_skid_valid;
+  assign idle = (write_ptr == pop_ptr) & ~mcw_valid & ~skid_valid & (wait_count == 3'd0) & (bypass_count == 3'd0)
+              & ~read_out_full & ~read_skid_valid;
 
   // Check capacity and output handshakes
   a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !enq_valid || (write_ptr - read_ptr) < PTR_W'(QUEUE_ENTRIES));
@@ -590,6 +669,10 @@ module outbound_queue
   for (genvar place = 1; place < WAIT_SLOTS; place++) begin : g_wait_order
     a_wait_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) wait_count <= 3'(place) || wait_ahead[wait_head + 2'(place - 1)] <= wait_ahead[wait_head + 2'(place)]);
   end
+
+  // Check the passed reads and the open count
+  a_bypass_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) bypass_count <= 3'(BYPASS_SLOTS));
+  a_open_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) writes_open <= PTR_W'(QUEUE_ENTRIES + 2) && !(queue_write_accept && writes_open == '0));
 
   // Check the port stages
   a_read_out_has_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !read_out_full || read_out_ahead <= writes_pending);
