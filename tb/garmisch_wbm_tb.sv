@@ -1601,6 +1601,7 @@ module garmisch_wbm_tb;
     kept[3 * SETS + 11] = 1'b1;
     kept[1 * SETS + 14] = 1'b1;
     for (int set = 6; set < 20; set++) kept[2 * SETS + set] = 1'b1;
+    for (int set = 25; set < 28; set++) kept[set] = 1'b1;
 
     // Sweep first, while the banks are predicted exactly
     held_entries_sweep(kept);
@@ -1735,7 +1736,40 @@ module garmisch_wbm_tb;
     send(0, traffic.fresh_line_in(2, 5), '0);
     send(1, line, '0);
     wait_channels_idle();
+
+    // The RMW's read meets its line's write still queued: alone, as the oldest of 16 queued writes, and
+    // as the oldest of 17
+    read_behind_open_write(0, 25);
+    read_behind_open_write(15, 26);
+    read_behind_open_write(16, 27);
     final_checks();
+  endtask
+
+  // Queue a plain write to a line and more plain writes behind it with mcw_ready low, then push the line
+  // out of bank 0 as an RMW. The reference model fails a read of the line accepted before that write.
+  task automatic read_behind_open_write(int between, int set);
+    line_addr_t line;
+    int reads;
+    wait_quiet();
+    if (!set_fresh(set)) fail($sformatf("bank 0 set %0d is no longer as reset left it", set));
+    line = traffic.fresh_line_in(0, set);
+    progress($sformatf("RMW of line %h behind its own queued write and %0d more, mcw_ready low", line, between));
+    mcw_ready_pct = 0;
+    send(0, line, '1);
+    wait_channels_idle();
+    wait_cycles(20);
+    for (int i = 0; i < between; i++) send(i % 2, traffic.fresh_line_in(1 + i % 3, 20 + i % 4), '1);
+    wait_channels_idle();
+    wait_cycles(20);
+    reads = model.reads;
+    send(0, line, traffic.every_word_partial());
+    for (int i = 0; i < 4; i++) send(0, traffic.fresh_line_in(0, set), traffic.random_mask(1'b0));
+    wait_channels_idle();
+    wait_cycles(60);
+    if (model.reads != reads) fail($sformatf("line %h: read accepted while its own write was still queued", line));
+    mcw_ready_pct = 100;
+    wait_quiet();
+    if (model.reads != reads + 1) fail($sformatf("line %h: %0d reads after its write left, expected one", line, model.reads - reads));
   endtask
 
   task automatic run_whole_words();
@@ -2241,6 +2275,12 @@ module garmisch_wbm_tb;
         mcw_ready_pct = 0;
         wait_cycles(200);
         mcw_ready_pct = 60;
+      end
+      if (i == 9) begin
+        progress("stall mcr_ready for 200 cycles, so that RMW reads pile up in front of the read port");
+        mcr_ready_pct = 0;
+        wait_cycles(200);
+        mcr_ready_pct = 50;
       end
     end
     generate_mode[0] = 0;
