@@ -287,22 +287,25 @@ distinct lines spread by the bank hash, with a third of the written lines
 needing an RMW and ``mcw_ready`` and ``mcr_ready`` at 1. Every eviction then
 costs one write on ``mcw_``, so one eviction per cycle is the most that the
 block can sustain. An RMW holds its tracker entry for the read latency L and
-about 14 cycles more, so the 16 entries of the ordering tracker set the rate.
+about 10 cycles more, so at long read latencies the 16 entries of the
+ordering tracker set the rate.
 
-================ ===========================
+================ ==============================
 Read latency L   Evictions per 1000 cycles
-================ ===========================
-0 to 8           at least 980
-12               981
-20               946
-30               894
-40 and more      about 48,000 / (L + 18)
-================ ===========================
+================ ==============================
+0 to 8           at least 980 (988 to 1000)
+12               991 to 993
+20               985 to 994
+30               913 to 931
+40               821 to 832
+50 and more      about 48,000 / (L + 14)
+================ ==============================
 
-The bench's sustained workload runs at L = 20. Its latency run checks the
-rate at L = 4, which must be at least 980, and at L = 60, where it must lie
-within 10% of 48,000 / (L + 18). Over several seeds the bench measured 986
-to 998 at L = 0 to 8.
+The ranges are from the bench's workload run with the read latency set by
+hand in a copy of the bench, over seeds 1 to 3 (commit 1f223fb). The bench
+itself measures 993.7 at L = 20 in its workload run. Its latency run checks
+the rate at L = 4, where it must be at least 980, and at L = 60, where it
+must lie within 10% of 48,000 / (L + 14).
 
 The block accepts at most one eviction per cycle on each channel. A bank
 takes at most one eviction every two cycles and hands on at most one

@@ -1129,14 +1129,13 @@ module garmisch_wbm_tb;
     real stated;
     check_id();
     measure_workload(60, 3000, rate);
-    stated = 48.0 / (60.0 + 18.0) * 1000.0;
+    stated = 48.0 / (60.0 + 14.0) * 1000.0;
     $display("FIGURE evictions_per_kcycle_latency_60 %0.1f", rate);
     progress($sformatf("stated rate at latency 60: %0.1f per 1000 cycles", stated));
     if (rate < stated * 0.9 || rate > stated * 1.1) fail($sformatf("rate %0.1f outside 10%% of the stated %0.1f", rate, stated));
 
-    // Report the bound for latencies 0 to 8 without failing the run. The block gives 986 to 998
-    // over seeds and latencies there, so the bound stays an open item until the rate or the
-    // stated figure changes.
+    // Check the bound for latencies 0 to 8 at one of them. The block gives 988 to 1000 over seeds
+    // and latencies there.
     progress("short read latency, where at least 980 evictions per 1000 cycles are stated");
     measure_workload(4, 2000, rate, 1'b0);
     if (rate < 980.0) fail($sformatf("rate %0.1f at latency 4 is below the stated 980", rate));
