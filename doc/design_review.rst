@@ -12,7 +12,7 @@ against the requirements, by reading alone, gave six more cases (rows R1 to
 R6). The decisions that the specification took where the plan was silent
 are listed with their reasons, and the faults found while the
 specification was derived and the design was built follow as rows F1 to
-F11.
+F12.
 
 The last column names the test or run that must pass for a row to be
 closed. Bench runs are runs of the top-level testbench (``+test=NAME``).
@@ -68,8 +68,9 @@ First review
      - moderate
      - The plan derives the budget. The interface states the measured rate
        against read latency: at least 980 per 1000 cycles up to 8 cycles,
-       946 at 20, and about 48 / (L + 18) from 40 cycles on. One eviction
-       per cycle is not reached at 20 cycles, which stays open.
+       985 to 994 at 20 since row F12, and about 48 / (L + 14) from 50
+       cycles on. One eviction per cycle is not reached at 20 cycles, which
+       stays open.
      - bench ``workload`` at 20 cycles, bench ``latency`` at 60 cycles
    * - D5
      - The phase of ``axi_clk`` never reaches the boundary. A master whose
@@ -425,3 +426,26 @@ measured.
        timed from their extraction written and read back as SPEF.
      - ``make own-checks`` (flat timing and clocks), sign-off timing of
        ``garmisch_wbm``
+   * - F12
+     - A read request in the outbound queue was released only once every
+       older queue write had been accepted, although only the older writes
+       to its own line must come first. An RMW therefore held its tracker
+       entry through the queue's depth as well as the read latency, about
+       14 cycles beyond it at the peak, and runs of RMW victims filled the
+       16 entries: 945.7 evictions per 1000 cycles at L = 20 (bench
+       ``workload``), with reads accepted 34.9 cycles after the acceptance
+       that evicted their line.
+     - moderate
+     - A read passes the queue when no open queue write is to its line. The
+       queue records its last 16 writes and counts those not yet accepted,
+       and a read passes only while at most 16 are open, none of the
+       recorded open ones is to its line and the four-entry bypass has
+       room. Any other read keeps the queue's order. The tracker holds an
+       RMW back until an older plain write to its line is queued, so that
+       write is always among the open ones. The interface's rule is
+       unchanged.
+     - ``protocol/messages.m`` (``messages``, and the broken variants
+       ``messages-bypass-no-compare`` and ``messages-bypass-past-recent``),
+       bench ``same_line`` (an RMW behind its own queued write, alone and
+       with 15 and 16 more queued writes), ``backpressure`` (``mcr_ready``
+       held low for 200 cycles), ``workload`` and ``latency``

@@ -161,16 +161,16 @@ Throughput
 With both mesh channels saturated on hashed addresses, a third of the
 written lines needing an RMW, and ``mcw_ready`` and ``mcr_ready`` at 1, the
 block accepts at least 980 evictions per 1000 cycles while the controller
-answers each read within 8 cycles, and 946 at 20 cycles (interface
+answers each read within 8 cycles, and 985 to 994 at 20 cycles (interface
 specification, Throughput and latency). At a longer read latency ``L`` the
-16 entries of the ordering tracker limit the rate to about 48 / (L + 18)
+16 entries of the ordering tracker limit the rate to about 48 / (L + 14)
 evictions per cycle.
 For another RMW share ``s`` the plan's tracker budget gives a limit of about
-16 / (4 + s (L + 12)), capped at one per cycle.
+16 / (4 + s (L + 10)), capped at one per cycle.
 
 This is a known limitation at typical DDR5 latencies. A row miss of about
-55 cycles at the controller gives 48 / 79, about 0.61 evictions per cycle
-at the peak RMW share, and the full rate there would need about 27 tracker
+55 cycles at the controller gives 48 / 69, about 0.70 evictions per cycle
+at the peak RMW share, and the full rate there would need about 25 tracker
 entries. The requirements fix the tracker at 16 entries, so the block is at
 full rate only while read latency stays near row hits or the RMW share is
 lower.

@@ -164,13 +164,14 @@ has an entry waits there while the other banks go on. This second lookup
 covers the eviction that passed the ingress before its line's older
 operation was offered.
 
-Plain writes and RMW read requests leave through the outbound queue in
-order. The head's write goes to ``mcw_``, and its read request goes to
-``mcr_`` from a one-entry register in the cycle after that write has been
-accepted. A read therefore never reaches the controller ahead of an older
-write to its line, as long as the controller completes requests to one
-line in acceptance order (see the `integration notes
-<integration.html>`__). A read carries the tag
+Plain writes leave through the outbound queue in order, and the head's
+write goes to ``mcw_``. An RMW read request passes the queue when no queue
+write that is still open is to its line. Otherwise it waits in the queue
+and goes to ``mcr_`` in the cycle after the queue writes ahead of it have
+been accepted (see Outbound queue). A read therefore never reaches the
+controller ahead of an older write to its line, as long as the controller
+completes requests to one line in acceptance order (see the `integration
+notes <integration.html>`__). A read carries the tag
 ``{epoch, slot}``. A response whose slot is idle or whose epoch is old is
 dropped. The merged write of an RMW goes straight to ``mcw_`` and has
 priority over the queue head. It is never for the same line as the head,
@@ -178,9 +179,9 @@ because the tracker holds every other operation on its line until it has
 been accepted.
 
 Every eviction thus costs one write on ``mcw_`` and at most one queue
-entry. At the functional peak ``mcw_`` is busy in every cycle, which leaves
-no spare write cycle, and the workload run of the testbench must show that
-the rate holds.
+entry, and a read that passes the queue takes none. At the functional peak
+``mcw_`` is busy in every cycle, which leaves no spare write cycle, and the
+workload run of the testbench must show that the rate holds.
 
 Tracker budget
 ~~~~~~~~~~~~~~
@@ -212,18 +213,20 @@ response, merge and encode, and the write handshake).
 Sixteen entries give 2.7 + (Q + L + 8) / 3 <= 16 on average, so
 Q + L <= 32 cycles. The average is not enough, because runs of RMW victims
 fill all 16 entries for a few cycles, and with one write per eviction
-``mcw_`` has no spare cycle to catch up. The bench measured an RMW's hold as
-the latency plus about 14 cycles (9 before its read is accepted and 5 from
-the response to the release), and the sustained rate against latency as
-the interface states it: at least 980 per 1000 cycles up to L = 8, 946 at
-L = 20, and about 48 / (L + 18) evictions per cycle from L = 40 on
-(sustained workload of the bench, with the read latency set by hand in a
-copy of it). For another RMW share ``s`` the same budget gives about
-r (4 + s (L + 14)) <= 16.
+``mcw_`` has no spare cycle to catch up. While a read waited for every older
+queue write, an RMW held its entry for the latency plus about 14 cycles, 9
+of them before its read was accepted (review row F12). A read that passes
+the queue is accepted about 5 cycles sooner: in the bench's workload run a
+read is accepted 29.5 cycles after the acceptance that evicted its line,
+against 34.9 before. The hold is then about L + 10, and the sustained rate
+is as the interface states it: at least 980 per 1000 cycles up to L = 8,
+985 to 994 at L = 20, and about 48 / (L + 14) evictions per cycle from
+L = 50 on. For another RMW share ``s`` the same budget gives about
+r (4 + s (L + 10)) <= 16.
 
 A typical DDR5 row miss costs about 55 cycles at the controller. The rate
-is then about 48 / 73, or 0.66 of the full rate, and the full rate would
-need about (55 + 14) / 3 + 3, or 26 entries. The requirements fix 16, so
+is then about 48 / 69, or 0.70 of the full rate, and the full rate would
+need about (55 + 10) / 3 + 3, or 25 entries. The requirements fix 16, so
 this stands as a limitation in the integration notes.
 
 Tracker lookup
@@ -308,6 +311,37 @@ the dequeue goes first and the entry waits in that set's staging register.
 It is written in the next cycle, when both pointers have moved to the other
 set, so one staging register per set is enough. An entry can leave only
 once it has been written into its macro.
+
+A read request that had to wait for the queue would hold its tracker entry
+through every older write, also to other lines. The queue therefore keeps a
+record of its last 16 writes and a count of the writes not yet accepted on
+``mcw_``, and compares each arriving read with the recorded writes that are
+still open. The read passes the queue, and takes no entry, when at most 16
+writes are open, none of them is to its line and the bypass has room. The
+bypass sends its reads to the read port whenever no read waits in the
+queue. Any other read keeps the queue's order. The tracker holds an RMW
+back until an older plain write to its line has entered the queue, so every
+older write to the line is among the open ones when its read arrives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Register
+     - Bits
+     - Holds
+   * - recent writes
+     - 16 x 40
+     - line address of each of the last 16 queue writes
+   * - recent tail
+     - 4
+     - the record entry that the next queue write takes
+   * - open writes
+     - 8
+     - queue writes taken and not yet accepted on ``mcw_``, up to 130
+   * - bypass
+     - 4 x 60
+     - passed read requests: line address, word mask and tag
 
 Merge bank
 ----------
@@ -902,6 +936,14 @@ Changes after the freeze:
        synthesizes to 74,824 cells (``garmisch_wbm-synth-11``)
      - setup -152.3 ps at SS from ``u_bank0/mop_addr[10]`` to
        ``u_bank0/mop_grant`` (``garmisch_wbm-signoff-3``)
+   * - ``outbound_queue``
+     - a read passes the queue when no open queue write is to its line,
+       with a record of the last 16 queue writes, a count of open writes
+       and a four-entry bypass (review row F12); 899 more registers and
+       76,804 cells after synthesis, against 75,099 without it (``make
+       garmisch_wbm-synth`` on commit 1f223fb)
+     - the throughput goal, 945.7 evictions per 1000 cycles at L = 20
+       (bench ``workload``), now 993.7
 
 Decisions
 ---------

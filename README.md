@@ -24,17 +24,17 @@ is 2.77% of the supply against 1.6%, and the timer's audit still gives no
 verdict within its hour.
 Every miss stands in `signoff/pending` and in
 `runs/garmisch_wbm_fifth_pass.rst`. The RTL is frozen at commit b3b908c,
-with one later change for a sign-off report (see the plan's RTL freeze
-section).
+with later changes for sign-off reports and for the throughput goal (see
+the plan's RTL freeze section).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate at width 8, read latency 20 | 1.0 eviction per cycle | 0.946 (open) | bench `workload`, commit ec2177c |
-| Rate at read latency 4 and 60 | at least 980; 48 / (L + 18) within 10% | pass; 0.598 against 0.615 | bench `latency`, commit eb77aec |
-| Bench runs | 12 pass | 12 pass | `make function-garmisch_wbm`, commit d303899 |
-| Mutants caught, top | 85% of 30, 70% of 20 control | 87% (26 of 30), 90% control | `make function-garmisch_wbm`, commit d303899 |
+| Sustained rate at width 8, read latency 20 | 1.0 eviction per cycle | 0.994 (open) | bench `workload`, commit 9aae291 |
+| Rate at read latency 4 and 60 | at least 980; 48 / (L + 14) within 10% | pass; 0.996 at 4, 0.646 against 0.649 at 60 | bench `latency`, commit 9aae291 |
+| Bench runs | 12 pass | 12 pass | sign-off's function checks of the top, commit 9aae291 |
+| Mutants caught, top | 85% of 30, 70% of 20 control | 87% (26 of 30), 90% control | sign-off's function checks of the top, commit 9aae291 |
 | Mutants caught, bank | 85% of 30, 70% of 20 control | pass | `merge_bank-signoff-7` |
-| Coverage, lines and branches | 90% | top 99.7% and 99.3%, bank 100% and 99.4% | `make function-*`, commit d303899 |
+| Coverage, lines and branches | 90% | top 99.7% and 99.4%, bank 100% and 99.4% | sign-off's function checks, top on commit 9aae291, bank on d303899 |
 | Bank cells | 25,000 planned, at most 75,000 | 27,572 with 1,037 clock gates | `merge_bank-route-6` |
 | Top cells | 75,000 planned, at most 112,500 | 74,824 after synthesis, 74,236 buffers and ties aside (pass) | `garmisch_wbm-synth-11`, `garmisch_wbm-final-11` |
 | Bank utilization | 53% | 53.8% placed in 136.1 um square | `merge_bank-route-6` |
@@ -115,8 +115,8 @@ runs the protocol models, outside CI, and needs Debian's `rumur`.
   record; the same four and two survived the offer-copy RTL.
 
 - The 16-entry ordering tracker sets the sustained rate. One eviction per
-  cycle is not reached at a 20-cycle read latency, and a typical DDR5 row
-  miss of about 55 cycles gives about two thirds of it.
+  cycle is not quite reached at a 20-cycle read latency (0.994), and a
+  typical DDR5 row miss of about 55 cycles gives about 0.70 of it.
 - The top is far larger than planned, mostly because the 16 RMW slots hold
   whole lines in flip-flops.
 - Tag rows carry no check bits.
