@@ -1086,13 +1086,32 @@ module garmisch_wbm_tb;
     start_count = accepted_total;
     start_cycle = cycle;
     if (figures) $display("FIGURE window_start_ns %0d", int'($realtime));
+    model.timed_rmw = 0;
+    model.rmw_to_read = 0;
+    model.read_to_answer = 0;
+    model.answer_to_write = 0;
+    model.timed_plain = 0;
+    model.plain_to_write = 0;
+    model.timing = 1'b1;
     wait_cycles(window);
+    model.timing = 1'b0;
     rate = real'(accepted_total - start_count) * 1000.0 / real'(cycle - start_cycle);
     if (figures) $display("FIGURE window_end_ns %0d", int'($realtime));
     generate_mode[0] = 0;
     generate_mode[1] = 0;
     progress($sformatf("window of %0d cycles: %0d evictions accepted, %0d victims", cycle - start_cycle,
                        accepted_total - start_count, model.victim_count));
+
+    // Report where the written lines spent their cycles, from the acceptance that evicted each one
+    if (model.timed_rmw == 0 || model.timed_plain == 0) begin
+      fail($sformatf("window completed %0d RMWs and %0d plain writes", model.timed_rmw, model.timed_plain));
+    end else begin
+      progress($sformatf("RMW, mean cycles over %0d: %0.1f to read accepted, %0.1f to response, %0.1f to merged write accepted",
+                         model.timed_rmw, real'(model.rmw_to_read) / model.timed_rmw,
+                         real'(model.read_to_answer) / model.timed_rmw, real'(model.answer_to_write) / model.timed_rmw));
+      progress($sformatf("plain write, mean cycles over %0d: %0.1f to write accepted", model.timed_plain,
+                         real'(model.plain_to_write) / model.timed_plain));
+    end
   endtask
 
   task automatic run_workload();
@@ -1110,14 +1129,13 @@ module garmisch_wbm_tb;
     real stated;
     check_id();
     measure_workload(60, 3000, rate);
-    stated = 48.0 / (60.0 + 18.0) * 1000.0;
+    stated = 48.0 / (60.0 + 14.0) * 1000.0;
     $display("FIGURE evictions_per_kcycle_latency_60 %0.1f", rate);
     progress($sformatf("stated rate at latency 60: %0.1f per 1000 cycles", stated));
     if (rate < stated * 0.9 || rate > stated * 1.1) fail($sformatf("rate %0.1f outside 10%% of the stated %0.1f", rate, stated));
 
-    // Report the bound for latencies 0 to 8 without failing the run. The block gives 986 to 998
-    // over seeds and latencies there, so the bound stays an open item until the rate or the
-    // stated figure changes.
+    // Check the bound for latencies 0 to 8 at one of them. The block gives 988 to 1000 over seeds
+    // and latencies there.
     progress("short read latency, where at least 980 evictions per 1000 cycles are stated");
     measure_workload(4, 2000, rate, 1'b0);
     if (rate < 980.0) fail($sformatf("rate %0.1f at latency 4 is below the stated 980", rate));
@@ -1582,6 +1600,7 @@ module garmisch_wbm_tb;
     kept[3 * SETS + 11] = 1'b1;
     kept[1 * SETS + 14] = 1'b1;
     for (int set = 6; set < 20; set++) kept[2 * SETS + set] = 1'b1;
+    for (int set = 25; set < 28; set++) kept[set] = 1'b1;
 
     // Sweep first, while the banks are predicted exactly
     held_entries_sweep(kept);
@@ -1716,7 +1735,40 @@ module garmisch_wbm_tb;
     send(0, traffic.fresh_line_in(2, 5), '0);
     send(1, line, '0);
     wait_channels_idle();
+
+    // The RMW's read meets its line's write still queued: alone, as the oldest of 16 queued writes, and
+    // as the oldest of 17
+    read_behind_open_write(0, 25);
+    read_behind_open_write(15, 26);
+    read_behind_open_write(16, 27);
     final_checks();
+  endtask
+
+  // Queue a plain write to a line and more plain writes behind it with mcw_ready low, then push the line
+  // out of bank 0 as an RMW. The reference model fails a read of the line accepted before that write.
+  task automatic read_behind_open_write(int between, int set);
+    line_addr_t line;
+    int reads;
+    wait_quiet();
+    if (!set_fresh(set)) fail($sformatf("bank 0 set %0d is no longer as reset left it", set));
+    line = traffic.fresh_line_in(0, set);
+    progress($sformatf("RMW of line %h behind its own queued write and %0d more, mcw_ready low", line, between));
+    mcw_ready_pct = 0;
+    send(0, line, '1);
+    wait_channels_idle();
+    wait_cycles(20);
+    for (int i = 0; i < between; i++) send(i % 2, traffic.fresh_line_in(1 + i % 3, 20 + i % 4), '1);
+    wait_channels_idle();
+    wait_cycles(20);
+    reads = model.reads;
+    send(0, line, traffic.every_word_partial());
+    for (int i = 0; i < 4; i++) send(0, traffic.fresh_line_in(0, set), traffic.random_mask(1'b0));
+    wait_channels_idle();
+    wait_cycles(60);
+    if (model.reads != reads) fail($sformatf("line %h: read accepted while its own write was still queued", line));
+    mcw_ready_pct = 100;
+    wait_quiet();
+    if (model.reads != reads + 1) fail($sformatf("line %h: %0d reads after its write left, expected one", line, model.reads - reads));
   endtask
 
   task automatic run_whole_words();
@@ -2222,6 +2274,12 @@ module garmisch_wbm_tb;
         mcw_ready_pct = 0;
         wait_cycles(200);
         mcw_ready_pct = 60;
+      end
+      if (i == 9) begin
+        progress("stall mcr_ready for 200 cycles, so that RMW reads pile up in front of the read port");
+        mcr_ready_pct = 0;
+        wait_cycles(200);
+        mcr_ready_pct = 50;
       end
     end
     generate_mode[0] = 0;

@@ -24,23 +24,25 @@ is 2.77% of the supply against 1.6%, and the timer's audit still gives no
 verdict within its hour.
 Every miss stands in `signoff/pending` and in
 `runs/garmisch_wbm_fifth_pass.rst`. The RTL is frozen at commit b3b908c,
-with later changes for sign-off reports (see the plan's RTL freeze
-section). The latest of them register the memory controller's ready inputs
-at their ports, pick the banks' offers as one-hot, register the ingress
-hold on the other channel, put the capture clock controller on the balanced
-tree and let the divider start by itself; they have been synthesized and
-simulated, not laid out (`runs/garmisch_wbm_rtl_timing.rst`).
+with later changes for sign-off reports and for the throughput goal (see
+the plan's RTL freeze section). The latest of them register the memory
+controller's ready inputs at their ports, pick the banks' offers as one-hot,
+register the ingress hold on the other channel, put the capture clock
+controller on the balanced tree, let the divider start by itself and let
+RMW reads pass the outbound queue; they have been synthesized and
+simulated, not laid out (`runs/garmisch_wbm_rtl_timing.rst`, and review
+row F14 for the read bypass).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate at width 8, read latency 20 | 1.0 eviction per cycle | 0.946 (open) | bench `workload`, commit ec2177c, and again on commit 0c41a41 |
-| Rate at read latency 4 and 60 | at least 980; 48 / (L + 18) within 10% | pass; 0.598 against 0.615 | bench `latency`, commit eb77aec, and again on commit 0c41a41 |
-| Bench runs | 12 pass | 12 pass | sign-off function checks, commit 0c41a41 |
-| Mutants caught, top | 85% of 30, 70% of 20 control | 87% (26 of 30), 90% control | sign-off function checks, commit 0c41a41 |
+| Sustained rate at width 8, read latency 20 | 1.0 eviction per cycle | 0.994 (open) | bench `workload`, commit 9aae291 |
+| Rate at read latency 4 and 60 | at least 980; 48 / (L + 14) within 10% | pass; 0.996 at 4, 0.646 against 0.649 at 60 | bench `latency`, commit 9aae291 |
+| Bench runs | 12 pass | 12 pass | sign-off function checks, commit 9aae291 |
+| Mutants caught, top | 85% of 30, 70% of 20 control | 87% (26 of 30), 90% control | sign-off function checks, commit 9aae291 |
 | Mutants caught, bank | 85% of 30, 70% of 20 control | pass | `merge_bank-signoff-7` |
-| Coverage, lines and branches | 90% | top 99.7% and 99.4%, bank 100% and 99.4% | top: sign-off function checks, commit 0c41a41; bank: `make function-merge_bank`, commit d303899 |
+| Coverage, lines and branches | 90% | top 99.7% and 99.4%, bank 100% and 99.4% | top: sign-off function checks, commit 9aae291; bank: `make function-merge_bank`, commit d303899 |
 | Bank cells | 25,000 planned, at most 75,000 | 27,572 with 1,037 clock gates | `merge_bank-route-6` |
-| Top cells | 75,000 planned, at most 112,500 | 74,824 after synthesis, 74,236 buffers and ties aside (pass); 75,099 after synthesis of the present RTL | `garmisch_wbm-synth-11`, `garmisch_wbm-final-11`; `garmisch_wbm-synth-12` |
+| Top cells | 75,000 planned, at most 112,500 | 74,824 after synthesis, 74,236 buffers and ties aside (pass); 76,804 after synthesis of the present RTL | `garmisch_wbm-synth-11`, `garmisch_wbm-final-11`; `garmisch_wbm-synth-13` |
 | Bank utilization | 53% | 53.8% placed in 136.1 um square | `merge_bank-route-6` |
 | Bank setup and hold at sign-off | met at SS and FF | +4.5 ps setup, +8.4 ps hold | `merge_bank-signoff-7` |
 | Bank static drop | 0.8% of the supply | pass (VDD and VSS, func and shift) | `merge_bank-signoff-7`, and the shift variant run |
@@ -162,8 +164,8 @@ views. The manifest names a partial run as such.
   (`runs/garmisch_wbm_rtl_timing.rst`).
 
 - The 16-entry ordering tracker sets the sustained rate. One eviction per
-  cycle is not reached at a 20-cycle read latency, and a typical DDR5 row
-  miss of about 55 cycles gives about two thirds of it.
+  cycle is not quite reached at a 20-cycle read latency (0.994), and a
+  typical DDR5 row miss of about 55 cycles gives about 0.70 of it.
 - The top is far larger than planned, mostly because the 16 RMW slots hold
   whole lines in flip-flops.
 - Tag rows carry no check bits.
