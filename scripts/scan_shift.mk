@@ -22,7 +22,7 @@ SCAN_CLOCK_TO_Q_NS := 0.02
 
 SCAN_INPUTS := $(SCAN_BANK_NETLIST) $(SCAN_TOP_NETLIST) $(SCAN_BANK_CHAINS) $(SCAN_TOP_CHAINS) $(SCAN_TOP_LAYOUT) \
   $(foreach corner,$(SCAN_CORNERS),$(SCAN_BANK_VIEWS)/merge_bank_$(corner).lib)
-SCAN_MACROS := $(sort $(wildcard macros/*.sv))
+SCAN_MACROS := macros/sram_fault_pkg.sv $(filter-out macros/sram_fault_pkg.sv,$(sort $(wildcard macros/*.sv)))
 SCAN_BENCH_TOP := scripts/scan_shift/scan_shift_tb.sv
 
 .PHONY: scan-shift scan-shift-inputs scan-shift-chains scan-shift-files $(SCAN_CORNERS:%=scan-shift-taps-%) $(SCAN_CORNERS:%=scan-shift-%)

@@ -34,11 +34,11 @@ model = ["macros/fakeram7_64x256.sv"]
 # Memories inside the merge bank
 [[macro]]
 name = "fakeram7_128x64"
-model = ["macros/fakeram7_128x64.sv"]
+model = ["macros/sram_fault_pkg.sv", "macros/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "fakeram_32x46"
-model = ["macros/fakeram_32x46.sv"]
+model = ["macros/sram_fault_pkg.sv", "macros/fakeram_32x46.sv"]
 
 # Hardened merge bank, four instances
 [[macro]]

@@ -36,12 +36,12 @@ against = "mean"
 # Line array, check bytes and byte mask
 [[macro]]
 name = "fakeram7_128x64"
-model = ["macros/fakeram7_128x64.sv"]
+model = ["macros/sram_fault_pkg.sv", "macros/fakeram7_128x64.sv"]
 
 # Tag arrays, one per way
 [[macro]]
 name = "fakeram_32x46"
-model = ["macros/fakeram_32x46.sv"]
+model = ["macros/sram_fault_pkg.sv", "macros/fakeram_32x46.sv"]
 
 # Outbound queue memories of the top, which the top's testbench needs around the bank
 [[macro]]
