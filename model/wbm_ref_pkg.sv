@@ -81,6 +81,65 @@ package wbm_ref_pkg;
     return check;
   endfunction
 
+  // Tag check columns: the seven-bit bytes of weight three in increasing order
+  localparam int TAG_BITS = 35;
+  bit [6:0] tag_columns [TAG_BITS];
+  int tag_syndrome_bit [128];
+  bit tag_ready;
+
+  function automatic void tag_build();
+    int count;
+    count = 0;
+    for (int value = 0; value < 128; value++) begin
+      tag_syndrome_bit[value] = -1;
+      if ($countones(7'(value)) == 3) begin
+        tag_columns[count] = 7'(value);
+        count++;
+      end
+    end
+    for (int i = 0; i < TAG_BITS; i++) tag_syndrome_bit[tag_columns[i]] = i;
+    tag_ready = 1'b1;
+  endfunction
+
+  function automatic bit [6:0] tag_encode(bit [34:0] tag);
+    bit [6:0] check;
+    if (!tag_ready) tag_build();
+    check = 7'h00;
+    for (int i = 0; i < TAG_BITS; i++) if (tag[i]) check = check ^ tag_columns[i];
+    return check;
+  endfunction
+
+  function automatic ecc_status_e tag_decode(bit [34:0] tag, bit [6:0] check, output bit [34:0] corrected);
+    bit [6:0] syndrome;
+    syndrome = tag_encode(tag) ^ check;
+    corrected = tag;
+    if (syndrome == 7'h00) return CLEAN;
+    if (tag_syndrome_bit[syndrome] >= 0) begin
+      corrected[tag_syndrome_bit[syndrome]] = ~tag[tag_syndrome_bit[syndrome]];
+      return CORRECTED;
+    end
+    if ($onehot(syndrome)) return CORRECTED;
+    return UNCORRECTABLE;
+  endfunction
+
+  // Outcome of a flip pattern on a clean codeword, by linearity of both codes: the status, and the error
+  // left in the data once the decoder has acted
+  function automatic ecc_status_e word_flip_status(bit [63:0] data_flip, bit [7:0] check_flip, output bit [63:0] left);
+    ecc_status_e status;
+    bit [63:0] corrected;
+    status = ecc_decode(data_flip, check_flip, corrected);
+    left = status == UNCORRECTABLE ? data_flip : corrected;
+    return status;
+  endfunction
+
+  function automatic ecc_status_e tag_flip_status(bit [45:0] flip, output bit [34:0] left);
+    ecc_status_e status;
+    bit [34:0] corrected;
+    status = tag_decode(flip[34:0], flip[41:35], corrected);
+    left = status == UNCORRECTABLE ? flip[34:0] : corrected;
+    return status;
+  endfunction
+
   // Address mapping
   function automatic int bank_of(line_addr_t line);
     bit [1:0] bank;
@@ -153,6 +212,7 @@ package wbm_ref_pkg;
     int cause_channel;
     int cause_set;
     int cause_index;
+    bit [7:0] poison;
   endclass
 
   // Read accepted by the memory controller
@@ -203,6 +263,14 @@ package wbm_ref_pkg;
     line_mask_t way_mask [BANKS * SETS * WAYS];
     int pointer [BANKS * SETS];
     bit set_unsynced [BANKS * SETS];
+
+    // Flips in each way's rows against what the bank last wrote there, and the words of freed rows that
+    // kept flips, since an allocation is not stated to rewrite the words that its mask leaves out
+    bit [45:0] tag_flip [BANKS * SETS * WAYS];
+    line_data_t data_flip [BANKS * SETS * WAYS];
+    line_check_t check_flip [BANKS * SETS * WAYS];
+    bit way_faulted [BANKS * SETS * WAYS];
+    bit [7:0] row_residue [BANKS * SETS * WAYS];
     bit all_unsynced;
     int unsynced_sets;
 
@@ -232,6 +300,9 @@ package wbm_ref_pkg;
     int unsigned corrected_count;
     int unsigned uncorrectable_count;
     int unsigned stale_count;
+    int unsigned tag_corrected_count;
+    int unsigned tag_uncorrectable_count;
+    bit line_lost;
     int unsigned evictions_since_clear;
     int unsigned writes_since_clear;
     int unsigned reads_since_clear;
@@ -334,18 +405,22 @@ package wbm_ref_pkg;
       corrected_count = 0;
       uncorrectable_count = 0;
       stale_count = 0;
+      tag_corrected_count = 0;
+      tag_uncorrectable_count = 0;
+      line_lost = 1'b0;
       evictions_since_clear = 0;
       writes_since_clear = 0;
       reads_since_clear = 0;
     endfunction
 
     // Operation leaving a bank
-    function void push_op(line_addr_t line, line_mask_t mask, line_data_t data, string origin);
+    function void push_op(line_addr_t line, line_mask_t mask, line_data_t data, string origin, bit [7:0] poison = 8'h00);
       wbm_op op;
       op = new();
       op.line = line;
       op.mask = mask;
       op.data = data;
+      op.poison = poison;
       op.read_words = partial_words(mask);
       op.write_words = any_words(mask);
       op.origin = origin;
@@ -358,6 +433,214 @@ package wbm_ref_pkg;
       if (origin != "full write") begin
         victim_count++;
         if (op.read_words != 8'h00) rmw_count++;
+      end
+    endfunction
+
+    // Line array and tag faults
+
+    function int way_of(line_addr_t line);
+      int base;
+      base = (bank_of(line) * SETS + set_of(line)) * WAYS;
+      for (int w = 0; w < WAYS; w++) if (way_valid[base + w] && way_line[base + w] == line) return base + w;
+      return -1;
+    endfunction
+
+    // Data and poison flags that the bank offers for a way, counting every word that it reads
+    function void read_way(int index, output line_data_t data, output bit [7:0] poison);
+      data = way_data[index];
+      poison = 8'h00;
+      for (int w = 0; w < WORDS; w++) begin
+        bit [63:0] left;
+        case (word_flip_status(data_flip[index][64 * w +: 64], check_flip[index][8 * w +: 8], left))
+          CORRECTED: corrected_count++;
+          UNCORRECTABLE: begin
+            uncorrectable_count++;
+            poison[w] = 1'b1;
+          end
+          default: ;
+        endcase
+        data[64 * w +: 64] = data[64 * w +: 64] ^ left;
+      end
+    endfunction
+
+    // A way leaves the bank's use: its rows keep their flips
+    function void free_rows(int index);
+      for (int w = 0; w < WORDS; w++) begin
+        if (data_flip[index][64 * w +: 64] != 0 || check_flip[index][8 * w +: 8] != 0) row_residue[index][w] = 1'b1;
+      end
+      data_flip[index] = '0;
+      check_flip[index] = '0;
+      tag_flip[index] = '0;
+      way_faulted[index] = 1'b0;
+    endfunction
+
+    // An allocation writes the tag and mask rows whole, and at least every word that its mask covers
+    function void allocate_rows(int index, line_mask_t mask);
+      if ((row_residue[index] & ~any_words(mask)) != 8'h00) begin
+        error($sformatf("allocation into bank %0d set %0d way %0d leaves out words %b that kept flips; not modelled",
+                        index / (SETS * WAYS), (index / WAYS) % SETS, index % WAYS, row_residue[index] & ~any_words(mask)));
+      end
+      row_residue[index] = 8'h00;
+      data_flip[index] = '0;
+      check_flip[index] = '0;
+      tag_flip[index] = '0;
+      way_faulted[index] = 1'b0;
+    endfunction
+
+    // A hit reads the words that it covers in part, and rewrites every word that it covers
+    function void hit_rows(int index, line_mask_t mask);
+      bit [7:0] full;
+      bit [7:0] partial;
+      full = full_words(mask);
+      partial = partial_words(mask);
+      for (int w = 0; w < WORDS; w++) begin
+        bit [63:0] left;
+        ecc_status_e status;
+        if (!full[w] && !partial[w]) continue;
+        if (partial[w]) begin
+          status = word_flip_status(data_flip[index][64 * w +: 64], check_flip[index][8 * w +: 8], left);
+          if (status == CORRECTED) corrected_count++;
+          if (status == UNCORRECTABLE) uncorrectable_count++;
+          way_data[index][64 * w +: 64] = way_data[index][64 * w +: 64] ^ left;
+          check_flip[index][8 * w +: 8] = status == UNCORRECTABLE ? POISON : 8'h00;
+        end else begin
+          check_flip[index][8 * w +: 8] = 8'h00;
+        end
+        data_flip[index][64 * w +: 64] = '0;
+      end
+    endfunction
+
+    // Memory image of a faulted way's line once it is written back as it stands
+    function void predict_line(int index);
+      line_addr_t line;
+      line_data_t image;
+      line_check_t image_check;
+      line_data_t offered;
+      bit [7:0] image_poison;
+      bit [7:0] flagged;
+      bit [7:0] any;
+      bit [7:0] full;
+      int unsigned corrected;
+      int unsigned uncorrectable;
+      line = way_line[index];
+      image = memory_line(line);
+      image_check = memory_line_check(line);
+      image_poison = memory_poison(line);
+
+      // Read the way without counting, since nothing reads it yet
+      corrected = corrected_count;
+      uncorrectable = uncorrectable_count;
+      read_way(index, offered, flagged);
+      corrected_count = corrected;
+      uncorrectable_count = uncorrectable;
+
+      any = any_words(way_mask[index]);
+      full = full_words(way_mask[index]);
+      for (int w = 0; w < WORDS; w++) begin
+        bit [63:0] readback;
+        if (!any[w]) continue;
+        if (!full[w]) begin
+          if (ecc_decode(image[64 * w +: 64], image_check[8 * w +: 8], readback) == UNCORRECTABLE) flagged[w] = 1'b1;
+          image[64 * w +: 64] = readback;
+        end
+        for (int b = 0; b < 8; b++) begin
+          if (way_mask[index][8 * w + b]) image[64 * w + 8 * b +: 8] = offered[64 * w + 8 * b +: 8];
+        end
+        image_poison[w] = flagged[w];
+      end
+      golden_data[line] = image;
+      golden_poison[line] = image_poison;
+    endfunction
+
+    function bit fault_allowed(int index, string what);
+      int bank_set;
+      bank_set = index / WAYS;
+      if (all_unsynced || set_unsynced[bank_set]) begin
+        error($sformatf("%s in bank %0d set %0d, which is not predicted exactly", what, bank_set / SETS, bank_set % SETS));
+        return 1'b0;
+      end
+      if (way_valid[index] && (pending(way_line[index]) != 0 || injection.exists(way_line[index]))) begin
+        error($sformatf("%s in line %h with an operation or a readback error pending", what, way_line[index]));
+        return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    // Flips in a way's tag row; an invalid way's tag is never checked
+    function void inject_tag(int index, bit [45:0] bits);
+      bit [34:0] left;
+      if (!fault_allowed(index, "tag flip") || !way_valid[index]) return;
+      tag_flip[index] = tag_flip[index] ^ bits;
+      way_faulted[index] = 1'b1;
+      case (tag_flip_status(tag_flip[index], left))
+        UNCORRECTABLE: begin
+          golden_data[way_line[index]] = memory_line(way_line[index]);
+          golden_poison[way_line[index]] = memory_poison(way_line[index]);
+        end
+        default: if (left != 0) error($sformatf("tag flips %h of line %h read as another tag; not modelled", tag_flip[index], way_line[index]));
+      endcase
+    endfunction
+
+    // Flips in a data word or the check row; those in a free way stay in its rows
+    function void inject_data(int index, int word, bit [63:0] bits);
+      if (!fault_allowed(index, "data flip")) return;
+      if (!way_valid[index]) begin
+        row_residue[index][word] = 1'b1;
+        return;
+      end
+      data_flip[index][64 * word +: 64] = data_flip[index][64 * word +: 64] ^ bits;
+      way_faulted[index] = 1'b1;
+      predict_line(index);
+    endfunction
+
+    function void inject_check(int index, bit [63:0] bits);
+      if (!fault_allowed(index, "check flip")) return;
+      if (!way_valid[index]) begin
+        row_residue[index] = row_residue[index] | any_words(bits);
+        return;
+      end
+      check_flip[index] = check_flip[index] ^ bits;
+      way_faulted[index] = 1'b1;
+      predict_line(index);
+    endfunction
+
+    // A mask bit that rises would write back a byte whose row data the model does not hold
+    function void inject_mask(int index, bit [63:0] bits);
+      if (!fault_allowed(index, "mask flip") || !way_valid[index]) return;
+      if ((bits & ~way_mask[index]) != 0) error($sformatf("mask flips %h raise bits of line %h; not modelled", bits, way_line[index]));
+      way_mask[index] = way_mask[index] ^ bits;
+      way_faulted[index] = 1'b1;
+      predict_line(index);
+    endfunction
+
+    // A lookup checks the tag of every valid way of its set
+    // A flush does one lookup for each line that it writes back, in an order that is not stated, so a
+    // corrected tag is counted exactly only where its way is the one valid way of the set.
+    function void lookup_tags(int bank_set, bit flush_walk);
+      int valid;
+      valid = 0;
+      for (int w = 0; w < WAYS; w++) valid += way_valid[bank_set * WAYS + w];
+      for (int w = 0; w < WAYS; w++) begin
+        int index;
+        bit [34:0] left;
+        index = bank_set * WAYS + w;
+        if (!way_valid[index] || tag_flip[index] == 0) continue;
+        case (tag_flip_status(tag_flip[index], left))
+          CORRECTED: begin
+            tag_corrected_count++;
+            if (flush_walk && valid > 1) begin
+              error($sformatf("flush of bank %0d set %0d with a corrected tag beside other valid ways; not modelled", bank_set / SETS, bank_set % SETS));
+            end
+          end
+          UNCORRECTABLE: begin
+            if (verbose) note($sformatf("  way %0d line %h lost to its tag", w, way_line[index]));
+            tag_uncorrectable_count++;
+            line_lost = 1'b1;
+            way_valid[index] = 1'b0;
+            free_rows(index);
+          end
+          default: ;
+        endcase
       end
     endfunction
 
@@ -425,6 +708,7 @@ package wbm_ref_pkg;
 
       // Look up the set
       base = bank_set * WAYS;
+      lookup_tags(bank_set, 1'b0);
       hit_way = -1;
       for (int w = 0; w < WAYS; w++) begin
         if (way_valid[base + w] && way_line[base + w] == line) hit_way = w;
@@ -436,8 +720,10 @@ package wbm_ref_pkg;
       end
       if (hit_way >= 0) begin
         hit_count++;
+        hit_rows(base + hit_way, mask);
         way_data[base + hit_way] = merge_bytes(way_data[base + hit_way], data, mask);
         way_mask[base + hit_way] = way_mask[base + hit_way] | mask;
+        if (way_faulted[base + hit_way]) predict_line(base + hit_way);
       end else if (mask == '1) begin
         full_write_count++;
         push_op(line, mask, data, "full write");
@@ -446,11 +732,16 @@ package wbm_ref_pkg;
         way = -1;
         for (int w = WAYS - 1; w >= 0; w--) if (!way_valid[base + w]) way = w;
         if (way < 0) begin
+          line_data_t offered;
+          bit [7:0] poison;
           way = pointer[bank_set];
           pointer[bank_set] = (pointer[bank_set] + 1) % WAYS;
           if (verbose) note($sformatf("  way %0d victim %h", way, way_line[base + way]));
-          push_op(way_line[base + way], way_mask[base + way], way_data[base + way], "victim");
+          read_way(base + way, offered, poison);
+          push_op(way_line[base + way], way_mask[base + way], offered, "victim", poison);
+          free_rows(base + way);
         end
+        allocate_rows(base + way, mask);
         way_valid[base + way] = 1'b1;
         way_line[base + way] = line;
         way_data[base + way] = data;
@@ -463,11 +754,16 @@ package wbm_ref_pkg;
       if (all_unsynced) return;
       for (int bank_set = 0; bank_set < BANKS * SETS; bank_set++) begin
         if (set_unsynced[bank_set]) continue;
+        lookup_tags(bank_set, 1'b1);
         for (int w = 0; w < WAYS; w++) begin
           int index;
+          line_data_t offered;
+          bit [7:0] poison;
           index = bank_set * WAYS + w;
           if (way_valid[index]) begin
-            push_op(way_line[index], way_mask[index], way_data[index], "flush");
+            read_way(index, offered, poison);
+            push_op(way_line[index], way_mask[index], offered, "flush", poison);
+            free_rows(index);
             way_valid[index] = 1'b0;
           end
         end
@@ -497,14 +793,15 @@ package wbm_ref_pkg;
       end
 
       // Check byte of every written word
+      op = (synced(line) && pending(line) != 0) ? expected[line][0] : null;
       for (int w = 0; w < WORDS; w++) begin
         bit [7:0] good;
         bit poison_due;
         if (!enables[w]) continue;
         good = ecc_encode(data[64 * w +: 64]);
-        poison_due = read != null && read.words[w] && read.status[w] == UNCORRECTABLE;
+        poison_due = (read != null && read.words[w] && read.status[w] == UNCORRECTABLE) || (op != null && op.poison[w]);
         if (check[8 * w +: 8] == good) begin
-          if (poison_due) error($sformatf("line %h word %0d merged from an uncorrectable readback but not poisoned", line, w));
+          if (poison_due) error($sformatf("line %h word %0d flagged uncorrectable, or merged from such a readback, but not poisoned", line, w));
         end else if (check[8 * w +: 8] == (good ^ POISON)) begin
           if (!poison_due) error($sformatf("line %h word %0d written with the poison pattern", line, w));
         end else begin
@@ -553,6 +850,7 @@ package wbm_ref_pkg;
             if (data[64 * w +: 64] != want) begin
               error($sformatf("%s of line %h word %0d: data %h, expected %h", op.origin, line, w, data[64 * w +: 64], want));
             end
+            if (op.poison[w]) golden_poison[line][w] = 1'b1;
             if (uncorrectable) begin
               if (line_sequence[line] != op.order) begin
                 error($sformatf("line %h: uncorrectable readback with younger evictions in flight is not modelled", line));
@@ -681,7 +979,10 @@ package wbm_ref_pkg;
       pending_total = 0;
       injection.delete();
       quiet_point();
-      foreach (way_valid[i]) way_valid[i] = 1'b0;
+      foreach (way_valid[i]) begin
+        free_rows(i);
+        way_valid[i] = 1'b0;
+      end
       foreach (pointer[i]) pointer[i] = 0;
       foreach (set_unsynced[i]) set_unsynced[i] = 1'b0;
       unsynced_sets = 0;
