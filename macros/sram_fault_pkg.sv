@@ -5,7 +5,7 @@
 
 package sram_fault_pkg;
 
-  // Bits to invert in one row of the macro whose name contains part
+  // Bits to invert in one row of the macro whose name holds the pieces of part, with * between them
   typedef struct {
     int id;
     string part;
@@ -39,11 +39,30 @@ package sram_fault_pkg;
     return result;
   endfunction
 
-  function automatic bit contains(string name, string part);
-    for (int i = 0; i + part.len() <= name.len(); i++) begin
-      if (name.substr(i, i + part.len() - 1) == part) return 1'b1;
+  function automatic int find(string name, string piece, int from);
+    for (int i = from; i + piece.len() <= name.len(); i++) begin
+      if (name.substr(i, i + piece.len() - 1) == piece) return i;
     end
-    return 1'b0;
+    return -1;
+  endfunction
+
+  // The pieces of part between its * marks, found in order
+  function automatic bit name_matches(string name, string part);
+    int from;
+    int start;
+    from = 0;
+    start = 0;
+    for (int i = 0; i <= part.len(); i++) begin
+      if (i == part.len() || part.substr(i, i) == "*") begin
+        if (i > start) begin
+          from = find(name, part.substr(start, i - 1), from);
+          if (from < 0) return 1'b0;
+          from += i - start;
+        end
+        start = i + 1;
+      end
+    end
+    return 1'b1;
   endfunction
 
   // Queue a flip; the macro takes it at its next clock edge
@@ -64,7 +83,7 @@ package sram_fault_pkg;
                               output int id);
     foreach (requests[i]) begin
       if (requests[i].row >= 0 && requests[i].row < rows && (width >= 64 || (requests[i].bits >> width) == 0) &&
-          contains(macro, requests[i].part)) begin
+          name_matches(macro, requests[i].part)) begin
         row = requests[i].row;
         bits = requests[i].bits;
         id = requests[i].id;

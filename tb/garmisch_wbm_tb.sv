@@ -19,6 +19,8 @@ module garmisch_wbm_tb;
   localparam bit [7:0] REG_CORRECTED = 8'h24;
   localparam bit [7:0] REG_UNCORRECTABLE = 8'h28;
   localparam bit [7:0] REG_STALE = 8'h2C;
+  localparam bit [7:0] REG_TAG_CORRECTED = 8'h30;
+  localparam bit [7:0] REG_TAG_UNCORRECTABLE = 8'h34;
 
   // Sampling offsets inside a cycle
   localparam realtime SETTLE = 0.020;
@@ -27,6 +29,7 @@ module garmisch_wbm_tb;
 
   localparam int WAIT_LIMIT = 20000;
   localparam int STALL_LIMIT = 4000;
+  localparam int QUIET_GAP = 200;
 
 
   // Clocks, resets and test inputs
@@ -172,6 +175,8 @@ module garmisch_wbm_tb;
   int ev_accept_cycle [2];
   int accepted_total;
   int last_progress;
+  int set_accept_cycle [BANKS * SETS];
+  int flips_applied = 0;
 
   int generate_mode [2];
 
@@ -451,6 +456,7 @@ module garmisch_wbm_tb;
     if (core_armed && !garbage_phase) begin
       for (int c = 0; c < 2; c++) begin
         if (ev_accept[c]) begin
+          set_accept_cycle[bank_of(ev_addr[c][45:6]) * SETS + set_of(ev_addr[c][45:6])] = cycle;
           model.accept_eviction(c, ev_addr[c][45:6], ev_mask[c], ev_data[c]);
           ev_accepted[c]++;
           ev_accept_cycle[c] = cycle;
@@ -807,7 +813,8 @@ module garmisch_wbm_tb;
 
   task automatic read_status(output bit [31:0] status);
     reg_read(REG_STATUS, status);
-    if (status[7:2] != 0 || status[15:13] != 0 || status[23:21] != 0) fail($sformatf("STATUS reserved bits set: %h", status));
+    if (status[2] && !model.line_lost) fail("STATUS.LINE_LOST set, but no line has been lost to its tag");
+    if (status[7:3] != 0 || status[15:13] != 0 || status[23:21] != 0) fail($sformatf("STATUS reserved bits set: %h", status));
     if (status[12:8] > 16) fail($sformatf("STATUS tracker entries %0d", status[12:8]));
     if (status[20:16] > 16) fail($sformatf("STATUS RMW slots %0d", status[20:16]));
   endtask
@@ -960,7 +967,30 @@ module garmisch_wbm_tb;
   endtask
 
   // Counters against the model
-  task automatic check_counters(string where);
+  // One process compares every set of counters, so that its register reads exist once in the compiled bench
+  string counters_where;
+  bit counters_tags;
+  bit counters_busy = 1'b0;
+
+  initial begin
+    forever begin
+      wait (counters_busy);
+      compare_counters(counters_where, counters_tags);
+      counters_busy = 1'b0;
+    end
+  end
+
+  task automatic check_counters(string where, bit tags = 1'b0);
+    counters_where = where;
+    counters_tags = tags;
+    counters_busy = 1'b1;
+    wait (!counters_busy);
+  endtask
+
+  task automatic compare_counters(string where, bit tags);
+    bit [31:0] tag_corrected;
+    bit [31:0] tag_uncorrectable;
+    bit [31:0] status;
     bit [31:0] hit;
     bit [31:0] alloc;
     bit [31:0] full;
@@ -998,10 +1028,21 @@ module garmisch_wbm_tb;
     if (corrected != model.corrected_count) fail($sformatf("%s: ECC_CORRECTED %0d, model %0d", where, corrected, model.corrected_count));
     if (uncorrectable != model.uncorrectable_count) fail($sformatf("%s: ECC_UNCORRECTABLE %0d, model %0d", where, uncorrectable, model.uncorrectable_count));
     if (stale != model.stale_count) fail($sformatf("%s: STALE_RESPONSES %0d, model %0d", where, stale, model.stale_count));
+
+    // Tag check counters and the lost-line flag
+    if (tags) begin
+      reg_read(REG_TAG_CORRECTED, tag_corrected);
+      reg_read(REG_TAG_UNCORRECTABLE, tag_uncorrectable);
+      read_status(status);
+      progress($sformatf("%s tag counters: corrected %0d uncorrectable %0d, LINE_LOST %b", where, tag_corrected, tag_uncorrectable, status[2]));
+      if (tag_corrected != model.tag_corrected_count) fail($sformatf("%s: TAG_CORRECTED %0d, model %0d", where, tag_corrected, model.tag_corrected_count));
+      if (tag_uncorrectable != model.tag_uncorrectable_count) fail($sformatf("%s: TAG_UNCORRECTABLE %0d, model %0d", where, tag_uncorrectable, model.tag_uncorrectable_count));
+      if (status[2] != model.line_lost) fail($sformatf("%s: STATUS.LINE_LOST %b, model %b", where, status[2], model.line_lost));
+    end
   endtask
 
   // Final flush, memory compare and idle checks
-  task automatic final_checks(bit counters = 1'b1);
+  task automatic final_checks(bit counters = 1'b1, bit tags = 1'b0);
     bit [31:0] status;
     int lines;
     int writes;
@@ -1013,7 +1054,7 @@ module garmisch_wbm_tb;
     if (status[1]) fail("STATUS.CORE_RESET set after the flush");
     lines = model.golden_data.size();
     progress($sformatf("memory compared: %0d lines, %0d evictions, %0d writes, %0d reads", lines, model.evictions, model.writes, model.reads));
-    if (counters) check_counters("final");
+    if (counters) check_counters("final", tags);
     writes = model.writes;
     wait_cycles(40);
     if (model.writes != writes) fail("writes on mcw_ after the final flush completed");
@@ -1641,6 +1682,481 @@ module garmisch_wbm_tb;
     final_checks();
   endtask
 
+  // Faults in the bank macros, applied through the SRAM models
+
+  function automatic int bank_set_of(line_addr_t line);
+    return bank_of(line) * SETS + set_of(line);
+  endfunction
+
+  // A set whose evictions have all left the bank's pipeline: none offered or queued, none accepted lately
+  function automatic bit set_quiet(int bank_set);
+    if (cycle - set_accept_cycle[bank_set] < QUIET_GAP) return 1'b0;
+    for (int c = 0; c < 2; c++) begin
+      if (ev_offering[c] && bank_set_of(ev_current[c].addr[45:6]) == bank_set) return 1'b0;
+      for (int i = 0; i < ev_queue[c].size(); i++) if (bank_set_of(ev_queue[c][i].addr[45:6]) == bank_set) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic wait_sets_quiet(int bank_sets [$]);
+    int start;
+    start = cycle;
+    foreach (bank_sets[i]) begin
+      while (!set_quiet(bank_sets[i])) begin
+        wait_cycles(1);
+        if (cycle - start > WAIT_LIMIT) begin
+          fail($sformatf("bank %0d set %0d never went quiet", bank_sets[i] / SETS, bank_sets[i] % SETS));
+          finish_run();
+        end
+      end
+    end
+  endtask
+
+  function automatic int set_channel(int bank_set);
+    return (bank_set % SETS) / 16;
+  endfunction
+
+  // Macro of a way's row, by its bank and the end of its instance path
+  // The names between them differ in a netlist: its flattened instance names can carry a prefix.
+  function automatic string macro_of(int index, string kind, int word = 0);
+    int bank;
+    bank = index / (SETS * WAYS);
+    case (kind)
+      "tag": return $sformatf("u_bank%0d.*g_way[%0d].u_tag.u_macro", bank, index % WAYS);
+      "data": return $sformatf("u_bank%0d.*g_word[%0d].u_data.u_macro", bank, word);
+      "check": return $sformatf("u_bank%0d.*u_check.u_macro", bank);
+      default: return $sformatf("u_bank%0d.*u_mask.u_macro", bank);
+    endcase
+  endfunction
+
+  function automatic int line_row(int index);
+    return (index % WAYS) * SETS + (index / WAYS) % SETS;
+  endfunction
+
+  function automatic string way_name(int index);
+    return $sformatf("bank %0d set %0d way %0d", index / (SETS * WAYS), (index / WAYS) % SETS, index % WAYS);
+  endfunction
+
+  // One process applies every flip, as with the counters
+  string flip_part;
+  int flip_row_number;
+  bit [63:0] flip_bits;
+  logic [63:0] flip_old_value;
+  bit flip_busy = 1'b0;
+
+  initial begin
+    forever begin
+      wait (flip_busy);
+      apply_flip(flip_part, flip_row_number, flip_bits, flip_old_value);
+      flip_busy = 1'b0;
+    end
+  end
+
+  task automatic flip_row(string part, int row, bit [63:0] bits, output logic [63:0] old_value);
+    flip_part = part;
+    flip_row_number = row;
+    flip_bits = bits;
+    flip_busy = 1'b1;
+    wait (!flip_busy);
+    old_value = flip_old_value;
+  endtask
+
+  // Queue a flip and wait until the macro's model has taken it
+  task automatic apply_flip(string part, int row, bit [63:0] bits, output logic [63:0] old_value);
+    int id;
+    int found;
+    int start;
+    id = sram_fault_pkg::flip(part, row, bits);
+    start = cycle;
+    do begin
+      wait_cycles(1);
+      found = sram_fault_pkg::find_applied(id);
+      if (found < 0 && cycle - start >= 4) begin
+        fail($sformatf("no macro named like %s took the flip of row %0d", part, row));
+        finish_run();
+      end
+    end while (found < 0);
+    old_value = sram_fault_pkg::applied[found].old_value;
+    flips_applied++;
+    if (flips_applied == 1 || model.verbose) begin
+      progress($sformatf("flip %h in row %0d taken by %s", bits, row, sram_fault_pkg::applied[found].macro));
+    end
+  endtask
+
+  // Flip a way's rows; each row must first hold what the bank wrote there
+  // The tag field is not compared with the line address, because the interface gives it both as a[39:5]
+  // and as the address above the set, which differ. Its check bits and unused bits are compared.
+  task automatic flip_tag(int index, bit [45:0] bits);
+    logic [63:0] old_value;
+    logic [45:0] row;
+    flip_row(macro_of(index, "tag"), (index / WAYS) % SETS, 64'(bits), old_value);
+    if (model.way_valid[index]) begin
+      row = old_value[45:0] ^ model.tag_flip[index];
+      if (row[45:42] !== 4'h0 || row[41:35] !== tag_encode(row[34:0])) begin
+        fail($sformatf("%s: tag row %h, check bits %h expected for its tag", way_name(index), row, tag_encode(row[34:0])));
+      end
+    end
+    model.inject_tag(index, bits);
+  endtask
+
+  task automatic flip_data(int index, int word, bit [63:0] bits);
+    logic [63:0] old_value;
+    logic [63:0] stored;
+    flip_row(macro_of(index, "data", word), line_row(index), bits, old_value);
+    if (model.way_valid[index]) begin
+      stored = old_value ^ model.data_flip[index][64 * word +: 64];
+      for (int b = 0; b < 8; b++) begin
+        if (model.way_mask[index][8 * word + b] && stored[8 * b +: 8] !== model.way_data[index][64 * word + 8 * b +: 8]) begin
+          fail($sformatf("%s word %0d: data row %h, the line's byte %0d is %h", way_name(index), word, stored, b,
+                         model.way_data[index][64 * word + 8 * b +: 8]));
+        end
+      end
+    end
+    model.inject_data(index, word, bits);
+  endtask
+
+  task automatic flip_check(int index, bit [63:0] bits);
+    logic [63:0] old_value;
+    bit [7:0] full;
+    flip_row(macro_of(index, "check"), line_row(index), bits, old_value);
+    if (model.way_valid[index]) begin
+      full = full_words(model.way_mask[index]);
+      for (int w = 0; w < WORDS; w++) begin
+        if (full[w] && (old_value[8 * w +: 8] ^ model.check_flip[index][8 * w +: 8]) !== ecc_encode(model.way_data[index][64 * w +: 64])) begin
+          fail($sformatf("%s word %0d: check byte %h as written, computed %h", way_name(index), w,
+                         old_value[8 * w +: 8] ^ model.check_flip[index][8 * w +: 8], ecc_encode(model.way_data[index][64 * w +: 64])));
+        end
+      end
+    end
+    model.inject_check(index, bits);
+  endtask
+
+  task automatic flip_mask(int index, bit [63:0] bits);
+    logic [63:0] old_value;
+    flip_row(macro_of(index, "mask"), line_row(index), bits, old_value);
+    if (model.way_valid[index] && old_value !== model.way_mask[index]) begin
+      fail($sformatf("%s: mask row %h, the line's mask %h", way_name(index), old_value, model.way_mask[index]));
+    end
+    model.inject_mask(index, bits);
+  endtask
+
+  // Two distinct bits
+  function automatic bit [63:0] two_bits(int width);
+    int first;
+    int second;
+    first = $urandom_range(0, width - 1);
+    do second = $urandom_range(0, width - 1); while (second == first);
+    return (64'h1 << first) | (64'h1 << second);
+  endfunction
+
+  // Make every word in words uncorrectable with two flipped bits
+  task automatic poison_words(int index, bit [7:0] words);
+    for (int w = 0; w < WORDS; w++) if (words[w]) flip_data(index, w, two_bits(64));
+  endtask
+
+  // Tag flips by kind: one tag bit, one check bit, two unused bits, then three double errors
+  function automatic bit [45:0] tag_flips(int kind);
+    bit [45:0] bits;
+    bits = '0;
+    case (kind)
+      0: bits[$urandom_range(0, 34)] = 1'b1;
+      1: bits[35 + $urandom_range(0, 6)] = 1'b1;
+      2: bits[45:42] = 4'(two_bits(4));
+      3: bits[34:0] = 35'(two_bits(35));
+      4: begin
+        bits[$urandom_range(0, 34)] = 1'b1;
+        bits[35 + $urandom_range(0, 6)] = 1'b1;
+      end
+      default: bits[41:35] = 7'(two_bits(7));
+    endcase
+    return bits;
+  endfunction
+
+  // Fill a set from its own channel; returns the set for the phase's list
+  task automatic fill_set(int bank, int set, int lines, int mask_kind [WAYS], ref int bank_sets [$]);
+    bit [63:0] mask;
+    bank_sets.push_back(bank * SETS + set);
+    for (int way = 0; way < lines; way++) begin
+      case (mask_kind[way])
+        0: mask = traffic.every_word_partial();
+        1: mask = traffic.random_mask(1'b1);
+        default: mask = traffic.random_mask(1'b0);
+      endcase
+      send(set / 16, traffic.fresh_line_in(bank, set), mask);
+    end
+  endtask
+
+  // Push every way of each set out with lines that cover every word
+  task automatic replace_sets(int bank_sets [$], int count = WAYS);
+    foreach (bank_sets[i]) begin
+      for (int n = 0; n < count; n++) begin
+        send(set_channel(bank_sets[i]), traffic.fresh_line_in(bank_sets[i] / SETS, bank_sets[i] % SETS), traffic.every_word_partial());
+      end
+    end
+  endtask
+
+  // Single and double flips in the data and check rows of resident lines, with traffic in other sets
+  task automatic fault_words();
+    int bank_sets [$];
+    int kinds [WAYS] = '{0, 1, 2, 0};
+    progress("flips in the data and check rows of resident lines, with traffic in sets 0, 1, 16 and 17");
+    start_background_traffic(2, 60);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      fill_set(bank, 3, WAYS, kinds, bank_sets);
+      fill_set(bank, 19, WAYS, kinds, bank_sets);
+    end
+    wait_sets_quiet(bank_sets);
+
+    // One of five error kinds, or none, in each word of every line
+    foreach (bank_sets[i]) begin
+      for (int way = 0; way < WAYS; way++) begin
+        int index;
+        wbm_injection pattern;
+        index = bank_sets[i] * WAYS + way;
+        pattern = new();
+        for (int word = 0; word < WORDS; word++) traffic.word_error(pattern, word, (way + word + i) % 6);
+        for (int word = 0; word < WORDS; word++) begin
+          if (pattern.flip_data[64 * word +: 64] != 0) flip_data(index, word, pattern.flip_data[64 * word +: 64]);
+        end
+        if (pattern.flip_check != 0) flip_check(index, pattern.flip_check);
+      end
+    end
+    progress($sformatf("%0d flips in %0d lines", flips_applied, bank_sets.size() * WAYS));
+
+    // Read every word of way 0's line, and rewrite whole words of way 1's
+    progress("hits that read the faulted words, and hits that overwrite them");
+    foreach (bank_sets[i]) begin
+      send(set_channel(bank_sets[i]), model.way_line[bank_sets[i] * WAYS], traffic.every_word_partial());
+      send(set_channel(bank_sets[i]), model.way_line[bank_sets[i] * WAYS + 1], traffic.random_mask(1'b0));
+    end
+    wait_sets_quiet(bank_sets);
+
+    progress("hits that read the words left poisoned in the line array");
+    foreach (bank_sets[i]) send(set_channel(bank_sets[i]), model.way_line[bank_sets[i] * WAYS], traffic.every_word_partial());
+    wait_sets_quiet(bank_sets);
+
+    progress("victims of every faulted line");
+    replace_sets(bank_sets);
+    stop_background_traffic();
+    quiet_flush();
+    check_counters("after data and check row faults");
+  endtask
+
+  // A victim with its own poisoned words in every RMW slot, loaded while the other slots hold theirs
+  task automatic fault_poison_slots();
+    int bank_sets [$];
+    int kinds [WAYS] = '{0, 0, 0, 0};
+    line_addr_t victims [$];
+    line_addr_t last;
+    bit slot_seen [int];
+    bit [31:0] status;
+    int index;
+    int slot;
+    progress("a poisoned victim in every RMW slot, no two with the same poisoned words");
+    for (int bank = 0; bank < BANKS; bank++) begin
+      fill_set(bank, 5, WAYS, kinds, bank_sets);
+      fill_set(bank, 6, WAYS, kinds, bank_sets);
+      fill_set(bank, 21, WAYS, kinds, bank_sets);
+      fill_set(bank, 22, WAYS, kinds, bank_sets);
+    end
+    wait_sets_quiet(bank_sets);
+
+    // Victim i has the words of i + 1 poisoned, and the next victim of the first set those of 17
+    foreach (bank_sets[i]) begin
+      index = bank_sets[i] * WAYS + model.pointer[bank_sets[i]];
+      victims.push_back(model.way_line[index]);
+      poison_words(index, 8'(i + 1));
+    end
+    index = bank_sets[0] * WAYS + (model.pointer[bank_sets[0]] + 1) % WAYS;
+    last = model.way_line[index];
+    poison_words(index, 8'(bank_sets.size() + 1));
+
+    // Push the sixteen out with their reads held
+    foreach (victims[i]) hold_line[victims[i]] = 1'b1;
+    replace_sets(bank_sets, 1);
+    foreach (victims[i]) begin
+      wait_held_read(victims[i], slot);
+      slot_seen[slot] = 1'b1;
+    end
+    read_status(status);
+    progress($sformatf("%0d victims hold %0d slots, STATUS shows %0d", victims.size(), slot_seen.size(), status[20:16]));
+    if (slot_seen.size() != SLOTS || status[20:16] != SLOTS) fail($sformatf("poisoned victims hold %0d slots, STATUS %0d", slot_seen.size(), status[20:16]));
+
+    // Load one more into the first slot to come free while fifteen wait
+    send(set_channel(bank_sets[0]), traffic.fresh_line_in(bank_sets[0] / SETS, bank_sets[0] % SETS), traffic.every_word_partial());
+    wait_cycles(40);
+    hold_line.delete(victims[0]);
+    wait_read_of(last);
+    wait_cycles(40);
+    foreach (victims[i]) hold_line.delete(victims[i]);
+    quiet_flush();
+    check_counters("after poisoned victims in every slot");
+  endtask
+
+  // Mask row flips that drop resident bytes
+  // A rising mask bit is left out: it writes back a byte whose row data no eviction has defined.
+  task automatic fault_masks();
+    int bank_sets [$];
+    int kinds [WAYS] = '{2, 2, 0, 1};
+    progress("flips in the mask rows of resident lines, with traffic in sets 0, 1, 16 and 17");
+    start_background_traffic(2, 60);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      fill_set(bank, 7, WAYS, kinds, bank_sets);
+      fill_set(bank, 23, WAYS, kinds, bank_sets);
+    end
+    wait_sets_quiet(bank_sets);
+
+    foreach (bank_sets[i]) begin
+      for (int way = 0; way < WAYS; way++) begin
+        int index;
+        bit [63:0] mask;
+        bit [63:0] bits;
+        int taken;
+        index = bank_sets[i] * WAYS + way;
+        mask = model.way_mask[index];
+        bits = '0;
+        taken = 0;
+        for (int w = 0; w < WORDS && taken < 2; w++) begin
+          bit [7:0] bytes;
+          bytes = mask[8 * w +: 8];
+          if (bytes == 8'h00) continue;
+          case (way)
+            // One byte of a whole word, then every byte of the next covered word
+            0: bits[8 * w +: 8] = taken == 0 ? 8'h01 << $urandom_range(0, 7) : bytes;
+            // The lowest byte of two covered words
+            1, 2: bits[8 * w +: 8] = bytes & -bytes;
+            // Every byte of one word
+            default: bits[8 * w +: 8] = bytes;
+          endcase
+          taken += way == 3 ? 2 : 1;
+        end
+        flip_mask(index, bits);
+      end
+    end
+
+    // A hit puts back some of the dropped bytes of way 2's line
+    progress("hits that cover dropped bytes again");
+    foreach (bank_sets[i]) begin
+      int index;
+      index = bank_sets[i] * WAYS + 2;
+      send(set_channel(bank_sets[i]), model.way_line[index], traffic.random_mask(1'b1) | (traffic.every_word_partial() & ~model.way_mask[index]));
+    end
+    wait_sets_quiet(bank_sets);
+
+    progress("victims and a flush write the lines back by their masks as they stand");
+    replace_sets(bank_sets, 2);
+    stop_background_traffic();
+    quiet_flush();
+    check_counters("after mask row faults");
+  endtask
+
+  // Tag flips: corrected in every lookup, lost on a double error, ignored in unused bits and invalid ways
+  task automatic fault_tags();
+    int full_sets [$];
+    int single_sets [$];
+    int spare_sets [$];
+    int all_sets [$];
+    int kinds [WAYS] = '{1, 2, 1, 0};
+    line_addr_t lost [$];
+    progress("flips in the tag rows, with traffic in sets 0, 1, 16 and 17");
+    start_background_traffic(2, 60);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int channel = 0; channel < 2; channel++) begin
+        fill_set(bank, 9 + 16 * channel, WAYS, kinds, full_sets);
+        fill_set(bank, 10 + 16 * channel, 1, kinds, single_sets);
+        fill_set(bank, 11 + 16 * channel, 2, kinds, spare_sets);
+      end
+    end
+    all_sets = {full_sets, single_sets, spare_sets};
+    wait_sets_quiet(all_sets);
+
+    // Full sets: ways 0 and 1 corrected, way 2 in its unused bits, way 3 lost
+    foreach (full_sets[i]) begin
+      int base;
+      base = full_sets[i] * WAYS;
+      for (int way = 0; way < 3; way++) flip_tag(base + way, tag_flips(way));
+      lost.push_back(model.way_line[base + 3]);
+      flip_tag(base + 3, tag_flips(3 + i % 3));
+    end
+
+    // One valid way, corrected or lost, which the flush meets
+    foreach (single_sets[i]) flip_tag(single_sets[i] * WAYS, tag_flips(i % 2 == 0 ? 0 : 3 + i % 3));
+
+    // Two valid ways, one corrected, and flips in the tags of the two invalid ways
+    foreach (spare_sets[i]) begin
+      flip_tag(spare_sets[i] * WAYS, tag_flips(1));
+      flip_tag(spare_sets[i] * WAYS + 2, tag_flips(3 + i % 3));
+      flip_tag(spare_sets[i] * WAYS + 3, tag_flips(0));
+    end
+
+    progress("hits on corrected tags, evictions to the lost lines, allocations over flipped invalid ways");
+    foreach (full_sets[i]) begin
+      int base;
+      base = full_sets[i] * WAYS;
+      send(set_channel(full_sets[i]), model.way_line[base], traffic.random_mask(1'b1));
+      send(set_channel(full_sets[i]), model.way_line[base + 1], '1);
+      send(set_channel(full_sets[i]), lost[i], traffic.random_mask(1'b1));
+    end
+    replace_sets(spare_sets, 2);
+    wait_sets_quiet(all_sets);
+    stop_background_traffic();
+    wait_quiet();
+    check_counters("after tag faults", 1'b1);
+
+    // The tag counters are read-only
+    reg_write(REG_TAG_CORRECTED, 32'h0);
+    reg_write(REG_TAG_UNCORRECTABLE, 32'hFFFF_FFFF);
+    check_counters("after writes to the tag counters", 1'b1);
+
+    progress("victims of every corrected tag, then a flush of the sets with one valid way");
+    start_background_traffic(2, 60);
+    replace_sets(full_sets);
+    replace_sets(spare_sets);
+    stop_background_traffic();
+    quiet_flush();
+    check_counters("after the tag faults were written back", 1'b1);
+
+    progress("CLEAR resets the tag counters and STATUS.LINE_LOST");
+    clear_counters();
+    check_counters("after CLEAR", 1'b1);
+  endtask
+
+  // Each fault phase runs in a process of its own, which keeps it out of the main process: the compiled
+  // bench makes one function of each process, and the compile time grows faster than its size
+  int fault_phase = 0;
+
+  initial begin
+    forever begin
+      wait (fault_phase == 1);
+      fault_words();
+      fault_phase = 0;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (fault_phase == 2);
+      fault_poison_slots();
+      fault_phase = 0;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (fault_phase == 3);
+      fault_masks();
+      fault_phase = 0;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (fault_phase == 4);
+      fault_tags();
+      fault_phase = 0;
+    end
+  end
+
   task automatic run_ecc();
     line_addr_t lines [$];
     bit [63:0] masks [$];
@@ -1690,7 +2206,15 @@ module garmisch_wbm_tb;
       send(0, traffic.fresh_line_in(i, 28), traffic.random_mask(1'b0));
       wait_channels_idle();
     end
-    final_checks();
+    quiet_flush();
+    check_counters("after the readback errors");
+
+    // Faults in the bank's own rows, the tag faults last
+    for (int phase = 1; phase <= 4; phase++) begin
+      fault_phase = phase;
+      wait (fault_phase == 0);
+    end
+    final_checks(1'b1, 1'b1);
   endtask
 
   task automatic start_background_traffic(int sets, int gap_pct);
@@ -2305,7 +2829,7 @@ module garmisch_wbm_tb;
     line_addr_t resident [$];
     bit seen_slots;
     bit seen_entries;
-    bit [7:0] unmapped [6] = '{8'h0C, 8'h30, 8'h34, 8'h40, 8'h80, 8'hFC};
+    bit [7:0] unmapped [6] = '{8'h0C, 8'h38, 8'h3C, 8'h40, 8'h80, 8'hFC};
     bit [7:0] mapped [11] = '{REG_ID, REG_CTRL, REG_STATUS, REG_HIT, REG_ALLOC, REG_FULL_WRITE, REG_VICTIM, REG_RMW,
                               REG_CORRECTED, REG_UNCORRECTABLE, REG_STALE};
 
@@ -2380,8 +2904,8 @@ module garmisch_wbm_tb;
     join
     if (!write_done || write_resp != 2'b00 || !done || resp != 2'b00 || value != 0) fail("CTRL write and read in one cycle");
     fork
-      axi_write(8'h30, 32'h5, 4'hF, write_resp, write_done);
-      axi_read(8'h30, value, resp, done);
+      axi_write(8'h38, 32'h5, 4'hF, write_resp, write_done);
+      axi_read(8'h38, value, resp, done);
     join
     if (!write_done || write_resp != 2'b10 || !done || resp != 2'b10 || value != 0) fail("unmapped write and read in one cycle");
 
@@ -2428,6 +2952,7 @@ module garmisch_wbm_tb;
     void'($urandom(seed));
     model = new();
     traffic = new(model);
+    foreach (set_accept_cycle[i]) set_accept_cycle[i] = -QUIET_GAP;
     model.verbose = $test$plusargs("trace");
     settle_before_flush = $test$plusargs("settle_before_flush");
     if ($value$plusargs("error_limit=%d", error_limit)) model.max_messages = error_limit;
