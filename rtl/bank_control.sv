@@ -21,6 +21,7 @@ module bank_control
   input  logic                   op_ready,
   output logic                   reserve,
   input  logic                   flush_line_taken,
+  input  logic                   flush_line_dropped,
 
   // Flush walk
   input  logic                   flush_request,
@@ -30,6 +31,10 @@ module bank_control
   output logic                   walk_clear,
   output logic [WAY_W-1:0]       walk_way,
 
+  // Ways that the lookup in stage 5 is losing
+  input  logic [SET_W-1:0]       lookup_set,
+  input  logic [WAYS-1:0]        lost_ways,
+
   // Tag read, stage 3
   output logic                   tag_read,
   output logic [SET_W-1:0]       tag_read_address,
@@ -37,6 +42,7 @@ module bank_control
   // Stage 4 registers
   output logic                   tag_read_valid,
   output logic                   tag_read_walk,
+  output logic                   tag_read_dead,
   output logic [SET_W-1:0]       tag_read_set,
   output logic [LINE_ADDR_W-1:0] tag_read_addr,
   output logic [INDEX_W-1:0]     tag_read_index,
@@ -117,13 +123,18 @@ module bank_control
   assign walk_clear = walk_issue;
 
   // Stage 4 registers
+  // A walk step is dead when the lookup of the step before it loses the walked way in the same cycle. The
+  // valid bits show that loss only from the next cycle, and keeping it off the issue path holds the walk's
+  // timing. The lookup of a dead step checks nothing and writes nothing back.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       tag_read_valid <= 1'b0;
       tag_read_walk <= 1'b0;
+      tag_read_dead <= 1'b0;
     end else begin
       tag_read_valid <= issue;
       tag_read_walk <= walk_issue;
+      tag_read_dead <= walk_issue && (lookup_set == walk_set) && lost_ways[walk_way];
     end
   end
 
@@ -183,8 +194,8 @@ module bank_control
     endcase
   end
 
-  // Count flushed lines until the top has taken them
-  assign flush_lines_next = flush_lines + 3'(walk_issue) - 3'(flush_line_taken);
+  // Count flushed lines until the top has taken them, or until a lost tag or a dead step has dropped them
+  assign flush_lines_next = flush_lines + 3'(walk_issue) - 3'(flush_line_taken) - 3'(flush_line_dropped);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -225,7 +236,7 @@ module bank_control
   always_ff @(posedge clk) begin
     if (reset_n && checks_armed) begin
       assert (!(issue && occupied[0]));
-      assert (!(flush_line_taken && flush_lines == '0));
+      assert (3'(flush_line_taken) + 3'(flush_line_dropped) <= flush_lines);
       assert (!(walk_issue && flush_lines == 3'd7));
     end
   end

@@ -14,6 +14,7 @@ module bank_lookup
   // Stage 4 registers
   input  logic                       tag_read_valid,
   input  logic                       tag_read_walk,
+  input  logic                       tag_read_dead,
   input  logic [SET_W-1:0]           tag_read_set,
   input  logic [LINE_ADDR_W-1:0]     tag_read_addr,
   input  logic [INDEX_W-1:0]         tag_read_index,
@@ -23,9 +24,15 @@ module bank_lookup
 
   // Tags and state of the lookup set
   input  logic [WAYS-1:0][TAG_W-1:0] tag_value,
+  input  logic [WAYS-1:0]            tag_corrected,
+  input  logic [WAYS-1:0]            tag_uncorrectable,
+  input  logic                       walk_kept,
   output logic [SET_W-1:0]           lookup_set,
   input  logic [WAYS-1:0]            way_valid,
   input  logic [WAY_W-1:0]           way_pointer,
+
+  // Ways lost to an uncorrectable tag, cleared in stage 5
+  output logic [WAYS-1:0]            lost_ways,
 
   // Line array read, stage 5
   output logic [LINE_WORDS-1:0]      read_word,
@@ -46,11 +53,14 @@ module bank_lookup
   output logic [LINE_ADDR_W-1:0]     line_read_op_addr,
   output logic [INDEX_W-1:0]         line_read_index,
   output logic [LINE_WORDS-1:0]      line_read_word_any,
-  output logic [LINE_WORDS-1:0]      line_read_word_read
+  output logic [LINE_WORDS-1:0]      line_read_word_read,
+  output logic [WAYS-1:0]            line_read_tag_corrected,
+  output logic [WAYS-1:0]            line_read_tag_lost
 );
 
   logic                   lookup_valid;
   logic                   lookup_walk;
+  logic                   lookup_dead;
   logic [LINE_ADDR_W-1:0] lookup_addr;
   logic [INDEX_W-1:0]     lookup_index;
   logic [WAY_W-1:0]       lookup_way;
@@ -58,6 +68,9 @@ module bank_lookup
   logic [LINE_WORDS-1:0]  lookup_word_any;
 
   logic [TAG_W-1:0] lookup_tag;
+  logic             lookup_live;
+  logic [WAYS-1:0]  checked_ways;
+  logic [WAYS-1:0]  live_ways;
   logic [WAYS-1:0]  way_match;
   logic             any_match;
   logic [WAY_W-1:0] hit_way;
@@ -67,6 +80,7 @@ module bank_lookup
   logic             hit;
   logic             full;
   logic             alloc;
+  logic             write_back;
   logic             victim;
   logic [WAY_W-1:0] victim_way;
   logic [WAY_W-1:0] way;
@@ -77,9 +91,11 @@ module bank_lookup
     if (!reset_n) begin
       lookup_valid <= 1'b0;
       lookup_walk <= 1'b0;
+      lookup_dead <= 1'b0;
     end else begin
       lookup_valid <= tag_read_valid;
       lookup_walk <= tag_read_walk;
+      lookup_dead <= tag_read_dead;
     end
   end
 
@@ -92,11 +108,28 @@ module bank_lookup
     lookup_word_any <= tag_read_word_any;
   end
 
+  // Check the tags of the valid ways and of the walked way, whose valid bit the walk cleared at issue
+  // A dead walk step chose a way that the step before it was losing, so it checks nothing.
+  assign lookup_live = lookup_valid && !lookup_dead;
+
+  always_comb begin
+    checked_ways = way_valid;
+    if (lookup_walk) begin
+      checked_ways[lookup_way] = 1'b1;
+    end
+  end
+
+  assign lost_ways = {WAYS{lookup_live}} & checked_ways & tag_uncorrectable;
+
+  // Take a way whose tag is uncorrectable as invalid
+  // This AND is the only gate that the tag check adds to the compare and the way choice.
+  assign live_ways = way_valid & ~tag_uncorrectable;
+
   // Compare the tags of every way
   assign lookup_tag = tag_of(lookup_addr);
 
   for (genvar index = 0; index < WAYS; index++) begin : g_match
-    assign way_match[index] = way_valid[index] && (tag_value[index] == lookup_tag);
+    assign way_match[index] = live_ways[index] && (tag_value[index] == lookup_tag);
   end
 
   assign any_match = (way_match != '0);
@@ -111,12 +144,12 @@ module bank_lookup
   end
 
   // Choose the way to allocate
-  assign all_valid = (way_valid == '1);
+  assign all_valid = (live_ways == '1);
 
   always_comb begin
     free_way = '0;
     for (int index = WAYS - 1; index >= 0; index--) begin
-      if (!way_valid[index]) begin
+      if (!live_ways[index]) begin
         free_way = WAY_W'(index);
       end
     end
@@ -127,7 +160,8 @@ module bank_lookup
   assign hit = eviction && any_match;
   assign full = eviction && !any_match && (lookup_word_full == '1);
   assign alloc = eviction && !any_match && (lookup_word_full != '1);
-  assign victim = (alloc && all_valid) || (lookup_valid && lookup_walk);
+  assign write_back = lookup_valid && walk_kept;
+  assign victim = (alloc && all_valid) || write_back;
 
   // The victim way does not depend on the compare, which keeps the victim address off the compare path
   assign victim_way = lookup_walk ? lookup_way : way_pointer;
@@ -165,6 +199,8 @@ module bank_lookup
       line_read_full <= 1'b0;
       line_read_advance <= 1'b0;
       line_read_word_read <= '0;
+      line_read_tag_corrected <= '0;
+      line_read_tag_lost <= '0;
     end else begin
       line_read_valid <= lookup_valid;
       line_read_walk <= lookup_valid && lookup_walk;
@@ -174,6 +210,8 @@ module bank_lookup
       line_read_full <= full;
       line_read_advance <= alloc && all_valid;
       line_read_word_read <= read_word;
+      line_read_tag_corrected <= {WAYS{lookup_live}} & checked_ways & tag_corrected;
+      line_read_tag_lost <= lost_ways;
     end
   end
 
@@ -209,6 +247,15 @@ module bank_lookup
   always_ff @(posedge clk) begin
     if (reset_n && checks_armed && eviction) begin
       assert ((way_match & (way_match - 1'b1)) == '0);
+    end
+  end
+
+  // Check that a lost way is never hit nor offered, and that only walk steps are dead
+  always_ff @(posedge clk) begin
+    if (reset_n && checks_armed && lookup_valid) begin
+      assert (!(hit && tag_uncorrectable[hit_way]));
+      assert (!(victim && tag_uncorrectable[victim_way]));
+      assert (!(lookup_dead && (!lookup_walk || victim)));
     end
   end
 

@@ -17,18 +17,31 @@ module bank_tag_array
   input  logic [SET_W-1:0]           write_set,
   input  logic [TAG_W-1:0]           write_tag,
 
-  // Registered in stage 4, used in stage 5
-  output logic [WAYS-1:0][TAG_W-1:0] tag_value
+  // Way of a walk step, stage 4
+  input  logic                       walk,
+  input  logic [WAY_W-1:0]           walk_way,
+
+  // Checked, corrected and registered in stage 4, used in stage 5
+  output logic [WAYS-1:0][TAG_W-1:0] tag_value,
+  output logic [WAYS-1:0]            tag_corrected,
+  output logic [WAYS-1:0]            tag_uncorrectable,
+  output logic                       walk_kept
 );
 
   localparam int MACRO_W = 46;
+  localparam int SPARE_W = MACRO_W - TAG_W - TAG_CHECK_W;
 
   logic [WAYS-1:0][MACRO_W-1:0] read_data;
+  tag_result_t [WAYS-1:0] decoded;
   logic [WAYS-1:0] way_write;
   logic [SET_W-1:0] address;
+  logic [MACRO_W-1:0] write_data;
 
   // Reads fall in even slots and writes in odd ones, so the write address wins only when it is used
   assign address = write ? write_set : read_set;
+
+  // Encode the tag with its check bits
+  assign write_data = {{SPARE_W{1'b0}}, tag_encode(write_tag), write_tag};
 
   for (genvar way = 0; way < WAYS; way++) begin : g_way
     assign way_write[way] = write && (write_way == WAY_W'(way));
@@ -38,16 +51,23 @@ module bank_tag_array
       .enable    (read || way_write[way]),
       .write     (way_write[way]),
       .address   (address),
-      .write_data({{(MACRO_W - TAG_W){1'b0}}, write_tag}),
+      .write_data(write_data),
       .read_data (read_data[way])
     );
+
+    // Check and correct each way as it is read
+    assign decoded[way] = tag_decode(read_data[way][TAG_W-1:0], read_data[way][TAG_W +: TAG_CHECK_W]);
   end
 
-  // Capture the tags in the cycle after the read
+  // Capture the tags and their flags in the cycle after the read
+  // The walk's decision to write back is registered here as well, so that stage 5 reads it from a flop.
   always_ff @(posedge clk) begin
     for (int way = 0; way < WAYS; way++) begin
-      tag_value[way] <= read_data[way][TAG_W-1:0];
+      tag_value[way] <= decoded[way].tag;
+      tag_corrected[way] <= decoded[way].corrected;
+      tag_uncorrectable[way] <= decoded[way].uncorrectable;
     end
+    walk_kept <= walk && !decoded[walk_way].uncorrectable;
   end
 
 endmodule

@@ -13,6 +13,7 @@ module bank_valid_state
   input  logic [SET_W-1:0] lookup_set,
   output logic [WAYS-1:0]  lookup_valid,
   output logic [WAY_W-1:0] lookup_pointer,
+  input  logic [WAYS-1:0]  lost_ways,
 
   // Flush walk
   input  logic [SET_W-1:0] walk_set,
@@ -30,7 +31,8 @@ module bank_valid_state
   logic [SETS-1:0][WAYS-1:0]  valid;
   logic [SETS-1:0][WAY_W-1:0] pointer;
 
-  // Update on allocation and on the walk
+  // Update on allocation, on the walk and on lost tags
+  // The walk can clear one way of a set while the lookup of its previous step clears others in the same set.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       valid <= '0;
@@ -44,6 +46,11 @@ module bank_valid_state
       end
       if (clear) begin
         valid[walk_set][clear_way] <= 1'b0;
+      end
+      for (int way = 0; way < WAYS; way++) begin
+        if (lost_ways[way]) begin
+          valid[lookup_set][way] <= 1'b0;
+        end
       end
     end
   end
@@ -71,10 +78,12 @@ module bank_valid_state
     end
   end
 
-  // Allocation and the walk never meet, since the walk starts on an empty pipeline
+  // Allocation and the walk never meet, since the walk starts on an empty pipeline, and the set interlock
+  // keeps an allocation out of a set whose lookup is losing ways
   always_ff @(posedge clk) begin
     if (reset_n && checks_armed) begin
       assert (!(allocate && clear));
+      assert (!(allocate && lost_ways != '0 && allocate_set == lookup_set));
     end
   end
 

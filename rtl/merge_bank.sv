@@ -30,7 +30,9 @@ module merge_bank
   output logic                   sts_full_write,
   output logic                   sts_victim,
   output logic [3:0]             sts_corrected,
-  output logic [3:0]             sts_uncorrectable
+  output logic [3:0]             sts_uncorrectable,
+  output logic [2:0]             sts_tag_corrected,
+  output logic [2:0]             sts_tag_lost
 );
 
   localparam int INDEX_W = $clog2(REQ_QUEUE_DEPTH);
@@ -114,6 +116,7 @@ module merge_bank
   logic                   op_ready;
   logic                   reserve;
   logic                   flush_line_taken;
+  logic                   flush_line_dropped;
   logic                   flush_busy;
   logic [SET_W-1:0]       walk_set;
   logic [WAYS-1:0]        walk_valid;
@@ -123,6 +126,7 @@ module merge_bank
   logic [SET_W-1:0]       tag_read_address;
   logic                   tag_read_valid;
   logic                   tag_read_walk;
+  logic                   tag_read_dead;
   logic [SET_W-1:0]       tag_read_set;
   logic [LINE_ADDR_W-1:0] tag_read_addr;
   logic [INDEX_W-1:0]     tag_read_index;
@@ -131,6 +135,8 @@ module merge_bank
   logic [LINE_WORDS-1:0]  tag_read_word_any;
   logic                   pipeline_empty;
   logic                   flush_idle;
+  logic [SET_W-1:0]       lookup_set;
+  logic [WAYS-1:0]        lost_ways;
 
   bank_control u_control (
     .clk               (clk),
@@ -144,16 +150,20 @@ module merge_bank
     .op_ready          (op_ready),
     .reserve           (reserve),
     .flush_line_taken  (flush_line_taken),
+    .flush_line_dropped(flush_line_dropped),
     .flush_request     (ctl_flush_q),
     .flush_busy        (flush_busy),
     .walk_set          (walk_set),
     .walk_valid        (walk_valid),
     .walk_clear        (walk_clear),
     .walk_way          (walk_way),
+    .lookup_set        (lookup_set),
+    .lost_ways         (lost_ways),
     .tag_read          (tag_read),
     .tag_read_address  (tag_read_address),
     .tag_read_valid    (tag_read_valid),
     .tag_read_walk     (tag_read_walk),
+    .tag_read_dead     (tag_read_dead),
     .tag_read_set      (tag_read_set),
     .tag_read_addr     (tag_read_addr),
     .tag_read_index    (tag_read_index),
@@ -168,6 +178,9 @@ module merge_bank
 
   // Tag arrays
   logic [WAYS-1:0][TAG_W-1:0] tag_value;
+  logic [WAYS-1:0]            tag_corrected;
+  logic [WAYS-1:0]            tag_uncorrectable;
+  logic                       walk_kept;
   logic                       line_read_valid;
   logic                       line_read_walk;
   logic                       line_read_hit;
@@ -182,20 +195,26 @@ module merge_bank
   logic [INDEX_W-1:0]         line_read_index;
   logic [LINE_WORDS-1:0]      line_read_word_any;
   logic [LINE_WORDS-1:0]      line_read_word_read;
+  logic [WAYS-1:0]            line_read_tag_corrected;
+  logic [WAYS-1:0]            line_read_tag_lost;
 
   bank_tag_array u_tags (
-    .clk      (clk),
-    .read     (tag_read),
-    .read_set (tag_read_address),
-    .write    (line_read_alloc),
-    .write_way(line_read_way),
-    .write_set(line_read_set),
-    .write_tag(line_read_tag),
-    .tag_value(tag_value)
+    .clk              (clk),
+    .read             (tag_read),
+    .read_set         (tag_read_address),
+    .write            (line_read_alloc),
+    .write_way        (line_read_way),
+    .write_set        (line_read_set),
+    .write_tag        (line_read_tag),
+    .walk             (tag_read_walk && !tag_read_dead),
+    .walk_way         (tag_read_way),
+    .tag_value        (tag_value),
+    .tag_corrected    (tag_corrected),
+    .tag_uncorrectable(tag_uncorrectable),
+    .walk_kept        (walk_kept)
   );
 
   // Valid bits and replacement pointers
-  logic [SET_W-1:0] lookup_set;
   logic [WAYS-1:0]  way_valid;
   logic [WAY_W-1:0] way_pointer;
 
@@ -206,6 +225,7 @@ module merge_bank
     .lookup_set      (lookup_set),
     .lookup_valid    (way_valid),
     .lookup_pointer  (way_pointer),
+    .lost_ways       (lost_ways),
     .walk_set        (walk_set),
     .walk_valid      (walk_valid),
     .clear           (walk_clear),
@@ -222,39 +242,49 @@ module merge_bank
   logic [ROW_W-1:0]      read_row;
 
   bank_lookup u_lookup (
-    .clk                (clk),
-    .reset_n            (reset_n),
-    .test_mode          (test_mode),
-    .tag_read_valid     (tag_read_valid),
-    .tag_read_walk      (tag_read_walk),
-    .tag_read_set       (tag_read_set),
-    .tag_read_addr      (tag_read_addr),
-    .tag_read_index     (tag_read_index),
-    .tag_read_way       (tag_read_way),
-    .tag_read_word_full (tag_read_word_full),
-    .tag_read_word_any  (tag_read_word_any),
-    .tag_value          (tag_value),
-    .lookup_set         (lookup_set),
-    .way_valid          (way_valid),
-    .way_pointer        (way_pointer),
-    .read_word          (read_word),
-    .read_rows          (read_rows),
-    .read_row           (read_row),
-    .line_read_valid    (line_read_valid),
-    .line_read_walk     (line_read_walk),
-    .line_read_hit      (line_read_hit),
-    .line_read_alloc    (line_read_alloc),
-    .line_read_victim   (line_read_victim),
-    .line_read_full     (line_read_full),
-    .line_read_advance  (line_read_advance),
-    .line_read_way      (line_read_way),
-    .line_read_set      (line_read_set),
-    .line_read_tag      (line_read_tag),
-    .line_read_op_addr  (line_read_op_addr),
-    .line_read_index    (line_read_index),
-    .line_read_word_any (line_read_word_any),
-    .line_read_word_read(line_read_word_read)
+    .clk                    (clk),
+    .reset_n                (reset_n),
+    .test_mode              (test_mode),
+    .tag_read_valid         (tag_read_valid),
+    .tag_read_walk          (tag_read_walk),
+    .tag_read_dead          (tag_read_dead),
+    .tag_read_set           (tag_read_set),
+    .tag_read_addr          (tag_read_addr),
+    .tag_read_index         (tag_read_index),
+    .tag_read_way           (tag_read_way),
+    .tag_read_word_full     (tag_read_word_full),
+    .tag_read_word_any      (tag_read_word_any),
+    .tag_value              (tag_value),
+    .tag_corrected          (tag_corrected),
+    .tag_uncorrectable      (tag_uncorrectable),
+    .walk_kept              (walk_kept),
+    .lookup_set             (lookup_set),
+    .way_valid              (way_valid),
+    .way_pointer            (way_pointer),
+    .lost_ways              (lost_ways),
+    .read_word              (read_word),
+    .read_rows              (read_rows),
+    .read_row               (read_row),
+    .line_read_valid        (line_read_valid),
+    .line_read_walk         (line_read_walk),
+    .line_read_hit          (line_read_hit),
+    .line_read_alloc        (line_read_alloc),
+    .line_read_victim       (line_read_victim),
+    .line_read_full         (line_read_full),
+    .line_read_advance      (line_read_advance),
+    .line_read_way          (line_read_way),
+    .line_read_set          (line_read_set),
+    .line_read_tag          (line_read_tag),
+    .line_read_op_addr      (line_read_op_addr),
+    .line_read_index        (line_read_index),
+    .line_read_word_any     (line_read_word_any),
+    .line_read_word_read    (line_read_word_read),
+    .line_read_tag_corrected(line_read_tag_corrected),
+    .line_read_tag_lost     (line_read_tag_lost)
   );
+
+  // End a walk step that offers no line: its tag was lost, or it was dead
+  assign flush_line_dropped = line_read_walk && !line_read_victim;
 
   // Line, check and mask arrays
   logic                        write_valid;
@@ -435,6 +465,8 @@ module merge_bank
   // Event outputs
   logic [3:0] corrected_count;
   logic [3:0] uncorrectable_count;
+  logic [2:0] tag_corrected_count;
+  logic [2:0] tag_lost_count;
 
   always_comb begin
     corrected_count = '0;
@@ -442,6 +474,12 @@ module merge_bank
     for (int word = 0; word < LINE_WORDS; word++) begin
       corrected_count = corrected_count + 4'(merge_corrected[word]);
       uncorrectable_count = uncorrectable_count + 4'(merge_uncorrectable[word]);
+    end
+    tag_corrected_count = '0;
+    tag_lost_count = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      tag_corrected_count = tag_corrected_count + 3'(line_read_tag_corrected[way]);
+      tag_lost_count = tag_lost_count + 3'(line_read_tag_lost[way]);
     end
   end
 
@@ -453,6 +491,8 @@ module merge_bank
       sts_victim <= 1'b0;
       sts_corrected <= '0;
       sts_uncorrectable <= '0;
+      sts_tag_corrected <= '0;
+      sts_tag_lost <= '0;
     end else begin
       sts_hit <= line_read_hit;
       sts_alloc <= line_read_alloc;
@@ -460,6 +500,8 @@ module merge_bank
       sts_victim <= op_push && !merge_full;
       sts_corrected <= corrected_count;
       sts_uncorrectable <= uncorrectable_count;
+      sts_tag_corrected <= tag_corrected_count;
+      sts_tag_lost <= tag_lost_count;
     end
   end
 

@@ -84,6 +84,47 @@ package wbm_pkg;
     return result;
   endfunction
 
+  // SEC-DED (42,35) tag columns: all 35 weight-3 values of seven bits in increasing order
+  localparam int TAG_CHECK_W = 7;
+  localparam logic [TAG_CHECK_W-1:0] TAG_COLUMN [0:TAG_W-1] = '{
+    7'h07, 7'h0B, 7'h0D, 7'h0E, 7'h13, 7'h15, 7'h16, 7'h19,
+    7'h1A, 7'h1C, 7'h23, 7'h25, 7'h26, 7'h29, 7'h2A, 7'h2C,
+    7'h31, 7'h32, 7'h34, 7'h38, 7'h43, 7'h45, 7'h46, 7'h49,
+    7'h4A, 7'h4C, 7'h51, 7'h52, 7'h54, 7'h58, 7'h61, 7'h62,
+    7'h64, 7'h68, 7'h70
+  };
+
+  function automatic logic [TAG_CHECK_W-1:0] tag_encode(input logic [TAG_W-1:0] tag);
+    logic [TAG_CHECK_W-1:0] check;
+    check = '0;
+    for (int i = 0; i < TAG_W; i++) begin
+      check = check ^ (TAG_COLUMN[i] & {TAG_CHECK_W{tag[i]}});
+    end
+    return check;
+  endfunction
+
+  typedef struct packed {
+    logic [TAG_W-1:0] tag;
+    logic corrected;
+    logic uncorrectable;
+  } tag_result_t;
+
+  function automatic tag_result_t tag_decode(input logic [TAG_W-1:0] tag, input logic [TAG_CHECK_W-1:0] check);
+    tag_result_t result;
+    logic [TAG_CHECK_W-1:0] syndrome;
+    logic [TAG_W-1:0] flip;
+    logic check_hit;
+    syndrome = tag_encode(tag) ^ check;
+    for (int i = 0; i < TAG_W; i++) begin
+      flip[i] = (syndrome == TAG_COLUMN[i]);
+    end
+    check_hit = (syndrome != '0) && ((syndrome & (syndrome - 1'b1)) == '0);
+    result.tag = tag ^ flip;
+    result.corrected = (flip != '0) | check_hit;
+    result.uncorrectable = (syndrome != '0) & (flip == '0) & ~check_hit;
+    return result;
+  endfunction
+
   // Bank select: XOR fold of the line address into two bits
   function automatic logic [1:0] bank_of(input logic [LINE_ADDR_W-1:0] line_addr);
     logic [1:0] bank;
