@@ -18,6 +18,8 @@ module core_registers
   input  logic [BANKS-1:0] sts_victim,
   input  logic [BANKS-1:0][3:0] sts_corrected,
   input  logic [BANKS-1:0][3:0] sts_uncorrectable,
+  input  logic [BANKS-1:0][2:0] sts_tag_corrected,
+  input  logic [BANKS-1:0][2:0] sts_tag_lost,
   output logic ctl_flush,
 
   // Eviction and memory paths
@@ -43,7 +45,10 @@ module core_registers
   output logic [31:0] rmw_count,
   output logic [31:0] ecc_corrected_count,
   output logic [31:0] ecc_uncorrectable_count,
-  output logic [31:0] stale_response_count
+  output logic [31:0] stale_response_count,
+  output logic [31:0] tag_corrected_count,
+  output logic [31:0] tag_uncorrectable_count,
+  output logic line_lost
 );
 
   typedef enum logic [1:0] {
@@ -73,6 +78,8 @@ module core_registers
   logic [BANKS-1:0] victim_q;
   logic [BANKS-1:0][3:0] corrected_q;
   logic [BANKS-1:0][3:0] uncorrectable_q;
+  logic [BANKS-1:0][2:0] tag_corrected_q;
+  logic [BANKS-1:0][2:0] tag_lost_q;
   logic ev_rmw_q;
   logic [3:0] readback_corrected_q;
   logic [3:0] readback_uncorrectable_q;
@@ -84,6 +91,8 @@ module core_registers
   logic [2:0] victim_step;
   logic [6:0] corrected_step;
   logic [6:0] uncorrectable_step;
+  logic [4:0] tag_corrected_step;
+  logic [4:0] tag_lost_step;
 
   function automatic logic [2:0] count_banks(input logic [BANKS-1:0] events);
     logic [2:0] count;
@@ -99,6 +108,15 @@ module core_registers
     sum = 7'(readback);
     for (int bank = 0; bank < BANKS; bank++) begin
       sum = sum + 7'(banks[bank]);
+    end
+    return sum;
+  endfunction
+
+  function automatic logic [4:0] sum_ways(input logic [BANKS-1:0][2:0] banks);
+    logic [4:0] sum;
+    sum = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      sum = sum + 5'(banks[bank]);
     end
     return sum;
   endfunction
@@ -130,6 +148,8 @@ module core_registers
       victim_q <= '0;
       corrected_q <= '0;
       uncorrectable_q <= '0;
+      tag_corrected_q <= '0;
+      tag_lost_q <= '0;
       ev_rmw_q <= 1'b0;
       readback_corrected_q <= '0;
       readback_uncorrectable_q <= '0;
@@ -145,6 +165,8 @@ module core_registers
       victim_q <= sts_victim;
       corrected_q <= sts_corrected;
       uncorrectable_q <= sts_uncorrectable;
+      tag_corrected_q <= sts_tag_corrected;
+      tag_lost_q <= sts_tag_lost;
       ev_rmw_q <= ev_rmw;
       readback_corrected_q <= readback_corrected;
       readback_uncorrectable_q <= readback_uncorrectable;
@@ -221,8 +243,10 @@ module core_registers
   assign victim_step = count_banks(victim_q);
   assign corrected_step = sum_words(corrected_q, readback_corrected_q);
   assign uncorrectable_step = sum_words(uncorrectable_q, readback_uncorrectable_q);
+  assign tag_corrected_step = sum_ways(tag_corrected_q);
+  assign tag_lost_step = sum_ways(tag_lost_q);
 
-  // Count, wrapping at 32 bits
+  // Count, wrapping at 32 bits, and hold LINE_LOST until a clear
   always_ff @(posedge clk) begin
     if (!rst_n || clear_pulse) begin
       hit_count <= '0;
@@ -233,6 +257,9 @@ module core_registers
       ecc_corrected_count <= '0;
       ecc_uncorrectable_count <= '0;
       stale_response_count <= '0;
+      tag_corrected_count <= '0;
+      tag_uncorrectable_count <= '0;
+      line_lost <= 1'b0;
     end else begin
       hit_count <= hit_count + 32'(hit_step);
       alloc_count <= alloc_count + 32'(alloc_step);
@@ -242,6 +269,9 @@ module core_registers
       ecc_corrected_count <= ecc_corrected_count + 32'(corrected_step);
       ecc_uncorrectable_count <= ecc_uncorrectable_count + 32'(uncorrectable_step);
       stale_response_count <= stale_response_count + 32'(ev_stale_q);
+      tag_corrected_count <= tag_corrected_count + 32'(tag_corrected_step);
+      tag_uncorrectable_count <= tag_uncorrectable_count + 32'(tag_lost_step);
+      line_lost <= line_lost || (tag_lost_step != '0);
     end
   end
 

@@ -139,6 +139,8 @@ module garmisch_wbm
   logic [BANKS-1:0] sts_victim;
   logic [BANKS-1:0][3:0] sts_corrected;
   logic [BANKS-1:0][3:0] sts_uncorrectable;
+  logic [BANKS-1:0][2:0] sts_tag_corrected;
+  logic [BANKS-1:0][2:0] sts_tag_lost;
 
   // Ordering tracker
   logic [BANKS-1:0] offer_hit;
@@ -213,6 +215,9 @@ module garmisch_wbm
   logic [31:0] ecc_corrected_count;
   logic [31:0] ecc_uncorrectable_count;
   logic [31:0] stale_response_count;
+  logic [31:0] tag_corrected_count;
+  logic [31:0] tag_uncorrectable_count;
+  logic line_lost;
 
   // Clock, reset and test
   clock_reset_test u_clock_reset_test (
@@ -366,7 +371,9 @@ module garmisch_wbm
     .sts_full_write(sts_full_write[0]),
     .sts_victim(sts_victim[0]),
     .sts_corrected(sts_corrected[0]),
-    .sts_uncorrectable(sts_uncorrectable[0])
+    .sts_uncorrectable(sts_uncorrectable[0]),
+    .sts_tag_corrected(sts_tag_corrected[0]),
+    .sts_tag_lost(sts_tag_lost[0])
   );
 
   merge_bank u_bank1 (
@@ -394,7 +401,9 @@ module garmisch_wbm
     .sts_full_write(sts_full_write[1]),
     .sts_victim(sts_victim[1]),
     .sts_corrected(sts_corrected[1]),
-    .sts_uncorrectable(sts_uncorrectable[1])
+    .sts_uncorrectable(sts_uncorrectable[1]),
+    .sts_tag_corrected(sts_tag_corrected[1]),
+    .sts_tag_lost(sts_tag_lost[1])
   );
 
   merge_bank u_bank2 (
@@ -422,7 +431,9 @@ module garmisch_wbm
     .sts_full_write(sts_full_write[2]),
     .sts_victim(sts_victim[2]),
     .sts_corrected(sts_corrected[2]),
-    .sts_uncorrectable(sts_uncorrectable[2])
+    .sts_uncorrectable(sts_uncorrectable[2]),
+    .sts_tag_corrected(sts_tag_corrected[2]),
+    .sts_tag_lost(sts_tag_lost[2])
   );
 
   merge_bank u_bank3 (
@@ -450,7 +461,9 @@ module garmisch_wbm
     .sts_full_write(sts_full_write[3]),
     .sts_victim(sts_victim[3]),
     .sts_corrected(sts_corrected[3]),
-    .sts_uncorrectable(sts_uncorrectable[3])
+    .sts_uncorrectable(sts_uncorrectable[3]),
+    .sts_tag_corrected(sts_tag_corrected[3]),
+    .sts_tag_lost(sts_tag_lost[3])
   );
 
   // Ordering tracker
@@ -633,6 +646,8 @@ module garmisch_wbm
     .sts_victim(sts_victim),
     .sts_corrected(sts_corrected),
     .sts_uncorrectable(sts_uncorrectable),
+    .sts_tag_corrected(sts_tag_corrected),
+    .sts_tag_lost(sts_tag_lost),
     .ctl_flush(ctl_flush),
     .ingress_empty(ingress_empty),
     .req_valid(req_valid),
@@ -654,7 +669,10 @@ module garmisch_wbm
     .rmw_count(rmw_count),
     .ecc_corrected_count(ecc_corrected_count),
     .ecc_uncorrectable_count(ecc_uncorrectable_count),
-    .stale_response_count(stale_response_count)
+    .stale_response_count(stale_response_count),
+    .tag_corrected_count(tag_corrected_count),
+    .tag_uncorrectable_count(tag_uncorrectable_count),
+    .line_lost(line_lost)
   );
 
   register_block u_register_block (
@@ -691,6 +709,9 @@ module garmisch_wbm
     .ecc_corrected_count(ecc_corrected_count),
     .ecc_uncorrectable_count(ecc_uncorrectable_count),
     .stale_response_count(stale_response_count),
+    .tag_corrected_count(tag_corrected_count),
+    .tag_uncorrectable_count(tag_uncorrectable_count),
+    .line_lost(line_lost),
     .flush_request(flush_request),
     .clear_request(clear_request)
   );

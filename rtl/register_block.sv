@@ -40,6 +40,9 @@ module register_block
   input  logic [31:0] ecc_corrected_count,
   input  logic [31:0] ecc_uncorrectable_count,
   input  logic [31:0] stale_response_count,
+  input  logic [31:0] tag_corrected_count,
+  input  logic [31:0] tag_uncorrectable_count,
+  input  logic line_lost,
 
   // CTRL requests, one AXI cycle each
   output logic flush_request,
@@ -70,6 +73,8 @@ module register_block
   localparam logic [7:0] ADDR_ECC_CORRECTED = 8'h24;
   localparam logic [7:0] ADDR_ECC_UNCORRECTABLE = 8'h28;
   localparam logic [7:0] ADDR_STALE_RESPONSES = 8'h2C;
+  localparam logic [7:0] ADDR_TAG_CORRECTED = 8'h30;
+  localparam logic [7:0] ADDR_TAG_UNCORRECTABLE = 8'h34;
 
   state_t state;
   logic [7:0] write_addr;
@@ -85,7 +90,8 @@ module register_block
     case (addr)
       ADDR_ID, ADDR_CTRL, ADDR_STATUS,
       ADDR_HIT_COUNT, ADDR_ALLOC_COUNT, ADDR_FULL_WRITE_COUNT, ADDR_VICTIM_COUNT,
-      ADDR_RMW_COUNT, ADDR_ECC_CORRECTED, ADDR_ECC_UNCORRECTABLE, ADDR_STALE_RESPONSES: return 1'b1;
+      ADDR_RMW_COUNT, ADDR_ECC_CORRECTED, ADDR_ECC_UNCORRECTABLE, ADDR_STALE_RESPONSES,
+      ADDR_TAG_CORRECTED, ADDR_TAG_UNCORRECTABLE: return 1'b1;
       default: return 1'b0;
     endcase
   endfunction
@@ -101,7 +107,7 @@ module register_block
   always_comb begin
     case (read_addr)
       ADDR_ID: read_value = {ID_CODE, ID_VERSION, 8'(MERGE_WORDS)};
-      ADDR_STATUS: read_value = {epoch, 3'b000, rmw_used, 3'b000, tracker_used, 6'b000000, core_in_reset, flush_busy};
+      ADDR_STATUS: read_value = {epoch, 3'b000, rmw_used, 3'b000, tracker_used, 5'b00000, line_lost, core_in_reset, flush_busy};
       ADDR_HIT_COUNT: read_value = hit_count;
       ADDR_ALLOC_COUNT: read_value = alloc_count;
       ADDR_FULL_WRITE_COUNT: read_value = full_write_count;
@@ -110,6 +116,8 @@ module register_block
       ADDR_ECC_CORRECTED: read_value = ecc_corrected_count;
       ADDR_ECC_UNCORRECTABLE: read_value = ecc_uncorrectable_count;
       ADDR_STALE_RESPONSES: read_value = stale_response_count;
+      ADDR_TAG_CORRECTED: read_value = tag_corrected_count;
+      ADDR_TAG_UNCORRECTABLE: read_value = tag_uncorrectable_count;
       default: read_value = '0;
     endcase
   end
