@@ -198,7 +198,8 @@ foreach word {0 1 2 3} {
   set order [concat $order [word_pins $word]]
 }
 set order [concat $order {ctl_flush sts_flush_busy sts_hit sts_alloc sts_full_write sts_victim} \
-  [bits sts_corrected 0 3] [bits sts_uncorrectable 0 3] {rst_n test_mode scan_en} \
+  [bits sts_corrected 0 3] [bits sts_uncorrectable 0 3] [bits sts_tag_corrected 0 2] [bits sts_tag_lost 0 2] \
+  {rst_n test_mode scan_en} \
   [bits scan_in 0 7] [bits scan_out 0 7]]
 foreach word {4 5 6 7} {
   set order [concat $order [word_pins $word]]
