@@ -50,6 +50,7 @@ module bank_lookup
   output logic [WAY_W-1:0]           line_read_way,
   output logic [SET_W-1:0]           line_read_set,
   output logic [TAG_W-1:0]           line_read_tag,
+  output logic [TAG_CHECK_W-1:0]     line_read_tag_check,
   output logic [LINE_ADDR_W-1:0]     line_read_op_addr,
   output logic [INDEX_W-1:0]         line_read_index,
   output logic [LINE_WORDS-1:0]      line_read_word_any,
@@ -219,6 +220,7 @@ module bank_lookup
     line_read_way <= way;
     line_read_set <= lookup_set;
     line_read_tag <= lookup_tag;
+    line_read_tag_check <= tag_encode(lookup_tag);
     line_read_op_addr <= op_addr;
     line_read_index <= lookup_index;
     line_read_word_any <= lookup_word_any;

@@ -16,6 +16,7 @@ module bank_tag_array
   input  logic [WAY_W-1:0]           write_way,
   input  logic [SET_W-1:0]           write_set,
   input  logic [TAG_W-1:0]           write_tag,
+  input  logic [TAG_CHECK_W-1:0]     write_check,
 
   // Way of a walk step, stage 4
   input  logic                       walk,
@@ -40,8 +41,9 @@ module bank_tag_array
   // Reads fall in even slots and writes in odd ones, so the write address wins only when it is used
   assign address = write ? write_set : read_set;
 
-  // Encode the tag with its check bits
-  assign write_data = {{SPARE_W{1'b0}}, tag_encode(write_tag), write_tag};
+  // Write the tag with its check bits, which the lookup encodes a cycle ahead so that the write data
+  // comes from registers
+  assign write_data = {{SPARE_W{1'b0}}, write_check, write_tag};
 
   for (genvar way = 0; way < WAYS; way++) begin : g_way
     assign way_write[way] = write && (write_way == WAY_W'(way));

@@ -191,6 +191,7 @@ module merge_bank
   logic [WAY_W-1:0]           line_read_way;
   logic [SET_W-1:0]           line_read_set;
   logic [TAG_W-1:0]           line_read_tag;
+  logic [TAG_CHECK_W-1:0]     line_read_tag_check;
   logic [LINE_ADDR_W-1:0]     line_read_op_addr;
   logic [INDEX_W-1:0]         line_read_index;
   logic [LINE_WORDS-1:0]      line_read_word_any;
@@ -206,6 +207,7 @@ module merge_bank
     .write_way        (line_read_way),
     .write_set        (line_read_set),
     .write_tag        (line_read_tag),
+    .write_check      (line_read_tag_check),
     .walk             (tag_read_walk && !tag_read_dead),
     .walk_way         (tag_read_way),
     .tag_value        (tag_value),
@@ -275,6 +277,7 @@ module merge_bank
     .line_read_way          (line_read_way),
     .line_read_set          (line_read_set),
     .line_read_tag          (line_read_tag),
+    .line_read_tag_check    (line_read_tag_check),
     .line_read_op_addr      (line_read_op_addr),
     .line_read_index        (line_read_index),
     .line_read_word_any     (line_read_word_any),
