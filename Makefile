@@ -15,6 +15,7 @@ help:
 	@echo "make ci                 checks of every landing (what .ci/run calls)"
 	@echo "make function           sign-off function checks of both levels"
 	@echo "make merge_bank-place   bank from synthesis to placement"
+	@echo "make merge_bank-stages  stage timing of the synthesized bank at SS"
 	@echo "make garmisch_wbm-place top from synthesis to placement"
 	@echo "make signoff            both levels to GDS, the whole sign-off of each, and the own checks"
 	@echo "make scan-shift         scan shift simulation through every chain"

@@ -31,7 +31,7 @@ BANK_MACRO_LEFS := $(MACRO_LEFS)
 $(BANK_NETLIST) $(BANK_FLOORPLAN) $(BANK_PDN) $(BANK_PLACED) $(BANK_CTS) $(BANK_ROUTED) $(BANK_FINAL) $(BANK_VIEW_FILES): MACRO_LIBS := $(BANK_MACRO_LIBS)
 $(BANK_NETLIST) $(BANK_FLOORPLAN) $(BANK_PDN) $(BANK_PLACED) $(BANK_CTS) $(BANK_ROUTED) $(BANK_FINAL) $(BANK_VIEW_FILES): MACRO_LEFS := $(BANK_MACRO_LEFS)
 
-.PHONY: merge_bank-handoff merge_bank-synth merge_bank-floorplan merge_bank-pdn merge_bank-place merge_bank-cts merge_bank-route merge_bank-final merge_bank-gds merge_bank-views merge_bank-picture \
+.PHONY: merge_bank-handoff merge_bank-synth merge_bank-stages merge_bank-floorplan merge_bank-pdn merge_bank-place merge_bank-cts merge_bank-route merge_bank-final merge_bank-gds merge_bank-views merge_bank-picture \
   merge_bank-equiv merge_bank-check merge_bank-early merge_bank-ci FORCE
 FORCE:
 
@@ -112,6 +112,12 @@ $(BANK_VIEW_FILES) &: $(BANK_BUILD)/digest/views
 	  $(call layout,flow/merge_bank/views.tcl,$(BANK_BUILD)/logs/views_$(corner).log)) &&) true)
 
 merge_bank-synth: $(BANK_NETLIST)
+
+# Time the tag read, lookup and tag write stages on the synthesized bank at SS, with ideal clocks and no wires
+merge_bank-stages: $(BANK_NETLIST)
+	@export STAGE_NETLIST=$(BANK_NETLIST); \
+	{ { $(call layout,scripts/bank_stage_timing.tcl,$(BANK_BUILD)/logs/stages.log) ; } | grep '^stage' ; }
+
 merge_bank-floorplan: $(BANK_FLOORPLAN)
 merge_bank-pdn: $(BANK_PDN)
 merge_bank-place: $(BANK_PLACED)
