@@ -194,9 +194,10 @@ Tag check bits
 ~~~~~~~~~~~~~~
 
 A bank's tag arrays hold one 46-bit row for each way of each set. Bits 34:0
-hold the line's 35-bit tag (the line address above the set, ``a[39:5]``),
-bits 41:35 hold the seven check bits of a (42,35) SEC-DED code, and bits
-45:42 are written as 0 and ignored on read. Tag bit i has the column of
+hold the line's 35-bit tag, which is the line address without its set
+(``a[39:7]`` in bits 34:2 and ``a[1:0]`` in bits 1:0). Bits 41:35 hold the
+seven check bits of a (42,35) SEC-DED code, and bits 45:42 are written as 0
+and ignored on read. Tag bit i has the column of
 weight three at index i in increasing order (7'h07, 7'h0B, 7'h0D, 7'h0E,
 7'h13 and so on up to 7'h70), which uses every such column exactly once.
 Check bit j is the XOR of the tag bits whose column has bit j set. On a
@@ -224,11 +225,20 @@ A valid way whose tag is uncorrectable is made invalid by the lookup that
 reads it. Its line is never merged into and never written back, since its
 address is unknown, so memory keeps what it held for that line and the
 bytes that the bank held are lost. The lookup then goes on as if the way
-had been invalid: an eviction that would have hit it allocates a way, and
-the lost way is the lowest invalid one if no other way is free. Each lost
-line adds one to ``TAG_UNCORRECTABLE`` and sets ``STATUS.LINE_LOST``. The
-tags of invalid ways are never checked. Tag errors change no timing: a hit
-is still written into its bank's line array within 14 cycles.
+had been invalid. An eviction that would have hit it misses, and a
+partial-mask miss allocates the lowest-numbered invalid way of the set, lost
+ways included. Each lost line adds one to ``TAG_UNCORRECTABLE`` and sets
+``STATUS.LINE_LOST``. The tags of invalid ways are never checked. Tag errors
+change no timing: a hit is still written into its bank's line array within
+14 cycles.
+
+A flush writes back the valid ways of each set in increasing order of way,
+with one lookup for each. Each of these lookups checks its own way and the
+other ways of the set that are still valid, so a way with a correctable
+error adds one to ``TAG_CORRECTED`` at every lookup of its set up to and
+including its own. A way that a lookup loses is not looked up again, and a
+lookup that loses its own way writes nothing back. The flush still ends,
+and ``FLUSH_BUSY`` clears with the lost lines left out.
 
 The data and check rows of a line are covered by the word code above. A
 line's byte mask row uses all 64 bits of its macro and has no check bits,
