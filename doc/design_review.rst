@@ -356,10 +356,20 @@ measured.
        miss into a false hit, so that an eviction merges into another
        line's data, or a victim is written to the wrong address.
      - moderate
-     - Open. A 35-bit tag fits a SEC-DED code of 7 check bits in the
-       46-bit row, which the design does not use yet. The bench cannot
-       reach the tag arrays from the ports.
-     - none (*not yet written*)
+     - Each tag row carries seven check bits of a (42,35) SEC-DED code.
+       Stage 4 corrects every way as it registers the tags, and stage 5
+       takes a valid way with an uncorrectable tag as invalid, clears its
+       valid bit and never hits or offers its line. The counts leave on
+       two bank pins for ``TAG_CORRECTED``, ``TAG_UNCORRECTABLE`` and
+       ``STATUS.LINE_LOST``. The interface was corrected in three places:
+       the tag is ``a[39:7]`` with ``a[1:0]`` (it gave ``a[39:5]``, which
+       overlaps the set), a lost way is allocated by the usual
+       lowest-invalid rule, and a flush's lookups are defined way by way
+       so that ``TAG_CORRECTED`` is exact after a flush.
+     - bench fault-injection run in the tag macros (*to be added by the
+       bench*), bench ``registers`` with 0x30 and 0x34 mapped (*to be
+       updated by the bench*), assertions in ``bank_lookup``,
+       ``bank_valid_state`` and ``bank_control``
    * - F7
      - With both channels saturated, 9% of the cycles carried no write on
        ``mcw_`` (906 evictions per 1000 cycles). In 178 of 3,000 cycles

@@ -327,9 +327,9 @@ specified in the `merge bank partition interface <partition.html>`__.
    * - set interlock
      - stalls an eviction whose set is still being written by an older one
    * - tag pipeline
-     - four ``fakeram_32x46``, one per way, each row a 35-bit tag and 7
-       SEC-DED check bits, the other 4 bits written as 0; tags are checked
-       and corrected in stage 4, as they are registered
+     - four ``fakeram_32x46``, one per way, each row a 35-bit tag, 7
+       SEC-DED check bits and 4 bits written as 0. Tags are checked and
+       corrected in stage 4 as they are registered.
    * - valid and replacement state
      - 128 valid bits and 32 two-bit replacement pointers in flops
    * - line array
@@ -375,7 +375,7 @@ handshake on ``ev0_`` or ``ev1_``.
      - tag arrays read, checked, corrected and registered
    * - 5
      - bank
-     - tag check and compare, line and mask read issued
+     - tag compare and way choice, line and mask read issued
    * - 6
      - bank
      - line and mask arrays read and registered
@@ -399,6 +399,41 @@ it is written back poisoned and never as a good codeword. A partial miss
 reads the whole victim row with the read issued in cycle 5, offers the
 corrected victim on ``mop_`` and writes the new line's bytes in cycle 10. A full-mask miss is offered on
 ``mop_`` with an all-ones mask and allocates nothing.
+
+Tag check
+~~~~~~~~~
+
+Stage 4 checks the tags of all four ways between the tag macros' read
+data and the tag registers, as the interface specifies (section Tag check
+bits). It registers each way's corrected tag with two flags, corrected and
+uncorrectable, and for a flush's walk step whether the walked way is kept.
+Stage 5 takes a valid way with an uncorrectable tag as invalid through one
+AND of its valid bit with the inverted flag. That gate is all that the check
+adds to the compare, the way choice and the line read issue, because the
+bank met setup by only 4.5 ps at SS (``merge_bank-signoff-7``). Stage 5
+also clears the valid bits of the lost ways and counts the corrected and the
+lost valid ways, which leave on ``sts_tag_corrected`` and ``sts_tag_lost``
+from registers one cycle later, like the other status pins. The check bits
+of an allocated tag are encoded in stage 5 and written with the tag in stage
+6, so that the tag macros' write data still comes from registers.
+
+A walk step clears its way's valid bit as it issues, two cycles before its
+lookup. When the lookup of one step loses ways of its set, the next step
+can pick one of them in the same cycle, because the valid bits show the
+loss only from the next cycle. That step is marked dead at issue, and its
+lookup checks nothing and offers nothing, so that each lost line is counted
+once. Deciding this at issue keeps the loss off the issue path. A walk step
+that offers nothing, lost or dead, returns its flush line count in stage 6,
+so ``FLUSH_BUSY`` still clears.
+
+Synthesized and timed at SS with ideal clocks and no wires (``make
+merge_bank-stages``, runs ``merge_bank-synth-3`` before and
+``merge_bank-synth-4`` after), stage 4 reaches the uncorrectable flags at
+722.5 ps and the walk flag at 740.4 ps, against about 852 ps at which a
+register must have its data. The worst stage 5 path, from the lookup set
+through the valid bits and the way choice to the line macros' address,
+gains one cell and 4.9 ps (0.4 ps when OpenSTA times the same netlists). The record ``runs/merge_bank_tag_check.rst`` gives
+every stage before and after.
 
 The tracker lookup of cycle 1 gives its hold from registers, as described
 under Tracker lookup, so the compares of cycle 0 end at the tracker's match
@@ -513,8 +548,8 @@ is 136.1 um square at 54.0% (``merge_bank-place-2``), the side rounded so
 that every macro's pins land on tracks. The top keeps the outline below by
 narrowing the channels between the banks to 9.0 um.
 
-The bank has 1,278 pins, all on its south edge: 631 inputs (the request
-port alone is 617) and 647 outputs (``mop_`` alone is 625). They go on M3
+The bank has 1,284 pins, all on its south edge: 631 inputs (the request
+port alone is 617) and 653 outputs (``mop_`` alone is 625). They go on M3
 and M5, where every second track along 134 um gives about 3,250 sites.
 
 Top
@@ -886,6 +921,8 @@ row with 12 um channels). The bank's 18,525 um\ :sup:`2` and the top's
 
 The bank's figures are those of its passing sign-off run
 (``merge_bank-signoff-6``, and again ``merge_bank-signoff-7`` on commit d303899), whose RTL the freeze leaves unchanged.
+The tag check bits change the bank's RTL after that run, and the bank has
+not been laid out again since.
 
 Changes after the freeze:
 
@@ -902,6 +939,16 @@ Changes after the freeze:
        synthesizes to 74,824 cells (``garmisch_wbm-synth-11``)
      - setup -152.3 ps at SS from ``u_bank0/mop_addr[10]`` to
        ``u_bank0/mop_grant`` (``garmisch_wbm-signoff-3``)
+   * - ``bank_tag_array``, ``bank_lookup``, ``bank_valid_state``,
+       ``bank_control``, ``merge_bank``, ``core_registers``,
+       ``register_block``
+     - a (42,35) SEC-DED code in every tag row, corrected in stage 4, a
+       lost way made invalid in stage 5, two bank status pins,
+       ``TAG_CORRECTED``, ``TAG_UNCORRECTABLE`` and ``STATUS.LINE_LOST``
+       (see Tag check); the bank synthesizes to 28,759 cells against
+       27,572 before (``merge_bank-synth-4`` and ``-3``)
+     - review row F6: a soft error in a tag could turn a miss into a false
+       hit or write a victim to the wrong address
 
 Decisions
 ---------

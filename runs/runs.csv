@@ -128,3 +128,5 @@ garmisch_wbm-timing-10,garmisch_wbm,sign-off slack and electrical on final-11 (s
 garmisch_wbm-ir-4,garmisch_wbm,sign-off power and drop only on final-11 (459.9 mW; drop VDD 2.77%; VSS 2.71%),,,,,,
 garmisch_wbm-lvs-1,garmisch_wbm,sign-off equivalence LVS and structure only on final-11 (all pass),,,,,,
 garmisch_wbm_shift-ir-3,garmisch_wbm,sign-off power and drop only on final-11 in the shift variant (72.5 mW; drop 0.40%; FAIL only on the functional pending rows),,,,,,
+merge_bank-synth-3,merge_bank,synthesis of commit 3b493fa before the tag check bits (27572 cells),3,,,,,4976.3
+merge_bank-synth-4,merge_bank,synthesis with the tag check bits on commit 6a2966e (28759 cells),1,,,,,5117.7

@@ -24,8 +24,10 @@ is 2.77% of the supply against 1.6%, and the timer's audit still gives no
 verdict within its hour.
 Every miss stands in `signoff/pending` and in
 `runs/garmisch_wbm_fifth_pass.rst`. The RTL is frozen at commit b3b908c,
-with one later change for a sign-off report (see the plan's RTL freeze
-section).
+with later changes for a sign-off report and for the tag check bits (see
+the plan's RTL freeze section). The bank's layout and sign-off figures
+predate the tag check bits, which take the synthesized bank from 27,572 to
+28,759 cells (`runs/merge_bank_tag_check.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -119,4 +121,9 @@ runs the protocol models, outside CI, and needs Debian's `rumur`.
   miss of about 55 cycles gives about two thirds of it.
 - The top is far larger than planned, mostly because the 16 RMW slots hold
   whole lines in flip-flops.
-- Tag rows carry no check bits.
+- The byte mask rows carry no check bits, so a flipped mask bit is neither
+  corrected nor detected.
+- The bench's `registers` run still takes 0x30 and 0x34 as unmapped
+  addresses, which now hold `TAG_CORRECTED` and `TAG_UNCORRECTABLE`, so it
+  fails on those five checks, and coverage and mutants cannot run at either
+  level until the bench follows the register map.
