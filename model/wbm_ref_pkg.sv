@@ -122,6 +122,13 @@ package wbm_ref_pkg;
     return UNCORRECTABLE;
   endfunction
 
+  // Tag row as the bank writes it: the line address without its set, its check bits, four zeros
+  function automatic bit [45:0] tag_row(line_addr_t line);
+    bit [34:0] tag;
+    tag = {line[39:7], line[1:0]};
+    return {4'h0, tag_encode(tag), tag};
+  endfunction
+
   // Outcome of a flip pattern on a clean codeword, by linearity of both codes: the status, and the error
   // left in the data once the decoder has acted
   function automatic ecc_status_e word_flip_status(bit [63:0] data_flip, bit [7:0] check_flip, output bit [63:0] left);
@@ -614,24 +621,14 @@ package wbm_ref_pkg;
     endfunction
 
     // A lookup checks the tag of every valid way of its set
-    // A flush does one lookup for each line that it writes back, in an order that is not stated, so a
-    // corrected tag is counted exactly only where its way is the one valid way of the set.
-    function void lookup_tags(int bank_set, bit flush_walk);
-      int valid;
-      valid = 0;
-      for (int w = 0; w < WAYS; w++) valid += way_valid[bank_set * WAYS + w];
+    function void lookup_tags(int bank_set);
       for (int w = 0; w < WAYS; w++) begin
         int index;
         bit [34:0] left;
         index = bank_set * WAYS + w;
         if (!way_valid[index] || tag_flip[index] == 0) continue;
         case (tag_flip_status(tag_flip[index], left))
-          CORRECTED: begin
-            tag_corrected_count++;
-            if (flush_walk && valid > 1) begin
-              error($sformatf("flush of bank %0d set %0d with a corrected tag beside other valid ways; not modelled", bank_set / SETS, bank_set % SETS));
-            end
-          end
+          CORRECTED: tag_corrected_count++;
           UNCORRECTABLE: begin
             if (verbose) note($sformatf("  way %0d line %h lost to its tag", w, way_line[index]));
             tag_uncorrectable_count++;
@@ -708,7 +705,7 @@ package wbm_ref_pkg;
 
       // Look up the set
       base = bank_set * WAYS;
-      lookup_tags(bank_set, 1'b0);
+      lookup_tags(bank_set);
       hit_way = -1;
       for (int w = 0; w < WAYS; w++) begin
         if (way_valid[base + w] && way_line[base + w] == line) hit_way = w;
@@ -754,12 +751,15 @@ package wbm_ref_pkg;
       if (all_unsynced) return;
       for (int bank_set = 0; bank_set < BANKS * SETS; bank_set++) begin
         if (set_unsynced[bank_set]) continue;
-        lookup_tags(bank_set, 1'b1);
+
+        // One lookup for each valid way in increasing order; one that loses its own way writes nothing
         for (int w = 0; w < WAYS; w++) begin
           int index;
           line_data_t offered;
           bit [7:0] poison;
           index = bank_set * WAYS + w;
+          if (!way_valid[index]) continue;
+          lookup_tags(bank_set);
           if (way_valid[index]) begin
             read_way(index, offered, poison);
             push_op(way_line[index], way_mask[index], offered, "flush", poison);

@@ -969,25 +969,23 @@ module garmisch_wbm_tb;
   // Counters against the model
   // One process compares every set of counters, so that its register reads exist once in the compiled bench
   string counters_where;
-  bit counters_tags;
   bit counters_busy = 1'b0;
 
   initial begin
     forever begin
       wait (counters_busy);
-      compare_counters(counters_where, counters_tags);
+      compare_counters(counters_where);
       counters_busy = 1'b0;
     end
   end
 
-  task automatic check_counters(string where, bit tags = 1'b0);
+  task automatic check_counters(string where);
     counters_where = where;
-    counters_tags = tags;
     counters_busy = 1'b1;
     wait (!counters_busy);
   endtask
 
-  task automatic compare_counters(string where, bit tags);
+  task automatic compare_counters(string where);
     bit [31:0] tag_corrected;
     bit [31:0] tag_uncorrectable;
     bit [31:0] status;
@@ -1030,19 +1028,19 @@ module garmisch_wbm_tb;
     if (stale != model.stale_count) fail($sformatf("%s: STALE_RESPONSES %0d, model %0d", where, stale, model.stale_count));
 
     // Tag check counters and the lost-line flag
-    if (tags) begin
-      reg_read(REG_TAG_CORRECTED, tag_corrected);
-      reg_read(REG_TAG_UNCORRECTABLE, tag_uncorrectable);
-      read_status(status);
+    reg_read(REG_TAG_CORRECTED, tag_corrected);
+    reg_read(REG_TAG_UNCORRECTABLE, tag_uncorrectable);
+    read_status(status);
+    if (tag_corrected != 0 || tag_uncorrectable != 0 || status[2] || model.tag_corrected_count != 0 || model.line_lost) begin
       progress($sformatf("%s tag counters: corrected %0d uncorrectable %0d, LINE_LOST %b", where, tag_corrected, tag_uncorrectable, status[2]));
-      if (tag_corrected != model.tag_corrected_count) fail($sformatf("%s: TAG_CORRECTED %0d, model %0d", where, tag_corrected, model.tag_corrected_count));
-      if (tag_uncorrectable != model.tag_uncorrectable_count) fail($sformatf("%s: TAG_UNCORRECTABLE %0d, model %0d", where, tag_uncorrectable, model.tag_uncorrectable_count));
-      if (status[2] != model.line_lost) fail($sformatf("%s: STATUS.LINE_LOST %b, model %b", where, status[2], model.line_lost));
     end
+    if (tag_corrected != model.tag_corrected_count) fail($sformatf("%s: TAG_CORRECTED %0d, model %0d", where, tag_corrected, model.tag_corrected_count));
+    if (tag_uncorrectable != model.tag_uncorrectable_count) fail($sformatf("%s: TAG_UNCORRECTABLE %0d, model %0d", where, tag_uncorrectable, model.tag_uncorrectable_count));
+    if (status[2] != model.line_lost) fail($sformatf("%s: STATUS.LINE_LOST %b, model %b", where, status[2], model.line_lost));
   endtask
 
   // Final flush, memory compare and idle checks
-  task automatic final_checks(bit counters = 1'b1, bit tags = 1'b0);
+  task automatic final_checks(bit counters = 1'b1);
     bit [31:0] status;
     int lines;
     int writes;
@@ -1054,7 +1052,7 @@ module garmisch_wbm_tb;
     if (status[1]) fail("STATUS.CORE_RESET set after the flush");
     lines = model.golden_data.size();
     progress($sformatf("memory compared: %0d lines, %0d evictions, %0d writes, %0d reads", lines, model.evictions, model.writes, model.reads));
-    if (counters) check_counters("final", tags);
+    if (counters) check_counters("final");
     writes = model.writes;
     wait_cycles(40);
     if (model.writes != writes) fail("writes on mcw_ after the final flush completed");
@@ -1784,16 +1782,14 @@ module garmisch_wbm_tb;
   endtask
 
   // Flip a way's rows; each row must first hold what the bank wrote there
-  // The tag field is not compared with the line address, because the interface gives it both as a[39:5]
-  // and as the address above the set, which differ. Its check bits and unused bits are compared.
   task automatic flip_tag(int index, bit [45:0] bits);
     logic [63:0] old_value;
     logic [45:0] row;
     flip_row(macro_of(index, "tag"), (index / WAYS) % SETS, 64'(bits), old_value);
     if (model.way_valid[index]) begin
       row = old_value[45:0] ^ model.tag_flip[index];
-      if (row[45:42] !== 4'h0 || row[41:35] !== tag_encode(row[34:0])) begin
-        fail($sformatf("%s: tag row %h, check bits %h expected for its tag", way_name(index), row, tag_encode(row[34:0])));
+      if (row !== tag_row(model.way_line[index])) begin
+        fail($sformatf("%s: tag row %h, %h for line %h", way_name(index), row, tag_row(model.way_line[index]), model.way_line[index]));
       end
     end
     model.inject_tag(index, bits);
@@ -2101,24 +2097,29 @@ module garmisch_wbm_tb;
     wait_sets_quiet(all_sets);
     stop_background_traffic();
     wait_quiet();
-    check_counters("after tag faults", 1'b1);
+    check_counters("after tag faults");
 
     // The tag counters are read-only
     reg_write(REG_TAG_CORRECTED, 32'h0);
     reg_write(REG_TAG_UNCORRECTABLE, 32'hFFFF_FFFF);
-    check_counters("after writes to the tag counters", 1'b1);
+    check_counters("after writes to the tag counters");
 
-    progress("victims of every corrected tag, then a flush of the sets with one valid way");
+    progress("victims of corrected tags");
     start_background_traffic(2, 60);
-    replace_sets(full_sets);
-    replace_sets(spare_sets);
+    replace_sets(full_sets, 1);
+    replace_sets(spare_sets, 1);
+    wait_sets_quiet(all_sets);
     stop_background_traffic();
+
+    // Lose way 2 of every other full set, so that the flush's first lookup there finds it
+    progress("a flush that looks up each valid way in turn, with lines lost in the middle of their sets");
+    for (int i = 0; i < full_sets.size(); i += 2) flip_tag(full_sets[i] * WAYS + 2, tag_flips(3 + i % 3));
     quiet_flush();
-    check_counters("after the tag faults were written back", 1'b1);
+    check_counters("after the tag faults were written back");
 
     progress("CLEAR resets the tag counters and STATUS.LINE_LOST");
     clear_counters();
-    check_counters("after CLEAR", 1'b1);
+    check_counters("after CLEAR");
   endtask
 
   // Each fault phase runs in a process of its own, which keeps it out of the main process: the compiled
@@ -2214,7 +2215,7 @@ module garmisch_wbm_tb;
       fault_phase = phase;
       wait (fault_phase == 0);
     end
-    final_checks(1'b1, 1'b1);
+    final_checks();
   endtask
 
   task automatic start_background_traffic(int sets, int gap_pct);
@@ -2830,8 +2831,8 @@ module garmisch_wbm_tb;
     bit seen_slots;
     bit seen_entries;
     bit [7:0] unmapped [6] = '{8'h0C, 8'h38, 8'h3C, 8'h40, 8'h80, 8'hFC};
-    bit [7:0] mapped [11] = '{REG_ID, REG_CTRL, REG_STATUS, REG_HIT, REG_ALLOC, REG_FULL_WRITE, REG_VICTIM, REG_RMW,
-                              REG_CORRECTED, REG_UNCORRECTABLE, REG_STALE};
+    bit [7:0] mapped [13] = '{REG_ID, REG_CTRL, REG_STATUS, REG_HIT, REG_ALLOC, REG_FULL_WRITE, REG_VICTIM, REG_RMW,
+                              REG_CORRECTED, REG_UNCORRECTABLE, REG_STALE, REG_TAG_CORRECTED, REG_TAG_UNCORRECTABLE};
 
     progress("identity, control and status at rest");
     check_id();
