@@ -366,9 +366,9 @@ measured.
        overlaps the set), a lost way is allocated by the usual
        lowest-invalid rule, and a flush's lookups are defined way by way
        so that ``TAG_CORRECTED`` is exact after a flush.
-     - bench fault-injection run in the tag macros (*to be added by the
-       bench*), bench ``registers`` with 0x30 and 0x34 mapped (*to be
-       updated by the bench*), assertions in ``bank_lookup``,
+     - bench ``ecc`` (bits flipped in the tag, data, check and mask rows
+       of resident lines through the SRAM models), bench ``registers``
+       with 0x30 and 0x34 mapped, assertions in ``bank_lookup``,
        ``bank_valid_state`` and ``bank_control``
    * - F7
      - With both channels saturated, 9% of the cycles carried no write on
