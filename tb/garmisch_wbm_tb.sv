@@ -1836,6 +1836,36 @@ module garmisch_wbm_tb;
     model.inject_mask(index, bits);
   endtask
 
+  // A flush only reads its lines, so every row of a flushed way still holds its line's words and mask
+  // A flip of no bits reads the row back through the model.
+  task automatic check_flushed_rows(int bank_sets [$]);
+    logic [63:0] old_value;
+    int rows;
+    rows = 0;
+    foreach (bank_sets[i]) begin
+      for (int way = 0; way < WAYS; way++) begin
+        int index;
+        index = bank_sets[i] * WAYS + way;
+        if (model.way_valid[index] || model.row_residue[index] != 0 || model.way_mask[index] == 0) continue;
+        for (int w = 0; w < WORDS; w++) begin
+          flip_row(macro_of(index, "data", w), line_row(index), 64'h0, old_value);
+          for (int b = 0; b < 8; b++) begin
+            if (model.way_mask[index][8 * w + b] && old_value[8 * b +: 8] !== model.way_data[index][64 * w + 8 * b +: 8]) begin
+              fail($sformatf("%s word %0d: data row %h after the flush, the line's byte %0d was %h", way_name(index), w, old_value, b,
+                             model.way_data[index][64 * w + 8 * b +: 8]));
+            end
+          end
+        end
+        flip_row(macro_of(index, "mask"), line_row(index), 64'h0, old_value);
+        if (old_value !== model.way_mask[index]) begin
+          fail($sformatf("%s: mask row %h after the flush, the line's mask was %h", way_name(index), old_value, model.way_mask[index]));
+        end
+        rows++;
+      end
+    end
+    progress($sformatf("rows of %0d flushed ways read back as their lines left them", rows));
+  endtask
+
   // Two distinct bits
   function automatic bit [63:0] two_bits(int width);
     int first;
@@ -1936,6 +1966,7 @@ module garmisch_wbm_tb;
     stop_background_traffic();
     quiet_flush();
     check_counters("after data and check row faults");
+    check_flushed_rows(bank_sets);
   endtask
 
   // A victim with its own poisoned words in every RMW slot, loaded while the other slots hold theirs
