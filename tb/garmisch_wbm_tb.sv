@@ -1898,7 +1898,7 @@ module garmisch_wbm_tb;
     return bits;
   endfunction
 
-  // Fill a set from its own channel; returns the set for the phase's list
+  // Fill a set from the channel that serves it, and add it to the phase's sets
   task automatic fill_set(int bank, int set, int lines, int mask_kind [WAYS], ref int bank_sets [$]);
     bit [63:0] mask;
     bank_sets.push_back(bank * SETS + set);
@@ -2153,8 +2153,8 @@ module garmisch_wbm_tb;
     check_counters("after CLEAR");
   endtask
 
-  // Each fault phase runs in a process of its own, which keeps it out of the main process: the compiled
-  // bench makes one function of each process, and the compile time grows faster than its size
+  // Each fault phase runs in a process of its own, which keeps it out of the main process. The compiled
+  // bench makes one function of each process, and its compile time grows faster than the function.
   int fault_phase = 0;
 
   initial begin
