@@ -33,10 +33,10 @@ predate the tag check bits, which take the synthesized bank from 27,572 to
 |---|---|---|---|
 | Sustained rate at width 8, read latency 20 | 1.0 eviction per cycle | 0.946 (open) | bench `workload`, commit ec2177c |
 | Rate at read latency 4 and 60 | at least 980; 48 / (L + 18) within 10% | pass; 0.598 against 0.615 | bench `latency`, commit eb77aec |
-| Bench runs | 12 pass | 12 pass | `make function-garmisch_wbm`, commit d303899 |
-| Mutants caught, top | 85% of 30, 70% of 20 control | 87% (26 of 30), 90% control | `make function-garmisch_wbm`, commit d303899 |
-| Mutants caught, bank | 85% of 30, 70% of 20 control | pass | `merge_bank-signoff-7` |
-| Coverage, lines and branches | 90% | top 99.7% and 99.3%, bank 100% and 99.4% | `make function-*`, commit d303899 |
+| Bench runs | 12 pass | 12 pass at both levels | `make function-*`, commit 4cc93d6 |
+| Mutants caught, top | 85% of 30, 70% of 20 control | 90% (27 of 30), 95% control (19 of 20) | `make function-garmisch_wbm`, commit 4cc93d6 |
+| Mutants caught, bank | 85% of 30, 70% of 20 control | 90% (27 of 30), 90% control (18 of 20) | `make function-merge_bank`, commit 4cc93d6 |
+| Coverage, lines and branches | 90% | top 99.7% and 99.4%, bank 99.6% and 98.9% | `make function-*`, commit 4cc93d6 |
 | Bank cells | 25,000 planned, at most 75,000 | 27,572 with 1,037 clock gates | `merge_bank-route-6` |
 | Top cells | 75,000 planned, at most 112,500 | 74,824 after synthesis, 74,236 buffers and ties aside (pass) | `garmisch_wbm-synth-11`, `garmisch_wbm-final-11` |
 | Bank utilization | 53% | 53.8% placed in 136.1 um square | `merge_bank-route-6` |
@@ -84,7 +84,7 @@ runs the protocol models, outside CI, and needs Debian's `rumur`.
 | Folder | Contents |
 |---|---|
 | `doc/` | the specification: plan, interface, partition, integration notes, protocol models, review table |
-| `rtl/`, `macros/` | RTL, one module per file, and behavioural SRAM models |
+| `rtl/`, `macros/` | RTL, one module per file, and behavioural SRAM models with fault injection |
 | `model/`, `tb/` | reference model and testbench |
 | `protocol/` | Murphi models |
 | `constraints/` | SDC by level and mode |
@@ -113,8 +113,8 @@ runs the protocol models, outside CI, and needs Debian's `rumur`.
   unknown value, so the top's bench fails there at cycle 23 of `same_line`
   on AXI4-Lite outputs that are unknown at the first AXI4-Lite edge. With
   a known start value it passes, as `make xcheck` does.
-- The surviving mutants of the bench are listed in the fourth pass's
-  record; the same four and two survived the offer-copy RTL.
+- The surviving mutants of the bench are listed in
+  `runs/garmisch_wbm_fault_injection.rst`.
 
 - The 16-entry ordering tracker sets the sustained rate. One eviction per
   cycle is not reached at a 20-cycle read latency, and a typical DDR5 row
@@ -123,7 +123,3 @@ runs the protocol models, outside CI, and needs Debian's `rumur`.
   whole lines in flip-flops.
 - The byte mask rows carry no check bits, so a flipped mask bit is neither
   corrected nor detected.
-- The bench's `registers` run still takes 0x30 and 0x34 as unmapped
-  addresses, which now hold `TAG_CORRECTED` and `TAG_UNCORRECTABLE`, so it
-  fails on those five checks, and coverage and mutants cannot run at either
-  level until the bench follows the register map.
