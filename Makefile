@@ -16,6 +16,7 @@ help:
 	@echo "make ci                 checks of every landing (what .ci/run calls)"
 	@echo "make function           sign-off function checks of both levels"
 	@echo "make merge_bank-place   bank from synthesis to placement"
+	@echo "make merge_bank-stages  stage timing of the synthesized bank at SS"
 	@echo "make garmisch_wbm-place top from synthesis to placement"
 	@echo "make signoff            both levels to GDS, the whole sign-off of each, hand-off and the own checks"
 	@echo "make handoff            hand-off folders of both levels, after their whole sign-off runs"

@@ -32,15 +32,18 @@ controller on the balanced tree, let the divider start by itself and let
 RMW reads pass the outbound queue; they have been synthesized and
 simulated, not laid out (`runs/garmisch_wbm_rtl_timing.rst`, and review
 row F14 for the read bypass).
+The tag check bits take the synthesized bank from 27,572 to 28,759
+cells (`runs/merge_bank_tag_check.rst`); the bank's layout and sign-off
+figures below predate them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained rate at width 8, read latency 20 | 1.0 eviction per cycle | 0.994 (open) | bench `workload`, commit 9aae291 |
 | Rate at read latency 4 and 60 | at least 980; 48 / (L + 14) within 10% | pass; 0.996 at 4, 0.646 against 0.649 at 60 | bench `latency`, commit 9aae291 |
-| Bench runs | 12 pass | 12 pass | sign-off function checks, commit 9aae291 |
-| Mutants caught, top | 85% of 30, 70% of 20 control | 87% (26 of 30), 90% control | sign-off function checks, commit 9aae291 |
-| Mutants caught, bank | 85% of 30, 70% of 20 control | pass | `merge_bank-signoff-7` |
-| Coverage, lines and branches | 90% | top 99.7% and 99.4%, bank 100% and 99.4% | top: sign-off function checks, commit 9aae291; bank: `make function-merge_bank`, commit d303899 |
+| Bench runs | 12 pass | 12 pass at both levels | `make function-*`, commit 4cc93d6 |
+| Mutants caught, top | 85% of 30, 70% of 20 control | 90% (27 of 30), 95% control (19 of 20) | `make function-garmisch_wbm`, commit 4cc93d6 |
+| Mutants caught, bank | 85% of 30, 70% of 20 control | 90% (27 of 30), 90% control (18 of 20) | `make function-merge_bank`, commit 4cc93d6 |
+| Coverage, lines and branches | 90% | top 99.7% and 99.4%, bank 99.6% and 98.9% | `make function-*`, commit 4cc93d6 |
 | Bank cells | 25,000 planned, at most 75,000 | 27,572 with 1,037 clock gates | `merge_bank-route-6` |
 | Top cells | 75,000 planned, at most 112,500 | 74,824 after synthesis, 74,236 buffers and ties aside (pass); 76,804 after synthesis of the present RTL | `garmisch_wbm-synth-11`, `garmisch_wbm-final-11`; `garmisch_wbm-synth-13` |
 | Bank utilization | 53% | 53.8% placed in 136.1 um square | `merge_bank-route-6` |
@@ -127,7 +130,7 @@ views. The manifest names a partial run as such.
 | Folder | Contents |
 |---|---|
 | `doc/` | the specification: plan, interface, partition, integration notes, protocol models, review table |
-| `rtl/`, `macros/` | RTL, one module per file, and behavioural SRAM models |
+| `rtl/`, `macros/` | RTL, one module per file, and behavioural SRAM models with fault injection |
 | `model/`, `tb/` | reference model and testbench |
 | `protocol/` | Murphi models |
 | `constraints/` | SDC by level and mode |
@@ -159,13 +162,13 @@ views. The manifest names a partial run as such.
   three times the limit it needed about 3.7 hours a mode.
 - Static drop is 2.77% against 1.6%, mostly in each bank's M7 supply pin
   and the top's M8 mesh near it.
-- The surviving mutants of the bench are listed in the fourth pass's
-  record; the same four and two survive the present RTL
-  (`runs/garmisch_wbm_rtl_timing.rst`).
+- The surviving mutants of the bench are listed in
+  `runs/garmisch_wbm_fault_injection.rst`.
 
 - The 16-entry ordering tracker sets the sustained rate. One eviction per
   cycle is not quite reached at a 20-cycle read latency (0.994), and a
   typical DDR5 row miss of about 55 cycles gives about 0.70 of it.
 - The top is far larger than planned, mostly because the 16 RMW slots hold
   whole lines in flip-flops.
-- Tag rows carry no check bits.
+- The byte mask rows carry no check bits, so a flipped mask bit is neither
+  corrected nor detected.
