@@ -421,7 +421,12 @@ measured.
        tree to them, and flat timing put bank 3's registers at 608 ps and
        read hold misses of 29 ps at FF into bank 3.
      - moderate
-     - The views, and the route, ECO and final reports of the top, are
-       timed from their extraction written and read back as SPEF.
+     - The views, the bank's route-stage reports, and the route, ECO and
+       final reports of the top, are timed from their extraction written
+       and read back as SPEF. The bank's route stage was the last to be
+       changed, which closes the row. On the layout of
+       ``merge_bank-route-6`` its figures read +1.4 ps setup and +9.4 ps
+       hold with the wires (``merge_bank-spef-1``), against +2.4 ps and
+       +9.6 ps without them.
      - ``make own-checks`` (flat timing and clocks), sign-off timing of
-       ``garmisch_wbm``
+       ``garmisch_wbm``, the bank's ``routed.figures``

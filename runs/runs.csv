@@ -128,3 +128,4 @@ garmisch_wbm-timing-10,garmisch_wbm,sign-off slack and electrical on final-11 (s
 garmisch_wbm-ir-4,garmisch_wbm,sign-off power and drop only on final-11 (459.9 mW; drop VDD 2.77%; VSS 2.71%),,,,,,
 garmisch_wbm-lvs-1,garmisch_wbm,sign-off equivalence LVS and structure only on final-11 (all pass),,,,,,
 garmisch_wbm_shift-ir-3,garmisch_wbm,sign-off power and drop only on final-11 in the shift variant (72.5 mW; drop 0.40%; FAIL only on the functional pending rows),,,,,,
+merge_bank-spef-1,merge_bank,route-stage reports of the merge_bank-route-6 layout timed from its own SPEF (without the wires they read +2.4 and +9.6),1.4,0.0,9.4,,,

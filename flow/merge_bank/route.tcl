@@ -47,8 +47,10 @@ write_db $build/routed.odb
 write_def $build/final.def
 write_verilog $build/final.v
 
-# Extract and report
+# Extract, and bring the wires to the timer through SPEF
+# The extraction alone reaches no timing report, so the routed figures were timed without wires before.
 extract_parasitics -ext_model_file $rc_rules
+write_spef $build/final.spef
+read_spef $build/final.spef
 report_clock_skew
 report_stage routed
-write_spef $build/final.spef
