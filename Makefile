@@ -18,7 +18,7 @@ help:
 	@echo "make garmisch_wbm-place top from synthesis to placement"
 	@echo "make signoff            both levels to GDS, the whole sign-off of each, and the own checks"
 	@echo "make scan-shift         scan shift simulation through every chain"
-	@echo "make own-checks         flat timing, clocks, stagger, SLVT share, utilization and chains"
+	@echo "make own-checks         flat timing, clocks, stagger, SLVT share, utilization, chains and drop"
 	@echo "make xcheck             four-state reset run"
 	@echo "make model              protocol models (outside CI)"
 

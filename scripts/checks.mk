@@ -14,6 +14,8 @@ CHECK_THREADS ?= 2
 # Inputs, by default the whole sign-off runs of both levels
 SIGNOFF_BANK ?= build/signoff/merge_bank
 SIGNOFF_TOP ?= build/signoff/garmisch_wbm
+SIGNOFF_BANK_SHIFT ?= build/signoff/merge_bank_shift
+SIGNOFF_TOP_SHIFT ?= build/signoff/garmisch_wbm_shift
 CHECK_BANK_NETLIST ?= $(SIGNOFF_BANK)/layout/final.v
 CHECK_TOP_NETLIST ?= $(SIGNOFF_TOP)/layout/final.v
 CHECK_BANK_SPEF_SS ?= $(SIGNOFF_BANK)/parasitics/SS.spef
@@ -60,12 +62,15 @@ UTILIZATION_BAND_PCT ?= 2.0
 # Design plan, Test: eight chains per level, lengths within 10% of each other
 SCAN_CHAINS ?= 8
 CHAIN_SPREAD_MAX_PCT ?= 10
+# Design plan, Budgets: static drop of both levels 3.0% at 1.25 times the peak power at which each is run
+DROP_SCALE ?= 1.25
+DROP_MAX_PCT ?= 3.0
 
 TIMING_BANK_NETLIST := $(CHECK_BUILD)/netlists/merge_bank.v
 TIMING_TOP_NETLIST := $(CHECK_BUILD)/netlists/garmisch_wbm.v
 FLAT_FIGURES := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(FLAT_FOLDER)/$(mode)_$(corner).figures))
 UTILIZATION_FIGURES := $(CHECK_BUILD)/utilization/merge_bank.figures $(CHECK_BUILD)/utilization/garmisch_wbm.figures
-OWN_CHECKS := check-flat-timing check-clocks check-stagger check-slvt check-utilization check-chains
+OWN_CHECKS := check-flat-timing check-clocks check-stagger check-slvt check-utilization check-chains check-drop
 
 $(FLAT_FIGURES) $(UTILIZATION_FIGURES): THREADS = $(CHECK_THREADS)
 
@@ -152,6 +157,13 @@ check-chains: $(CHECK_BANK_CHAINS) $(CHECK_TOP_CHAINS) $(CHECK_BANK_NETLIST) $(C
 	@$(PYTHON) -B scripts/checks/chains.py --level merge_bank $(CHECK_BANK_CHAINS) $(CHECK_BANK_NETLIST) merge_bank \
 	  --level garmisch_wbm $(CHECK_TOP_CHAINS) $(CHECK_TOP_NETLIST) garmisch_wbm \
 	  --chains $(SCAN_CHAINS) --spread-max $(CHAIN_SPREAD_MAX_PCT) --scan-flop '^SDFH'
+
+# Add the levels' drops on each rail in each power mode, from the sign-off's drop reports
+check-drop:
+	@$(PYTHON) -B scripts/checks/drop.py --levels garmisch_wbm merge_bank --modes func shift --rails VDD VSS \
+	  --run garmisch_wbm func $(SIGNOFF_TOP) --run garmisch_wbm shift $(SIGNOFF_TOP_SHIFT) \
+	  --run merge_bank func $(SIGNOFF_BANK) --run merge_bank shift $(SIGNOFF_BANK_SHIFT) \
+	  --scale $(DROP_SCALE) --drop-max $(DROP_MAX_PCT)
 
 # Estimated parasitics for development, before the sign-off runs exist
 ESTIMATE_BANK_DB ?= build/merge_bank/placed.odb

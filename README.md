@@ -76,7 +76,7 @@ early check. `make help` lists the other targets. `make signoff` builds
 both levels to GDS with their hand-off views, runs the whole sign-off of
 each level and its shift variant, then the scan shift simulation and the
 project's own checks (flat timing, skew and insertion, stagger spacing,
-SLVT share, utilization, chain lengths). `make model`
+SLVT share, utilization, chain lengths, drop of both levels). `make model`
 runs the protocol models, outside CI, and needs Debian's `rumur`.
 
 | Folder | Contents |
