@@ -21,7 +21,7 @@ help:
 	@echo "make signoff            both levels to GDS, the whole sign-off of each, hand-off and the own checks"
 	@echo "make handoff            hand-off folders of both levels, after their whole sign-off runs"
 	@echo "make scan-shift         scan shift simulation through every chain"
-	@echo "make own-checks         flat timing, clocks, stagger, SLVT share, utilization and chains"
+	@echo "make own-checks         flat timing, clocks, stagger, SLVT share, utilization, chains and drop"
 	@echo "make xcheck             four-state reset run"
 	@echo "make bench-four-state   the bench's twelve runs with every flop unknown at the start"
 	@echo "make top-worst-endpoints worst setup endpoints of a routed top at SS, by family"

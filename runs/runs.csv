@@ -133,3 +133,4 @@ garmisch_wbm-synth-12,garmisch_wbm,synthesis with the port stages; one-hot pick;
 garmisch_wbm-synth-13,garmisch_wbm,synthesis with the read bypass of the outbound queue on commit 1f223fb (76804 cells),,,,,,22697.0
 merge_bank-synth-3,merge_bank,synthesis of commit 3b493fa before the tag check bits (27572 cells),3,,,,,4976.3
 merge_bank-synth-4,merge_bank,synthesis with the tag check bits on commit 6a2966e (28759 cells),1,,,,,5117.7
+merge_bank-spef-1,merge_bank,route-stage reports of the merge_bank-route-6 layout timed from its own SPEF (without the wires they read +2.4 and +9.6),1.4,0.0,9.4,,,
