@@ -22,7 +22,13 @@ report_stage global_routed
 if {[info exists ::env(REPAIR_SETTINGS)] && [file exists $::env(REPAIR_SETTINGS)]} {
   source $::env(REPAIR_SETTINGS)
 }
+
+# Repair the scan enable's tree with the rest
+# Under the func mode's case analysis its nets read no slew here, although the sign-off reads them in every mode:
+# repair_timing's buffers left 82 scan enable pins at up to 0.40 ns against 0.32 (merge_bank-signoff-8).
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 25 -cap_margin 20
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
