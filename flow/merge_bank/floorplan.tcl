@@ -45,7 +45,18 @@ set side [expr {sqrt(($cell_area + $macro_area + $taps * $tap_area) / $utilizati
 # Macro pins sit on M4 tracks only where the macro's y is a multiple of 2.16 um (eight rows and 45 tracks),
 # so the core height is rounded to that step to let the columns stand flush with the north edge.
 set macro_step 2.16
-set rows [expr {int(ceil($side / $macro_step)) * int(round($macro_step / $row_height))}]
+set steps [expr {int(ceil($side / $macro_step))}]
+
+# Hold the outline within the specification's goal of 18,800 um2
+# With the tag check bits the cells alone size the core to 138.24 um square, 19,110 um2 (merge_bank-signoff-9),
+# so the bank is held at the largest square within the goal, a little over 53% utilization.
+set die_area_goal 18800.0
+set steps_max [expr {int(floor(sqrt($die_area_goal) / $macro_step))}]
+if {$steps > $steps_max} {
+  puts "floorplan: core held at $steps_max steps of $macro_step um for the outline goal, not $steps"
+  set steps $steps_max
+}
+set rows [expr {$steps * int(round($macro_step / $row_height))}]
 set sites [expr {int(ceil($rows * $row_height / $site_width))}]
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space 0
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl

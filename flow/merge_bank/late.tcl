@@ -12,7 +12,7 @@ set clock_slew 45
 # Hold margin at every repair after the tree
 # The SRAM inputs need about 50 ps of hold, and flat timing at the top reads a block's hold a few
 # picoseconds worse than the block alone, so the margin is kept in the bank.
-set hold_margin 10
+set hold_margin 8
 
 # Slew limit that the repairs aim at
 # The sign-off holds every pin to the Liberty's 320 ps at SS on its own extraction, and routed repair left
