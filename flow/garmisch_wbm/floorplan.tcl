@@ -228,14 +228,10 @@ if {[llength $missing]} {
 
 # Keep the clock unit where the clocks enter
 # The core and shift clocks enter at the south-west corner, so the stagger line, the core gate and the group
-# muxes stay there, and the divider, its gate and mux, the capture controller and its clock root stand beside
-# them. On the clock port's net the divider is then clocked about 55 ps after the port, and the AXI4-Lite tree
-# crosses the die behind it. With the divider at the east edge the raw clock needed 390 to 420 ps to reach it
-# (garmisch_wbm-cts-5). The capture controller and the divider's phase register sit on a root of their own,
-# which the tree stage delays to the core clock's mean arrival, and the divider's flop takes its next value
-# from that register, so the two stay together. The reset logic is left to the placer, since its outputs
-# reach every part of the top. The placer would otherwise pull these cells to the middle, since ideal clock
-# nets weigh nothing.
+# muxes stay there, and the capture controller, its clock root and the divider's phase register stand beside
+# them. The root is delayed in the tree stage to the core clock's mean arrival. The reset logic is left to the
+# placer, since its outputs reach every part of the top. The placer would otherwise pull these cells to the
+# middle, since ideal clock nets weigh nothing.
 proc guide_region {name box insts} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -249,24 +245,65 @@ proc guide_region {name box insts} {
   }
   puts "floorplan: [llength $insts] cells in $name"
 }
-set axi_clock_insts {}
+set control_insts {}
 set corner_insts {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^u_clock_reset_test\.u_(divider|capture|control_root|axi_gate|axi_mux)\.} $name]} {
-    lappend axi_clock_insts $inst
+  if {[regexp {^u_clock_reset_test\.(u_capture\.|u_control_root\.|u_divider\.phase)} $name]} {
+    lappend control_insts $inst
   } elseif {[regexp {^u_clock_reset_test\.(u_stagger|u_core_gate|u_top_mux|g_bank_mux)} $name]} {
     lappend corner_insts $inst
   }
 }
-set axi_clock_x [expr {$core_space + $corner_width + 1.0}]
-guide_region axi_clock [list $axi_clock_x $core_space [expr {$axi_clock_x + $axi_clock_width}] \
-  [expr {$core_space + $axi_clock_height}]] $axi_clock_insts
+set control_x [expr {$core_space + $corner_width + 1.0}]
+guide_region control_clock [list $control_x $core_space [expr {$control_x + $control_width}] \
+  [expr {$core_space + $control_height}]] $control_insts
 guide_region clock_corner [list $core_space $core_space [expr {$core_space + $corner_width}] \
   [expr {$core_space + $corner_height}]] $corner_insts
 
 # Swap in the scan flops
 scan_swap scan_en $scan_exclude
+
+# Keep the AXI4-Lite clock's divider, gate, mux and registers together beside the AXI4-Lite pins
+# The divider's flop takes the balanced core clock, so the AXI4-Lite clock starts at the core registers' arrival
+# and only a short tree fits in its insertion limit. The region holds the divider and its output inverter, the
+# gate and the mux, every register and clock gate on the mux's output and the registers behind those gates.
+# With the sinks spread from the corner to the east edge, the tree took about 530 ps after the divider's flop
+# (garmisch_wbm-cts-19). The region is made after the scan swap, which makes each flop anew.
+set axi_insts {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_clock_reset_test\.(u_divider\.divided_clk|u_axi_gate\.|u_axi_mux\.)} [$inst getName]]} {
+    lappend axi_insts $inst
+  }
+}
+set gate_clock [[[$block findInst u_clock_reset_test.u_axi_gate.u_cell] findITerm CLK] getNet]
+lappend axi_insts [[$gate_clock getFirstOutput] getInst]
+set axi_net [[[$block findInst u_clock_reset_test.u_axi_mux.u_cell] findITerm Y] getNet]
+foreach iterm [$axi_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  lappend axi_insts $inst
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend axi_insts [$load getInst]
+      }
+    }
+  }
+}
+set axi_pins_y {}
+foreach bterm [$block getBTerms] {
+  if {[string match s_axi_* [$bterm getName]]} {
+    set box [$bterm getBBox]
+    lappend axi_pins_y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+  }
+}
+set axi_clock_y [expr {[tcl::mathop::+ {*}$axi_pins_y] / [llength $axi_pins_y] - $axi_clock_height / 2}]
+set axi_clock_x [expr {$width - $core_space - $axi_clock_width}]
+guide_region axi_clock [list $axi_clock_x $axi_clock_y [expr {$axi_clock_x + $axi_clock_width}] \
+  [expr {$axi_clock_y + $axi_clock_height}]] [lsort -unique $axi_insts]
 
 # Keep each bank's offer copies under its offer pins
 # The grant returns to the bank in the cycle of its offer, so the compare of the offer with the bank's copy of

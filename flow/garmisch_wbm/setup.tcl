@@ -32,10 +32,13 @@ set queue_south 6.48
 set queue_channel 20.0
 
 # Clock unit regions in microns
+# The AXI4-Lite clock's region stands at the east edge, centred on the AXI4-Lite pins.
 set corner_width 20.0
 set corner_height 16.0
+set control_width 20.0
+set control_height 16.0
 set axi_clock_width 20.0
-set axi_clock_height 16.0
+set axi_clock_height 20.0
 
 # Offer copy regions under each bank's offer pins, in microns
 # Each holds 640 copy flops of 0.36 um2 at about 30% of its area, which leaves room for the compare.
