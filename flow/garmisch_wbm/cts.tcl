@@ -36,6 +36,7 @@ foreach {pattern master} $fast_clock_cells {
   }
   puts "cts: $found cells of $pattern as $master"
 }
+fast_divider
 
 # Take the bank clock pins and the forwarded clock off the tree
 # The builder would balance the whole top against the banks' clock pins, which it reaches last, and would
@@ -48,19 +49,21 @@ foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
   $iterm disconnect
 }
 set forwarded [$block findBTerm axi_clk_out]
-set axi_net [$forwarded getNet]
 $forwarded disconnect
 
 # Build the trees with the layout tool's settings
 source $::env(CLOCK_SETTINGS)
 
-# Rebuild the raw core clock ahead of the core gate, and the capture controller's root beside it
+# Rebuild the raw core clock ahead of the core gate, the capture controller's root beside it and the divider's feed
 rebuild_raw_clock
 rebuild_control_clock
+build_divider_feed
 direct_bank_muxes
+rebuild_axi_tree
 
-# Drive the forwarded clock's port through buffers of its own
-build_port_feed axi_clk_out $axi_net
+# Drive the forwarded clock's port through buffers of its own, from the AXI4-Lite tree's buffer
+# Taken from the mux, the port's feed added 35 um of wire to the mux's load.
+build_port_feed axi_clk_out [$block findNet axi_tree]
 
 # Reconnect the banks and buffer their feeds
 set feed_firsts {}
@@ -108,16 +111,30 @@ set_wire_rc -clock -resistance $feed_resistance -capacitance $feed_capacitance
 puts "cts: [balance_feeds $feed_firsts $target] delay buffers on the feeds"
 set_wire_rc -clock -layer M5
 
-# Give the bank feeds double width and spacing on the upper layers, and hold them
+# Give the bank feeds and the divider's feed double width and spacing on the upper layers
 set feed_nets [feed_nets]
 create_ndr -name $feed_rule -width *2 -spacing *2
 foreach net $feed_nets {
   assign_ndr -ndr $feed_rule -net $net
 }
 source $::env(FEED_SETTINGS)
+
+# Bring the divider's flop early into the same window
+# The divider's feed is balanced on its rule and layers. Priced so, its flop came 7 ps before its routed arrival,
+# and priced as a plain clock wire, 40 ps after it (garmisch_wbm-route-13).
+puts "cts: [balance_divider [expr {$core_mean - $divider_lead}]] delay buffers on the divider's feed"
+
+# Hold the feeds, with the divider's delay buffers
+set feed_nets [feed_nets]
+foreach net $feed_nets {
+  if {[[$block findNet $net] getNonDefaultRule] eq "NULL"} {
+    assign_ndr -ndr $feed_rule -net $net
+  }
+}
+source $::env(FEED_SETTINGS)
 set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets $feed_nets] -filter "direction == output"]]
 set_dont_touch [get_nets $feed_nets]
-puts "cts: [llength $feed_nets] bank feed nets on $feed_layers"
+puts "cts: [llength $feed_nets] feed nets on $feed_layers"
 
 # Re-read the budgets after the feeds are balanced
 read_sdc $flow_sdc

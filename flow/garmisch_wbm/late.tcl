@@ -22,29 +22,44 @@ set clock_skew 50
 set clock_slew 45
 set clock_layers M4-M7
 
-# Raw core clock
+# Core gate and divider
 # The builder balances the core gate against the divider, which put about 250 ps of tree in front of the gate.
-# Both take the port's net instead, the divider's flop through a chain of its own.
-set raw_step 110.0
-set raw_buffer BUFx16f_ASAP7_75t_L
+# The gate takes the port's net instead. The divider's flop stands at the east edge with the AXI4-Lite registers,
+# and takes the port's net through a feed of its own, which is then delayed until the flop arrives early in the
+# core registers' window, divider_lead before their mean. Its clock-to-output, the gate, the mux and the
+# AXI4-Lite tree add about 160 ps at SS (garmisch_wbm-route-14), and the AXI4-Lite clock must stay within 700 ps.
+set divider_step 110.0
+set divider_buffer BUFx16f_ASAP7_75t_L
+set divider_lead 50.0
+set divider_sinks {^u_clock_reset_test\.u_divider\.divided_clk}
 
 # Capture controller's clock
 # The controller and the divider's phase register hang on a root of their own, which takes the port's net
 # through delay buffers until their registers arrive with the rest of the core clock's.
 set control_root u_clock_reset_test.u_control_root.u_cell
 set control_sinks {^u_clock_reset_test\.(u_capture\.|u_divider\.phase)}
-set raw_sinks {^u_clock_reset_test\.u_divider\.divided_clk}
 
 # Forwarded AXI4-Lite clock
 set port_step 70.0
 set port_clock_buffer BUFx8_ASAP7_75t_L
 
-# Fast cells for the core gate and the clock muxes
+# Fast cells for the core gate, the clock muxes and the AXI4-Lite clock's path from the divider
 set fast_clock_cells {
   u_clock_reset_test.u_core_gate.u_cell ICGx4_ASAP7_75t_SL
   u_clock_reset_test.u_top_mux.u_cell AO22x2_ASAP7_75t_SL
   u_clock_reset_test.g_bank_mux*.u_cell AO22x2_ASAP7_75t_SL
+  u_clock_reset_test.u_axi_gate.u_cell ICGx4_ASAP7_75t_SL
+  u_clock_reset_test.u_axi_mux.u_cell AO22x2_ASAP7_75t_SL
 }
+
+# Divider's flop with a true output
+# Synthesis gives the divider an inverted output and an inverter to the AXI4-Lite gate, 77 ps at SS in SLVT. A
+# flop with a true output takes 60 ps and needs no scan twin, since the divider stands in no chain.
+set divider_master DFFHQx4_ASAP7_75t_SL
+
+# AXI4-Lite tree
+# Its registers and clock gates stand in a region of 20 um, so one buffer drives them all from the mux.
+set axi_tree_buffer BUFx16f_ASAP7_75t_SL
 
 # Bank feeds
 # Each feed runs north along the west edge at feed_x and east at feed_y to its bank's clock pin, with a buffer
@@ -142,7 +157,7 @@ proc report_clock_groups {file} {
   set groups [dict create \
     core [register_clock_pins core_clk] \
     axi [register_clock_pins axi_clk] \
-    raw [get_pins -of_objects [get_cells u_clock_reset_test.u_divider.divided_clk*] -filter "name == CLK"] \
+    divider [get_pins -of_objects [get_cells u_clock_reset_test.u_divider.divided_clk*] -filter "name == CLK"] \
     control [get_pins -of_objects [get_cells {u_clock_reset_test.u_capture.* u_clock_reset_test.u_divider.phase*}] -filter "name == CLK"] \
     banks [get_pins {u_bank0/clk u_bank1/clk u_bank2/clk u_bank3/clk}]]
   foreach corner {SS FF} {
@@ -162,10 +177,20 @@ proc report_clock_groups {file} {
   close $out
 }
 
-# Return the nets of each bank's feed, from the bank's clock pin back through the tree's buffers to its mux
+# Return the nets of each bank's feed, from the bank's clock pin back through the tree's buffers to its mux,
+# and those of the divider's feed, from its flop back to the clock port's net
 proc feed_nets {} {
   set block [ord::get_db_block]
   set nets {}
+  set net [[[divider_flop] findITerm CLK] getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    lappend nets [$net getName]
+    set inst [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
   foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
     set net [[[$block findInst $bank] findITerm clk] getNet]
     while {$net ne "NULL"} {
@@ -335,83 +360,213 @@ proc chain_buffer {master name location output} {
   return $input
 }
 
-# Put the core gate and the divider's flop on the clock port's net
+# Return the divider's flop
+proc divider_flop {} {
+  global divider_sinks
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $divider_sinks [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "divider_flop: [llength $found] cells match $divider_sinks"
+  }
+  return [lindex $found 0]
+}
+
+# Give the divider's flop a true output to the AXI4-Lite gate in place of its inverted output and inverter
+proc fast_divider {} {
+  global divider_master
+  set block [ord::get_db_block]
+  set flop [divider_flop]
+  set gate_clock [[[$block findInst u_clock_reset_test.u_axi_gate.u_cell] findITerm CLK] getNet]
+  set inverter [[$gate_clock getFirstOutput] getInst]
+  set inverted [[$inverter findITerm A] getNet]
+  if {![string match INV* [[$inverter getMaster] getName]] || [$inverted getFirstOutput] ne [$flop findITerm QN] ||
+      [llength [$inverted getITerms]] != 2} {
+    error "cts: the AXI4-Lite gate's clock does not come from the divider's flop through an inverter alone"
+  }
+  set name [$flop getName]
+  set location [$flop getLocation]
+  set group [$flop getGroup]
+  set nets [dict create CLK [[$flop findITerm CLK] getNet] D [[$flop findITerm D] getNet]]
+  odb::dbInst_destroy $inverter
+  odb::dbNet_destroy $inverted
+  odb::dbInst_destroy $flop
+  set flop [odb::dbInst_create $block [[ord::get_db] findMaster $divider_master] $name]
+  $flop setLocation {*}$location
+  $flop setPlacementStatus PLACED
+  dict for {pin net} $nets {
+    [$flop findITerm $pin] connect $net
+  }
+  [$flop findITerm Q] connect $gate_clock
+
+  # Keep the new flop in its region and where it stands
+  # Setup repair moved it 60 um towards the phase register, which drives its data, and its output wire to the gate
+  # then cost 18 ps.
+  if {$group ne "NULL"} {
+    $group addInst $flop
+  }
+  $flop setDoNotTouch 1
+  puts "cts: divider's flop as $divider_master, its inverter removed"
+}
+
+# Drive every sink of the AXI4-Lite mux from one buffer in place of the builder's tree
+proc rebuild_axi_tree {} {
+  global axi_tree_buffer
+  set block [ord::get_db_block]
+  set mux_net [[[$block findInst u_clock_reset_test.u_axi_mux.u_cell] findITerm Y] getNet]
+  set sinks {}
+  set old {}
+  set nets [list $mux_net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match clkbuf_* [$inst getName]]} {
+        lappend old $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set root [odb::dbNet_create $block axi_tree]
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    lassign [inst_xy $inst] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $root
+    $inst setDoNotTouch $held
+  }
+  foreach inst $old {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne $mux_net} {
+      odb::dbNet_destroy $output
+    }
+  }
+  set count [llength $sinks]
+  set input [chain_buffer $axi_tree_buffer axi_tree_root [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] $root]
+  foreach iterm [$input getITerms] {
+    $iterm disconnect
+    $iterm connect $mux_net
+  }
+  odb::dbNet_destroy $input
+  puts "cts: AXI4-Lite mux drives $count sinks through one buffer, [llength $old] tree cells removed"
+}
+
+# Put the core gate on the clock port's net
 proc rebuild_raw_clock {} {
-  global raw_step raw_buffer raw_sinks
   set block [ord::get_db_block]
   set port_net [[$block findBTerm clk] getNet]
-  set old {}
-
-  # Put the core gate on the port's net
   set gate_inst [$block findInst u_clock_reset_test.u_core_gate.u_cell]
   set gate [$gate_inst findITerm CLK]
-  lappend old [[[[$gate getNet] getFirstOutput] getInst] getName]
+  set old [[[$gate getNet] getFirstOutput] getInst]
   $gate_inst setDoNotTouch 0
   $gate disconnect
   $gate connect $port_net
   $gate_inst setDoNotTouch 1
+  set removed [scan_remove_dead [list $old]]
+  puts "cts: core gate on the clock port, $removed tree cells removed"
+}
 
-  # Gather the divider flop's clock pin on a net of its own
-  set east [odb::dbNet_create $block raw_clock_east]
-  set count 0
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach inst [$block getInsts] {
-    if {![regexp $raw_sinks [$inst getName]]} {
-      continue
-    }
-    set iterm [$inst findITerm CLK]
-    if {$iterm eq "NULL"} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
-      lappend old [[[$net getFirstOutput] getInst] getName]
-    }
-    set held [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $east
-    $inst setDoNotTouch $held
-    lassign [inst_xy $inst] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    incr count
+# Drive the divider's flop from the clock port's net through a feed of its own
+# The feed runs south from the flop, then west along the south edge to the port.
+proc build_divider_feed {} {
+  global divider_step divider_buffer
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm clk] getNet]
+  set flop [divider_flop]
+  set iterm [$flop findITerm CLK]
+  set old [$iterm getNet]
+  set held [$flop isDoNotTouch]
+  $flop setDoNotTouch 0
+  $iterm disconnect
+  set net [odb::dbNet_create $block divider_feed]
+  $iterm connect $net
+  $flop setDoNotTouch $held
+  set removed 0
+  if {$old ne "NULL" && [$old getFirstOutput] ne "NULL"} {
+    set removed [scan_remove_dead [list [[$old getFirstOutput] getInst]]]
   }
-  set end_x [expr {$sum_x / $count}]
-  set end_y [expr {$sum_y / $count}]
 
-  # Run the chain south from the flops, then west along the south edge to the port
+  lassign [inst_xy $flop] end_x end_y
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set low_y [expr {double([$core yMin]) / $dbu + 2.0}]
   set low_x [expr {double([$core xMin]) / $dbu + 2.0}]
   set length [expr {($end_y - $low_y) + ($end_x - $low_x)}]
-  set stages [expr {max(1, int(ceil($length / $raw_step)))}]
-  set net $east
+  set stages [expr {max(1, int(ceil($length / $divider_step)))}]
+  # Step the buffers from the port, so that the port's own net stays short
   for {set stage 0} {$stage < $stages} {incr stage} {
-    set along [expr {$stage * $raw_step}]
-    if {$along < $end_y - $low_y} {
-      set location [list $end_x [expr {$end_y - $along}]]
+    set along [expr {($stages - 1 - $stage) * $divider_step}]
+    if {$along < $end_x - $low_x} {
+      set location [list [expr {$low_x + $along}] $low_y]
     } else {
-      set location [list [expr {$end_x - ($along - ($end_y - $low_y))}] $low_y]
+      set location [list $end_x [expr {$low_y + $along - ($end_x - $low_x)}]]
     }
-    set net [chain_buffer $raw_buffer raw_clock_east_$stage $location $net]
+    set net [chain_buffer $divider_buffer divider_feed_$stage $location $net]
   }
   foreach iterm [$net getITerms] {
     $iterm disconnect
     $iterm connect $port_net
   }
   odb::dbNet_destroy $net
-  set removed 0
-  foreach name [lsort -unique $old] {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-      incr removed [scan_remove_dead [list $inst]]
-    }
+
+  # Mark the feed's nets as clock nets
+  # As signal nets they were priced at the signal wires' resistance, and the flop seemed 175 ps later than after
+  # global routing.
+  set net [[$flop findITerm CLK] getNet]
+  while {$net ne $port_net} {
+    $net setSigType CLOCK
+    set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
   }
-  puts [format "cts: core gate on the clock port, %d flops on a chain of %d buffers over %.0f um, %d tree cells removed" \
-    $count $stages $length $removed]
+  puts [format "cts: divider's flop on a feed of %d buffers over %.0f um, %d tree cells removed" $stages $length $removed]
+}
+
+# Delay the divider's feed at the port until its flop arrives at the target, and return the count
+# The estimate prices the feed's wires as clock wires before their rule is set, which put the bank feeds within
+# 13 ps of their routed arrivals (garmisch_wbm-final-11).
+proc balance_divider {target} {
+  global feed_delay feed_tolerance
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm clk] getNet]
+  set flop [divider_flop]
+  set net [[$flop findITerm CLK] getNet]
+  while {[set input [[[$net getFirstOutput] getInst] findITerm A]] ne "NULL" && [$input getNet] ne $port_net} {
+    set net [$input getNet]
+  }
+  set load [get_pins [[$input getInst] getName]/A]
+  set pin [get_pins [$flop getName]/CLK]
+  estimate_parasitics -placement
+  set added 0
+  for {set round 0} {$round < 40} {incr round} {
+    set arrival [lindex [dict values [clock_arrivals $pin SS]] 0]
+    if {$arrival >= $target - $feed_tolerance} {
+      break
+    }
+    set inst [insert_buffer -buffer_cell $feed_delay -load_pins $load -buffer_name divider_delay -net_name divider_delay]
+    if {[catch {get_full_name $inst} name]} {
+      set name [$inst getName]
+    }
+    set load [get_pins $name/A]
+    estimate_parasitics -placement
+    incr added
+  }
+  puts [format "cts: divider's flop at %.1f ps against %.1f ps" $arrival $target]
+  return $added
 }
 
 # Drive the capture controller's registers straight from their root, and the root from the clock port's net
