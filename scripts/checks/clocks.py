@@ -42,17 +42,23 @@ def main():
               f"{bank[0]} bank registers {bank[1]:.1f} to {bank[2]:.1f} ps")
         earliest = figures.value(lines, "clock", arguments.core_clock, "earliest", path=path)[0]
         latest = figures.value(lines, "clock", arguments.core_clock, "latest", path=path)[0]
-        print(f"clocks: {corner} {arguments.core_clock}: earliest at {earliest}, latest at {latest}")
+        drivers = int(figures.number(figures.value(lines, "clock", arguments.core_clock, "drivers", path=path)[0], path))
+        print(f"clocks: {corner} {arguments.core_clock}: earliest at {earliest}, latest at {latest}, "
+              f"{drivers} of the registers drive a clock")
         verdict.judge(f"{corner} {arguments.core_clock} skew", count > 0 and last - first <= arguments.skew_max,
-                      f"{last - first:.1f} ps over {count} registers against at most {arguments.skew_max:.1f} ps,")
+                      f"{last - first:.1f} ps over {count} registers of both levels against at most {arguments.skew_max:.1f} ps,")
+
+        # AXI4-Lite clock
+        axi = arrivals(lines, arguments.axi_clock, "all", path)
+        verdict.judge(f"{corner} {arguments.axi_clock} skew", axi[0] > 0 and axi[2] - axi[1] <= arguments.skew_max,
+                      f"{axi[2] - axi[1]:.1f} ps over {axi[0]} registers against at most {arguments.skew_max:.1f} ps,")
+        print(f"clocks: {corner}: {arguments.axi_clock} registers {axi[1]:.1f} to {axi[2]:.1f} ps, "
+              f"{arguments.core_clock} registers {first:.1f} to {last:.1f} ps")
         if corner == arguments.insertion_corner:
             verdict.judge(f"{corner} {arguments.core_clock} insertion", count > 0 and last <= arguments.core_insertion_max,
                           f"latest {last:.1f} ps against at most {arguments.core_insertion_max:.1f} ps,")
-
-            # AXI4-Lite clock
-            count, first, last = arrivals(lines, arguments.axi_clock, "all", path)
-            verdict.judge(f"{corner} {arguments.axi_clock} insertion", count > 0 and last <= arguments.axi_insertion_max,
-                          f"latest {last:.1f} ps over {count} registers against at most {arguments.axi_insertion_max:.1f} ps,")
+            verdict.judge(f"{corner} {arguments.axi_clock} insertion", axi[0] > 0 and axi[2] <= arguments.axi_insertion_max,
+                          f"latest {axi[2]:.1f} ps over {axi[0]} registers against at most {arguments.axi_insertion_max:.1f} ps,")
     verdict.close()
 
 

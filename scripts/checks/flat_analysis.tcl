@@ -134,7 +134,8 @@ proc drives_clock {cell} {
 }
 
 # Measure the clock latency at every register, midway between early and late
-# Macros and registers that drive a clock (the divider and the gates) are no sinks of a tree, so they stay out.
+# Macros and clock gates are no sinks of a tree, so they stay out. A register that drives a clock (the divider) is
+# counted like the rest, since it must be balanced with them, and its count is given apart.
 set arrivals_out [open $::env(CHECK_ARRIVALS) w]
 set clocked [dict create]
 foreach clock [all_clocks] {
@@ -146,12 +147,13 @@ foreach clock [all_clocks] {
   set levels {top {} bank {}}
   set extremes {}
   set skipped 0
+  set drivers 0
   set derived 0
   foreach {edge option index} {^ -rise_clock 0 v -fall_clock 1} {
     set edge_time [lindex $waveform $index]
     foreach pin [all_registers $option $clock -edge_triggered -clock_pins] {
       set cell [get_property $pin instance]
-      if {[get_property $cell is_macro] || [drives_clock $cell]} {
+      if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
         dict set clocked [get_full_name $pin] 1
         incr skipped
         continue
@@ -169,6 +171,9 @@ foreach clock [all_clocks] {
         set time [expr {($fall_early + $fall_late) / 2.0 - $edge_time}]
       } else {
         error "flat: $name does not reach [get_full_name $pin]"
+      }
+      if {[drives_clock $cell]} {
+        incr drivers
       }
       set level [expr {[regexp {^u_bank\d+/} [get_full_name $pin]] ? "bank" : "top"}]
       dict lappend levels $level $time
@@ -194,6 +199,7 @@ foreach clock [all_clocks] {
   figure clock $name earliest [lindex $extremes 0 1]
   figure clock $name latest [lindex $extremes end 1]
   figure clock $name skipped $skipped
+  figure clock $name drivers $drivers
   figure clock $name derived $derived
 }
 
