@@ -13,6 +13,6 @@ macro_mw.fakeram7_64x256 = 0.1
 
 # Count each bank at its own shift peak
 # Left unset, a hardened block counts with the power of its own whole run, which is the bank's functional
-# peak (84.74 mW). This is the bank's shift variant on the same layout (run merge_bank_shift, 12.02 mW at SS),
-# and must be updated whenever that run is repeated.
-macro_mw.merge_bank = 12.02
+# peak (84.67 mW). This is the bank's shift variant on the same layout (run merge_bank_shift-pdn-ir-1, 11.97 mW
+# at SS), and must be updated whenever that run is repeated.
+macro_mw.merge_bank = 11.97
