@@ -197,7 +197,9 @@ reach the neighbouring strap of its net, and a smaller pad gives a higher
 drop, so the analysis must be repeated if the chip's pads differ. Fed at
 two points a bump, the top's worst drop on VDD was 3.24% of the supply
 (``garmisch_wbm-ir-2``), and fed over the pad it was 2.77%
-(``garmisch_wbm-ir-3``). The grid itself was drawn for the array centred on
+(``garmisch_wbm-ir-3``). With the bank's short supply pins and the top's
+denser straps it was 1.34% in the trial build ``garmisch_wbm-pdn-trial-3``
+(``garmisch_wbm-pdn-ir-3``). The grid itself was drawn for the array centred on
 the outline, from (17.46, 21.21) um, and the same strap lies under every
 pad with either origin.
 

@@ -98,7 +98,7 @@ the handshakes, data words 0 to 3, the controls, status and scan pins, and
 data words 4 to 7. Each word's group holds its request data, its request
 mask byte, its operation data, its operation mask byte and its poison flag,
 so that a lane's wires stay short. ``clk`` is on M5 at the middle of the
-edge. The supply pins are the M7 straps.
+edge. The supply pins lie on the M7 straps, as the next section describes.
 
 Power grid
 ----------
@@ -111,19 +111,46 @@ M5      0.12       5.4        straps
 M5      0.12       0.54       straps over the SRAMs, joined to their M4
                               rails
 M6      0.288      2.7        straps
-M7      0.544      5.4        straps and supply pins, for the top's M8
+M7      0.544      2.7        straps, cut into the supply pins
 ======= ========== ========== =======================================
 
 The M6 to M7 vias use a cut pitch of 0.34 by 0.08 um, because the default
-arrays break the via spacing rule.
+arrays break the via spacing rule. The grid runs the M7 straps 9 nm past
+the die edge, so the flow trims them to the die, since the router's check
+marks any part of them outside it that is not a pin.
 
-The sign-off draws each SRAM's whole current at one point of its rails, and
-a tag array takes about 4.1 mW at SS in the workload (its Liberty power and
-its 1.0 mW of access power). With M5 straps 5.4 um apart over the SRAMs and
-M6 and M7 at twice the pitches above, the drop at a tag array was 24.2 mV,
-against 5.0 mV (0.8%) allowed. The dense M5 over the SRAMs brought it to
-12.8 mV, and the M6 and M7 pitches of the table to within the limit (run
+The sign-off draws each SRAM's current at the middle of each of its rails,
+and a tag array takes about 4.1 mW at SS in the workload (its Liberty power
+and its 1.0 mW of access power). With M5 straps 5.4 um apart over the SRAMs
+and M6 and M7 at twice the pitches above, the drop at a tag array was
+24.2 mV, against 5.0 mV (0.8%) allowed. The dense M5 over the SRAMs brought
+it to 12.8 mV, and M6 at 2.7 um with M7 at 5.4 um to within the limit (run
 ``merge_bank-route-6``).
+
+Supply pins
+~~~~~~~~~~~
+
+Each M7 strap is cut into pins 4.8 um long, one every 5.0 um. You find the
+middle of every VDD pin at 4.465 + 5k um above the bank's origin and the
+middle of every VSS pin 2.5 um lower, and a pin at a strap end is shortened
+on both sides so that its middle stays put, and left out if that makes it
+shorter than the top's 1.4 um M8 strap. That gives 1,350 pins on 50
+straps for each net. The top lays its M8 pairs on the same pitch through
+these middles and puts a via at every crossing of an M8 strap with a pin of
+its net. The top takes its M8 offset from these pins, so its grid follows
+the bank wherever the bank stands. The offset of 4.465 um keeps the top's
+M8 VDD straps on its bump rows at the present outline.
+
+The sign-off's drop analysis of the top draws a hardened block's current
+at the middle of each of its pin shapes, all of them tied to the block's
+one load. With one pin for each whole strap, every middle lay 0.76 um of
+M7 away from the nearest M8 via, and at the pin nearest a bump about 22 mA
+crossed that 0.56 ohm, 12.3 mV of the top's 17.5 mV (run
+``garmisch_wbm-ir-4``). Short pins put every middle on a via. In the bank's
+own analysis the pins are the feed points, and with the straps at 2.7 um
+the bank's worst drop, at the tag arrays, fell from 3.55 mV (0.56%) to
+2.81 mV (0.45%) on VDD and from 3.48 mV to 2.56 mV (0.41%) on VSS (run
+``merge_bank-pdn-ir-1`` on ``merge_bank-pdn-trial-2``).
 
 Scan
 ----

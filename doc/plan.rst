@@ -580,15 +580,36 @@ and VSS. On the 584 x 292 um outline that is 12 columns by 6 rows, at
 x = 17 + 50i and y = 21 + 50j um, with VDD where i + j is even. They feed
 the sign-off's power sources.
 
-The top has rails on M1 and M2, straps on M5 to M7, and a mesh on M8 and
-M9 under the bumps. Every bump column has a VDD and a VSS strap on M9 side
-by side beneath it, and every bump row a pair on M8, so that each bump
-lands on a strap of its own net.
+The top has rails on M1 and M2, straps on M5 to M7 (M5 every 2.7 um, to
+keep the thin rails short between vias), and a mesh on M8 and M9 under the
+bumps. Every bump column has a VDD and a VSS strap on M9 side
+by side beneath it, with three more pairs between the columns, so that each
+bump lands on a strap of its own net. M8 carries a pair every 5 um, VDD
+and VSS 2.5 um apart. The pairs follow the banks' supply pins, which at the
+present outline puts the VDD straps on the bump rows.
 
 A bank has rails on M1 and M2, straps on M5 and M6 (M5 every 0.54 um over
-its SRAMs), and its supply pins on M7 straps every 5.4 um. The top's M8 straps cross the bank's M7 pins and connect to them
-by vias, with no top strap of its own inside the bank. The levels' drops
-add, so the IR budget is split between them (see Budgets).
+its SRAMs) and M7 straps every 2.7 um. Each M7 strap is cut into supply
+pins 4.8 um long, one every 5 um, and the top's M8 pairs run through the
+middles of those pins, with a via at every crossing of a pin and an M8
+strap of its net. The top has no strap of its own inside a bank. The pins'
+middles matter because the sign-off's drop analysis draws a hardened
+block's current at the middle of each of its pin shapes, all tied to one
+load, and an SRAM's current at the middle of each of its M4 rails. A middle
+on a via leaves no M7 between the load and the mesh. Over each queue SRAM
+the top adds straps of its own, M5 every 0.54 um, M6 every 2.7 um and M7
+every 5.4 um, since each macro draws about 12 mA along one line over its
+height. The pins and the bank's grid are given in the `merge bank layout
+<merge_bank_layout.html>`__.
+
+The levels' drops add, so the IR budget is split between them (see
+Budgets), and ``make own-checks`` adds them on each rail in both power
+modes. In the trial build ``garmisch_wbm-pdn-trial-3``, on the bank of
+``merge_bank-pdn-trial-2``, the sign-off read 1.34% on VDD and 1.32% on
+VSS at the top, worst at the queue SRAMs with the banks at 1.4 mV
+(``garmisch_wbm-pdn-ir-3``), and 0.45% and 0.41% in the bank
+(``merge_bank-pdn-ir-1``). Added and scaled by 1.25 that is 2.24% and 2.16%
+against 3.0%, and 0.33% and 0.29% in shift.
 
 Clock plan
 ----------

@@ -129,3 +129,21 @@ garmisch_wbm-ir-4,garmisch_wbm,sign-off power and drop only on final-11 (459.9 m
 garmisch_wbm-lvs-1,garmisch_wbm,sign-off equivalence LVS and structure only on final-11 (all pass),,,,,,
 garmisch_wbm_shift-ir-3,garmisch_wbm,sign-off power and drop only on final-11 in the shift variant (72.5 mW; drop 0.40%; FAIL only on the functional pending rows),,,,,,
 merge_bank-spef-1,merge_bank,route-stage reports of the merge_bank-route-6 layout timed from its own SPEF (without the wires they read +2.4 and +9.6),1.4,0.0,9.4,,,
+merge_bank-pdn-trial-1,merge_bank,routed with M7 straps every 2.7 um cut into pins 4.8 um long every 5 um (1350 a net); the straps' ends 9 nm past the die left 100 router markers,4.2,0.0,10.1,,100,
+merge_bank-pdn-trial-2,merge_bank,trial-1 with the M7 straps trimmed to the die (route figures timed from SPEF),4.2,0.0,10.1,,0,
+merge_bank-pdn-ir-1,merge_bank,sign-off power drop and routing only on pdn-trial-2 (84.67 mW; drop VDD 0.45% and VSS 0.41% at the tag arrays; routing pass; -j 2),,,,,0,
+merge_bank_shift-pdn-ir-1,merge_bank,sign-off power and drop only on pdn-trial-2 in the shift variant (11.97 mW; drop 0.06% and 0.05%; -j 2),,,,,,
+garmisch_wbm-pdn-trial-1,garmisch_wbm,top on the bank views of merge_bank-pdn-trial-1 with M8 pairs through the bank pins and a via at each pin middle; SRAM grid unchanged; four threads,-129.2,-38659.6,9.8,,0,
+garmisch_wbm-pdn-drop-1,garmisch_wbm,open drop analysis of final-11 on DEF with the sign-off's resistances feeds and powers (reproduces 2.77% and 17.5 mV at u_bank1),,,,,,
+garmisch_wbm-pdn-drop-2,garmisch_wbm,open drop analysis of the pdn-trial-1 placement (VDD 1.77% at the queue SRAMs 11.1 mV; VSS 1.66%; banks 1.3 mV),,,,,,
+garmisch_wbm-pdn-drop-3,garmisch_wbm,as drop-2 with M5 M6 and M7 straps over the queue SRAMs and a halo of 0.5 um (VDD 1.27%; VSS 1.62% on the rail below the SRAMs without vias),,,,,,
+garmisch_wbm-pdn-drop-4,garmisch_wbm,as drop-2 with M5 and M7 straps over the queue SRAMs and a halo of 0.3 um (VDD 1.39%; VSS 1.37%),,,,,,
+garmisch_wbm-pdn-drop-5,garmisch_wbm,as drop-2 with M5 M6 and M7 straps over the queue SRAMs and a halo of 0.3 um (VDD 1.27%; VSS 1.26%),,,,,,
+garmisch_wbm-pdn-trial-2,garmisch_wbm,top on the views of merge_bank-pdn-trial-2 with the grid of drop-5; four threads,-109.9,-16800.9,14.2,,0,
+garmisch_wbm-pdn-ir-1,garmisch_wbm,sign-off power and drop on pdn-trial-2 with the bank's partial run in build/signoff/merge_bank; the banks counted at 0 W so the run was stopped,,,,,,
+garmisch_wbm-pdn-ir-2,garmisch_wbm,sign-off power and drop only on pdn-trial-2 with the banks at the 84.74 mW of merge_bank-signoff-7 (459.8 mW; drop VDD 1.68% and VSS 1.59% at clkbuf_7_7__f__027462_ beside a queue SRAM),,,,,,
+garmisch_wbm-pdn-drop-6,garmisch_wbm,open drop analysis of pdn-trial-2 with the core grid's M5 every 2.7 um and the powers of pdn-ir-2 (VDD 1.34% and VSS 1.32% at the queue SRAMs; the clock buffer 7.4 mV),,,,,,
+garmisch_wbm-pdn-trial-3,garmisch_wbm,pdn-trial-2 with the core grid's M5 every 2.7 um; four threads,-151.2,-20231.5,5.5,,0,
+garmisch_wbm-pdn-ir-3,garmisch_wbm,sign-off power and drop only on pdn-trial-3 (459.0 mW; drop VDD 1.34% and VSS 1.32% at the queue SRAMs; pass; FAIL only on the pending drop rows),,,,,,
+garmisch_wbm_shift-pdn-ir-1,garmisch_wbm,sign-off power and drop only on pdn-trial-3 in the shift variant (72.1 mW; drop 0.20% and 0.18%),,,,,,
+garmisch_wbm-pdn-timing-1,garmisch_wbm,sign-off slack electrical and routing only on pdn-trial-3 (setup -136.7 SS from u_ingress1 into u_bank0 request pins; 1184 endpoints; hold met; electrical and routing pass),-136.7,-21670.0,8.8,,0,

@@ -21,8 +21,11 @@ beside the bank, and a hold ECO closes the routed top. The present layout
 (`garmisch_wbm-final-11`, commit ed3a699) misses setup by 54.0 ps at SS and
 meets hold in every mode and corner (`garmisch_wbm-timing-10`); static drop
 is 2.77% of the supply against 1.6%, and the timer's audit still gives no
-verdict within its hour.
-Every miss stands in `signoff/pending` and in
+verdict within its hour. The bank's short supply pins and the top's denser
+straps take the drop to 1.34% in a trial build (`garmisch_wbm-pdn-ir-3`),
+but the present layout has not been rebuilt with them
+(`runs/garmisch_wbm_supply_pins.rst`).
+Every other miss stands in `signoff/pending` and in
 `runs/garmisch_wbm_fifth_pass.rst`. The RTL is frozen at commit b3b908c,
 with one later change for a sign-off report (see the plan's RTL freeze
 section).
@@ -39,12 +42,14 @@ section).
 | Top cells | 75,000 planned, at most 112,500 | 74,824 after synthesis, 74,236 buffers and ties aside (pass) | `garmisch_wbm-synth-11`, `garmisch_wbm-final-11` |
 | Bank utilization | 53% | 53.8% placed in 136.1 um square | `merge_bank-route-6` |
 | Bank setup and hold at sign-off | met at SS and FF | +4.5 ps setup, +8.4 ps hold | `merge_bank-signoff-7` |
-| Bank static drop | 0.8% of the supply | pass (VDD and VSS, func and shift) | `merge_bank-signoff-7`, and the shift variant run |
+| Bank static drop | 0.8% of the supply | pass (VDD and VSS, func and shift); 0.45% and 0.41% with the short supply pins | `merge_bank-signoff-7`, and the shift variant run; `merge_bank-pdn-ir-1` |
 | Bank power at SS | | 84.7 mW func, 12.0 mW shift | `merge_bank-signoff-7`; shift from the bank's shift variant run of the same layout |
 | Bank routing, DRC, LVS | clean | pass | `merge_bank-signoff-7` |
 | Top sign-off, whole | PASS | OPEN, 21 groups pass (DRC, LVS, gate-level runs, equivalence, power, mutants, coverage and levels among them); open: setup -152.3 ps at SS, shift hold -10.1 ps at FF, drop 2.77%, timing audit without verdict, size, goal | `garmisch_wbm-signoff-5` on `garmisch_wbm-final-7` |
 | Top setup and hold, present layout | met at SS, FF and TT | setup -54.0 ps at SS (1,069 endpoints, open), hold met in every mode; electrical limits pass | `garmisch_wbm-timing-10` on `garmisch_wbm-final-11` |
 | Top static drop and power, present layout | 1.6% of the supply | func: drop 2.77% VDD and 2.71% VSS (open), 459.9 mW at SS; shift: 0.40%, 72.5 mW | `garmisch_wbm-ir-4` and `garmisch_wbm_shift-ir-3` on `garmisch_wbm-final-11` |
+| Top static drop and power, trial build | 1.6% of the supply | func: drop 1.34% VDD and 1.32% VSS (pass), 459.0 mW at SS; shift: 0.20%, 72.1 mW | `garmisch_wbm-pdn-ir-3` and `garmisch_wbm_shift-pdn-ir-1` on `garmisch_wbm-pdn-trial-3` |
+| Both levels' drop at 1.25 x peak | 3.0% of the supply | func: 2.24% VDD and 2.16% VSS; shift: 0.33% (pass) | `make check-drop` on the trial runs of both levels |
 | Scan chains | 8 per level, within 10% | bank 8 x 1,350, top 8 x 2,907 to 2,908 | `make own-checks` on `garmisch_wbm-final-11` |
 | Scan shift through every chain | no mismatch at SS and FF | pass on the routed netlists of both levels, 282,835 scan_out bits at each corner | `make scan-shift` on the netlists of `garmisch_wbm-timing-10` |
 | Stagger spacing | 0.8 ns at SS and FF | 1.55 ns at SS, 0.92 ns at FF | `make own-checks` on `garmisch_wbm-final-11` |
@@ -105,8 +110,10 @@ runs the protocol models, outside CI, and needs Debian's `rumur`.
 - The timer's audit of the top does not finish within its hour, so its
   SDC, exception, clock and constraint items have no verdict. Alone with
   three times the limit it needed about 3.7 hours a mode.
-- Static drop is 2.77% against 1.6%, mostly in each bank's M7 supply pin
-  and the top's M8 mesh near it.
+- Static drop on the present layout is 2.77% against 1.6%, mostly in each
+  bank's M7 supply pin and the top's M8 mesh near it. The flow now cuts
+  those pins short and reads 1.34% in a trial build, where the queue SRAMs
+  and the M8 and M9 mesh between the bumps hold the rest.
 - The four-state simulator starts the divider, which has no reset, at an
   unknown value, so the top's bench fails there at cycle 23 of `same_line`
   on AXI4-Lite outputs that are unknown at the first AXI4-Lite edge. With
