@@ -152,3 +152,11 @@ garmisch_wbm-pdn-trial-3,garmisch_wbm,pdn-trial-2 with the core grid's M5 every 
 garmisch_wbm-pdn-ir-3,garmisch_wbm,sign-off power and drop only on pdn-trial-3 (459.0 mW; drop VDD 1.34% and VSS 1.32% at the queue SRAMs; pass; FAIL only on the pending drop rows),,,,,,
 garmisch_wbm_shift-pdn-ir-1,garmisch_wbm,sign-off power and drop only on pdn-trial-3 in the shift variant (72.1 mW; drop 0.20% and 0.18%),,,,,,
 garmisch_wbm-pdn-timing-1,garmisch_wbm,sign-off slack electrical and routing only on pdn-trial-3 (setup -136.7 SS from u_ingress1 into u_bank0 request pins; 1184 endpoints; hold met; electrical and routing pass),-136.7,-21670.0,8.8,,0,
+merge_bank-signoff-8,merge_bank,whole sign-off of the bank with the tag check bits and short supply pins; stopped after slew (82 scan enable pins at up to 0.40 ns) and setup (-1.2 ps) failed,-1.2,,,,,
+merge_bank-fix-1,merge_bank,sign-off slack and electrical with the route stage's scan enable repair (138.24 um core; both pass),1.4,,7.0,,,
+merge_bank-signoff-9,merge_bank,whole sign-off on commit cef0dba; every group passes but goals (die 19110 um2 against 18800),,,,,,
+merge_bank-se-1,merge_bank,sign-off slack and electrical with the core held at 136.08 um (57 endpoints miss),-1.9,,10.5,,,
+merge_bank-se-2,merge_bank,as se-1 with the routed repair aiming at +3 ps and keeping any gain,-0.8,,9.9,,,
+merge_bank-se-3,merge_bank,as se-2 aiming at +6 ps,-1.0,,10.0,,,
+merge_bank-se-4,merge_bank,as se-2 with a hold margin of 8 ps (slack and electrical pass),0.7,0.0,8.3,,,
+merge_bank-signoff-10,merge_bank,whole sign-off of se-4's layout on commit 35aa757 (SIGNOFF PASS; 28745 cells; die 18525 um2; 85.6 mW),0.7,0.0,8.3,,0,

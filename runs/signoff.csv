@@ -14,20 +14,20 @@ garmisch_wbm,power_mw,450.54
 garmisch_wbm,setup_slack_ns,-0.152293
 garmisch_wbm,synth_cells,71565
 garmisch_wbm,wire_length_um,2.51395e+06
-merge_bank,bench_evictions_per_kcycle,945.7
-merge_bank,bench_evictions_per_kcycle_latency_60,598.3
+merge_bank,bench_evictions_per_kcycle,993.7
+merge_bank,bench_evictions_per_kcycle_latency_60,646
 merge_bank,bench_merge_words,8
 merge_bank,bench_window_end_ns,3412
 merge_bank,bench_window_start_ns,685
-merge_bank,cell_area_um2,6519.2
+merge_bank,cell_area_um2,6714.88
 merge_bank,core_area_um2,18488.4
 merge_bank,die_area_um2,18525.1
 merge_bank,excepted_endpoints,0
 merge_bank,exceptions,6
-merge_bank,hold_slack_ns,0.0084
+merge_bank,hold_slack_ns,0.008255
 merge_bank,period_ns,0.909
-merge_bank,power_mw,84.7389
-merge_bank,setup_slack_ns,0.004498
-merge_bank,synth_cells,27558
-merge_bank,timed_endpoints,72546
-merge_bank,wire_length_um,289083
+merge_bank,power_mw,85.5672
+merge_bank,setup_slack_ns,0.000703
+merge_bank,synth_cells,28745
+merge_bank,timed_endpoints,72840
+merge_bank,wire_length_um,294092
