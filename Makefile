@@ -8,6 +8,7 @@ include tools/sim.mk
 include protocol/model.mk
 include scripts/checks.mk
 include scripts/scan_shift.mk
+include scripts/audit.mk
 
 .PHONY: help ci bench-merge_bank bench-garmisch_wbm function docs signoff
 
@@ -20,6 +21,7 @@ help:
 	@echo "make scan-shift         scan shift simulation through every chain"
 	@echo "make own-checks         flat timing, clocks, stagger, SLVT share, utilization and chains"
 	@echo "make xcheck             four-state reset run"
+	@echo "make audit-measure      stored paths and search times of the routed top (measurement, not a check)"
 	@echo "make model              protocol models (outside CI)"
 
 # Sign-off's function checks: lock, design, bench, coverage and mutants
