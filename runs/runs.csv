@@ -128,3 +128,4 @@ garmisch_wbm-timing-10,garmisch_wbm,sign-off slack and electrical on final-11 (s
 garmisch_wbm-ir-4,garmisch_wbm,sign-off power and drop only on final-11 (459.9 mW; drop VDD 2.77%; VSS 2.71%),,,,,,
 garmisch_wbm-lvs-1,garmisch_wbm,sign-off equivalence LVS and structure only on final-11 (all pass),,,,,,
 garmisch_wbm_shift-ir-3,garmisch_wbm,sign-off power and drop only on final-11 in the shift variant (72.5 mW; drop 0.40%; FAIL only on the functional pending rows),,,,,,
+garmisch_wbm-audit-2,garmisch_wbm,OpenSTA measurement of the timer audit on final-11 at SS in func (stored paths; search times; three emulated RTL changes; make audit-measure),-53.9,-22982.4,,,,
