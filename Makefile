@@ -9,6 +9,7 @@ include tools/sim.mk
 include protocol/model.mk
 include scripts/checks.mk
 include scripts/scan_shift.mk
+include scripts/audit.mk
 
 .PHONY: help ci bench-merge_bank bench-garmisch_wbm function docs signoff handoff
 
@@ -25,6 +26,7 @@ help:
 	@echo "make xcheck             four-state reset run"
 	@echo "make bench-four-state   the bench's twelve runs with every flop unknown at the start"
 	@echo "make top-worst-endpoints worst setup endpoints of a routed top at SS, by family"
+	@echo "make audit-measure      stored paths and search times of the routed top (measurement, not a check)"
 	@echo "make model              protocol models (outside CI)"
 
 # Sign-off's function checks: lock, design, bench, coverage and mutants

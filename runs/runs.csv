@@ -160,3 +160,4 @@ merge_bank-se-2,merge_bank,as se-1 with the routed repair aiming at +3 ps and ke
 merge_bank-se-3,merge_bank,as se-2 aiming at +6 ps,-1.0,,10.0,,,
 merge_bank-se-4,merge_bank,as se-2 with a hold margin of 8 ps (slack and electrical pass),0.7,0.0,8.3,,,
 merge_bank-signoff-10,merge_bank,whole sign-off of se-4's layout on commit 35aa757 (SIGNOFF PASS; 28745 cells; die 18525 um2; 85.6 mW),0.7,0.0,8.3,,0,
+garmisch_wbm-audit-2,garmisch_wbm,OpenSTA measurement of the timer audit on final-11 at SS in func (stored paths; search times; three emulated RTL changes; make audit-measure),-53.9,-22982.4,,,,
