@@ -161,3 +161,7 @@ merge_bank-se-3,merge_bank,as se-2 aiming at +6 ps,-1.0,,10.0,,,
 merge_bank-se-4,merge_bank,as se-2 with a hold margin of 8 ps (slack and electrical pass),0.7,0.0,8.3,,,
 merge_bank-signoff-10,merge_bank,whole sign-off of se-4's layout on commit 35aa757 (SIGNOFF PASS; 28745 cells; die 18525 um2; 85.6 mW),0.7,0.0,8.3,,0,
 garmisch_wbm-audit-2,garmisch_wbm,OpenSTA measurement of the timer audit on final-11 at SS in func (stored paths; search times; three emulated RTL changes; make audit-measure),-53.9,-22982.4,,,,
+garmisch_wbm-trial-1,garmisch_wbm,private layout of commit f1368ad (port handshakes; one-hot pick; release words; ingress hold; capture root) with the bank of merge_bank-route-6; routed figure from the flow,-71.2,-3358.0,7.6,,,21002.2
+garmisch_wbm-final-12,garmisch_wbm,layout of commit 72207dc with the tag check bank (merge_bank-se-4 layout); divider on its own feed; short bank pins; flow figures after the hold ECO,-145.4,-4615.2,7.8,,,76801.8
+garmisch_wbm-timing-11,garmisch_wbm,sign-off slack and electrical on final-12 (setup -161.3 SS; -4.6 TT; shift -143.3; test_mode net 3.3 ns slew; hold met),-161.3,-6995.0,7.8,,,
+garmisch_wbm-ir-5,garmisch_wbm,sign-off power and drop on final-12; ERROR: the workload run hangs on the final netlist,,,,,,

@@ -11,30 +11,22 @@ four times, with 62 SRAM macros in all.
 
 ![Routed top level with its four merge banks](runs/garmisch_wbm_routed.png)
 
-The design is **not signed off**. The merge bank passes its whole sign-off
-(`SIGNOFF PASS`, run `merge_bank-signoff-7` on commit d303899). The top's
-whole sign-off in every mode ended `SIGNOFF OPEN`, every miss under a
-pending row (`garmisch_wbm-signoff-5`, commit 9d3152b, layout
-`garmisch_wbm-final-7`). Since then the bank's views are timed with their
-wires, each bank's offer is compared with a copy of the tracker's entries
-beside the bank, and a hold ECO closes the routed top. The present layout
-(`garmisch_wbm-final-11`, commit ed3a699) misses setup by 54.0 ps at SS and
-meets hold in every mode and corner (`garmisch_wbm-timing-10`); static drop
-is 2.77% of the supply against 1.6%, and the timer's audit still gives no
-verdict within its hour.
-Every miss stands in `signoff/pending` and in
-`runs/garmisch_wbm_fifth_pass.rst`. The RTL is frozen at commit b3b908c,
-with later changes for sign-off reports and for the throughput goal (see
-the plan's RTL freeze section). The latest of them register the memory
-controller's ready inputs at their ports, pick the banks' offers as one-hot,
-register the ingress hold on the other channel, put the capture clock
-controller on the balanced tree, let the divider start by itself and let
-RMW reads pass the outbound queue; they have been synthesized and
-simulated, not laid out (`runs/garmisch_wbm_rtl_timing.rst`, and review
-row F14 for the read bypass).
-The tag check bits take the synthesized bank from 27,572 to 28,759
-cells (`runs/merge_bank_tag_check.rst`); the bank's layout and sign-off
-figures below predate them.
+The design is **not signed off**. The merge bank, now with SEC-DED check
+bits in every tag row, passes its whole sign-off (`SIGNOFF PASS`, run
+`merge_bank-signoff-10` on commit 35aa757). The top's last whole sign-off
+ended `SIGNOFF OPEN` (`garmisch_wbm-signoff-5`, commit 9d3152b, layout
+`garmisch_wbm-final-7`). The present top layout, `garmisch_wbm-final-12`
+(commit 72207dc), carries the RTL changes for the old setup families, the
+capture controller and divider on balanced clock roots, the queue bypass
+for RMW reads and the short bank supply pins. Its sign-off timing
+(`garmisch_wbm-timing-11`) meets hold everywhere but misses setup by
+161.3 ps at SS on the mesh address pins' compares, and its `test_mode` net
+has no buffer tree (`runs/garmisch_wbm_sixth_pass.rst`). Its power and
+drop have no figure, because the bench's workload run hangs on its final
+netlist, and the timer's audit still has no verdict
+(`runs/garmisch_wbm_audit_measure.rst`). Every miss stands in
+`signoff/pending`. The RTL is frozen at commit b3b908c, with the later
+changes listed in the plan's RTL freeze section.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -44,21 +36,22 @@ figures below predate them.
 | Mutants caught, top | 85% of 30, 70% of 20 control | 90% (27 of 30), 95% control (19 of 20) | `make function-garmisch_wbm`, commit 4cc93d6 |
 | Mutants caught, bank | 85% of 30, 70% of 20 control | 90% (27 of 30), 90% control (18 of 20) | `make function-merge_bank`, commit 4cc93d6 |
 | Coverage, lines and branches | 90% | top 99.7% and 99.4%, bank 99.6% and 98.9% | `make function-*`, commit 4cc93d6 |
-| Bank cells | 25,000 planned, at most 75,000 | 27,572 with 1,037 clock gates | `merge_bank-route-6` |
+| Bank cells | 25,000 planned, at most 75,000 | 28,745 after synthesis, with the tag check bits | `merge_bank-signoff-10` |
 | Top cells | 75,000 planned, at most 112,500 | 74,824 after synthesis, 74,236 buffers and ties aside (pass); 76,804 after synthesis of the present RTL | `garmisch_wbm-synth-11`, `garmisch_wbm-final-11`; `garmisch_wbm-synth-13` |
-| Bank utilization | 53% | 53.8% placed in 136.1 um square | `merge_bank-route-6` |
-| Bank setup and hold at sign-off | met at SS and FF | +4.5 ps setup, +8.4 ps hold | `merge_bank-signoff-7` |
-| Bank static drop | 0.8% of the supply | pass (VDD and VSS, func and shift) | `merge_bank-signoff-7`, and the shift variant run |
-| Bank power at SS | | 84.7 mW func, 12.0 mW shift | `merge_bank-signoff-7`; shift from the bank's shift variant run of the same layout |
-| Bank routing, DRC, LVS | clean | pass | `merge_bank-signoff-7` |
+| Bank outline | at most 18,800 um2 | 18,525 um2, 136.134 x 136.08 um, held within the goal a little over 53% utilization | `merge_bank-signoff-10` |
+| Bank setup and hold at sign-off | met at SS and FF | +0.7 ps setup, +8.3 ps hold | `merge_bank-signoff-10` |
+| Bank static drop | 0.8% of the supply | pass in func | `merge_bank-signoff-10`; shift not run on this layout |
+| Bank power at SS | | 85.6 mW func | `merge_bank-signoff-10` |
+| Bank routing, DRC, LVS, gate-level runs | clean | pass | `merge_bank-signoff-10` |
 | Top sign-off, whole | PASS | OPEN, 21 groups pass (DRC, LVS, gate-level runs, equivalence, power, mutants, coverage and levels among them); open: setup -152.3 ps at SS, shift hold -10.1 ps at FF, drop 2.77%, timing audit without verdict, size, goal | `garmisch_wbm-signoff-5` on `garmisch_wbm-final-7` |
-| Top setup and hold, present layout | met at SS, FF and TT | setup -54.0 ps at SS (1,069 endpoints, open), hold met in every mode; electrical limits pass | `garmisch_wbm-timing-10` on `garmisch_wbm-final-11` |
-| Top static drop and power, present layout | 1.6% of the supply | func: drop 2.77% VDD and 2.71% VSS (open), 459.9 mW at SS; shift: 0.40%, 72.5 mW | `garmisch_wbm-ir-4` and `garmisch_wbm_shift-ir-3` on `garmisch_wbm-final-11` |
+| Top setup and hold, present layout | met at SS, FF and TT | setup -161.3 ps at SS (384 endpoints, -7.0 ns), -4.6 ps at TT, -143.3 ps in shift behind the `test_mode` slew (open); hold met in every mode; `test_mode` net 3.3 ns against 0.32 (open) | `garmisch_wbm-timing-11` on `garmisch_wbm-final-12` |
+| Top static drop and power | 1.6% of the supply | no figure on final-12 (the workload run hangs on its netlist, open); 1.34% VDD and 1.32% VSS on a trial layout before the RTL changes; 2.77% on final-11 | `garmisch_wbm-ir-5`; `garmisch_wbm-pdn-ir-3`; `garmisch_wbm-ir-4` |
 | Scan chains | 8 per level, within 10% | bank 8 x 1,350, top 8 x 2,907 to 2,908 | `make own-checks` on `garmisch_wbm-final-11` |
 | Scan shift through every chain | no mismatch at SS and FF | pass on the routed netlists of both levels, 282,835 scan_out bits at each corner, with the chain definitions traced from the routed DEFs | `make scan-shift` on the sign-off netlists of `garmisch_wbm-ir-4` (layout `garmisch_wbm-final-11`) and `merge_bank-signoff-7` |
 | Stagger spacing | 0.8 ns at SS and FF | 1.55 ns at SS, 0.92 ns at FF | `make own-checks` on `garmisch_wbm-final-11` |
 | Flat timing, both levels | met in every mode at SS and FF | setup -51.0 ps at SS in func and capture (open), hold met in every mode (+7.5 ps at FF in shift) | `make own-checks` on `garmisch_wbm-final-11` |
-| Core clock insertion and skew | 600 ps at SS, 100 ps | latest 569.1 ps (pass); 521.5 ps over all registers (open), since the capture controller's 11 flops take the port's net at 47.6 ps; 60.0 ps over the other 66,519 | `make own-checks` on `garmisch_wbm-final-11` |
+| Core clock insertion and skew | 600 ps at SS, 100 ps | final-11: latest 569.1 ps, 521.5 ps over all registers (open); final-12's tree stage puts every core register, the divider's flop included, between 500.0 and 561.7 ps at SS (own checks not yet run on it) | `make own-checks` on `garmisch_wbm-final-11`; `cts_built.clocks.rpt` of `garmisch_wbm-final-12` |
+| AXI4-Lite clock insertion | 700 ps at SS | final-11: 615.6 ps; final-12's tree stage: 643.0 to 665.8 ps | `make own-checks` on `garmisch_wbm-final-11`; `cts_built.clocks.rpt` of `garmisch_wbm-final-12` |
 | SLVT share | at most 32% | bank 5.8%, top 21.8%, all 13.2% | `make own-checks` on `garmisch_wbm-final-11` |
 | Four-state reset run | no control output unknown | pass | `make xcheck` |
 | Bench in four states | 12 pass, every flop unknown at the start | 12 pass | `make bench-four-state`, commit 0c41a41 |
@@ -109,10 +102,12 @@ it ends with a table of every step's result and verdict. It exits non-zero
 if any step failed or did not run. A sign-off verdict of FAIL counts as a
 failure, while OPEN and the PARTIAL of a shift variant do not.
 
-From the times of earlier runs, the bank's layout takes 45 to 60 minutes,
-the top's about 25, the bank's whole sign-off about an hour and the top's
-about 2 h 45 min (`garmisch_wbm-signoff-5`), so a run takes about five
-hours. `make signoff` has not yet been run end to end. At its widest it
+In this session's runs the bank's layout took about 3 minutes from
+synthesis to views and the top's about 35 at eight threads
+(`garmisch_wbm-final-12`), the bank's whole sign-off about 30 minutes
+(`merge_bank-signoff-10`), and the top's whole sign-off took about
+2 h 45 min before (`garmisch_wbm-signoff-5`), so a run should take about
+four hours. `make signoff` has not yet been run end to end. At its widest it
 runs three steps and 14 threads (the top's layout at eight, the bank's
 sign-off at four and its shift variant at two), and the top's whole
 sign-off alone grows past 14 GB, so it needs a machine of 15 cores and
@@ -141,34 +136,28 @@ views. The manifest names a partial run as such.
 
 ## Known limitations
 
-- The top's route closes, but its sign-off timing does not: setup misses
-  by 54.0 ps at SS on paths that cross up to 300 um of the die in one
-  cycle, from the `mcr_ready` port into the outbound queue and from the
-  banks' offers through the arbiter's pick into the tracker's registered
-  compare of the written entry (`runs/garmisch_wbm_fifth_pass.rst`). The
-  present RTL takes those paths apart, and with them the ingress, payload
-  and release families of the same layout, but no layout has timed it yet. The mesh address pins still reach the tracker's
-  lookup compares in their own cycle (-40.3 ps on final-11), and now also
-  the compare with the other channel's next head, and no change has taken
-  those apart yet.
-- The capture clock controller's 11 flops take the clock port's own net,
-  beside the divider whose phase they read in every cycle, at 47.6 ps at
-  SS, so the skew over all registers is 521.5 ps in `make own-checks` on
-  `garmisch_wbm-final-11`. The other 66,519 registers of both levels lie
-  within 60.0 ps. The present RTL and clock tree stage put the controller
-  on a root balanced with the core tree, which the next layout must show.
+- The top's setup misses by 161.3 ps at SS on `garmisch_wbm-final-12`:
+  the mesh address pins reach the tracker's lookup compares and the
+  ingress's compare with the other channel's head within the 480 ps port
+  budget (`runs/garmisch_wbm_sixth_pass.rst`). Registering the mesh
+  address at its pins ahead of the compares is the change still to make.
+- The top's `test_mode` net has no buffer tree (3.3 ns of slew), because
+  the top's route-stage repair runs under case analysis; the bank's route
+  stage has the fix, the top's not yet.
+- The bench's workload run hangs on the final netlist of
+  `garmisch_wbm-final-12`, so its power and drop have no figure. The RTL
+  passes every run; the cause is not yet found.
 - The timer's audit of the top does not finish within its hour, so its
-  SDC, exception, clock and constraint items have no verdict. Alone with
-  three times the limit it needed about 3.7 hours a mode.
-- Static drop is 2.77% against 1.6%, mostly in each bank's M7 supply pin
-  and the top's M8 mesh near it.
+  SDC, exception, clock and constraint items have no verdict. The measured
+  cause is the number of paths stored behind the ingress head grant
+  (`runs/garmisch_wbm_audit_measure.rst`).
+- `make signoff` has not yet been run end to end.
 - The surviving mutants of the bench are listed in
   `runs/garmisch_wbm_fault_injection.rst`.
-
 - The 16-entry ordering tracker sets the sustained rate. One eviction per
-  cycle is not quite reached at a 20-cycle read latency (0.994), and a
-  typical DDR5 row miss of about 55 cycles gives about 0.70 of it.
-- The top is far larger than planned, mostly because the 16 RMW slots hold
-  whole lines in flip-flops.
+  cycle is not quite reached at a 20-cycle read latency (0.994), after
+  three attempts.
+- The top is far larger than first planned, mostly because the 16 RMW
+  slots hold whole lines in flip-flops.
 - The byte mask rows carry no check bits, so a flipped mask bit is neither
   corrected nor detected.
