@@ -57,10 +57,19 @@ had (``merge_bank-signoff-8``); the bank's fix (commit e04dc71) is still to be m
 stage.
 
 ``garmisch_wbm-ir-5`` (``--only power,ir``) ended in an error: the bench's ``workload`` run hangs on the
-final netlist (the watchdog fires at 60,000 cycles, with no line after the run's first). The RTL passes
-every run, also in four states. The cause is not yet found; the start-up of the new clock roots in a
-netlist simulation without delays is the first suspect. The sign-off's gate-level runs on this layout were
-started but had not ended when this record was written.
+final netlist (the watchdog fires at 60,000 cycles, with no line after the run's first). In the
+sign-off's gate-level runs (``garmisch_wbm-gates-1``, stopped part way) the synthesized netlist passed all
+33 runs that had ended, and the final netlist failed every one, the same way. The equivalence check
+(``garmisch_wbm-equiv-2``) gives the cause::
+
+    fail outputs: 1 of 731 outputs differ from the synthesised netlist: axi_clk_out
+    fail clocks: 68 of 25053 registers' clocks and edges differ from the synthesised netlist:
+      u_clock_reset_test.u_reset.axi_rst_n, u_clock_reset_test.u_reset.u_axi_sync.stage[0], ...
+    fail loops: only in the final netlist: the loop through axi_clk_out, the loop through axi_clk_out_source
+
+The layout breaks the AXI4-Lite clock, so no AXI4-Lite transfer completes. The clock tree stage's new feed
+for the divider's flop and the AXI4-Lite region are the changes to that clock since final-11, whose
+equivalence passed; the stage must be mended before the next layout.
 
 Not run on final-12: the whole sign-off, DRC, LVS, equivalence, the audit, the shift variant, the own
 checks and the scan shift simulation.

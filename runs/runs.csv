@@ -165,3 +165,5 @@ garmisch_wbm-trial-1,garmisch_wbm,private layout of commit f1368ad (port handsha
 garmisch_wbm-final-12,garmisch_wbm,layout of commit 72207dc with the tag check bank (merge_bank-se-4 layout); divider on its own feed; short bank pins; flow figures after the hold ECO,-145.4,-4615.2,7.8,,,76801.8
 garmisch_wbm-timing-11,garmisch_wbm,sign-off slack and electrical on final-12 (setup -161.3 SS; -4.6 TT; shift -143.3; test_mode net 3.3 ns slew; hold met),-161.3,-6995.0,7.8,,,
 garmisch_wbm-ir-5,garmisch_wbm,sign-off power and drop on final-12; ERROR: the workload run hangs on the final netlist,,,,,,
+garmisch_wbm-gates-1,garmisch_wbm,sign-off gate-level runs on final-12 (stopped; synthesized netlist 33 of 33 ended runs pass; final netlist fails every ended run),,,,,,
+garmisch_wbm-equiv-2,garmisch_wbm,sign-off equivalence of final-12 (FAIL: axi_clk_out differs; 68 AXI4-Lite registers on another clock; a loop through axi_clk_out),,,,,,

@@ -21,9 +21,9 @@ capture controller and divider on balanced clock roots, the queue bypass
 for RMW reads and the short bank supply pins. Its sign-off timing
 (`garmisch_wbm-timing-11`) meets hold everywhere but misses setup by
 161.3 ps at SS on the mesh address pins' compares, and its `test_mode` net
-has no buffer tree (`runs/garmisch_wbm_sixth_pass.rst`). Its power and
-drop have no figure, because the bench's workload run hangs on its final
-netlist, and the timer's audit still has no verdict
+has no buffer tree (`runs/garmisch_wbm_sixth_pass.rst`). Its layout breaks the AXI4-Lite clock (the equivalence check finds a loop
+through `axi_clk_out`), so the bench hangs on its final netlist and power
+and drop have no figure, and the timer's audit still has no verdict
 (`runs/garmisch_wbm_audit_measure.rst`). Every miss stands in
 `signoff/pending`. The RTL is frozen at commit b3b908c, with the later
 changes listed in the plan's RTL freeze section.
@@ -45,7 +45,7 @@ changes listed in the plan's RTL freeze section.
 | Bank routing, DRC, LVS, gate-level runs | clean | pass | `merge_bank-signoff-10` |
 | Top sign-off, whole | PASS | OPEN, 21 groups pass (DRC, LVS, gate-level runs, equivalence, power, mutants, coverage and levels among them); open: setup -152.3 ps at SS, shift hold -10.1 ps at FF, drop 2.77%, timing audit without verdict, size, goal | `garmisch_wbm-signoff-5` on `garmisch_wbm-final-7` |
 | Top setup and hold, present layout | met at SS, FF and TT | setup -161.3 ps at SS (384 endpoints, -7.0 ns), -4.6 ps at TT, -143.3 ps in shift behind the `test_mode` slew (open); hold met in every mode; `test_mode` net 3.3 ns against 0.32 (open) | `garmisch_wbm-timing-11` on `garmisch_wbm-final-12` |
-| Top static drop and power | 1.6% of the supply | no figure on final-12 (the workload run hangs on its netlist, open); 1.34% VDD and 1.32% VSS on a trial layout before the RTL changes; 2.77% on final-11 | `garmisch_wbm-ir-5`; `garmisch_wbm-pdn-ir-3`; `garmisch_wbm-ir-4` |
+| Top static drop and power | 1.6% of the supply | no figure on final-12 (its layout breaks the AXI4-Lite clock, so the workload run hangs on its netlist, open); 1.34% VDD and 1.32% VSS on a trial layout before the RTL changes; 2.77% on final-11 | `garmisch_wbm-ir-5`; `garmisch_wbm-pdn-ir-3`; `garmisch_wbm-ir-4` |
 | Scan chains | 8 per level, within 10% | bank 8 x 1,350, top 8 x 2,907 to 2,908 | `make own-checks` on `garmisch_wbm-final-11` |
 | Scan shift through every chain | no mismatch at SS and FF | pass on the routed netlists of both levels, 282,835 scan_out bits at each corner, with the chain definitions traced from the routed DEFs | `make scan-shift` on the sign-off netlists of `garmisch_wbm-ir-4` (layout `garmisch_wbm-final-11`) and `merge_bank-signoff-7` |
 | Stagger spacing | 0.8 ns at SS and FF | 1.55 ns at SS, 0.92 ns at FF | `make own-checks` on `garmisch_wbm-final-11` |
@@ -144,9 +144,11 @@ views. The manifest names a partial run as such.
 - The top's `test_mode` net has no buffer tree (3.3 ns of slew), because
   the top's route-stage repair runs under case analysis; the bank's route
   stage has the fix, the top's not yet.
-- The bench's workload run hangs on the final netlist of
-  `garmisch_wbm-final-12`, so its power and drop have no figure. The RTL
-  passes every run; the cause is not yet found.
+- The layout of `garmisch_wbm-final-12` breaks the AXI4-Lite clock: its
+  final netlist has a loop through `axi_clk_out` that the synthesized one
+  has not (`garmisch_wbm-equiv-2`), so the bench hangs on it and its power
+  and drop have no figure. The synthesized netlist passes the gate-level
+  runs.
 - The timer's audit of the top does not finish within its hour, so its
   SDC, exception, clock and constraint items have no verdict. The measured
   cause is the number of paths stored behind the ingress head grant
