@@ -157,5 +157,6 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_groups $build/reports/cts.clocks.rpt
 report_top cts
+check_port_names
 write_db $build/cts.odb
 write_def $build/cts.def

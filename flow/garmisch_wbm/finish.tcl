@@ -64,6 +64,7 @@ foreach corner {SS FF} {
   }
 }
 close $out
+check_port_names
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog -remove_cells [concat $tap_master $fillers] $build/final.v

@@ -732,10 +732,16 @@ proc build_port_feed {port net} {
   set across [expr {abs($port_x - $source_x)}]
   set length [expr {$across + abs($port_y - $source_y)}]
   set stages [expr {max(1, int(ceil($length / $port_step)))}]
-  # Rename the source net, which carries the port's name, so that no netlist joins it to the port
+  # Rename the source net, and any other net that still carries the port's name, so that no netlist joins it to
+  # the port
   # With the name kept, the sign-off's netlist made one net of the port and the AXI4-Lite clock root, with two
-  # drivers and a loop through the chain (garmisch_wbm-signoff-1).
+  # drivers and a loop through the chain (garmisch_wbm-signoff-1). Fed from the tree's buffer, the mux's own net
+  # kept the name and made the same loop (garmisch_wbm-equiv-2).
   $net rename ${port}_source
+  set named [$block findNet $port]
+  if {$named ne "NULL"} {
+    $named rename ${port}_root
+  }
   set output [odb::dbNet_create $block ${port}_port]
   $bterm connect $output
   set direction [expr {$source_x < $port_x ? -1 : 1}]
@@ -757,3 +763,21 @@ proc build_port_feed {port net} {
   puts [format "cts: %s driven through %d buffers over %.0f um" $port $stages $length]
 }
 
+
+# Fail where a net carries a port's name but is not that port's net
+# A netlist written from DEF joins such a net to the port (garmisch_wbm-equiv-2).
+proc check_port_names {} {
+  set block [ord::get_db_block]
+  set faults 0
+  foreach bterm [$block getBTerms] {
+    set net [$block findNet [$bterm getName]]
+    if {$net ne "NULL" && $net ne [$bterm getNet]} {
+      puts "check_port_names: net [$net getName] is not the net of port [$bterm getName]"
+      incr faults
+    }
+  }
+  if {$faults} {
+    error "check_port_names: $faults nets carry the name of a port they are not on"
+  }
+  puts "check_port_names: every net named like a port is that port's net"
+}
