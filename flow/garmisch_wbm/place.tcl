@@ -56,7 +56,14 @@ global_placement -timing_driven -routability_driven -incremental -density $place
 
 # Repair slew, load and fanout, then setup, with the layout tool's own repair settings where it has any
 estimate_parasitics -placement
-repair_design -case_ports
+
+# Repair the test mode's nets with the rest
+# Under the layout's case analysis they read no slew, although the sign-off reads them in every mode: the test mode
+# port's buffer drove the capture controller's synchronizer and the four banks' pins at 3.3 ns, and the clock
+# muxes' selects at 1.35 ns (garmisch_wbm-timing-11).
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
 if {[info exists ::env(REPAIR_SETTINGS)] && [file exists $::env(REPAIR_SETTINGS)]} {
   source $::env(REPAIR_SETTINGS)
 }
