@@ -93,4 +93,11 @@ module capture_clock_control (
   assign core_clock_enable = ~test_mode_sync | core_pulse;
   assign axi_clock_enable = ~test_mode_sync | axi_pulse;
 
+  // Check that both pulses stay low while the chains shift
+  // Once the synchronized scan enable has been high for four cycles, no state can raise a pulse. The shift mode's
+  // constraints drop the setup check from the core pulse register to the core clock gate's enable on this ground.
+  a_quiet_in_shift: assert property (@(posedge clk)
+    test_mode_sync && scan_en_sync && $past(scan_en_sync, 1) && $past(scan_en_sync, 2) && $past(scan_en_sync, 3)
+    |-> !core_pulse && !axi_pulse);
+
 endmodule
