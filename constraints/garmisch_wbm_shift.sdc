@@ -31,12 +31,15 @@ create_generated_clock -name axi_clk_out -combinational -source $axi_mux_pin -ma
 set_clock_uncertainty -setup 300 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Capture pulse at the core clock gate
-# The capture controller holds its pulse registers low while the chains shift (assertion a_quiet_in_shift), so the
-# core gate's enable does not change in this mode. Drop the setup check from the core pulse to that enable, which
-# the shift uncertainty of 300 ps binds against the controller's balanced clock (-124.1 ps, garmisch_wbm-timing-12).
-set_false_path -setup -from [get_cells u_clock_reset_test.u_capture.core_pulse*] \
-  -to [get_pins u_clock_reset_test.u_core_gate.u_cell/ENA]
+# Capture controller at the clock gates
+# In shift the synchronized test mode is high and the capture controller holds both pulse registers low (assertions
+# a_test_mode_held and a_quiet_in_shift), so neither gate's enable changes in this mode. Drop the setup checks from
+# those registers to the enables, which the shift uncertainty of 300 ps binds against the controller's balanced
+# clock (-124.1 ps at the core gate, garmisch_wbm-timing-12).
+set capture_registers [get_cells {u_clock_reset_test.u_capture.core_pulse* u_clock_reset_test.u_capture.axi_pulse*
+  u_clock_reset_test.u_capture.u_test_mode_sync.stage\[1\]*}]
+set_false_path -setup -from $capture_registers \
+  -to [get_pins {u_clock_reset_test.u_core_gate.u_cell/ENA u_clock_reset_test.u_axi_gate.u_cell/ENA}]
 
 # Scan ports
 # The top's chain ends and every bank chain's port registers are clocked from tap 0.

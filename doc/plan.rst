@@ -1134,12 +1134,13 @@ Changes after the freeze:
      - review row F6: a soft error in a tag could turn a miss into a false
        hit or write a victim to the wrong address
    * - ``capture_clock_control``
-     - an assertion that both pulse registers stay low once the
-       synchronized scan enable has been high for four cycles; no logic
-       changes
-     - the shift mode's setup check from the core pulse to the core clock
-       gate's enable, -124.1 ps at SS (``garmisch_wbm-timing-12``), which
-       the shift constraints drop on the ground of this assertion
+     - assertions that the synchronized test mode follows a steady pin and
+       that both pulse registers stay low once the synchronized scan
+       enable has been high for four cycles; no logic changes
+     - the shift mode's setup checks from the controller to the clock
+       gates' enables, -124.1 ps at SS at the core gate
+       (``garmisch_wbm-timing-12``) and -108.9 ps in flat timing, which
+       the shift constraints drop on the ground of these assertions
 
 With the changes before the last one the top synthesizes to 75,099 cells,
 24,129 of them registers (``garmisch_wbm-synth-12``), and the bench's rates

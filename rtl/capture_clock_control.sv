@@ -93,9 +93,12 @@ module capture_clock_control (
   assign core_clock_enable = ~test_mode_sync | core_pulse;
   assign axi_clock_enable = ~test_mode_sync | axi_pulse;
 
+  // Check that the synchronized test mode follows a steady test mode pin
+  a_test_mode_held: assert property (@(posedge clk) test_mode && $past(test_mode, 1) && $past(test_mode, 2) |-> test_mode_sync);
+
   // Check that both pulses stay low while the chains shift
   // Once the synchronized scan enable has been high for four cycles, no state can raise a pulse. The shift mode's
-  // constraints drop the setup check from the core pulse register to the core clock gate's enable on this ground.
+  // constraints drop the setup checks from these registers to the clock gates' enables on this ground.
   a_quiet_in_shift: assert property (@(posedge clk)
     test_mode_sync && scan_en_sync && $past(scan_en_sync, 1) && $past(scan_en_sync, 2) && $past(scan_en_sync, 3)
     |-> !core_pulse && !axi_pulse);
