@@ -571,7 +571,8 @@ proc balance_divider {target} {
 
 # Drive the capture controller's registers straight from their root, and the root from the clock port's net
 # The builder reads the root as a buffer of the port's net and balances its registers against the core gate
-# and the divider. The registers take the root's own net instead, and the delay comes ahead of the root.
+# and the divider. The registers and their clock gates take the root's own net instead, and the delay comes ahead
+# of the root.
 proc rebuild_control_clock {} {
   global control_root control_sinks
   set block [ord::get_db_block]
@@ -596,7 +597,12 @@ proc rebuild_control_clock {} {
   }
 
   # Gather the controller's and the phase register's clock pins on the root's net
+  # A register behind a clock gate stays behind it, and the gate's own clock pin moves to the root instead.
+  # Synthesis puts the state register's enable into such a gate, so taking the register past the gate would load
+  # its next state on every edge.
   set count 0
+  set gated 0
+  set gates {}
   foreach inst [$block getInsts] {
     if {![regexp $control_sinks [$inst getName]]} {
       continue
@@ -605,21 +611,22 @@ proc rebuild_control_clock {} {
     if {$iterm eq "NULL"} {
       continue
     }
-    set net [$iterm getNet]
-    if {$net ne $root_out} {
-      if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
-        lappend old [[[$net getFirstOutput] getInst] getName]
-      }
-      set held [$inst isDoNotTouch]
-      $inst setDoNotTouch 0
-      $iterm disconnect
-      $iterm connect $root_out
-      $inst setDoNotTouch $held
-    }
     incr count
+    set gate [clock_gate_of $iterm]
+    if {$gate ne "NULL"} {
+      incr gated
+      if {[lsearch -exact $gates $gate] < 0} {
+        lappend gates $gate
+      }
+      continue
+    }
+    lappend old {*}[move_clock_pin $iterm $root_out]
   }
   if {!$count} {
     error "cts: no register on the capture controller's root"
+  }
+  foreach gate $gates {
+    lappend old {*}[move_clock_pin [$gate findITerm CLK] $root_out]
   }
   set removed 0
   foreach name [lsort -unique $old] {
@@ -629,14 +636,72 @@ proc rebuild_control_clock {} {
     }
   }
   $root setDoNotTouch 1
-  puts [format "cts: capture controller root on the clock port with %d registers, %d tree cells removed" $count $removed]
+  puts [format "cts: capture controller root on the clock port with %d registers, %d of them behind %d clock gates, %d tree cells removed" \
+    $count $gated [llength $gates] $removed]
 }
 
-# Return the clock pins of the registers on the capture controller's root
+# Return the clock gate that drives a clock pin through buffers, or NULL where the walk meets the capture
+# controller's root or any other cell first
+proc clock_gate_of {iterm} {
+  global control_root
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set inst [[$net getFirstOutput] getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $inst
+    }
+    if {[$inst getName] eq $control_root || ![string match BUF* $master]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+# Move a clock pin onto a net, and return the name of the cell that drove it before
+proc move_clock_pin {iterm net} {
+  set old [$iterm getNet]
+  if {$old eq $net} {
+    return {}
+  }
+  set driver {}
+  if {$old ne "NULL" && [$old getFirstOutput] ne "NULL"} {
+    set driver [[[$old getFirstOutput] getInst] getName]
+  }
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $held
+  return $driver
+}
+
+# Return the clock pins of the registers on the capture controller's root, and of those behind its clock gates
 proc control_clock_pins {} {
   global control_root
-  set net [get_nets -of_objects [get_pins $control_root/Y]]
-  get_pins -of_objects $net -filter "direction == input && name == CLK"
+  set nets [list [get_nets -of_objects [get_pins $control_root/Y]]]
+  set pins {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [get_pins -of_objects $net -filter "direction == input && name == CLK"] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} {
+        lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } else {
+        lappend pins $pin
+      }
+    }
+    foreach pin [get_pins -of_objects $net -filter "direction == input && name == A"] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match clkbuf_* [get_full_name $cell]]} {
+        lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      }
+    }
+  }
+  return $pins
 }
 
 # Delay the capture controller's root until its registers arrive at the target, and return the count
