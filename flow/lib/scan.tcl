@@ -87,14 +87,30 @@ proc scan_swap {scan_enable {exclude {}}} {
   return $swapped
 }
 
-# Put the test enable of every inferred clock gate on the scan enable
+# Put the test enable of every inferred clock gate that clocks a scan flop on the scan enable
 # Synthesis ties SE low, which would stop the flops behind a closed gate from shifting. The scan enable is
-# held low outside shift, so the gate still follows its enable in the functional and capture modes.
+# held low outside shift, so the gate still follows its enable in the functional and capture modes. A gate over
+# registers left out of the chains keeps SE low: opened, it let the capture controller's state registers load
+# their ungated next state on every edge while scan_en was high.
 proc scan_open_gates {enable exclude} {
   set ties {}
   set opened 0
+  set closed 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]] || [scan_excluded [$inst getName] $exclude]} {
+      continue
+    }
+    set scan_loads 0
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+          incr scan_loads
+        }
+      }
+    }
+    if {!$scan_loads} {
+      incr closed
       continue
     }
     set se [$inst findITerm SE]
@@ -111,7 +127,7 @@ proc scan_open_gates {enable exclude} {
     incr opened
   }
   set removed [scan_remove_dead [lsort -unique $ties]]
-  puts "scan: $opened clock gates opened by the scan enable, $removed tie cells removed"
+  puts "scan: $opened clock gates opened by the scan enable, $closed over no scan flop left tied low, $removed tie cells removed"
 }
 
 # Return the flops whose D input follows one of the named ports through buffers and inverters alone
