@@ -181,7 +181,7 @@ def pin_direction(instance, pin):
 
 # Cell kinds by master name: data pin, whether the cell inverts, whether it stores
 BUFFERS = re.compile(r"^(BUF|HB)")
-INVERTERS = re.compile(r"^INV")
+INVERTERS = re.compile(r"^(INV|CKINVDC)")
 GATES = {"AND2": False, "OR2": False, "NAND2": True, "NOR2": True}
 
 
