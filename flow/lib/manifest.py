@@ -6,6 +6,7 @@ import datetime
 import hashlib
 import json
 import pathlib
+import re
 import shutil
 import subprocess
 import sys
@@ -18,8 +19,11 @@ parser.add_argument("--layout-gds", required=True, type=pathlib.Path)
 parser.add_argument("--layout-run", default="", help="name of the layout run in runs/runs.csv")
 parser.add_argument("--layout-commit", default="", help="commit of the layout run, or the file that its stage wrote")
 parser.add_argument("--signoff", required=True, type=pathlib.Path, help="whole sign-off run of the layout")
+parser.add_argument("--signoff-run", default="", help="name of the sign-off run in runs/runs.csv")
 parser.add_argument("--copy", action="append", default=[], metavar="KIND:NAME=SOURCE",
-                    help="file to hand off; KIND is layout, signoff, views, repository or generated")
+                    help="file to hand off; KIND is layout, signoff, views, repository, generated or resolved")
+parser.add_argument("--sdc-check", type=pathlib.Path,
+                    help="report of flow/lib/check_sdc.py, which must pass every resolved SDC")
 parser.add_argument("--layout-read", nargs="*", default=[], type=pathlib.Path,
                     help="views that the layout must have been built with")
 parser.add_argument("--digests", type=pathlib.Path, help="stage digests of the layout build")
@@ -90,6 +94,31 @@ for path in args.signoff_read:
 if args.signoff_read:
     read_views = [str(path) for path in args.signoff_read if path.name not in unread]
     print(f"handoff {args.design}: the sign-off run read {', '.join(read_views)}")
+
+# Check that each resolved SDC comes from this sign-off run's present constraints and passed its check
+resolved_origins = {}
+checked = set()
+if args.sdc_check:
+    checked = {line.split(":")[0] for line in args.sdc_check.read_text().splitlines() if line.endswith(": pass")}
+for item in args.copy:
+    kind, rest = item.split(":", 1)
+    if kind != "resolved":
+        continue
+    name, source = rest.split("=", 1)
+    header = pathlib.Path(source).read_text()[:2000]
+    found = re.search(r"^# (\S+/timing/\S+/effective\.sdc) \(sha256 ([0-9a-f]+)\)\.$", header, re.M)
+    if not found:
+        fail(f"{source} does not name the effective constraints it was restated from")
+    effective = pathlib.Path(found.group(1))
+    if effective.resolve().parents[3] != args.signoff.resolve():
+        fail(f"{source} was restated from {effective}, not from the sign-off run in {args.signoff}")
+    if not effective.is_file() or sha256(effective) != found.group(2):
+        fail(f"{source} is older than {effective}; restate it again")
+    if pathlib.Path(source).name not in checked:
+        fail(f"{source} has no passing check in {args.sdc_check}")
+    resolved_origins[name] = str(effective)
+if args.sdc_check:
+    args.copy.append(f"check:{args.design}_sdc_check.txt={args.sdc_check}")
 
 # Copy the files, with the old manifest removed first so that a folder left half written has none
 args.folder.mkdir(parents=True, exist_ok=True)
@@ -162,7 +191,7 @@ lines = [f"Hand-off of {args.design}",
          f"Layout      {layout_run}, built at commit {layout_commit}",
          f"            {args.layout} sha256 {layout_sha}",
          f"            {args.layout_gds} sha256 {gds_sha}",
-         f"Sign-off    {report['name']}, {verdict}, run in {args.signoff}",
+         f"Sign-off    {args.signoff_run or report['name']}, {verdict}, run in {args.signoff}",
          ""]
 unread_line = f"The partial sign-off run did not read {', '.join(unread)}." if unread else ""
 notes = [line for line in gds_lines + [spef_line, unread_line] + args.note if line]
@@ -172,9 +201,12 @@ if notes:
     lines.append("")
 lines.append("Files (name, bytes, sha256, source: where it was copied from)")
 for name, size, digest, kind, source in entries:
-    origin = {"layout": f"layout run, {source}", "signoff": f"sign-off run {report['name']}, {source}",
+    origin = {"layout": f"layout run, {source}", "signoff": f"sign-off run {args.signoff_run or report['name']}, {source}",
               "views": f"layout run, {source}", "repository": f"repository at commit {commit}, {source}",
-              "generated": f"written from the layout run's DEF, {source}"}[kind]
+              "generated": f"written from the layout run's DEF, {source}",
+              "resolved": f"restated in ps by flow/lib/resolve_sdc.py from the effective constraints of sign-off run "
+                          f"{args.signoff_run or report['name']}, {resolved_origins.get(name)}",
+              "check": f"written by flow/lib/check_sdc.py on the resolved SDCs, {source}"}[kind]
     lines.append(f"{name} {size} {digest} {origin}")
 (args.folder / "manifest.txt").write_text("\n".join(lines) + "\n")
 print(f"handoff {args.design}: {len(entries)} files and manifest.txt in {args.folder}")
