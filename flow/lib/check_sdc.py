@@ -240,8 +240,8 @@ for pattern, (reason, used) in unconstrained.items():
 # commands as a multiset.
 if args.effective:
     def written_commands(path):
-        return collections.Counter(path.read_text()[begin:end] for _, words in commands(path.read_text())
-                                   for begin, end in [(words[0][0], words[-1][1])])
+        written_text = path.read_text()
+        return collections.Counter(written_text[words[0][0]:words[-1][1]] for _, words in commands(written_text))
 
     written = written_commands(args.work / "written.sdc")
     signed = written_commands(args.effective)
