@@ -17,55 +17,126 @@ and ``build/handoff/merge_bank``, after the level's whole sign-off run, and
 ``make signoff`` builds them from a clean checkout. Each folder has a
 ``manifest.txt`` that gives every file with its size and SHA-256, the layout
 run and sign-off run it came from, and the commits. The top's sign-off reads
-the bank from its hand-off folder.
+the bank from its hand-off folder. ``LEVEL`` stands for ``garmisch_wbm`` or
+``merge_bank`` below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 60
+   :widths: 30 18 52
 
-   * - View
+   * - File
      - Level
      - Content
-   * - GDS
+   * - ``LEVEL.gds``
      - both levels
      - the routed layout, the top's with ``u_bank0`` to ``u_bank3`` merged
        in. The SRAM macros have no layout in the kit and stay empty cells,
        as the manifest lists.
-   * - LEF abstract
+   * - ``merge_bank.lef``
      - ``merge_bank``
-     - outline, pins on the south edge, routing blockages on M1 to M6,
-       supply pins on M7
-   * - Liberty timing model
+     - abstract: outline, pins on the south edge, routing blockages on M1
+       to M6, supply pins on M7
+   * - ``merge_bank_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - ``merge_bank``
-     - one per corner: SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT
-       (0.7 V, 25 C), each written with only its own corner loaded, from an
-       SDC without ``set_driving_cell``, and timed from its extraction read
-       back as SPEF
-   * - netlist
+     - timing model of each corner: SS (0.63 V, 100 C), TT (0.7 V, 25 C)
+       and FF (0.77 V, 0 C), each written with only its own corner loaded,
+       from an SDC without ``set_driving_cell``, and timed from its
+       extraction read back as SPEF
+   * - ``LEVEL.v``
      - both levels
      - the sign-off run's routed Verilog netlist, scan included, without
        fill, tap and decap cells. The top's holds the banks as
        ``merge_bank`` cells.
-   * - SPEF
+   * - ``LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - both levels
-     - the sign-off run's extraction, one file per corner, with a bank's SPEF
-       read at its instance path. The kit's extraction rules have one RC
-       corner, so the three files of a level are identical.
-   * - SDC
+     - the sign-off run's extraction, with a bank's SPEF read at its
+       instance path. The kit's extraction rules have one RC corner, so the
+       three files of a level are identical.
+   * - ``LEVEL_MODE_CORNER.sdc``
      - both levels
-     - one per mode, ``func``, ``capture`` and ``shift``, with the files they
-       source, under ``constraints/``
-   * - chain definitions
+     - the resolved constraints, one file for each mode (``func``,
+       ``capture``, ``shift``) and corner (``SS``, ``TT``, ``FF``), nine a
+       level
+   * - ``LEVEL_sdc_check.txt``
+     - both levels
+     - the results of the check of every resolved SDC, with its reference
+       pins
+   * - ``constraints/*.sdc``
+     - both levels
+     - the repository's own mode SDCs and the files they source, for
+       reading only
+   * - ``LEVEL_chains.txt``
      - both levels
      - every element of each chain in shift order, with its inversion (see
        the section Test)
 
+Use the resolved SDCs to time the block. Each one holds the constraints of
+one mode and corner exactly as the sign-off held them, written out by the
+sign-off (``timing/MODE/CORNER/effective.sdc`` in its run folder) and
+restated in ps and fF by ``flow/lib/resolve_sdc.py``. They are plain SDC:
+every budget is a number, no file is sourced and no Tcl procedure or
+variable is used, so any SDC reader can load them. Each port budget is set
+with ``-reference_pin`` on the clock pin of one register, and counts from
+the clock arrival there (see the section Clocks at the boundary). The
+budgets move with that arrival, so the files differ between corners.
+
+The sign-off's own files are handed off rather than constraints generated
+afresh, because they are exactly what the sign-off timed. The repository's
+SDCs choose the reference register in each timing session with
+``at_mean_arrival`` from the sign-off command's helper, and another session
+could choose another register. The files are restated because the sign-off
+writes them in ns, while the ASAP7 Liberty is in ps, and OpenSTA's
+``set_units`` checks the unit without scaling the values. Each file
+therefore starts with ``set_units -time ps -capacitance fF``.
+
+The write-out carries no comments. The reason for each clock, case
+analysis and exception is given in the mode's SDC under ``constraints/``,
+which is named in the file's header. Those files source the sign-off
+command's ``sdc.tcl``, which is not handed off, so they load only on a
+machine that has it.
+
+To time a mode and corner in OpenSTA, read the views in this order:
+
+.. code-block:: tcl
+
+   read_liberty ...                  ;# the corner's cell and SRAM Liberty files
+   read_liberty merge_bank_SS.lib    ;# at the top, the bank's view of the corner
+   read_verilog garmisch_wbm.v
+   link_design garmisch_wbm
+   read_spef garmisch_wbm_SS.spef
+   read_sdc garmisch_wbm_func_SS.sdc
+   set_operating_conditions -analysis_type on_chip_variation
+   set sta_recovery_removal_checks_enabled 1
+
+The sign-off times with on-chip variation and with recovery and removal
+checks on, and neither setting is part of the files. Loaded this way with
+the kit's Liberty, ``merge_bank_func_SS.sdc`` gives the worst setup slack
+that ``merge_bank-signoff-10`` reports, +0.7 ps at ``req_data_q[327]``. It times the top with
+each bank as the ``merge_bank`` cell of the bank's Liberty view, and the
+resolved files of the top were checked that way. Every clock is
+propagated by the files themselves.
+
+``make handoff`` checks every resolved SDC with ``flow/lib/check_sdc.py``
+before it writes the manifest, and stops if one fails. The check requires
+the following.
+
+* The file is plain SDC as described above and starts with the
+  ``set_units`` line.
+* OpenSTA reads it with the level's netlist, the corner's SPEF and the
+  corner's Liberty without a warning or an error. Warnings from the kit's
+  own Liberty files are listed in the report but do not concern the SDC.
+* It creates exactly the clocks that the repository's SDC of the mode
+  creates, with the same periods.
+* Every port is a clock source, constant under case analysis, has an input
+  or output delay, or is bounded by ``set_max_delay``, unless it is named
+  as unconstrained with a reason. Only ``scan_clk`` of the top is named, in
+  ``func`` and ``capture``, where the group clock muxes keep it from every
+  register.
+* Written back by OpenSTA in ns, it gives the same commands as the sign-off
+  run's ``effective.sdc``.
+
 The SRAM macros have a typical timing view only, so timing through them
 carries a 10% derate, and every figure that rests on them is an estimate.
-The SDCs take their port budgets from ``at_mean_arrival`` of the sign-off
-command's ``sdc.tcl``, which is not part of the hand-off. It counts them from
-the mean clock arrival at the registers only where ``::clock_tree_built`` is
-1, so set it and read the SPEF before you read an SDC.
 
 Clocks at the boundary
 ----------------------
@@ -91,19 +162,69 @@ Clocks at the boundary
      - east edge
      - ``clk`` divided by two, forwarded from the block's own divider
 
-Port budgets count from the mean arrival of ``clk`` at the block's port
-registers, and the block's SDC uses that arrival as the reference of every
-input and output delay on ``ev0_``, ``ev1_``, ``mcw_``, ``mcr_`` and
-``mcd_``. The mesh stop and the memory controller must therefore see their
-clock with that latency behind the ``clk`` port, to within the clock
-uncertainty. The latency is measured on the routed block and given with
-each release in the table at the end of this page. The budgets themselves
-are in the plan (section Budgets).
+Port budgets count from the mean arrival of ``clk`` at the block's
+registers. Each resolved SDC sets every input and output delay on
+``ev0_``, ``ev1_``, ``mcw_``, ``mcr_`` and ``mcd_`` against one register
+clock pin (``-reference_pin``), the one whose clock arrival the sign-off
+found nearest that mean at the file's corner. A budget of 480 ps on an
+``ev0_`` input therefore means 480 ps after the clock edge reaches that
+pin. The mesh stop and the memory controller must see their clock with
+that pin's latency behind the ``clk`` port, to within the clock
+uncertainty. The budgets themselves are in the plan (section Budgets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 13 11 21 21 21
+
+   * - Level
+     - Mode
+     - Clock
+     - SS
+     - TT
+     - FF
+   * - ``garmisch_wbm``
+     - ``func``, ``capture``
+     - ``core_clk``
+     - ``u_rmw.s1_syndrome[10]$_DFFE_PP_/CLK``
+     - ``u_ingress0.skid_data[477]$_DFFE_PP_/CLK``
+     - ``u_rmw.slot_data[1786]$_DFFE_PP_/CLK``
+   * - ``garmisch_wbm``
+     - ``func``, ``capture``
+     - ``axi_clk``
+     - ``u_register_block.s_axi_rdata[31]$_DFFE_PP_/CLK``
+     - the same pin
+     - the same pin
+   * - ``garmisch_wbm``
+     - ``shift``
+     - ``shift_top``
+     - ``u_rmw.slot_data[1630]$_DFFE_PP_/CLK``
+     - ``u_rmw.slot_data[7012]$_DFFE_PP_/CLK``
+     - ``u_rmw.slot_data[104]$_DFFE_PP_/CLK``
+   * - ``merge_bank``
+     - every mode
+     - ``core_clk``, ``shift_bank``
+     - ``u_ops.entry_data[3][67]$_DFFE_PP_/CLK``
+     - ``u_lines.line_data[322]$_DFF_P_/CLK``
+     - ``u_queue.entry_data[2][473]$_DFFE_PP_/CLK``
+
+The top's pins are those of ``garmisch_wbm-timing-11``, the sign-off run
+of the slack and electrical checks on the layout ``garmisch_wbm-final-12``,
+and the bank's are those of ``merge_bank-signoff-10``. Another layout gives
+other pins, so take them from ``LEVEL_sdc_check.txt`` of the release you
+integrate.
+
+For the bank, ``merge_bank-signoff-10`` gives the mean clock arrival at the
+registers as 191.7 ps at SS, 140.6 ps at TT and 112.6 ps at FF, in every
+mode, with every port register within 7.9 ps of it at SS. For the top, the
+present layout has no signed-off latency. ``garmisch_wbm-timing-11`` ran
+the slack and electrical checks only, and they record no clock arrival, so
+the latency of the top's reference pins is not given until a whole
+sign-off of the top records it.
 
 Clock your AXI4-Lite master from ``axi_clk_out``. The ``s_axi_`` ports are
-timed against ``axi_clk`` at the block's AXI4-Lite port registers, and the
-offset between ``axi_clk_out`` at its pin and that arrival is also given
-with each release. The divider keeps running through either reset, so
+timed against ``axi_clk`` at the reference pin in the table above, and the
+offset between ``axi_clk_out`` at its pin and that arrival is given with
+each release. The present layout has no signed-off figure for it either. The divider keeps running through either reset, so
 ``axi_clk_out`` never stops while ``clk`` runs. It toggles from the first
 ``clk`` edge after power-up, whatever value it starts with, and the release
 of a power-on reset sets its phase. A simulation of the block that starts
@@ -272,11 +393,15 @@ Values given with each release
 
    * - Value
      - Figure
-   * - mean arrival of ``clk`` at the port registers, SS and FF
-     - given with each release
+   * - reference pin of each clock's port budgets, each mode and corner
+     - in ``LEVEL_sdc_check.txt`` of the release (``garmisch_wbm-timing-11``
+       in the section Clocks at the boundary)
+   * - mean arrival of ``clk`` at the registers, SS and FF
+     - no signed-off figure for the top's present layout
+       (``garmisch_wbm-timing-11`` ran slack and electrical only)
    * - offset of ``axi_clk_out`` at its pin from ``axi_clk`` at the
        AXI4-Lite port registers, SS and FF
-     - given with each release
+     - no signed-off figure for the top's present layout
    * - block outline
      - given with each release (planned about 584 x 292 um)
    * - chain lengths

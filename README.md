@@ -116,11 +116,13 @@ disk. `make -n signoff` shows every command of the chain.
 
 `make handoff` writes `build/handoff/merge_bank` and
 `build/handoff/garmisch_wbm` (see `doc/integration.rst`). It takes the
-netlists and SPEF of each level from that level's sign-off run in
-`build/signoff/LEVEL`, so run it after the sign-off. It stops if the run
-did not judge the same DEF, if a whole run did not judge the same GDS, or
-if the top was not laid out and signed off with the bank's handed-off
-views. The manifest names a partial run as such.
+netlists, SPEF and effective constraints of each level from that level's
+sign-off run in `build/signoff/LEVEL`, so run it after the sign-off. The
+constraints become plain SDCs, one per mode and corner, that need nothing
+of this machine. It stops if the run did not judge the same DEF, if a whole
+run did not judge the same GDS, if the top was not laid out and signed off
+with the bank's handed-off views, or if a resolved SDC fails its check in
+OpenSTA. The manifest names a partial run as such.
 
 | Folder | Contents |
 |---|---|
