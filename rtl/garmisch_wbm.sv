@@ -85,40 +85,35 @@ module garmisch_wbm
   logic [BANKS-1:0][7:0] bank_scan_out;
 
   // Ingress
-  logic [LINE_ADDR_W-1:0] lookup0_addr;
-  logic [LINE_ADDR_W-1:0] lookup1_addr;
-  logic [LINE_ADDR_W-1:0] lookup0_input_addr;
-  logic [LINE_ADDR_W-1:0] lookup1_input_addr;
-  logic lookup0_load_skid;
-  logic lookup1_load_skid;
-  logic lookup0_load_input;
-  logic lookup1_load_input;
-  logic lookup0_hit;
-  logic lookup1_hit;
-  logic accept0;
-  logic accept1;
-  logic head0_valid;
-  logic head1_valid;
-  logic [LINE_ADDR_W-1:0] head0_addr;
-  logic [LINE_ADDR_W-1:0] head1_addr;
-  logic skid0_valid;
-  logic skid1_valid;
-  logic [LINE_ADDR_W-1:0] skid0_addr;
-  logic [LINE_ADDR_W-1:0] skid1_addr;
+  localparam int INGRESS_SLOTS = 3;
+  logic [INGRESS_SLOTS-1:0][LINE_ADDR_W-1:0] slot0_addr;
+  logic [INGRESS_SLOTS-1:0][LINE_ADDR_W-1:0] slot1_addr;
+  logic [INGRESS_SLOTS-1:0] slot0_hit;
+  logic [INGRESS_SLOTS-1:0] slot1_hit;
+  logic [INGRESS_SLOTS-1:0] slot0_valid;
+  logic [INGRESS_SLOTS-1:0] slot1_valid;
+  logic [INGRESS_SLOTS-1:0] slot0_settled;
+  logic [INGRESS_SLOTS-1:0] slot1_settled;
+  logic [INGRESS_SLOTS-1:0] read_pointer0;
+  logic [INGRESS_SLOTS-1:0] read_pointer1;
+  logic [INGRESS_SLOTS-1:0][INGRESS_SLOTS-1:0] same_line0;
+  logic [INGRESS_SLOTS-1:0][INGRESS_SLOTS-1:0] same_line1;
+  logic ingress0_empty;
+  logic ingress1_empty;
   logic head0_request;
   logic head1_request;
   logic head0_older;
   logic head1_older;
   logic [1:0] head0_bank;
   logic [1:0] head1_bank;
+  logic [LINE_ADDR_W-1:0] head0_addr;
+  logic [LINE_ADDR_W-1:0] head1_addr;
   logic [LINE_BYTES-1:0] head0_mask;
   logic [LINE_BYTES-1:0] head1_mask;
   logic [LINE_BITS-1:0] head0_data;
   logic [LINE_BITS-1:0] head1_data;
   logic head0_grant;
   logic head1_grant;
-  logic [2:0][2:0] same_place0;
-  logic [2:0][2:0] same_place1;
 
   // Bank pins
   logic [BANKS-1:0] req_valid;
@@ -255,19 +250,18 @@ module garmisch_wbm
   );
 
   // Mesh ingress
-  ingress_match u_ingress_match (
-    .head0_addr(head0_addr),
-    .skid0_addr(skid0_addr),
-    .input0_addr(lookup0_input_addr),
-    .head1_addr(head1_addr),
-    .skid1_addr(skid1_addr),
-    .input1_addr(lookup1_input_addr),
-    .same0(same_place0),
-    .same1(same_place1)
+  ingress_match #(
+    .SLOTS(INGRESS_SLOTS)
+  ) u_ingress_match (
+    .slot0_addr(slot0_addr),
+    .slot1_addr(slot1_addr),
+    .same0(same_line0),
+    .same1(same_line1)
   );
 
   ingress #(
-    .CHANNEL(0)
+    .CHANNEL(0),
+    .SLOTS(INGRESS_SLOTS)
   ) u_ingress0 (
     .clk(clk_top),
     .rst_n(core_rst_n),
@@ -277,33 +271,29 @@ module garmisch_wbm
     .ev_addr(ev0_addr),
     .ev_mask(ev0_mask),
     .ev_data(ev0_data),
-    .lookup_addr(lookup0_addr),
-    .lookup_input_addr(lookup0_input_addr),
-    .lookup_load_skid(lookup0_load_skid),
-    .lookup_load_input(lookup0_load_input),
-    .lookup_hit(lookup0_hit),
-    .accept(accept0),
-    .head_valid(head0_valid),
-    .head_addr(head0_addr),
-    .skid_valid(skid0_valid),
-    .skid_addr(skid0_addr),
-    .other_accept(accept1),
-    .other_grant(head1_grant),
-    .other_head_valid(head1_valid),
-    .other_head_addr(head1_addr),
-    .other_skid_valid(skid1_valid),
-    .other_skid_addr(skid1_addr),
-    .same_place(same_place0),
+    .slot_addr(slot0_addr),
+    .slot_hit(slot0_hit),
+    .slot_valid(slot0_valid),
+    .slot_settled(slot0_settled),
+    .read_pointer(read_pointer0),
+    .other_valid(slot1_valid),
+    .other_settled(slot1_settled),
+    .other_read_pointer(read_pointer1),
+    .other_addr(slot1_addr),
+    .same_line(same_line0),
     .head_request(head0_request),
     .head_older(head0_older),
     .head_bank(head0_bank),
+    .head_addr(head0_addr),
     .head_mask(head0_mask),
     .head_data(head0_data),
-    .head_grant(head0_grant)
+    .head_grant(head0_grant),
+    .empty(ingress0_empty)
   );
 
   ingress #(
-    .CHANNEL(1)
+    .CHANNEL(1),
+    .SLOTS(INGRESS_SLOTS)
   ) u_ingress1 (
     .clk(clk_top),
     .rst_n(core_rst_n),
@@ -313,29 +303,24 @@ module garmisch_wbm
     .ev_addr(ev1_addr),
     .ev_mask(ev1_mask),
     .ev_data(ev1_data),
-    .lookup_addr(lookup1_addr),
-    .lookup_input_addr(lookup1_input_addr),
-    .lookup_load_skid(lookup1_load_skid),
-    .lookup_load_input(lookup1_load_input),
-    .lookup_hit(lookup1_hit),
-    .accept(accept1),
-    .head_valid(head1_valid),
-    .head_addr(head1_addr),
-    .skid_valid(skid1_valid),
-    .skid_addr(skid1_addr),
-    .other_accept(accept0),
-    .other_grant(head0_grant),
-    .other_head_valid(head0_valid),
-    .other_head_addr(head0_addr),
-    .other_skid_valid(skid0_valid),
-    .other_skid_addr(skid0_addr),
-    .same_place(same_place1),
+    .slot_addr(slot1_addr),
+    .slot_hit(slot1_hit),
+    .slot_valid(slot1_valid),
+    .slot_settled(slot1_settled),
+    .read_pointer(read_pointer1),
+    .other_valid(slot0_valid),
+    .other_settled(slot0_settled),
+    .other_read_pointer(read_pointer0),
+    .other_addr(slot0_addr),
+    .same_line(same_line1),
     .head_request(head1_request),
     .head_older(head1_older),
     .head_bank(head1_bank),
+    .head_addr(head1_addr),
     .head_mask(head1_mask),
     .head_data(head1_data),
-    .head_grant(head1_grant)
+    .head_grant(head1_grant),
+    .empty(ingress1_empty)
   );
 
   // Crossbar to the banks
@@ -486,27 +471,22 @@ module garmisch_wbm
   );
 
   // Ordering tracker
-  order_tracker u_tracker (
+  order_tracker #(
+    .SLOTS(INGRESS_SLOTS)
+  ) u_tracker (
     .clk(clk_top),
     .rst_n(core_rst_n),
     .test_mode(test_mode),
-    .lookup0_addr(lookup0_addr),
-    .lookup0_skid_addr(skid0_addr),
-    .lookup0_input_addr(lookup0_input_addr),
-    .lookup0_load_skid(lookup0_load_skid),
-    .lookup0_load_input(lookup0_load_input),
-    .lookup0_hit(lookup0_hit),
-    .lookup1_addr(lookup1_addr),
-    .lookup1_skid_addr(skid1_addr),
-    .lookup1_input_addr(lookup1_input_addr),
-    .lookup1_load_skid(lookup1_load_skid),
-    .lookup1_load_input(lookup1_load_input),
-    .lookup1_hit(lookup1_hit),
+    .lookup0_addr(slot0_addr),
+    .lookup0_hit(slot0_hit),
+    .lookup1_addr(slot1_addr),
+    .lookup1_hit(slot1_hit),
     .offer_addr(mop_addr),
     .offer_hit(offer_hit),
     .offer_pick(offer_pick),
     .alloc_valid(alloc_valid),
     .alloc_addr(alloc_addr),
+    .queue_space(queue_space),
     .alloc_index(alloc_index),
     .alloc_slot(alloc_slot),
     .full(tracker_full),
@@ -654,7 +634,7 @@ module garmisch_wbm
   );
 
   // Eviction and memory paths empty, for the start and the end of a flush
-  assign ingress_empty = ~head0_valid & ~skid0_valid & ~head1_valid & ~skid1_valid;
+  assign ingress_empty = ingress0_empty & ingress1_empty;
   assign path_empty = arbiter_idle & dispatch_idle & queue_idle & tracker_empty;
 
   // Registers

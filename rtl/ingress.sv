@@ -3,7 +3,8 @@
 module ingress
   import wbm_pkg::*;
 #(
-  parameter int CHANNEL = 0
+  parameter int CHANNEL = 0,
+  parameter int SLOTS = 3
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -16,215 +17,171 @@ module ingress
   input  logic [LINE_BYTES-1:0] ev_mask,
   input  logic [LINE_BITS-1:0] ev_data,
 
-  // Ordering tracker lookup, with the candidates of the next head
-  output logic [LINE_ADDR_W-1:0] lookup_addr,
-  output logic [LINE_ADDR_W-1:0] lookup_input_addr,
-  output logic lookup_load_skid,
-  output logic lookup_load_input,
-  input  logic lookup_hit,
+  // Ordering tracker lookup, one hit for each slot
+  output logic [SLOTS-1:0][LINE_ADDR_W-1:0] slot_addr,
+  input  logic [SLOTS-1:0] slot_hit,
 
-  // Own state, seen by the other channel
-  output logic accept,
-  output logic head_valid,
-  output logic [LINE_ADDR_W-1:0] head_addr,
-  output logic skid_valid,
-  output logic [LINE_ADDR_W-1:0] skid_addr,
+  // Own slots, seen by the other channel
+  output logic [SLOTS-1:0] slot_valid,
+  output logic [SLOTS-1:0] slot_settled,
+  output logic [SLOTS-1:0] read_pointer,
 
-  // Other channel
-  input  logic other_accept,
-  input  logic other_grant,
-  input  logic other_head_valid,
-  input  logic [LINE_ADDR_W-1:0] other_head_addr,
-  input  logic other_skid_valid,
-  input  logic [LINE_ADDR_W-1:0] other_skid_addr,
+  // Other channel's slots
+  input  logic [SLOTS-1:0] other_valid,
+  input  logic [SLOTS-1:0] other_settled,
+  input  logic [SLOTS-1:0] other_read_pointer,
+  input  logic [SLOTS-1:0][LINE_ADDR_W-1:0] other_addr,
 
-  // Matches of own places (head, skid, input) with the other channel's, first index own
-  input  logic [2:0][2:0] same_place,
+  // Address matches of own slots with the other channel's, first index own
+  input  logic [SLOTS-1:0][SLOTS-1:0] same_line,
 
   // Crossbar
   output logic head_request,
   output logic head_older,
   output logic [1:0] head_bank,
+  output logic [LINE_ADDR_W-1:0] head_addr,
   output logic [LINE_BYTES-1:0] head_mask,
   output logic [LINE_BITS-1:0] head_data,
-  input  logic head_grant
+  input  logic head_grant,
+
+  output logic empty
 );
 
-  typedef enum logic [1:0] {
-    FROM_NONE,
-    FROM_HEAD,
-    FROM_SKID,
-    FROM_INPUT
-  } source_t;
-
-  logic [LINE_ADDR_W-1:0] in_addr;
-  logic [LINE_BYTES-1:0] skid_mask;
-  logic [LINE_BITS-1:0] skid_data;
+  logic [SLOTS-1:0][LINE_BYTES-1:0] slot_mask;
+  logic [SLOTS-1:0][LINE_BITS-1:0] slot_data;
+  logic [SLOTS-1:0][1:0] slot_bank;
+  logic [SLOTS-1:0] write_pointer;
+  logic [SLOTS-1:0] write_pointer_next;
+  logic [SLOTS-1:0] read_pointer_next;
+  logic [SLOTS-1:0] granted;
+  logic [SLOTS-1:0] loaded;
+  logic [SLOTS-1:0] valid_next;
+  logic [SLOTS-1:0] slot_load;
   logic ready_q;
-  logic skid_next;
-  logic head_takes_input;
-  logic skid_takes_input;
-  source_t head_source;
-  source_t skid_source;
-  source_t other_head_source;
-  source_t other_skid_source;
+  logic accept;
 
-  // Age of own entries against the other channel's: older_xy is 1 when own
-  // entry x was accepted before the other channel's entry y.
-  logic older_hh;
-  logic older_hs;
-  logic older_sh;
-  logic older_ss;
-  logic older_hh_next;
-  logic older_hs_next;
-  logic older_other;
-  logic older_other_next;
-  logic older_other_direct;
-  logic other_head_takes_input;
-  logic other_skid_takes_input;
-
-  // Take the line address, and hash the head's line from its register
-  // The hash waits for the head register, beside the tracker's hit, so the mesh pins need not reach it.
-  assign in_addr = ev_addr[ADDR_W-1:ADDR_W-LINE_ADDR_W];
-  assign head_bank = bank_of(head_addr);
+  // Age of own slots against the other channel's: older[s][t] is 1 when the other
+  // channel's slot t was accepted before own slot s.
+  logic [SLOTS-1:0][SLOTS-1:0] older;
+  logic [SLOTS-1:0][SLOTS-1:0] older_next;
+  logic [SLOTS-1:0][SLOTS-1:0] held_pair;
+  logic [SLOTS-1:0] slot_held;
+  logic [SLOTS-1:0] slot_eligible;
+  logic head_held_direct;
 
   // Accept from the ready register
   assign ev_ready = ready_q;
   assign accept = ev_valid & ready_q;
 
-  // Choose the sources of head and skid
-  function automatic source_t next_head(input logic grant, input logic head, input logic skid, input logic incoming);
-    if (grant) begin
-      if (skid) begin
-        return FROM_SKID;
+  // Load a free slot at the write pointer from the pins
+  // The enable holds registers alone, so an eviction that is not offered loads the free slot all the same,
+  // and the slot stays invalid. The valid pin reaches only the valid bits, ready and the write pointer.
+  assign slot_load = write_pointer & ~slot_valid;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    always_ff @(posedge clk) begin
+      if (slot_load[slot]) begin
+        slot_addr[slot] <= ev_addr[ADDR_W-1:ADDR_W-LINE_ADDR_W];
+        slot_mask[slot] <= ev_mask;
+        slot_data[slot] <= ev_data;
       end
-      return incoming ? FROM_INPUT : FROM_NONE;
     end
-    if (head) begin
-      return FROM_HEAD;
-    end
-    return incoming ? FROM_INPUT : FROM_NONE;
-  endfunction
 
-  function automatic source_t next_skid(input logic grant, input logic head, input logic skid, input logic incoming);
-    if (grant || !head) begin
-      return FROM_NONE;
+    // Hash the bank from the slot register
+    always_ff @(posedge clk) begin
+      slot_bank[slot] <= bank_of(slot_addr[slot]);
     end
-    if (skid) begin
-      return FROM_SKID;
-    end
-    return incoming ? FROM_INPUT : FROM_NONE;
-  endfunction
+  end
 
-  assign head_source = next_head(head_grant, head_valid, skid_valid, accept);
-  assign skid_source = next_skid(head_grant, head_valid, skid_valid, accept);
-  assign other_head_source = next_head(other_grant, other_head_valid, other_skid_valid, other_accept);
-  assign other_skid_source = next_skid(other_grant, other_head_valid, other_skid_valid, other_accept);
-  assign skid_next = skid_source != FROM_NONE;
+  // Move the pointers and the valid bits
+  assign granted = read_pointer & {SLOTS{head_grant}};
+  assign loaded = write_pointer & {SLOTS{accept}};
+  assign valid_next = (slot_valid & ~granted) | loaded;
+  assign write_pointer_next = accept ? {write_pointer[SLOTS-2:0], write_pointer[SLOTS-1]} : write_pointer;
+  assign read_pointer_next = head_grant ? {read_pointer[SLOTS-2:0], read_pointer[SLOTS-1]} : read_pointer;
 
-  // Find where an incoming eviction would go, without its valid
-  // The payload registers load from the mesh pins whenever that place is free, and a register that
-  // takes nothing stays invalid. The valid pin then reaches only the valid bits, ready and age.
-  assign head_takes_input = head_grant ? ~skid_valid : ~head_valid;
-  assign skid_takes_input = ~head_grant & head_valid & ~skid_valid;
-
-  // Age of a pair of entries after this cycle
-  function automatic logic older_after(input source_t own, input source_t other,
-                                       input logic hh, input logic hs, input logic sh, input logic ss);
-    if (own == FROM_INPUT && other == FROM_INPUT) begin
-      return CHANNEL == 0;
-    end
-    if (own == FROM_INPUT) begin
-      return 1'b0;
-    end
-    if (other == FROM_INPUT) begin
-      return 1'b1;
-    end
-    case ({own, other})
-      {FROM_HEAD, FROM_HEAD}: return hh;
-      {FROM_HEAD, FROM_SKID}: return hs;
-      {FROM_SKID, FROM_HEAD}: return sh;
-      {FROM_SKID, FROM_SKID}: return ss;
-      default: return 1'b0;
-    endcase
-  endfunction
-
-  assign older_hh_next = older_after(head_source, other_head_source, older_hh, older_hs, older_sh, older_ss);
-  assign older_hs_next = older_after(head_source, other_skid_source, older_hh, older_hs, older_sh, older_ss);
-
-  // Update valid bits, ready and age
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      slot_valid <= '0;
+      slot_settled <= '0;
+      write_pointer <= SLOTS'(1);
+      read_pointer <= SLOTS'(1);
       ready_q <= 1'b0;
-      older_other <= 1'b0;
-      older_hh <= 1'b0;
-      older_hs <= 1'b0;
-      older_sh <= 1'b0;
-      older_ss <= 1'b0;
     end else begin
-      head_valid <= head_source != FROM_NONE;
-      skid_valid <= skid_next;
-      ready_q <= ~skid_next;
-      older_hh <= older_hh_next;
-      older_hs <= older_hs_next;
-      older_sh <= older_after(skid_source, other_head_source, older_hh, older_hs, older_sh, older_ss);
-      older_ss <= older_after(skid_source, other_skid_source, older_hh, older_hs, older_sh, older_ss);
-      older_other <= older_other_next;
+      slot_valid <= valid_next;
+      slot_settled <= slot_valid & ~granted;
+      write_pointer <= write_pointer_next;
+      read_pointer <= read_pointer_next;
+      ready_q <= ~|(write_pointer_next & valid_next);
     end
   end
 
-  // Load head payload
-  always_ff @(posedge clk) begin
-    if (head_source == FROM_SKID) begin
-      head_addr <= skid_addr;
-      head_mask <= skid_mask;
-      head_data <= skid_data;
-    end else if (head_takes_input) begin
-      head_addr <= in_addr;
-      head_mask <= ev_mask;
-      head_data <= ev_data;
-    end
-  end
-
-  // Load skid payload
-  always_ff @(posedge clk) begin
-    if (skid_takes_input) begin
-      skid_addr <= in_addr;
-      skid_mask <= ev_mask;
-      skid_data <= ev_data;
-    end
-  end
-
-  // Hold the head behind an older eviction to its line on the other channel
-  // The hold is registered like the tracker's lookups: the three places that the next head can come from
-  // are compared a cycle ahead with the other channel's, and the pair that the loads select is kept. The
-  // request then comes from registers alone.
-  assign other_head_takes_input = other_grant ? ~other_skid_valid : ~other_head_valid;
-  assign other_skid_takes_input = ~other_grant & other_head_valid & ~other_skid_valid;
-
+  // Age each pair of slots from registers
+  // A slot is settled from the cycle after its load. In its first cycle, the other channel's settled
+  // slots are older, and a slot that the other channel loaded at the same edge is older only for
+  // channel 1. A slot that the other channel loads later is younger.
   always_comb begin
-    int own_next;
-    int other_head_next;
-    int other_skid_next;
-
-    own_next = (head_source == FROM_SKID) ? 1 : (head_takes_input ? 2 : 0);
-    other_head_next = (other_head_source == FROM_SKID) ? 1 : (other_head_takes_input ? 2 : 0);
-    other_skid_next = other_skid_takes_input ? 2 : 1;
-    older_other_next = ((other_head_source != FROM_NONE) & same_place[own_next][other_head_next] & ~older_hh_next)
-                     | ((other_skid_source != FROM_NONE) & same_place[own_next][other_skid_next] & ~older_hs_next);
+    for (int own = 0; own < SLOTS; own++) begin
+      for (int other = 0; other < SLOTS; other++) begin
+        if (slot_valid[own] && !slot_settled[own]) begin
+          older_next[own][other] = other_valid[other] & (other_settled[other] | (CHANNEL == 1));
+        end else if (other_valid[other] && !other_settled[other]) begin
+          older_next[own][other] = 1'b0;
+        end else begin
+          older_next[own][other] = older[own][other];
+        end
+      end
+    end
   end
 
-  assign older_other_direct = (other_head_valid & (other_head_addr == head_addr) & ~older_hh)
-                            | (other_skid_valid & (other_skid_addr == head_addr) & ~older_hs);
+  // Register the hold of each slot behind the other channel's older slots
+  // Each pair is registered from the address match and the age, and is used only while the other
+  // slot stays settled, so that an older slot granted meanwhile releases the hold at once.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      older <= '0;
+    end else begin
+      older <= older_next;
+    end
+    held_pair <= same_line & older_next;
+  end
 
-  assign lookup_addr = head_addr;
-  assign lookup_input_addr = in_addr;
-  assign lookup_load_skid = head_source == FROM_SKID;
-  assign lookup_load_input = head_takes_input;
-  assign head_request = head_valid & ~lookup_hit & ~older_other;
-  assign head_older = older_hh;
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_hold
+    assign slot_held[slot] = |(held_pair[slot] & other_valid & other_settled);
+  end
+
+  // Request the head once its slot holds it and its lookups are registered
+  assign slot_eligible = slot_settled & ~slot_hit & ~slot_held;
+  assign head_request = |(read_pointer & slot_eligible);
+
+  // Select the head at the read pointer
+  always_comb begin
+    head_addr = '0;
+    head_mask = '0;
+    head_data = '0;
+    head_bank = '0;
+    head_older = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      head_addr |= slot_addr[slot] & {LINE_ADDR_W{read_pointer[slot]}};
+      head_mask |= slot_mask[slot] & {LINE_BYTES{read_pointer[slot]}};
+      head_data |= slot_data[slot] & {LINE_BITS{read_pointer[slot]}};
+      head_bank |= slot_bank[slot] & {2{read_pointer[slot]}};
+      head_older |= read_pointer[slot] & ~|(older[slot] & other_read_pointer);
+    end
+  end
+
+  assign empty = ~|slot_valid;
+
+  // Compare the head directly with the other channel's older slots
+  always_comb begin
+    head_held_direct = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int other = 0; other < SLOTS; other++) begin
+        head_held_direct |= read_pointer[slot] & other_valid[other] & other_settled[other] & older[slot][other]
+                          & (other_addr[other] == slot_addr[slot]);
+      end
+    end
+  end
 
   // Arm the checks once the reset has been held for eight cycles, and disarm them in test mode
   // Until then the state is unknown. A two-state simulation starts it at random values, which can also
@@ -245,12 +202,19 @@ module ingress
     end
   end
 
-  // Check handshake and skid use
+  // Check handshake, pointers and ring order
   a_grant_requested: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !head_grant || head_request);
-  a_skid_behind_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !skid_valid || head_valid);
-  a_ready_skid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !ev_ready || !skid_valid);
+  a_ready_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !ev_ready || !(|(write_pointer & slot_valid)));
+  a_pointers_onehot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) $onehot(write_pointer) && $onehot(read_pointer));
+  a_head_oldest: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) |slot_valid == |(read_pointer & slot_valid));
+  a_settled_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) (slot_settled & ~slot_valid) == '0);
 
   // Check the registered hold against a direct compare
-  a_older_registered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) older_other == older_other_direct);
+  a_held_registered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(|(read_pointer & slot_settled)) || |(read_pointer & slot_held) == head_held_direct);
+
+  // Check each slot's bank against the hash of its address
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_bank_check
+    a_bank_registered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !slot_settled[slot] || slot_bank[slot] == bank_of(slot_addr[slot]));
+  end
 
 endmodule

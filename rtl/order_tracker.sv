@@ -2,24 +2,18 @@
 
 module order_tracker
   import wbm_pkg::*;
-(
+#(
+  parameter int SLOTS = 3
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
 
-  // Lookups: two ingress heads, with the candidates of each next head, and every bank's offer
-  input  logic [LINE_ADDR_W-1:0] lookup0_addr,
-  input  logic [LINE_ADDR_W-1:0] lookup0_skid_addr,
-  input  logic [LINE_ADDR_W-1:0] lookup0_input_addr,
-  input  logic lookup0_load_skid,
-  input  logic lookup0_load_input,
-  output logic lookup0_hit,
-  input  logic [LINE_ADDR_W-1:0] lookup1_addr,
-  input  logic [LINE_ADDR_W-1:0] lookup1_skid_addr,
-  input  logic [LINE_ADDR_W-1:0] lookup1_input_addr,
-  input  logic lookup1_load_skid,
-  input  logic lookup1_load_input,
-  output logic lookup1_hit,
+  // Lookups: every ingress slot, and every bank's offer
+  input  logic [SLOTS-1:0][LINE_ADDR_W-1:0] lookup0_addr,
+  output logic [SLOTS-1:0] lookup0_hit,
+  input  logic [SLOTS-1:0][LINE_ADDR_W-1:0] lookup1_addr,
+  output logic [SLOTS-1:0] lookup1_hit,
   input  logic [BANKS-1:0][LINE_ADDR_W-1:0] offer_addr,
   output logic [BANKS-1:0] offer_hit,
   input  logic [BANKS-1:0] offer_pick,
@@ -27,6 +21,7 @@ module order_tracker
   // Allocation
   input  logic alloc_valid,
   input  logic [LINE_ADDR_W-1:0] alloc_addr,
+  input  logic queue_space,
   output logic [SLOT_W-1:0] alloc_index,
   output logic [TRACKER_ENTRIES-1:0] alloc_slot,
   output logic full,
@@ -46,13 +41,10 @@ module order_tracker
   logic [TRACKER_ENTRIES-1:0] visible;
   logic written;
   logic [SLOT_W-1:0] written_index;
-  logic [1:0][LINE_ADDR_W-1:0] head_addr;
-  logic [1:0][LINE_ADDR_W-1:0] skid_addr;
-  logic [1:0][LINE_ADDR_W-1:0] input_addr;
-  logic [1:0] load_skid;
-  logic [1:0] load_input;
-  logic [1:0] hit;
-  logic [1:0] direct_hit;
+  logic [1:0][SLOTS-1:0][LINE_ADDR_W-1:0] slot_addr;
+  logic [1:0][SLOTS-1:0] hit;
+  logic [1:0][SLOTS-1:0] direct_hit;
+  logic take;
 
   // Take the releases from registered one-hot words
   // Each word is decoded a cycle ahead, so that the visible entries are one gate behind registers on their
@@ -70,67 +62,45 @@ module order_tracker
     written_index <= alloc_index;
   end
 
-  // Group the head lookups
-  assign head_addr = {lookup1_addr, lookup0_addr};
-  assign skid_addr = {lookup1_skid_addr, lookup0_skid_addr};
-  assign input_addr = {lookup1_input_addr, lookup0_input_addr};
-  assign load_skid = {lookup1_load_skid, lookup0_load_skid};
-  assign load_input = {lookup1_load_input, lookup0_load_input};
+  assign slot_addr = {lookup1_addr, lookup0_addr};
 
-  // Register the head lookups
-  // Each hit comes from match flops, because the hold fans out through the crossbar to every head and
-  // skid load and to the bank request pins. The match of the next head is selected late, as the
-  // ingress loads its head. The entry written at the same edge takes the picked offer's address, so its
-  // match is registered apart: every bank's offer is compared with the registered head and skid, and the
-  // pick selects the result. The incoming address comes from the mesh pins no earlier than the picked
-  // address reaches the tracker, so it is compared with that address alone, which keeps the pins' load low.
+  // Register the lookup of every ingress slot
+  // Each slot's match with all 16 entries is registered in every cycle from the slot register, and a
+  // slot requests only from the cycle after its load, so no compare waits for the mesh pins or the
+  // grant. The entry written at the same edge takes the picked offer's address, so its match is
+  // registered apart: every bank's offer is compared with each slot, and the pick selects the result.
   for (genvar port = 0; port < 2; port++) begin : g_lookup
-    logic [TRACKER_ENTRIES-1:0] match_head;
-    logic [TRACKER_ENTRIES-1:0] match_skid;
-    logic [TRACKER_ENTRIES-1:0] match_input;
-    logic [TRACKER_ENTRIES-1:0] match_q;
-    logic [TRACKER_ENTRIES-1:0] match;
-    logic [BANKS-1:0] offer_head;
-    logic [BANKS-1:0] offer_skid;
-    logic written_match;
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+      logic [TRACKER_ENTRIES-1:0] match_now;
+      logic [TRACKER_ENTRIES-1:0] match_q;
+      logic [TRACKER_ENTRIES-1:0] match;
+      logic [BANKS-1:0] offer_match;
+      logic written_match;
 
-    // Compare the next head's candidates
-    for (genvar entry = 0; entry < TRACKER_ENTRIES; entry++) begin : g_entry
-      assign match_head[entry] = entry_addr[entry] == head_addr[port];
-      assign match_skid[entry] = entry_addr[entry] == skid_addr[port];
-      assign match_input[entry] = entry_addr[entry] == input_addr[port];
-    end
-
-    // Compare every bank's offer with the registered candidates
-    for (genvar bank = 0; bank < BANKS; bank++) begin : g_offer_match
-      assign offer_head[bank] = offer_addr[bank] == head_addr[port];
-      assign offer_skid[bank] = offer_addr[bank] == skid_addr[port];
-    end
-
-    // Select the match of the next head
-    always_ff @(posedge clk) begin
-      if (load_skid[port]) begin
-        match_q <= match_skid;
-        written_match <= |(offer_pick & offer_skid);
-      end else if (load_input[port]) begin
-        match_q <= match_input;
-        written_match <= alloc_addr == input_addr[port];
-      end else begin
-        match_q <= match_head;
-        written_match <= |(offer_pick & offer_head);
+      // Compare the slot with the entries and the offers
+      for (genvar entry = 0; entry < TRACKER_ENTRIES; entry++) begin : g_entry
+        assign match_now[entry] = entry_addr[entry] == slot_addr[port][slot];
       end
-    end
-
-    // Bypass the entry written at the last edge
-    always_comb begin
-      match = match_q;
-      if (written) begin
-        match[written_index] = written_match;
+      for (genvar bank = 0; bank < BANKS; bank++) begin : g_offer_match
+        assign offer_match[bank] = offer_addr[bank] == slot_addr[port][slot];
       end
-    end
 
-    assign hit[port] = |(visible & match);
-    assign direct_hit[port] = |(visible & match_head);
+      always_ff @(posedge clk) begin
+        match_q <= match_now;
+        written_match <= |(offer_pick & offer_match);
+      end
+
+      // Bypass the entry written at the last edge
+      always_comb begin
+        match = match_q;
+        if (written) begin
+          match[written_index] = written_match;
+        end
+      end
+
+      assign hit[port][slot] = |(visible & match);
+      assign direct_hit[port][slot] = |(visible & match_now);
+    end
   end
 
   assign lookup0_hit = hit[0];
@@ -170,13 +140,18 @@ module order_tracker
 
   assign full = &entry_valid;
 
+  // Allocate from each bank's own compare
+  // The take is formed again here from every bank's hit and the pick, as the arbiter forms it, so that an
+  // offer's hit reaches the valid bits without the trip through the arbiter.
+  assign take = |(offer_pick & ~offer_hit) & ~full & queue_space;
+
   // Update valid bits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
     end else begin
       for (int entry = 0; entry < TRACKER_ENTRIES; entry++) begin
-        if (alloc_valid && alloc_index == SLOT_W'(entry)) begin
+        if (take && alloc_slot[entry]) begin
           entry_valid[entry] <= 1'b1;
         end else if (released[entry]) begin
           entry_valid[entry] <= 1'b0;
@@ -229,13 +204,14 @@ module order_tracker
   a_release_distinct: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) (release_plain & release_rmw) == '0);
   a_alloc_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) full || alloc_slot == TRACKER_ENTRIES'(1) << alloc_index);
 
-  // Check the registered hits against a direct compare
-  a_lookup0_registered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) lookup0_hit == direct_hit[0]);
-  a_lookup1_registered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) lookup1_hit == direct_hit[1]);
+  a_take_same: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) take == alloc_valid);
 
-  // Check each written match against the picked address it stands for
-  for (genvar port = 0; port < 2; port++) begin : g_written_check
-    a_written_match: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !$past(|offer_pick) || g_lookup[port].written_match == $past(alloc_addr == (load_skid[port] ? skid_addr[port] : (load_input[port] ? input_addr[port] : head_addr[port]))));
+  // Check every registered hit against a direct compare while its slot holds its address
+  for (genvar port = 0; port < 2; port++) begin : g_lookup_check
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+      a_lookup_registered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !$stable(slot_addr[port][slot]) || $isunknown(slot_addr[port][slot]) || hit[port][slot] == direct_hit[port][slot]);
+      a_written_match: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !$past(|offer_pick) || g_lookup[port].g_slot[slot].written_match == $past(alloc_addr == slot_addr[port][slot]));
+    end
   end
 
   // Check each offer copy against the entries it stands for

@@ -31,6 +31,9 @@ module garmisch_wbm_tb;
   localparam int STALL_LIMIT = 4000;
   localparam int QUIET_GAP = 200;
 
+  // Evictions that one ingress holds behind a held head, the head included
+  localparam int INGRESS_DEPTH = 3;
+
 
   // Clocks, resets and test inputs
   logic clk = 1'b0;
@@ -1340,7 +1343,7 @@ module garmisch_wbm_tb;
   // Send full-mask writes to two other banks. A full-mask miss allocates nothing, so no set changes.
   task automatic send_trailers(int channel, int bank, ref bit used_set [int]);
     int bank_set;
-    for (int i = 1; i <= 2; i++) begin
+    for (int i = 1; i <= INGRESS_DEPTH; i++) begin
       bank_set = ((bank + i) % BANKS) * SETS;
       while (used_set.exists(bank_set)) bank_set++;
       used_set[bank_set] = 1'b1;
@@ -1452,16 +1455,16 @@ module garmisch_wbm_tb;
           fail($sformatf("%s: STATUS shows %0d entries and %0d slots in use, expected %0d", where, status[12:8], status[20:16], k + 1));
         end
 
-        // Hold a head that enters an empty ingress, with two writes behind it
+        // Hold a head that enters an empty ingress, with one write more behind it than the ingress holds
         count = ev_accepted[channel];
         send(channel, target, traffic.random_mask(1'b1));
         send_trailers(channel, bank, used_set);
-        wait_accepted(channel, count + 2);
-        check_held(channel, count + 2, $sformatf("%s, head from the input", where));
+        wait_accepted(channel, count + INGRESS_DEPTH);
+        check_held(channel, count + INGRESS_DEPTH, $sformatf("%s, head from the input", where));
 
         // Release the target alone. The fillers hold other lines and must not stop the head.
         hold_line.delete(target);
-        accepted_within(channel, count + 3, 200, $sformatf("%s, release of the head from the input", where));
+        accepted_within(channel, count + INGRESS_DEPTH + 1, 200, $sformatf("%s, release of the head from the input", where));
         progress($sformatf("%s: head from the input held above %0d fillers until the release", where, k));
 
         // Push the target out again, now that its head has put it back in its set
@@ -1474,7 +1477,7 @@ module garmisch_wbm_tb;
         wait_held_read(target, slot);
         if (slot != k) fail($sformatf("%s: the target's second read carries slot %0d", where, slot));
 
-        // Hold a blocker head on another entry, so that the target waits in the skid
+        // Hold a blocker head on another entry, so that the target waits behind it
         // When k is 0 the blocker takes entry 1, pushed out after the target, since no filler lies below.
         blocker = fillers[0];
         if (k == 0) begin
@@ -1487,15 +1490,15 @@ module garmisch_wbm_tb;
         send(channel, blocker, traffic.random_mask(1'b1));
         send(channel, target, traffic.random_mask(1'b1));
         send_trailers(channel, bank, used_set);
-        wait_accepted(channel, count + 2);
-        check_held(channel, count + 2, $sformatf("%s, blocker head", where));
+        wait_accepted(channel, count + INGRESS_DEPTH);
+        check_held(channel, count + INGRESS_DEPTH, $sformatf("%s, blocker head", where));
 
-        // Release the blocker, so that the target moves up from the skid, where it must stay held
+        // Release the blocker, so that the target moves up to the head, where it must stay held
         hold_line.delete(blocker);
-        accepted_within(channel, count + 3, 200, $sformatf("%s, release of the blocker", where));
-        check_held(channel, count + 3, $sformatf("%s, head from the skid", where));
+        accepted_within(channel, count + INGRESS_DEPTH + 1, 200, $sformatf("%s, release of the blocker", where));
+        check_held(channel, count + INGRESS_DEPTH + 1, $sformatf("%s, head from the skid", where));
         hold_line.delete(target);
-        accepted_within(channel, count + 4, 200, $sformatf("%s, release of the head from the skid", where));
+        accepted_within(channel, count + INGRESS_DEPTH + 2, 200, $sformatf("%s, release of the head from the skid", where));
         progress($sformatf("%s: head from the skid held until the release", where));
 
         // Release the fillers and wait for the block to go quiet
@@ -1538,9 +1541,9 @@ module garmisch_wbm_tb;
       fail($sformatf("tie into the skid: line %h taken at cycle %0d on channel 0 and %0d on channel 1", line, ev_accept_cycle[0], taken1));
     end
 
-    // Channel 1 takes one trailer into its skid and then none while its head waits
-    wait_accepted(1, count1 + 2);
-    check_held(1, count1 + 2, $sformatf("tie into the skid, line %h on channel 1", line));
+    // Channel 1 fills its ingress with trailers and then takes none while its head waits
+    wait_accepted(1, count1 + INGRESS_DEPTH);
+    check_held(1, count1 + INGRESS_DEPTH, $sformatf("tie into the skid, line %h on channel 1", line));
     hold_line.delete(blocker);
     wait_channels_idle();
     progress($sformatf("tie into the skid: line %h taken by both channels at cycle %0d, channel 1 held behind channel 0", line, taken1));
@@ -1699,13 +1702,12 @@ module garmisch_wbm_tb;
       for (int k = 0; k < 3; k++) line_with_rmw_held(k, 22 + channel, held[k]);
       count = ev_accepted[channel];
       send(channel, held[2], traffic.random_mask(1'b1));
-      send(channel, traffic.fresh_line_in(3, 22 + channel), traffic.random_mask(1'b1));
-      send(channel, traffic.fresh_line_in(3, 22 + channel), traffic.random_mask(1'b1));
-      wait_accepted(channel, count + 2);
+      for (int i = 0; i < INGRESS_DEPTH; i++) send(channel, traffic.fresh_line_in(3, 22 + channel), traffic.random_mask(1'b1));
+      wait_accepted(channel, count + INGRESS_DEPTH);
       hold_line.delete(held[0]);
       hold_line.delete(held[1]);
       wait_cycles(60);
-      if (ev_accepted[channel] != count + 2) begin
+      if (ev_accepted[channel] != count + INGRESS_DEPTH) begin
         fail($sformatf("channel %0d: head to line %h left its ingress while the line's RMW was outstanding", channel, held[2]));
       end
       hold_line.delete(held[2]);
@@ -1724,11 +1726,10 @@ module garmisch_wbm_tb;
         hold_rmw_of(line);
         count = ev_accepted[channel];
         send(channel, line, traffic.random_mask(1'b1));
-        send(channel, traffic.fresh_line_in((bank + 1) % 4, 5), traffic.random_mask(1'b1));
-        send(channel, traffic.fresh_line_in((bank + 2) % 4, 5), traffic.random_mask(1'b1));
-        wait_accepted(channel, count + 2);
+        for (int i = 1; i <= INGRESS_DEPTH; i++) send(channel, traffic.fresh_line_in((bank + i) % 4, 5), traffic.random_mask(1'b1));
+        wait_accepted(channel, count + INGRESS_DEPTH);
         wait_cycles(60);
-        if (ev_accepted[channel] != count + 2) begin
+        if (ev_accepted[channel] != count + INGRESS_DEPTH) begin
           fail($sformatf("channel %0d: head to line %h left its ingress while the line's RMW was outstanding", channel, line));
         end
         hold_line.delete(line);
