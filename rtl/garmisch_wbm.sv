@@ -720,4 +720,96 @@ module garmisch_wbm
     .clear_request(clear_request)
   );
 
+  // Arm the checks once the reset has been held for eight cycles, and disarm them in test mode
+  bit [3:0] reset_cycles = '0;
+  bit checks_armed = 1'b0;
+  always_ff @(posedge clk_top) begin
+    if (core_rst_n || test_mode) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+    if (test_mode) begin
+      checks_armed <= 1'b0;
+    end else if (reset_cycles == 4'd8) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // Time a lone hit from its acceptance at the mesh port to its bank's line write
+  // A measurement starts only on an eviction accepted alone into an empty block with no flush, after a
+  // quiet spell longer than a bank takes to finish the eviction before, and it is dropped when anything
+  // else is accepted or a flush starts. The bank reports the hit on its status pin some cycles before the write.
+  localparam int HIT_LATENCY_LIMIT = 14;
+  localparam int HIT_QUIET_CYCLES = 24;
+
+  logic ev0_accept;
+  logic ev1_accept;
+  assign ev0_accept = ev0_valid & ev0_ready;
+  assign ev1_accept = ev1_valid & ev1_ready;
+
+  bit [5:0] quiet_cycles = '0;
+  bit hit_run = 1'b0;
+  bit hit_seen = 1'b0;
+  bit [4:0] hit_cycles = '0;
+  bit [1:0] hit_bank = '0;
+  bit [BANKS-1:0] hit_due = '0;
+
+  always_ff @(posedge clk_top) begin
+    if (core_rst_n !== 1'b1 || !checks_armed) begin
+      quiet_cycles <= '0;
+      hit_run <= 1'b0;
+      hit_due <= '0;
+    end else begin
+      hit_due <= '0;
+      if (ev0_accept || ev1_accept || !ingress_empty || !path_empty || |mop_valid || flush_busy || ctl_flush) begin
+        quiet_cycles <= '0;
+      end else if (quiet_cycles != 6'(HIT_QUIET_CYCLES)) begin
+        quiet_cycles <= quiet_cycles + 1'b1;
+      end
+
+      if (!hit_run) begin
+        if ((ev0_accept ^ ev1_accept) && quiet_cycles == 6'(HIT_QUIET_CYCLES)) begin
+          hit_run <= 1'b1;
+          hit_seen <= 1'b0;
+          hit_cycles <= 5'd1;
+          hit_bank <= bank_of(ev0_accept ? ev0_addr[ADDR_W-1:ADDR_W-LINE_ADDR_W] : ev1_addr[ADDR_W-1:ADDR_W-LINE_ADDR_W]);
+        end
+      end else if (ev0_accept || ev1_accept || ctl_flush) begin
+        hit_run <= 1'b0;
+      end else begin
+        hit_cycles <= hit_cycles + 1'b1;
+        hit_seen <= hit_seen | sts_hit[hit_bank];
+        if (hit_cycles == 5'(HIT_LATENCY_LIMIT)) begin
+          hit_run <= 1'b0;
+          hit_due[hit_bank] <= hit_seen | sts_hit[hit_bank];
+        end
+      end
+    end
+  end
+
+  // Check that the line was written in the cycles since the acceptance
+  // The write has no pin, so each check reads it inside its bank. hit_due rises one cycle after the last
+  // cycle of the limit, so the write is looked for in the 14 cycles before.
+  a_hit_latency0: assert property (@(posedge clk_top) disable iff (core_rst_n !== 1'b1 || !checks_armed) hit_due[0] |->
+      $past(u_bank0.write_valid, 1) || $past(u_bank0.write_valid, 2) || $past(u_bank0.write_valid, 3) || $past(u_bank0.write_valid, 4)
+      || $past(u_bank0.write_valid, 5) || $past(u_bank0.write_valid, 6) || $past(u_bank0.write_valid, 7) || $past(u_bank0.write_valid, 8)
+      || $past(u_bank0.write_valid, 9) || $past(u_bank0.write_valid, 10) || $past(u_bank0.write_valid, 11) || $past(u_bank0.write_valid, 12)
+      || $past(u_bank0.write_valid, 13) || $past(u_bank0.write_valid, 14));
+  a_hit_latency1: assert property (@(posedge clk_top) disable iff (core_rst_n !== 1'b1 || !checks_armed) hit_due[1] |->
+      $past(u_bank1.write_valid, 1) || $past(u_bank1.write_valid, 2) || $past(u_bank1.write_valid, 3) || $past(u_bank1.write_valid, 4)
+      || $past(u_bank1.write_valid, 5) || $past(u_bank1.write_valid, 6) || $past(u_bank1.write_valid, 7) || $past(u_bank1.write_valid, 8)
+      || $past(u_bank1.write_valid, 9) || $past(u_bank1.write_valid, 10) || $past(u_bank1.write_valid, 11) || $past(u_bank1.write_valid, 12)
+      || $past(u_bank1.write_valid, 13) || $past(u_bank1.write_valid, 14));
+  a_hit_latency2: assert property (@(posedge clk_top) disable iff (core_rst_n !== 1'b1 || !checks_armed) hit_due[2] |->
+      $past(u_bank2.write_valid, 1) || $past(u_bank2.write_valid, 2) || $past(u_bank2.write_valid, 3) || $past(u_bank2.write_valid, 4)
+      || $past(u_bank2.write_valid, 5) || $past(u_bank2.write_valid, 6) || $past(u_bank2.write_valid, 7) || $past(u_bank2.write_valid, 8)
+      || $past(u_bank2.write_valid, 9) || $past(u_bank2.write_valid, 10) || $past(u_bank2.write_valid, 11) || $past(u_bank2.write_valid, 12)
+      || $past(u_bank2.write_valid, 13) || $past(u_bank2.write_valid, 14));
+  a_hit_latency3: assert property (@(posedge clk_top) disable iff (core_rst_n !== 1'b1 || !checks_armed) hit_due[3] |->
+      $past(u_bank3.write_valid, 1) || $past(u_bank3.write_valid, 2) || $past(u_bank3.write_valid, 3) || $past(u_bank3.write_valid, 4)
+      || $past(u_bank3.write_valid, 5) || $past(u_bank3.write_valid, 6) || $past(u_bank3.write_valid, 7) || $past(u_bank3.write_valid, 8)
+      || $past(u_bank3.write_valid, 9) || $past(u_bank3.write_valid, 10) || $past(u_bank3.write_valid, 11) || $past(u_bank3.write_valid, 12)
+      || $past(u_bank3.write_valid, 13) || $past(u_bank3.write_valid, 14));
+
 endmodule
