@@ -1588,6 +1588,54 @@ module garmisch_wbm_tb;
     progress($sformatf("skid meets take: %0d offsets of a full-mask operation against a head moving up from the skid", offsets));
   endtask
 
+  // Hold a younger eviction behind an older one to its line on the other channel, in every pair of slots
+  // The older one waits behind a held head, and the younger one is accepted on the other channel two cycles
+  // later. Pads move both rings on between the cases, so that channel 0's slot takes pair % 3 and channel
+  // 1's slot pair / 3, with the older one on each channel in turn.
+  task automatic slot_pairs();
+    line_addr_t blocker;
+    line_addr_t line;
+    int slot [2];
+    int older;
+    int younger;
+    int count;
+    for (int pair = 0; pair < INGRESS_DEPTH * INGRESS_DEPTH; pair++) begin
+      older = pair % 2;
+      younger = 1 - older;
+      slot[0] = pair % INGRESS_DEPTH;
+      slot[1] = pair / INGRESS_DEPTH;
+      line_with_rmw_held(3, 18, blocker);
+      line = traffic.fresh_line_in(1, 18 + pair % 4);
+
+      // Pad both rings, the older channel's so that its blocker lands in the slot ahead of the line
+      while ((ev_accepted[older] + 1) % INGRESS_DEPTH != slot[older]) begin
+        count = ev_accepted[older];
+        send(older, traffic.fresh_line_in(2, 20), '1);
+        wait_accepted(older, count + 1);
+      end
+      while (ev_accepted[younger] % INGRESS_DEPTH != slot[younger]) begin
+        count = ev_accepted[younger];
+        send(younger, traffic.fresh_line_in(2, 20), '1);
+        wait_accepted(younger, count + 1);
+      end
+      wait_channels_idle();
+      wait_cycles(10);
+
+      // Send the blocker and the line, then the younger eviction to the line
+      count = ev_accepted[older];
+      send(older, blocker, traffic.random_mask(1'b1));
+      send(older, line, traffic.random_mask(1'b1) | 64'h0000_0000_00FF_FF0F);
+      wait_accepted(older, count + 2);
+      wait_cycles(2);
+      send(younger, line, traffic.random_mask(1'b1) | 64'h0000_0000_00F0_FFFF);
+      wait_cycles(40);
+      hold_line.delete(blocker);
+      wait_channels_idle();
+      wait_quiet();
+    end
+    progress($sformatf("slot pairs: %0d pairs of slots, each line held behind the other channel's older eviction", INGRESS_DEPTH * INGRESS_DEPTH));
+  endtask
+
   // Take an eviction from the mesh into an empty head as an operation on its line is taken, at a range of offsets
   task automatic input_meets_take(int line_bank, int first_set, int offsets);
     line_addr_t line;
@@ -1775,6 +1823,10 @@ module garmisch_wbm_tb;
     send(0, traffic.fresh_line_in(2, 5), '0);
     send(1, line, '0);
     wait_channels_idle();
+
+    progress("same line on both channels in every pair of slots");
+    slot_pairs();
+    wait_cycles(30);
 
     // The RMW's read meets its line's write still queued: alone, as the oldest of 16 queued writes, and
     // as the oldest of 17
