@@ -207,10 +207,11 @@ module order_tracker
   a_take_same: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) take == alloc_valid);
 
   // Check every registered hit against a direct compare while its slot holds its address
+  // A slot that has never been loaded holds an unknown address in a four-state simulation, and is skipped.
   for (genvar port = 0; port < 2; port++) begin : g_lookup_check
     for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
       a_lookup_registered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !$stable(slot_addr[port][slot]) || $isunknown(slot_addr[port][slot]) || hit[port][slot] == direct_hit[port][slot]);
-      a_written_match: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !$past(|offer_pick) || g_lookup[port].g_slot[slot].written_match == $past(alloc_addr == slot_addr[port][slot]));
+      a_written_match: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !$past(|offer_pick) || $isunknown($past(slot_addr[port][slot])) || g_lookup[port].g_slot[slot].written_match == $past(alloc_addr == slot_addr[port][slot]));
     end
   end
 
