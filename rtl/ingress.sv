@@ -136,7 +136,7 @@ module ingress
 
   // Register the hold of each slot behind the other channel's older slots
   // Each pair is registered from the address match and the age, and is used only while the other
-  // slot stays settled, so that an older slot granted meanwhile releases the hold at once.
+  // slot stays settled, so that the hold ends in the cycle after the older slot is granted.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       older <= '0;
