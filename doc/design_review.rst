@@ -12,7 +12,7 @@ against the requirements, by reading alone, gave six more cases (rows R1 to
 R6). The decisions that the specification took where the plan was silent
 are listed with their reasons, and the faults found while the
 specification was derived and the design was built follow as rows F1 to
-F14.
+F15.
 
 The last column names the test or run that must pass for a row to be
 closed. Bench runs are runs of the top-level testbench (``+test=NAME``).
@@ -495,3 +495,26 @@ measured.
        bench ``same_line`` (an RMW behind its own queued write, alone and
        with 15 and 16 more queued writes), ``backpressure`` (``mcr_ready``
        held low for 200 cycles), ``workload`` and ``latency``
+   * - F15
+     - The ingress compared an incoming eviction's address at the mesh pins
+       with the 16 tracker entries and with the other channel's head and
+       skid, and hashed the head's bank inside the grant path. On
+       ``garmisch_wbm-final-12`` the ``ev0_addr`` pins missed setup at SS
+       by 161.3 ps into the tracker's match registers and by 159.9 ps into
+       the same-line hold (``garmisch_wbm-timing-11``). Every head and skid
+       payload register loaded on the grant, and that cone held 84% of the
+       paths that the timer's audit stores (``garmisch_wbm-audit-2``).
+     - serious
+     - Each ingress keeps three fixed slots, written only from the pins at
+       a registered write pointer, with the head at a registered read
+       pointer, so a grant moves only the read pointer and the valid bits.
+       The tracker lookup, the same-line hold and the bank are registered
+       per slot from the slot registers, and a slot requests from the cycle
+       after its load. Each bank's offer is compared with every slot before
+       the pick selects. A hit is written in cycle 11 against 10 before,
+       and the top checks the 14-cycle limit from the mesh port.
+     - bench ``same_line`` (held heads with one eviction more behind them
+       than the ingress holds), ``hit_latency`` (the top's
+       ``a_hit_latency`` assertions), ``workload``; assertions in the
+       ingress and the tracker; sign-off timing of ``garmisch_wbm``
+       (*not yet run*)

@@ -303,19 +303,21 @@ ordering tracker set the rate.
 ================ ==============================
 Read latency L   Evictions per 1000 cycles
 ================ ==============================
-0 to 8           at least 980 (988 to 1000)
-12               991 to 993
-20               985 to 994
-30               913 to 931
-40               821 to 832
+0 to 8           at least 980 (987 to 999)
+12               986 to 993
+20               979 to 994
+30               905 to 936
+40               797 to 834
 50 and more      about 48,000 / (L + 14)
 ================ ==============================
 
-The ranges are from the bench's workload run with the read latency set by
-hand in a copy of the bench, over seeds 1 to 3 (commit 1f223fb). The bench
-itself measures 993.7 at L = 20 in its workload run. Its latency run checks
-the rate at L = 4, where it must be at least 980, and at L = 60, where it
-must lie within 10% of 48,000 / (L + 14).
+The ranges are from the bench's workload run with the read latency set in a
+copy of the bench, over seeds 1 to 3 (commit b77f098). The bench draws its
+traffic in step with acceptance, so a single seed moves by about 10 either
+way with any change of timing. Over seeds 1 to 20 the mean at L = 20 is
+985.3 (commit 5c70068). The bench itself measures 979.3 at L = 20 in its workload run. Its
+latency run checks the rate at L = 4, where it must be at least 980, and at
+L = 60, where it must lie within 10% of 48,000 / (L + 14).
 
 The block accepts at most one eviction per cycle on each channel. A bank
 takes at most one eviction every two cycles and hands on at most one

@@ -118,9 +118,9 @@ Top units and data flow
    * - Unit
      - Function
    * - ingress (two)
-     - skid register on ``ev0_`` and ``ev1_``, bank hash, tracker lookup,
-       and the hold of a younger eviction behind the other channel's older
-       one to the same line
+     - three payload slots on each of ``ev0_`` and ``ev1_``, with the bank
+       hash, the tracker lookup and the hold of a younger eviction behind
+       the other channel's older one to the same line registered per slot
    * - ordering tracker
      - 16 entries of one line address each, with lookup ports for both
        ingress units and for the arbiter
@@ -233,6 +233,72 @@ is then about 48 / 69, or 0.70 of the full rate, and the full rate would
 need about (55 + 10) / 3 + 3, or 25 entries. The requirements fix 16, so
 this stands as a limitation in the integration notes.
 
+Ingress
+~~~~~~~
+
+Each ingress keeps its evictions in a ring of three fixed slots. A slot
+holds the line address, byte mask and data of one eviction and is written
+only from the mesh pins. While a slot is free and the write pointer names
+it, its payload registers load from the pins in every cycle, whether or not
+an eviction is offered, so the enable holds registers alone. An accepted
+eviction sets the slot's valid bit and moves the write pointer on, which
+keeps the mesh valid pin on the valid bits, ``evN_ready`` and the write
+pointer. The head is the slot at the read pointer, and a grant moves the
+read pointer on and clears that slot's valid bit. It touches no payload
+register. Both pointers are one-hot registers, and ``evN_ready`` is a
+register that is 1 when the slot at the next write pointer will be free.
+
+A slot may request a bank only once it is settled, that is from the cycle
+after its load. From its first cycle on, the slot's address is compared in
+every cycle with the 16 tracker entries and every bank's offer (see Tracker
+lookup) and with the other channel's three slots, and its bank is hashed.
+Each result is registered for that slot alone, so every compare starts at a
+slot register and none at the mesh pins or behind a grant. The head requests when its
+slot is settled and neither its lookup hit nor its hold is set, and the
+read pointer selects the payload, the bank and the request of the head.
+
+This adds one cycle from acceptance to request. Three slots still take one
+eviction per cycle on a channel: an eviction accepted in cycle 0 is in its
+slot in cycle 1 and can be granted in cycle 2, when the slots hold it and
+the eviction of cycle 1, and the third takes the eviction of cycle 2. Two
+slots would accept two evictions every three cycles. Behind a held head the
+ring fills, and the channel then accepts nothing until the head is granted.
+
+Each slot keeps its age against each of the other channel's slots. In the
+slot's first cycle, the other channel's settled slots are older and a slot
+that the other channel loaded at the same edge is older only for channel 1,
+since channel 0 goes first within a cycle. A slot that the other channel
+loads later is younger. A settled slot is held while an older settled slot
+of the other channel holds its line. The pair of match and age is
+registered in every cycle from the nine compares between the two channels'
+slots, which ``ingress_match`` makes once for both channels, and is used
+only while the other slot is still settled, so the hold ends in the cycle
+after the older eviction is granted. The crossbar reads the age of the two
+heads to grant the older one first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Register, per slot
+     - Bits
+     - Loaded with
+   * - address, mask, data
+     - 616
+     - the mesh pins, while the slot is free and the write pointer names it
+   * - bank
+     - 2
+     - the bank hash of the slot's address, in every cycle
+   * - valid, settled
+     - 2
+     - set by acceptance and cleared by the grant, settled one cycle later
+   * - age
+     - 3
+     - for each of the other channel's slots, whether it is older
+   * - hold pair
+     - 3
+     - for each of the other channel's slots, its address match and age
+
 Tracker lookup
 ~~~~~~~~~~~~~~
 
@@ -245,18 +311,17 @@ the bank request pins, about 4,700 endpoints with some 1,300 timing paths
 each back to the tracker's 656 registers, and the timer's audit of the
 routed top did not finish (run ``garmisch_wbm-timing-1``).
 
-In the cycle before, the ingress knows the three candidates for its next
-head (the head it keeps, its skid and the incoming eviction) and which one
-it loads. The tracker compares every candidate with all 16 entries and
-registers, for each entry, the match of the candidate that the ingress
-selects. At that edge only one entry can change, because the free entry
-takes the arbiter's ``alloc_addr`` in every cycle while the tracker is not
-full. The tracker therefore keeps a copy of the written address and its
-index, compares the copy with the head in the next cycle, and uses that
-compare in place of the entry's match register. The hold is the OR of the
-matches of the visible entries, and it is the same in every cycle as a
-direct compare of the head with the entries. An assertion in the tracker
-checks this in simulation.
+The tracker compares each of the six ingress slots with all 16 entries in
+every cycle and registers the match of each entry for that slot. A slot
+requests only once it is settled, so its match register then holds the
+compare of its own address. At each edge only one entry can change, because
+the free entry takes the arbiter's ``alloc_addr`` in every cycle while the
+tracker is not full. The tracker therefore registers the written entry's
+match with each slot apart, keeps the written index and a flag, and uses
+that match in place of the entry's match register. A slot's hit is the OR
+of the matches of the visible entries, and it is the same in every cycle as
+a direct compare of the slot with the entries. An assertion in the tracker
+checks this in every cycle in which the slot's address is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -265,12 +330,12 @@ checks this in simulation.
    * - Register
      - Bits
      - Loaded with
-   * - match, per ingress
+   * - match, per slot
      - 16
-     - the match of the next head's candidate with each entry
-   * - written address
-     - 40
-     - ``alloc_addr``
+     - the slot's match with each entry
+   * - written match, per slot
+     - 1
+     - the picked offer's match with the slot
    * - written index
      - 4
      - ``alloc_index``
@@ -278,9 +343,10 @@ checks this in simulation.
      - 1
      - 1 while the tracker is not full
 
-The compare of the incoming eviction starts at the ``ev0_`` or ``ev1_``
-address pins, so it must fit the mesh budget inside the block (402 ps, see
-Budgets) together with the wire from the ingress to the tracker.
+Before the slots, the incoming eviction was compared at the mesh pins with
+the entries and with the other channel's head and skid, and the ``ev0_addr``
+pins missed setup into the tracker's match registers by 161.3 ps at SS
+against the mesh budget (``garmisch_wbm-timing-11``).
 
 The compare of each bank's offer stays in the same cycle as the offer,
 and the grant returns to the bank in that cycle. Each bank therefore has a
@@ -289,17 +355,18 @@ writes as the entries, and the layout keeps the copy in a 40 x 20 um region
 under the bank's offer pins. Only the hit crosses the die to the arbiter.
 With the compare beside the tracker, bank 0's offer crossed about 370 um
 and its grant crossed back (-152.3 ps at SS in ``garmisch_wbm-signoff-3``).
-The written entry's match with the next head is registered too, so that the
-hold comes from registers alone. The arbiter picks its offer as one-hot, two
-gates behind the banks' ``mop_valid`` pins, since the banks ahead of each
-bank in the round robin follow from the pointer register. Each bank's
-``mop_addr`` is compared with the registered head and skid of each ingress,
-and the pick selects the result, so the written match does not wait for the
-40-bit select of ``alloc_addr``. The incoming address reaches the mesh pins
-no earlier than ``alloc_addr`` reaches the tracker, so it is compared with
-``alloc_addr`` alone, which keeps the load on those pins low. An assertion
-checks each copy against the entries while they are valid, and another the
-written match against a compare of ``alloc_addr``.
+The arbiter picks its offer as one-hot, two gates behind the banks'
+``mop_valid`` pins, since the banks ahead of each bank in the round robin
+follow from the pointer register. Each bank's ``mop_addr`` is compared with
+every slot, and the pick selects the result, so no offer is compared after
+the 40-bit select of ``alloc_addr``. The valid bits take the allocation from
+each bank's own hit and the pick, formed in the tracker as the arbiter forms
+its take, so that the hit does not cross to the arbiter and back. Through
+those paths ``u_bank0/mop_addr`` missed setup into the written match by 72.6
+ps and ``u_bank1/mop_addr`` into the valid bits by 48.8 ps at SS
+(``garmisch_wbm-timing-11``). Assertions check each copy against the entries
+while they are valid, the written match against a compare of
+``alloc_addr``, and the tracker's allocation against the arbiter's.
 
 A visible entry is one gate behind registers on its way to the offer
 compares. The tracker offers its lowest free entry as one bit beside its
@@ -308,14 +375,7 @@ a plain write is that bit while the operation is a plain write. The outbound
 queue registers the slot of an accepted merged write as one bit too.
 
 The hold of a younger eviction behind an older one to its line on the other
-channel is registered in the same way. The three places that each next head
-can come from (head, skid, input) are compared a cycle ahead with the other
-channel's, by one set of nine compares for both channels, and each ingress
-keeps the pair that its loads and the other channel's select. The head's
-bank hash is taken from its register, beside the tracker's hit, and the head
-and skid payloads load wherever an incoming eviction would go, whether or
-not one arrives, so that the mesh valid pin reaches only the valid bits,
-ready and age.
+channel is registered per slot in the same way, as described under Ingress.
 
 Outbound queue
 ~~~~~~~~~~~~~~
@@ -441,37 +501,51 @@ handshake on ``ev0_`` or ``ev1_``.
      - Stage
    * - 1
      - top
-     - ingress register, bank hash, tracker lookup
+     - ingress slot, tracker lookup, same-line hold and bank hash registered
    * - 2
-     - top, bank
-     - crossbar select and wire, bank input register
+     - top
+     - request, grant, crossbar select and wire to the bank pins
    * - 3
      - bank
-     - request queue, set interlock, tag read issued
+     - bank input register
    * - 4
      - bank
-     - tag arrays read, checked, corrected and registered
+     - request queue, set interlock, tag read issued
    * - 5
      - bank
-     - tag compare and way choice, line and mask read issued
+     - tag arrays read, checked, corrected and registered
    * - 6
      - bank
-     - line and mask arrays read and registered
+     - tag compare and way choice, line and mask read issued
    * - 7
      - bank
-     - correct
+     - line and mask arrays read and registered
    * - 8
      - bank
-     - merge bytes and mask
+     - correct
    * - 9
      - bank
-     - encode
+     - merge bytes and mask
    * - 10
+     - bank
+     - encode
+   * - 11
      - bank
      - line and mask write issued
 
-The write is issued 10 cycles after acceptance, which leaves 4 cycles of the
-14-cycle limit for stages that placement may still ask for. A word that
+The write is issued 11 cycles after acceptance, which leaves 3 cycles of the
+14-cycle limit for stages that placement may still ask for. The top's share
+is the three cycles up to the bank's input register, and the bank's is the
+eight cycles after it. The bank's own check (``HIT_WRITE_BOUND`` in
+``merge_bank``) counts from its input register as if that were cycle 2, as
+it was before the ingress slots, and allows ten cycles of its own, so with
+the top's three cycles it bounds the write at cycle 13. The top checks the
+whole limit itself. Assertions in ``garmisch_wbm`` time an eviction that is
+accepted alone into a quiet block with no flush, from its acceptance to its
+bank's line write, and hold it to 14 cycles. The bank's ``sts_hit`` pin marks
+the eviction a hit, and the line write is read inside the bank. In the
+bench's ``hit_latency`` run they time 9 of its 12 hits (the other 3 meet the
+run's flush), and a limit of 10 makes them fail while 11 passes. A word that
 fails correction is merged as it stands and keeps its poison flag, so that
 it is written back poisoned and never as a good codeword. A partial miss
 reads the whole victim row with the read issued in cycle 5, offers the
@@ -513,9 +587,9 @@ through the valid bits and the way choice to the line macros' address,
 gains one cell and 4.9 ps (0.4 ps when OpenSTA times the same netlists). The record ``runs/merge_bank_tag_check.rst`` gives
 every stage before and after.
 
-The tracker lookup of cycle 1 gives its hold from registers, as described
-under Tracker lookup, so the compares of cycle 0 end at the tracker's match
-registers.
+The lookups and the hold of cycle 1 start at the slot registers and end at
+registers, as described under Ingress and Tracker lookup, so no compare
+starts at the mesh pins.
 
 A bank hands over at most one operation every two cycles. The top decides
 a take and drives the grant in the same cycle, and the bank sees it at its
@@ -1133,6 +1207,18 @@ Changes after the freeze:
        27,572 before (``merge_bank-synth-4`` and ``-3``)
      - review row F6: a soft error in a tag could turn a miss into a false
        hit or write a victim to the wrong address
+   * - ``ingress``, ``ingress_match``, ``order_tracker``,
+       ``garmisch_wbm``
+     - three fixed payload slots in each ingress, with the tracker lookup,
+       the same-line hold and the bank registered per slot, each bank's
+       offer compared with every slot before the pick, the allocation
+       taken from each bank's own hit, and a check of the hit latency from
+       the mesh port (review row F15)
+     - setup -161.3 ps at SS from ``ev0_addr`` to
+       ``u_tracker.g_lookup[0].match_q``, -159.9 ps to
+       ``u_ingress1.older_other`` and -72.6 ps from ``u_bank0/mop_addr`` to
+       the written match (``garmisch_wbm-timing-11``), and the 84% of the
+       audit's stored paths behind the head grant (``garmisch_wbm-audit-2``)
 
 With the changes before the last one the top synthesizes to 75,099 cells,
 24,129 of them registers (``garmisch_wbm-synth-12``), and the bench's rates
@@ -1140,8 +1226,18 @@ are those of the RTL before them (commit 85d791d): 945.7 evictions per 1000
 cycles in ``workload``, 598.3 at L = 60 and 994.0 at L = 4 in ``latency``.
 With the read bypass the top synthesizes to 76,804 cells, 25,028 of them
 registers (``garmisch_wbm-synth-13``), and the bench measures 993.7 in
-``workload``, 646.0 at L = 60 and 996.0 at L = 4 (commit 9aae291). None of
-these changes has been laid out yet.
+``workload``, 646.0 at L = 60 and 996.0 at L = 4 (commit 9aae291). The RTL
+just before the ingress slots synthesizes to 77,482 cells, 25,117 of them
+registers (commit cdc92dc), and with the slots to 78,236 cells, 26,475 of
+them registers (``garmisch_wbm-synth-14``), and the bench measures 979.3 in ``workload``,
+646.7 at L = 60 and 990.5 at L = 4 (commit a09dc18). The lower figures come
+from the bench's traffic rather than from the ingress: the bench draws its
+random evictions in step with their acceptance, so one cycle more before
+the request gives another eviction stream, and the ``workload`` window
+completed 999 RMWs against 961 before. Over seeds 1 to 20 the ``workload``
+run averages 985.3 against 986.0 before, with single seeds from 977.0 to
+994.0 and from 974.3 to 993.7 (commits 5c70068 and cdc92dc). None of these
+changes has been laid out yet.
 
 Decisions
 ---------

@@ -30,14 +30,14 @@ changes listed in the plan's RTL freeze section.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate at width 8, read latency 20 | 1.0 eviction per cycle | 0.994 (open) | bench `workload`, commit 9aae291 |
-| Rate at read latency 4 and 60 | at least 980; 48 / (L + 14) within 10% | pass; 0.996 at 4, 0.646 against 0.649 at 60 | bench `latency`, commit 9aae291 |
-| Bench runs | 12 pass | 12 pass at both levels | `make function-*`, commit 4cc93d6 |
-| Mutants caught, top | 85% of 30, 70% of 20 control | 90% (27 of 30), 95% control (19 of 20) | `make function-garmisch_wbm`, commit 4cc93d6 |
+| Sustained rate at width 8, read latency 20 | 1.0 eviction per cycle | 0.979 (open), 0.985 over seeds 1 to 20 | bench `workload`, commit b77f098; seeds on commit 5c70068 |
+| Rate at read latency 4 and 60 | at least 980; 48 / (L + 14) within 10% | pass; 0.991 at 4, 0.647 against 0.649 at 60 | bench `latency`, commit b77f098 |
+| Bench runs | 12 pass | 12 pass at both levels | `make function-*`, commit 4cc93d6; the top again on commit b77f098 |
+| Mutants caught, top | 85% of 30, 70% of 20 control | 90% (27 of 30), 95% control (19 of 20) | function sign-off of the top, commit b77f098 |
 | Mutants caught, bank | 85% of 30, 70% of 20 control | 90% (27 of 30), 90% control (18 of 20) | `make function-merge_bank`, commit 4cc93d6 |
-| Coverage, lines and branches | 90% | top 99.7% and 99.4%, bank 99.6% and 98.9% | `make function-*`, commit 4cc93d6 |
+| Coverage, lines and branches | 90% | top 99.7% and 99.4%, bank 99.6% and 98.9% | `make function-*`, commit 4cc93d6; the top again on commit b77f098 |
 | Bank cells | 25,000 planned, at most 75,000 | 28,745 after synthesis, with the tag check bits | `merge_bank-signoff-10` |
-| Top cells | 75,000 planned, at most 112,500 | 74,824 after synthesis, 74,236 buffers and ties aside (pass); 76,804 after synthesis of the present RTL | `garmisch_wbm-synth-11`, `garmisch_wbm-final-11`; `garmisch_wbm-synth-13` |
+| Top cells | 75,000 planned, at most 112,500 | 74,824 after synthesis, 74,236 buffers and ties aside (pass); 78,236 after synthesis of the present RTL | `garmisch_wbm-synth-11`, `garmisch_wbm-final-11`; `garmisch_wbm-synth-14` |
 | Bank outline | at most 18,800 um2 | 18,525 um2, 136.134 x 136.08 um, held within the goal a little over 53% utilization | `merge_bank-signoff-10` |
 | Bank setup and hold at sign-off | met at SS and FF | +0.7 ps setup, +8.3 ps hold | `merge_bank-signoff-10` |
 | Bank static drop | 0.8% of the supply | pass in func | `merge_bank-signoff-10`; shift not run on this layout |
@@ -139,8 +139,9 @@ views. The manifest names a partial run as such.
 - The top's setup misses by 161.3 ps at SS on `garmisch_wbm-final-12`:
   the mesh address pins reach the tracker's lookup compares and the
   ingress's compare with the other channel's head within the 480 ps port
-  budget (`runs/garmisch_wbm_sixth_pass.rst`). Registering the mesh
-  address at its pins ahead of the compares is the change still to make.
+  budget (`runs/garmisch_wbm_sixth_pass.rst`). The ingress slots now take
+  every compare from registers (`runs/garmisch_wbm_ingress_slots.rst`),
+  but no layout has been built from that RTL yet.
 - The top's `test_mode` net has no buffer tree (3.3 ns of slew), because
   the top's route-stage repair runs under case analysis; the bank's route
   stage has the fix, the top's not yet.
@@ -157,8 +158,8 @@ views. The manifest names a partial run as such.
 - The surviving mutants of the bench are listed in
   `runs/garmisch_wbm_fault_injection.rst`.
 - The 16-entry ordering tracker sets the sustained rate. One eviction per
-  cycle is not quite reached at a 20-cycle read latency (0.994), after
-  three attempts.
+  cycle is not quite reached at a 20-cycle read latency (0.979 in the
+  bench, 0.985 over 20 seeds), after three attempts.
 - The top is far larger than first planned, mostly because the 16 RMW
   slots hold whole lines in flip-flops.
 - The byte mask rows carry no check bits, so a flipped mask bit is neither
