@@ -84,7 +84,9 @@ module rmw_engine
   logic s0_valid_next;
   logic s1_valid_next;
   logic s2_valid_next;
-  logic [1:0] occupancy_next;
+  logic [1:0] occupancy_held;
+  logic ready_if_accepted;
+  logic ready_if_not;
 
   logic [8*LINE_WORDS-1:0] syndrome;
   logic [LINE_BITS-1:0] corrected_data;
@@ -197,7 +199,11 @@ module rmw_engine
   assign s2_valid_next = s2_free ? s1_valid : s2_valid;
 
   // Keep room for a response taken in the cycle after ready is decided
-  assign occupancy_next = 2'(s0_valid_next) + 2'(s1_valid_next) + 2'(s2_valid_next);
+  // Ready is found for both outcomes of this cycle's handshake, and the handshake selects one, so that
+  // mcd_valid is one gate from the ready register.
+  assign occupancy_held = 2'(s1_valid_next) + 2'(s2_valid_next);
+  assign ready_if_accepted = occupancy_held + 2'd1 < 2'(STAGES);
+  assign ready_if_not = occupancy_held + 2'(s0_valid & ~s1_free) < 2'(STAGES);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -212,7 +218,7 @@ module rmw_engine
       s0_valid <= s0_valid_next;
       s1_valid <= s1_valid_next;
       s2_valid <= s2_valid_next;
-      mcd_ready <= occupancy_next < 2'(STAGES);
+      mcd_ready <= accept ? ready_if_accepted : ready_if_not;
       ev_stale <= s0_move & ~s0_live;
       readback_corrected <= s1_move ? count_words(corrected_word & s1_partial) : '0;
       readback_uncorrectable <= s1_move ? count_words(uncorrectable_word & s1_partial) : '0;
@@ -220,8 +226,11 @@ module rmw_engine
   end
 
   // Register the response at the port
+  // The port register loads in every cycle with ready asserted, whether or not a response arrives, so
+  // mcd_valid reaches only the valid bit and ready. Ready promises a free stage, so a held response has
+  // always moved on by then.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (mcd_ready) begin
       s0_tag <= mcd_tag;
       s0_data <= mcd_data;
       s0_ecc <= mcd_ecc;
@@ -314,7 +323,7 @@ module rmw_engine
   // before the reset synchronizers have filled.
   a_load_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !load_valid || !slot_busy[load_index] || (mw_done_valid && mw_done_index == load_index));
   a_done_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !mw_done_valid || slot_busy[mw_done_index]);
-  a_accept_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !accept || s0_free);
+  a_ready_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !mcd_ready || s0_free);
   a_merge_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !s1_valid || slot_busy[s1_index]);
   a_mw_hold: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !$past(mw_valid && !mw_ready) || (mw_valid && {mw_index, mw_addr, mw_wen, mw_data, mw_ecc} == $past({mw_index, mw_addr, mw_wen, mw_data, mw_ecc})));
 
