@@ -186,6 +186,7 @@ module outbound_queue
 
   logic [LINE_ADDR_W-1:0] recent_addr [RECENT];
   logic [RECENT_W-1:0] recent_tail;
+  logic [PTR_W-1:0] writes_open_late;
   logic [PTR_W-1:0] writes_open;
   logic [RECENT-1:0] recent_hit;
   logic [LINE_ADDR_W-1:0] bypass_addr [BYPASS_SLOTS];
@@ -526,6 +527,8 @@ module outbound_queue
                      & (bypass_count != 3'(BYPASS_SLOTS));
 
   // Record the queue writes and count those not yet accepted
+  // The count drops a cycle late, by the registered acceptance, so that mcw_ready stays at the port, and
+  // the drop still due is taken off where it is read.
   always_ff @(posedge clk) begin
     if (enq_write_valid) begin
       recent_addr[recent_tail] <= enq_write_addr;
@@ -535,12 +538,14 @@ module outbound_queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       recent_tail <= '0;
-      writes_open <= '0;
+      writes_open_late <= '0;
     end else begin
       recent_tail <= recent_tail + RECENT_W'(enq_write_valid);
-      writes_open <= writes_open + PTR_W'(enq_write_valid) - PTR_W'(queue_write_accept);
+      writes_open_late <= writes_open_late + PTR_W'(enq_write_valid) - PTR_W'(queue_write_accepted);
     end
   end
+
+  assign writes_open = writes_open_late - PTR_W'(queue_write_accepted);
 
   always_ff @(posedge clk) begin
     if (read_bypass) begin
