@@ -50,13 +50,13 @@ module mop_arbiter
   logic [BANKS-1:0] eligible;
   logic [BANKS-1:0][BANKS-1:0] ahead;
   logic [BANKS-1:0] pick;
-  logic [1:0] candidate;
   logic candidate_valid;
   logic [BANKS-1:0] offer_rmw;
   logic candidate_rmw;
   logic take;
   logic [BANKS-1:0] take_onehot;
   logic [BANKS-1:0] block_onehot;
+  logic [BANKS-1:0][1:0] pointer_after;
   logic [1:0] pointer_next;
 
   // Skip banks granted in the last cycle and banks whose line is held
@@ -75,15 +75,6 @@ module mop_arbiter
   end
 
   assign candidate_valid = |eligible;
-
-  always_comb begin
-    candidate = pointer;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      if (pick[bank]) begin
-        candidate = 2'(bank);
-      end
-    end
-  end
 
   // Classify every offer by its mask, ahead of the choice
   always_comb begin
@@ -116,14 +107,20 @@ module mop_arbiter
   end
 
   // Point next at a bank that is out of request credit, else rotate past
-  // the candidate. The credits reach only the pointer register, so the take
-  // path keeps its length.
+  // the candidate. The next pointer after each bank comes from the credits
+  // alone, and the pick selects one of them by AND and OR.
   always_comb begin
-    pointer_next = candidate + 2'd1;
-    for (int step = BANKS - 1; step >= 1; step--) begin
-      if (credit_empty[2'(candidate + 2'(step))]) begin
-        pointer_next = 2'(candidate + 2'(step));
+    for (int bank = 0; bank < BANKS; bank++) begin
+      pointer_after[bank] = 2'(bank + 1);
+      for (int step = BANKS - 1; step >= 1; step--) begin
+        if (credit_empty[2'(bank + step)]) begin
+          pointer_after[bank] = 2'(bank + step);
+        end
       end
+    end
+    pointer_next = pointer & {2{~candidate_valid}};
+    for (int bank = 0; bank < BANKS; bank++) begin
+      pointer_next |= pointer_after[bank] & {2{pick[bank]}};
     end
   end
 
@@ -137,9 +134,7 @@ module mop_arbiter
     end else begin
       // Move on from every candidate, taken or not, to keep the tracker
       // compare off the pointer.
-      if (candidate_valid) begin
-        pointer <= pointer_next;
-      end
+      pointer <= pointer_next;
       taken_d1 <= take_onehot;
       blocked <= (blocked & ~{BANKS{release_any}}) | block_onehot;
       op_valid <= take;
