@@ -158,10 +158,15 @@ module garmisch_wbm
   logic [TRACKER_ENTRIES-1:0] release_plain_slot;
 
   // Operation register and dispatch
+  logic taken_valid;
+  logic taken_rmw;
+  logic [SLOT_W-1:0] taken_index;
+  logic [TRACKER_ENTRIES-1:0] taken_slot;
+  logic [LINE_ADDR_W-1:0] taken_addr;
+  logic [LINE_WORDS-1:0] taken_wmask;
   logic op_valid;
   logic op_rmw;
   logic [SLOT_W-1:0] op_index;
-  logic [TRACKER_ENTRIES-1:0] op_slot;
   logic [LINE_ADDR_W-1:0] op_addr;
   logic [LINE_BYTES-1:0] op_mask;
   logic [LINE_BITS-1:0] op_data;
@@ -184,6 +189,7 @@ module garmisch_wbm
   logic [LINE_BITS-1:0] enq_write_data;
   logic [8*LINE_WORDS-1:0] enq_write_ecc;
   logic enq_read_valid;
+  logic read_pass;
   logic [LINE_ADDR_W-1:0] enq_read_addr;
   logic [LINE_WORDS-1:0] enq_read_wmask;
   logic [MC_TAG_W-1:0] enq_read_tag;
@@ -537,10 +543,15 @@ module garmisch_wbm
     .full(tracker_full),
     .release_any(release_plain_valid | mw_done_valid),
     .queue_space(queue_space),
+    .taken_valid(taken_valid),
+    .taken_rmw(taken_rmw),
+    .taken_index(taken_index),
+    .taken_slot(taken_slot),
+    .taken_addr(taken_addr),
+    .taken_wmask(taken_wmask),
     .op_valid(op_valid),
     .op_rmw(op_rmw),
     .op_index(op_index),
-    .op_slot(op_slot),
     .op_addr(op_addr),
     .op_mask(op_mask),
     .op_data(op_data),
@@ -552,10 +563,15 @@ module garmisch_wbm
     .clk(clk_top),
     .rst_n(core_rst_n),
     .test_mode(test_mode),
+    .taken_valid(taken_valid),
+    .taken_rmw(taken_rmw),
+    .taken_index(taken_index),
+    .taken_slot(taken_slot),
+    .taken_addr(taken_addr),
+    .taken_wmask(taken_wmask),
     .op_valid(op_valid),
     .op_rmw(op_rmw),
     .op_index(op_index),
-    .op_slot(op_slot),
     .op_addr(op_addr),
     .op_mask(op_mask),
     .op_data(op_data),
@@ -579,6 +595,7 @@ module garmisch_wbm
     .enq_read_addr(enq_read_addr),
     .enq_read_wmask(enq_read_wmask),
     .enq_read_tag(enq_read_tag),
+    .read_pass(read_pass),
     .idle(dispatch_idle)
   );
 
@@ -628,6 +645,7 @@ module garmisch_wbm
     .enq_read_addr(enq_read_addr),
     .enq_read_wmask(enq_read_wmask),
     .enq_read_tag(enq_read_tag),
+    .read_pass(read_pass),
     .space(queue_space),
     .mw_valid(mw_valid),
     .mw_ready(mw_ready),

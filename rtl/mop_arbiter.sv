@@ -31,11 +31,18 @@ module mop_arbiter
   // Outbound queue has room for this operation
   input  logic queue_space,
 
-  // Operation register
+  // Take register: the tracker entry and read request of the take
+  output logic taken_valid,
+  output logic taken_rmw,
+  output logic [SLOT_W-1:0] taken_index,
+  output logic [TRACKER_ENTRIES-1:0] taken_slot,
+  output logic [LINE_ADDR_W-1:0] taken_addr,
+  output logic [LINE_WORDS-1:0] taken_wmask,
+
+  // Operation register, loaded in the cycle after the take
   output logic op_valid,
   output logic op_rmw,
   output logic [SLOT_W-1:0] op_index,
-  output logic [TRACKER_ENTRIES-1:0] op_slot,
   output logic [LINE_ADDR_W-1:0] op_addr,
   output logic [LINE_BYTES-1:0] op_mask,
   output logic [LINE_BITS-1:0] op_data,
@@ -51,8 +58,8 @@ module mop_arbiter
   logic [BANKS-1:0][BANKS-1:0] ahead;
   logic [BANKS-1:0] pick;
   logic candidate_valid;
-  logic [BANKS-1:0] offer_rmw;
-  logic candidate_rmw;
+  logic [BANKS-1:0][LINE_WORDS-1:0] offer_partial;
+  logic [LINE_WORDS-1:0] pick_partial;
   logic take;
   logic [BANKS-1:0] take_onehot;
   logic [BANKS-1:0] block_onehot;
@@ -78,17 +85,14 @@ module mop_arbiter
 
   // Classify every offer by its mask, ahead of the choice
   always_comb begin
-    offer_rmw = '0;
+    pick_partial = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int word = 0; word < LINE_WORDS; word++) begin
-        if (|mop_mask[bank][8*word +: 8] && !(&mop_mask[bank][8*word +: 8])) begin
-          offer_rmw[bank] = 1'b1;
-        end
+        offer_partial[bank][word] = |mop_mask[bank][8*word +: 8] && !(&mop_mask[bank][8*word +: 8]);
       end
+      pick_partial |= offer_partial[bank] & {LINE_WORDS{pick[bank]}};
     end
   end
-
-  assign candidate_rmw = |(pick & offer_rmw);
 
   // Take the picked offer if its line is free and there is room
   // Each grant reads its own bank's compare, so that no compare waits for the choice.
@@ -137,7 +141,7 @@ module mop_arbiter
       pointer <= pointer_next;
       taken_d1 <= take_onehot;
       blocked <= (blocked & ~{BANKS{release_any}}) | block_onehot;
-      op_valid <= take;
+      op_valid <= taken_valid;
     end
   end
 
@@ -146,30 +150,46 @@ module mop_arbiter
   // cycle after a grant is locked out.
   assign mop_grant = take_onehot;
 
-  // Capture the picked payload every cycle; op_valid qualifies it.
-  // This keeps the tracker decision off the payload enables.
+  // Keep the tracker entry and the read request of the take
+  // These are narrow, so they are selected by the pick and leave a cycle ahead of the payload.
   always_ff @(posedge clk) begin
+    taken_rmw <= |pick_partial;
+    taken_index <= alloc_index;
+    taken_slot <= alloc_slot;
+    taken_addr <= alloc_addr;
+    taken_wmask <= pick_partial;
+  end
+
+  assign taken_valid = |taken_d1;
+
+  // Load the operation register in the cycle after the take
+  // The bank holds its offer through the cycle after its grant, so the payload is selected there by the
+  // registered take. The offers' valid pins then reach the take, the grant and the pointer, and no payload
+  // register.
+  always_ff @(posedge clk) begin
+    logic [LINE_ADDR_W-1:0] addr;
     logic [LINE_BYTES-1:0] mask;
     logic [LINE_BITS-1:0] data;
     logic [LINE_WORDS-1:0] poison;
+    addr = '0;
     mask = '0;
     data = '0;
     poison = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      mask |= mop_mask[bank] & {LINE_BYTES{pick[bank]}};
-      data |= mop_data[bank] & {LINE_BITS{pick[bank]}};
-      poison |= mop_poison[bank] & {LINE_WORDS{pick[bank]}};
+      addr |= mop_addr[bank] & {LINE_ADDR_W{taken_d1[bank]}};
+      mask |= mop_mask[bank] & {LINE_BYTES{taken_d1[bank]}};
+      data |= mop_data[bank] & {LINE_BITS{taken_d1[bank]}};
+      poison |= mop_poison[bank] & {LINE_WORDS{taken_d1[bank]}};
     end
-    op_rmw <= candidate_rmw;
-    op_index <= alloc_index;
-    op_slot <= alloc_slot;
-    op_addr <= alloc_addr;
+    op_rmw <= taken_rmw;
+    op_index <= taken_index;
+    op_addr <= addr;
     op_mask <= mask;
     op_data <= data;
     op_poison <= poison;
   end
 
-  assign idle = ~op_valid;
+  assign idle = ~op_valid & ~taken_valid;
 
   // Arm the checks once the reset has been held for eight cycles, and disarm them in test mode
   // Until then the state is unknown. A two-state simulation starts it at random values, which can also
@@ -203,12 +223,15 @@ module mop_arbiter
   endfunction
 
   a_pick_onehot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) $onehot0(pick) && (|pick == candidate_valid));
+  // Check that two takes in a row are for different lines, which the early release of a plain write needs
+  a_takes_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(take && taken_valid && alloc_addr == taken_addr));
   a_pick_first: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !candidate_valid || pick[first_eligible(eligible, pointer)]);
 
   // Check grant spacing and offers
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_check
     a_grant_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !mop_grant[bank] || !$past(mop_grant[bank]));
     a_grant_offered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !take_onehot[bank] || mop_valid[bank]);
+    a_offer_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !taken_d1[bank] || (mop_valid[bank] && {mop_addr[bank], mop_mask[bank], mop_data[bank], mop_poison[bank]} == $past({mop_addr[bank], mop_mask[bank], mop_data[bank], mop_poison[bank]})));
   end
 
 endmodule

@@ -7,11 +7,18 @@ module mop_dispatch
   input  logic rst_n,
   input  logic test_mode,
 
+  // Take register, a cycle ahead of the operation register
+  input  logic taken_valid,
+  input  logic taken_rmw,
+  input  logic [SLOT_W-1:0] taken_index,
+  input  logic [TRACKER_ENTRIES-1:0] taken_slot,
+  input  logic [LINE_ADDR_W-1:0] taken_addr,
+  input  logic [LINE_WORDS-1:0] taken_wmask,
+
   // Operation register
   input  logic op_valid,
   input  logic op_rmw,
   input  logic [SLOT_W-1:0] op_index,
-  input  logic [TRACKER_ENTRIES-1:0] op_slot,
   input  logic [LINE_ADDR_W-1:0] op_addr,
   input  logic [LINE_BYTES-1:0] op_mask,
   input  logic [LINE_BITS-1:0] op_data,
@@ -19,7 +26,7 @@ module mop_dispatch
 
   input  logic [EPOCH_W-1:0] epoch,
 
-  // Ordering tracker release of a queued plain write
+  // Ordering tracker release of a plain write
   output logic release_valid,
   output logic [TRACKER_ENTRIES-1:0] release_slot,
 
@@ -42,6 +49,7 @@ module mop_dispatch
   output logic [LINE_ADDR_W-1:0] enq_read_addr,
   output logic [LINE_WORDS-1:0] enq_read_wmask,
   output logic [MC_TAG_W-1:0] enq_read_tag,
+  input  logic read_pass,
 
   output logic idle
 );
@@ -49,7 +57,7 @@ module mop_dispatch
   logic plain;
   logic rmw;
   logic [LINE_WORDS-1:0] word_any;
-  logic [LINE_WORDS-1:0] word_partial;
+  logic read_valid;
   logic [LINE_ADDR_W-1:0] read_addr;
   logic [LINE_WORDS-1:0] read_wmask;
   logic [MC_TAG_W-1:0] read_tag;
@@ -61,20 +69,22 @@ module mop_dispatch
   logic [LINE_ADDR_W-1:0] newest_addr;
   logic [LINE_WORDS-1:0] newest_wmask;
   logic [MC_TAG_W-1:0] newest_tag;
+  logic read_leaves;
   logic oldest_leaves;
 
   assign plain = op_valid & ~op_rmw;
   assign rmw = op_valid & op_rmw;
 
-  // Classify words
+  // Find the written words
   for (genvar word = 0; word < LINE_WORDS; word++) begin : g_word
     assign word_any[word] = |op_mask[8*word +: 8];
-    assign word_partial[word] = word_any[word] & ~(&op_mask[8*word +: 8]);
   end
 
-  // Release a plain write as it enters the queue
-  assign release_valid = plain;
-  assign release_slot = op_slot & {TRACKER_ENTRIES{plain}};
+  // Release a plain write in the cycle before it enters the queue
+  // The next operation to its line comes from the same bank, which is never taken in two cycles in a row,
+  // so that operation reaches dispatch after the write has been queued.
+  assign release_valid = taken_valid & ~taken_rmw;
+  assign release_slot = taken_slot & {TRACKER_ENTRIES{release_valid}};
 
   // Hand an RMW line to its slot
   assign rmw_load_valid = rmw;
@@ -98,20 +108,24 @@ module mop_dispatch
   );
 
   // Form the RMW read request
-  assign read_addr = op_addr;
-  assign read_wmask = word_partial;
-  assign read_tag = {epoch, op_index};
+  assign read_valid = taken_valid & taken_rmw;
+  assign read_addr = taken_addr;
+  assign read_wmask = taken_wmask;
+  assign read_tag = {epoch, taken_index};
 
-  // Hold up to two reads for the next plain writes. A read-only entry takes
-  // an output cycle without a write, which the full rate cannot spare, so
-  // the oldest read goes alone only in a cycle with no operation or when a
-  // third read arrives.
-  assign oldest_leaves = oldest_valid & (plain | ~op_valid | (rmw & newest_valid));
+  // Hold up to two reads for the next plain writes
+  // A read that passes the queue takes no entry and leaves at once. Any other read waits to share the
+  // entry of a plain write, since a read-only entry takes an output cycle without a write, which the full
+  // rate cannot spare. It goes alone only in a cycle with no operation or when a third read arrives. A read
+  // comes a cycle ahead of its operation, so it can share the entry of the plain write taken just before
+  // it, which is for another line, because one bank is never taken in two cycles in a row.
+  assign read_leaves = (oldest_valid | read_valid) & (read_pass | plain | ~op_valid | (read_valid & newest_valid));
+  assign oldest_leaves = read_leaves & oldest_valid;
 
-  assign enq_read_valid = oldest_leaves;
-  assign enq_read_addr = oldest_addr;
-  assign enq_read_wmask = oldest_wmask;
-  assign enq_read_tag = oldest_tag;
+  assign enq_read_valid = read_leaves;
+  assign enq_read_addr = oldest_valid ? oldest_addr : read_addr;
+  assign enq_read_wmask = oldest_valid ? oldest_wmask : read_wmask;
+  assign enq_read_tag = oldest_valid ? oldest_tag : read_tag;
 
   // Shift the pending reads
   always_ff @(posedge clk) begin
@@ -119,9 +133,9 @@ module mop_dispatch
       oldest_valid <= 1'b0;
       newest_valid <= 1'b0;
     end else if (oldest_leaves) begin
-      oldest_valid <= newest_valid | rmw;
-      newest_valid <= newest_valid & rmw;
-    end else if (rmw) begin
+      oldest_valid <= newest_valid | read_valid;
+      newest_valid <= newest_valid & read_valid;
+    end else if (read_valid && !read_leaves) begin
       oldest_valid <= 1'b1;
       newest_valid <= oldest_valid;
     end
@@ -138,7 +152,7 @@ module mop_dispatch
         oldest_wmask <= read_wmask;
         oldest_tag <= read_tag;
       end
-    end else if (rmw && !oldest_valid) begin
+    end else if (read_valid && !oldest_valid) begin
       oldest_addr <= read_addr;
       oldest_wmask <= read_wmask;
       oldest_tag <= read_tag;
@@ -146,7 +160,7 @@ module mop_dispatch
   end
 
   always_ff @(posedge clk) begin
-    if (rmw) begin
+    if (read_valid) begin
       newest_addr <= read_addr;
       newest_wmask <= read_wmask;
       newest_tag <= read_tag;
@@ -174,7 +188,8 @@ module mop_dispatch
     end
   end
 
-  // Check pending order
+  // Check pending order, and that every read comes a cycle ahead of its operation
   a_newest_behind_oldest: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !newest_valid || oldest_valid);
+  a_read_ahead: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) $past(read_valid) == rmw && (!rmw || op_index == $past(taken_index)));
 
 endmodule

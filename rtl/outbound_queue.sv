@@ -17,6 +17,7 @@ module outbound_queue
   input  logic [LINE_ADDR_W-1:0] enq_read_addr,
   input  logic [LINE_WORDS-1:0] enq_read_wmask,
   input  logic [MC_TAG_W-1:0] enq_read_tag,
+  output logic read_pass,
   output logic space,
 
   // Merged write from the RMW engine
@@ -73,8 +74,8 @@ module outbound_queue
   localparam int ROW_W = 256 * MACROS_PER_SET;
   localparam int PTR_W = 8;
 
-  // Keep room for the operation register, two pending reads and the next take
-  localparam int SPACE_MARGIN = 4;
+  // Keep room for the operation register, the operation taken before it, two pending reads and the next take
+  localparam int SPACE_MARGIN = 5;
 
   // Four head slots let the macros be read from registered state alone and
   // still refill two slots in the cycle after a double pop. Slot k holds
@@ -513,9 +514,11 @@ module outbound_queue
 
   // Pass a read ahead of the queue
   // A read leaves at once, and takes no entry, when no open queue write is to its line. A write that it
-  // rides with is younger, and every older write to its line is already queued, because the tracker holds
-  // the RMW back until that write has entered the queue. A read that finds a match, a full bypass or more
-  // open writes than the recent ones keeps the queue's order.
+  // rides with is for another line. Every older write to its line is already queued: the tracker releases
+  // that write a cycle before it enters the queue, the RMW is taken from the same bank a cycle later at the
+  // earliest, and its read comes a cycle after its take. A read that finds a match, a full bypass or more
+  // open writes than the recent ones keeps the queue's order. Dispatch sees whether the offered read would
+  // pass, so that such a read does not wait for a write to share.
   for (genvar slot = 0; slot < RECENT; slot++) begin : g_recent
     logic [RECENT_W-1:0] age;
 
@@ -523,8 +526,8 @@ module outbound_queue
     assign recent_hit[slot] = (PTR_W'(age) < writes_open) & (recent_addr[slot] == enq_read_addr);
   end
 
-  assign read_bypass = enq_read_valid & (writes_open <= PTR_W'(RECENT)) & ~|recent_hit
-                     & (bypass_count != 3'(BYPASS_SLOTS));
+  assign read_pass = (writes_open <= PTR_W'(RECENT)) & ~|recent_hit & (bypass_count != 3'(BYPASS_SLOTS));
+  assign read_bypass = enq_read_valid & read_pass;
 
   // Record the queue writes and count those not yet accepted
   // The count drops a cycle late, by the registered acceptance, so that mcw_ready stays at the port, and
