@@ -113,15 +113,22 @@ module mop_arbiter
   // Point next at a bank that is out of request credit, else rotate past
   // the candidate. The next pointer after each bank comes from the credits
   // alone, and the pick selects one of them by AND and OR.
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      pointer_after[bank] = 2'(bank + 1);
-      for (int step = BANKS - 1; step >= 1; step--) begin
-        if (credit_empty[2'(bank + step)]) begin
-          pointer_after[bank] = 2'(bank + step);
-        end
+  function automatic logic [1:0] next_after(input logic [1:0] bank, input logic [BANKS-1:0] empty);
+    logic [1:0] next;
+    next = bank + 2'd1;
+    for (int step = BANKS - 1; step >= 1; step--) begin
+      if (empty[2'(bank + 2'(step))]) begin
+        next = 2'(bank + 2'(step));
       end
     end
+    return next;
+  endfunction
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_pointer
+    assign pointer_after[bank] = next_after(2'(bank), credit_empty);
+  end
+
+  always_comb begin
     pointer_next = pointer & {2{~candidate_valid}};
     for (int bank = 0; bank < BANKS; bank++) begin
       pointer_next |= pointer_after[bank] & {2{pick[bank]}};
