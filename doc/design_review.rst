@@ -12,7 +12,7 @@ against the requirements, by reading alone, gave six more cases (rows R1 to
 R6). The decisions that the specification took where the plan was silent
 are listed with their reasons, and the faults found while the
 specification was derived and the design was built follow as rows F1 to
-F14.
+F18.
 
 The last column names the test or run that must pass for a row to be
 closed. Bench runs are runs of the top-level testbench (``+test=NAME``).
@@ -495,3 +495,63 @@ measured.
        bench ``same_line`` (an RMW behind its own queued write, alone and
        with 15 and 16 more queued writes), ``backpressure`` (``mcr_ready``
        held low for 200 cycles), ``workload`` and ``latency``
+   * - F15
+     - The RMW engine's response register took its enable from the
+       ``mcd_`` handshake, so ``mcd_valid`` reached 588 register enables
+       from an input port with 340 ps of its cycle outside the block, and
+       setup missed by 42.6 ps at SS to ``u_rmw.s0_ecc`` and by 26.5 ps to
+       ``u_rmw.s0_data`` (``garmisch_wbm-timing-11``).
+     - moderate
+     - The register loads in every cycle with ``mcd_ready`` asserted, which
+       already promises a free stage, and ready is found for both outcomes
+       of the handshake and selected by it. ``mcd_valid`` reaches two
+       registers in the synthesized netlist (``garmisch_wbm-synth-15``).
+       The port's behaviour is unchanged.
+     - bench ``backpressure``, ``ecc`` and ``latency``, assertion
+       ``a_ready_room`` in ``rmw_engine``
+   * - F16
+     - The outbound queue's count of open writes took ``mcw_ready`` in its
+       own cycle, past the port stage, and setup missed by 15.9 ps at SS to
+       ``u_queue.writes_open`` (``garmisch_wbm-timing-11``).
+     - moderate
+     - The count drops a cycle late, from the registered acceptance, and
+       the drop still due is taken off where it is read, so every bypass
+       decision is as before and the bench's rates did not move.
+       ``mcw_ready`` reaches only the port stage.
+     - bench ``same_line`` and ``backpressure``, assertion
+       ``a_open_bound`` in ``outbound_queue``
+   * - F17
+     - The arbiter's next pointer was an adder and a credit lookup behind
+       the encoded pick, and setup missed by 17.2 ps at SS from
+       ``u_bank0/mop_valid`` to ``u_arbiter.pointer``
+       (``garmisch_wbm-timing-11``).
+     - minor
+     - The next pointer after each bank is found from the request credits
+       alone, and the one-hot pick selects one by AND and OR. A random
+       co-simulation of the old and new arbiter matched over 2,000,000
+       cycles.
+     - bench ``workload``, assertions ``a_pick_onehot`` and
+       ``a_pick_first`` in ``mop_arbiter``
+   * - F18
+     - The pick, two gates behind the banks' ``mop_valid`` pins, selected
+       the 624-bit payload into the operation register in the cycle of the
+       take. Setup missed by 50.0 ps at SS to ``u_arbiter.op_data``, by
+       21.0 ps from ``u_bank1/mop_addr`` through the offer compare to
+       ``u_arbiter.op_valid`` and by 1.4 ps to ``u_arbiter.op_mask``
+       (``garmisch_wbm-timing-11``).
+     - serious
+     - The bank holds its offer through the cycle after its grant, so the
+       payload is loaded there, selected by the registered take. A take
+       register loaded in the cycle of the take releases a plain write to
+       the tracker a cycle before it enters the queue and starts an RMW's
+       read, and a read that would pass the queue leaves at once. Loading
+       the payload later with everything behind it would have held every
+       tracker entry a cycle longer (602.0 against 646.0 evictions per 1000
+       cycles at L = 60 in a trial). With the take register the bench
+       measures 993.0 in ``workload`` against 993.7, and 652.0 at L = 60
+       against 646.0 (plan, section Operation take).
+     - bench ``workload``, ``latency``, ``same_line`` and
+       ``backpressure``; assertions ``a_offer_held`` and
+       ``a_takes_apart`` in ``mop_arbiter`` and ``a_read_ahead`` in
+       ``mop_dispatch``; ``protocol/messages.m`` (``messages`` and
+       ``messages-release-at-grant``)

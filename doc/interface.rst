@@ -312,8 +312,10 @@ Read latency L   Evictions per 1000 cycles
 ================ ==============================
 
 The ranges are from the bench's workload run with the read latency set by
-hand in a copy of the bench, over seeds 1 to 3 (commit 1f223fb). The bench
-itself measures 993.7 at L = 20 in its workload run. Its latency run checks
+hand in a copy of the bench, over seeds 1 to 3 (commit 1f223fb). On commit
+13c559b the bench's own runs over the same seeds give 987.7 to 993.0 at
+L = 20 and 652 to 661 at L = 60, and the other rows were not measured again.
+The bench itself measures 993.0 at L = 20 in its workload run. Its latency run checks
 the rate at L = 4, where it must be at least 980, and at L = 60, where it
 must lie within 10% of 48,000 / (L + 14).
 

@@ -132,7 +132,8 @@ Top units and data flow
        ``req_credit``
    * - memory-operation arbiter
      - takes one operation per cycle from the four banks' ``mop_`` ports,
-       at most one per bank every two cycles
+       at most one per bank every two cycles, and loads its payload in the
+       cycle after the take
    * - write encoder
      - SEC-DED (72,64) on every written word, with the computed check
        byte XOR ``8'hFE`` for a word flagged uncorrectable
@@ -158,15 +159,15 @@ consecutive lines spread across the four banks. A line always maps to one
 bank, and a bank handles its evictions strictly in order.
 
 A line has a memory operation outstanding from the cycle its bank offers it
-on ``mop_``. A plain write stays outstanding until it has been written into
-the outbound queue, and an RMW until its merged write has been accepted on
-``mcw_``. The tracker holds one entry for each outstanding operation, and
-the RMW slot of an operation is the slot with its entry's number. An
-eviction whose line matches an entry is held at its ingress until the entry
-is released. An operation that reaches the arbiter while its line already
-has an entry waits there while the other banks go on. This second lookup
-covers the eviction that passed the ingress before its line's older
-operation was offered.
+on ``mop_``. A plain write stays outstanding until the cycle before it is
+written into the outbound queue (see Operation take), and an RMW until its
+merged write has been accepted on ``mcw_``. The tracker holds one entry for
+each outstanding operation, and the RMW slot of an operation is the slot
+with its entry's number. An eviction whose line matches an entry is held at
+its ingress until the entry is released. An operation that reaches the
+arbiter while its line already has an entry waits there while the other
+banks go on. This second lookup covers the eviction that passed the ingress
+before its line's older operation was offered.
 
 Plain writes leave through the outbound queue in order, and the head's
 write goes to ``mcw_``. An RMW read request passes the queue when no queue
@@ -303,8 +304,8 @@ written match against a compare of ``alloc_addr``.
 
 A visible entry is one gate behind registers on its way to the offer
 compares. The tracker offers its lowest free entry as one bit beside its
-index, the arbiter registers that bit with the operation, and the release of
-a plain write is that bit while the operation is a plain write. The outbound
+index, the arbiter registers that bit in its take register, and the release
+of a plain write is that bit while the take is a plain write. The outbound
 queue registers the slot of an accepted merged write as one bit too.
 
 The hold of a younger eviction behind an older one to its line on the other
@@ -317,6 +318,83 @@ and skid payloads load wherever an incoming eviction would go, whether or
 not one arrives, so that the mesh valid pin reaches only the valid bits,
 ready and age.
 
+Operation take
+~~~~~~~~~~~~~~
+
+The arbiter takes an offer in the cycle in which it drives the grant, cycle
+t. The bank holds its offer through cycle t+1, so the arbiter selects the
+payload in that cycle by its registered take and loads the operation
+register at the end of it. The banks' ``mop_valid`` pins then reach the
+pick, the take, the grant, the pointer and a narrow take register, and no
+payload register. While the pick selected the payload in cycle t, the
+``mop_valid`` pins reached the 624-bit select into the operation register,
+and setup missed by 50.0 ps at SS (``garmisch_wbm-timing-11``). The
+pointer's next value is selected by the pick from the next pointer after
+each bank, which comes from the request credits alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Register
+     - Bits
+     - Loaded at the end of cycle t with
+   * - take
+     - 4
+     - the one-hot take
+   * - take kind
+     - 1
+     - 1 if the picked offer has a partly covered word
+   * - take entry
+     - 4 + 16
+     - ``alloc_index`` and ``alloc_slot``
+   * - take address and read mask
+     - 40 + 8
+     - ``alloc_addr`` and the partly covered words of the picked offer
+
+The take register leads the operation register by a cycle, and the memory
+path starts from it where the payload is not needed:
+
+* A plain write is released to the tracker in cycle t+1 and enters the
+  queue in cycle t+2. The next operation to its line comes from the same
+  bank, which is taken in cycle t+2 at the earliest, so that operation
+  reaches dispatch after the write has been queued. An assertion in the
+  arbiter checks that two takes in a row are never for the same line.
+* An RMW's read request leaves for the queue from cycle t+1, and its slot
+  takes the line from the operation register in cycle t+2, before the read
+  can reach the controller.
+
+Dispatch holds up to two reads. A read that would pass the queue (see
+Outbound queue) leaves at once. Any other read waits to share the entry of
+a plain write, either the one in the operation register, taken a cycle
+before it and so for another line, or a later one, and it goes alone only
+in a cycle with no operation or when a third read arrives.
+
+Releasing a plain write at its queue write and starting the read from the
+operation register would hold each operation's tracker entry a cycle longer.
+A trial of that order, not committed, gave 602.0 evictions per 1000 cycles
+at L = 60 in the bench's ``latency`` run against 646.0. With the take
+register the rates are as follows, from the bench's ``workload`` and
+``latency`` runs with ``+seed`` set to 1, 2 and 3 (commit 13c559b against
+cdc92dc).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Payload loaded at the take
+     - Payload loaded a cycle later
+   * - ``workload``, L = 20
+     - 993.7, 985.3, 989.7
+     - 993.0, 992.7, 987.7
+   * - ``latency``, L = 60
+     - 646.0, 646.0, 639.7
+     - 652.0, 659.0, 661.0
+   * - ``latency``, L = 4
+     - 996.0, 993.5, 1003.0
+     - 994.0, 998.0, 1001.0
+
 Outbound queue
 ~~~~~~~~~~~~~~
 
@@ -326,7 +404,8 @@ enables, 512 data bits, 64 check bits) and a read request 53 (valid, 40-bit
 address, 8-bit word mask, 4-bit slot), so an entry uses 678 of the 768 bits
 in a row of three macros. The epoch is added to the tag as the read leaves.
 
-A read request shares the entry of the next plain write. A read-only entry
+A read request that cannot pass the queue shares the entry of a plain
+write (see Operation take). A read-only entry
 at the head would leave ``mcw_`` idle for a cycle, and at the peak that
 cycle is not made up. A read takes an entry of its own only when the next
 operation is another read or no operation follows it.
@@ -341,11 +420,11 @@ once it has been written into its macro.
 
 Each of ``mcw_`` and ``mcr_`` ends in a port stage of two registers, the
 output register that drives the port and a skid register behind it. The
-queue sends a write or a read into a stage while its skid is empty, which
-it knows from a flop, so ``mcw_ready`` and ``mcr_ready`` reach only the
-stages at the west edge and never the queue's pops, waiting reads or the
-RMW engine's ``mw_ready``. With both ready inputs at 1 the skids stay empty
-and every entry leaves in the same cycle as without them.
+queue sends a write or a read into a stage while its skid is empty, which it
+knows from a flop, so ``mcw_ready`` and ``mcr_ready`` reach only the stages
+at the west edge and never the queue's pops, waiting reads, count of open
+writes or the RMW engine's ``mw_ready``. With both ready inputs at 1 the
+skids stay empty and every entry leaves in the same cycle as without them.
 
 A read must not reach the controller before the queue writes ahead of it,
 and the read of a pair waits for its own write too. Each read therefore
@@ -360,12 +439,17 @@ through every older write, also to other lines. The queue therefore keeps a
 record of its last 16 writes and a count of the writes not yet accepted on
 ``mcw_``, and compares each arriving read with the recorded writes that are
 still open. The read passes the queue, and takes no entry, when at most 16
-writes are open, none of them is to its line and the bypass has room. The
-bypass sends its reads to the read stage whenever no read waits in the
-queue, each with the count of the read ahead of it there, so the reads at
-the port keep their order. Any other read keeps the queue's order. The tracker holds an RMW
-back until an older plain write to its line has entered the queue, so every
-older write to the line is among the open ones when its read arrives.
+writes are open, none of them is to its line and the bypass has room.
+Dispatch sees whether the read that it offers would pass, so that such a
+read leaves without waiting for a write. The count of open writes drops a
+cycle late, from the registered acceptance, and is read with that drop taken
+off. The bypass sends its reads to the read stage whenever no read waits in
+the queue, each with the count of the read ahead of it there, so the reads
+at the port keep their order. Any other read keeps the queue's order. The
+tracker holds an RMW back until an older plain write to its line has been
+released, which is a cycle before that write enters the queue, and the read
+arrives a cycle after that write at the earliest, so every older write to
+the line is among the open ones when its read arrives.
 
 .. list-table::
    :header-rows: 1
@@ -382,10 +466,23 @@ older write to the line is among the open ones when its read arrives.
      - the record entry that the next queue write takes
    * - open writes
      - 8
-     - queue writes taken and not yet accepted on ``mcw_``, up to 130
+     - queue writes taken and not accepted on ``mcw_`` before the last
+       cycle, up to 130
    * - bypass
      - 4 x 60
      - passed read requests: line address, word mask and tag
+
+The queue reports space while at most 123 of its 128 entries are used,
+which leaves room for the operations taken in the two cycles before, the
+next take and two reads that dispatch holds.
+
+The RMW engine's response register at the ``mcd_`` port loads in every
+cycle in which ``mcd_ready`` is asserted, whether or not a response
+arrives, and ready is set only while a stage is free. ``mcd_valid`` then
+reaches only the stage's valid bit and ready, which is found for both
+outcomes of the handshake and selected by it. With the handshake in the
+enable, the port reached 588 register enables, and setup missed by 42.6 ps
+at SS (``garmisch_wbm-timing-11``).
 
 Merge bank
 ----------
@@ -519,7 +616,8 @@ registers.
 
 A bank hands over at most one operation every two cycles. The top decides
 a take and drives the grant in the same cycle, and the bank sees it at its
-pin register one cycle later. At the functional peak every eviction offers
+pin register one cycle later, in the cycle in which the top loads the
+payload. At the functional peak every eviction offers
 one operation, so a bank offers 0.25 per cycle on hashed addresses against
 its 0.5. The arbiter's pointer moves first to a bank that is out of request
 credit, because that bank holds up an ingress head and so starves the
@@ -1133,6 +1231,31 @@ Changes after the freeze:
        27,572 before (``merge_bank-synth-4`` and ``-3``)
      - review row F6: a soft error in a tag could turn a miss into a false
        hit or write a victim to the wrong address
+   * - ``rmw_engine``
+     - the response register at the ``mcd_`` port loaded whenever ready is
+       asserted, and ready found for both outcomes of the handshake (review
+       row F15)
+     - setup -42.6 ps at SS from ``mcd_valid`` to ``u_rmw.s0_ecc[*]`` and
+       -26.5 ps to ``u_rmw.s0_data[*]`` (``garmisch_wbm-timing-11``)
+   * - ``outbound_queue``
+     - the count of open writes dropped from the registered acceptance
+       (review row F16)
+     - setup -15.9 ps at SS from ``mcw_ready`` to
+       ``u_queue.writes_open[*]`` (``garmisch_wbm-timing-11``)
+   * - ``mop_arbiter``
+     - the next pointer selected by the pick from values found from the
+       credits (review row F17)
+     - setup -17.2 ps at SS from ``u_bank0/mop_valid`` to
+       ``u_arbiter.pointer`` (``garmisch_wbm-timing-11``)
+   * - ``mop_arbiter``, ``mop_dispatch``, ``outbound_queue``
+     - the payload loaded in the cycle after the take by the registered
+       take, a take register that releases plain writes and starts reads a
+       cycle ahead of it, and reads that would pass the queue sent at once
+       (review row F18, see Operation take)
+     - setup -50.0 ps at SS from ``u_bank0/mop_valid`` to
+       ``u_arbiter.op_data[*]``, -21.0 ps from ``u_bank1/mop_addr`` to
+       ``u_arbiter.op_valid`` and -1.4 ps to ``u_arbiter.op_mask``
+       (``garmisch_wbm-timing-11``)
 
 With the changes before the last one the top synthesizes to 75,099 cells,
 24,129 of them registers (``garmisch_wbm-synth-12``), and the bench's rates
@@ -1140,8 +1263,12 @@ are those of the RTL before them (commit 85d791d): 945.7 evictions per 1000
 cycles in ``workload``, 598.3 at L = 60 and 994.0 at L = 4 in ``latency``.
 With the read bypass the top synthesizes to 76,804 cells, 25,028 of them
 registers (``garmisch_wbm-synth-13``), and the bench measures 993.7 in
-``workload``, 646.0 at L = 60 and 996.0 at L = 4 (commit 9aae291). None of
-these changes has been laid out yet.
+``workload``, 646.0 at L = 60 and 996.0 at L = 4 (commit 9aae291). The
+changes for ``garmisch_wbm-timing-11`` take the top from 77,482 cells, 25,117
+of them registers, on commit cdc92dc (``garmisch_wbm-synth-14``) to 78,000
+cells, 25,170 of them registers (``garmisch_wbm-synth-15``), and the bench
+measures 993.0 in ``workload``, 652.0 at L = 60 and 994.0 at L = 4 (commit
+13c559b). None of these changes has been laid out yet.
 
 Decisions
 ---------
@@ -1164,9 +1291,9 @@ covers it.
 * The divider is never stopped by a reset, toggles from any start value and
   is set to a known phase by a power-on reset, so that neither domain loses
   its clock.
-* A queue entry packs a read request with the next plain write, because a
-  read-only entry at the head would leave ``mcw_`` idle in a cycle at the
-  peak.
+* A queue entry packs a read request that cannot pass the queue with a
+  plain write, because a read-only entry at the head would leave ``mcw_``
+  idle in a cycle at the peak.
 * The poison check byte is the computed check byte XOR ``8'hFE``, and the
   read epoch has eight bits.
 * A younger eviction waits at its ingress while the other channel holds an

@@ -401,9 +401,10 @@ Release of a plain write
 ``messages-release-at-grant`` releases a plain write's entry at the grant
 instead of at the queue write, and passes. Because the path from the
 arbiter to the queue is in order, the later release point is not needed for
-order at this level. The specification keeps the release at the queue
-write. This variant cannot be killed by a test while the path stays in
-order.
+order at this level. The RTL releases a plain write in the cycle after its
+grant, which is the cycle before its queue write (plan, section Operation
+take), so it lies between the two points that the model checks. This
+variant cannot be killed by a test while the path stays in order.
 
 Second tracker check
 ~~~~~~~~~~~~~~~~~~~~

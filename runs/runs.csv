@@ -167,3 +167,5 @@ garmisch_wbm-timing-11,garmisch_wbm,sign-off slack and electrical on final-12 (s
 garmisch_wbm-ir-5,garmisch_wbm,sign-off power and drop on final-12; ERROR: the workload run hangs on the final netlist,,,,,,
 garmisch_wbm-gates-1,garmisch_wbm,sign-off gate-level runs on final-12 (stopped; synthesized netlist 33 of 33 ended runs pass; final netlist fails every ended run),,,,,,
 garmisch_wbm-equiv-2,garmisch_wbm,sign-off equivalence of final-12 (FAIL: axi_clk_out differs; 68 AXI4-Lite registers on another clock; a loop through axi_clk_out),,,,,,
+garmisch_wbm-synth-14,garmisch_wbm,synthesis of commit cdc92dc as the reference for the memory path changes (77482 cells),,,,,,22755.8
+garmisch_wbm-synth-15,garmisch_wbm,synthesis with the payload loaded after the take; mcd_ port register on ready; open count from the registered acceptance; pointer by the pick (78000 cells; commit 13c559b),,,,,,22819.4
