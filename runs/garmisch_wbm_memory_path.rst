@@ -73,8 +73,9 @@ their queue write and started reads from the operation register gave 984.7 and 6
 The sign-off's function checks on commit 13c559b pass (``--only lock,design,bench,coverage,mutants``):
 28 of 30 mutants caught over all modules and 19 of 20 in control logic. The survivors were survivors
 before: ``bank_control.sv:198``, ``delay_cell.sv:8`` and, in control, a queue macro's write enable stuck
-at 1 (``outbound_queue.sv:255``). ``make bench-four-state`` passes its twelve runs and ``make xcheck``
-passes.
+at 1 (``outbound_queue.sv:255``). The bank's function checks, whose bench is the top's, pass as well,
+with the same five survivors as before. ``make bench-four-state`` passes its twelve runs, ``make xcheck``
+passes, and ``make model`` passes all 19 configurations, the models themselves unchanged.
 
 On commit d3b5cb6 the mutant check stopped before its draw: its reader took the nested loops of the
 arbiter's next pointer otherwise than the simulator, and the bench's rate at L = 4 fell to 972.0 on that
