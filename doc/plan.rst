@@ -1,5 +1,5 @@
 Design plan
-====
+===========
 Garmisch-WBM merges partial-line evictions from the mesh before they reach
 DDR5, and one instance serves one memory channel. An eviction that hits a
 resident line is merged into it, a full-mask miss goes to memory as a plain
