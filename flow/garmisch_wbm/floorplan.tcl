@@ -328,27 +328,6 @@ foreach inst $banks {
     [expr {$center + $copy_width / 2}] $top] [dict get $copy_insts $index]
 }
 
-# Keep the ingress units and the crossbar midway between the banks
-# The crossbar's grant selects every bank's request payload, so its longest wire runs to the farthest bank. Left
-# beside the mesh pins at the east end, the slots drove bank 0's request pins from 450 um away, and setup missed
-# by 70 ps at route there (garmisch_wbm-final-14). The mesh pins reach only the slot registers, with the port's
-# whole budget, so the slots can stand in the middle. The region ends below the offer copy regions.
-set bank_pins_x {}
-foreach inst $banks {
-  set pin [[$inst findITerm mop_grant] getBBox]
-  lappend bank_pins_x [expr {double([$pin xCenter]) / $dbu}]
-}
-set ingress_x [expr {[tcl::mathop::+ {*}$bank_pins_x] / [llength $bank_pins_x] - $ingress_width / 2}]
-set ingress_top [expr {$bank_y - 2.0 - $copy_height - 2.0}]
-set ingress_insts {}
-foreach inst [$block getInsts] {
-  if {[regexp {^u_(ingress[01]|crossbar)\.} [$inst getName]]} {
-    lappend ingress_insts $inst
-  }
-}
-guide_region ingress [list $ingress_x [expr {$ingress_top - $ingress_height}] [expr {$ingress_x + $ingress_width}] \
-  $ingress_top] $ingress_insts
-
 # Give each offer copy region clock gates of its own
 # Synthesis gives one clock gate to each write enable, and the four copies of an entry share the enable, so one
 # gated net ran to all four regions and the outer copies' registers came up to 60 ps after the rest of the top

@@ -45,11 +45,6 @@ set axi_clock_height 20.0
 set copy_width 40.0
 set copy_height 20.0
 
-# Ingress and crossbar region midway between the banks, in microns
-# It holds the six payload slots of 617 flops and the crossbar's selects at well under half of its area.
-set ingress_width 140.0
-set ingress_height 64.0
-
 # Keep-outs in microns
 set keepout_x 1.08
 set keepout_y 0.54
