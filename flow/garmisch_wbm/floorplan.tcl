@@ -328,28 +328,6 @@ foreach inst $banks {
     [expr {$center + $copy_width / 2}] $top] [dict get $copy_insts $index]
 }
 
-# Keep the tracker and the arbiter midway between the banks
-# Every bank's offer is compared with the slots' registered addresses and picked in the arbiter, and the pick
-# and the allocation return to every bank in the same cycle. Left free, the placer drew the tracker and the
-# arbiter east to the ingress slots, 430 um from bank 0, and setup missed by 353 ps at route from u_bank0 to the
-# tracker's slot matches (garmisch_wbm-final-16). The offer copies keep their own regions under the banks.
-set bank_pins_x {}
-foreach inst $banks {
-  set pin [[$inst findITerm mop_grant] getBBox]
-  lappend bank_pins_x [expr {double([$pin xCenter]) / $dbu}]
-}
-set control_region_x [expr {[tcl::mathop::+ {*}$bank_pins_x] / [llength $bank_pins_x] - $control_region_width / 2}]
-set control_region_top [expr {$bank_y - 2.0 - $copy_height - 2.0}]
-set control_region_insts {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[regexp {^u_(tracker|arbiter)\.} $name] && ![regexp {^u_tracker\.g_offer} $name]} {
-    lappend control_region_insts $inst
-  }
-}
-guide_region tracker [list $control_region_x [expr {$control_region_top - $control_region_height}] \
-  [expr {$control_region_x + $control_region_width}] $control_region_top] $control_region_insts
-
 # Give each offer copy region clock gates of its own
 # Synthesis gives one clock gate to each write enable, and the four copies of an entry share the enable, so one
 # gated net ran to all four regions and the outer copies' registers came up to 60 ps after the rest of the top

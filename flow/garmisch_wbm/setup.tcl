@@ -45,12 +45,6 @@ set axi_clock_height 20.0
 set copy_width 40.0
 set copy_height 20.0
 
-# Tracker and arbiter region midway between the banks, in microns
-# It holds the tracker's entries and slot lookups and the arbiter's 624-bit operation register, about 1,400
-# cells, at a small share of its area, so that other logic still fits around them.
-set control_region_width 120.0
-set control_region_height 50.0
-
 # Keep-outs in microns
 set keepout_x 1.08
 set keepout_y 0.54
