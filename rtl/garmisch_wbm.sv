@@ -122,6 +122,10 @@ module garmisch_wbm
   logic [BANKS-1:0][LINE_BITS-1:0] req_data;
   logic [BANKS-1:0] req_credit;
   logic [BANKS-1:0] credit_empty;
+  logic [BANKS-1:0] req_valid_q;
+  logic [BANKS-1:0][LINE_ADDR_W-1:0] req_addr_q;
+  logic [BANKS-1:0][LINE_BYTES-1:0] req_mask_q;
+  logic [BANKS-1:0][LINE_BITS-1:0] req_data_q;
   logic [BANKS-1:0] mop_valid;
   logic [BANKS-1:0] mop_grant;
   logic [BANKS-1:0][LINE_ADDR_W-1:0] mop_addr;
@@ -355,6 +359,23 @@ module garmisch_wbm
     .credit_empty(credit_empty)
   );
 
+  // Register the bank requests
+  // The stage sits beside the crossbar, so the grant and select end here and the wire to each bank has a
+  // whole cycle. The credit is still taken at the grant, and the stage holds a request that it has paid for.
+  always_ff @(posedge clk_top) begin
+    if (!core_rst_n) begin
+      req_valid_q <= '0;
+    end else begin
+      req_valid_q <= req_valid;
+    end
+  end
+
+  always_ff @(posedge clk_top) begin
+    req_addr_q <= req_addr;
+    req_mask_q <= req_mask;
+    req_data_q <= req_data;
+  end
+
   // Merge banks
   merge_bank u_bank0 (
     .clk(clk_bank[0]),
@@ -363,10 +384,10 @@ module garmisch_wbm
     .scan_en(scan_en),
     .scan_in(bank_scan_in[0]),
     .scan_out(bank_scan_out[0]),
-    .req_valid(req_valid[0]),
-    .req_addr(req_addr[0]),
-    .req_mask(req_mask[0]),
-    .req_data(req_data[0]),
+    .req_valid(req_valid_q[0]),
+    .req_addr(req_addr_q[0]),
+    .req_mask(req_mask_q[0]),
+    .req_data(req_data_q[0]),
     .req_credit(req_credit[0]),
     .mop_valid(mop_valid[0]),
     .mop_grant(mop_grant[0]),
@@ -393,10 +414,10 @@ module garmisch_wbm
     .scan_en(scan_en),
     .scan_in(bank_scan_in[1]),
     .scan_out(bank_scan_out[1]),
-    .req_valid(req_valid[1]),
-    .req_addr(req_addr[1]),
-    .req_mask(req_mask[1]),
-    .req_data(req_data[1]),
+    .req_valid(req_valid_q[1]),
+    .req_addr(req_addr_q[1]),
+    .req_mask(req_mask_q[1]),
+    .req_data(req_data_q[1]),
     .req_credit(req_credit[1]),
     .mop_valid(mop_valid[1]),
     .mop_grant(mop_grant[1]),
@@ -423,10 +444,10 @@ module garmisch_wbm
     .scan_en(scan_en),
     .scan_in(bank_scan_in[2]),
     .scan_out(bank_scan_out[2]),
-    .req_valid(req_valid[2]),
-    .req_addr(req_addr[2]),
-    .req_mask(req_mask[2]),
-    .req_data(req_data[2]),
+    .req_valid(req_valid_q[2]),
+    .req_addr(req_addr_q[2]),
+    .req_mask(req_mask_q[2]),
+    .req_data(req_data_q[2]),
     .req_credit(req_credit[2]),
     .mop_valid(mop_valid[2]),
     .mop_grant(mop_grant[2]),
@@ -453,10 +474,10 @@ module garmisch_wbm
     .scan_en(scan_en),
     .scan_in(bank_scan_in[3]),
     .scan_out(bank_scan_out[3]),
-    .req_valid(req_valid[3]),
-    .req_addr(req_addr[3]),
-    .req_mask(req_mask[3]),
-    .req_data(req_data[3]),
+    .req_valid(req_valid_q[3]),
+    .req_addr(req_addr_q[3]),
+    .req_mask(req_mask_q[3]),
+    .req_data(req_data_q[3]),
     .req_credit(req_credit[3]),
     .mop_valid(mop_valid[3]),
     .mop_grant(mop_grant[3]),
@@ -829,5 +850,21 @@ module garmisch_wbm
       || $past(u_bank3.write_valid, 5) || $past(u_bank3.write_valid, 6) || $past(u_bank3.write_valid, 7) || $past(u_bank3.write_valid, 8)
       || $past(u_bank3.write_valid, 9) || $past(u_bank3.write_valid, 10) || $past(u_bank3.write_valid, 11) || $past(u_bank3.write_valid, 12)
       || $past(u_bank3.write_valid, 13) || $past(u_bank3.write_valid, 14));
+
+  // Account for every request credit of each bank
+  // A credit is held by the crossbar, by a request in the top's stage, in the bank's pin register or in its
+  // queue, or by a returning pulse, so the sum is always the queue depth and the queue cannot overflow.
+  a_request_credits0: assert property (@(posedge clk_top) disable iff (core_rst_n !== 1'b1 || !checks_armed)
+      5'(u_crossbar.credit[0]) + 5'(req_valid_q[0]) + 5'(u_bank0.req_valid_q) + 5'(u_bank0.u_queue.used) + 5'(req_credit[0])
+      == 5'(REQ_QUEUE_DEPTH));
+  a_request_credits1: assert property (@(posedge clk_top) disable iff (core_rst_n !== 1'b1 || !checks_armed)
+      5'(u_crossbar.credit[1]) + 5'(req_valid_q[1]) + 5'(u_bank1.req_valid_q) + 5'(u_bank1.u_queue.used) + 5'(req_credit[1])
+      == 5'(REQ_QUEUE_DEPTH));
+  a_request_credits2: assert property (@(posedge clk_top) disable iff (core_rst_n !== 1'b1 || !checks_armed)
+      5'(u_crossbar.credit[2]) + 5'(req_valid_q[2]) + 5'(u_bank2.req_valid_q) + 5'(u_bank2.u_queue.used) + 5'(req_credit[2])
+      == 5'(REQ_QUEUE_DEPTH));
+  a_request_credits3: assert property (@(posedge clk_top) disable iff (core_rst_n !== 1'b1 || !checks_armed)
+      5'(u_crossbar.credit[3]) + 5'(req_valid_q[3]) + 5'(u_bank3.req_valid_q) + 5'(u_bank3.u_queue.used) + 5'(req_credit[3])
+      == 5'(REQ_QUEUE_DEPTH));
 
 endmodule
