@@ -12,7 +12,7 @@ against the requirements, by reading alone, gave six more cases (rows R1 to
 R6). The decisions that the specification took where the plan was silent
 are listed with their reasons, and the faults found while the
 specification was derived and the design was built follow as rows F1 to
-F19.
+F20.
 
 The last column names the test or run that must pass for a row to be
 closed. Bench runs are runs of the top-level testbench (``+test=NAME``).
@@ -578,3 +578,27 @@ measured.
        ``a_takes_apart`` in ``mop_arbiter`` and ``a_read_ahead`` in
        ``mop_dispatch``; ``protocol/messages.m`` (``messages`` and
        ``messages-release-at-grant``)
+   * - F20
+     - The crossbar's grant selected each bank's 617-bit request in the
+       cycle of the request, and the selected payload crossed about 450 um
+       to bank 0's pins in that cycle. Setup missed at SS by 70.3 ps from
+       ``u_tracker.written_index`` through the grant to
+       ``u_bank0/req_data[488]`` and by 64.5 ps from
+       ``u_ingress0.read_pointer[0]`` through the slot select
+       (``garmisch_wbm-final-14``), and about 255 ps of each path was the
+       buffered wire to bank 0. A region that kept the ingress units and
+       the crossbar midway between the banks congested global routing and
+       was taken back.
+     - serious
+     - A request stage at the top registers each bank's valid, address,
+       mask and data after the select, so the wire to each bank has a
+       whole cycle. The credit is still taken at the grant, and the stage
+       is counted among the places that hold a credit. A lone hit is
+       written in cycle 12 against 11 before, within the limit of 14. The
+       sign-off bench measures 992.3 in ``workload`` against 986.7, and
+       646.7 at L = 60 against 653.3 (plan, section Request stage).
+     - bench ``hit_latency``, ``workload``, ``latency`` and ``flush``;
+       assertions ``a_hit_latency0`` to ``a_hit_latency3`` and
+       ``a_request_credits0`` to ``a_request_credits3`` in
+       ``garmisch_wbm``, ``a_credit_bound`` and ``a_credit_return`` in
+       ``crossbar``

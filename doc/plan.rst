@@ -126,8 +126,11 @@ Top units and data flow
    * - crossbar
      - two channels to four banks, without storage of its own, with the
        older eviction first and channel 0 first within one cycle
+   * - request stage
+     - valid, address, mask and data of each bank's request, registered
+       after the crossbar's select and driving the bank's ``req_`` pins
    * - request credits
-     - six credits per bank, spent on ``req_valid`` and returned by
+     - six credits per bank, spent at the grant and returned by
        ``req_credit``
    * - memory-operation arbiter
      - takes one operation per cycle from the four banks' ``mop_`` ports,
@@ -377,6 +380,56 @@ queue registers the slot of an accepted merged write as one bit too.
 The hold of a younger eviction behind an older one to its line on the other
 channel is registered per slot in the same way, as described under Ingress.
 
+Request stage
+~~~~~~~~~~~~~
+
+The crossbar grants each bank to at most one ingress head in a cycle and
+selects that head's address, mask and data for the bank. A request stage at
+the top registers what the crossbar gives each bank, and its registers drive
+the bank's ``req_`` pins. The stage belongs beside the crossbar at the east
+end of the south band, so that the grant and the select end at its registers
+and the wire to each bank, about 450 um to bank 0, has a whole cycle to
+itself. The top has not been laid out again with the stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Register, per bank
+     - Bits
+     - Loaded with
+   * - ``req_valid_q``
+     - 1
+     - the crossbar's grant of the bank, in every cycle, and 0 at reset
+   * - ``req_addr_q``, ``req_mask_q``, ``req_data_q``
+     - 616
+     - the crossbar's select, in every cycle
+
+The payload registers have no enable and no reset, so the grant reaches
+them only through the select. The bank reads them only while the valid bit
+is set.
+
+A credit is still taken at the grant, one cycle before the stage presents
+the request to the bank. Each of the six credits of a bank is then held in
+exactly one place: the crossbar's count, the request stage, the bank's pin
+register, its request queue or a ``req_credit`` pulse on its way back. The
+assertions ``a_request_credits0`` to ``a_request_credits3`` in
+``garmisch_wbm`` check in every cycle that these add up to six, so the
+bank's queue cannot overflow. The crossbar's own checks (``a_credit_bound``
+and ``a_credit_return``) still apply to the count at the grant. The flush
+counts each bank's queued evictions from the grant as well, so a request in
+the stage is waited for like one in the queue.
+
+Without the stage the grant selected the payload in the cycle of the
+request, and the selected payload crossed to bank 0's pins in the same
+cycle. On the routed top setup then missed at SS by 70.3 ps from
+``u_tracker.written_index`` through the grant to ``u_bank0/req_data[488]``
+and by 64.5 ps from ``u_ingress0.read_pointer[0]`` through the slot select
+and the grant (``garmisch_wbm-final-14``). About 255 ps of each path was the
+buffered wire to bank 0. A region that kept the ingress units and the
+crossbar midway between the banks congested global routing and was taken
+back.
+
 Operation take
 ~~~~~~~~~~~~~~
 
@@ -600,52 +653,55 @@ handshake on ``ev0_`` or ``ev1_``.
      - ingress slot, tracker lookup, same-line hold and bank hash registered
    * - 2
      - top
-     - request, grant, crossbar select and wire to the bank pins
+     - request, grant and crossbar select, registered in the request stage
    * - 3
-     - bank
-     - bank input register
+     - top
+     - wire to the bank pins
    * - 4
      - bank
-     - request queue, set interlock, tag read issued
+     - bank input register
    * - 5
      - bank
-     - tag arrays read, checked, corrected and registered
+     - request queue, set interlock, tag read issued
    * - 6
      - bank
-     - tag compare and way choice, line and mask read issued
+     - tag arrays read, checked, corrected and registered
    * - 7
      - bank
-     - line and mask arrays read and registered
+     - tag compare and way choice, line and mask read issued
    * - 8
      - bank
-     - correct
+     - line and mask arrays read and registered
    * - 9
      - bank
-     - merge bytes and mask
+     - correct
    * - 10
      - bank
-     - encode
+     - merge bytes and mask
    * - 11
+     - bank
+     - encode
+   * - 12
      - bank
      - line and mask write issued
 
-The write is issued 11 cycles after acceptance, which leaves 3 cycles of the
+The write is issued 12 cycles after acceptance, which leaves 2 cycles of the
 14-cycle limit for stages that placement may still ask for. The top's share
-is the three cycles up to the bank's input register, and the bank's is the
+is the four cycles up to the bank's input register, and the bank's is the
 eight cycles after it. The bank's own check (``HIT_WRITE_BOUND`` in
 ``merge_bank``) counts from its input register as if that were cycle 2, as
-it was before the ingress slots, and allows ten cycles of its own, so with
-the top's three cycles it bounds the write at cycle 13. The top checks the
-whole limit itself. Assertions in ``garmisch_wbm`` time an eviction that is
+it was before the ingress slots and the request stage, and allows ten cycles
+of its own, so with the top's four cycles it bounds the write at cycle 14.
+The top checks the whole limit itself. Assertions in ``garmisch_wbm`` time an eviction that is
 accepted alone into a quiet block with no flush, from its acceptance to its
 bank's line write, and hold it to 14 cycles. The bank's ``sts_hit`` pin marks
 the eviction a hit, and the line write is read inside the bank. In the
 bench's ``hit_latency`` run they time 9 of its 12 hits (the other 3 meet the
-run's flush), and a limit of 10 makes them fail while 11 passes. A word that
+run's flush), and a limit of 11 makes them fail while 12 passes. A word that
 fails correction is merged as it stands and keeps its poison flag, so that
 it is written back poisoned and never as a good codeword. A partial miss
-reads the whole victim row with the read issued in cycle 5, offers the
-corrected victim on ``mop_`` and writes the new line's bytes in cycle 10. A full-mask miss is offered on
+reads the whole victim row with the read issued in cycle 7, offers the
+corrected victim on ``mop_`` and writes the new line's bytes in cycle 12. A full-mask miss is offered on
 ``mop_`` with an all-ones mask and allocates nothing.
 
 Tag check
@@ -1349,6 +1405,15 @@ Changes after the freeze:
        ``u_arbiter.op_data[*]``, -21.0 ps from ``u_bank1/mop_addr`` to
        ``u_arbiter.op_valid`` and -1.4 ps to ``u_arbiter.op_mask``
        (``garmisch_wbm-timing-11``)
+   * - ``garmisch_wbm``
+     - a request stage of valid, address, mask and data for each bank
+       after the crossbar's select, with the credit still taken at the
+       grant, and a check that accounts for every credit of each bank
+       (review row F20, see Request stage)
+     - setup -70.3 ps at SS from ``u_tracker.written_index`` to
+       ``u_bank0/req_data[488]`` and -64.5 ps from
+       ``u_ingress0.read_pointer[0]`` to ``u_bank0``'s request pins
+       (``garmisch_wbm-final-14``)
 
 With the changes before the last one the top synthesizes to 75,099 cells,
 24,129 of them registers (``garmisch_wbm-synth-12``), and the bench's rates
@@ -1371,6 +1436,18 @@ run averages 985.3 against 986.0 before, with single seeds from 977.0 to
 path changes alone take it to 78,000 cells, 25,170 of them registers
 (``garmisch_wbm-synth-16``), and the bench measures 993.0 in ``workload``,
 652.0 at L = 60 and 994.0 at L = 4 (commit 13c559b).
+
+The request stage adds 2,468 registers. The top synthesizes to 83,357 cells,
+28,996 of them registers, against 76,505 and 26,528 for the RTL before it
+(commit 34ebcb0), both by ``make garmisch_wbm-synth``. The rest of the
+difference is mostly inverters at the new registers' outputs. In the
+sign-off bench the ``workload`` run measures 992.3 evictions per 1000
+cycles against 986.7 before, the ``latency`` run 646.7 at L = 60 against
+653.3 and 1001.0 at L = 4 against 991.0 (commit e0556f4 against 34ebcb0,
+seed 1). The stated rate at L = 60 is 648.6,
+and the run allows 10% either way. As with the ingress slots, the bench's
+traffic moves with the timing of acceptance, which accounts for moves of
+this size.
 
 Decisions
 ---------
