@@ -170,3 +170,15 @@ garmisch_wbm-equiv-2,garmisch_wbm,sign-off equivalence of final-12 (FAIL: axi_cl
 garmisch_wbm-synth-14,garmisch_wbm,synthesis with the ingress slots on commit a09dc18 (78236 cells),,,,,,23181.1
 garmisch_wbm-synth-15,garmisch_wbm,synthesis of commit cdc92dc as the reference for the memory path changes (77482 cells),,,,,,22755.8
 garmisch_wbm-synth-16,garmisch_wbm,synthesis with the payload loaded after the take; mcd_ port register on ready; open count from the registered acceptance; pointer by the pick (78000 cells; commit 13c559b),,,,,,22819.4
+garmisch_wbm-final-13,garmisch_wbm,layout of commit 72d2559 (RTL of final-12): AXI4-Lite mux net renamed off the port's name; test mode nets repaired at placement with case analysis lifted; flow figures after the hold ECO,-77.1,-9056.6,4.0,,,76801.8
+garmisch_wbm-timing-12,garmisch_wbm,sign-off slack and electrical on final-13 (setup -63.8 SS func and capture; shift -124.1 at the core gate's enable; TT met; hold met; electrical met),-63.8,-6175.0,4.4,,,
+garmisch_wbm-equiv-3,garmisch_wbm,sign-off equivalence of final-13 (FAIL: u_capture.state[0] and state[1] next states; loop and AXI4-Lite clocks mended),,,,,,
+garmisch_wbm-ir-6,garmisch_wbm,sign-off power and drop on final-13 (126.4 mW func SS; drop 1.35% VDD and 1.32% VSS against 1.6%; pass),,,,,,
+garmisch_wbm-checks-13,garmisch_wbm,own checks on final-13 with timing-12's parasitics (skew 53.5 ps SS and 85.8 FF over 68375 registers; core insertion 560.1; AXI4-Lite 694.1; flat setup -67.6 SS func and -108.9 shift; stagger 1385.1 and 873.2; chains 8 x 3122),,,,,,
+merge_bank_shift-signoff-10,merge_bank,sign-off power and drop in the shift variant on the layout of merge_bank-signoff-10 (12.1 mW; drop 0.07%; pass),,,,,,
+garmisch_wbm-final-14,garmisch_wbm,layout of commit 5c8fa86 (ingress slots without the memory path changes); flow figures after the hold ECO; worst paths between u_bank0 and the tracker and slots at the east end,-70.6,-25132.3,12.3,,,
+garmisch_wbm_shift-ir-6,garmisch_wbm,sign-off power and drop in the shift variant on final-13 (73.2 mW; drop 0.21% VDD and 0.23% VSS; pass),,,,,,
+garmisch_wbm-fn-merged,garmisch_wbm,sign-off function checks on commit 653c9d3 with the ingress slots and memory path changes (pass; workload 986.7 at L = 20; 653.3 at L = 60),,,,,,
+garmisch_wbm-final-15,garmisch_wbm,trial of commit de2c1b0 (ingress slots and memory path changes with the ingress and crossbar in a region midway between the banks); stopped at global route with congestion (9878 nets across a band of 8167 tracks); tree stage WNS -158.5,-158.5,-70945.4,2.0,,,
+garmisch_wbm-final-16,garmisch_wbm,layout of commit 34ebcb0 (ingress slots and memory path changes); tracker and arbiter drawn east to the ingress; worst u_bank0/mop_addr to the tracker's slot matches through ten slew buffers; flow figures after the hold ECO,-358.1,-135299.4,11.9,,,
+garmisch_wbm-final-17,garmisch_wbm,trial of commit 11408f4 (final-16 with the tracker and arbiter in a region midway between the banks); stopped after global route: the lookup hit crossed to the ingress and the grant's select back to bank 0,-444.7,-528260.3,-22.4,,,
