@@ -36,8 +36,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # a_test_mode_held and a_quiet_in_shift), so neither gate's enable changes in this mode. Drop the setup checks from
 # those registers to the enables, which the shift uncertainty of 300 ps binds against the controller's balanced
 # clock (-124.1 ps at the core gate, garmisch_wbm-timing-12).
+# The pattern names the synchronizer's second stage without brackets, which the timer reads escaped in a layout
+# read from DEF, so that a bracketed pattern matched nothing in sign-off (garmisch_wbm-timing-13).
 set capture_registers [get_cells {u_clock_reset_test.u_capture.core_pulse* u_clock_reset_test.u_capture.axi_pulse*
-  u_clock_reset_test.u_capture.u_test_mode_sync.stage\[1\]*}]
+  u_clock_reset_test.u_capture.u_test_mode_sync.stage*1*}]
 set_false_path -setup -from $capture_registers \
   -to [get_pins {u_clock_reset_test.u_core_gate.u_cell/ENA u_clock_reset_test.u_axi_gate.u_cell/ENA}]
 

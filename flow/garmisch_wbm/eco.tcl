@@ -96,6 +96,14 @@ foreach net [$block getNets] {
   }
 }
 
+# Repair the last setup misses on the routed wires
+# The route stage's repair left bank 0's offer into the tracker's valid bits 19.0 ps short at SS in sign-off
+# (garmisch_wbm-timing-13 on garmisch_wbm-final-18). The margin covers the difference between this session's
+# extraction and the sign-off's.
+set eco_setup_margin 5
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin
+
 # Pad hold in every scene without breaking setup
 # The margin holds at FF for TT as well, which is not loaded here. On the routed top of garmisch_wbm-final-7 the
 # layout tool's extraction read the worst shift end 4.4 ps better than sign-off at FF (-5.8 against -10.1 ps in
@@ -106,7 +114,6 @@ set eco_scan_margin 25
 set eco_mend_buffer BUFx2_ASAP7_75t_R
 set hold_args [list -hold -hold_margin $eco_hold_margin]
 source $::env(ECO_HOLD_SETTINGS)
-global_route -start_incremental
 repair_timing {*}$hold_args
 
 # Mend the scan inputs that stay under a wider margin
