@@ -115,13 +115,15 @@ $(eval $(call top_digest,route,$(TOP_GRT) $(TOP_LAYOUT_SDC) $(TOP_LATE_SETUP) $(
 $(TOP_ROUTED): $(TOP_BUILD)/digest/route
 	$(call top_timed,route,$(call layout,flow/garmisch_wbm/route.tcl,$(TOP_BUILD)/logs/route.log))
 
-# Hold ECO on the routed top, for the modes whose hold the layout constraints do not time
+# Setup and hold ECO on the routed top, hold also for the modes whose hold the layout constraints do not time
 # Its settings files are named here and not in tools/top.mk, which every layout stage's digest reads, so that adding
 # them redoes no earlier stage.
 TOP_ECO_SDC := constraints/garmisch_wbm_shift.sdc
 TOP_ECO_HOLD_SETTINGS := tools/top_eco_hold.tcl
 TOP_ECO_ROUTE_SETTINGS := tools/top_eco_route.tcl
-TOP_ECO_SETTINGS := $(TOP_ECO_HOLD_SETTINGS) $(TOP_ECO_ROUTE_SETTINGS)
+TOP_ECO_SETUP_SETTINGS := tools/top_eco_setup.tcl
+TOP_ECO_SETTINGS := $(TOP_ECO_SETUP_SETTINGS) $(TOP_ECO_HOLD_SETTINGS) $(TOP_ECO_ROUTE_SETTINGS)
+$(TOP_ECO): export ECO_SETUP_SETTINGS := $(TOP_ECO_SETUP_SETTINGS)
 $(TOP_ECO): export ECO_HOLD_SETTINGS := $(TOP_ECO_HOLD_SETTINGS)
 $(TOP_ECO): export ECO_ROUTE_SETTINGS := $(TOP_ECO_ROUTE_SETTINGS)
 $(eval $(call top_digest,eco,$(TOP_ROUTED) $(TOP_LAYOUT_SDC) $(TOP_ECO_SDC) $(TOP_LATE_SETUP) $(TOP_SLOW_MACROS) $(TOP_FAST_MACROS) $(TOP_FEED_SETTINGS) $(TOP_ECO_SETTINGS) flow/garmisch_wbm/eco.tcl,$(TOP_THREADS)))

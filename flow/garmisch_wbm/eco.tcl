@@ -101,6 +101,7 @@ foreach net [$block getNets] {
 # (garmisch_wbm-timing-13 on garmisch_wbm-final-18). The margin covers the difference between this session's
 # extraction and the sign-off's.
 set eco_setup_margin 5
+source $::env(ECO_SETUP_SETTINGS)
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
 
