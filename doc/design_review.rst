@@ -12,7 +12,7 @@ against the requirements, by reading alone, gave six more cases (rows R1 to
 R6). The decisions that the specification took where the plan was silent
 are listed with their reasons, and the faults found while the
 specification was derived and the design was built follow as rows F1 to
-F20.
+F22.
 
 The last column names the test or run that must pass for a row to be
 closed. Bench runs are runs of the top-level testbench (``+test=NAME``).
@@ -458,8 +458,9 @@ measured.
        controller on the port's net. The edges are set out in the plan
        (section Test).
      - bench ``both_resets`` (one whole ``axi_clk_out`` pulse per capture,
-       none in shift) and ``core_reset``; ``make own-checks`` skew on the
-       next layout (*not yet run*)
+       none in shift) and ``core_reset``; ``make own-checks`` skew on
+       ``garmisch_wbm-final-19``: 79.5 ps at SS, 102.6 ps at FF (*fails at
+       FF*)
    * - F13
      - The divider has no reset, so a simulator that starts every flop
        unknown kept ``axi_clk`` unknown through the power-on reset, and the
@@ -512,12 +513,14 @@ measured.
        per slot from the slot registers, and a slot requests from the cycle
        after its load. Each bank's offer is compared with every slot before
        the pick selects. A hit is written in cycle 11 against 10 before,
-       and the top checks the 14-cycle limit from the mesh port.
+       and the top checks its share, the cycles from the mesh port to the
+       bank's pins, while the bank bounds its own.
      - bench ``same_line`` (held heads with one eviction more behind them
        than the ingress holds), ``hit_latency`` (the top's
-       ``a_hit_latency`` assertions), ``workload``; assertions in the
+       ``a_request_latency`` assertion), ``workload``; assertions in the
        ingress and the tracker; sign-off timing of ``garmisch_wbm``
-       (*not yet run*)
+       (``garmisch_wbm-timing-15``: the mesh pin families are gone, setup
+       misses by 18.4 ps from bank 0's offers, *open*)
    * - F16
      - The RMW engine's response register took its enable from the
        ``mcd_`` handshake, so ``mcd_valid`` reached 588 register enables
@@ -598,7 +601,33 @@ measured.
        sign-off bench measures 992.3 in ``workload`` against 986.7, and
        646.7 at L = 60 against 653.3 (plan, section Request stage).
      - bench ``hit_latency``, ``workload``, ``latency`` and ``flush``;
-       assertions ``a_hit_latency0`` to ``a_hit_latency3`` and
-       ``a_request_credits0`` to ``a_request_credits3`` in
+       assertions ``a_request_latency`` and ``a_request_credits`` in
        ``garmisch_wbm``, ``a_credit_bound`` and ``a_credit_return`` in
        ``crossbar``
+   * - F21
+     - The top's clock tree stage gathers the capture controller's
+       registers on the controller's root by name. Synthesis had put the
+       controller's state registers behind a clock gate of their own, and
+       the stage moved them off it and removed the gate, so in test mode
+       they loaded on every edge. The equivalence check found two of them
+       different (``garmisch_wbm-equiv-3``). Scan insertion had also put
+       that gate's test enable on ``scan_en``, although its registers are
+       in no chain.
+     - serious
+     - The stage moves the gate's own clock pin to the root and leaves its
+       registers behind it, and a gate over no scan flop keeps its test
+       enable tied low.
+     - sign-off equivalence of ``garmisch_wbm-final-18`` and ``-19``
+       (``garmisch_wbm-equiv-4``, pass)
+   * - F22
+     - After the tree stage built the forwarded clock's feed, the AXI4-Lite
+       mux's own net still carried the port's name ``axi_clk_out``. A
+       netlist written from the DEF joins a net to the port of its name,
+       which made a loop through the port and put 68 AXI4-Lite registers on
+       another clock (``garmisch_wbm-equiv-2``).
+     - serious
+     - The feed renames every net that carries the port's name, and the
+       tree and final stages stop where a net is named like a port it is
+       not on.
+     - sign-off equivalence of ``garmisch_wbm-final-13`` onwards (loops and
+       clocks pass); the stage's check fails on final-12's database

@@ -389,7 +389,9 @@ the top registers what the crossbar gives each bank, and its registers drive
 the bank's ``req_`` pins. The stage belongs beside the crossbar at the east
 end of the south band, so that the grant and the select end at its registers
 and the wire to each bank, about 450 um to bank 0, has a whole cycle to
-itself. The top has not been laid out again with the stage.
+itself. With the stage the routed top missed setup by 16.0 ps in the
+layout flow against 70.3 ps without it (``garmisch_wbm-final-18`` and
+``-14``, ``runs/garmisch_wbm_seventh_pass.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -413,9 +415,12 @@ A credit is still taken at the grant, one cycle before the stage presents
 the request to the bank. Each of the six credits of a bank is then held in
 exactly one place: the crossbar's count, the request stage, the bank's pin
 register, its request queue or a ``req_credit`` pulse on its way back. The
-assertions ``a_request_credits0`` to ``a_request_credits3`` in
-``garmisch_wbm`` check in every cycle that these add up to six, so the
-bank's queue cannot overflow. The crossbar's own checks (``a_credit_bound``
+assertion ``a_request_credits`` in ``garmisch_wbm`` counts, from the pins, the
+requests that each bank holds (presented at its pins and not yet returned as
+credits) and checks in every cycle that these, the request stage and the
+crossbar's count add up to six, so the top never sends a bank more than its
+queue holds. It was seen to fail when the returned credits were left out of
+the count. The crossbar's own checks (``a_credit_bound``
 and ``a_credit_return``) still apply to the count at the grant. The flush
 counts each bank's queued evictions from the grant as well, so a request in
 the stage is waited for like one in the queue.
@@ -692,12 +697,15 @@ eight cycles after it. The bank's own check (``HIT_WRITE_BOUND`` in
 ``merge_bank``) counts from its input register as if that were cycle 2, as
 it was before the ingress slots and the request stage, and allows ten cycles
 of its own, so with the top's four cycles it bounds the write at cycle 14.
-The top checks the whole limit itself. Assertions in ``garmisch_wbm`` time an eviction that is
-accepted alone into a quiet block with no flush, from its acceptance to its
-bank's line write, and hold it to 14 cycles. The bank's ``sts_hit`` pin marks
-the eviction a hit, and the line write is read inside the bank. In the
-bench's ``hit_latency`` run they time 9 of its 12 hits (the other 3 meet the
-run's flush), and a limit of 11 makes them fail while 12 passes. A word that
+The two checks together hold the limit. An assertion in ``garmisch_wbm``
+(``a_request_latency``) times an eviction that is accepted alone into a
+quiet block with no flush, from its acceptance to its bank's request pins,
+and holds it to three cycles, so the bank's input register loads in cycle
+4. It reads the banks at their pins alone, since the bank's own function
+checks run the same bench with the bank as a netlist. In the bench's
+``hit_latency`` run it fails with a limit of two cycles and passes with
+three. Before that check, one that read the line write inside the bank
+found the write in cycle 12 of the same run. A word that
 fails correction is merged as it stands and keeps its poison flag, so that
 it is written back poisoned and never as a good codeword. A partial miss
 reads the whole victim row with the read issued in cycle 7, offers the

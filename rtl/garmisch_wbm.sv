@@ -775,11 +775,13 @@ module garmisch_wbm
     end
   end
 
-  // Time a lone hit from its acceptance at the mesh port to its bank's line write
+  // Time a lone eviction from its acceptance at the mesh port to its bank's request pins
   // A measurement starts only on an eviction accepted alone into an empty block with no flush, after a
   // quiet spell longer than a bank takes to finish the eviction before, and it is dropped when anything
-  // else is accepted or a flush starts. The bank reports the hit on its status pin some cycles before the write.
-  localparam int HIT_LATENCY_LIMIT = 14;
+  // else is accepted or a flush starts. This is the top's share of the 14-cycle hit latency; the bank
+  // bounds its own share from its pin register. The checks read the banks at their pins alone, since a
+  // bank may stand as a netlist in the bench.
+  localparam int REQUEST_LATENCY_LIMIT = 3;
   localparam int HIT_QUIET_CYCLES = 24;
 
   logic ev0_accept;
@@ -788,83 +790,69 @@ module garmisch_wbm
   assign ev1_accept = ev1_valid & ev1_ready;
 
   bit [5:0] quiet_cycles = '0;
-  bit hit_run = 1'b0;
-  bit hit_seen = 1'b0;
-  bit [4:0] hit_cycles = '0;
-  bit [1:0] hit_bank = '0;
-  bit [BANKS-1:0] hit_due = '0;
+  bit lone_run = 1'b0;
+  bit lone_seen = 1'b0;
+  bit [4:0] lone_cycles = '0;
+  bit [1:0] lone_bank = '0;
+  bit lone_due = 1'b0;
+  bit lone_met = 1'b0;
 
   always_ff @(posedge clk_top) begin
     if (core_rst_n !== 1'b1 || !checks_armed) begin
       quiet_cycles <= '0;
-      hit_run <= 1'b0;
-      hit_due <= '0;
+      lone_run <= 1'b0;
+      lone_due <= 1'b0;
     end else begin
-      hit_due <= '0;
+      lone_due <= 1'b0;
       if (ev0_accept || ev1_accept || !ingress_empty || !path_empty || |mop_valid || flush_busy || ctl_flush) begin
         quiet_cycles <= '0;
       end else if (quiet_cycles != 6'(HIT_QUIET_CYCLES)) begin
         quiet_cycles <= quiet_cycles + 1'b1;
       end
 
-      if (!hit_run) begin
+      if (!lone_run) begin
         if ((ev0_accept ^ ev1_accept) && quiet_cycles == 6'(HIT_QUIET_CYCLES)) begin
-          hit_run <= 1'b1;
-          hit_seen <= 1'b0;
-          hit_cycles <= 5'd1;
-          hit_bank <= bank_of(ev0_accept ? ev0_addr[ADDR_W-1:ADDR_W-LINE_ADDR_W] : ev1_addr[ADDR_W-1:ADDR_W-LINE_ADDR_W]);
+          lone_run <= 1'b1;
+          lone_seen <= 1'b0;
+          lone_cycles <= 5'd1;
+          lone_bank <= bank_of(ev0_accept ? ev0_addr[ADDR_W-1:ADDR_W-LINE_ADDR_W] : ev1_addr[ADDR_W-1:ADDR_W-LINE_ADDR_W]);
         end
       end else if (ev0_accept || ev1_accept || ctl_flush) begin
-        hit_run <= 1'b0;
+        lone_run <= 1'b0;
       end else begin
-        hit_cycles <= hit_cycles + 1'b1;
-        hit_seen <= hit_seen | sts_hit[hit_bank];
-        if (hit_cycles == 5'(HIT_LATENCY_LIMIT)) begin
-          hit_run <= 1'b0;
-          hit_due[hit_bank] <= hit_seen | sts_hit[hit_bank];
+        lone_cycles <= lone_cycles + 1'b1;
+        lone_seen <= lone_seen | req_valid_q[lone_bank];
+        if (lone_cycles == 5'(REQUEST_LATENCY_LIMIT)) begin
+          lone_run <= 1'b0;
+          lone_due <= 1'b1;
+          lone_met <= lone_seen | req_valid_q[lone_bank];
         end
       end
     end
   end
 
-  // Check that the line was written in the cycles since the acceptance
-  // The write has no pin, so each check reads it inside its bank. hit_due rises one cycle after the last
-  // cycle of the limit, so the write is looked for in the 14 cycles before.
-  a_hit_latency0: assert property (@(posedge clk_top) disable iff (core_rst_n !== 1'b1 || !checks_armed) hit_due[0] |->
-      $past(u_bank0.write_valid, 1) || $past(u_bank0.write_valid, 2) || $past(u_bank0.write_valid, 3) || $past(u_bank0.write_valid, 4)
-      || $past(u_bank0.write_valid, 5) || $past(u_bank0.write_valid, 6) || $past(u_bank0.write_valid, 7) || $past(u_bank0.write_valid, 8)
-      || $past(u_bank0.write_valid, 9) || $past(u_bank0.write_valid, 10) || $past(u_bank0.write_valid, 11) || $past(u_bank0.write_valid, 12)
-      || $past(u_bank0.write_valid, 13) || $past(u_bank0.write_valid, 14));
-  a_hit_latency1: assert property (@(posedge clk_top) disable iff (core_rst_n !== 1'b1 || !checks_armed) hit_due[1] |->
-      $past(u_bank1.write_valid, 1) || $past(u_bank1.write_valid, 2) || $past(u_bank1.write_valid, 3) || $past(u_bank1.write_valid, 4)
-      || $past(u_bank1.write_valid, 5) || $past(u_bank1.write_valid, 6) || $past(u_bank1.write_valid, 7) || $past(u_bank1.write_valid, 8)
-      || $past(u_bank1.write_valid, 9) || $past(u_bank1.write_valid, 10) || $past(u_bank1.write_valid, 11) || $past(u_bank1.write_valid, 12)
-      || $past(u_bank1.write_valid, 13) || $past(u_bank1.write_valid, 14));
-  a_hit_latency2: assert property (@(posedge clk_top) disable iff (core_rst_n !== 1'b1 || !checks_armed) hit_due[2] |->
-      $past(u_bank2.write_valid, 1) || $past(u_bank2.write_valid, 2) || $past(u_bank2.write_valid, 3) || $past(u_bank2.write_valid, 4)
-      || $past(u_bank2.write_valid, 5) || $past(u_bank2.write_valid, 6) || $past(u_bank2.write_valid, 7) || $past(u_bank2.write_valid, 8)
-      || $past(u_bank2.write_valid, 9) || $past(u_bank2.write_valid, 10) || $past(u_bank2.write_valid, 11) || $past(u_bank2.write_valid, 12)
-      || $past(u_bank2.write_valid, 13) || $past(u_bank2.write_valid, 14));
-  a_hit_latency3: assert property (@(posedge clk_top) disable iff (core_rst_n !== 1'b1 || !checks_armed) hit_due[3] |->
-      $past(u_bank3.write_valid, 1) || $past(u_bank3.write_valid, 2) || $past(u_bank3.write_valid, 3) || $past(u_bank3.write_valid, 4)
-      || $past(u_bank3.write_valid, 5) || $past(u_bank3.write_valid, 6) || $past(u_bank3.write_valid, 7) || $past(u_bank3.write_valid, 8)
-      || $past(u_bank3.write_valid, 9) || $past(u_bank3.write_valid, 10) || $past(u_bank3.write_valid, 11) || $past(u_bank3.write_valid, 12)
-      || $past(u_bank3.write_valid, 13) || $past(u_bank3.write_valid, 14));
+  // Check that the request reached its bank's pins within the top's share
+  a_request_latency: assert property (@(posedge clk_top) disable iff (core_rst_n !== 1'b1 || !checks_armed) lone_due |-> lone_met);
 
   // Account for every request credit of each bank
-  // A credit is held by the crossbar, by a request in the top's stage, in the bank's pin register or in its
-  // queue, or by a returning pulse, so the sum is always the queue depth and the queue cannot overflow.
-  a_request_credits0: assert property (@(posedge clk_top) disable iff (core_rst_n !== 1'b1 || !checks_armed)
-      5'(u_crossbar.credit[0]) + 5'(req_valid_q[0]) + 5'(u_bank0.req_valid_q) + 5'(u_bank0.u_queue.used) + 5'(req_credit[0])
-      == 5'(REQ_QUEUE_DEPTH));
-  a_request_credits1: assert property (@(posedge clk_top) disable iff (core_rst_n !== 1'b1 || !checks_armed)
-      5'(u_crossbar.credit[1]) + 5'(req_valid_q[1]) + 5'(u_bank1.req_valid_q) + 5'(u_bank1.u_queue.used) + 5'(req_credit[1])
-      == 5'(REQ_QUEUE_DEPTH));
-  a_request_credits2: assert property (@(posedge clk_top) disable iff (core_rst_n !== 1'b1 || !checks_armed)
-      5'(u_crossbar.credit[2]) + 5'(req_valid_q[2]) + 5'(u_bank2.req_valid_q) + 5'(u_bank2.u_queue.used) + 5'(req_credit[2])
-      == 5'(REQ_QUEUE_DEPTH));
-  a_request_credits3: assert property (@(posedge clk_top) disable iff (core_rst_n !== 1'b1 || !checks_armed)
-      5'(u_crossbar.credit[3]) + 5'(req_valid_q[3]) + 5'(u_bank3.req_valid_q) + 5'(u_bank3.u_queue.used) + 5'(req_credit[3])
-      == 5'(REQ_QUEUE_DEPTH));
+  // A credit is held by the crossbar, by a request in the top's stage, or by the bank from the request at its
+  // pins until it returns the credit, so the sum is always the queue depth and the top never sends a bank more
+  // requests than its queue holds.
+  bit [BANKS-1:0][3:0] bank_held = '0;
+
+  always_ff @(posedge clk_top) begin
+    if (core_rst_n !== 1'b1) begin
+      bank_held <= '0;
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        bank_held[bank] <= bank_held[bank] + 4'(req_valid_q[bank]) - 4'(req_credit[bank]);
+      end
+    end
+  end
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_credit_check
+    a_request_credits: assert property (@(posedge clk_top) disable iff (core_rst_n !== 1'b1 || !checks_armed)
+        5'(u_crossbar.credit[bank]) + 5'(req_valid_q[bank]) + 5'(bank_held[bank]) == 5'(REQ_QUEUE_DEPTH));
+  end
 
 endmodule
