@@ -182,3 +182,14 @@ garmisch_wbm-fn-merged,garmisch_wbm,sign-off function checks on commit 653c9d3 w
 garmisch_wbm-final-15,garmisch_wbm,trial of commit de2c1b0 (ingress slots and memory path changes with the ingress and crossbar in a region midway between the banks); stopped at global route with congestion (9878 nets across a band of 8167 tracks); tree stage WNS -158.5,-158.5,-70945.4,2.0,,,
 garmisch_wbm-final-16,garmisch_wbm,layout of commit 34ebcb0 (ingress slots and memory path changes); tracker and arbiter drawn east to the ingress; worst u_bank0/mop_addr to the tracker's slot matches through ten slew buffers; flow figures after the hold ECO,-358.1,-135299.4,11.9,,,
 garmisch_wbm-final-17,garmisch_wbm,trial of commit 11408f4 (final-16 with the tracker and arbiter in a region midway between the banks); stopped after global route: the lookup hit crossed to the ingress and the grant's select back to bank 0,-444.7,-528260.3,-22.4,,,
+garmisch_wbm-final-18,garmisch_wbm,layout of commit 2b7eb67 (ingress slots; memory path changes; request stage); flow figures after the hold ECO,-16.0,-189.1,10.6,,,
+garmisch_wbm-timing-13,garmisch_wbm,sign-off equiv slack and electrical on final-18 (setup -19.0 SS func and capture from u_bank0/mop_addr to u_tracker.entry_valid; shift -101.7 behind an exception pattern that matched nothing; equivalence pass),-19.0,-238.9,6.9,,,
+garmisch_wbm-trial-2,garmisch_wbm,trial of the ingress slots and the request stage without the memory path changes (branch off commit 2b7eb67); flow figures after the hold ECO,0.0,0.0,12.8,,,
+garmisch_wbm-timing-14,garmisch_wbm,sign-off equiv slack and electrical on trial-2 (setup -9.6 SS on one endpoint u_arbiter.op_rmw to u_bank0/mop_grant; equivalence pass),-9.6,-9.6,6.9,,,
+garmisch_wbm-final-19,garmisch_wbm,final-18's routed database through the ECO with setup repair (commit f282033); flow figures after the ECO,-15.4,-178.6,10.6,,,
+garmisch_wbm-timing-15,garmisch_wbm,sign-off equiv slack and electrical on final-19 (setup -18.4 SS func and capture over 16 endpoints; shift met; electrical met; hold +7.1),-18.4,-230.0,7.1,,,
+garmisch_wbm-equiv-4,garmisch_wbm,sign-off equivalence of final-19 (every output register clock reset and macro input proved; no loop),,,,,,
+garmisch_wbm-audit-3,garmisch_wbm,sign-off audit alone on final-13 at patience 5 (one session at a time; func SS 64 and 62 minutes for its two passes; stopped in capture; no verdict),,,,,,
+garmisch_wbm-ir-7,garmisch_wbm,sign-off power and drop on final-19 (133.6 mW func SS; drop 1.36% VDD and 1.33% VSS; pass),,,,,,
+garmisch_wbm_shift-ir-7,garmisch_wbm,sign-off power and drop in the shift variant on final-19 (72.9 mW; drop 0.22% VDD and 0.25% VSS; pass),,,,,,
+garmisch_wbm-checks-19,garmisch_wbm,own checks on final-19 with timing-15's parasitics (flat setup -15.2 SS func and capture; skew 79.5 SS and 102.6 FF over 72254 registers; core insertion 566.1; AXI4-Lite 669.3; stagger 1426.0 and 896.9; SLVT 15.2% top; chains 8 x 3606 to 3607; drop 2.30% at 1.25 times peak; fail: flat timing and FF skew),,,,,,
