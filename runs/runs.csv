@@ -193,3 +193,4 @@ garmisch_wbm-audit-3,garmisch_wbm,sign-off audit alone on final-13 at patience 5
 garmisch_wbm-ir-7,garmisch_wbm,sign-off power and drop on final-19 (133.6 mW func SS; drop 1.36% VDD and 1.33% VSS; pass),,,,,,
 garmisch_wbm_shift-ir-7,garmisch_wbm,sign-off power and drop in the shift variant on final-19 (72.9 mW; drop 0.22% VDD and 0.25% VSS; pass),,,,,,
 garmisch_wbm-checks-19,garmisch_wbm,own checks on final-19 with timing-15's parasitics (flat setup -15.2 SS func and capture; skew 79.5 SS and 102.6 FF over 72254 registers; core insertion 566.1; AXI4-Lite 669.3; stagger 1426.0 and 896.9; SLVT 15.2% top; chains 8 x 3606 to 3607; drop 2.30% at 1.25 times peak; fail: flat timing and FF skew),,,,,,
+garmisch_wbm-audit-4,garmisch_wbm,sign-off audit alone on final-19 at patience 5 (first 494 ports of the functional mode's session at 1.07 s a port; stopped; no verdict),,,,,,

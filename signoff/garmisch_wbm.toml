@@ -4,6 +4,10 @@
 include = ["signoff/garmisch_wbm.limits.toml", "signoff/power/garmisch_wbm_$power.toml",
   "signoff/power/garmisch_wbm_bumps.toml"]
 design = "designs/garmisch_wbm.json"
+# The timer's audit runs one session a mode at one thread. On garmisch_wbm-final-19 its searches took 1.07 s a
+# port (garmisch_wbm-audit-4, first 494 ports), about 80 minutes a session of two passes, against 1.85 s on
+# garmisch_wbm-final-13, whose sessions took just over two hours (garmisch_wbm-audit-3).
+patience = 3
 
 [vars]
 bank = "build/handoff/merge_bank"

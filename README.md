@@ -11,50 +11,50 @@ four times, with 62 SRAM macros in all.
 
 ![Routed top level with its four merge banks](runs/garmisch_wbm_routed.png)
 
-The design is **not signed off**. The merge bank, now with SEC-DED check
-bits in every tag row, passes its whole sign-off (`SIGNOFF PASS`, run
-`merge_bank-signoff-10` on commit 35aa757). The top's last whole sign-off
-ended `SIGNOFF OPEN` (`garmisch_wbm-signoff-5`, commit 9d3152b, layout
-`garmisch_wbm-final-7`). The present top layout, `garmisch_wbm-final-12`
-(commit 72207dc), carries the RTL changes for the old setup families, the
-capture controller and divider on balanced clock roots, the queue bypass
-for RMW reads and the short bank supply pins. Its sign-off timing
-(`garmisch_wbm-timing-11`) meets hold everywhere but misses setup by
-161.3 ps at SS on the mesh address pins' compares, and its `test_mode` net
-has no buffer tree (`runs/garmisch_wbm_sixth_pass.rst`). Its layout breaks the AXI4-Lite clock (the equivalence check finds a loop
-through `axi_clk_out`), so the bench hangs on its final netlist and power
-and drop have no figure, and the timer's audit still has no verdict
-(`runs/garmisch_wbm_audit_measure.rst`). Every miss stands in
+The design is **not signed off**. The merge bank, with SEC-DED check bits
+in every tag row, passes its whole sign-off (`SIGNOFF PASS`, run
+`merge_bank-signoff-10` on commit 35aa757), and its shift variant passes
+power and drop. The top's last whole sign-off ended `SIGNOFF OPEN`
+(`garmisch_wbm-signoff-5`, commit 9d3152b, layout `garmisch_wbm-final-7`).
+The present top layout, `garmisch_wbm-final-19` (commit f282033), carries
+the ingress slots, the memory path changes and the request stage on the
+bank pins. Its sign-off (`garmisch_wbm-timing-15`) passes equivalence,
+every electrical item, hold everywhere and setup at TT and FF and in
+shift, and misses setup by 18.4 ps at SS in func and capture on 16
+endpoints, bank 0's offer into the tracker's valid bits
+(`runs/garmisch_wbm_seventh_pass.rst`). The timer's audit has no verdict:
+its sessions run one after another, and on the RTL before the slots the
+functional mode's session alone took over two hours. Every miss stands in
 `signoff/pending`. The RTL is frozen at commit b3b908c, with the later
 changes listed in the plan's RTL freeze section.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate at width 8, read latency 20 | 1.0 eviction per cycle | 0.979 (open), 0.985 over seeds 1 to 20 | bench `workload`, commit b77f098; seeds on commit 5c70068 |
-| Rate at read latency 4 and 60 | at least 980; 48 / (L + 14) within 10% | pass; 0.991 at 4, 0.647 against 0.649 at 60 | bench `latency`, commit b77f098 |
-| Bench runs | 12 pass | 12 pass at both levels | `make function-*`, commit 4cc93d6; the top again on commit b77f098 |
-| Mutants caught, top | 85% of 30, 70% of 20 control | 90% (27 of 30), 95% control (19 of 20) | function sign-off of the top, commit b77f098 |
-| Mutants caught, bank | 85% of 30, 70% of 20 control | 90% (27 of 30), 90% control (18 of 20) | `make function-merge_bank`, commit 4cc93d6 |
-| Coverage, lines and branches | 90% | top 99.7% and 99.4%, bank 99.6% and 98.9% | `make function-*`, commit 4cc93d6; the top again on commit b77f098 |
+| Sustained rate at width 8, read latency 20 | 1.0 eviction per cycle | 0.992 (open); a single seed moves by about 10 with any change of timing, 0.985 over seeds 1 to 20 with the slots alone | bench `workload`, commit bb96753; `runs/garmisch_wbm_ingress_slots.rst` |
+| Rate at read latency 4 and 60 | at least 980; 48 / (L + 14) within 10% | pass; 1.001 at 4, 0.647 against 0.649 at 60 | bench `latency`, commit bb96753 |
+| Bench runs | 12 pass | 12 pass at both levels | `make function` on commit 50b172e |
+| Mutants caught, top | 85% of 30, 70% of 20 control | 93% (28 of 30), 95% control (19 of 20) | `make function` on commit 50b172e |
+| Mutants caught, bank | 85% of 30, 70% of 20 control | 90% (27 of 30, one set aside), 90% control (18 of 20) | `make function` on commit 50b172e |
+| Coverage, lines and branches | 90% | top 99.7% and 99.4%, bank 99.6% and 98.9% | `make function` on commit 50b172e |
 | Bank cells | 25,000 planned, at most 75,000 | 28,745 after synthesis, with the tag check bits | `merge_bank-signoff-10` |
-| Top cells | 75,000 planned, at most 112,500 | 74,824 after synthesis, 74,236 buffers and ties aside (pass); 78,236 after synthesis of the present RTL | `garmisch_wbm-synth-11`, `garmisch_wbm-final-11`; `garmisch_wbm-synth-14` |
+| Top cells | 75,000 planned, at most 112,500 | 83,357 after synthesis of the present RTL, 28,996 of them registers, with the 2,468 registers of the request stage | synthesis of commit e0556f4 (`make garmisch_wbm-synth`) |
 | Bank outline | at most 18,800 um2 | 18,525 um2, 136.134 x 136.08 um, held within the goal a little over 53% utilization | `merge_bank-signoff-10` |
 | Bank setup and hold at sign-off | met at SS and FF | +0.7 ps setup, +8.3 ps hold | `merge_bank-signoff-10` |
-| Bank static drop | 0.8% of the supply | pass in func | `merge_bank-signoff-10`; shift not run on this layout |
+| Bank static drop | 0.8% of the supply | pass, 0.48% VDD and 0.50% VSS in func, 0.06% and 0.07% in shift | `merge_bank-signoff-10`, `merge_bank_shift-signoff-10` |
 | Bank power at SS | | 85.6 mW func | `merge_bank-signoff-10` |
 | Bank routing, DRC, LVS, gate-level runs | clean | pass | `merge_bank-signoff-10` |
 | Top sign-off, whole | PASS | OPEN, 21 groups pass (DRC, LVS, gate-level runs, equivalence, power, mutants, coverage and levels among them); open: setup -152.3 ps at SS, shift hold -10.1 ps at FF, drop 2.77%, timing audit without verdict, size, goal | `garmisch_wbm-signoff-5` on `garmisch_wbm-final-7` |
-| Top setup and hold, present layout | met at SS, FF and TT | setup -161.3 ps at SS (384 endpoints, -7.0 ns), -4.6 ps at TT, -143.3 ps in shift behind the `test_mode` slew (open); hold met in every mode; `test_mode` net 3.3 ns against 0.32 (open) | `garmisch_wbm-timing-11` on `garmisch_wbm-final-12` |
-| Top static drop and power | 1.6% of the supply | no figure on final-12 (its layout breaks the AXI4-Lite clock, so the workload run hangs on its netlist, open); 1.34% VDD and 1.32% VSS on a trial layout before the RTL changes; 2.77% on final-11 | `garmisch_wbm-ir-5`; `garmisch_wbm-pdn-ir-3`; `garmisch_wbm-ir-4` |
-| Scan chains | 8 per level, within 10% | bank 8 x 1,350, top 8 x 2,907 to 2,908 | `make own-checks` on `garmisch_wbm-final-11` |
-| Scan shift through every chain | no mismatch at SS and FF | pass on the routed netlists of both levels, 282,835 scan_out bits at each corner, with the chain definitions traced from the routed DEFs | `make scan-shift` on the sign-off netlists of `garmisch_wbm-ir-4` (layout `garmisch_wbm-final-11`) and `merge_bank-signoff-7` |
-| Stagger spacing | 0.8 ns at SS and FF | 1.55 ns at SS, 0.92 ns at FF | `make own-checks` on `garmisch_wbm-final-11` |
-| Flat timing, both levels | met in every mode at SS and FF | setup -51.0 ps at SS in func and capture (open), hold met in every mode (+7.5 ps at FF in shift) | `make own-checks` on `garmisch_wbm-final-11` |
-| Core clock insertion and skew | 600 ps at SS, 100 ps | final-11: latest 569.1 ps, 521.5 ps over all registers (open); final-12's tree stage puts every core register, the divider's flop included, between 500.0 and 561.7 ps at SS (own checks not yet run on it) | `make own-checks` on `garmisch_wbm-final-11`; `cts_built.clocks.rpt` of `garmisch_wbm-final-12` |
-| AXI4-Lite clock insertion | 700 ps at SS | final-11: 615.6 ps; final-12's tree stage: 643.0 to 665.8 ps | `make own-checks` on `garmisch_wbm-final-11`; `cts_built.clocks.rpt` of `garmisch_wbm-final-12` |
-| SLVT share | at most 32% | bank 5.8%, top 21.8%, all 13.2% | `make own-checks` on `garmisch_wbm-final-11` |
+| Top setup and hold, present layout | met at SS, FF and TT | setup -18.4 ps at SS in func and capture (16 endpoints, -0.23 ns, open), met at TT and FF and in shift; hold met everywhere (+7.1 ps); electrical met | `garmisch_wbm-timing-15` on `garmisch_wbm-final-19` |
+| Top static drop and power | 1.6% of the supply | pass: 1.36% VDD and 1.33% VSS in func, 0.22% and 0.25% in shift; 133.6 mW in func and 72.9 mW in shift at SS; with the bank's drop at 1.25 times peak 2.30% against 3% (`make check-drop`, pass) | `garmisch_wbm-ir-7` and `garmisch_wbm_shift-ir-7` on `garmisch_wbm-final-19` |
+| Scan chains | 8 per level, within 10% | bank 8 x 1,354, top 8 x 3,606 to 3,607 | `make own-checks` on `garmisch_wbm-final-19` |
+| Scan shift through every chain | no mismatch at SS and FF | pass on the routed netlists of both levels, 282,835 scan_out bits at each corner, with the chain definitions traced from the routed DEFs | `make scan-shift` on the sign-off netlists of `garmisch_wbm-ir-4` (layout `garmisch_wbm-final-11`) and `merge_bank-signoff-7`; not run on `garmisch_wbm-final-19` |
+| Stagger spacing | 0.8 ns at SS and FF | 1.43 ns at SS, 0.90 ns at FF | `make own-checks` on `garmisch_wbm-final-19` |
+| Flat timing, both levels | met in every mode at SS and FF | setup -15.2 ps at SS in func and capture (open), met in shift; hold met in every mode (+7.0 ps at FF) | `make own-checks` on `garmisch_wbm-final-19` |
+| Core clock insertion and skew | 600 ps at SS, 100 ps | latest 566.1 ps at SS; skew over all 72,254 registers of both levels 79.5 ps at SS and 102.6 ps at FF (open at FF); 53.5 and 85.8 ps on final-13 | `make own-checks` on `garmisch_wbm-final-19` and `-13` |
+| AXI4-Lite clock insertion | 700 ps at SS | 669.3 ps, skew 21.3 ps over its 68 registers | `make own-checks` on `garmisch_wbm-final-19` |
+| SLVT share | at most 32% | bank 6.0%, top 15.2%, all 10.4% | `make own-checks` on `garmisch_wbm-final-19` |
 | Four-state reset run | no control output unknown | pass | `make xcheck` |
-| Bench in four states | 12 pass, every flop unknown at the start | 12 pass | `make bench-four-state`, commit 0c41a41 |
+| Bench in four states | 12 pass, every flop unknown at the start | 12 pass | `make bench-four-state`, commit 50b172e |
 | Protocol models | no error, broken variants fail | pass | `make model` |
 
 The run names refer to `runs/runs.csv` and the records beside it. Figures
@@ -138,30 +138,27 @@ OpenSTA. The manifest names a partial run as such.
 
 ## Known limitations
 
-- The top's setup misses by 161.3 ps at SS on `garmisch_wbm-final-12`:
-  the mesh address pins reach the tracker's lookup compares and the
-  ingress's compare with the other channel's head within the 480 ps port
-  budget (`runs/garmisch_wbm_sixth_pass.rst`). The ingress slots now take
-  every compare from registers (`runs/garmisch_wbm_ingress_slots.rst`),
-  but no layout has been built from that RTL yet.
-- The top's `test_mode` net has no buffer tree (3.3 ns of slew), because
-  the top's route-stage repair runs under case analysis; the bank's route
-  stage has the fix, the top's not yet.
-- The layout of `garmisch_wbm-final-12` breaks the AXI4-Lite clock: its
-  final netlist has a loop through `axi_clk_out` that the synthesized one
-  has not (`garmisch_wbm-equiv-2`), so the bench hangs on it and its power
-  and drop have no figure. The synthesized netlist passes the gate-level
-  runs.
-- The timer's audit of the top does not finish within its hour, so its
-  SDC, exception, clock and constraint items have no verdict. The measured
-  cause is the number of paths stored behind the ingress head grant
-  (`runs/garmisch_wbm_audit_measure.rst`).
+- The top misses setup by 18.4 ps at SS in func and capture on
+  `garmisch_wbm-final-19`, on 16 paths from bank 0's offer pins into the
+  tracker's valid bits. Bank 0 stands at the west end, 430 um from the
+  tracker, and the allocation takes each bank's offer hit and the pick in
+  the same cycle (`runs/garmisch_wbm_seventh_pass.rst`).
+- The core clock's skew over every register of both levels is 102.6 ps at
+  FF against 100 ps (79.5 ps at SS), in `make own-checks` on final-19.
+- The timer's audit of the top has no verdict. Its sessions run one after
+  another at one thread, one for each mode at SS. On the RTL before the
+  ingress slots the functional mode's session took 64 and 62 minutes for
+  its two passes (`garmisch_wbm-audit-3`). On final-19 its first 494 ports
+  took 1.07 s each against 1.85 s on final-13 (`garmisch_wbm-audit-4`,
+  stopped), so a session should take about 80 minutes and the audit about
+  four hours of a whole run. `patience` is set to 3 from that estimate.
 - `make signoff` has not yet been run end to end.
 - The surviving mutants of the bench are listed in
   `runs/garmisch_wbm_fault_injection.rst`.
 - The 16-entry ordering tracker sets the sustained rate. One eviction per
-  cycle is not quite reached at a 20-cycle read latency (0.979 in the
-  bench, 0.985 over 20 seeds), after three attempts.
+  cycle is not quite reached at a 20-cycle read latency (0.992 in the
+  bench on the present RTL, 0.985 over 20 seeds with the slots alone),
+  after three attempts.
 - The top is far larger than first planned, mostly because the 16 RMW
   slots hold whole lines in flip-flops.
 - The byte mask rows carry no check bits, so a flipped mask bit is neither
