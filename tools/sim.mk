@@ -10,6 +10,7 @@ XCHECK_BUILD := build/xcheck
 XCHECK_MACROS := macros/sram_fault_pkg.sv $(filter-out macros/sram_fault_pkg.sv,$(sort $(wildcard macros/*.sv)))
 XCHECK_RTL := rtl/wbm_pkg.sv $(filter-out rtl/wbm_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(XCHECK_MACROS)
 XCHECK_CELLS := $(STDCELL_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v $(STDCELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+  $(STDCELL_MODELS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
   $(STDCELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/cells/HB4xp67_ASAP7_75t_SL.v
 
 .PHONY: xcheck bench-four-state
