@@ -34,6 +34,8 @@
     "rtl/reset_control.sv",
     "rtl/rmw_engine.sv",
     "rtl/scan_ports.sv",
+    "rtl/signal_and.sv",
+    "rtl/signal_buffer.sv",
     "rtl/sram_128x64.sv",
     "rtl/sram_32x46.sv",
     "rtl/sram_64x256.sv",

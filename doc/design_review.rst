@@ -12,7 +12,7 @@ against the requirements, by reading alone, gave six more cases (rows R1 to
 R6). The decisions that the specification took where the plan was silent
 are listed with their reasons, and the faults found while the
 specification was derived and the design was built follow as rows F1 to
-F22.
+F23.
 
 The last column names the test or run that must pass for a row to be
 closed. Bench runs are runs of the top-level testbench (``+test=NAME``).
@@ -631,3 +631,23 @@ measured.
        not on.
      - sign-off equivalence of ``garmisch_wbm-final-13`` onwards (loops and
        clocks pass); the stage's check fails on final-12's database
+   * - F23
+     - Each bank's offer address fed its copy's compare beside the bank,
+       the written-entry compares at the tracker and the arbiter's selects
+       on one net, with one inverter shared by the compares near and far.
+       The layout buffered it as a chain that ran from bank 0 to the
+       tracker and back, and the compare beside bank 0 got its address
+       about 300 ps after the pin. Setup missed at SS by 18.4 ps into the
+       tracker's valid bits, by 4.9 ps into ``u_arbiter.blocked[0]``, and
+       by 8.2 ps from the pick to ``u_bank0/mop_grant``, whose cone passed
+       seven gates after crossing the die (``garmisch_wbm-timing-15``).
+     - serious
+     - Each offer address bit reaches its copy's compare through a buffer
+       cell of its own, and each grant's last gate is an AND cell of its
+       own; both stand in the copy's region under the bank's offer pins.
+       No function changes. A new assertion checks each bank's hit against
+       a direct compare of its offer pins with the entries; it fails on the
+       mutant that inverts one buffer's input, which the bench let pass.
+     - sign-off slack of ``garmisch_wbm-final-20``; assertions
+       ``a_offer_hit`` in ``order_tracker`` and ``a_grant_take`` in
+       ``mop_arbiter``

@@ -358,6 +358,19 @@ writes as the entries, and the layout keeps the copy in a 40 x 20 um region
 under the bank's offer pins. Only the hit crosses the die to the arbiter.
 With the compare beside the tracker, bank 0's offer crossed about 370 um
 and its grant crossed back (-152.3 ps at SS in ``garmisch_wbm-signoff-3``).
+Each offer address bit reaches its copy's compare through a buffer cell of
+its own (``signal_buffer``), which stands in the copy's region. Without
+it the compare shared the offer's wire, and an inverter of it, with the
+compares at the tracker, and the layout fed the compare beside bank 0 from
+the far end of a buffer chain that ran to the tracker and back: about 300
+ps of the path at SS, which missed setup into the tracker's valid bits by
+18.4 ps (``garmisch_wbm-timing-15``). Each grant's last gate is an AND cell
+of its own (``signal_and``) in the same region, which takes the pick and
+the bank's own hit with the tracker's room, so the pick crosses the die
+once and passes one gate beside the bank; formed in one cone with the
+hit, it passed seven gates after the crossing, and bank 0's grant missed
+by 8.2 ps in the same run. An assertion checks each grant against the
+arbiter's take.
 The arbiter picks its offer as one-hot, two gates behind the banks'
 ``mop_valid`` pins, since the banks ahead of each bank in the round robin
 follow from the pointer register. Each bank's ``mop_addr`` is compared with
@@ -1422,6 +1435,15 @@ Changes after the freeze:
        ``u_bank0/req_data[488]`` and -64.5 ps from
        ``u_ingress0.read_pointer[0]`` to ``u_bank0``'s request pins
        (``garmisch_wbm-final-14``)
+   * - ``order_tracker``, ``mop_arbiter``, ``signal_buffer``,
+       ``signal_and``
+     - a buffer cell on each offer address bit into its bank's copy
+       compare, and an AND cell for each grant's last gate, both kept in
+       the copy's region (review row F23); no change of function
+     - setup -18.4 ps at SS from ``u_bank0/mop_addr[23]`` to
+       ``u_tracker.entry_valid[2]``, -8.2 ps from ``u_arbiter.taken_d1[0]``
+       to ``u_bank0/mop_grant`` and -4.9 ps to ``u_arbiter.blocked[0]``
+       (``garmisch_wbm-timing-15``)
 
 With the changes before the last one the top synthesizes to 75,099 cells,
 24,129 of them registers (``garmisch_wbm-synth-12``), and the bench's rates

@@ -63,6 +63,7 @@ module mop_arbiter
   logic take;
   logic [BANKS-1:0] take_onehot;
   logic [BANKS-1:0] block_onehot;
+  logic [BANKS-1:0] grant_ok;
   logic [BANKS-1:0][1:0] pointer_after;
   logic [1:0] pointer_next;
 
@@ -155,7 +156,18 @@ module mop_arbiter
   // Grant in the cycle of the take. The bank registers the grant at its pin
   // and offers its next operation two cycles after the take, so only the
   // cycle after a grant is locked out.
-  assign mop_grant = take_onehot;
+  // Each grant's last gate is an AND cell of its own, which stands beside its bank: the pick crosses the
+  // die to it once and passes one gate, while the bank's own hit joins it there. With the grant formed in
+  // one cone, the pick passed seven gates after crossing the die, and bank 0's grant missed setup by
+  // 8.2 ps at SS (garmisch_wbm-timing-15).
+  assign grant_ok = ~offer_hit & {BANKS{~full & queue_space}};
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_grant
+    signal_and u_and (
+      .a(pick[bank]),
+      .b(grant_ok[bank]),
+      .y(mop_grant[bank])
+    );
+  end
 
   // Keep the tracker entry and the read request of the take
   // These are narrow, so they are selected by the pick and leave a cycle ahead of the payload.
@@ -229,6 +241,7 @@ module mop_arbiter
     return first;
   endfunction
 
+  a_grant_take: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) mop_grant == take_onehot);
   a_pick_onehot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) $onehot0(pick) && (|pick == candidate_valid));
   // Check that two takes in a row are for different lines, which the early release of a plain write needs
   a_takes_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(take && taken_valid && alloc_addr == taken_addr));

@@ -109,10 +109,21 @@ module order_tracker
   // Compare each bank's offer with a copy of the entry addresses of its own
   // The offer returns to its bank as a grant in the same cycle, so the compare must not wait for the
   // offer to cross the die to the tracker and back. Each copy takes the same writes as entry_addr and
-  // can stand beside its bank.
+  // can stand beside its bank. Each offer address bit reaches the copy's compare through a buffer cell of
+  // its own, which stands with the copy: sharing the offer's wire, and an inverter of it, with the compares
+  // at the tracker, the compare beside bank 0 took its address from the far end of a buffer chain that ran
+  // to the tracker and back (about 300 ps at SS in garmisch_wbm-timing-15).
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_offer
     logic [LINE_ADDR_W-1:0] copy_addr [TRACKER_ENTRIES];
+    logic [LINE_ADDR_W-1:0] near_addr;
     logic [TRACKER_ENTRIES-1:0] match;
+
+    for (genvar bit_index = 0; bit_index < LINE_ADDR_W; bit_index++) begin : g_near
+      signal_buffer u_buffer (
+        .a(offer_addr[bank][bit_index]),
+        .y(near_addr[bit_index])
+      );
+    end
 
     always_ff @(posedge clk) begin
       if (!full) begin
@@ -121,7 +132,7 @@ module order_tracker
     end
 
     for (genvar entry = 0; entry < TRACKER_ENTRIES; entry++) begin : g_entry
-      assign match[entry] = copy_addr[entry] == offer_addr[bank];
+      assign match[entry] = copy_addr[entry] == near_addr;
     end
     assign offer_hit[bank] = |(visible & match);
   end
@@ -215,8 +226,14 @@ module order_tracker
     end
   end
 
-  // Check each offer copy against the entries it stands for
+  // Check each offer copy against the entries it stands for, and each bank's hit against a direct compare of
+  // its offer pins with the entries
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_copy_check
+    logic [TRACKER_ENTRIES-1:0] direct_match;
+    for (genvar entry = 0; entry < TRACKER_ENTRIES; entry++) begin : g_direct
+      assign direct_match[entry] = entry_addr[entry] == offer_addr[bank];
+    end
+    a_offer_hit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) $isunknown(offer_addr[bank]) || offer_hit[bank] == |(visible & direct_match));
     for (genvar entry = 0; entry < TRACKER_ENTRIES; entry++) begin : g_entry
       a_copy_same: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !entry_valid[entry] || g_offer[bank].copy_addr[entry] == entry_addr[entry]);
     end

@@ -305,14 +305,14 @@ set axi_clock_x [expr {$width - $core_space - $axi_clock_width}]
 guide_region axi_clock [list $axi_clock_x $axi_clock_y [expr {$axi_clock_x + $axi_clock_width}] \
   [expr {$axi_clock_y + $axi_clock_height}]] [lsort -unique $axi_insts]
 
-# Keep each bank's offer copies under its offer pins
+# Keep each bank's offer copies, with their address buffers, and the last gate of its grant under its offer pins
 # The grant returns to the bank in the cycle of its offer, so the compare of the offer with the bank's copy of
 # the tracker entries must stand beside the bank. Left free, the placer put all four copies beside the tracker,
 # up to 380 um from their banks (garmisch_wbm-route-11). The regions are made after the scan swap, which
 # makes each flop anew outside any group.
 set copy_insts [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {^u_tracker\.g_offer\\?\[(\d+)\\?\]\.} [$inst getName] -> index]} {
+  if {[regexp {^(?:u_tracker\.g_offer|u_arbiter\.g_grant)\\?\[(\d+)\\?\]\.} [$inst getName] -> index]} {
     dict lappend copy_insts $index $inst
   }
 }
@@ -339,6 +339,9 @@ foreach index [dict keys $copy_insts] {
   set clones [dict create]
   foreach inst [dict get $copy_insts $index] {
     set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} {
+      continue
+    }
     set gate_inst [[[$clock_pin getNet] getFirstOutput] getInst]
     if {![string match ICG* [[$gate_inst getMaster] getName]]} {
       continue
