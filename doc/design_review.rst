@@ -12,7 +12,7 @@ against the requirements, by reading alone, gave six more cases (rows R1 to
 R6). The decisions that the specification took where the plan was silent
 are listed with their reasons, and the faults found while the
 specification was derived and the design was built follow as rows F1 to
-F23.
+F24.
 
 The last column names the test or run that must pass for a row to be
 closed. Bench runs are runs of the top-level testbench (``+test=NAME``).
@@ -651,3 +651,15 @@ measured.
      - sign-off slack of ``garmisch_wbm-final-20``; assertions
        ``a_offer_hit`` in ``order_tracker`` and ``a_grant_take`` in
        ``mop_arbiter``
+   * - F24
+     - The capture controller's root is a short chain of delay buffers from
+       the clock port, balanced to the core registers' mean at SS. It speeds
+       up more from SS to FF than the core tree, with its gate and mux,
+       does, so at FF the divider's phase register came about 36 ps before
+       the core mean and set the skew over all registers at 102.6 ps
+       against 100 ps (``make own-checks`` on ``garmisch_wbm-final-19``).
+     - minor
+     - The tree stage balances the root at SS and FF together: it adds
+       delay buffers until the offsets from the core mean at the two
+       corners sum to no less than the tolerance below zero.
+     - ``make own-checks`` (clocks) on ``garmisch_wbm-final-20``

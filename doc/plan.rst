@@ -1018,8 +1018,8 @@ clock port's own net, so that it is clocked about 55 ps after the port, and
 the ``axi_clk`` tree crosses the die to the register block. The capture
 clock controller and the divider's phase register stand beside it on a clock
 root of their own (``u_control_root``), which the tree stage delays to the
-core registers' mean arrival, so that every register of the core clock is
-on the balanced tree (see Test). The AXI4-Lite registers should see their clock at the
+core registers' mean arrival at SS and FF together (review row F24), so
+that every register of the core clock is on the balanced tree (see Test). The AXI4-Lite registers should see their clock at the
 same mean arrival as the core registers (at most 600 ps at SS), which keeps
 the synchronous paths between the two domains within the skew limit. The
 divider's clock-to-output (about 80 ps at SS in the kit's Liberty), the

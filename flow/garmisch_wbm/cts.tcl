@@ -100,9 +100,10 @@ while {$core_mean - $inside < $latest - $feed_tolerance && $top_delays < 10} {
 }
 puts [format "cts: %d delay buffers ahead of the top's tree, core registers at %.1f ps" $top_delays $core_mean]
 
-# Bring the capture controller's registers to the same arrival
+# Bring the capture controller's registers to the same arrival, at SS and FF together
 # The controller reads the divider's phase from a register on its own root, so it may arrive with the rest.
-puts "cts: [balance_control_root $core_mean] delay buffers ahead of the capture controller's root"
+set core_mean_ff [lindex [arrival_spread [clock_arrivals [register_clock_pins core_clk] FF]] 2]
+puts "cts: [balance_control_root $core_mean $core_mean_ff] delay buffers ahead of the capture controller's root"
 
 # Delay the nearer feeds to the arrival that the top's registers have, less the bank's own tree
 set target [expr {$core_mean - $inside}]

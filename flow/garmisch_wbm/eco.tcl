@@ -136,6 +136,31 @@ foreach mode $eco_modes {
 }
 puts "eco: $mended scan inputs mended"
 
+# Pad hold at the banks' request pins to a wider margin
+# This session reads hold into bank 3's request pins at FF about 18 ps better than the sign-off does, one corner at
+# a time: 17.0 against -0.6 ps at u_bank3/req_data[382] on garmisch_wbm-final-20 (garmisch_wbm-timing-16), where
+# 120 of bank 3's request pins and none of the other banks' were under 10 ps. Bank 3's feed is the longest clock
+# path of the die. The request pins take a whole cycle from the request stage's registers, about 400 ps of setup
+# slack at SS at bank 3, so each pin under the wider margin whose setup slack allows takes a buffer at the pin.
+set eco_bank_margin 30
+set eco_bank_setup_floor 100
+set bank_mended [dict create]
+# The search is held to the request pins, since the 5,000 worst hold ends of the die took in only 17 of them.
+foreach path [find_timing_paths -to [get_pins {u_bank*/req_*}] -scenes FF -path_delay min \
+    -slack_max $eco_bank_margin -group_path_count 5000 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  set name [get_full_name $pin]
+  if {![regexp {^u_bank\d/req_} $name] || [dict exists $bank_mended $name]} {
+    continue
+  }
+  if {[get_property $pin slack_max] < $eco_bank_setup_floor} {
+    continue
+  }
+  insert_buffer -buffer_cell $eco_mend_buffer -load_pins $pin -buffer_name eco_bank -net_name eco_bank
+  dict set bank_mended $name 1
+}
+puts "eco: [dict size $bank_mended] bank request pins mended"
+
 # Legalize the new and resized cells only
 # The other cells are locked meanwhile, since a cell that the legalizer moves loses the wires to its pins.
 set held {}

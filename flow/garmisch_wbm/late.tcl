@@ -704,15 +704,21 @@ proc control_clock_pins {} {
   return $pins
 }
 
-# Delay the capture controller's root until its registers arrive at the target, and return the count
-# The buffers go in ahead of the root, each held like the top tree's delay buffers.
-proc balance_control_root {target} {
+# Delay the capture controller's root until its registers arrive at the core registers' mean, and return the count
+# The buffers go in ahead of the root, each held like the top tree's delay buffers. The root's short chain of
+# buffers from the port speeds up more from SS to FF than the core tree, with its gate and mux, does. Balanced at
+# SS alone, the divider's phase register came 36 ps before the core mean at FF and set the skew over all
+# registers at 102.6 ps there (garmisch_wbm-final-19). The chain therefore grows until the two corners' offsets
+# from their means sum to no less than the tolerance below zero, which leaves the root a little late at SS and a
+# little early at FF.
+proc balance_control_root {target_ss target_ff} {
   global control_root feed_delay feed_tolerance
   set load [get_pins $control_root/A]
   set added 0
   for {set round 0} {$round < 40} {incr round} {
-    set arrival [lindex [arrival_spread [clock_arrivals [control_clock_pins] SS]] 2]
-    if {$arrival >= $target - $feed_tolerance} {
+    set arrival_ss [lindex [arrival_spread [clock_arrivals [control_clock_pins] SS]] 2]
+    set arrival_ff [lindex [arrival_spread [clock_arrivals [control_clock_pins] FF]] 2]
+    if {($arrival_ss - $target_ss) + ($arrival_ff - $target_ff) >= -$feed_tolerance} {
       break
     }
     set owner [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $load]]]
@@ -728,7 +734,8 @@ proc balance_control_root {target} {
     estimate_parasitics -placement
     incr added
   }
-  puts [format "cts: capture controller registers at %.1f ps against %.1f ps" $arrival $target]
+  puts [format "cts: capture controller registers at %.1f ps against %.1f ps at SS, %.1f ps against %.1f ps at FF" \
+    $arrival_ss $target_ss $arrival_ff $target_ff]
   return $added
 }
 
