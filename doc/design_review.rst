@@ -648,7 +648,8 @@ measured.
        No function changes. A new assertion checks each bank's hit against
        a direct compare of its offer pins with the entries; it fails on the
        mutant that inverts one buffer's input, which the bench let pass.
-     - sign-off slack of ``garmisch_wbm-final-20``; assertions
+     - sign-off slack of ``garmisch_wbm-final-21`` (``garmisch_wbm-timing-17``,
+       pass); assertions
        ``a_offer_hit`` in ``order_tracker`` and ``a_grant_take`` in
        ``mop_arbiter``
    * - F24
@@ -662,4 +663,5 @@ measured.
      - The tree stage balances the root at SS and FF together: it adds
        delay buffers until the offsets from the core mean at the two
        corners sum to no less than the tolerance below zero.
-     - ``make own-checks`` (clocks) on ``garmisch_wbm-final-20``
+     - ``make own-checks`` (clocks) on ``garmisch_wbm-final-21``
+       (``garmisch_wbm-checks-21``, pass)

@@ -194,3 +194,11 @@ garmisch_wbm-ir-7,garmisch_wbm,sign-off power and drop on final-19 (133.6 mW fun
 garmisch_wbm_shift-ir-7,garmisch_wbm,sign-off power and drop in the shift variant on final-19 (72.9 mW; drop 0.22% VDD and 0.25% VSS; pass),,,,,,
 garmisch_wbm-checks-19,garmisch_wbm,own checks on final-19 with timing-15's parasitics (flat setup -15.2 SS func and capture; skew 79.5 SS and 102.6 FF over 72254 registers; core insertion 566.1; AXI4-Lite 669.3; stagger 1426.0 and 896.9; SLVT 15.2% top; chains 8 x 3606 to 3607; drop 2.30% at 1.25 times peak; fail: flat timing and FF skew),,,,,,
 garmisch_wbm-audit-4,garmisch_wbm,sign-off audit alone on final-19 at patience 5 (first 494 ports of the functional mode's session at 1.07 s a port; stopped; no verdict),,,,,,
+garmisch_wbm-final-20,garmisch_wbm,layout of the RTL of commit e5f1f92 (offer address buffers and grant AND cells in the copy regions) with the tree stage of commit 26286b0 (control root balanced at SS and FF) and the ECO before its bank pin padding; flow figures after the ECO,0.0,0.0,11.5,,,
+garmisch_wbm-timing-16,garmisch_wbm,sign-off equiv slack and electrical on final-20 (setup met in every mode and corner; +2.5 ps at SS; hold -0.6 ps at FF on 6 of bank 3's request pins),2.5,0.0,-0.6,,,
+garmisch_wbm-final-21,garmisch_wbm,final-20's routed database through the ECO of commit 26286b0 (140 bank request pins padded at FF; 1140 buffers added),0.0,0.0,11.5,,,
+garmisch_wbm-timing-17,garmisch_wbm,sign-off equiv slack and electrical on final-21 (every timing item passes; setup +2.4 ps at SS; hold +1.7 ps at FF; only the two setup pending rows fail as stale),2.4,0.0,1.7,,,
+garmisch_wbm-ir-8,garmisch_wbm,sign-off power and drop on final-21 (474.6 mW func SS with each bank at 85.57 mW of its own run; drop 1.36% VDD and 1.33% VSS; pass),,,,,,
+garmisch_wbm-checks-21,garmisch_wbm,own checks on final-21 with timing-17's parasitics (flat timing met in every mode; skew 71.2 SS and 63.7 FF over 72254 registers; core insertion 579.2; AXI4-Lite 696.1; stagger 1407.4 and 890.4; SLVT 11.15% top; chains 8 x 3606 to 3607; all pass),,,,,,
+garmisch_wbm-scan-shift-21,garmisch_wbm,scan shift simulation on timing-17's netlist of final-21 and merge_bank-signoff-10's bank netlist with chain definitions traced from both routed DEFs (40 chains; 360993 scan_out bits at SS and at FF; 0 mismatches; captured state equal at both corners; pass),,,,,,
+garmisch_wbm_shift-ir-8,garmisch_wbm,sign-off power and drop in the shift variant on final-21 (72.3 mW; drop 0.24% VDD and 0.25% VSS; pass; make check-drop 2.30% func and 0.40% shift at 1.25 times peak; pass),,,,,,

@@ -16,13 +16,12 @@ in every tag row, passes its whole sign-off (`SIGNOFF PASS`, run
 `merge_bank-signoff-10` on commit 35aa757), and its shift variant passes
 power and drop. The top's last whole sign-off ended `SIGNOFF OPEN`
 (`garmisch_wbm-signoff-5`, commit 9d3152b, layout `garmisch_wbm-final-7`).
-The present top layout, `garmisch_wbm-final-19` (commit f282033), carries
-the ingress slots, the memory path changes and the request stage on the
-bank pins. Its sign-off (`garmisch_wbm-timing-15`) passes equivalence,
-every electrical item, hold everywhere and setup at TT and FF and in
-shift, and misses setup by 18.4 ps at SS in func and capture on 16
-endpoints, bank 0's offer into the tracker's valid bits
-(`runs/garmisch_wbm_seventh_pass.rst`). The timer's audit has no verdict:
+The present top layout, `garmisch_wbm-final-21` (commit 26286b0), gives
+each bank's offer compare its own address buffers and each grant its own
+last gate. Its sign-off of equivalence, slack and electrical items
+(`garmisch_wbm-timing-17`) passes every item at SS, TT and FF in every
+mode, with +2.4 ps of setup at SS and +1.7 ps of hold at FF, and its power
+and drop pass in both modes (`runs/garmisch_wbm_eighth_pass.rst`). The timer's audit has no verdict:
 its sessions run one after another, and on the RTL before the slots the
 functional mode's session alone took over two hours. Every miss stands in
 `signoff/pending`. The RTL is frozen at commit b3b908c, with the later
@@ -44,15 +43,15 @@ changes listed in the plan's RTL freeze section.
 | Bank power at SS | | 85.6 mW func | `merge_bank-signoff-10` |
 | Bank routing, DRC, LVS, gate-level runs | clean | pass | `merge_bank-signoff-10` |
 | Top sign-off, whole | PASS | OPEN, 21 groups pass (DRC, LVS, gate-level runs, equivalence, power, mutants, coverage and levels among them); open: setup -152.3 ps at SS, shift hold -10.1 ps at FF, drop 2.77%, timing audit without verdict, size, goal | `garmisch_wbm-signoff-5` on `garmisch_wbm-final-7` |
-| Top setup and hold, present layout | met at SS, FF and TT | setup -18.4 ps at SS in func and capture (16 endpoints, -0.23 ns, open), met at TT and FF and in shift; hold met everywhere (+7.1 ps); electrical met | `garmisch_wbm-timing-15` on `garmisch_wbm-final-19` |
-| Top static drop and power | 1.6% of the supply | pass: 1.36% VDD and 1.33% VSS in func, 0.22% and 0.25% in shift; 133.6 mW in func and 72.9 mW in shift at SS; with the bank's drop at 1.25 times peak 2.30% against 3% (`make check-drop`, pass) | `garmisch_wbm-ir-7` and `garmisch_wbm_shift-ir-7` on `garmisch_wbm-final-19` |
-| Scan chains | 8 per level, within 10% | bank 8 x 1,354, top 8 x 3,606 to 3,607 | `make own-checks` on `garmisch_wbm-final-19` |
-| Scan shift through every chain | no mismatch at SS and FF | pass on the routed netlists of both levels, 282,835 scan_out bits at each corner, with the chain definitions traced from the routed DEFs | `make scan-shift` on the sign-off netlists of `garmisch_wbm-ir-4` (layout `garmisch_wbm-final-11`) and `merge_bank-signoff-7`; not run on `garmisch_wbm-final-19` |
-| Stagger spacing | 0.8 ns at SS and FF | 1.43 ns at SS, 0.90 ns at FF | `make own-checks` on `garmisch_wbm-final-19` |
-| Flat timing, both levels | met in every mode at SS and FF | setup -15.2 ps at SS in func and capture (open), met in shift; hold met in every mode (+7.0 ps at FF) | `make own-checks` on `garmisch_wbm-final-19` |
-| Core clock insertion and skew | 600 ps at SS, 100 ps | latest 566.1 ps at SS; skew over all 72,254 registers of both levels 79.5 ps at SS and 102.6 ps at FF (open at FF); 53.5 and 85.8 ps on final-13 | `make own-checks` on `garmisch_wbm-final-19` and `-13` |
-| AXI4-Lite clock insertion | 700 ps at SS | 669.3 ps, skew 21.3 ps over its 68 registers | `make own-checks` on `garmisch_wbm-final-19` |
-| SLVT share | at most 32% | bank 6.0%, top 15.2%, all 10.4% | `make own-checks` on `garmisch_wbm-final-19` |
+| Top setup and hold, present layout | met at SS, FF and TT | met in every mode and corner: setup +2.4 ps at SS, hold +1.7 ps at FF; electrical met | `garmisch_wbm-timing-17` on `garmisch_wbm-final-21` |
+| Top static drop and power | 1.6% of the supply | pass: 1.36% VDD and 1.33% VSS in func, 0.24% and 0.25% in shift; 474.6 mW in func with each bank at the 85.57 mW of its own run, and 72.3 mW in shift, at SS; with the bank's drop at 1.25 times peak 2.30% against 3% (`make check-drop`, pass) | `garmisch_wbm-ir-8` and `garmisch_wbm_shift-ir-8` on `garmisch_wbm-final-21` |
+| Scan chains | 8 per level, within 10% | bank 8 x 1,354, top 8 x 3,606 to 3,607 | `make own-checks` on `garmisch_wbm-final-21` |
+| Scan shift through every chain | no mismatch at SS and FF | pass on the routed netlists of both levels, 360,993 scan_out bits at each corner, with the chain definitions of all 40 chains traced from the routed DEFs | `make scan-shift` on the netlists of `garmisch_wbm-timing-17` (layout `garmisch_wbm-final-21`) and `merge_bank-signoff-10` (`garmisch_wbm-scan-shift-21`) |
+| Stagger spacing | 0.8 ns at SS and FF | 1.41 ns at SS, 0.89 ns at FF | `make own-checks` on `garmisch_wbm-final-21` |
+| Flat timing, both levels | met in every mode at SS and FF | met: no setup end misses in any mode; hold +1.8 ps at FF | `make own-checks` on `garmisch_wbm-final-21` |
+| Core clock insertion and skew | 600 ps at SS, 100 ps | latest 579.2 ps at SS; skew over all 72,254 registers of both levels 71.2 ps at SS and 63.7 ps at FF | `make own-checks` on `garmisch_wbm-final-21` |
+| AXI4-Lite clock insertion | 700 ps at SS | 696.1 ps, skew 24.1 ps over its 68 registers | `make own-checks` on `garmisch_wbm-final-21` |
+| SLVT share | at most 32% | bank 6.0%, top 11.2%, all 8.5% | `make own-checks` on `garmisch_wbm-final-21` |
 | Four-state reset run | no control output unknown | pass | `make xcheck` |
 | Bench in four states | 12 pass, every flop unknown at the start | 12 pass | `make bench-four-state`, commit 50b172e |
 | Protocol models | no error, broken variants fail | pass | `make model` |
@@ -102,7 +101,7 @@ it ends with a table of every step's result and verdict. It exits non-zero
 if any step failed or did not run. A sign-off verdict of FAIL counts as a
 failure, while OPEN and the PARTIAL of a shift variant do not.
 
-In this session's runs the bank's layout took about 3 minutes from
+In the recorded runs the bank's layout took about 3 minutes from
 synthesis to views and the top's about 35 at eight threads
 (`garmisch_wbm-final-12`), the bank's whole sign-off about 30 minutes
 (`merge_bank-signoff-10`), and the top's whole sign-off took about
@@ -138,13 +137,9 @@ OpenSTA. The manifest names a partial run as such.
 
 ## Known limitations
 
-- The top misses setup by 18.4 ps at SS in func and capture on
-  `garmisch_wbm-final-19`, on 16 paths from bank 0's offer pins into the
-  tracker's valid bits. Bank 0 stands at the west end, 430 um from the
-  tracker, and the allocation takes each bank's offer hit and the pick in
-  the same cycle (`runs/garmisch_wbm_seventh_pass.rst`).
-- The core clock's skew over every register of both levels is 102.6 ps at
-  FF against 100 ps (79.5 ps at SS), in `make own-checks` on final-19.
+- The top meets setup at SS by only 2.4 ps and hold at FF by 1.7 ps on
+  `garmisch_wbm-final-21`, and the AXI4-Lite tree's latest register stands
+  3.9 ps inside its 700 ps limit.
 - The timer's audit of the top has no verdict. Its sessions run one after
   another at one thread, one for each mode at SS. On the RTL before the
   ingress slots the functional mode's session took 64 and 62 minutes for
