@@ -53,6 +53,8 @@
       "rtl/reset_control.sv",
       "rtl/rmw_engine.sv",
       "rtl/scan_ports.sv",
+      "rtl/signal_and.sv",
+      "rtl/signal_buffer.sv",
       "rtl/sram_64x256.sv",
       "rtl/stagger_delay_line.sv",
       "rtl/sync_cell.sv",
