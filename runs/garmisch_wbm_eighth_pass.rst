@@ -125,3 +125,32 @@ sign-off runs. At SS and at FF every chain shifted, captured and unloaded with n
 In shift, ``garmisch_wbm_shift-ir-8`` passes at 72.3 mW, with a drop of 0.24% on VDD and 0.25% on VSS.
 ``make check-drop`` with the bank's runs (``merge_bank-signoff-10`` and ``merge_bank_shift-signoff-10``)
 reads 1.36 + 0.48 = 1.84% on VDD in func, 2.30% at 1.25 times peak, and 0.38% in shift, against 3%: pass.
+
+Function and mutants
+--------------------
+
+``make function-garmisch_wbm`` on the RTL of this pass passes the bench (12 runs), coverage (99.7% of lines,
+99.4% of branches) and mutants: 27 of 30 caught and 19 of 20 control mutants. The bench's ``workload`` run
+still reads 992.3 evictions per 1,000 cycles, and 646.7 at a read latency of 60. The survivors:
+
+=========== =============================================================================================
+Mutant      Where, and why it survives
+=========== =============================================================================================
+2           ``bank_control.sv:198``, a stuck bit of bank 3's flush line count, as before
+16          ``delay_cell.sv:8``, a stuck stagger delay cell, which no functional run can see
+29          ``signal_buffer.sv:10``, bank 1's offer address bit 12 inverted into its copy's compare (new)
+99 control  ``outbound_queue.sv:255``, a queue macro's write enable stuck at 1, as before
+=========== =============================================================================================
+
+Mutant 29 makes bank 1's offer compare miss every real hit. In the bench's traffic no picked offer ever
+hits the tracker: a copy of the mutant that prints each cycle in which the compare and a direct compare
+differ shows 10,975 such cycles in ``same_line``, every one with bank 1's offer not picked. The ingress
+holds every eviction to a line with an operation outstanding, so a bank can offer such a line only in a
+short window that the bench's traffic does not reach, and the hit is a guard for that window. The new
+assertion ``a_offer_hit`` fails on the mutant in RTL simulation (``same_line`` at 85.9 ns, ``workload`` at
+475.9 ns), but the sign-off's mutant runs do not evaluate the RTL's assertions, so the mutant stays a
+survivor. A bench check of the interface's ordering rule at the memory ports (no read of a line accepted
+while an earlier RMW read of it waits for its write, or in the cycle of a write to it) was tried and taken
+out: it did not fail on this mutant, nor on one that also turned off the ingress hold, where the bench's
+existing checks failed 493 times (among them 14 writes to a line whose RMW read was unanswered), so it was
+never seen to fail. A directed run that makes a bank offer a line in flight is still to be written.
