@@ -154,3 +154,15 @@ while an earlier RMW read of it waits for its write, or in the cycle of a write 
 out: it did not fail on this mutant, nor on one that also turned off the ingress hold, where the bench's
 existing checks failed 493 times (among them 14 writes to a line whose RMW read was unanswered), so it was
 never seen to fail. A directed run that makes a bank offer a line in flight is still to be written.
+
+A whole run of final-19 that the memory killer stopped
+------------------------------------------------------
+
+``garmisch_wbm-signoff-6``, the whole sign-off of final-19 at patience 3 and ``-j 4``, passed 21 groups
+(equivalence, rtl, crossings, power, ir, lvs, gate-level runs among them; slack open at -18.4 ps) in its
+first 45 minutes. About an hour in, while the slack and power runs of final-20 and final-21 ran beside it,
+the kernel's memory killer stopped the sign-off's own process at 12.4 GB of resident memory, and the run
+ended with no verdict. Its timer sessions went on alone: the audit's sessions of the functional and capture
+modes ran side by side, not one after the other as in ``garmisch_wbm-audit-3``, and both ended their two
+passes over 2,621 ports after 68 minutes. The shift mode's session had not started. A whole top run needs
+the machine to itself; runs beside it must stay small.
