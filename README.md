@@ -31,10 +31,10 @@ changes listed in the plan's RTL freeze section.
 |---|---|---|---|
 | Sustained rate at width 8, read latency 20 | 1.0 eviction per cycle | 0.992 (open); a single seed moves by about 10 with any change of timing, 0.985 over seeds 1 to 20 with the slots alone | bench `workload`, commit bb96753; `runs/garmisch_wbm_ingress_slots.rst` |
 | Rate at read latency 4 and 60 | at least 980; 48 / (L + 14) within 10% | pass; 1.001 at 4, 0.647 against 0.649 at 60 | bench `latency`, commit bb96753 |
-| Bench runs | 12 pass | 12 pass at both levels | `make function` on commit 50b172e |
-| Mutants caught, top | 85% of 30, 70% of 20 control | 93% (28 of 30), 95% control (19 of 20) | `make function` on commit 50b172e |
-| Mutants caught, bank | 85% of 30, 70% of 20 control | 90% (27 of 30, one set aside), 90% control (18 of 20) | `make function` on commit 50b172e |
-| Coverage, lines and branches | 90% | top 99.7% and 99.4%, bank 99.6% and 98.9% | `make function` on commit 50b172e |
+| Bench runs | 12 pass | 12 pass at both levels | `make function` on the RTL of commit d77473f |
+| Mutants caught, top | 85% of 30, 70% of 20 control | 90% (27 of 30), 95% control (19 of 20); the new survivor in the offer compare is explained in `runs/garmisch_wbm_eighth_pass.rst` | `make function` on the RTL of commit d77473f |
+| Mutants caught, bank | 85% of 30, 70% of 20 control | 90% (27 of 30, one set aside), 90% control (18 of 20) | `make function` on the RTL of commit d77473f |
+| Coverage, lines and branches | 90% | top 99.7% and 99.4%, bank 99.6% and 98.9% | `make function` on the RTL of commit d77473f |
 | Bank cells | 25,000 planned, at most 75,000 | 28,745 after synthesis, with the tag check bits | `merge_bank-signoff-10` |
 | Top cells | 75,000 planned, at most 112,500 | 83,357 after synthesis of the present RTL, 28,996 of them registers, with the 2,468 registers of the request stage | synthesis of commit e0556f4 (`make garmisch_wbm-synth`) |
 | Bank outline | at most 18,800 um2 | 18,525 um2, 136.134 x 136.08 um, held within the goal a little over 53% utilization | `merge_bank-signoff-10` |
@@ -53,7 +53,7 @@ changes listed in the plan's RTL freeze section.
 | AXI4-Lite clock insertion | 700 ps at SS | 696.1 ps, skew 24.1 ps over its 68 registers | `make own-checks` on `garmisch_wbm-final-21` |
 | SLVT share | at most 32% | bank 6.0%, top 11.2%, all 8.5% | `make own-checks` on `garmisch_wbm-final-21` |
 | Four-state reset run | no control output unknown | pass | `make xcheck` |
-| Bench in four states | 12 pass, every flop unknown at the start | 12 pass | `make bench-four-state`, commit 50b172e |
+| Bench in four states | 12 pass, every flop unknown at the start | 12 pass | `make bench-four-state` on the RTL of commit d77473f |
 | Protocol models | no error, broken variants fail | pass | `make model` |
 
 The run names refer to `runs/runs.csv` and the records beside it. Figures
@@ -149,7 +149,13 @@ OpenSTA. The manifest names a partial run as such.
   four hours of a whole run. `patience` is set to 3 from that estimate.
 - `make signoff` has not yet been run end to end.
 - The surviving mutants of the bench are listed in
-  `runs/garmisch_wbm_fault_injection.rst`.
+  `runs/garmisch_wbm_eighth_pass.rst` (top) and
+  `runs/garmisch_wbm_fault_injection.rst` (bank). A new one inverts a bit
+  of bank 1's offer address into its copy's compare: no bench run makes a
+  bank offer a line that the tracker holds, so the compare's hit is never
+  used while its offer is picked. The RTL assertion `a_offer_hit` fails on
+  it, but the sign-off's mutant runs do not evaluate assertions, and a
+  directed run is still to be written.
 - The 16-entry ordering tracker sets the sustained rate. One eviction per
   cycle is not quite reached at a 20-cycle read latency (0.992 in the
   bench on the present RTL, 0.985 over 20 seeds with the slots alone),
