@@ -166,3 +166,22 @@ ended with no verdict. Its timer sessions went on alone: the audit's sessions of
 modes ran side by side, not one after the other as in ``garmisch_wbm-audit-3``, and both ended their two
 passes over 2,621 ports after 68 minutes. The shift mode's session had not started. A whole top run needs
 the machine to itself; runs beside it must stay small.
+
+Whole run of final-21
+---------------------
+
+``garmisch_wbm-signoff-7`` is the whole sign-off of final-21 at patience 3 and ``-j 4`` (commit d77473f,
+with the bank's views and GDS of ``merge_bank-signoff-10``), started at 02:30 with only the test command's runs beside
+it. Every group that it judged in its first two and a quarter hours passed: lock, size, structure, design,
+placement, grid, crossings, coverage, rtl, bench, macros, equiv, power, lvs, parasitics, electrical, slack
+(54 of 54 items), corners, ir, gatesim, routing, mutants and drc (354 of the die's 1,770 windows, as the
+command draws them). The excerpt is ``runs/signoff/garmisch_wbm_signoff7.txt``.
+
+The timer's audit ran its functional and capture sessions side by side, from 03:02 and 03:06, and both
+ended their two passes over 2,621 ports at 04:26 and 04:30, after 84 minutes each, about 60 ports a minute in
+the first pass. The shift mode's session started at 04:26, searched inside its clock groups for 43 minutes,
+and then took its ports at about 6 a minute: it had reached the 80th of 2,621 ports of its first pass when
+the run was stopped at 05:23, two hours and 53 minutes in. The clocks, sdc, constrained and exceptions
+groups, and levels, goals, faults and record, had not been judged, and the run gave no verdict. At that
+pace the shift session's first pass alone would take seven to eight hours, so whether patience 3 lets it end,
+and where its time goes, are the next things to measure.

@@ -203,3 +203,4 @@ garmisch_wbm-checks-21,garmisch_wbm,own checks on final-21 with timing-17's para
 garmisch_wbm-scan-shift-21,garmisch_wbm,scan shift simulation on timing-17's netlist of final-21 and merge_bank-signoff-10's bank netlist with chain definitions traced from both routed DEFs (40 chains; 360993 scan_out bits at SS and at FF; 0 mismatches; captured state equal at both corners; pass),,,,,,
 garmisch_wbm_shift-ir-8,garmisch_wbm,sign-off power and drop in the shift variant on final-21 (72.3 mW; drop 0.24% VDD and 0.25% VSS; pass; make check-drop 2.30% func and 0.40% shift at 1.25 times peak; pass),,,,,,
 garmisch_wbm-signoff-6,garmisch_wbm,whole sign-off of final-19 at patience 3 and -j 4 (21 groups passed up to gatesim; slack open at -18.4 ps; stopped when the memory killer took the sign-off's own process at about 12.4 GB while two other sign-off runs of final-20 and final-21 ran beside it; the audit's func and capture sessions ran side by side from 00:54 and ended their two passes at 02:02; no verdict),,,,,,
+garmisch_wbm-signoff-7,garmisch_wbm,whole sign-off of final-21 at patience 3 and -j 4 on commit d77473f (25 groups pass: slack 54 of 54; drc; lvs; routing; gatesim; mutants 27 of 30 and 19 of 20; equiv; power; ir; audit func and capture sessions 84 minutes each side by side; shift session at port 80 of 2621 after 57 minutes when stopped at 05:23; no verdict),2.4,0.0,1.7,,,

@@ -14,18 +14,20 @@ four times, with 62 SRAM macros in all.
 The design is **not signed off**. The merge bank, with SEC-DED check bits
 in every tag row, passes its whole sign-off (`SIGNOFF PASS`, run
 `merge_bank-signoff-10` on commit 35aa757), and its shift variant passes
-power and drop. The top's last whole sign-off ended `SIGNOFF OPEN`
-(`garmisch_wbm-signoff-5`, commit 9d3152b, layout `garmisch_wbm-final-7`).
-The present top layout, `garmisch_wbm-final-21` (commit 26286b0), gives
-each bank's offer compare its own address buffers and each grant its own
-last gate. Its sign-off of equivalence, slack and electrical items
-(`garmisch_wbm-timing-17`) passes every item at SS, TT and FF in every
-mode, with +2.4 ps of setup at SS and +1.7 ps of hold at FF, and its power
-and drop pass in both modes (`runs/garmisch_wbm_eighth_pass.rst`). The timer's audit has no verdict:
-its sessions run one after another, and on the RTL before the slots the
-functional mode's session alone took over two hours. Every miss stands in
-`signoff/pending`. The RTL is frozen at commit b3b908c, with the later
-changes listed in the plan's RTL freeze section.
+power and drop. The present top layout, `garmisch_wbm-final-21` (commit
+26286b0), gives each bank's offer compare its own address buffers and
+each grant its own last gate. Its whole sign-off, `garmisch_wbm-signoff-7`
+on commit d77473f, passed every group that it judged: equivalence, rtl,
+bench, coverage, mutants, gate-level runs, power, drop, routing, DRC, LVS,
+electrical items and slack, with every timing item met at SS, TT and FF in
+every mode (+2.4 ps of setup at SS, +1.7 ps of hold at FF). The timer's
+audit ran its functional and capture sessions side by side in 84 minutes
+each; the shift mode's session had reached the 80th of 2,621 ports of its first pass after 57 minutes, 43 of them in its search inside the clock groups, when the run was stopped, so the audit
+(`sdc`, `exceptions`, `clocks`, `constrained`) has no verdict, and the
+run gave none (`runs/garmisch_wbm_eighth_pass.rst`). The throughput goal
+stays open. Every miss stands in `signoff/pending`. The RTL is frozen at
+commit b3b908c, with the later changes listed in the plan's RTL freeze
+section.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -42,7 +44,7 @@ changes listed in the plan's RTL freeze section.
 | Bank static drop | 0.8% of the supply | pass, 0.48% VDD and 0.50% VSS in func, 0.06% and 0.07% in shift | `merge_bank-signoff-10`, `merge_bank_shift-signoff-10` |
 | Bank power at SS | | 85.6 mW func | `merge_bank-signoff-10` |
 | Bank routing, DRC, LVS, gate-level runs | clean | pass | `merge_bank-signoff-10` |
-| Top sign-off, whole | PASS | OPEN, 21 groups pass (DRC, LVS, gate-level runs, equivalence, power, mutants, coverage and levels among them); open: setup -152.3 ps at SS, shift hold -10.1 ps at FF, drop 2.77%, timing audit without verdict, size, goal | `garmisch_wbm-signoff-5` on `garmisch_wbm-final-7` |
+| Top sign-off, whole | PASS | no verdict: every judged group passes (25 of them, slack and DRC among them); the audit's shift session had reached the 80th of 2,621 ports of its first pass after 57 minutes, 43 of them in its search inside the clock groups, when the run was stopped; goal open | `garmisch_wbm-signoff-7` on `garmisch_wbm-final-21` |
 | Top setup and hold, present layout | met at SS, FF and TT | met in every mode and corner: setup +2.4 ps at SS, hold +1.7 ps at FF; electrical met | `garmisch_wbm-timing-17` on `garmisch_wbm-final-21` |
 | Top static drop and power | 1.6% of the supply | pass: 1.36% VDD and 1.33% VSS in func, 0.24% and 0.25% in shift; 474.6 mW in func with each bank at the 85.57 mW of its own run, and 72.3 mW in shift, at SS; with the bank's drop at 1.25 times peak 2.30% against 3% (`make check-drop`, pass) | `garmisch_wbm-ir-8` and `garmisch_wbm_shift-ir-8` on `garmisch_wbm-final-21` |
 | Scan chains | 8 per level, within 10% | bank 8 x 1,354, top 8 x 3,606 to 3,607 | `make own-checks` on `garmisch_wbm-final-21` |
@@ -104,9 +106,11 @@ failure, while OPEN and the PARTIAL of a shift variant do not.
 In the recorded runs the bank's layout took about 3 minutes from
 synthesis to views and the top's about 35 at eight threads
 (`garmisch_wbm-final-12`), the bank's whole sign-off about 30 minutes
-(`merge_bank-signoff-10`), and the top's whole sign-off took about
-2 h 45 min before (`garmisch_wbm-signoff-5`), so a run should take about
-four hours. `make signoff` has not yet been run end to end. At its widest it
+(`merge_bank-signoff-10`), and the top's whole sign-off of final-21 had
+run 2 h 53 min when it was stopped with the audit's shift session
+unfinished (`garmisch_wbm-signoff-7`); that session took its ports at
+about a tenth of the pace of the other two, so how long a whole top run
+takes is not yet known. `make signoff` has not yet been run end to end. At its widest it
 runs three steps and 14 threads (the top's layout at eight, the bank's
 sign-off at four and its shift variant at two), and the top's whole
 sign-off alone grows past 14 GB, so it needs a machine of 15 cores and
@@ -140,13 +144,10 @@ OpenSTA. The manifest names a partial run as such.
 - The top meets setup at SS by only 2.4 ps and hold at FF by 1.7 ps on
   `garmisch_wbm-final-21`, and the AXI4-Lite tree's latest register stands
   3.9 ps inside its 700 ps limit.
-- The timer's audit of the top has no verdict. Its sessions run one after
-  another at one thread, one for each mode at SS. On the RTL before the
-  ingress slots the functional mode's session took 64 and 62 minutes for
-  its two passes (`garmisch_wbm-audit-3`). On final-19 its first 494 ports
-  took 1.07 s each against 1.85 s on final-13 (`garmisch_wbm-audit-4`,
-  stopped), so a session should take about 80 minutes and the audit about
-  four hours of a whole run. `patience` is set to 3 from that estimate.
+- The timer's audit of the top has no verdict. On final-21 its
+  functional and capture sessions ran side by side and took 84 minutes
+  each for their two passes; the shift mode's session had reached the 80th of 2,621 ports of its first pass after 57 minutes, 43 of them in its search inside the clock groups, when the run was stopped
+  (`garmisch_wbm-signoff-7`). `patience` is 3.
 - `make signoff` has not yet been run end to end.
 - The surviving mutants of the bench are listed in
   `runs/garmisch_wbm_eighth_pass.rst` (top) and
