@@ -38,7 +38,7 @@ section.
 | Mutants caught, bank | 85% of 30, 70% of 20 control | 90% (27 of 30, one set aside), 90% control (18 of 20) | `make function` on the RTL of commit d77473f |
 | Coverage, lines and branches | 90% | top 99.7% and 99.4%, bank 99.6% and 98.9% | `make function` on the RTL of commit d77473f |
 | Bank cells | 25,000 planned, at most 75,000 | 28,745 after synthesis, with the tag check bits | `merge_bank-signoff-10` |
-| Top cells | 75,000 planned, at most 112,500 | 83,357 after synthesis of the present RTL, 28,996 of them registers, with the 2,468 registers of the request stage | synthesis of commit e0556f4 (`make garmisch_wbm-synth`) |
+| Top cells | 75,000 planned, at most 112,500 | 83,357 after synthesis, 28,996 of them registers, with the 2,468 registers of the request stage; commit e5f1f92 then adds 164 instantiated cells (offer buffers and grant cells), and the size check of `garmisch_wbm-signoff-7` passes | synthesis of commit e0556f4 (`make garmisch_wbm-synth`) |
 | Bank outline | at most 18,800 um2 | 18,525 um2, 136.134 x 136.08 um, held within the goal a little over 53% utilization | `merge_bank-signoff-10` |
 | Bank setup and hold at sign-off | met at SS and FF | +0.7 ps setup, +8.3 ps hold | `merge_bank-signoff-10` |
 | Bank static drop | 0.8% of the supply | pass, 0.48% VDD and 0.50% VSS in func, 0.06% and 0.07% in shift | `merge_bank-signoff-10`, `merge_bank_shift-signoff-10` |
