@@ -680,7 +680,11 @@ module outbound_queue
 
   // Check the passed reads and the open count
   a_bypass_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) bypass_count <= 3'(BYPASS_SLOTS));
-  a_open_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) writes_open <= PTR_W'(QUEUE_ENTRIES + 2) && !(queue_write_accept && writes_open == '0));
+  // An open write is an entry in the macros or a head slot, or sits in the output register or the skid.
+  a_open_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    writes_open <= PTR_W'(QUEUE_ENTRIES + HEAD_SLOTS + 2)
+    && 9'(writes_open) <= 9'(unread) + 9'(head_used) + 9'(mcw_valid) + 9'(skid_valid)
+    && !(queue_write_accept && writes_open == '0));
 
   // Check the port stages
   a_read_out_has_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !read_out_full || read_out_ahead <= writes_pending);

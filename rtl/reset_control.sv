@@ -18,10 +18,13 @@ module reset_control
 );
 
   localparam int HOLD_W = 3;
+  localparam int OVERLAP_CYCLES = 15;
 
   logic core_pipe_n;
   logic core_release_n;
   logic axi_seen_n;
+  logic both_low;
+  logic [OVERLAP_CYCLES-2:0] overlap;
   logic power_on;
   logic power_on_d;
   logic [HOLD_W-1:0] hold_count;
@@ -54,7 +57,16 @@ module reset_control
   assign core_in_reset = ~core_rst_n;
 
   // Detect a power-on reset
-  assign power_on = ~bank_rst_n & ~axi_seen_n;
+  // Both synchronized resets must have been low together for 15 cycles, so that every overlap of 16 cycles at the
+  // pins is taken, whatever the two synchronizers add or take away at its ends. A shorter overlap acts as the two
+  // resets alone. A shift register, not a counter, so that a four-state simulation that starts in reset fills it.
+  assign both_low = ~bank_rst_n & ~axi_seen_n;
+
+  always_ff @(posedge clk) begin
+    overlap <= {overlap[OVERLAP_CYCLES-3:0], both_low};
+  end
+
+  assign power_on = both_low & (&overlap);
 
   always_ff @(posedge clk) begin
     power_on_d <= power_on;

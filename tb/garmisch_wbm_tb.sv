@@ -187,6 +187,7 @@ module garmisch_wbm_tb;
   int latency_min = 20;
   int latency_max = 20;
   int mcw_ready_pct = 100;
+  int mcw_ready_every = 0;
   int mcr_ready_pct = 100;
   int mcd_gap_pct = 0;
   bit out_of_order;
@@ -319,7 +320,7 @@ module garmisch_wbm_tb;
 
   // Memory controller driver
   task automatic drive_memory();
-    mcw_ready = traffic.percent(mcw_ready_pct);
+    mcw_ready = mcw_ready_every > 0 ? cycle % mcw_ready_every == 0 : traffic.percent(mcw_ready_pct);
     mcr_ready = traffic.percent(mcr_ready_pct);
     if (response != null && mcd_accept) response = null;
     if (response == null && !traffic.percent(mcd_gap_pct)) begin
@@ -2713,6 +2714,124 @@ module garmisch_wbm_tb;
     final_checks();
   endtask
 
+  // Overlapping core and AXI4-Lite resets
+
+  function automatic int held_tag(line_addr_t line);
+    foreach (read_queue[i]) if (read_queue[i].line == line) return int'(read_queue[i].tag);
+    return -1;
+  endfunction
+
+  function automatic int reads_left(line_addr_t lines [4]);
+    int count;
+    count = 0;
+    foreach (lines[i]) begin
+      foreach (read_queue[j]) if (read_queue[j].line == lines[i]) count++;
+      if (response != null && response.line == lines[i]) count++;
+    end
+    return count;
+  endfunction
+
+  // Drive both reset pins by the cycle, counted from the first step
+  task automatic overlap_resets(int core_fall, int axi_fall, int core_rise, int axi_rise, bit power_on);
+    for (int step = 0; step <= core_rise || step <= axi_rise; step++) begin
+      if (step == core_fall) begin
+        core_reset_assert();
+        for (int c = 0; c < 2; c++) ev_queue[c].delete();
+      end
+      if (step == axi_fall) axi_reset_assert();
+      if (step == core_rise) core_reset_release(power_on);
+      if (step == axi_rise) axi_reset_release();
+      wait_cycles(1);
+    end
+  endtask
+
+  // An overlap of 13 cycles or less must act as the two resets alone, and one of 16 or more as a power-on reset.
+  // Between those the block may take either, so no case lands there.
+  task automatic run_reset_overlap();
+    line_addr_t old_lines [4];
+    line_addr_t new_lines [4];
+    int old_tags [4];
+    int new_tag;
+    int slot;
+    int epoch;
+    bit [31:0] status;
+    bit [31:0] value;
+    // Cycles of the rst_n fall, axi_aresetn fall, rst_n rise and axi_aresetn rise, and whether that is a power-on reset
+    int cases [5][5] = '{'{0, 10, 23, 30, 0}, '{4, 0, 24, 17, 0}, '{0, 6, 22, 30, 1}, '{3, 0, 25, 19, 1}, '{0, 2, 50, 42, 1}};
+
+    progress("reset overlap: power-on reset, then four RMW reads held at the controller");
+    power_on_reset();
+    latency_min = 20;
+    latency_max = 20;
+    out_of_order = 1'b0;
+    check_id();
+    read_status(status);
+    if (status[31:24] != 0) fail($sformatf("epoch %0d after power-on reset", status[31:24]));
+    for (int i = 0; i < 4; i++) begin
+      line_with_rmw_held(i, 4 + i, old_lines[i]);
+      wait_held_read(old_lines[i], slot);
+      old_tags[i] = held_tag(old_lines[i]);
+      if (old_tags[i] >> 4 != 0) fail($sformatf("read of line %h carries tag %h before any core reset", old_lines[i], old_tags[i]));
+    end
+
+    // Overlap the pins for 10 cycles
+    progress("rst_n low from cycle 0 to 24, axi_aresetn from 14 to 30, low together for 10 cycles");
+    overlap_resets(0, 14, 24, 30, 1'b0);
+    wait_cycles(16);
+    read_status(status);
+    progress($sformatf("STATUS %h after the overlap", status));
+    if (status[31:24] != 1) fail($sformatf("epoch %0d after resets that overlapped for 10 cycles, expected 1", status[31:24]));
+
+    // Make four new RMW victims in the same sets, their reads held too
+    progress("four new RMW reads while the old responses are held");
+    for (int i = 0; i < 4; i++) begin
+      line_with_rmw_held(i, 4 + i, new_lines[i]);
+      wait_held_read(new_lines[i], slot);
+      new_tag = held_tag(new_lines[i]);
+      progress($sformatf("line %h read with tag %h, the held read of line %h with tag %h", new_lines[i], new_tag, old_lines[i], old_tags[i]));
+      foreach (old_tags[j]) if (new_tag == old_tags[j]) fail($sformatf("read of line %h reuses tag %h of a read held across the reset", new_lines[i], new_tag));
+    end
+
+    // Answer the old reads first, then the new ones
+    progress("the controller answers the four old reads, then the four new ones");
+    foreach (old_lines[i]) hold_line.delete(old_lines[i]);
+    wait_cycles(1);
+    while (reads_left(old_lines) > 0) wait_cycles(1);
+    wait_cycles(20);
+    foreach (new_lines[i]) hold_line.delete(new_lines[i]);
+    wait_reads_done();
+    wait_quiet();
+    reg_read(REG_STALE, value);
+    progress($sformatf("STALE_RESPONSES %0d, model %0d", value, model.stale_count));
+    if (value != 4 || model.stale_count != 4) fail($sformatf("STALE_RESPONSES %0d and the model %0d after four old responses, expected 4", value, model.stale_count));
+    check_counters("after the old and new responses");
+
+    // Try overlaps at both ends of the band, with nothing outstanding
+    foreach (cases[i]) begin
+      start_background_traffic(4, 20);
+      wait_cycles(150);
+      stop_background_traffic();
+      wait_quiet();
+      epoch = cases[i][4] ? 0 : (model.epoch + 1) % 256;
+      progress($sformatf("rst_n low from cycle %0d to %0d, axi_aresetn from %0d to %0d, low together for %0d cycles",
+                         cases[i][0], cases[i][2], cases[i][1], cases[i][3],
+                         (cases[i][2] < cases[i][3] ? cases[i][2] : cases[i][3]) - (cases[i][0] > cases[i][1] ? cases[i][0] : cases[i][1])));
+      if (cases[i][4]) drop_reads();
+      overlap_resets(cases[i][0], cases[i][1], cases[i][2], cases[i][3], 1'(cases[i][4]));
+      wait_cycles(16);
+      read_status(status);
+      if (status[31:24] != epoch) begin
+        fail($sformatf("epoch %0d after the overlap, expected %0d (%s)", status[31:24], epoch, cases[i][4] ? "a power-on reset" : "the two resets alone"));
+      end
+      check_counters("after the overlap");
+    end
+
+    start_background_traffic(4, 20);
+    wait_cycles(200);
+    stop_background_traffic();
+    final_checks();
+  endtask
+
   // Stop scan_clk low and let the last pulse leave the delay line
   task automatic scan_clock_quiet();
     scan_clk_run = 1'b0;
@@ -2757,12 +2876,65 @@ module garmisch_wbm_tb;
   endtask
 
   // Shift peak for power, outside the twelve bench runs
-  // Alternating bits on every scan input make every flop toggle at each shift edge once the chains are
-  // full. The longest chain holds 2,583 flops, so the window opens after 2,600 pulses.
+  // The longest chain is a top chain of 3,607 cells, which a few port registers lengthen, so 3,700 pulses fill
+  // every chain with about 90 to spare before the window opens.
+  localparam int SHIFT_FILL = 3700;
+  localparam int SHIFT_WINDOW = 200;
+
+  // Scan outputs seen at each pulse: whether each ever left 0, its last missed toggle in the fill, and its
+  // missed toggles in the window
+  bit [39:0] shift_carries;
+  int shift_settled [40];
+  int shift_misses [40];
+
+  // Judge each shift group on its own
+  // The top's power run has the top's chains with the banks as RTL, and the bank's run has the banks' chains
+  // inside the top's RTL. An output that held 0 throughout carries no chain.
+  task automatic shift_toggle_check();
+    int groups;
+    groups = 0;
+    for (int group = 0; group < 5; group++) begin
+      string name;
+      int carrying;
+      int settled;
+      int misses;
+      int worst;
+      name = group == 0 ? "top" : $sformatf("bank %0d", group - 1);
+      carrying = 0;
+      settled = 0;
+      misses = 0;
+      worst = -1;
+      for (int k = 8 * group; k < 8 * group + 8; k++) begin
+        if (!shift_carries[k]) continue;
+        carrying++;
+        if (shift_settled[k] > settled) settled = shift_settled[k];
+        misses += shift_misses[k];
+        if (shift_misses[k] > 0 && worst < 0) worst = k;
+      end
+      if (carrying == 0) begin
+        progress($sformatf("no %s chains, scan_out[%0d:%0d] held 0", name, 8 * group + 7, 8 * group));
+        continue;
+      end
+      groups++;
+      progress($sformatf("%s chains on %0d outputs, last toggle missed at pulse %0d of the fill, %0d missed in the window",
+                         name, carrying, settled, misses));
+      if (carrying != 8) fail($sformatf("shift power: only %0d of the %s group's eight scan outputs carry a chain", carrying, name));
+      if (misses > 0) begin
+        fail($sformatf("shift power: scan_out[%0d] missed %0d of %0d toggles in the window, so its chain was not full after %0d pulses",
+                       worst, shift_misses[worst], SHIFT_WINDOW, SHIFT_FILL));
+      end
+    end
+    if (groups == 0) begin
+      fail("shift power: no scan output carries a chain. The layout stitches the chains, so this workload needs a netlist with them.");
+    end
+  endtask
+
+  // Alternating bits on every scan input make every flop toggle at each shift edge once the chains are full
   task automatic run_shift_power();
+    logic [39:0] previous;
     int scan_start;
     int axi_start;
-    progress("shift power: alternating bits on every scan input");
+    progress($sformatf("alternating bits on every scan input, %0d pulses to fill the chains", SHIFT_FILL));
     test_active = 1'b1;
     scan_in = '0;
     scan_clock_quiet();
@@ -2772,21 +2944,29 @@ module garmisch_wbm_tb;
     scan_start = scan_rises;
     axi_start = axi_rises;
     scan_clk_run = 1'b1;
-    repeat (2600) begin
+
+    // Sample every scan output after each pulse, then change the inputs
+    previous = scan_out;
+    for (int pulse = 1; pulse <= SHIFT_FILL + SHIFT_WINDOW; pulse++) begin
       @(negedge scan_clk);
+      for (int k = 0; k < 40; k++) begin
+        if (scan_out[k] !== 1'b0) shift_carries[k] = 1'b1;
+        if ((scan_out[k] ^ previous[k]) !== 1'b1) begin
+          if (pulse > SHIFT_FILL) shift_misses[k]++;
+          else shift_settled[k] = pulse;
+        end
+      end
+      previous = scan_out;
       scan_in = ~scan_in;
-    end
-    $display("FIGURE shift_start_ns %0d", int'($realtime));
-    repeat (200) begin
-      @(negedge scan_clk);
-      scan_in = ~scan_in;
+      if (pulse == SHIFT_FILL) $display("FIGURE shift_start_ns %0d", int'($realtime));
     end
     $display("FIGURE shift_end_ns %0d", int'($realtime));
     scan_clock_quiet();
-    progress($sformatf("shift power: %0d scan_clk pulses, %0d axi_clk_out pulses", scan_rises - scan_start, axi_rises - axi_start));
+    progress($sformatf("%0d scan_clk pulses, %0d axi_clk_out pulses", scan_rises - scan_start, axi_rises - axi_start));
     if (axi_rises - axi_start != scan_rises - scan_start) begin
       fail($sformatf("shift power: axi_clk_out rose %0d times for %0d scan_clk pulses", axi_rises - axi_start, scan_rises - scan_start));
     end
+    shift_toggle_check();
   endtask
 
   // Shift and capture clocks as seen at axi_clk_out, then a power-on reset
@@ -2893,6 +3073,68 @@ module garmisch_wbm_tb;
     end
     generate_mode[0] = 0;
     generate_mode[1] = 0;
+    final_checks();
+  endtask
+
+  // Outbound queue under a held mcw_ready
+  // No limit is stated on how long the controller may hold mcw_ready low, so the queue fills and must then hold
+  // back the mesh. Every eviction is a full-mask miss to a line of its own, one plain write each.
+  task automatic run_queue_full();
+    int accepted;
+    int writes;
+    int start;
+
+    progress("queue full: power-on reset, mcw_ready 0 in every cycle, both channels offering in every cycle");
+    power_on_reset();
+    latency_min = 20;
+    latency_max = 20;
+    out_of_order = 1'b0;
+    mcw_ready_every = 0;
+    mcw_ready_pct = 0;
+    mcr_ready_pct = 100;
+    mcd_gap_pct = 0;
+    axi_bready_pct = 100;
+    axi_rready_pct = 100;
+    traffic.sets = 16;
+    traffic.full_pct = 100;
+    traffic.hit_pct = 0;
+    traffic.gap_pct = 0;
+    accepted = accepted_total;
+    writes = model.writes;
+    generate_mode[0] = 1;
+    generate_mode[1] = 1;
+    wait_cycles(500);
+
+    // Check that the mesh is held back
+    progress($sformatf("%0d evictions accepted with mcw_ready low, the last at cycle %0d; ev_ready %b%b",
+                       accepted_total - accepted, last_accept, ev_ready[1], ev_ready[0]));
+    if (cycle - last_accept < 200) fail($sformatf("an eviction was accepted %0d cycles before the end of a 500-cycle mcw_ready stall", cycle - last_accept));
+    if (ev_ready[0] !== 1'b0 || ev_ready[1] !== 1'b0) fail($sformatf("ev_ready %b%b with the outbound queue full", ev_ready[1], ev_ready[0]));
+    if (model.writes != writes) fail($sformatf("%0d writes accepted with mcw_ready low", model.writes - writes));
+
+    progress("mcw_ready 1 in every cycle");
+    accepted = accepted_total;
+    writes = model.writes;
+    start = cycle;
+    mcw_ready_pct = 100;
+    wait_cycles(300);
+    progress($sformatf("%0d cycles: %0d evictions accepted, %0d writes", cycle - start, accepted_total - accepted, model.writes - writes));
+    if (model.writes - writes < 250) fail($sformatf("only %0d writes in %0d cycles with mcw_ready at 1", model.writes - writes, cycle - start));
+
+    progress("mcw_ready 1 in one cycle of four");
+    accepted = accepted_total;
+    writes = model.writes;
+    start = cycle;
+    mcw_ready_every = 4;
+    wait_cycles(800);
+    progress($sformatf("%0d cycles: %0d evictions accepted, %0d writes", cycle - start, accepted_total - accepted, model.writes - writes));
+    if (model.writes - writes == 0 || accepted_total == accepted) fail("no progress with mcw_ready at 1 in one cycle of four");
+
+    generate_mode[0] = 0;
+    generate_mode[1] = 0;
+    mcw_ready_every = 0;
+    mcw_ready_pct = 100;
+    traffic.full_pct = 0;
     final_checks();
   endtask
 
@@ -3248,13 +3490,19 @@ module garmisch_wbm_tb;
       "core_reset": run_core_reset();
       "axi_reset": run_axi_reset();
       "both_resets": run_both_resets();
+      "reset_overlap": ;
       "hit_latency": run_hit_latency();
       "backpressure": run_backpressure();
+      "queue_full": ;
       "flush": run_flush();
       "registers": run_registers();
       "shift_power": run_shift_power();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // The bench has twelve runs at most, so two runs carry a later test each
+    if (test_name == "both_resets" || test_name == "reset_overlap") run_reset_overlap();
+    if (test_name == "backpressure" || test_name == "queue_full") run_queue_full();
     progress($sformatf("done at %0d cycles, %0d evictions, %0d writes, %0d reads", cycle, model.evictions, model.writes, model.reads));
     finish_run();
   end
