@@ -7,7 +7,9 @@ set clock_unit u_clock_reset_test
 set axi_gate_pin [get_pins $clock_unit.u_axi_gate.u_cell/CLK]
 set axi_mux_pin [get_pins $clock_unit.u_axi_mux.u_cell/Y]
 set stagger_pins [list [get_pins [list $clock_unit.u_top_mux.u_cell/B1 $clock_unit.u_axi_mux.u_cell/B1]]]
-foreach cell {31 63 95 127} {
+set stagger_cells 42
+foreach tap {1 2 3 4} {
+    set cell [expr {$tap * $stagger_cells - 1}]
     lappend stagger_pins [get_pins $clock_unit.u_stagger.g_cell\[$cell\].u_delay.u_cell/Y]
 }
 

@@ -51,8 +51,9 @@ FLAT_SLACK_MIN_PS ?= 0
 CORE_INSERTION_MAX_PS ?= 600
 AXI_INSERTION_MAX_PS ?= 700
 SKEW_MAX_PS ?= 100
-# Design plan, Shift clocks: shift edges of any two groups 0.8 ns apart
+# Design plan, Shift clocks: shift edges of any two groups 0.8 ns apart, and the groups 2 ns apart at SS
 STAGGER_SPACING_MIN_PS ?= 800
+STAGGER_GROUP_SPACING_PS ?= 2000
 # Design plan, Budgets: SLVT cells 32% at most at each level
 SLVT_SHARE_MAX_PCT ?= 32
 # Design plan, Budgets: bank utilization 53%
@@ -128,7 +129,8 @@ check-clocks: $(FLAT_FOLDER)/func_SS.figures $(FLAT_FOLDER)/func_FF.figures
 
 check-stagger: $(FLAT_FOLDER)/shift_SS.figures $(FLAT_FOLDER)/shift_FF.figures
 	@$(PYTHON) -B scripts/checks/stagger.py --folder $(FLAT_FOLDER) --mode shift --corners SS FF \
-	  --groups shift_top shift_bank0 shift_bank1 shift_bank2 shift_bank3 --spacing-min $(STAGGER_SPACING_MIN_PS)
+	  --groups shift_top shift_bank0 shift_bank1 shift_bank2 shift_bank3 --spacing-min $(STAGGER_SPACING_MIN_PS) \
+	  --tap-corner SS --tap-spacing-min $(STAGGER_GROUP_SPACING_PS)
 
 check-slvt: $(CHECK_BANK_NETLIST) $(CHECK_TOP_NETLIST)
 	@$(PYTHON) -B scripts/checks/slvt.py --bank $(CHECK_BANK_NETLIST) --top $(CHECK_TOP_NETLIST) \

@@ -330,7 +330,7 @@ module scan_shift_tb;
     if (!$value$plusargs("capture_file=%s", capture_path)) begin
       $fatal(1, "scan shift: +capture_file is not given");
     end
-    $display("[%0t] scan shift: delay cell %.2f ps, taps %.3f ns apart", $time, cell_delay_ps, cell_delay_ps * 32 / 1000);
+    $display("[%0t] scan shift: delay cell %.2f ps, taps %.3f ns apart", $time, cell_delay_ps, cell_delay_ps * 42 / 1000);
     for (int port = 0; port < CHAINS; port++) begin
       $display("[%0t] scan shift: scan_in[%0d] group %0d, %0d flops, %0d edges to scan_out, %s", $time, port,
                GROUP[port], FLOPS[port], latency(port), inverting(port) ? "inverting" : "not inverting");

@@ -23,7 +23,8 @@ set_input_transition 20 [get_ports scan_clk]
 
 # Take the rising arrival at the last cell of each tap
 # The line's end is made an endpoint by a loose max delay, since no clock is defined on this path.
-set last [get_pins {u_clock_reset_test.u_stagger.g_cell[127].u_delay.u_cell/Y}]
+set cells_per_tap 42
+set last [get_pins u_clock_reset_test.u_stagger.g_cell\[[expr {4 * $cells_per_tap - 1}]\].u_delay.u_cell/Y]
 set_max_delay 100000 -from [get_ports scan_clk] -to $last
 set path [find_timing_paths -rise_from [get_ports scan_clk] -to $last -path_delay max]
 set arrivals {}
@@ -38,7 +39,7 @@ foreach point [get_property $path points] {
 set out [open $::env(TAP_REPORT) w]
 puts $out "# corner tap cells arrival_ps, loads from $loads, $::env(TAP_DESIGN)"
 foreach tap {1 2 3 4} {
-  set cell [expr {$tap * 32 - 1}]
+  set cell [expr {$tap * $cells_per_tap - 1}]
   if {![dict exists $arrivals $cell]} {
     error "tap delays: no arrival at cell $cell"
   }
