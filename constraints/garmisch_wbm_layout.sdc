@@ -18,3 +18,8 @@ source [file join [file dirname [info script]] garmisch_wbm_mission.sdc]
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside 0 $scan_inputs
 set_output_delay {*}$outside 0 $scan_outputs
+
+# Scan enable
+# The capture mode bounds scan_en to every scan enable pin by four core periods. Give repair the same bound.
+set_max_delay 3636 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]

@@ -94,6 +94,13 @@ from = ["scan_in"]
 modes = ["func", "capture"]
 reason = "outside shift the scan inputs hold a static level, and the SDC bounds them by one core period"
 
+# Scan enable in capture
+[[crossing]]
+scheme = "static"
+from = ["scan_en"]
+modes = ["capture"]
+reason = "the tester moves scan_en only while no capture pulse passes: the capture clock controller gives its first pulse five core cycles after its synchronizer samples the fall, a time that the capture SDC bounds at every scan enable pin, and the tester raises scan_en only after the capture"
+
 # Shift clock and core clock
 [[crossing]]
 scheme = "static"

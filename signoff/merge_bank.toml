@@ -54,6 +54,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
 
+# Scan enable in capture
+[[crossing]]
+scheme = "static"
+from = ["scan_en"]
+modes = ["capture"]
+reason = "the tester moves scan_en only while no capture pulse passes: the top's capture clock controller gives its first pulse five core cycles after its synchronizer samples the fall, a time that the capture SDC bounds at every scan enable pin, and the tester raises scan_en only after the capture"
+
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
