@@ -99,8 +99,9 @@ foreach net [$block getNets] {
 # Repair the last setup misses on the routed wires
 # The route stage's repair left bank 0's offer into the tracker's valid bits 19.0 ps short at SS in sign-off
 # (garmisch_wbm-timing-13 on garmisch_wbm-final-18). The margin covers the difference between this session's
-# extraction and the sign-off's.
-set eco_setup_margin 5
+# extraction and the sign-off's, and what the ECO's own routing takes back: with 5 ps, the routed ECO read 3.0 ps
+# short at SS and the sign-off 2.3 ps, from ev0_addr[37] to u_ingress0.slot_addr[31] (garmisch_wbm-timing-18).
+set eco_setup_margin 10
 source $::env(ECO_SETUP_SETTINGS)
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
