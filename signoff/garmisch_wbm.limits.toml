@@ -1,8 +1,7 @@
 # Garmisch-WBM top level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 75000                      # the top's planned size, corrected at its first syntheses: the RMW engine's
-                                   # 16 whole-line slots, the queue's head slots and the tracker's registered lookups
+cells = 34000                      # twice the top's planned 17,000 cells
 
 [limits]
 ir_drop_pct = 1.6                  # top's share of 3% at 1.25 x peak (2.4% at peak); the partition holds 0.8
