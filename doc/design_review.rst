@@ -12,7 +12,7 @@ against the requirements, by reading alone, gave six more cases (rows R1 to
 R6). The decisions that the specification took where the plan was silent
 are listed with their reasons, and the faults found while the
 specification was derived and the design was built follow as rows F1 to
-F24.
+F29.
 
 The last column names the test or run that must pass for a row to be
 closed. Bench runs are runs of the top-level testbench (``+test=NAME``).
@@ -68,7 +68,7 @@ First review
      - moderate
      - The plan derives the budget. The interface states the measured rate
        against read latency: at least 980 per 1000 cycles up to 8 cycles,
-       985 to 994 at 20 since row F14, and about 48 / (L + 14) from 50
+       the range at 20 given there since row F14, and about 48 / (L + 14) from 50
        cycles on. One eviction per cycle is not reached at 20 cycles, which
        stays open.
      - bench ``workload`` at 20 cycles, bench ``latency`` at 60 cycles
@@ -665,3 +665,55 @@ measured.
        corners sum to no less than the tolerance below zero.
      - ``make own-checks`` (clocks) on ``garmisch_wbm-final-21``
        (``garmisch_wbm-checks-21``, pass)
+   * - F25
+     - The power-on detection took every cycle in which both synchronized
+       resets were low as a power-on reset. A core reset of 24 cycles that
+       an AXI4-Lite reset overlapped for 10 cleared the epoch, so the new
+       RMW reads reused the tags of reads from before the reset, and a stale
+       response was merged into a new line with valid check bits.
+     - serious
+     - A power-on reset is taken only after both synchronized resets have
+       been low together for 15 cycles, so every overlap of 16 cycles at
+       the pins is one, and one of 13 or less acts as the two resets alone.
+       The divider phase and the AXI4-Lite hold follow the same detection.
+       The interface specification states the band between.
+     - bench ``reset_overlap``
+   * - F26
+     - The assertion on the outbound queue's open writes allowed 130, the
+       128 entries and the two write port registers, and left out the four
+       head slots. With ``mcw_ready`` held at 0 it stopped the bench at 131.
+     - minor
+     - The bound is the 128 entries, the four head slots and the two port
+       registers, 134, and the count is also held to what those places hold.
+       No logic changes.
+     - bench ``queue_full``; assertion ``a_open_bound``
+   * - F27
+     - The stagger delay line had 32 cells a tap, about 1.6 ns at SS,
+       against the requirements' groups spaced 2 ns apart, and no check
+       compared the spacing with 2 ns.
+     - moderate
+     - 42 cells a tap, about 2.15 ns at SS and 1.3 ns at FF, which leaves
+       room for the groups' own trees. The own stagger check measures the
+       groups' centres in tap order at SS against 2 ns, beside the 0.8 ns
+       floor between the closest edges of any two groups at SS and FF.
+     - ``make own-checks`` (stagger)
+   * - F28
+     - Every mode held ``scan_en`` constant, so no timing check bounded its
+       tree to the scan flops. In capture the controller passes its first
+       pulse five core cycles after its synchronizer samples the fall, and
+       every scan enable pin must have seen the fall by then.
+     - moderate
+     - The capture mode holds the clock muxes' select at the muxes and
+       leaves ``scan_en`` free, bounded from the port to every pin by four
+       core periods (the bank by two from its input budget). The layout
+       constraints carry the same bound for repair.
+     - sign-off slack in capture mode at both levels
+   * - F29
+     - The top synthesizes to 4.9 times the requirements' estimate of
+       17,000 cells, beyond the sign-off's size bar of 51,000 (1.5 times
+       the locked 34,000), mostly for the 16 whole-line RMW slots.
+     - serious
+     - None to the design, whose slots, head slots and registered lookups
+       serve the function and the clock. The overrun stands in the pending
+       list and the plan's cell budget.
+     - sign-off ``size`` (fails, pending)

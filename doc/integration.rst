@@ -224,12 +224,20 @@ sign-off of the top records it.
 Clock your AXI4-Lite master from ``axi_clk_out``. The ``s_axi_`` ports are
 timed against ``axi_clk`` at the reference pin in the table above, and the
 offset between ``axi_clk_out`` at its pin and that arrival is given with
-each release. The present layout has no signed-off figure for it either. The divider keeps running through either reset, so
-``axi_clk_out`` never stops while ``clk`` runs. It toggles from the first
-``clk`` edge after power-up, whatever value it starts with, and the release
-of a power-on reset sets its phase. A simulation of the block that starts
-every flop unknown therefore sees ``axi_clk_out`` toggle from the first edge
-and the AXI4-Lite outputs at 0 from the power-on reset on.
+each release. The present layout has no signed-off figure for it either.
+
+The divider keeps running through either reset. In functional mode
+``axi_clk_out`` toggles at every rising edge of ``clk``, except that it
+stays low for up to three edges after power-up, and it can stay low for one
+more edge when the block detects a power-on reset and when that reset ends.
+The block detects a power-on reset once both resets have been low together
+for 15 cycles at the outputs of its synchronizers, and the end of a power-on
+reset sets the phase of ``axi_clk_out``. Each of these edges falls while
+``axi_aresetn`` is asserted or, at the end of a power-on reset, while the
+block still holds the AXI4-Lite domain in reset. A simulation of the RTL of
+commit 54a15ba with every flop of the block at a random
+start value, both resets low from power-up, showed three such edges in 24 of
+60 seeds and never more.
 
 Memory controller
 -----------------
@@ -339,19 +347,16 @@ Throughput
 With both mesh channels saturated on hashed addresses, a third of the
 written lines needing an RMW, and ``mcw_ready`` and ``mcr_ready`` at 1, the
 block accepts at least 980 evictions per 1000 cycles while the controller
-answers each read within 8 cycles, and 985 to 994 at 20 cycles (interface
-specification, Throughput and latency). At a longer read latency ``L`` the
-16 entries of the ordering tracker limit the rate to about 48 / (L + 14)
-evictions per cycle.
-For another RMW share ``s`` the plan's tracker budget gives a limit of about
-16 / (4 + s (L + 10)), capped at one per cycle.
+answers each read within 8 cycles. At longer read latencies the 16 entries
+of the ordering tracker limit the rate. The interface specification
+(section Throughput and latency) gives the rate at each latency and its
+formula for any RMW share.
 
 This is a known limitation at typical DDR5 latencies. A row miss of about
-55 cycles at the controller gives 48 / 69, about 0.70 evictions per cycle
-at the peak RMW share, and the full rate there would need about 25 tracker
-entries. The requirements fix the tracker at 16 entries, so the block is at
-full rate only while read latency stays near row hits or the RMW share is
-lower.
+55 cycles at the controller gives 48 / 69, about 0.70 evictions per cycle,
+at a third of the lines needing an RMW. The requirements fix the tracker
+at 16 entries, so the block is at full rate only while read latency stays
+near row hits or the RMW share is lower.
 
 Power
 -----

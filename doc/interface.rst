@@ -98,11 +98,16 @@ which leaves the block as ``axi_clk_out``. Clock your master from
 ``s_axi_rready``, ``s_axi_rdata[31:0]`` and ``s_axi_rresp[1:0]``. There are
 no protection or ID signals.
 
-The slave handles one write and one read at a time. It accepts a write
-when both ``s_axi_awvalid`` and ``s_axi_wvalid`` are 1, and asserts
-``s_axi_awready`` and ``s_axi_wready`` together for that one cycle. The
-response follows in a later cycle. A read is accepted with
-``s_axi_arready`` and answered in a later cycle.
+The slave takes one transfer at a time. It accepts a write when both
+``s_axi_awvalid`` and ``s_axi_wvalid`` are 1, and asserts ``s_axi_awready``
+and ``s_axi_wready`` together for that one cycle. The response follows in
+a later cycle. A read is accepted with ``s_axi_arready`` and answered in a
+later cycle. When a write and a read are both pending, the write goes
+first, and a transfer offered while another is in progress is accepted
+only after the response of the other has been taken. A FLUSH or CLEAR is
+therefore acted on before any later read is accepted, so a STATUS read
+after a FLUSH write, also one pending in the same cycle, reads
+``FLUSH_BUSY`` 1 unless that flush has ended.
 
 Normal operation
 ----------------
@@ -129,7 +134,7 @@ Miss, partial mask   A way is allocated in the set and takes the eviction's byte
 The way to allocate is the lowest-numbered invalid way of the set. When all
 four are valid, it is the way named by the set's replacement pointer, and
 the pointer then advances by one, modulo four. Every pointer is 0 after a
-core reset.
+core reset. A flush leaves them as they are.
 
 A line that leaves a bank (a victim, or a line written back by a flush) is
 written with its own byte mask. For each word w:
@@ -282,8 +287,8 @@ outstanding                                    0 from the second rising edge of 
                                                whose ``s_axi_bvalid`` rises at that accepting edge or earlier
                                                is thus ignored, and one whose ``s_axi_bvalid`` rises at a
                                                later edge starts a new flush.
-AXI write and read pending in the same cycle   The write is performed first, and the read returns the written
-                                               value.
+AXI write and read pending in the same cycle   The write goes first (see AXI4-Lite), and the read returns the
+                                               written value.
 Core reset and an eviction on ``evN_``         ``evN_ready`` is 0 while the core domain is in reset. An
                                                eviction accepted in the last cycle before a reset takes
                                                effect is discarded by it.
@@ -292,30 +297,51 @@ Core reset and an eviction on ``evN_``         ``evN_ready`` is 0 while the core
 Throughput and latency
 ----------------------
 
+The read latency L is the number of cycles from the rising edge of ``clk``
+at which ``mcr_`` accepts a read to the one at which ``mcd_`` accepts its
+response, so it is at least 1.
+
 The rate is stated for both channels offering evictions in every cycle, to
-distinct lines spread by the bank hash, with a third of the written lines
-needing an RMW and ``mcw_ready`` and ``mcr_ready`` at 1. Every eviction then
-costs one write on ``mcw_``, so one eviction per cycle is the most that the
-block can sustain. An RMW holds its tracker entry for the read latency L and
-about 10 cycles more, so at long read latencies the 16 entries of the
-ordering tracker set the rate.
+distinct lines spread by the bank hash, with ``mcw_ready`` and
+``mcr_ready`` at 1. Every eviction then costs one write on ``mcw_``, so one
+eviction per cycle is the most that the block can sustain. With a third of
+the written lines needing an RMW, the rate is as follows.
 
-================ ==============================
+================ ===============================================================
 Read latency L   Evictions per 1000 cycles
-================ ==============================
-0 to 8           at least 980 (987 to 999)
-12               986 to 993
-20               979 to 994
-30               905 to 936
-40               797 to 834
-50 and more      about 48,000 / (L + 14)
-================ ==============================
+================ ===============================================================
+1 to 8           at least 980 (987 to 998)
+12               987 to 992
+20               980 to 996
+30               930 to 940
+40               816 to 844
+50 and more      about 48,000 / (L + 14) (697 to 747 at 50, 625 to 647 at 60,
+                 500 to 530 at 80)
+================ ===============================================================
 
-The ranges are from the bench's workload run with the read latency set in a
-copy of the bench, over seeds 1 to 3 (commit b77f098). The bench draws its
+At long read latencies the 16 entries of the ordering tracker set the rate.
+An RMW holds its entry from the cycle in which the line is taken from its
+bank until its merged write has been accepted on ``mcw_``. That hold H is
+L + 8 cycles, or about 20 at the least when every written line needs an
+RMW. A plain write holds its entry for one cycle, and a released entry can
+be taken again in the next cycle. For a share s of the written lines
+needing an RMW the rate is then about r = 16 / (s (H + 1) + 2.5 (1 - s))
+evictions per cycle, and at most 1. At s = 1/3 this is 48 / (L + 14). The
+2.5 cycles of a plain write are its hold, the cycle before its entry is
+taken again, and half a cycle fitted to the runs. Where r is 0.8 or less,
+the mean of seeds 1 to 3 lies within 4% of it at s = 1/3, 1/2 and 1. Nearer
+one per cycle, runs of RMWs fill the tracker for a few cycles and the rate
+is lower, as the rows for L = 30 and 40 show.
+
+Every figure is from the bench's workload run as ``make bench-four-state``
+runs it, with ``+seed`` added, on the RTL of commit 54a15ba. The row for
+L = 20 is the bench itself over seeds 1 to 20 (mean 988.8). The other rows and
+shares are over seeds 1 to 3 in a copy of the bench whose workload run takes
+its read latency and RMW share from plusargs (the share also for the lines
+that fill the banks first), and the holds were read from the valid bits of
+the tracker's entries by a monitor added to that copy. The bench draws its
 traffic in step with acceptance, so a single seed moves by about 10 either
-way with any change of timing. Over seeds 1 to 20 the mean at L = 20 is
-985.3 (commit 5c70068). The bench itself measures 979.3 at L = 20 in its workload run. Its
+way with any change of timing. The bench itself runs at s = 1/3 only. Its
 latency run checks the rate at L = 4, where it must be at least 980, and at
 L = 60, where it must lie within 10% of 48,000 / (L + 14).
 
@@ -331,7 +357,8 @@ Registers
 
 Registers are 32 bits at word-aligned byte addresses. Reserved bits read 0
 and ignore writes. A write or read to an address not in the table completes
-with SLVERR (2'b10) and read data 0; every other access completes with OKAY.
+with SLVERR (2'b10) and read data 0, and every other access completes with
+OKAY. An address whose bits 1:0 are not 0 is not in the table.
 A write changes only the bytes whose ``s_axi_wstrb`` bit is set.
 
 ====== ================== ====== =============================================================
@@ -360,7 +387,9 @@ Counters are 32 bits, wrap, and count events in the core domain.
 ``STATUS.LINE_LOST`` is cleared by CTRL.CLEAR and by a core reset, like the
 counters. A read
 returns the value at some cycle between acceptance and response. A write of
-CTRL.CLEAR and an event in the same cycle leave the counter at 0 or 1.
+CTRL.CLEAR and an event in the same cycle leave the counter at 0 or 1. A
+CTRL write that sets both FLUSH and CLEAR clears the counters before the
+flush writes back any line, so the flush's write-backs are counted.
 
 FLUSH_BUSY is set by a FLUSH write and clears when every bank has written
 back its resident lines and the memory path (tracker, RMW slots and
@@ -374,8 +403,10 @@ Resets
 ------
 
 Both resets are asynchronous inputs. Each passes a synchronizer in its own
-domain, so that both assertion and release take effect on a clock edge, two
-to four cycles after the input changes.
+domain, so that both assertion and release take effect on a clock edge. The
+assertion of ``rst_n`` takes effect two to four cycles of ``clk`` after the
+input falls, and that of ``axi_aresetn`` three to five cycles of
+``axi_clk`` after it falls.
 
 ================= ================================ ========================================================
 Reset             Minimum                          Effect
@@ -386,16 +417,22 @@ Reset             Minimum                          Effect
                                                    ``mcw_valid``, ``mcr_valid`` and ``mcd_ready`` are 0 from
                                                    the edge at which the reset takes effect until it is
                                                    released. ``axi_clk_out`` keeps running.
-``axi_aresetn``   low for 8 cycles of              Clears the AXI4-Lite slave: a transfer in progress is
+``axi_aresetn``   low for 8 cycles of              Clears the AXI4-Lite slave. A transfer in progress is
 alone             ``axi_clk_out``                  abandoned without response, and every ready and valid
-                                                   output of the slave is 0 until release. The core domain
-                                                   and its traffic go on.
-both together     both low together for 16 cycles  A power-on reset: as both of the above, and the epoch
-                  of ``clk``                       is set to 0.
+                                                   output of the slave is 0 until release. A CTRL write
+                                                   whose ``s_axi_bvalid`` has risen before the reset takes
+                                                   effect is acted on, and one whose ``s_axi_bvalid`` has
+                                                   not is discarded. The core domain and its traffic go on.
+both together     both low together for 16 cycles  A power-on reset: as both of the above, the epoch is set
+                  of ``clk``                       to 0, and the phase of ``axi_clk_out`` is set. An overlap
+                                                   of 13 cycles or less acts as the two resets alone and
+                                                   leaves that phase as it was. Between 13 and 16 cycles
+                                                   the block may take either.
 ================= ================================ ========================================================
 
-After release, ready outputs rise within 8 cycles, and an eviction offered
-in the first cycle after release is accepted when ``evN_ready`` rises.
+After release, ready outputs rise within 8 cycles, counted in cycles of
+``axi_clk`` for the AXI4-Lite slave, and an eviction offered in the first
+cycle after release is accepted when ``evN_ready`` rises.
 
 A read outstanding across a core reset is answered with an old epoch, and
 its response is dropped. The epoch has eight bits, so it repeats only after

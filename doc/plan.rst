@@ -103,9 +103,21 @@ more at the pin, as the `merge bank partition interface
 The divider that makes ``axi_clk`` is never stopped by a reset, so that
 neither domain loses its clock while the other is held. It toggles from
 whatever value it starts with, so the AXI4-Lite domain has its clock during
-a power-on reset (both resets together) and is reset by it. The end of a
-power-on reset sets the divider to a known phase, which places every
-``axi_clk`` edge at a fixed count of ``clk`` cycles from the release.
+a power-on reset and is reset by it. The reset control takes the two
+resets as a power-on reset only once both synchronized resets have been low
+together for 15 cycles, which a 14-bit shift register and the current cycle
+detect. Each synchronizer can move an end of the overlap by up to a cycle,
+and a window of D cycles holds floor(D) or ceil(D) sampling edges, which
+gives the band in the interface specification (section Resets). An overlap
+that is not taken acts as the two resets alone. Each change of the
+detection sets the divider low at the next edge, except in test mode. The
+end of a power-on reset thus sets the divider to a known phase, which
+places every ``axi_clk`` edge at a fixed count of ``clk`` cycles from the
+release, and an overlap that is not taken leaves the phase as it was. At
+power-up the divider, the detection and the synchronized test mode start at
+any value, and a test mode of 1 closes the AXI4-Lite clock gate, so
+``axi_clk_out`` can stay low for a few edges (see the `integration notes
+<integration.html>`__).
 
 Top units and data flow
 -----------------------
@@ -195,10 +207,13 @@ Tracker budget
 
 At the functional peak the block accepts one eviction per cycle, every
 eviction evicts a victim, and a third of the victims need an RMW. A plain
-write holds its entry for about four cycles, from its offer on ``mop_`` to
-its queue write. An RMW holds its entry for its queue wait ``Q``, the
-controller's read latency ``L`` and about eight cycles of its own (arbiter,
-response, merge and encode, and the write handshake).
+write holds its entry for one cycle, since it is released in the cycle
+after its take. An RMW holds its entry from its take until its merged write
+has been accepted on ``mcw_``, which is the controller's read latency ``L``
+and eight cycles of its own (arbiter, response, merge and encode, and the
+write handshake) while its read passes the queue. A released entry can
+be taken again in the next cycle, so each operation keeps its entry from
+other use for one cycle more than it holds it.
 
 .. list-table::
    :header-rows: 1
@@ -210,31 +225,28 @@ response, merge and encode, and the write handshake).
      - Entries in use at rate 1
    * - plain write
      - 2/3
-     - 4
-     - 2.7
+     - 1
+     - 2 x 2/3 = 1.3
    * - RMW
      - 1/3
-     - Q + L + 8
-     - (Q + L + 8) / 3
+     - L + 8
+     - (L + 9) / 3
 
-Sixteen entries give 2.7 + (Q + L + 8) / 3 <= 16 on average, so
-Q + L <= 32 cycles. The average is not enough, because runs of RMW victims
-fill all 16 entries for a few cycles, and with one write per eviction
-``mcw_`` has no spare cycle to catch up. While a read waited for every older
-queue write, an RMW held its entry for the latency plus about 14 cycles, 9
-of them before its read was accepted (review row F14). A read that passes
-the queue is accepted about 5 cycles sooner: in the bench's workload run a
-read is accepted 29.5 cycles after the acceptance that evicted its line,
-against 34.9 before. The hold is then about L + 10, and the sustained rate
-is as the interface states it: at least 980 per 1000 cycles up to L = 8,
-985 to 994 at L = 20, and about 48 / (L + 14) evictions per cycle from
-L = 50 on. For another RMW share ``s`` the same budget gives about
-r (4 + s (L + 10)) <= 16.
+Sixteen entries give 1.3 + (L + 9) / 3 <= 16 on average, so L <= 35
+cycles. The average is not enough, because runs of RMW victims fill all 16
+entries for a few cycles, and with one write per eviction ``mcw_`` has no
+spare cycle to catch up. While a read waited for every older queue write,
+an RMW held its entry for the latency plus about 14 cycles, 9 of them
+before its read was accepted (review row F14). A read that passes the queue
+leaves at once, and the hold is L + 8 cycles in the runs of the interface
+specification's throughput table, from L = 4 to 80. The rate that results,
+and its formula for any RMW share, are given there (section Throughput and
+latency).
 
-A typical DDR5 row miss costs about 55 cycles at the controller. The rate
-is then about 48 / 69, or 0.70 of the full rate, and the full rate would
-need about (55 + 10) / 3 + 3, or 25 entries. The requirements fix 16, so
-this stands as a limitation in the integration notes.
+At a typical DDR5 row miss of about 55 cycles the full rate would need
+about 1.3 + 64 / 3, or 23 entries, and more to ride out runs of RMW
+victims. The requirements fix 16, so this stands as a limitation in the
+integration notes.
 
 Ingress
 ~~~~~~~
@@ -597,7 +609,9 @@ the line is among the open ones when its read arrives.
    * - open writes
      - 8
      - queue writes taken and not accepted on ``mcw_`` before the last
-       cycle, up to 130
+       cycle. Less the last cycle's acceptance, at most 134: the 128
+       entries, the four head slots, and the output register and skid of
+       the write stage.
    * - bypass
      - 4 x 60
      - passed read requests: line address, word mask and tag
@@ -1252,28 +1266,28 @@ Cell budgets
      - 32,279
      - 27,576
    * - ``garmisch_wbm``
-     - 75,000
-     - 75,000
+     - 17,000
+     - 34,000
      - 76,340
      - 66,857
    * - all levels
-     - 175,000
+     - 117,000
      -
      - 205,456
      - 177,161
 
 The counts are those of runs ``merge_bank-synth-1`` and ``-2`` and
 ``garmisch_wbm-synth-1`` and ``-8``, the top with its banks as instances.
-The first plan gave the top 17,000 cells and left out the 16 RMW slots,
-which hold whole lines in about 10,000 flops with a 16-way select of each
-bit. The outbound queue's four head slots add about 2,700 flops with their
-selects, and the tracker's registered lookups about 4,500 cells. The slots
-are kept, since they are the RMW engine. The top's planned size is
-corrected at RTL freeze to 75,000 cells, which is also its locked figure,
-so the sign-off's size bar of 1.5 times that figure is 112,500. The top
-came to 71,575 cells once the tracker's lookups were registered
-(``garmisch_wbm-synth-10``) and to 74,824 with the offer copies
-(``garmisch_wbm-synth-11``). ``MERGE_WORDS`` is built
+The planned sizes are the requirements' estimates. The top's 17,000 cells
+leave out the 16 RMW slots, which hold whole lines in about 10,000 flops
+with a 16-way select of each bit. The outbound queue's four head slots add
+about 2,700 flops with their selects, the tracker's registered lookups
+about 4,500 cells, and the ingress slots and the request stage about 3,800
+registers. The top now synthesizes to 83,910 cells, 29,010 of them
+registers (``garmisch_wbm-synth-17``), 4.9 times the planned 17,000 and
+beyond the sign-off's size bar of 51,000, 1.5 times the locked 34,000. The
+five instances come to 198,946 cells against about 117,000. The overrun
+stands as a miss in ``signoff/pending``. ``MERGE_WORDS`` is built
 only at 8. At 4 the correct, merge and encode lanes would halve, which
 saves a few thousand cells in each bank and in the RMW engine, but not the
 slots or the queue, so it would not bring the top within its bar.
@@ -1444,8 +1458,23 @@ Changes after the freeze:
        ``u_tracker.entry_valid[2]``, -8.2 ps from ``u_arbiter.taken_d1[0]``
        to ``u_bank0/mop_grant`` and -4.9 ps to ``u_arbiter.blocked[0]``
        (``garmisch_wbm-timing-15``)
+   * - ``reset_control``
+     - a power-on reset taken only once both synchronized resets have been
+       low together for 15 cycles (review row F25)
+     - the bench's ``reset_overlap`` run: resets overlapping for 10 cycles
+       cleared the epoch, and a stale read response was merged into a new
+       line
+   * - ``outbound_queue``
+     - the open-write assertion bounded by the entries, the head slots and
+       the port registers (review row F26); no logic changes
+     - the bench's ``queue_full`` run, stopped by the old bound at 131 open
+       writes with ``mcw_ready`` held at 0
+   * - ``stagger_delay_line``
+     - 42 delay cells a tap in place of 32 (review row F27)
+     - the requirements' shift groups 2 ns apart at SS, against taps of
+       1.635 ns
 
-With the changes before the last one the top synthesizes to 75,099 cells,
+With the changes before the last four the top synthesizes to 75,099 cells,
 24,129 of them registers (``garmisch_wbm-synth-12``), and the bench's rates
 are those of the RTL before them (commit 85d791d): 945.7 evictions per 1000
 cycles in ``workload``, 598.3 at L = 60 and 994.0 at L = 4 in ``latency``.
