@@ -106,6 +106,32 @@ source $::env(ECO_SETUP_SETTINGS)
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
 
+# Speed up the input paths that the sign-off reads short
+# The sign-off's extraction reads the long wires from the mesh ports slower than this session, and the repair
+# leaves these paths once they meet its margin here: ev0_addr[37] to u_ingress0.slot_addr[31] missed by 2.9 ps in
+# the sign-off after a repair to 10 ps (garmisch_wbm-timing-19). Each buffer and inverter on an input path under the
+# wider margin at SS takes its SLVT twin, which has the same footprint, so no wire moves. Hold is repaired after it.
+set eco_port_margin 25
+set port_swapped [dict create]
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -scenes SS -path_delay max -slack_max $eco_port_margin \
+    -group_path_count 1000 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set inst [get_cells -of_objects $pin]
+    set name [get_full_name $inst]
+    if {[dict exists $port_swapped $name] || [[$block findInst $name] isDoNotTouch] ||
+        ![regexp {^((BUF|INV)\S*_ASAP7_75t)_[RL]$} [get_property $inst ref_name] -> base]} {
+      continue
+    }
+    replace_cell $inst [get_lib_cells */${base}_SL]
+    dict set port_swapped $name 1
+  }
+}
+puts "eco: [dict size $port_swapped] cells on input paths under $eco_port_margin ps take their SLVT twin"
+
 # Pad hold in every scene without breaking setup
 # The margin holds at FF for TT as well, which is not loaded here. On the routed top of garmisch_wbm-final-7 the
 # layout tool's extraction read the worst shift end 4.4 ps better than sign-off at FF (-5.8 against -10.1 ps in
