@@ -288,8 +288,9 @@ Test
 The block has five shift groups, the top and each bank, with eight chains
 each on ``scan_in[39:0]`` and ``scan_out[39:0]``. Every scan port is timed
 against ``scan_clk`` with a budget of 4.0 ns. Inside the block the groups'
-clocks are staggered by 2 ns at SS, so that the tester supply never sees
-every flop switch at once. ``scan_out`` is 0 while ``scan_en`` is 0, and
+clocks are staggered by about 2.13 ns at SS and 1.27 ns at FF (the taps of
+the interface specification, Test modes), so that the tester supply never
+sees every flop switch at once. ``scan_out`` is 0 while ``scan_en`` is 0, and
 ``test_mode`` must be 0 in functional use.
 
 The chain definitions (``garmisch_wbm_chains.txt``, with all 40 chains, and

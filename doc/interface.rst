@@ -455,7 +455,9 @@ There are five shift groups: the top level and each of the four banks.
 Each has eight chains. ``scan_in[7:0]`` and ``scan_out[7:0]`` are the top
 level's chains, and ``scan_in[8i+15:8i+8]`` and ``scan_out[8i+15:8i+8]``
 are the chains of bank i. The group clocks are ``scan_clk`` delayed by 0,
-2, 4, 6 and 8 ns at the slow corner (top, then banks 0 to 3). Every scan
+2.13, 4.27, 6.41 and 8.53 ns at SS and by 0, 1.27, 2.54, 3.80 and 5.06 ns
+at FF (top, then banks 0 to 3), as the delay line's taps are timed on the
+routed layout ``garmisch_wbm-final-24``. Every scan
 port is sampled and driven by top-level registers on the undelayed group
 clock, so you time them against ``scan_clk`` with the 4.0 ns budget. The
 chain definitions (order, length and inversion of each chain) are part of

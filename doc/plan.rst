@@ -1047,19 +1047,21 @@ Shift clocks
 ~~~~~~~~~~~~
 
 ``scan_clk`` passes a delay line at the south-west corner with five taps,
-one every 32 delay cells, about 1.6 ns apart at SS. Each group's mux selects its tap in shift: tap 0 for the
-top, taps 1 to 4 for banks 0 to 3. The bank groups then reach their banks
-through the same feeds as ``clk``. The AXI4-Lite registers take
-``shift_top`` through their own mux after the divider.
+one every 42 delay cells, about 2.13 ns apart at SS. Each group's mux
+selects its tap in shift: tap 0 for the top, taps 1 to 4 for banks 0 to 3.
+The bank groups then reach their banks through the same feeds as ``clk``.
+The AXI4-Lite registers take ``shift_top`` through their own mux after the
+divider.
 
-Timed on the placed top with its wires, the taps lie 1.635, 3.284, 4.930
-and 6.570 ns after tap 0 at SS and 0.975, 1.949, 2.922 and 3.892 ns at FF,
-about 51 ps and 30 ps a cell. The group trees share the feeds and are
-balanced within the 100 ps skew limit, so the spacing between the shift
-edges of any two groups stays at least 0.97 - 0.1 = 0.87 ns at FF and
-1.5 ns at SS, above the 0.8 ns limit. The last tap is at about 6.6 ns,
-which leaves 3.4 ns before the next ``scan_clk`` edge at SS. The spacing
-at sign-off is measured by ``make own-checks`` on the final layout.
+The requirements space the groups 2 ns apart, and a tap of 2 ns would leave
+nothing for the groups' own trees, whose registers spread over up to about
+200 ps. Timed on the routed top ``garmisch_wbm-final-24`` with its wires,
+the taps lie 2.135, 4.272, 6.409 and 8.530 ns after tap 0 at SS and 1.271,
+2.537, 3.803 and 5.062 ns at FF, about 51 ps and 30 ps a cell. The last
+tap leaves 1.47 ns before the next ``scan_clk`` edge at SS. ``make
+own-checks`` measures the groups' centres in tap order at SS against 2 ns
+(2.010 to 2.065 ns on final-24) and the closest shift edges of any two
+groups against 0.8 ns at SS and FF (1.68 and 1.18 ns on final-24).
 
 Budgets
 -------

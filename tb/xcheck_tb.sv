@@ -5,8 +5,8 @@
 module xcheck_tb;
 
   localparam int RESET_CYCLES = 16;
-  // Judge the outputs from eight cycles after release: a release takes effect
-  // up to four cycles after its input, and ready outputs rise within eight.
+  // Judge the outputs from eight cycles after release, within which the ready
+  // outputs rise.
   localparam int CHECK_FROM = RESET_CYCLES + 8;
   localparam int RUN_CYCLES = 400;
 
