@@ -204,3 +204,19 @@ garmisch_wbm-scan-shift-21,garmisch_wbm,scan shift simulation on timing-17's net
 garmisch_wbm_shift-ir-8,garmisch_wbm,sign-off power and drop in the shift variant on final-21 (72.3 mW; drop 0.24% VDD and 0.25% VSS; pass; make check-drop 2.30% func and 0.40% shift at 1.25 times peak; pass),,,,,,
 garmisch_wbm-signoff-6,garmisch_wbm,whole sign-off of final-19 at patience 3 and -j 4 (21 groups passed up to gatesim; slack open at -18.4 ps; stopped when the memory killer took the sign-off's own process at about 12.4 GB while two other sign-off runs of final-20 and final-21 ran beside it; the audit's func and capture sessions ran side by side from 00:54 and ended their two passes at 02:02; no verdict),,,,,,
 garmisch_wbm-signoff-7,garmisch_wbm,whole sign-off of final-21 at patience 3 and -j 4 on commit d77473f (25 groups pass: slack 54 of 54; drc; lvs; routing; gatesim; mutants 27 of 30 and 19 of 20; equiv; power; ir; audit func and capture sessions 84 minutes each side by side; shift session at port 80 of 2621 after 57 minutes when stopped at 05:23; no verdict),2.4,0.0,1.7,,,
+merge_bank-route-7,merge_bank,layout of the bank RTL of commit 35aa757 rebuilt from a clean build folder with the capture constraints of commit 6b1acd2 (scan_en bounded; the layout reads the functional constraints only); flow figures after routing,3.4,0.0,8.6,,0,
+merge_bank-signoff-11,merge_bank,sign-off timing groups and audit on route-7 (corners parasitics slack clocks electrical sdc constrained exceptions crossings; all pass; scan_en worst +226.8 ps at SS against 1818 ps from the input budget over 11869 endpoints; audit 20 minutes),,,,,,
+merge_bank-signoff-12,merge_bank,whole sign-off of route-7 (every group passes but record: the scan_en bound adds an exception and 23738 excepted endpoints),0.7,0.0,8.3,,,
+merge_bank-signoff-13,merge_bank,whole sign-off of route-7 with --record (SIGNOFF PASS; figures written to runs/signoff.csv),0.7,0.0,8.3,,,
+garmisch_wbm-synth-17,garmisch_wbm,synthesis of the RTL of commit a0381ff (power-on detection after 15 cycles of overlap; 42-cell stagger taps; 83910 cells; 29010 registers),,,,,24221.4
+garmisch_wbm-final-22,garmisch_wbm,layout of synth-17 with the capture and layout constraints of commit 6b1acd2 (scan_en bounded) and the ECO at a 5 ps setup margin; flow figures after the ECO,0.0,0.0,10.8,,,
+garmisch_wbm-timing-18,garmisch_wbm,sign-off timing groups and crossings on final-22 (crossings pass with scan_en static in capture; slack 52 of 54: setup -2.3 ps at SS in func and capture from ev0_addr[37] to u_ingress0.slot_addr[31]; hold met),-2.3,-2.3,1.7,,,
+garmisch_wbm-final-23,garmisch_wbm,final-22's routed database through the ECO at a 10 ps setup margin (commit 09ea8ad; 630 cells resized),0.0,0.0,10.7,,,
+garmisch_wbm-timing-19,garmisch_wbm,sign-off slack and electrical on final-23 (slack 52 of 54: the same input path at -2.9 ps at SS; the layout constraints on the sign-off's parasitics read it the same),-2.9,-2.9,1.7,,,
+garmisch_wbm-final-24,garmisch_wbm,final-22's routed database through the ECO of commit 9e5552b (10 ps setup margin; 3574 cells on input paths under 25 ps at SS take their SLVT twins),0.0,0.0,10.7,,,
+garmisch_wbm-timing-20,garmisch_wbm,sign-off slack and electrical on final-24 (every item passes; setup +7.4 ps at SS from u_bank0/mop_valid to u_arbiter.taken_rmw; hold +1.7 ps at FF; scan_en +910.9 ps at SS against its 3636 ps bound),7.4,0.0,1.7,,,
+garmisch_wbm-checks-24,garmisch_wbm,own checks on final-24 with timing-20's parasitics (flat timing met in every mode; skew 78.9 SS and 75.5 FF over 72268 registers; core insertion 564.5; AXI4-Lite 667.3; stagger centres 2010.3 to 2064.9 ps apart at SS and closest edges 1681.3 SS and 1177.6 FF; SLVT 16.9% top and 11.26% overall; chains 8 x 3608 to 3609; all pass),,,,,,
+garmisch_wbm-scan-shift-24,garmisch_wbm,scan shift simulation on timing-20's netlist of final-24 and merge_bank-signoff-13's bank netlist with chain definitions traced from both routed DEFs (taps 2135 4272 6409 8530 ps at SS and 1271 2537 3803 5062 ps at FF; 361219 scan_out bits at each corner; 0 mismatches; pass),,,,,,
+merge_bank_shift-signoff-13,merge_bank,sign-off power and drop in the shift variant on route-7 with the workload of commit 54a15ba (chains filled for 3700 pulses; 12.10 mW; drop 0.06% VDD and 0.07% VSS; pass),,,,,,
+garmisch_wbm-signoff-8,garmisch_wbm,sign-off of every group but the audit on final-24 at patience 3 and -j 4 with --record (23 pass: slack 54 of 54; drc; lvs; routing; gatesim 24 of 24; mutants 27 of 30 and 19 of 20; coverage; bench; equiv; rtl; crossings; power 475.5 mW; ir 1.36% VDD and 1.33% VSS; open: size 83398 cells against 51000 and the throughput goal 0.9923; 1 h 38 min),7.4,0.0,1.7,,0,
+garmisch_wbm_shift-ir-9,garmisch_wbm,sign-off power and drop in the shift variant on final-24 with every chain full (fill of 3700 pulses; last toggle missed at pulse 3609; 73.99 mW; drop 0.22% VDD and 0.25% VSS; pass; make check-drop 2.30% func and 0.40% shift at 1.25 times peak; pass),,,,,,

@@ -11,51 +11,52 @@ four times, with 62 SRAM macros in all.
 
 ![Routed top level with its four merge banks](runs/garmisch_wbm_routed.png)
 
-The design is **not signed off**. The merge bank, with SEC-DED check bits
-in every tag row, passes its whole sign-off (`SIGNOFF PASS`, run
-`merge_bank-signoff-10` on commit 35aa757), and its shift variant passes
-power and drop. The present top layout, `garmisch_wbm-final-21` (commit
-26286b0), gives each bank's offer compare its own address buffers and
-each grant its own last gate. Its whole sign-off, `garmisch_wbm-signoff-7`
-on commit d77473f, passed every group that it judged: equivalence, rtl,
-bench, coverage, mutants, gate-level runs, power, drop, routing, DRC, LVS,
-electrical items and slack, with every timing item met at SS, TT and FF in
-every mode (+2.4 ps of setup at SS, +1.7 ps of hold at FF). The timer's
-audit ran its functional and capture sessions side by side in 84 minutes
-each; the shift mode's session had reached the 80th of 2,621 ports of its first pass after 57 minutes, 43 of them in its search inside the clock groups, when the run was stopped, so the audit
-(`sdc`, `exceptions`, `clocks`, `constrained`) has no verdict, and the
-run gave none (`runs/garmisch_wbm_eighth_pass.rst`). The throughput goal
-stays open. Every miss stands in `signoff/pending`. The RTL is frozen at
-commit b3b908c, with the later changes listed in the plan's RTL freeze
-section.
+The design is **not signed off**. The merge bank passes its whole sign-off
+(`SIGNOFF PASS`, run `merge_bank-signoff-13` on commit d1d591a), and its
+shift variant passes power and drop. The present top layout,
+`garmisch_wbm-final-24` (commit 9e5552b), takes a power-on reset only once
+both synchronized resets have been low together for 15 cycles, spaces the
+shift groups 2 ns apart at SS and bounds the scan enable in capture mode.
+Its sign-off of every group but the timer's audit,
+`garmisch_wbm-signoff-8`, passes 23 groups, slack, DRC, LVS, gate-level
+runs and mutants among them, with the size and the throughput goal open.
+The top's size fails against the locked figure: 83,398 cells against a bar
+of 51,000, 4.9 times the requirements' 17,000. The timer's audit (`sdc`,
+`exceptions`, `clocks`, `constrained`) has no verdict: in a run of its own
+it searches the functional mode's ports at about 40 a minute, one mode
+after the other (`garmisch_wbm-audit-5`), and its shift session had taken
+ports at about a tenth of that pace on final-21. The throughput goal stays
+open. Every miss stands in `signoff/pending`. The RTL is frozen at commit
+b3b908c, with the later changes listed in the plan's RTL freeze section.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate at width 8, read latency 20 | 1.0 eviction per cycle | 0.992 (open); a single seed moves by about 10 with any change of timing, 0.985 over seeds 1 to 20 with the slots alone | bench `workload`, commit bb96753; `runs/garmisch_wbm_ingress_slots.rst` |
-| Rate at read latency 4 and 60 | at least 980; 48 / (L + 14) within 10% | pass; 1.001 at 4, 0.647 against 0.649 at 60 | bench `latency`, commit bb96753 |
-| Bench runs | 12 pass | 12 pass at both levels | `make function` on the RTL of commit d77473f |
-| Mutants caught, top | 85% of 30, 70% of 20 control | 90% (27 of 30), 95% control (19 of 20); the new survivor in the offer compare is explained in `runs/garmisch_wbm_eighth_pass.rst` | `make function` on the RTL of commit d77473f |
-| Mutants caught, bank | 85% of 30, 70% of 20 control | 90% (27 of 30, one set aside), 90% control (18 of 20) | `make function` on the RTL of commit d77473f |
-| Coverage, lines and branches | 90% | top 99.7% and 99.4%, bank 99.6% and 98.9% | `make function` on the RTL of commit d77473f |
-| Bank cells | 25,000 planned, at most 75,000 | 28,745 after synthesis, with the tag check bits | `merge_bank-signoff-10` |
-| Top cells | 75,000 planned, at most 112,500 | 83,357 after synthesis, 28,996 of them registers, with the 2,468 registers of the request stage; commit e5f1f92 then adds 164 instantiated cells (offer buffers and grant cells), and the size check of `garmisch_wbm-signoff-7` passes | synthesis of commit e0556f4 (`make garmisch_wbm-synth`) |
-| Bank outline | at most 18,800 um2 | 18,525 um2, 136.134 x 136.08 um, held within the goal a little over 53% utilization | `merge_bank-signoff-10` |
-| Bank setup and hold at sign-off | met at SS and FF | +0.7 ps setup, +8.3 ps hold | `merge_bank-signoff-10` |
-| Bank static drop | 0.8% of the supply | pass, 0.48% VDD and 0.50% VSS in func, 0.06% and 0.07% in shift | `merge_bank-signoff-10`, `merge_bank_shift-signoff-10` |
-| Bank power at SS | | 85.6 mW func | `merge_bank-signoff-10` |
-| Bank routing, DRC, LVS, gate-level runs | clean | pass | `merge_bank-signoff-10` |
-| Top sign-off, whole | PASS | no verdict: every judged group passes (25 of them, slack and DRC among them); the audit's shift session had reached the 80th of 2,621 ports of its first pass after 57 minutes, 43 of them in its search inside the clock groups, when the run was stopped; goal open | `garmisch_wbm-signoff-7` on `garmisch_wbm-final-21` |
-| Top setup and hold, present layout | met at SS, FF and TT | met in every mode and corner: setup +2.4 ps at SS, hold +1.7 ps at FF; electrical met | `garmisch_wbm-timing-17` on `garmisch_wbm-final-21` |
-| Top static drop and power | 1.6% of the supply | pass: 1.36% VDD and 1.33% VSS in func, 0.24% and 0.25% in shift; 474.6 mW in func with each bank at the 85.57 mW of its own run, and 72.3 mW in shift, at SS; with the bank's drop at 1.25 times peak 2.30% against 3% (`make check-drop`, pass) | `garmisch_wbm-ir-8` and `garmisch_wbm_shift-ir-8` on `garmisch_wbm-final-21` |
-| Scan chains | 8 per level, within 10% | bank 8 x 1,354, top 8 x 3,606 to 3,607 | `make own-checks` on `garmisch_wbm-final-21` |
-| Scan shift through every chain | no mismatch at SS and FF | pass on the routed netlists of both levels, 360,993 scan_out bits at each corner, with the chain definitions of all 40 chains traced from the routed DEFs | `make scan-shift` on the netlists of `garmisch_wbm-timing-17` (layout `garmisch_wbm-final-21`) and `merge_bank-signoff-10` (`garmisch_wbm-scan-shift-21`) |
-| Stagger spacing | 0.8 ns at SS and FF | 1.41 ns at SS, 0.89 ns at FF | `make own-checks` on `garmisch_wbm-final-21` |
-| Flat timing, both levels | met in every mode at SS and FF | met: no setup end misses in any mode; hold +1.8 ps at FF | `make own-checks` on `garmisch_wbm-final-21` |
-| Core clock insertion and skew | 600 ps at SS, 100 ps | latest 579.2 ps at SS; skew over all 72,254 registers of both levels 71.2 ps at SS and 63.7 ps at FF | `make own-checks` on `garmisch_wbm-final-21` |
-| AXI4-Lite clock insertion | 700 ps at SS | 696.1 ps, skew 24.1 ps over its 68 registers | `make own-checks` on `garmisch_wbm-final-21` |
-| SLVT share | at most 32% | bank 6.0%, top 11.2%, all 8.5% | `make own-checks` on `garmisch_wbm-final-21` |
+| Sustained rate at width 8, read latency 20 | 1.0 eviction per cycle | 0.992 (open); a single seed moves by about 10 with any change of timing, 980 to 996 over seeds 1 to 20 (mean 988.8) | bench `workload` in `garmisch_wbm-signoff-8`, commit 9e5552b; seeds as in the interface specification, Throughput and latency |
+| Rate at read latency 4 and 60 | at least 980; 48 / (L + 14) within 10% | pass; 1.001 at 4, 0.647 against 0.649 at 60 | bench `latency` in `garmisch_wbm-signoff-8`, commit 9e5552b |
+| Bench runs | 12 pass | 12 pass at both levels, with the overlapping resets within `both_resets` and the held `mcw_ready` within `backpressure` | `garmisch_wbm-signoff-8`, `merge_bank-signoff-13` |
+| Mutants caught, top | 85% of 30, 70% of 20 control | 90% (27 of 30), 95% control (19 of 20); the survivors are those of `runs/garmisch_wbm_eighth_pass.rst` | `garmisch_wbm-signoff-8` |
+| Mutants caught, bank | 85% of 30, 70% of 20 control | 90% (27 of 30, one set aside), 90% control (18 of 20) | `merge_bank-signoff-13` |
+| Coverage, lines and branches | 90% | top 99.7% and 99.4%, bank 99.6% and 98.9% | `garmisch_wbm-signoff-8`, `merge_bank-signoff-13` |
+| Bank cells | 25,000 planned, at most 75,000 | 28,745 after synthesis, with the tag check bits | `merge_bank-signoff-13` |
+| Top cells | 17,000 planned; locked figure 34,000, at most 51,000 | 83,398 in the sign-off's count (fails, pending); 83,910 after synthesis, 29,010 of them registers | `garmisch_wbm-signoff-8`, `garmisch_wbm-synth-17` |
+| Bank outline | at most 18,800 um2 | 18,525 um2, 136.134 x 136.08 um, held within the goal a little over 53% utilization | `merge_bank-signoff-13` |
+| Bank setup and hold at sign-off | met at SS and FF | +0.7 ps setup, +8.3 ps hold; scan enable +226.8 ps inside its 1,818 ps in capture | `merge_bank-signoff-13`, `merge_bank-signoff-11` |
+| Bank static drop | 0.8% of the supply | pass, 0.48% VDD and 0.50% VSS in func, 0.06% and 0.07% in shift | `merge_bank-signoff-13`, `merge_bank_shift-signoff-13` |
+| Bank power at SS | | 85.4 mW func, 12.1 mW shift | `merge_bank-signoff-13`, `merge_bank_shift-signoff-13` |
+| Bank routing, DRC, LVS, gate-level runs | clean | pass | `merge_bank-signoff-13` |
+| Top sign-off, whole | PASS | no verdict: every group but the audit passes (23) or is open (size, goal); the audit (`sdc`, `exceptions`, `clocks`, `constrained`) has not finished | `garmisch_wbm-signoff-8` and `garmisch_wbm-audit-5` on `garmisch_wbm-final-24` |
+| Top setup and hold, present layout | met at SS, FF and TT | met in every mode and corner: setup +7.4 ps at SS, hold +1.7 ps at FF; electrical met | `garmisch_wbm-timing-20` and `garmisch_wbm-signoff-8` on `garmisch_wbm-final-24` |
+| Scan enable in capture | every scan enable pin within 4 core periods of the port (3,636 ps) | met, +910.9 ps at SS (`clockgate$_3213/SE`) | `garmisch_wbm-timing-20` |
+| Top static drop and power | 1.6% of the supply | pass: 1.36% VDD and 1.33% VSS in func, 0.22% and 0.25% in shift; 475.5 mW in func with each bank at the power of its own run, and 74.0 mW in shift with every chain full, at SS; with the bank's drop at 1.25 times peak 2.30% against 3% (`make check-drop`, pass) | `garmisch_wbm-signoff-8` and `garmisch_wbm_shift-ir-9` on `garmisch_wbm-final-24` |
+| Scan chains | 8 per level, within 10% | bank 8 x 1,354, top 8 x 3,608 to 3,609 | `make own-checks` on `garmisch_wbm-final-24` |
+| Scan shift through every chain | no mismatch at SS and FF | pass on the routed netlists of both levels, 361,219 scan_out bits at each corner, with the chain definitions of all 40 chains traced from the routed DEFs | `make scan-shift` on the netlists of `garmisch_wbm-timing-20` (layout `garmisch_wbm-final-24`) and `merge_bank-signoff-13` (`garmisch_wbm-scan-shift-24`) |
+| Stagger spacing | groups 2 ns apart at SS; any two groups' edges 0.8 ns apart at SS and FF | group centres 2.010 to 2.065 ns apart at SS; closest edges 1.68 ns at SS and 1.18 ns at FF | `make own-checks` on `garmisch_wbm-final-24` |
+| Flat timing, both levels | met in every mode at SS and FF | met: no setup end misses in any mode (the lockup latches borrow to 0); hold +1.6 ps at FF | `make own-checks` on `garmisch_wbm-final-24` |
+| Core clock insertion and skew | 600 ps at SS, 100 ps | latest 564.5 ps at SS; skew over all 72,268 registers of both levels 78.9 ps at SS and 75.5 ps at FF | `make own-checks` on `garmisch_wbm-final-24` |
+| AXI4-Lite clock insertion | 700 ps at SS | 667.3 ps, skew 21.4 ps over its 68 registers | `make own-checks` on `garmisch_wbm-final-24` |
+| SLVT share | at most 32% | bank 6.0%, top 16.9%, all 11.3% | `make own-checks` on `garmisch_wbm-final-24` |
 | Four-state reset run | no control output unknown | pass | `make xcheck` |
-| Bench in four states | 12 pass, every flop unknown at the start | 12 pass | `make bench-four-state` on the RTL of commit d77473f |
+| Bench in four states | 12 pass, every flop unknown at the start | 12 pass | `make bench-four-state` on the RTL of commit 54a15ba |
 | Protocol models | no error, broken variants fail | pass | `make model` |
 
 The run names refer to `runs/runs.csv` and the records beside it. Figures
@@ -103,19 +104,20 @@ it ends with a table of every step's result and verdict. It exits non-zero
 if any step failed or did not run. A sign-off verdict of FAIL counts as a
 failure, while OPEN and the PARTIAL of a shift variant do not.
 
-In the recorded runs the bank's layout took about 3 minutes from
-synthesis to views and the top's about 35 at eight threads
-(`garmisch_wbm-final-12`), the bank's whole sign-off about 30 minutes
-(`merge_bank-signoff-10`), and the top's whole sign-off of final-21 had
-run 2 h 53 min when it was stopped with the audit's shift session
-unfinished (`garmisch_wbm-signoff-7`); that session took its ports at
-about a tenth of the pace of the other two, so how long a whole top run
-takes is not yet known. `make signoff` has not yet been run end to end. At its widest it
-runs three steps and 14 threads (the top's layout at eight, the bank's
-sign-off at four and its shift variant at two), and the top's whole
-sign-off alone grows past 14 GB, so it needs a machine of 15 cores and
-48 GB. The builds, sign-off runs and hand-off folders take about 15 GB of
-disk. `make -n signoff` shows every command of the chain.
+In the recorded runs the bank's layout took about 7 minutes from
+synthesis to views at four threads (`merge_bank-route-7`) and the top's
+about 15 at eight (`garmisch_wbm-final-22`), the bank's whole sign-off
+about 24 minutes (`merge_bank-signoff-13`), and the top's sign-off of every
+group but the audit 1 h 38 min at `-j 4` (`garmisch_wbm-signoff-8`). The
+top's audit takes one mode after the other; its functional session alone
+took about 85 minutes beside that run (`garmisch_wbm-audit-5`), and the
+shift mode's session took ports at about a tenth of that pace on final-21,
+so how long a whole top run takes is not yet known. `make signoff` has not
+yet been run end to end. At its widest it runs three steps and 14 threads
+(the top's layout at eight, the bank's sign-off at four and its shift
+variant at two), and the top's whole sign-off alone grows past 14 GB, so it
+needs a machine of 15 cores and 48 GB. The builds, sign-off runs and
+hand-off folders take about 15 GB of disk. `make -n signoff` shows every command of the chain.
 
 `make handoff` writes `build/handoff/merge_bank` and
 `build/handoff/garmisch_wbm` (see `doc/integration.rst`). It takes the
@@ -141,18 +143,29 @@ OpenSTA. The manifest names a partial run as such.
 
 ## Known limitations
 
-- The top meets setup at SS by only 2.4 ps and hold at FF by 1.7 ps on
-  `garmisch_wbm-final-21`, and the AXI4-Lite tree's latest register stands
-  3.9 ps inside its 700 ps limit.
-- The timer's audit of the top has no verdict. On final-21 its
-  functional and capture sessions ran side by side and took 84 minutes
-  each for their two passes; the shift mode's session had reached the 80th of 2,621 ports of its first pass after 57 minutes, 43 of them in its search inside the clock groups, when the run was stopped
-  (`garmisch_wbm-signoff-7`). `patience` is 3.
+- The top is 4.9 times its planned size (83,398 cells in the sign-off's
+  count against the requirements' 17,000 and a bar of 51,000), mostly
+  because the 16 RMW slots hold whole lines in flip-flops. The size check
+  fails and stands in `signoff/pending`.
+- The timer's audit of the top has no verdict. In a run of its own on
+  final-24 it takes one mode at a time, and its functional session took
+  ports at about 40 a minute (`garmisch_wbm-audit-5`); on final-21 the
+  shift mode's session took them at about 6 a minute, so a whole top run
+  would take many hours. `patience` is 3.
 - `make signoff` has not yet been run end to end.
+- The top meets hold at FF by 1.7 ps, and the latch paths into the bank
+  chains' lockup latches borrow their whole margin.
+- A four-state run of the bench on the placed top's netlist fails at cycle
+  23 with the AXI4-Lite outputs unknown during the AXI4-Lite reset; the
+  cause was not traced. The sign-off's gate-level runs, which start from
+  random values and from all ones, pass.
+- In random-start runs of the RTL the assertion `a_divider_follows` fails
+  at the first clock edge when the divider and its phase register start
+  unequal (28 of 60 seeds).
 - The surviving mutants of the bench are listed in
   `runs/garmisch_wbm_eighth_pass.rst` (top) and
-  `runs/garmisch_wbm_fault_injection.rst` (bank). A new one inverts a bit
-  of bank 1's offer address into its copy's compare: no bench run makes a
+  `runs/garmisch_wbm_fault_injection.rst` (bank). One inverts a bit of
+  bank 1's offer address into its copy's compare: no bench run makes a
   bank offer a line that the tracker holds, so the compare's hit is never
   used while its offer is picked. The RTL assertion `a_offer_hit` fails on
   it, but the sign-off's mutant runs do not evaluate assertions, and a
@@ -161,7 +174,5 @@ OpenSTA. The manifest names a partial run as such.
   cycle is not quite reached at a 20-cycle read latency (0.992 in the
   bench on the present RTL, 0.985 over 20 seeds with the slots alone),
   after three attempts.
-- The top is far larger than first planned, mostly because the 16 RMW
-  slots hold whole lines in flip-flops.
 - The byte mask rows carry no check bits, so a flipped mask bit is neither
   corrected nor detected.
