@@ -1,5 +1,5 @@
 Top level: ninth pass, resets, stagger, scan enable and size
-==========================================================
+============================================================
 
 This pass lays the block out once for five changes: the power-on detection, the queue's open-write
 assertion, the stagger delay line, the scan enable's bound in capture and the top's cell figure. The build
@@ -133,7 +133,11 @@ Not done here
 
 The RTL bench in four states and the bank's netlist inside the top's RTL pass. A four-state run of the
 bench on the placed top's netlist fails at cycle 23 with the AXI4-Lite ready and valid outputs unknown
-during the AXI4-Lite reset; the run was made on a placement snapshot, not on the sign-off's netlist, and
-its cause was not traced. The sign-off's gate-level runs start from random values and from all ones. In
-random-start runs of the RTL (60 seeds), the assertion ``a_divider_follows`` fails at the first clock edge
-in 28 seeds, because the divider and its phase register start unequal.
+during the AXI4-Lite reset; the run was made on a placement snapshot, not on the sign-off's netlist. By
+reading ``rtl/clock_divider.sv`` the cause is the divider: the RTL writes its toggle as a choice on the
+flop's own value, which a four-state simulator resolves from an unknown start, while in the netlist the
+flop feeds back through a gate and stays unknown, and with it the AXI4-Lite clock, until a known change of
+the power-on detection sets its phase at the end of the power-on reset. That was not confirmed by a run.
+The sign-off's gate-level runs start from random values and from all ones, and pass. In random-start runs
+of the RTL (60 seeds), the assertion ``a_divider_follows`` fails at the first clock edge in 28 seeds,
+because the divider and its phase register start unequal and the assertion checks that edge too.

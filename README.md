@@ -156,9 +156,11 @@ OpenSTA. The manifest names a partial run as such.
 - The top meets hold at FF by 1.7 ps, and the latch paths into the bank
   chains' lockup latches borrow their whole margin.
 - A four-state run of the bench on the placed top's netlist fails at cycle
-  23 with the AXI4-Lite outputs unknown during the AXI4-Lite reset; the
-  cause was not traced. The sign-off's gate-level runs, which start from
-  random values and from all ones, pass.
+  23 with the AXI4-Lite outputs unknown during the AXI4-Lite reset, most
+  likely because the divider's flop stays unknown in a netlist until the
+  end of the power-on reset sets its phase (not confirmed by a run). The
+  sign-off's gate-level runs, which start from random values and from all
+  ones, pass.
 - In random-start runs of the RTL the assertion `a_divider_follows` fails
   at the first clock edge when the divider and its phase register start
   unequal (28 of 60 seeds).
