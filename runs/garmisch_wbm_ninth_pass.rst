@@ -125,8 +125,10 @@ the bank's own drop and passes at 2.30% in func and 0.40% in shift at 1.25 times
 
 The audit ran on its own beside that run (``garmisch_wbm-audit-5``, ``--only sdc,exceptions,clocks,constrained``
 at ``-j 3``). It took the three modes one after the other, and its functional session searched about 40
-ports a minute: its first pass over 2,579 ports took 60 minutes, and it was 1,578 ports into its second
-pass after 82 minutes. The capture and shift sessions had not started then, so the audit has no verdict.
+ports a minute: its two passes took 90 minutes. The capture session, which now also searches the scan paths that
+the free ``scan_en`` opens, took 95 minutes for its two passes. The shift session was still in its searches between the clock groups
+(8 inside and 22 between pairs, the last from shift_bank3 to shift_top) when the run was stopped after nine
+minutes, so the audit has no verdict.
 
 Not done here
 -------------

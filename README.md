@@ -110,7 +110,7 @@ about 15 at eight (`garmisch_wbm-final-22`), the bank's whole sign-off
 about 24 minutes (`merge_bank-signoff-13`), and the top's sign-off of every
 group but the audit 1 h 38 min at `-j 4` (`garmisch_wbm-signoff-8`). The
 top's audit takes one mode after the other; its functional session alone
-took about 85 minutes beside that run (`garmisch_wbm-audit-5`), and the
+took 90 minutes beside that run (`garmisch_wbm-audit-5`), and the
 shift mode's session took ports at about a tenth of that pace on final-21,
 so how long a whole top run takes is not yet known. `make signoff` has not
 yet been run end to end. At its widest it runs three steps and 14 threads
@@ -148,10 +148,10 @@ OpenSTA. The manifest names a partial run as such.
   because the 16 RMW slots hold whole lines in flip-flops. The size check
   fails and stands in `signoff/pending`.
 - The timer's audit of the top has no verdict. In a run of its own on
-  final-24 it takes one mode at a time, and its functional session took
-  ports at about 40 a minute (`garmisch_wbm-audit-5`); on final-21 the
-  shift mode's session took them at about 6 a minute, so a whole top run
-  would take many hours. `patience` is 3.
+  final-24 it takes one mode at a time: its functional session took 90
+  minutes, and its capture session took 95 minutes for its two passes (`garmisch_wbm-audit-5`); on
+  final-21 the shift mode's session took ports at about 6 a minute, so a
+  whole top run would take many hours. `patience` is 3.
 - `make signoff` has not yet been run end to end.
 - The top meets hold at FF by 1.7 ps, and the latch paths into the bank
   chains' lockup latches borrow their whole margin.
