@@ -227,17 +227,15 @@ offset between ``axi_clk_out`` at its pin and that arrival is given with
 each release. The present layout has no signed-off figure for it either.
 
 The divider keeps running through either reset. In functional mode
-``axi_clk_out`` toggles at every rising edge of ``clk``, except that it
-stays low for up to three edges after power-up, and it can stay low for one
-more edge when the block detects a power-on reset and when that reset ends.
+``axi_clk_out`` toggles at every rising edge of ``clk`` from the fourth edge
+after power-up, except that it can stay low for one edge when the block
+detects a power-on reset and when that reset ends. Before the fourth edge it
+can keep its value, high or low, at any edge.
 The block detects a power-on reset once both resets have been low together
 for 15 cycles at the outputs of its synchronizers, and the end of a power-on
 reset sets the phase of ``axi_clk_out``. Each of these edges falls while
 ``axi_aresetn`` is asserted or, at the end of a power-on reset, while the
-block still holds the AXI4-Lite domain in reset. A simulation of the RTL of
-commit 54a15ba with every flop of the block at a random
-start value, both resets low from power-up, showed three such edges in 24 of
-60 seeds and never more.
+block still holds the AXI4-Lite domain in reset.
 
 Memory controller
 -----------------

@@ -101,9 +101,9 @@ more at the pin, as the `merge bank partition interface
 <partition.html>`__ describes.
 
 The divider that makes ``axi_clk`` is never stopped by a reset, so that
-neither domain loses its clock while the other is held. It toggles from
-whatever value it starts with, so the AXI4-Lite domain has its clock during
-a power-on reset and is reset by it. The reset control takes the two
+neither domain loses its clock while the other is held. It needs no reset,
+so the AXI4-Lite domain has its clock during a power-on reset and is reset
+by it. The reset control takes the two
 resets as a power-on reset only once both synchronized resets have been low
 together for 15 cycles, which a 14-bit shift register and the current cycle
 detect. Each synchronizer can move an end of the overlap by up to a cycle,
@@ -114,10 +114,11 @@ detection sets the divider low at the next edge, except in test mode. The
 end of a power-on reset thus sets the divider to a known phase, which
 places every ``axi_clk`` edge at a fixed count of ``clk`` cycles from the
 release, and an overlap that is not taken leaves the phase as it was. At
-power-up the divider, the detection and the synchronized test mode start at
-any value, and a test mode of 1 closes the AXI4-Lite clock gate, so
-``axi_clk_out`` can stay low for a few edges (see the `integration notes
-<integration.html>`__).
+power-up the divider, its phase register, the detection and the
+synchronized test mode start at any value: the divider takes the inverse of
+the phase register at each edge, and a test mode of 1 closes the AXI4-Lite
+clock gate. The `integration notes <integration.html>`__ (section
+Clocks at the boundary) give the edges of ``axi_clk_out`` that follow.
 
 Top units and data flow
 -----------------------
@@ -1176,9 +1177,9 @@ through a lockup latch and a port register to its ``scan_out`` port. Each
 latch is transparent in the low phase of the group that captures its
 output, so that its output changes only while that group's clock is low.
 Every chain then shifts by one bit per ``scan_clk`` cycle at both corners.
-A latch on the launching group's low phase would not do, because bank 3's
-tap moves from 6.6 ns at SS to about 3.9 ns at FF, across the middle of the period,
-and its chain would gain a bit at one corner.
+A latch on the launching group's low phase would not do, because bank 2's
+tap lies after the middle of the period at SS and before it at FF (see
+Shift clocks), so its chain would gain a bit at one corner.
 
 In shift the functional paths between groups carry no data, since every
 register selects its scan input. They are bounded by ``set_max_delay`` of

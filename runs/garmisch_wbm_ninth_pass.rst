@@ -32,6 +32,14 @@ entries, the four head slots and the two write port registers, 134, and holds th
 places contain (review row F26). ``queue_full`` holds ``mcw_ready`` low with both channels offering
 full-mask evictions, then raises it, then gives it one cycle in four, within ``backpressure``.
 
+A simulation of the RTL of commit 54a15ba with every flop of the block at a random start value and both
+resets low from power-up showed ``axi_clk_out`` held low at up to three edges after power-up, in 24 of 60
+seeds and never more. That count took only edges held low. By reading ``rtl/clock_divider.sv``, a divider
+flop that starts at 1 with its phase register at 0 also holds 1 at the first edge, since the divider takes
+the inverse of the phase register at each edge; no run here counted such edges. The integration notes
+(section Clocks at the boundary) therefore give the toggle at every edge only from the fourth edge after
+power-up.
+
 The shift power workload filled the chains for 2,600 pulses, sized for the old top chains of 2,583 cells,
 against 3,606 to 3,609 now. It fills them for 3,700 pulses and fails unless every chained scan output
 toggles on each pulse of the 200-pulse window. On the bank's netlist it fails at a fill of 1,300 (54 of 200
