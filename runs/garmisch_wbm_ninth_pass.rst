@@ -138,6 +138,17 @@ the free ``scan_en`` opens, took 95 minutes for its two passes. The shift sessio
 (8 inside and 22 between pairs, the last from shift_bank3 to shift_top) when the run was stopped after nine
 minutes, so the audit has no verdict.
 
+Run again at ``-j 9`` (``garmisch_wbm-audit-6``), the audit ran its three sessions side by side, each at
+one thread and about 3.2 GB. The functional and capture sessions took their two passes over the ports as
+before. The shift session searched inside its clock groups and between their pairs first (12 and 28
+searches), then took the ports at about 45 a minute, and all three ended within 1 h 51 min.
+Every item of the four groups passed; each group failed only because its pending row had nothing left to
+excuse. With the four rows removed, the same run with ``--record`` (``garmisch_wbm-audit-7``) wrote the
+audit's figures to ``runs/signoff.csv`` and passed all four groups in 1 h 48 min. The audit notes that the false path at line 43 of the shift
+constraints and the multicycle path at line 113 need the project's proof or assertion; the constraints
+name them at each exception (the assertions ``a_test_mode_held`` and ``a_quiet_in_shift``, and the scan
+shift simulation).
+
 Not done here
 -------------
 

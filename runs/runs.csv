@@ -221,3 +221,5 @@ merge_bank_shift-signoff-13,merge_bank,sign-off power and drop in the shift vari
 garmisch_wbm-signoff-8,garmisch_wbm,sign-off of every group but the audit on final-24 at patience 3 and -j 4 with --record (23 pass: slack 54 of 54; drc; lvs; routing; gatesim 24 of 24; mutants 27 of 30 and 19 of 20; coverage; bench; equiv; rtl; crossings; power 475.5 mW; ir 1.36% VDD and 1.33% VSS; open: size 83398 cells against 51000 and the throughput goal 0.9923; 1 h 38 min),7.4,0.0,1.7,,0,
 garmisch_wbm_shift-ir-9,garmisch_wbm,sign-off power and drop in the shift variant on final-24 with every chain full (fill of 3700 pulses; last toggle missed at pulse 3609; 73.99 mW; drop 0.22% VDD and 0.25% VSS; pass; make check-drop 2.30% func and 0.40% shift at 1.25 times peak; pass),,,,,,
 garmisch_wbm-audit-5,garmisch_wbm,sign-off audit alone on final-24 at patience 3 and -j 3 (modes one after another; functional session 90 minutes for two passes over 2621 ports; capture session 95 minutes with the scan paths that the free scan_en opens; shift session stopped nine minutes in while still searching between its clock groups; no verdict),,,,,,
+garmisch_wbm-audit-6,garmisch_wbm,sign-off audit alone on final-24 at patience 3 and -j 9 (three mode sessions side by side at one thread each; every item passed: sdc 30; exceptions 3; clocks 21; constrained 26; each group failed only on its pending row with nothing left to excuse; 1 h 51 min),,,,,,
+garmisch_wbm-audit-7,garmisch_wbm,sign-off audit alone on final-24 at patience 3 and -j 9 with --record after the four audit rows left the pending list (sdc 30 of 30; exceptions 3 of 3; clocks 21 of 21; constrained 26 of 26: pass; 232125 timed endpoints; 29 exceptions; 113832 excepted endpoints; 1 h 48 min),,,,,,

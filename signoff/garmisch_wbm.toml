@@ -4,9 +4,8 @@
 include = ["signoff/garmisch_wbm.limits.toml", "signoff/power/garmisch_wbm_$power.toml",
   "signoff/power/garmisch_wbm_bumps.toml"]
 design = "designs/garmisch_wbm.json"
-# The timer's audit runs one session a mode at one thread. On garmisch_wbm-final-19 its searches took 1.07 s a
-# port (garmisch_wbm-audit-4, first 494 ports), about 80 minutes a session of two passes, against 1.85 s on
-# garmisch_wbm-final-13, whose sessions took just over two hours (garmisch_wbm-audit-3).
+# The timer's audit runs one session a mode at one thread. At -j 3 the sessions ran one after another; at -j 9
+# the three ran side by side, and the audit of garmisch_wbm-final-24 took 1 h 48 min (garmisch_wbm-audit-7).
 patience = 3
 
 [vars]

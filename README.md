@@ -17,15 +17,13 @@ shift variant passes power and drop. The present top layout,
 `garmisch_wbm-final-24` (commit 9e5552b), takes a power-on reset only once
 both synchronized resets have been low together for 15 cycles, spaces the
 shift groups 2 ns apart at SS and bounds the scan enable in capture mode.
-Its sign-off of every group but the timer's audit,
-`garmisch_wbm-signoff-8`, passes 23 groups, slack, DRC, LVS, gate-level
-runs and mutants among them, with the size and the throughput goal open.
+Its sign-off ran in two parts: every group but the timer's audit in
+`garmisch_wbm-signoff-8`, which passes 23 groups, slack, DRC, LVS,
+gate-level runs and mutants among them, and the audit (`sdc`,
+`exceptions`, `clocks`, `constrained`) in `garmisch_wbm-audit-7`, which
+passes all four. The size and the throughput goal are open.
 The top's size fails against the locked figure: 83,398 cells against a bar
-of 51,000, 4.9 times the requirements' 17,000. The timer's audit (`sdc`,
-`exceptions`, `clocks`, `constrained`) has no verdict: in a run of its own
-it searches the functional mode's ports at about 40 a minute, one mode
-after the other (`garmisch_wbm-audit-5`), and its shift session had taken
-ports at about a tenth of that pace on final-21. The throughput goal stays
+of 51,000, 4.9 times the requirements' 17,000. The throughput goal stays
 open. Every miss stands in `signoff/pending`. The RTL is frozen at commit
 b3b908c, with the later changes listed in the plan's RTL freeze section.
 
@@ -44,7 +42,7 @@ b3b908c, with the later changes listed in the plan's RTL freeze section.
 | Bank static drop | 0.8% of the supply | pass, 0.48% VDD and 0.50% VSS in func, 0.06% and 0.07% in shift | `merge_bank-signoff-13`, `merge_bank_shift-signoff-13` |
 | Bank power at SS | | 85.4 mW func, 12.1 mW shift | `merge_bank-signoff-13`, `merge_bank_shift-signoff-13` |
 | Bank routing, DRC, LVS, gate-level runs | clean | pass | `merge_bank-signoff-13` |
-| Top sign-off, whole | PASS | no verdict: every group but the audit passes (23) or is open (size, goal); the audit (`sdc`, `exceptions`, `clocks`, `constrained`) has not finished | `garmisch_wbm-signoff-8` and `garmisch_wbm-audit-5` on `garmisch_wbm-final-24` |
+| Top sign-off | PASS | open: every group passes (23 in the first run, the audit's 4 in the second) but the size and the throughput goal, which are open; not run whole | `garmisch_wbm-signoff-8` and `garmisch_wbm-audit-7` on `garmisch_wbm-final-24` |
 | Top setup and hold, present layout | met at SS, FF and TT | met in every mode and corner: setup +7.4 ps at SS, hold +1.7 ps at FF; electrical met | `garmisch_wbm-timing-20` and `garmisch_wbm-signoff-8` on `garmisch_wbm-final-24` |
 | Scan enable in capture | every scan enable pin within 4 core periods of the port (3,636 ps) | met, +910.9 ps at SS (`clockgate$_3213/SE`) | `garmisch_wbm-timing-20` |
 | Top static drop and power | 1.6% of the supply | pass: 1.36% VDD and 1.33% VSS in func, 0.22% and 0.25% in shift; 475.5 mW in func with each bank at the power of its own run, and 74.0 mW in shift with every chain full, at SS; with the bank's drop at 1.25 times peak 2.30% against 3% (`make check-drop`, pass) | `garmisch_wbm-signoff-8` and `garmisch_wbm_shift-ir-9` on `garmisch_wbm-final-24` |
@@ -109,10 +107,11 @@ synthesis to views at four threads (`merge_bank-route-7`) and the top's
 about 15 at eight (`garmisch_wbm-final-22`), the bank's whole sign-off
 about 24 minutes (`merge_bank-signoff-13`), and the top's sign-off of every
 group but the audit 1 h 38 min at `-j 4` (`garmisch_wbm-signoff-8`). The
-top's audit takes one mode after the other; its functional session alone
-took 90 minutes beside that run (`garmisch_wbm-audit-5`), and the
-shift mode's session took ports at about a tenth of that pace on final-21,
-so how long a whole top run takes is not yet known. `make signoff` has not
+top's audit runs one session a mode at one thread: at `-j 3` the sessions
+ran one after another, and the functional session alone took 90 minutes
+(`garmisch_wbm-audit-5`); at `-j 9` the three ran side by side and the
+audit took 1 h 51 min (`garmisch_wbm-audit-6` and `-7`). How long a whole
+top run takes at the `-j 4` of `make signoff` is not known. `make signoff` has not
 yet been run end to end. At its widest it runs three steps and 14 threads
 (the top's layout at eight, the bank's sign-off at four and its shift
 variant at two), and the top's whole sign-off alone grows past 14 GB, so it
@@ -147,12 +146,8 @@ OpenSTA. The manifest names a partial run as such.
   count against the requirements' 17,000 and a bar of 51,000), mostly
   because the 16 RMW slots hold whole lines in flip-flops. The size check
   fails and stands in `signoff/pending`.
-- The timer's audit of the top has no verdict. In a run of its own on
-  final-24 it takes one mode at a time: its functional session took 90
-  minutes, and its capture session took 95 minutes for its two passes (`garmisch_wbm-audit-5`); on
-  final-21 the shift mode's session took ports at about 6 a minute, so a
-  whole top run would take many hours. `patience` is 3.
-- `make signoff` has not yet been run end to end.
+- `make signoff` has not yet been run end to end, and the top's sign-off
+  has passed its groups in two runs, not in one.
 - The top meets hold at FF by 1.7 ps, and the latch paths into the bank
   chains' lockup latches borrow their whole margin.
 - A four-state run of the bench on the placed top's netlist fails at cycle
