@@ -11,7 +11,7 @@ include scripts/checks.mk
 include scripts/scan_shift.mk
 include scripts/audit.mk
 
-.PHONY: help ci bench-merge_bank bench-garmisch_wbm function docs signoff handoff
+.PHONY: help ci bench-merge_bank bench-garmisch_wbm check-null-guards function docs signoff handoff
 
 help:
 	@echo "make ci                 checks of every landing (what .ci/run calls)"
@@ -25,6 +25,7 @@ help:
 	@echo "make own-checks         flat timing, clocks, stagger, SLVT share, utilization, chains and drop"
 	@echo "make xcheck             four-state reset run"
 	@echo "make bench-four-state   the bench's twelve runs with every flop unknown at the start"
+	@echo "make check-null-guards  no bench or model expression reads a handle that it tests for null"
 	@echo "make top-worst-endpoints worst setup endpoints of a routed top at SS, by family"
 	@echo "make audit-measure      stored paths and search times of the routed top (measurement, not a check)"
 	@echo "make model              protocol models (outside CI)"
@@ -34,6 +35,10 @@ function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/$*-function
 
 function: function-merge_bank function-garmisch_wbm
+
+# No expression of the bench or model reads a member of a handle that it also tests for null
+check-null-guards:
+	python3 scripts/check_null_guards.py $(sort $(wildcard model/*.sv tb/*.sv macros/*.sv))
 
 # Documents parse as reStructuredText
 docs:

@@ -798,10 +798,12 @@ package wbm_ref_pkg;
       end
       last_write_cycle[line] = cycle;
 
+      // A handle's test for null and the reads of its members stand in separate conditions here and below,
+      // since the simulator can evaluate both operands of && (scripts/check_null_guards.py)
       read = null;
       if (line_read.exists(line)) read = line_read[line];
-      if (read != null && !read.answered) begin
-        error($sformatf("write to line %h while its RMW read is unanswered", line));
+      if (read != null) begin
+        if (!read.answered) error($sformatf("write to line %h while its RMW read is unanswered", line));
       end
 
       // Check byte of every written word
@@ -811,7 +813,13 @@ package wbm_ref_pkg;
         bit poison_due;
         if (!enables[w]) continue;
         good = ecc_encode(data[64 * w +: 64]);
-        poison_due = (read != null && read.words[w] && read.status[w] == UNCORRECTABLE) || (op != null && op.poison[w]);
+        poison_due = 1'b0;
+        if (read != null) begin
+          if (read.words[w] && read.status[w] == UNCORRECTABLE) poison_due = 1'b1;
+        end
+        if (op != null) begin
+          if (op.poison[w]) poison_due = 1'b1;
+        end
         if (check[8 * w +: 8] == good) begin
           if (poison_due) error($sformatf("line %h word %0d flagged uncorrectable, or merged from such a readback, but not poisoned", line, w));
         end else if (check[8 * w +: 8] == (good ^ POISON)) begin

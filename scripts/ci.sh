@@ -30,6 +30,7 @@ step function-merge_bank make function-merge_bank
 step function-garmisch_wbm make function-garmisch_wbm
 step xcheck make xcheck
 step bench-four-state make bench-four-state
+step check-null-guards make check-null-guards
 step merge_bank-place make merge_bank-place
 step merge_bank-check make merge_bank-check
 step merge_bank-equiv make merge_bank-equiv

@@ -2726,7 +2726,10 @@ module garmisch_wbm_tb;
     count = 0;
     foreach (lines[i]) begin
       foreach (read_queue[j]) if (read_queue[j].line == lines[i]) count++;
-      if (response != null && response.line == lines[i]) count++;
+      // The test for null stands apart from the member read, which the simulator can evaluate anyway
+      if (response != null) begin
+        if (response.line == lines[i]) count++;
+      end
     end
     return count;
   endfunction

@@ -71,7 +71,10 @@ is the project's sign-off. The test command is:
 
 It runs the document check, the sign-off's function checks of both levels
 (`signoff run ... --only lock,design,bench,coverage,mutants`), the four-state reset
-run, the bench's runs in four states, the bank's flow through placement
+run, the bench's runs in four states, a scan of the bench and model for
+a class handle that one expression both tests for null and reads (`make
+check-null-guards`: the simulator of the sign-off's coverage runs can
+evaluate both operands of `&&`), the bank's flow through placement
 with its floorplan and scan check,
 the equivalence check of the placed bank against the RTL, and the early
 sign-off of both levels (the top's on its synthesized netlist). It takes
