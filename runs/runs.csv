@@ -223,3 +223,8 @@ garmisch_wbm_shift-ir-9,garmisch_wbm,sign-off power and drop in the shift varian
 garmisch_wbm-audit-5,garmisch_wbm,sign-off audit alone on final-24 at patience 3 and -j 3 (modes one after another; functional session 90 minutes for two passes over 2621 ports; capture session 95 minutes with the scan paths that the free scan_en opens; shift session stopped nine minutes in while still searching between its clock groups; no verdict),,,,,,
 garmisch_wbm-audit-6,garmisch_wbm,sign-off audit alone on final-24 at patience 3 and -j 9 (three mode sessions side by side at one thread each; every item passed: sdc 30; exceptions 3; clocks 21; constrained 26; each group failed only on its pending row with nothing left to excuse; 1 h 51 min),,,,,,
 garmisch_wbm-audit-7,garmisch_wbm,sign-off audit alone on final-24 at patience 3 and -j 9 with --record after the four audit rows left the pending list (sdc 30 of 30; exceptions 3 of 3; clocks 21 of 21; constrained 26 of 26: pass; 232125 timed endpoints; 29 exceptions; 113832 excepted endpoints; 1 h 48 min),,,,,,
+merge_bank-signoff-14,merge_bank,whole sign-off in make-signoff-1 at commit 48a04d4 on the bank rebuilt from an empty build folder at -j 4 (SIGNOFF PASS: 29 pass; coverage 4 of 4; all 18 figures of merge_bank-signoff-13 again; 40 min),0.7,0.0,8.3,,0,
+merge_bank_shift-signoff-14,merge_bank,shift variant in make-signoff-1 (12.10 mW; drop 0.07%; pass; 16 min),,,,,,
+garmisch_wbm_shift-signoff-10,garmisch_wbm,shift variant in make-signoff-1 on the top rebuilt from an empty build folder (73.99 mW; drop 0.25%; pass; 46 min),,,,,,
+garmisch_wbm-signoff-9,garmisch_wbm,whole sign-off in make-signoff-1 at commit 48a04d4 and -j 4 on the rebuilt top; stopped unfinished after 3 h 20 min (21 groups pass including slack 54 of 54; gatesim 24 of 24; coverage; mutants; size open; DRC at 191 of 354 windows; functional and capture audit sessions running since minute 55; shift audit session not started),,,1.7,,,
+make-signoff-1,both,make signoff at commit 48a04d4 with layouts built beforehand from the same sources; bank sign-off PASS; both shift variants pass; bank hand-off pass; top sign-off stopped unfinished; top hand-off; scan shift and own checks not run,,,,,,

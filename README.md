@@ -113,9 +113,15 @@ group but the audit 1 h 38 min at `-j 4` (`garmisch_wbm-signoff-8`). The
 top's audit runs one session a mode at one thread: at `-j 3` the sessions
 ran one after another, and the functional session alone took 90 minutes
 (`garmisch_wbm-audit-5`); at `-j 9` the three ran side by side and the
-audit took 1 h 51 min (`garmisch_wbm-audit-6` and `-7`). How long a whole
-top run takes at the `-j 4` of `make signoff` is not known. `make signoff` has not
-yet been run end to end. At its widest it runs three steps and 14 threads
+audit took 1 h 51 min (`garmisch_wbm-audit-6` and `-7`). `make signoff`
+has been run once, at commit 48a04d4 on layouts rebuilt from an empty build
+folder (`make-signoff-1`, `runs/make_signoff_first.rst`): the bank's whole
+sign-off passed in 40 minutes with every figure of `merge_bank-signoff-13`,
+both shift variants passed, and the top's whole run was stopped unfinished
+after 3 h 20 min. At `-j 4` its functional and capture audit sessions ran side
+by side from its 55th minute, beside the other checks, and its shift session
+had not started, so a whole top run at `-j 4` takes over 3 h 20 min, and how
+much longer is not known. At its widest it runs three steps and 14 threads
 (the top's layout at eight, the bank's sign-off at four and its shift
 variant at two), and the top's whole sign-off alone grows past 14 GB, so it
 needs a machine of 15 cores and 48 GB. The builds, sign-off runs and
@@ -149,8 +155,9 @@ OpenSTA. The manifest names a partial run as such.
   count against the requirements' 17,000 and a bar of 51,000), mostly
   because the 16 RMW slots hold whole lines in flip-flops. The size check
   fails and stands in `signoff/pending`.
-- `make signoff` has not yet been run end to end, and the top's sign-off
-  has passed its groups in two runs, not in one.
+- `make signoff` has not yet finished end to end: its one run was stopped
+  during the top's DRC windows and audit, and the top's sign-off has passed
+  its groups in two runs, not in one.
 - The top meets hold at FF by 1.7 ps, and the latch paths into the bank
   chains' lockup latches borrow their whole margin.
 - A four-state run of the bench on the placed top's netlist fails at cycle
